@@ -1,0 +1,315 @@
+hoylake_dpd interface
+=====================
+
+hoylake_dpd is seen through four interfaces: the transmit stream in and out, the observation stream, an AXI4-Lite
+slave with one interrupt, and the scan ports. The function behind them is in *hoylake_dpd specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - 1228.8 MHz sample clock
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - north
+     - 614.4 MHz, edge-aligned with ``clk_core``
+   * - ``clk_obs``
+     - in
+     - 1
+     -
+     - north
+     - 614.4 MHz observation clock, asynchronous
+   * - ``rst_core_n``, ``rst_fabric_n``, ``rst_obs_n``
+     - in
+     - 1 each
+     - asynchronous
+     - north
+     - active-low resets, held at least 4 cycles of their clock
+   * - ``tx_in_i``, ``tx_in_q``
+     - in
+     - 16 each
+     - ``clk_core``
+     - west
+     - transmit sample, Q1.15
+   * - ``tx_in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - sample valid
+   * - ``tx_uplink``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - TDD uplink slot
+   * - ``tx_out_i``, ``tx_out_q``
+     - out
+     - 16 each
+     - ``clk_core``
+     - east
+     - predistorted sample, Q1.15, same bit order as the input
+   * - ``tx_out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - output valid
+   * - ``obs_in_i0``, ``obs_in_q0``, ``obs_in_i1``, ``obs_in_q1``
+     - in
+     - 16 each
+     - ``clk_obs``
+     - south
+     - two observation samples per cycle, ``i0``/``q0`` older
+   * - ``obs_in_valid``
+     - in
+     - 1
+     - ``clk_obs``
+     - south
+     - observation word valid
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``clk_fabric``
+     - north
+     - AXI4-Lite slave, 32-bit data, 12-bit address; ``awprot`` and ``arprot`` are accepted and not used
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_fabric``
+     - north
+     - interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - north
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - ``clk_scan``
+     - north
+     - chain k runs from ``scan_in[k]`` to ``scan_out[k]``; ``scan_out`` is 0 in the RTL
+
+Every ``s_axi_*`` output and ``irq`` comes straight from a ``clk_fabric`` flop. ``tx_out_*`` come from the actuator's
+output register.
+
+Transmit stream
+---------------
+
+A sample is transferred at each ``clk_core`` edge with ``tx_in_valid`` high. The output appears exactly 11 cycles
+later with ``tx_out_valid`` high, whatever the gaps in the input. Input data is taken as zero in a cycle with
+``tx_in_valid`` low, and such a cycle produces an output cycle with ``tx_out_valid`` low and data that must not be used.
+
+A sample is dropped, and never appears at the output, if it is presented at an edge where ``tx_uplink`` is high or was
+high at any of the four edges before. Each dropped sample with ``tx_in_valid`` high increments DROP_COUNT. The transmit
+source must therefore keep ``tx_in_valid`` low for four cycles after ``tx_uplink`` falls. After 16 edges of uplink the
+actuator's clock stops, and ``tx_out_valid`` stays low until samples are accepted again.
+
+During a core reset no sample is accepted, and ``tx_out_valid`` is low from the reset until the first accepted sample
+has passed the pipeline. After reset the actuator is in bypass.
+
+Observation stream
+------------------
+
+A word (two samples) is transferred at each ``clk_obs`` edge. The word's ``obs_in_valid`` travels with it. Words
+presented while the observation side is in reset or clearing are not accepted. The stream is expected without
+interruption at the sample rate. A rate or phase slip beyond the FIFO's window raises OBS_LOST, after which OBS_DELAY
+must be calibrated again.
+
+AXI4-Lite
+---------
+
+The slave serves one access at a time. A write needs both AW and W, and both are accepted in the same cycle. If a
+complete write and a read are both waiting at the same edge, the write is served first. The B or R response is sent
+only after the core has performed or refused the request, so a response can take from a few cycles up to the rest of a
+fill (a SWAP during a fill). ``BRESP``/``RRESP`` are OKAY (0) or SLVERR (2). A read answered SLVERR returns 0.
+
+Address bits 1:0 are ignored and bits 11:2 are decoded in full. An unmapped address gives SLVERR. A write to a
+read-only register is ignored with OKAY, and a read of a write-only register returns 0 with OKAY. Read-write registers
+take byte strobes. An action (COMMAND, TABLE_DATA, the DROP_COUNT clear) is taken only with all four strobes set, and
+otherwise answered SLVERR with nothing done.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x44504431
+     -
+   * - 0x004
+     - CAPABILITY
+     - RO
+     - 0x000D4002
+     - [1:0] LANES, [15:8] entries per page (64), [23:16] basis terms (13)
+   * - 0x008
+     - CONTROL
+     - RW
+     - 0x00000001
+     - [0] BYPASS, [1] AUTO_SWAP, [2] CAPTURE_ONLY, [5:4] ACCUM_COUNT, passes minus one
+   * - 0x00C
+     - COMMAND
+     - WO
+     -
+     - [0] START, [1] SWAP
+   * - 0x010
+     - STATUS
+     - RO, W1C
+     - 0x00000000
+     - [0] BUSY, [1] ACTIVE_PAGE, [4:2] PHASE, [5] OBS_RUNNING; sticky, write 1 to clear: [8] DONE,
+       [9] CAPTURE_ABORT, [10] SOLVE_FAIL, [11] SATURATED, [12] OBS_LOST, [13] SWAPPED
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0x00000000
+     - [13:8] enables of the sticky STATUS bits
+   * - 0x018
+     - OBS_DELAY
+     - RW
+     - 0x00000000
+     - [9:0] observation delay in samples
+   * - 0x01C
+     - OBS_GAIN
+     - RW
+     - 0x00004000
+     - [15:0] real, [31:16] imaginary, Q2.14
+   * - 0x020
+     - SHIFT
+     - RW
+     - 0x00000000
+     - [2:0] third-order shift s3, [6:4] fifth-order shift s5
+   * - 0x024
+     - LAMBDA
+     - RW
+     - 0x00000000
+     - [31:0] regularization, unsigned, in accumulator units
+   * - 0x028
+     - DROP_COUNT
+     - RO, write clears
+     - 0x00000000
+     - [15:0] dropped valid samples, saturating at 0xFFFF
+   * - 0x030
+     - TABLE_ADDR
+     - RW
+     - 0x00000000
+     - [5:0] entry, [10:8] table (0 to 4)
+   * - 0x034
+     - TABLE_DATA
+     - WO
+     -
+     - [11:0] real gain, [23:12] imaginary gain, Q2.10
+   * - 0x038
+     - CAPTURE_ADDR
+     - RW
+     - 0x00000000
+     - [9:0] sample, [12] capture (0 transmit, 1 observation)
+   * - 0x03C
+     - CAPTURE_DATA
+     - RO
+     -
+     - [15:0] I, [31:16] Q
+
+Unlisted bits read 0 and ignore writes. PHASE is 0 idle, 1 capture, 2 accumulate, 3 solve, 4 fill, and BUSY is set in
+every phase but idle. ``irq`` is high while any sticky STATUS bit and its IRQ_ENABLE bit are both set.
+
+COMMAND.START begins an adaptation (or, with CAPTURE_ONLY, one capture) and sets DONE at its end. COMMAND.SWAP makes the
+shadow page active. A write with both bits set is answered SLVERR and does nothing.
+
+A write to TABLE_DATA writes that gain into the shadow page of the table and entry in TABLE_ADDR, and then increments
+the entry (modulo 64). A read of CAPTURE_DATA returns the sample at CAPTURE_ADDR and then increments the sample (modulo
+1,024). Host table writes are not read back: the table read ports belong to the actuator, and the tables are seen
+through the transmit output.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - START while BUSY (capture, accumulate, solve or fill)
+     - SLVERR, the running sequence is unchanged
+   * - START while the observation stream is not valid, ``tx_out_valid`` is low or ``tx_uplink`` is high
+     - OKAY, then CAPTURE_ABORT at once and idle; a later START is accepted
+   * - SWAP outside a fill
+     - the page changes at the next cycle, SWAPPED is set, then OKAY
+   * - SWAP during a fill
+     - held until the fill ends, then OKAY
+   * - SWAP requests pending at the end of a fill, with or without AUTO_SWAP
+     - merged into one swap that makes the newly filled page active
+   * - SWAP during an uplink slot
+     - the page changes at the next cycle; the actuator clock runs four cycles so that every delayed page copy
+       settles, and the first downlink sample uses the new page
+   * - fill start after a swap
+     - at least three cycles after it
+   * - TABLE_DATA write during a fill
+     - SLVERR, nothing written
+   * - TABLE_DATA write with a table number above 4
+     - SLVERR, nothing written
+   * - TABLE_DATA write racing the fill start
+     - decided at the table write port: the write done before the fill starts is OKAY and later overwritten by the
+       fill if the fill writes that entry; one arriving after the fill started is SLVERR
+   * - CAPTURE_DATA read in capture or accumulate
+     - SLVERR, read data 0
+   * - a complete write and a read at the same edge
+     - the write first, then the read
+   * - BYPASS change while streaming
+     - takes effect on whole samples, from the first sample presented after the write
+   * - swap while streaming
+     - every output sample uses exactly one page; the outputs switch once
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - core
+     - The actuator returns to bypass with output valid low, the sequencer to idle, a capture or adaptation in
+       progress is dropped, and every core register returns to its reset value. Every regional clock runs during the
+       reset. An AXI access already accepted is answered SLVERR (read data 0), and the slave accepts nothing (ready
+       low) until the core is out of reset. The observation FIFO is cleared on both sides through the handshake.
+   * - fabric
+     - The AXI slave and ``irq`` reset. An access in flight is dropped with no response. A request that the core has
+       already taken is still completed there, and its result is discarded. Core registers keep their values. After
+       the reset the slave keeps its ready outputs low until the core has finished that request.
+   * - obs
+     - The observation input and the FIFO reset through the handshake. A capture in its window aborts with
+       CAPTURE_ABORT and OBS_LOST, and nothing of it is accumulated.
+
+No port accepts a transfer while the logic behind it is in reset: the transmit input during a core reset, the
+observation input during an observation reset or the FIFO clear, and the AXI slave during a core or fabric reset.
+
+Interrupt
+---------
+
+``irq`` is a level, registered in ``clk_fabric``, high while an enabled sticky bit is set. It falls a few cycles after
+the W1C write that clears the last enabled bit.

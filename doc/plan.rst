@@ -1,0 +1,529 @@
+hoylake_dpd specification
+=========================
+
+hoylake_dpd is the transmit digital predistorter of one radio chain. It takes 16-bit I/Q samples from crest-factor
+reduction at 1228.8 Msps, applies a five-branch dynamic-deviation-reduction Volterra actuator, and passes the result to
+the DAC interface in the same format. The actuator is adapted by indirect learning: the block captures its own output
+and the observation receiver, accumulates the least-squares normal equations, solves them, and refills the shadow pages
+of its gain tables. The front-end ASIC carries eight copies, one per transmit chain. The block is flat, in ASAP7, with
+about 52,000 placed instances and 11 SRAM macros.
+
+The ports and registers are specified in *hoylake_dpd interface*. This document gives the function, the arithmetic
+that the reference model implements bit for bit, and the physical plan with its derivations.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+   * - ``clk_core``
+     - ``clk_core``
+     - 813.8 ps (1228.8 MHz)
+     - sample clock, main clock
+   * - ``clk_fabric``
+     - ``clk_fabric``
+     - 1627.6 ps (614.4 MHz)
+     - divided from the core source outside the block, edge-aligned, timed against ``clk_core`` both ways
+   * - ``clk_obs``
+     - ``clk_obs``
+     - 1627.6 ps (614.4 MHz)
+     - asynchronous to both
+   * - ``clk_scan``
+     - all three clock ports
+     - 10 ns (100 MHz)
+     - shift mode only
+
+Two modes are signed off. In ``func`` the port ``scan_en`` is 0. In ``shift`` it is 1 and every clock port carries
+``clk_scan``.
+
+Each domain has an active-low reset port (``rst_core_n``, ``rst_fabric_n``, ``rst_obs_n``). It is asynchronous at the
+port and passes through a two-flop synchronizer in its own domain. Every other flop has a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset. A reset must be held for at least four cycles of its clock with
+the clock running. What a reset of one domain alone does is specified in *hoylake_dpd interface*, section Resets.
+
+The core clock feeds four regional clock gates and an always-on branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Gate open while
+   * - actuator
+     - ``dpd_actuator``, read ports of the five gain tables
+     - downlink, uplink drain, 4 cycles after each page swap
+   * - capture
+     - ``dpd_capture``, both capture RAMs
+     - capture, accumulate (the basis generator reads the capture RAMs), host capture readback
+   * - accumulate
+     - ``dpd_basis``, basis buffers, lanes, ``dpd_gram``, both Gram banks
+     - accumulate, solve and fill (the solve unit uses the Gram banks)
+   * - solve
+     - ``dpd_solve``, write ports of the five gain tables
+     - solve, fill, and from one cycle before a host table write
+   * - always-on
+     - ``dpd_sequencer``, ``dpd_core_regs``, read side of ``dpd_obs_fifo``, synchronizers, gate enables
+     - always
+
+Every gate is held open while the synchronized core reset is asserted, so every region sees the synchronous reset.
+A gate enable is a flop of ``dpd_sequencer``. The region's clock runs from the edge after the enable is set, so a pulse
+launched together with the enable is seen at the region's first edge.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Region
+     - Function
+   * - ``dpd_actuator``
+     - actuator
+     - index, five complex branches, sum, round, saturate, bypass, staggered page select
+   * - ``dpd_obs_fifo``
+     - obs, and always-on read side
+     - 8-word Gray-pointer FIFO in flops, fixed pop cadence, reset handshake
+   * - ``dpd_adapt``
+     - capture, accumulate
+     - holds ``dpd_capture``, ``dpd_basis``, ``dpd_mac_lane`` (``LANES`` copies), ``dpd_gram`` and six macros
+   * - ``dpd_capture``
+     - capture
+     - capture control, four-sample packing, capture RAM ports, host readback
+   * - ``dpd_basis``
+     - accumulate
+     - 13 basis terms and the target per sample, basis double buffer
+   * - ``dpd_mac_lane``
+     - accumulate
+     - complex multiply-accumulate lane
+   * - ``dpd_gram``
+     - accumulate
+     - bank mapping, read-modify-write, solve access
+   * - ``dpd_solve``
+     - solve
+     - regularized LDL factorization, substitution, table fill, host table writes
+   * - ``dpd_sequencer``
+     - always-on
+     - uplink handling, adaptation sequence, page register, gate enables, events
+   * - ``dpd_core_regs``
+     - always-on
+     - core-domain registers, request handling
+   * - ``dpd_axi_regs``
+     - fabric
+     - AXI4-Lite slave, interrupt output
+
+Wrappers hold every macro (``dpd_rf_128x64``, ``dpd_ram_256x128``, ``dpd_ram_64x256``), the clock gates
+(``dpd_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and the synchronizers (``dpd_sync``).
+``LANES`` is 2. The capability register reports it.
+
+Actuator
+--------
+
+Input samples are Q1.15. The input register takes a sample when ``tx_in_valid`` is high and the sequencer accepts it,
+and takes a zero sample with valid low otherwise, so the lags after a gap are zero, as at an idle DAC.
+
+The index of a sample x is ``min(63, (I*I + Q*Q) >> 24)``, the top six bits of \|x\|\ :sup:`2` in Q2.30, clamped.
+Each gain table holds two pages of 64 entries. An entry holds a complex gain in Q2.10, the real part in bits 11:0 and
+the imaginary part in bits 23:12, at macro address ``{page, index}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Table
+     - Index from
+     - Sample
+   * - static, lag 0, 1, 2
+     - GT0, GT1, GT2
+     - x(n), x(n-1), x(n-2)
+     - x(n), x(n-1), x(n-2)
+   * - cross, lag 1, 2
+     - GT3, GT4
+     - x(n)
+     - x(n-1), x(n-2)
+
+Each product ``g*x = (gr*I - gi*Q, gr*Q + gi*I)`` is exact, and so is the five-term sum. The output is
+``sat16((sum + 512) >> 10)`` per component: rounded half up to Q1.15, then saturated. Output valid is the input valid of
+the same sample.
+
+A static branch of lag m reads its table when x(n-m) passes the read stage and is delayed m cycles, so that all five
+tables are read in one pipeline stage. The page bit is staggered to match: GT2 reads with the page register as it
+stands, GT1 with a copy delayed one cycle, GT0, GT3 and GT4 with a copy delayed two cycles. Every branch of one output
+sample then reads the same page, and a swap changes whole output samples only.
+
+In bypass (CONTROL.BYPASS, set at reset) the output is the input sample with the same latency. BYPASS is taken with
+each input sample.
+
+Uplink
+~~~~~~
+
+``tx_uplink`` is registered in the always-on region. A sample presented at an edge where ``tx_uplink`` is high, or was
+high at any of the four edges before, is dropped, and a dropped sample with ``tx_in_valid`` high is counted in
+DROP_COUNT. After 16 consecutive edges with ``tx_uplink`` high the pipeline has drained and the actuator gate closes
+with output valid low. The gate opens again at the edge after ``tx_uplink`` is seen low. A page swap opens the gate
+for four cycles, so the delayed page copies settle even during an uplink slot.
+
+Observation path
+----------------
+
+The observation receiver delivers two samples per ``clk_obs`` cycle, ``i0``/``q0`` being the older. The write side of
+``dpd_obs_fifo`` registers the word and ``obs_in_valid`` at every ``clk_obs`` edge and writes the 65-bit word into an
+8-word FIFO in flops with Gray-coded pointers, without a full check.
+
+The read side runs on the always-on core clock. Once cleared, it waits until the synchronized write pointer shows four
+words, then pops one word every second core cycle on a fixed cadence and presents one sample per core cycle, with the
+word's valid bit. Because the pop cadence is fixed and both clocks carry the same sample rate, the latency from an
+observation edge to the core cycle that presents its sample is constant while the FIFO runs. The pairing that
+OBS_DELAY calibrates therefore stays fixed from one capture to the next, whatever the phase drift between the clocks.
+
+At each pop the read side checks the occupancy that it sees. Below two words or above six, the stream has slipped: the
+read pointer is realigned four words behind the seen write pointer and OBS_LOST is raised. After a slip or a FIFO
+restart the pairing may have moved by one sample, so OBS_DELAY must be calibrated again.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+Each side X has a request ``req_X`` and an acknowledge ``ack_X``, each crossing through a synchronizer. While its own
+reset is asserted, ``req_X`` is 1, and after the reset it stays 1 until ``ack_Y`` is seen high. ``ack_Y`` follows the
+synchronized ``req_X``. A side is cleared (pointers at zero, no write or pop) while its reset, its request or its
+acknowledge is high, and the requesting side stays cleared until it sees the acknowledge fall. The handshake has four
+phases, so a reset of either domain alone completes, and neither side compares a stale or half-reset pointer. It costs
+a few cycles of each clock.
+
+Adaptation
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Time at two lanes
+   * - Capture
+     - 1,024 actuator output samples, and 1,024 observation samples from OBS_DELAY samples later
+     - 1,024 cycles plus OBS_DELAY
+   * - Accumulate
+     - vectors n = 2 to 1,023, 104 entries each
+     - 1,022 x 52 = 53,144 cycles (43.2 us)
+   * - Repeat
+     - capture and accumulate again, up to ACCUM_COUNT passes (1 to 4)
+     -
+   * - Solve
+     - (G + lambda I) c = r on 13 complex unknowns
+     - about 8,000 cycles (estimate)
+   * - Fill
+     - 5 x 64 shadow entries from the 13 coefficients
+     - a few thousand cycles
+   * - Swap
+     - a register write, or automatically with AUTO_SWAP
+     - next cycle
+
+Capture
+~~~~~~~
+
+A capture starts at core cycle T0 only if, at START or at the start of a later pass, the actuator output is valid,
+``tx_uplink`` is low, the FIFO is running with valid observation samples, and no FIFO slip is pending. Otherwise it
+aborts at once with CAPTURE_ABORT. Transmit sample k is the actuator output at cycle T0 + k, and observation sample k
+is the FIFO's sample at cycle T0 + OBS_DELAY + k, for k = 0 to 1,023 and OBS_DELAY from 0 to 1,023.
+
+Inside the window, from T0 to T0 + OBS_DELAY + 1,023, the capture aborts with CAPTURE_ABORT if ``tx_out_valid`` is low,
+``tx_uplink`` is high, an observation sample is not valid, the FIFO stops, or it slips (also OBS_LOST). Nothing of an
+aborted capture is accumulated, and no solve, fill or swap follows.
+
+Word a of a capture RAM holds samples 4a to 4a+3. Sample s of a word is bits 32s+31 to 32s, with I in the low half.
+
+Basis terms
+~~~~~~~~~~~
+
+The observation is scaled by the programmable complex gain OBS_GAIN (Q2.14):
+
+.. code-block:: text
+
+   u.re = sat16(floor((o.re*g.re - o.im*g.im) / 2^14))
+   u.im = sat16(floor((o.re*g.im + o.im*g.re) / 2^14))
+   e2(n) = min(floor((u.re^2 + u.im^2) / 2^15), 65535)          |u|^2 in U1.15
+   e4(n) = min(floor(e2(n)^2 / 2^15), 65535)                    |u|^4 in U1.15
+   term(v, e, s) = (sat16(floor(v.re*e / 2^(15-s))), sat16(floor(v.im*e / 2^(15-s))))
+
+The shifts s3 and s5 (register SHIFT) let third- and fifth-order terms use the full range of small signals. The 13 terms
+of vector n are, by index t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - Term
+     - t
+     - Term
+   * - 0
+     - u(n)
+     - 7
+     - term(u(n-2), e2(n-2), s3)
+   * - 1
+     - term(u(n), e2(n), s3)
+     - 8
+     - term(u(n-2), e4(n-2), s5)
+   * - 2
+     - term(u(n), e4(n), s5)
+     - 9
+     - term(u(n-1), e2(n), s3)
+   * - 3
+     - u(n-1)
+     - 10
+     - term(u(n-1), e4(n), s5)
+   * - 4
+     - term(u(n-1), e2(n-1), s3)
+     - 11
+     - term(u(n-2), e2(n), s3)
+   * - 5
+     - term(u(n-1), e4(n-1), s5)
+     - 12
+     - term(u(n-2), e4(n), s5)
+   * - 6
+     - u(n-2)
+     -
+     -
+
+The target is the transmit sample x(n). Vectors start at n = 2, because the first two samples give only lags.
+
+Accumulation
+~~~~~~~~~~~~
+
+Entries 0 to 90 are the Gram entries G[i][j] for i <= j, in row-major order. Entry 91 + i is the correlation r[i].
+The product for G[i][j] is conj(phi_i) * phi_j, and for r[i] it is conj(phi_i) * x(n), each component computed exactly
+and rounded down by 13 bits. A lane holds an entry through two consecutive vectors and updates it once:
+
+.. code-block:: text
+
+   acc = sat32(acc + floor(p(v) / 2^13) + floor(p(v+1) / 2^13))        per component
+
+A saturated component sets a sticky flag, and the sequence then stops like SOLVE_FAIL: no solve, fill or swap. The
+first pass after START starts from zero.
+
+Entry e lives in Gram bank e mod 2 at word e div 2, with the real part in bits 31:0. The lower 64 words of each bank
+hold the accumulators, the upper 64 words are the solve unit's scratch. At two lanes, lane 0 takes the even entries and
+lane 1 the odd ones, and each lane updates its bank once every two cycles.
+
+Scaling. A product of two corner-valued terms is at most 2 x 2^30 = 2^31. Rounded down by 13 bits it is at most
+2^18, and 4 passes of 1,022 vectors sum to 4,088 x 2^18, just under 2^30. The accumulators therefore do not saturate
+at full scale, and the 13 bits dropped per product are below the resolution that the solve's 24-bit significand keeps
+of an accumulator that uses its range.
+
+Floating-point format
+~~~~~~~~~~~~~~~~~~~~~
+
+The solve unit and the fill use a 32-bit format with a 24-bit significand. Bit 31 is the sign s, bits 30:23 the biased
+exponent E and bits 22:0 the fraction. E = 0 is the value zero. Otherwise the significand is f = 2^23 + fraction, the
+exponent e = E - 128, and the value (-1)^s x f x 2^(e-23). A result with e below -127 becomes zero, one above 127
+saturates to the largest magnitude. Every operation truncates toward zero:
+
+.. code-block:: text
+
+   int -> float   normalize |v| to 2^23 <= f < 2^24, dropping bits shifted out
+   fmul(a, b)     p = fa*fb; f = p >> 24, e = ea+eb+1 if p >= 2^47, else f = p >> 23, e = ea+eb
+   fadd(a, b)     the smaller operand by magnitude is shifted right by the exponent difference (bits dropped);
+                  same signs: add, and shift right once on a carry; different signs: subtract, normalize left;
+                  the sign is the larger operand's, an exact zero is +0
+   fsub(a, b)     fadd(a, -b)
+   frecip(d)      q = floor(2^47 / fd); f = 2^23, e = -ed if q = 2^24, else f = q, e = -ed - 1
+   to Q2.10       trunc(value x 2^10), then sat12
+
+A complex multiply-subtract s - x*y takes exactly this order:
+
+.. code-block:: text
+
+   p1 = fmul(x.re, y.re)   p2 = fmul(x.im, y.im)   p3 = fmul(x.re, y.im)   p4 = fmul(x.im, y.re)
+   s.re = fadd(fsub(s.re, p1), p2)
+   s.im = fsub(fsub(s.im, p3), p4)
+
+Solve
+~~~~~
+
+The regularized system (G + lambda I) c = r is solved by an LDL\ :sup:`H` factorization with a real diagonal. Gram
+entries and correlations are converted from the accumulators at each read. LAMBDA is added to the real diagonal in
+floating point. W(j, k) = conj(L[j][k]) x D[k] is computed as (fmul(L.re, D), -fmul(L.im, D)).
+
+.. code-block:: text
+
+   for j = 0 .. 12
+       d = A[j][j].re + LAMBDA
+       for k = 0 .. j-1:  d = fadd(fsub(d, fmul(L[j][k].re, W(j,k).re)), fmul(L[j][k].im, W(j,k).im))
+       d <= 0: stop with SOLVE_FAIL, tables untouched
+       D[j] = d, R[j] = frecip(d)
+       for i = j+1 .. 12
+           s = A[i][j]                        conj(A[j][i]) below the diagonal
+           for k = 0 .. j-1:  s = s - L[i][k] * W(j,k)
+           L[i][j] = (fmul(s.re, R[j]), fmul(s.im, R[j]))
+   forward    y[i] = r[i] - sum over k < i of L[i][k] * y[k], in order of k
+   diagonal   z[i] = (fmul(y[i].re, R[i]), fmul(y[i].im, R[i]))
+   backward   c[i] = z[i] - sum over k > i of conj(L[k][i]) * c[k], i from 12 down, k ascending
+
+The reference model implements the same operations in the same order, so the testbench compares every table entry
+exactly.
+
+Fill
+~~~~
+
+For entry idx, a = (2 idx + 1) / 128 is the centre of the index bin of \|x\|\ :sup:`2`. A = a x 2^s3 and
+B = a\ :sup:`2` x 2^s5 are exact floats. Per component:
+
+.. code-block:: text
+
+   GT0 = fadd(fadd(c0, fmul(c1, A)), fmul(c2, B))      GT1 with c3, c4, c5; GT2 with c6, c7, c8
+   GT3 = fadd(fmul(c9, A), fmul(c10, B))               GT4 with c11, c12
+
+Each gain is converted to Q2.10 with saturation, so coefficients that overflow at the outer bins give clipped entries,
+never wrapped ones. The fill writes table 0 entries 0 to 63, then tables 1 to 4, into the shadow page. It starts no
+sooner than three cycles after a swap, so it never writes the page that samples in flight still read.
+
+Sequence and swap
+~~~~~~~~~~~~~~~~~
+
+The sequencer's phases are idle, capture, accumulate, solve and fill. START is accepted only in idle. With
+CAPTURE_ONLY set, the sequence ends after the capture, which lets the host read both captures and calibrate OBS_DELAY.
+A swap requested outside a fill changes the page at the next cycle. During a fill it waits for the fill's end. At the
+end of a fill every pending swap request, and AUTO_SWAP, merge into one swap that makes the newly filled page active.
+
+Transmit latency
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - input register (valid gating, zero forcing)
+   * - 2 to 3
+     - squares and index
+   * - 4
+     - table address and page
+   * - 5
+     - table read (macro output register)
+   * - 6
+     - gain transport
+   * - 7 to 8
+     - complex multiply
+   * - 9
+     - five-term sum
+   * - 10
+     - round and saturate
+   * - 11
+     - output register
+
+The latency from the ``tx_in`` port to the ``tx_out`` port is 11 core cycles, constant, one under the limit of 12.
+Pipelining cannot absorb the west-to-east span, so the five gain tables sit along it. The exact stage split is the
+RTL's, and the testbench measures the latency (``FIGURE tx_latency_cycles``).
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area at a starting utilization of 54%, cells and macros over the core, with
+the core twice as wide as it is tall. The floorplan script computes it from the netlist by query and prints the figures.
+The plan's estimate was 43,000 cells at 0.14 um\ :sup:`2` (6,000 um\ :sup:`2`) plus 7,887 um\ :sup:`2` of macros,
+13,900 um\ :sup:`2` at 54% over a core of about 227 x 113 um. The measured figures are in the runs table.
+
+Data flows west to east along the transmit band in the north half, and east to west through the adaptation in the south
+half, back up into the table write ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Contents
+   * - north band, west
+     - ``tx_in`` pins on the west edge, input register, squares, index
+   * - north band, gain tables
+     - GT0 to GT4 in one row, in pairs facing each other across pin channels
+   * - north centre
+     - AXI, registers, clock and reset pins, top of the clock trunk
+   * - north band, east
+     - multipliers, sum, saturation, output register, ``tx_out`` pins on the east edge
+   * - south-west
+     - solve unit, below the table write ports
+   * - south centre
+     - basis buffers on either side of the accumulate channel (generator, lanes, Gram banks facing each other), the
+       clock root and the regional gates
+   * - south-east
+     - capture RAMs facing the capture logic and the observation FIFO, ``obs`` pins on the south edge
+
+All macro pins sit on M4 along one vertical edge, so macros are placed R0, MX, MY or R180, with their pins facing the
+logic that uses them.
+
+Clock structure
+---------------
+
+The core clock is a planned trunk. From the pin at the north centre a trunk of placed buffers runs to a root near the
+die centre, where the four regional gates and the always-on branch split. Each gate's enable launches from an
+always-on leaf flop placed next to the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (SS, 0.63 V, 100 C)
+     - Value
+   * - insertion delay, every clock
+     - at most 350 ps
+   * - skew per domain, across all regions
+     - at most 80 ps
+   * - regional gate clock pin
+     - 100 to 150 ps
+   * - ``clk_fabric`` against ``clk_core`` at the crossing registers
+     - within 80 ps
+
+Gate enable budget. The enable flop is a leaf, clocked at about 300 ps, and the gate's clock pin is reached at 100 to
+150 ps, so the enable path loses about 175 ps of the 813.8 ps period. With 25 ps of uncertainty, the ICG's setup and a
+short wire, about 500 ps remain. The enable flops hold no logic on their output.
+
+The fabric tree is short, so a delay trunk brings its leaves to the core leaf latency. The observation clock runs from
+the north pin to the observation logic at the south edge. The trunk plan, with each gate's measured latency and the
+skew between regions, is *hoylake_dpd clock trunk*.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails, M5 and M6 the straps, and M7 the straps that are the block's supply pins. Macros
+connect through their M4 pins by a macro grid. The static IR drop is at most 3% per rail, with 3 mW for each of the
+seven fakeregfile macros (gain tables and Gram banks share the master) and 1.5 mW for each other macro.
+
+Scan
+----
+
+Sixteen chains: 14 in ``clk_core`` and one each in ``clk_fabric`` and ``clk_obs``. No chain crosses a domain, and none
+ends on a synchronizer's first stage. Flops are swapped to ``SDFHx*`` after the floorplan and stitched by location after
+the first global placement. The scan ports are declared in the RTL with the outputs tied low, and the regional gates'
+test enable is ``scan_en``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - ``clk_core`` setup uncertainty, hold uncertainty
+     - 25 ps, 10 ps
+   * - other clocks, setup and hold
+     - 50 ps, 10 ps
+   * - OCV derate
+     - 5% on cells and nets, 10% on the macros (typical-only views)
+   * - placed timing at SS before the tree
+     - within 5% of the period (clk_core WNS no worse than -41 ps)
+   * - transmit latency
+     - 11 cycles, 12 at most, constant
+   * - SLVT share
+     - at most 35% of instances
+   * - signal routing
+     - M1 to M7
+   * - port delays (func)
+     - transmit in 370 ps, out 410 ps; observation in 650 ps; AXI4-Lite in and out 900 ps
+
+Every ``s_axi_*`` signal and ``irq`` is registered in the fabric domain, because a core flop on an AXI port would have
+813.8 ps against a 900 ps budget. The macros have typical-only Liberty, so their timing carries the 10% derate, and
+figures that rest on them are estimates.
