@@ -182,12 +182,12 @@ Registers
      - RO, W1C
      - 0x00000000
      - [0] BUSY, [1] ACTIVE_PAGE, [4:2] PHASE, [5] OBS_RUNNING; sticky, write 1 to clear: [8] DONE,
-       [9] CAPTURE_ABORT, [10] SOLVE_FAIL, [11] SATURATED, [12] OBS_LOST, [13] SWAPPED
+       [9] CAPTURE_ABORT, [10] SOLVE_FAIL, [12] OBS_LOST, [13] SWAPPED; [11] is reserved and reads 0
    * - 0x014
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - [13:8] enables of the sticky STATUS bits
+     - [13:8] enables of the sticky STATUS bits (bit 11 has no effect)
    * - 0x018
      - OBS_DELAY
      - RW
@@ -237,7 +237,9 @@ Registers
 Unlisted bits read 0 and ignore writes. PHASE is 0 idle, 1 capture, 2 accumulate, 3 solve, 4 fill, and BUSY is set in
 every phase but idle. ``irq`` is high while any sticky STATUS bit and its IRQ_ENABLE bit are both set.
 
-COMMAND.START begins an adaptation (or, with CAPTURE_ONLY, one capture) and sets DONE at its end. COMMAND.SWAP makes the
+COMMAND.START begins an adaptation (or, with CAPTURE_ONLY, one capture) and sets DONE at its end. ACCUM_COUNT and
+CAPTURE_ONLY are taken at START, OBS_DELAY at each capture's start. A sequence that ends in CAPTURE_ABORT or SOLVE_FAIL
+does not set DONE. OBS_LOST is set by every FIFO slip or restart, also while idle. COMMAND.SWAP makes the
 shadow page active. A write with both bits set is answered SLVERR and does nothing.
 
 A write to TABLE_DATA writes that gain into the shadow page of the table and entry in TABLE_ADDR, and then increments
@@ -255,8 +257,14 @@ Requests that meet
      - Outcome
    * - START while BUSY (capture, accumulate, solve or fill)
      - SLVERR, the running sequence is unchanged
-   * - START while the observation stream is not valid, ``tx_out_valid`` is low or ``tx_uplink`` is high
-     - OKAY, then CAPTURE_ABORT at once and idle; a later START is accepted
+   * - START while the observation stream is not valid, ``tx_out_valid`` is low, ``tx_uplink`` is high or
+       OBS_LOST is set
+     - OKAY, then CAPTURE_ABORT at once and idle; a later START is accepted. After an observation reset or a slip
+       the host clears OBS_LOST (and calibrates OBS_DELAY again) before START
+   * - a sticky STATUS event in the same cycle as its write-1-to-clear
+     - the bit stays set
+   * - a drop in the same cycle as the DROP_COUNT clear
+     - the count is 1
    * - SWAP outside a fill
      - the page changes at the next cycle, SWAPPED is set, then OKAY
    * - SWAP during a fill
@@ -264,7 +272,7 @@ Requests that meet
    * - SWAP requests pending at the end of a fill, with or without AUTO_SWAP
      - merged into one swap that makes the newly filled page active
    * - SWAP during an uplink slot
-     - the page changes at the next cycle; the actuator clock runs four cycles so that every delayed page copy
+     - the page changes at the next cycle; the actuator clock runs four cycles so that the table address
        settles, and the first downlink sample uses the new page
    * - fill start after a swap
      - at least three cycles after it

@@ -151,10 +151,15 @@ Each product ``g*x = (gr*I - gi*Q, gr*Q + gi*I)`` is exact, and so is the five-t
 ``sat16((sum + 512) >> 10)`` per component: rounded half up to Q1.15, then saturated. Output valid is the input valid of
 the same sample.
 
-A static branch of lag m reads its table when x(n-m) passes the read stage and is delayed m cycles, so that all five
-tables are read in one pipeline stage. The page bit is staggered to match: GT2 reads with the page register as it
-stands, GT1 with a copy delayed one cycle, GT0, GT3 and GT4 with a copy delayed two cycles. Every branch of one output
-sample then reads the same page, and a swap changes whole output samples only.
+All five tables are read at the same edge with one page bit. The lag tables GT1 and GT2 are addressed with the
+delayed indices of x(n-1) and x(n-2), and the lag samples are delayed to the multiply stage. Every branch of one output
+sample therefore reads the same page, and a swap changes whole output samples only. The page bit used for the output
+whose input was presented at edge t is the page register at edge t+3. The plan's alternative, computing each static
+branch when its sample arrives and delaying the product, needs a staggered copy of the page bit per table and about 70
+more flops for the delayed products.
+
+A table is read only for a valid sample outside bypass, and a lag table only when its lag sample was valid too. A table
+that is not read gives a zero gain, so a stale or unknown table word never reaches a valid output.
 
 In bypass (CONTROL.BYPASS, set at reset) the output is the input sample with the same latency. BYPASS is taken with
 each input sample.
@@ -166,7 +171,7 @@ Uplink
 high at any of the four edges before, is dropped, and a dropped sample with ``tx_in_valid`` high is counted in
 DROP_COUNT. After 16 consecutive edges with ``tx_uplink`` high the pipeline has drained and the actuator gate closes
 with output valid low. The gate opens again at the edge after ``tx_uplink`` is seen low. A page swap opens the gate
-for four cycles, so the delayed page copies settle even during an uplink slot.
+for four cycles, so that the table address register takes the new page even during an uplink slot.
 
 Observation path
 ----------------
@@ -300,19 +305,19 @@ and rounded down by 13 bits. A lane holds an entry through two consecutive vecto
 
 .. code-block:: text
 
-   acc = sat32(acc + floor(p(v) / 2^13) + floor(p(v+1) / 2^13))        per component
+   acc = acc + floor(p(v) / 2^13) + floor(p(v+1) / 2^13)        per component, 32 bits
 
-A saturated component sets a sticky flag, and the sequence then stops like SOLVE_FAIL: no solve, fill or swap. The
-first pass after START starts from zero.
+The first pass after START starts from zero.
 
 Entry e lives in Gram bank e mod 2 at word e div 2, with the real part in bits 31:0. The lower 64 words of each bank
 hold the accumulators, the upper 64 words are the solve unit's scratch. At two lanes, lane 0 takes the even entries and
 lane 1 the odd ones, and each lane updates its bank once every two cycles.
 
-Scaling. A product of two corner-valued terms is at most 2 x 2^30 = 2^31. Rounded down by 13 bits it is at most
-2^18, and 4 passes of 1,022 vectors sum to 4,088 x 2^18, just under 2^30. The accumulators therefore do not saturate
-at full scale, and the 13 bits dropped per product are below the resolution that the solve's 24-bit significand keeps
-of an accumulator that uses its range.
+Scaling. A product of two corner-valued terms is at most 2 x 2^30 = 2^31 in magnitude. Rounded down by 13 bits it is
+at most 2^18, and 4 passes of 1,022 vectors sum to at most 4,088 x 2^18, just under 2^30. An accumulator therefore
+never leaves its 32 bits, whatever the input, and needs no saturation. The plan's clamp and sticky flag would be logic
+that no input can reach, so they are left out and STATUS bit 11 is reserved. The 13 bits dropped per product lie below
+the resolution that the solve's 24-bit significand keeps of an accumulator that uses its range.
 
 Floating-point format
 ~~~~~~~~~~~~~~~~~~~~~
@@ -399,26 +404,30 @@ Transmit latency
      - Work
    * - 1
      - input register (valid gating, zero forcing)
-   * - 2 to 3
-     - squares and index
+   * - 2
+     - squares
+   * - 3
+     - index
    * - 4
      - table address and page
    * - 5
      - table read (macro output register)
    * - 6
      - gain transport
-   * - 7 to 8
-     - complex multiply
+   * - 7
+     - partial products: each sample split into a signed high byte and an unsigned low byte
+   * - 8
+     - five-term sums of the high and the low halves
    * - 9
-     - five-term sum
+     - halves joined and rounded
    * - 10
-     - round and saturate
+     - saturation
    * - 11
      - output register
 
 The latency from the ``tx_in`` port to the ``tx_out`` port is 11 core cycles, constant, one under the limit of 12.
-Pipelining cannot absorb the west-to-east span, so the five gain tables sit along it. The exact stage split is the
-RTL's, and the testbench measures the latency (``FIGURE tx_latency_cycles``).
+Pipelining cannot absorb the west-to-east span, so the five gain tables sit along it. The second half of each multiply is
+merged into the five-term sum, which gives rounding and saturation a stage each. The testbench measures the latency (``FIGURE tx_latency_cycles``).
 
 Floorplan
 ---------

@@ -412,10 +412,13 @@ def entry_products(vector):
 
 
 def accumulate(vectors, acc=None):
-    """One pass over an even number of vectors; returns (104 entries, saturated)."""
+    """One pass over an even number of vectors; returns (104 entries, overflowed).
+
+    The accumulators add in 32 bits and wrap, as the hardware does. From zero, four passes stay below 2^30, so
+    overflowed is set only for accumulators preloaded near the limit."""
     assert len(vectors) % 2 == 0
     acc = [(0, 0)] * N_ENTRIES if acc is None else list(acc)
-    saturated = False
+    overflowed = False
     for v in range(0, len(vectors), 2):
         first = entry_products(vectors[v])
         second = entry_products(vectors[v + 1])
@@ -423,9 +426,9 @@ def accumulate(vectors, acc=None):
             real = acc[e][0] + first[e][0] + second[e][0]
             imag = acc[e][1] + first[e][1] + second[e][1]
             if sat32(real) != real or sat32(imag) != imag:
-                saturated = True
-            acc[e] = (sat32(real), sat32(imag))
-    return acc, saturated
+                overflowed = True
+            acc[e] = (signed(real, 32), signed(imag, 32))
+    return acc, overflowed
 
 
 def gram_banks(acc):
@@ -569,7 +572,7 @@ class AdaptResult:
 
     @property
     def status_bits(self):
-        return {"done": STATUS_DONE, "saturated": STATUS_SATURATED, "solve_fail": STATUS_SOLVE_FAIL}[self.status]
+        return {"done": STATUS_DONE, "solve_fail": STATUS_SOLVE_FAIL}[self.status]
 
 
 def adapt(tx_captures, obs_captures, config=None):
@@ -579,9 +582,9 @@ def adapt(tx_captures, obs_captures, config=None):
     acc = None
     for passes, (tx_capture, obs_capture) in enumerate(zip(tx_captures, obs_captures), 1):
         vectors = basis_vectors(tx_capture, obs_capture, config.obs_gain, config.shift3, config.shift5)
-        acc, saturated = accumulate(vectors, acc)
-        if saturated:
-            return AdaptResult("saturated", passes, acc)
+        acc, overflowed = accumulate(vectors, acc)
+        if overflowed:
+            raise OverflowError("an accumulator left 32 bits, which the product rounding rules out")
 
     try:
         c = solve(acc, config.lambda_)

@@ -210,17 +210,18 @@ def test_accumulate_sums():
     assert len(dpd.gram_banks(acc)[0]) == 52
 
 
-def test_accumulate_saturation():
+def test_accumulate_bound():
     corner = (-32768, -32768)
     vector = ([corner] * 13, corner)
-    acc = [(2**31 - 2**18, -2**31 + 5)] * dpd.N_ENTRIES
-    result, saturated = dpd.accumulate([vector, vector], acc)
-    assert saturated
-    assert result[0] == (2**31 - 1, -2**31 + 5)
+    result, overflowed = dpd.accumulate([vector] * 2044)
+    assert not overflowed
+    assert result[0] == (2044 * (2**31 >> 13), 0)
+    assert result[0][0] < 2**30
 
-    result, saturated = dpd.accumulate([vector, vector])
-    assert not saturated
-    assert result[0] == (2 * (2**31 >> 13), 0)
+    acc = [(2**31 - 2**18, -2**31 + 5)] * dpd.N_ENTRIES
+    result, overflowed = dpd.accumulate([vector, vector], acc)
+    assert overflowed
+    assert result[0] == (-2**31 + 2**18, -2**31 + 5)
 
 
 # solve and fill

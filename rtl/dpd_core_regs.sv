@@ -44,7 +44,6 @@ module dpd_core_regs #(
   input  logic        evt_done,
   input  logic        evt_capture_abort,
   input  logic        evt_solve_fail,
-  input  logic        evt_saturated,
   input  logic        evt_obs_lost,
   input  logic        evt_swapped,
   input  logic        evt_drop
@@ -357,7 +356,7 @@ module dpd_core_regs #(
   logic [5:0] sticky_set;
   logic [5:0] sticky_clear;
 
-  assign sticky_set   = {evt_swapped, evt_obs_lost, evt_saturated, evt_solve_fail, evt_capture_abort || start_lost, evt_done};
+  assign sticky_set   = {evt_swapped, evt_obs_lost, 1'b0, evt_solve_fail, evt_capture_abort || start_lost, evt_done};
   assign sticky_clear = register_write && req_addr == ADDR_STATUS ? written[13:8] : 6'd0;
 
   always_ff @(posedge clk) begin

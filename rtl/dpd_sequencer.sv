@@ -22,7 +22,6 @@ module dpd_sequencer (
   output logic       acc_start,
   output logic       acc_first,
   input  logic       acc_done,
-  input  logic       acc_saturated,
   output logic       solve_start,
   input  logic       solve_done,
   input  logic       solve_fail,
@@ -38,7 +37,6 @@ module dpd_sequencer (
   output logic       evt_done,
   output logic       evt_capture_abort,
   output logic       evt_solve_fail,
-  output logic       evt_saturated,
   output logic       evt_obs_lost,
   output logic       evt_swapped,
   output logic       evt_drop
@@ -152,7 +150,6 @@ module dpd_sequencer (
   logic        start_solve;
   logic        start_fill;
   logic        finish;
-  logic        saturated;
   logic        failed;
 
   always_comb begin
@@ -170,7 +167,6 @@ module dpd_sequencer (
     start_solve           = 1'b0;
     start_fill            = 1'b0;
     finish                = 1'b0;
-    saturated             = 1'b0;
     failed                = 1'b0;
 
     case (phase)
@@ -208,9 +204,7 @@ module dpd_sequencer (
       PHASE_ACCUMULATE: begin
         if (acc_done) begin
           acc_first_next = 1'b0;
-          if (acc_saturated) begin
-            saturated = 1'b1;
-          end else if (passes_left != 2'd0) begin
+          if (passes_left != 2'd0) begin
             passes_left_next = passes_left - 2'd1;
             begin_capture    = start_ok;
             abort            = !start_ok;
@@ -258,7 +252,7 @@ module dpd_sequencer (
     if (start_solve) begin
       phase_next = PHASE_SOLVE;
     end
-    if (abort || finish || saturated || failed) begin
+    if (abort || finish || failed) begin
       phase_next = PHASE_IDLE;
     end
   end
@@ -281,7 +275,6 @@ module dpd_sequencer (
       evt_done          <= 1'b0;
       evt_capture_abort <= 1'b0;
       evt_solve_fail    <= 1'b0;
-      evt_saturated     <= 1'b0;
       evt_obs_lost      <= 1'b0;
     end else begin
       phase             <= phase_next;
@@ -300,7 +293,6 @@ module dpd_sequencer (
       evt_done          <= finish;
       evt_capture_abort <= abort;
       evt_solve_fail    <= failed;
-      evt_saturated     <= saturated;
       evt_obs_lost      <= obs_lost || (abort && !obs_running);
     end
   end

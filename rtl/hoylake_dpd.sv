@@ -198,7 +198,6 @@ module hoylake_dpd #(
   logic        evt_done;
   logic        evt_capture_abort;
   logic        evt_solve_fail;
-  logic        evt_saturated;
   logic        evt_obs_lost;
   logic        evt_swapped;
   logic        evt_drop;
@@ -248,7 +247,6 @@ module hoylake_dpd #(
     .evt_done          (evt_done),
     .evt_capture_abort (evt_capture_abort),
     .evt_solve_fail    (evt_solve_fail),
-    .evt_saturated     (evt_saturated),
     .evt_obs_lost      (evt_obs_lost),
     .evt_swapped       (evt_swapped),
     .evt_drop          (evt_drop)
@@ -284,7 +282,6 @@ module hoylake_dpd #(
   logic        acc_start;
   logic        acc_first;
   logic        acc_done;
-  logic        acc_saturated;
   logic        solve_start;
   logic        solve_done;
   logic        solve_fail;
@@ -315,7 +312,6 @@ module hoylake_dpd #(
     .acc_start         (acc_start),
     .acc_first         (acc_first),
     .acc_done          (acc_done),
-    .acc_saturated     (acc_saturated),
     .solve_start       (solve_start),
     .solve_done        (solve_done),
     .solve_fail        (solve_fail),
@@ -331,7 +327,6 @@ module hoylake_dpd #(
     .evt_done          (evt_done),
     .evt_capture_abort (evt_capture_abort),
     .evt_solve_fail    (evt_solve_fail),
-    .evt_saturated     (evt_saturated),
     .evt_obs_lost      (evt_obs_lost),
     .evt_swapped       (evt_swapped),
     .evt_drop          (evt_drop)
@@ -419,7 +414,6 @@ module hoylake_dpd #(
     .acc_start        (acc_start),
     .acc_first        (acc_first),
     .acc_done         (acc_done),
-    .acc_saturated    (acc_saturated),
     .solve_active     (seq_phase >= 3'd3),
     .slv_ren          (gram_ren),
     .slv_raddr        (gram_raddr),

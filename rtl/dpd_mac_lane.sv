@@ -1,0 +1,226 @@
+module dpd_mac_lane #(
+  parameter int LANES     = 2,
+  parameter int LANE      = 0,
+  parameter int STAGES    = LANES == 3 ? 6 : 5,
+  parameter int SLOT_BITS = LANES == 1 ? 7 : 6
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   run,
+  input  logic                   vector,
+  input  logic                   last,
+  input  logic [447:0]           values,
+  input  logic [STAGES-1:0]      stage_valid,
+  input  logic [STAGES-1:0]      stage_vector,
+  input  logic [STAGES-2:0]      stage_clear,
+  input  logic [STAGES-1:0][SLOT_BITS-1:0] stage_slot,
+  input  logic [1:0][63:0]       bank_rdata,
+  output logic                   rd_en,
+  output logic                   rd_bank,
+  output logic [5:0]             rd_word,
+  output logic                   wr_en,
+  output logic                   wr_bank,
+  output logic [5:0]             wr_word,
+  output logic [63:0]            wr_data
+);
+
+  // entry share of this lane
+  // at three lanes, lanes 0 and 2 own the first 35 entries of bank 0 and bank 1, and lane 1 takes the rest of both
+  localparam int SLOTS = (104 + LANES - 1) / LANES;
+  localparam bit SPLIT = LANES == 3 && LANE == 1;
+  localparam int FIRST = SPLIT ? 2 * SLOTS : (LANES == 3 && LANE == 2 ? 1 : LANE);
+  localparam int STEP  = LANES == 1 || SPLIT ? 1 : 2;
+  localparam int COUNT = SPLIT ? 104 - 2 * SLOTS : SLOTS;
+  localparam bit FIRST_BANK = FIRST % 2 == 1;
+
+  // the split lane runs one stage late, so its bank ports alternate with those of the other lanes
+  localparam int LAG = SPLIT ? 1 : 0;
+  localparam int REQUEST    = 1 + LAG;
+  localparam int PRODUCT    = 2 + LAG;
+  localparam int ACCUMULATE = 3 + LAG;
+  localparam int WRITE      = 4 + LAG;
+
+  // position of an entry: row i and column j, column 13 for the target
+  function automatic logic [7:0] entry_position(input int entry);
+    int remaining;
+    remaining = entry;
+    for (int row = 0; row < 13; row++) begin
+      if (remaining < 13 - row) begin
+        return {4'(row), 4'(row + remaining)};
+      end
+      remaining = remaining - (13 - row);
+    end
+    return {4'(remaining), 4'd13};
+  endfunction
+
+  function automatic logic [7:0] next_position(input logic [7:0] position);
+    logic [3:0] row;
+    logic [3:0] column;
+    row    = position[7:4];
+    column = position[3:0];
+    if (column == 4'd13) begin
+      return {row + 4'd1, 4'd13};
+    end
+    if (column != 4'd12) begin
+      return {row, column + 4'd1};
+    end
+    if (row != 4'd12) begin
+      return {row + 4'd1, row + 4'd1};
+    end
+    return {4'd0, 4'd13};
+  endfunction
+
+  function automatic logic [6:0] entry_of(input logic [SLOT_BITS-1:0] slot);
+    if (STEP == 1) begin
+      return 7'(FIRST) + 7'(slot);
+    end
+    return 7'(FIRST) + {slot[5:0], 1'b0};
+  endfunction
+
+  function automatic logic bank_of(input logic slot_lsb);
+    if (STEP == 1) begin
+      return slot_lsb ^ FIRST_BANK;
+    end
+    return FIRST_BANK;
+  endfunction
+
+  function automatic logic slot_used(input logic [SLOT_BITS-1:0] slot);
+    if (SPLIT) begin
+      return slot < SLOT_BITS'(COUNT);
+    end
+    return 1'b1;
+  endfunction
+
+  localparam logic [7:0] FIRST_POSITION = entry_position(FIRST);
+
+  // entry walk, restarted after the last cycle of each vector pair
+  logic [7:0] position;
+  logic [7:0] position_after;
+
+  assign position_after = STEP == 1 ? next_position(position) : next_position(next_position(position));
+
+  always_ff @(posedge clk) begin
+    if (rst || (run && last)) begin
+      position <= FIRST_POSITION;
+    end else if (run && vector) begin
+      position <= position_after;
+    end
+  end
+
+  // operand selection
+  logic [15:0][31:0] value_table;
+  logic [31:0]       op_a;
+  logic [31:0]       op_b;
+
+  assign value_table = {64'd0, values};
+
+  always_ff @(posedge clk) begin
+    op_a <= value_table[position[7:4]];
+    op_b <= value_table[position[3:0]];
+  end
+
+  logic [31:0] issue_a;
+  logic [31:0] issue_b;
+
+  if (SPLIT) begin : g_lag
+    always_ff @(posedge clk) begin
+      issue_a <= op_a;
+      issue_b <= op_b;
+    end
+  end else begin : g_direct
+    assign issue_a = op_a;
+    assign issue_b = op_b;
+  end
+
+  // the accumulator is read once, with the second vector of the pair
+  logic [6:0] request_entry;
+
+  assign request_entry = entry_of(stage_slot[REQUEST]);
+  assign rd_en         = stage_valid[REQUEST] && stage_vector[REQUEST] && !stage_clear[REQUEST] && slot_used(stage_slot[REQUEST]);
+  assign rd_bank       = request_entry[0];
+  assign rd_word       = request_entry[6:1];
+
+  // products conj(a) * b, each split into partial products by the low and high byte of b
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [8:0]  b_re_low;
+  logic signed [7:0]  b_re_high;
+  logic signed [8:0]  b_im_low;
+  logic signed [7:0]  b_im_high;
+  logic signed [23:0] rr_low;
+  logic signed [23:0] rr_high;
+  logic signed [23:0] ii_low;
+  logic signed [23:0] ii_high;
+  logic signed [23:0] ri_low;
+  logic signed [23:0] ri_high;
+  logic signed [23:0] ir_low;
+  logic signed [23:0] ir_high;
+
+  assign a_re      = issue_a[15:0];
+  assign a_im      = issue_a[31:16];
+  assign b_re_low  = {1'b0, issue_b[7:0]};
+  assign b_re_high = issue_b[15:8];
+  assign b_im_low  = {1'b0, issue_b[23:16]};
+  assign b_im_high = issue_b[31:24];
+
+  always_ff @(posedge clk) begin
+    rr_low  <= a_re * b_re_low;
+    rr_high <= a_re * b_re_high;
+    ii_low  <= a_im * b_im_low;
+    ii_high <= a_im * b_im_high;
+    ri_low  <= a_re * b_im_low;
+    ri_high <= a_re * b_im_high;
+    ir_low  <= a_im * b_re_low;
+    ir_high <= a_im * b_re_high;
+  end
+
+  // scaled products, summed over the pair
+  // the held value of the first vector joins the same sum, so one carry chain serves the floor and the pair
+  logic signed [32:0] full_re;
+  logic signed [32:0] full_im;
+  logic signed [33:0] total_re;
+  logic signed [33:0] total_im;
+  logic signed [19:0] held_re;
+  logic signed [19:0] held_im;
+  logic signed [20:0] pair_re;
+  logic signed [20:0] pair_im;
+
+  assign full_re  = 33'(rr_low) + (33'(rr_high) <<< 8) + 33'(ii_low) + (33'(ii_high) <<< 8);
+  assign full_im  = 33'(ri_low) + (33'(ri_high) <<< 8) - 33'(ir_low) - (33'(ir_high) <<< 8);
+  assign total_re = 34'(full_re) + (34'(held_re) <<< 13);
+  assign total_im = 34'(full_im) + (34'(held_im) <<< 13);
+
+  always_ff @(posedge clk) begin
+    if (!stage_vector[PRODUCT]) begin
+      held_re <= 20'(full_re >>> 13);
+      held_im <= 20'(full_im >>> 13);
+    end
+    pair_re <= 21'(total_re >>> 13);
+    pair_im <= 21'(total_im >>> 13);
+  end
+
+  // accumulate
+  // Each pair adds at most 2^19 and a sequence makes at most 2,044 updates, so an accumulator stays below 2^30 and
+  // needs no saturation.
+  logic        accumulate_bank;
+  logic [63:0] base;
+  logic [31:0] sum_re;
+  logic [31:0] sum_im;
+
+  assign accumulate_bank  = bank_of(stage_slot[ACCUMULATE][0]);
+  assign base             = stage_clear[ACCUMULATE] ? 64'd0 : bank_rdata[accumulate_bank];
+  assign sum_re           = base[31:0] + 32'(signed'(pair_re));
+  assign sum_im           = base[63:32] + 32'(signed'(pair_im));
+
+  always_ff @(posedge clk) begin
+    wr_data <= {sum_im[31:0], sum_re[31:0]};
+  end
+
+  logic [6:0] write_entry;
+
+  assign write_entry = entry_of(stage_slot[WRITE]);
+  assign wr_en       = stage_valid[WRITE] && stage_vector[WRITE] && slot_used(stage_slot[WRITE]);
+  assign wr_bank     = write_entry[0];
+  assign wr_word     = write_entry[6:1];
+
+endmodule
