@@ -71,9 +71,10 @@ module dpd_gram #(
     lane_rdata <= bank_rdata;
   end
 
+  // no bank port is asked twice in one cycle; an unknown reset before the first edge also disables the check
   for (genvar b = 0; b < 2; b++) begin : g_port_check
-    assert property (@(posedge clk) disable iff (rst) (read_hit[b] & (read_hit[b] - 1'b1)) == '0);
-    assert property (@(posedge clk) disable iff (rst) (write_hit[b] & (write_hit[b] - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (read_hit[b] & (read_hit[b] - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (write_hit[b] & (write_hit[b] - 1'b1)) == '0);
   end
 
 endmodule
