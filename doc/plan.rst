@@ -119,7 +119,9 @@ Units
 
 Wrappers hold every macro (``dpd_rf_128x64``, ``dpd_ram_256x128``, ``dpd_ram_64x256``), the clock gates
 (``dpd_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and the synchronizers (``dpd_sync``).
-``LANES`` is 2. The capability register reports it.
+``LANES``, the number of multiply-accumulate lanes, sets the block's size. One to three are accepted, and the value
+that comes nearest 52,000 placed instances is built. At the first placement two lanes gave 55,449 instances and one
+lane 51,025, so ``LANES`` is 1 (run record *Lane count*). The capability register reports it.
 
 Actuator
 --------
@@ -208,13 +210,13 @@ Adaptation
 
    * - Step
      - Work
-     - Time at two lanes
+     - Time at one lane
    * - Capture
      - 1,024 actuator output samples, and 1,024 observation samples from OBS_DELAY samples later
      - 1,024 cycles plus OBS_DELAY
    * - Accumulate
      - vectors n = 2 to 1,023, 104 entries each
-     - 1,022 x 52 = 53,144 cycles (43.2 us)
+     - 1,022 x 104 cycles plus the start, 106,379 cycles (86.6 us)
    * - Repeat
      - capture and accumulate again, up to ACCUM_COUNT passes (1 to 4)
      -
@@ -310,8 +312,10 @@ and rounded down by 13 bits. A lane holds an entry through two consecutive vecto
 The first pass after START starts from zero.
 
 Entry e lives in Gram bank e mod 2 at word e div 2, with the real part in bits 31:0. The lower 64 words of each bank
-hold the accumulators, the upper 64 words are the solve unit's scratch. At two lanes, lane 0 takes the even entries and
-lane 1 the odd ones, and each lane updates its bank once every two cycles.
+hold the accumulators, the upper 64 words are the solve unit's scratch. One lane takes every entry in turn. At two lanes
+lane 0 takes the even entries and lane 1 the odd ones, and each lane updates its bank once every two cycles. At three
+lanes lane 1 runs one cycle behind lanes 0 and 2, lane 0 takes 35 entries of bank 0, lane 2 35 of bank 1, and lane 1
+the rest of both, so no bank port is asked twice in one cycle. A vector takes ceil(104 / LANES) cycles.
 
 Scaling. A product of two corner-valued terms is at most 2 x 2^30 = 2^31 in magnitude. Rounded down by 13 bits it is
 at most 2^18, and 4 passes of 1,022 vectors sum to at most 4,088 x 2^18, just under 2^30. An accumulator therefore

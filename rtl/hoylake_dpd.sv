@@ -1,5 +1,5 @@
 module hoylake_dpd #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_fabric,

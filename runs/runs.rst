@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, on clk_core unless noted. Hold before the clock tree is with ideal clocks. Overflow is global-route
+overflow; DRC is the router's violation count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - p1
+     - LANES 2, 48,191 cells
+     - placement
+     - +24.4
+     - 0
+     - -9.6 (ideal)
+     - 0 (trial route)
+     -
+     - 55,449
+     - 7,389
+     - 56.4%
+   * - p2
+     - LANES 1, 44,192 cells
+     - placement
+     - +29.8
+     - 0
+     - -7.3 (ideal)
+     -
+     -
+     - 51,025
+     - 6,775
+     - 56.5%
+
+Records
+-------
+
+- *Lane count* (``lanes.rst``): runs p1 and p2, which set ``LANES`` to 1.
