@@ -18,3 +18,7 @@ XPROP_SIM_RUN = tools/xprop_sim.sh
 
 # equivalence of a placed database with the RTL: work folder, database, sources
 EQUIV_RUN = tools/eqcheck/run.sh
+
+# netlist simulations: work folder, then a database or netlist
+SCAN_SIM_RUN = tools/scan_sim.sh
+XPROP_SIM_RUN = tools/xprop_sim.sh
