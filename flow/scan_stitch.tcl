@@ -122,6 +122,7 @@ proc port_net {name} {
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 proc add_buffer {name input output x y} {
   global buffer_master
   set inst [odb::dbInst_create [ord::get_db_block] $buffer_master $name]
@@ -148,31 +149,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
     set last_x $x
     set last_y $y
-  }
-
-  # the last QN takes the place of the tie in front of the output buffer
-  set out_net [port_net "scan_out\[$chain\]"]
-  set driver [$out_net getFirstOutput]
-  set buffer_input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
-  if {$buffer_input ne "NULL"} {
-    set tie_net [$buffer_input getNet]
-    $buffer_input connect $previous
-  } else {
-    set tie_net "NULL"
-    if {[llength [$out_net getBTerms]] > 1} {
-      set out_net [odb::dbNet_create $block "scan_out_$chain"]
-      [$block findBTerm "scan_out\[$chain\]"] connect $out_net
-    } elseif {$driver ne "NULL"} {
-      $driver disconnect
-      odb::dbInst_destroy [$driver getInst]
-    }
-    add_buffer "scan_out_buffer_$chain" $previous $out_net {*}[[lindex $entries end 0] getLocation]
-  }
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
-    foreach iterm [$tie_net getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $tie_net
   }
 
   # scan enable tree, one buffer a chain and one under it for every 24 flops
@@ -207,6 +183,41 @@ for {set chain 0} {$chain < 16} {incr chain} {
     [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]]
   set_dont_touch [$buffer getName]
   incr se_buffers
+
+  # The chain's last QN, gated by scan_en, takes the place of the tie in front of the output buffer. The gate keeps
+  # scan_out at 0 in functional mode, because the last flop of a chain may hold an unknown value after reset.
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $chain_net
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[[lindex $entries end 0] getLocation]
+  $gate setPlacementStatus PLACED
+  set previous $gated
+
+  set out_net [port_net "scan_out\[$chain\]"]
+  set driver [$out_net getFirstOutput]
+  set buffer_input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
+  if {$buffer_input ne "NULL"} {
+    set tie_net [$buffer_input getNet]
+    $buffer_input connect $previous
+  } else {
+    set tie_net "NULL"
+    if {[llength [$out_net getBTerms]] > 1} {
+      set out_net [odb::dbNet_create $block "scan_out_$chain"]
+      [$block findBTerm "scan_out\[$chain\]"] connect $out_net
+    } elseif {$driver ne "NULL"} {
+      $driver disconnect
+      odb::dbInst_destroy [$driver getInst]
+    }
+    add_buffer "scan_out_buffer_$chain" $previous $out_net {*}[[lindex $entries end 0] getLocation]
+  }
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
 
   set last [lindex $entries end 0]
   puts [format "scan: chain %2d, %4d flops in %-10s %6.0f um from flop to flop, ends at %s" $chain \

@@ -67,11 +67,31 @@ def trace(chain, instances, aliases, drivers):
         elif re.match(r"(CK)?INV", cell) and pin == "Y":
             inversions += 1
             net = connections.get("A", "")
+        elif re.match(r"AND2", cell) and pin == "Y" and reaches(connections.get("B", ""), "scan_en", instances, aliases,
+                                                                 drivers):
+            net = connections.get("A", "")
         else:
             raise SystemExit("chains: chain %d is broken, net %s is driven by %s (%s) pin %s"
                              % (chain, net, name, cell, pin))
     flops.reverse()
     return flops, inversions
+
+
+def reaches(net, port, instances, aliases, drivers):
+    """True if net is driven from the port through buffers only."""
+    for _ in range(64):
+        while net in aliases:
+            net = aliases[net]
+        if net == port:
+            return True
+        if net not in drivers:
+            return False
+        name, pin = drivers[net]
+        cell, connections = instances[name]
+        if not (re.match(r"BUF", cell) and pin == "Y"):
+            return False
+        net = connections.get("A", "")
+    return False
 
 
 def escaped(name):
