@@ -42,6 +42,18 @@ overflow; DRC is the router's violation count.
      - 6,775
      - 56.5%
 
+   * - p3
+     - LANES 1, 44,192 cells, scan outputs gated
+     - placement
+     - +23.9
+     - 0
+     -
+     -
+     -
+     - 50,981
+     - 6,772
+     - 56.5%
+
 Records
 -------
 

@@ -1,0 +1,134 @@
+hoylake_dpd design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second
+review of the plan added cases S1 to S6. Each row gives the failing case, its severity, the fix taken into the
+specification, and the testbench run (``+test=NAME``) or run record that covers it. The cases were checked with numbers
+against the plan; none was found by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - 32-bit accumulators of raw products: a full-range signal saturates G[0][0] within about 13 vectors of the
+       first capture.
+     - Each product is rounded down by 13 bits before accumulation, so 4 x 1,022 corner products stay within 2^30.
+       With that bound no input can saturate an accumulator, so the plan's clamp and flag are left out (a run that
+       forces saturation cannot be written, because no input reaches it).
+     - ``fullscale`` (corner-valued stream, four passes, exact match); model self-test of the bound
+   * - R2
+     - serious
+     - Regions whose gate is closed during reset never see the synchronous reset: stale samples leave after uplink.
+     - Every gate is held open while the core reset is asserted.
+     - ``uplink`` (core reset with uplink high); four-state simulation after reset
+   * - R3
+     - serious
+     - START during solve clears the Gram words that the solve reads.
+     - START is refused (SLVERR) whenever the sequencer is not idle.
+     - ``conflicts``
+   * - R4
+     - serious
+     - A capture across an uplink slot or an observation reset is accumulated and swapped onto the air.
+     - Start and abort conditions on transmit valid, uplink, observation valid and OBS_LOST.
+     - ``uplink``, ``resets``
+   * - R5
+     - moderate
+     - The lag branches read their tables with the page of an older sample, so outputs after a swap mix pages.
+     - All five tables are read at one edge with one page bit, the lag tables through the delayed indices.
+     - ``tables``, ``workload``
+   * - R6
+     - moderate
+     - At three lanes, three reads in one cycle on two banks.
+     - Lane 1 runs a cycle behind at three lanes; even and odd entries at two.
+     - assertion in ``dpd_gram`` (no bank port asked twice in a cycle), every run
+   * - R7
+     - moderate
+     - A short core reset releases the FIFO read side before the zeroed write pointer arrives, and stale words are
+       captured.
+     - Reset handshake between the FIFO sides.
+     - ``resets``
+   * - R8
+     - moderate
+     - Gates opened only by their own phase: the basis generator, the solve and host table writes see a stopped clock.
+     - Each gate enable is the OR of its phase and the phases of its macros' users; the solve gate opens for host
+       table writes.
+     - ``workload``, ``tables``
+   * - R9
+     - moderate
+     - A host table write answered OKAY meets the fill's first write; a fill right after a swap writes the page in use.
+     - Arbitration at the table write port, response after the core decides; fill no sooner than 3 cycles after a
+       swap.
+     - ``conflicts``
+   * - R10
+     - moderate
+     - A valid sample sent while the actuator gate closes is frozen and leaves later; invalid-cycle data enters the lags.
+     - Uplink registered always-on, samples dropped and counted through a 4-cycle window, invalid data zeroed.
+     - ``uplink``
+   * - R11
+     - minor
+     - The first two vectors need samples before the capture.
+     - Vectors n = 2 to 1,023 only, 1,022 per capture.
+     - ``workload`` (exact Gram-based result)
+   * - R12
+     - minor
+     - Polynomial gains at the outer bins overflow Q2.10 and wrap.
+     - The fill saturates each gain.
+     - ``saturate``
+   * - R13
+     - minor
+     - A core flop on an AXI port has 813.8 ps against a 900 ps budget.
+     - Every AXI output and ``irq`` is a fabric flop.
+     - func-mode port timing in sign-off
+   * - R14
+     - minor
+     - Basis buffer slots narrower than the macro.
+     - Slots derived from the macro size by the floorplan script.
+     - floorplan check in CI
+   * - R15
+     - minor
+     - Outline sized from instances, not from the synthesized area.
+     - Outline from the synthesized area at 54%; LANES set from the first placed count.
+     - runs table, first synthesis and placement records
+   * - S1
+     - serious
+     - The FIFO read side pops as soon as a word shows, so its latency can change by one sample between captures when
+       the clock phase drifts, and two alignments are summed into one solve.
+     - Pop on a fixed cadence from half full; a slip raises OBS_LOST and realigns. Latency is then constant while the
+       FIFO runs.
+     - ``obs_drift``
+   * - S2
+     - moderate
+     - A swap during an uplink slot is lost or holds the AXI response for the rest of the slot, because the page
+       copies sit in the stopped actuator region.
+     - The page register is always-on, the swap completes at the next cycle, and the actuator clock runs four cycles
+       so that its page copies settle.
+     - ``uplink``
+   * - S3
+     - serious
+     - A reset of the core or the fabric alone during an accepted access hangs the master or pairs an old answer with
+       a new read.
+     - Core reset answers the accepted access with SLVERR; after a fabric reset the slave waits until the core has
+       finished the old request, whose answer is discarded.
+     - ``resets``
+   * - S4
+     - serious
+     - A two-phase FIFO reset handshake never completes after a reset of one domain alone.
+     - Four-phase request and acknowledge.
+     - ``resets``
+   * - S5
+     - serious
+     - START with the observation stream invalid stores unpaired samples or waits forever.
+     - A capture starts only with valid observation data and aborts if it is invalid at any point of its window.
+     - ``conflicts``
+   * - S6
+     - moderate
+     - A host swap and AUTO_SWAP at the end of one fill cancel each other.
+     - All swaps pending at the end of a fill merge into one.
+     - ``conflicts``
