@@ -301,7 +301,7 @@ if {$rank_in ne $rank_out} {
 result pins [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] "; "] : "transmit west and east in one order, observation south, control and scan north"}]
 
-# scan chains, traced from each scan_in port through buffers and inverters to scan_out
+# scan chains, traced from each scan_in port through buffers, inverters and the output gate to scan_out
 proc loads_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -309,7 +309,12 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    set through [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    # the gate in front of each scan output passes its A input while scan_en is high
+    if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set through 1
+    }
+    if {$through && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
     } else {
       lappend found [list pin $iterm]
