@@ -1,0 +1,199 @@
+Clock trunk
+===========
+
+The core clock enters at the ``clk_core`` pin in the centre of the north edge and runs down a trunk of five placed
+buffers to a root point in the accumulate channel, between the two basis buffers. There the last trunk buffer drives the
+four regional clock gates and the head of the always-on branch. Below each gate and below the always-on head a leaf
+tree reaches the registers and macros of its region, and the regions are then balanced to each other by delay buffers
+at their heads. The fabric clock has a trunk of its own beside the core trunk, so that the crossing registers of both
+clocks see the same cells and wires at every corner. The observation clock runs along the north edge and down into the
+channel between the capture RAMs.
+
+The clock tree stage (``flow/cts.tcl``) builds all of this from the placed design. It finds every object by query, so
+the coordinates below follow the floorplan. Coordinates are in microns from the core's south-west corner, at the cell
+centre.
+
+Core trunk and root
+-------------------
+
+The root point lies midway between the east edge of ``u_basis0`` and the west edge of ``u_basis1``, at half the core's
+height. The trunk buffers are BUFx16f in LVT, placed on a straight line from just inside the north edge to the root, at
+most 16 um apart. Each stage adds about 23 ps at the slow corner, so five stages and the port reach the gates' clock
+pins at about 122 ps, in the middle of the specification's window of 100 to 150 ps.
+
+The gates are ICGx4 in SLVT, each 3 um off the root towards its region: the actuator gate north, capture east,
+accumulate south and solve west. Each gate's enable flop (``gate_en_*`` of the sequencer) and the inverter behind its
+QN output are placed beside the gate, so the enable path is a short wire. Timing repair may move the flop a few microns
+to shorten its own input logic.
+
+The always-on head is a BUFx12 at the root. It stands in for a gate's delay, so that the always-on leaves start level
+with the gated ones.
+
+Leaf trees and balancing
+------------------------
+
+The tree builder builds one tree under each gate, one under the always-on head, and one each under the fabric and
+observation heads, and nothing above them. It uses SLVT buffers (BUFx4 to BUFx16f) with a skew limit of 30 ps inside
+each tree. Macro clock pins are sinks of the tree of their region, like the registers.
+
+The trees differ in size. The accumulate tree spans the whole south half, while the capture tree holds 341 sinks. After
+the trees are built, the stage compares the mean latency of each region with that of the latest one and puts one BUFx4
+(LVT, about 25 ps) after the head of each region that is more than half a buffer early, until none is. The region means
+then differ by at most about one delay buffer.
+
+A gate's enable launches from an always-on leaf at about 285 ps and is captured at the gate's clock pin at about
+122 ps, so the enable path loses about 165 ps of the 813.8 ps period.
+
+Fabric and observation clocks
+-----------------------------
+
+The fabric trunk starts at the ``clk_fabric`` pin and runs 2 um west of the core trunk, with the same cells and spacing,
+to a BUFx12 head beside the root. Its leaf tree climbs back to the register interface in the north centre. Delay buffers
+after the head bring the fabric tree's mean latency up to that of the core crossing registers, which are the core
+registers at either end of a path between ``clk_fabric`` and ``clk_core``.
+
+The observation trunk runs east from the ``clk_obs`` pin along the north edge to the channel between the capture RAMs,
+and south to a point above them. The last trunk buffer is the head of the leaf tree that reaches the write side of the
+observation FIFO.
+
+Wiring
+------
+
+Every clock net above the leaf trees (the port nets, the trunks, the gate outputs and the delay buffers) has a
+non-default rule of twice the width and twice the spacing. The upper levels of the leaf trees take the tree builder's
+own rule. The trunks are meant for M5 and M6, and the stage estimates every clock wire with the resistance and
+capacitance of M5.
+
+The tree cells are set don't-touch once the regions are balanced, so that timing repair keeps them. The trunk
+buffers, the heads and the gates are fixed in place.
+
+Placed cells
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - x (um)
+     - y (um)
+   * - ``clock_core_trunk_0``
+     - BUFx16f_ASAP7_75t_L
+     - 114.70
+     - 112.45
+   * - ``clock_core_trunk_1``
+     - BUFx16f_ASAP7_75t_L
+     - 113.45
+     - 98.95
+   * - ``clock_core_trunk_2``
+     - BUFx16f_ASAP7_75t_L
+     - 112.16
+     - 85.45
+   * - ``clock_core_trunk_3``
+     - BUFx16f_ASAP7_75t_L
+     - 110.92
+     - 72.23
+   * - ``clock_core_trunk_4`` (root)
+     - BUFx16f_ASAP7_75t_L
+     - 109.35
+     - 58.72
+   * - ``u_cg_act.u_icg``
+     - ICGx4_ASAP7_75t_SL
+     - 109.59
+     - 60.08
+   * - ``u_cg_cap.u_icg``
+     - ICGx4_ASAP7_75t_SL
+     - 112.67
+     - 57.11
+   * - ``u_cg_acc.u_icg``
+     - ICGx4_ASAP7_75t_SL
+     - 109.70
+     - 54.41
+   * - ``u_cg_slv.u_icg``
+     - ICGx4_ASAP7_75t_SL
+     - 106.73
+     - 57.11
+   * - ``clock_core_always_on``
+     - BUFx12_ASAP7_75t_L
+     - 112.54
+     - 59.81
+   * - ``clock_fabric_trunk_0`` to ``_4``
+     - BUFx16f_ASAP7_75t_L
+     - 112.32 to 107.62
+     - 112.45 to 58.72
+   * - ``clock_fabric_head``
+     - BUFx12_ASAP7_75t_L
+     - 106.54
+     - 59.53
+   * - ``clock_obs_trunk_0`` to ``_6``
+     - BUFx16f_ASAP7_75t_L
+     - 115.88 to 198.23
+     - 112.45
+   * - ``clock_obs_trunk_7``, ``_8``
+     - BUFx16f_ASAP7_75t_L
+     - 198.13, 198.23
+     - 99.23, 86.00
+
+The enable flops lie 3 to 7 um west of their gates. The delay buffers that balancing added stand beside the heads:
+one after the capture gate, one after the always-on head and three after the fabric head.
+
+Measured latencies
+------------------
+
+Measured in run c1, the clock tree stage on the placement of run p3, by the clock report (``scripts/clock_report.tcl``)
+on its database. The figures are late arrivals at the slow corner with the 5% derate, on wires estimated from the
+placement. The macros have typical timing only, so the figures at their clock pins are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gate clock pin (ps)
+     - Sinks
+     - Leaf latency (ps)
+   * - actuator
+     - 122.3
+     - 1,498
+     - 251.9 to 270.7
+   * - capture
+     - 122.6
+     - 341
+     - 284.4 to 288.6
+   * - accumulate
+     - 122.5
+     - 3,167
+     - 266.4 to 283.2
+   * - solve
+     - 122.5
+     - 1,479
+     - 259.3 to 273.0
+   * - always-on
+     -
+     - 334
+     - 282.9 to 288.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Limit
+   * - ``clk_core`` skew across all regions
+     - 36.8 ps
+     - 80 ps
+   * - ``clk_core`` insertion delay
+     - 288.6 ps
+     - 350 ps
+   * - ``clk_fabric`` against ``clk_core`` at the crossing registers
+     - 11.2 ps
+     - 80 ps
+   * - ``clk_fabric`` insertion delay, skew
+     - 294.5 ps, 4.5 ps
+     - 350 ps, 80 ps
+   * - ``clk_obs`` insertion delay, skew
+     - 269.8 ps, 1.6 ps
+     - 350 ps, 80 ps
+
+The actuator region is the earliest because its mean fell just short of half a delay buffer below the latest region.
+The figures will move with the routed wires. Given a SPEF file (``SPEF_FILE``), the clock report reads it in place of
+the estimate.
