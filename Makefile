@@ -5,7 +5,8 @@ THREADS ?= 8
 CONFIG := signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/$(TOP).func.sdc
-FLOW_FILES = $(sort $(wildcard flow/*))
+FLOORPLAN_FILES := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_FILES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
 SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
@@ -14,7 +15,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, to which mutants are added once the bench passes
 BENCH_CHECKS ?= lock,design,bench
 
-.PHONY: synth floorplan place early eqcheck floorplan-check bench ci clean FORCE
+.PHONY: synth floorplan place cts clock-report early eqcheck floorplan-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -42,7 +43,7 @@ LAYOUT_ENV = NETLIST=$(NETLIST) OUT_DIR=$(PNR_DIR) THREADS=$(THREADS) SDC_FUNC=$
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
-$(PNR_DIR)/floorplan.sha256: $(NETLIST) $(SDC_FUNC) $(FLOW_FILES) tools/tools.mk FORCE
+$(PNR_DIR)/floorplan.sha256: $(NETLIST) $(SDC_FUNC) $(FLOORPLAN_FILES) tools/tools.mk FORCE
 	$(record_inputs)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
@@ -50,11 +51,23 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
 
 place: $(PNR_DIR)/2_place.def
 
-$(PNR_DIR)/place.sha256: $(PNR_DIR)/1_floorplan.odb $(SDC_FUNC) $(FLOW_FILES) tools/tools.mk FORCE
+$(PNR_DIR)/place.sha256: $(PNR_DIR)/1_floorplan.odb $(SDC_FUNC) $(PLACE_FILES) tools/tools.mk FORCE
 	$(record_inputs)
 
 $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(PNR_DIR)/place.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(PNR_DIR)/2_place.log flow/place.tcl > /dev/null || { tail -30 $(PNR_DIR)/2_place.log; exit 1; }
+
+# clock tree
+cts: $(PNR_DIR)/3_cts.odb
+
+$(PNR_DIR)/cts.sha256: $(PNR_DIR)/2_place.odb $(SDC_FUNC) flow/setup.tcl flow/cts.tcl tools/tools.mk FORCE
+	$(record_inputs)
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(PNR_DIR)/3_cts.log flow/cts.tcl > /dev/null || { tail -30 $(PNR_DIR)/3_cts.log; exit 1; }
+
+clock-report: $(PNR_DIR)/3_cts.odb
+	ODB_FILE=$(PNR_DIR)/3_cts.odb SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) $(PNR_RUN) scripts/clock_report.tcl
 
 # checks
 early: $(PNR_DIR)/2_place.def

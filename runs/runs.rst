@@ -53,8 +53,20 @@ overflow; DRC is the router's violation count.
      - 50,981
      - 6,772
      - 56.5%
+   * - c1
+     - p3
+     - clock tree
+     - +15.5
+     - 0
+     - +10.0 (FF, two-corner session); +3.9 alone
+     -
+     -
+     - 52,321
+     - 6,913
+     - 57.0%
 
 Records
 -------
 
 - *Lane count* (``lanes.rst``): runs p1 and p2, which set ``LANES`` to 1.
+- *Clock trunk* (``doc/clock_trunk.rst``): run c1, the first tree on the planned trunk.
