@@ -76,6 +76,7 @@ module dpd_core_regs #(
   logic        capture_only;
   logic [1:0]  accum_count;
   logic [5:0]  sticky;
+  logic [5:0]  sticky_set;
   logic [5:0]  irq_enable;
   logic [9:0]  obs_delay;
   logic [31:0] obs_gain;
@@ -113,7 +114,8 @@ module dpd_core_regs #(
   logic [31:0] capture_addr_view;
 
   assign control_view      = {26'd0, accum_count, 1'b0, capture_only, auto_swap, bypass};
-  assign status_view       = {18'd0, sticky, 2'd0, obs_running, seq_phase, active_page, seq_busy};
+  // events of this cycle show at once, so BUSY never reads low before the event that ended the sequence
+  assign status_view       = {18'd0, sticky | sticky_set, 2'd0, obs_running, seq_phase, active_page, seq_busy};
   assign irq_enable_view   = {18'd0, irq_enable, 8'd0};
   assign obs_delay_view    = {22'd0, obs_delay};
   assign shift_view        = {25'd0, shift5, 1'b0, shift3};
@@ -353,7 +355,6 @@ module dpd_core_regs #(
   end
 
   // sticky status, drop count and interrupt
-  logic [5:0] sticky_set;
   logic [5:0] sticky_clear;
 
   assign sticky_set   = {evt_swapped, evt_obs_lost, 1'b0, evt_solve_fail, evt_capture_abort || start_lost, evt_done};
