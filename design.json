@@ -72,7 +72,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=conflicts",
+      "+test=uplink",
+      "+test=fullscale",
+      "+test=solve_fail",
+      "+test=obs_drift",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
