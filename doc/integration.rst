@@ -72,9 +72,43 @@ After reset the actuator is in bypass and both table pages are unwritten. A typi
 SOLVE_FAIL means a pivot was not positive: raise LAMBDA or the signal level. After OBS_LOST, clear it and calibrate
 OBS_DELAY again before the next START.
 
-Hand-off
---------
+Hand-off views
+--------------
 
-The hand-off views are built by ``make``, never committed: the GDS, the abstract LEF, the Liberty timing model at each
-corner, the final netlist with scan inserted, SPEF and the constraints of both modes. The Liberty model and every figure
-that rests on the SRAM macros' typical-only views are estimates.
+``make views`` writes the views from the final routed database into ``build/handoff/``. They are built, never kept in
+the repository. The timing model and the parasitics are written for each of the kit's corners (SS, TT and FF) in a
+session of its own, because a session with several corners loaded gives every model the slow corner's
+clock-to-output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``hoylake_dpd.gds``
+     - layout of the block with the standard cells' layout merged in
+   * - ``hoylake_dpd.lef``
+     - abstract: outline, signal pins on M4 (west and east edges) and M5 (north and south edges), VDD and VSS on the
+       M7 straps, M1 to M7 obstructed
+   * - ``hoylake_dpd.v``
+     - final netlist with scan chains, clock trees and repair buffers, without fillers, taps and supplies
+   * - ``hoylake_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the functional mode at SS, TT and FF
+   * - ``hoylake_dpd_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of every signal net
+   * - ``hoylake_dpd.func.sdc``, ``hoylake_dpd.shift.sdc``
+     - constraints of both modes as the timer reads them, with reference pins resolved for this layout
+
+Each timing model describes the block in functional mode, with ``scan_en`` low, as one cell: setup and hold at each
+input against its clock, clock-to-output at each output, and the insertion delay, minimum period and pulse width of
+each clock port. It is written from the functional constraints without their driving cells, so no arc contains an
+input driver's delay. Setup, hold and the minimum period include the block's 5% on-chip variation (10% on the
+memories), and the minimum period includes the clock uncertainty. Clock-to-output arcs include neither, so the top
+applies its own derate to them. The reset inputs have a setup arc only. Shift mode, power and leakage are not
+modelled.
+
+The memories have only a typical view, which stands in at all three corners, so the minimum period and every figure
+that passes through a memory are estimates. They are empty cells in the GDS, because the kit gives them an abstract
+only. The kit has one set of extraction rules, so the three SPEF files differ only by the corner of the cells around
+them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
+project's own constraint files.
