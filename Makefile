@@ -13,7 +13,7 @@ PNR_DIR := build/pnr
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # sign-off checks on the RTL alone, to which mutants are added once the bench passes
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: synth floorplan place cts clock-report early eqcheck floorplan-check bench ci clean FORCE
 .DELETE_ON_ERROR:

@@ -27,7 +27,8 @@ against the plan; none was found by a run.
      - serious
      - Regions whose gate is closed during reset never see the synchronous reset: stale samples leave after uplink.
      - Every gate is held open while the core reset is asserted.
-     - ``uplink`` (core reset with uplink high); four-state simulation after reset
+     - ``uplink`` (core reset with uplink high, samples in flight and after the clock stops); four-state
+       simulation of the netlist after reset
    * - R3
      - serious
      - START during solve clears the Gram words that the solve reads.
@@ -37,17 +38,18 @@ against the plan; none was found by a run.
      - serious
      - A capture across an uplink slot or an observation reset is accumulated and swapped onto the air.
      - Start and abort conditions on transmit valid, uplink, observation valid and OBS_LOST.
-     - ``uplink``, ``resets``
+     - ``uplink`` (uplink rising in a capture), ``resets`` (observation reset in a capture)
    * - R5
      - moderate
      - The lag branches read their tables with the page of an older sample, so outputs after a swap mix pages.
      - All five tables are read at one edge with one page bit, the lag tables through the delayed indices.
-     - ``tables``, ``workload``
+     - ``workload`` (outputs across the swap, one switch), ``registers`` (page switches mid-stream)
    * - R6
      - moderate
      - At three lanes, three reads in one cycle on two banks.
      - Lane 1 runs a cycle behind at three lanes; even and odd entries at two.
-     - assertion in ``dpd_gram`` (no bank port asked twice in a cycle), every run
+     - assertion in ``dpd_gram`` (no bank port asked twice in a cycle), in every run; unit runs at one, two and
+       three lanes
    * - R7
      - moderate
      - A short core reset releases the FIFO read side before the zeroed write pointer arrives, and stale words are
@@ -59,7 +61,7 @@ against the plan; none was found by a run.
      - Gates opened only by their own phase: the basis generator, the solve and host table writes see a stopped clock.
      - Each gate enable is the OR of its phase and the phases of its macros' users; the solve gate opens for host
        table writes.
-     - ``workload``, ``tables``
+     - ``workload`` (full adaptation with AUTO_SWAP, tables checked by sweep), ``registers`` (host table writes)
    * - R9
      - moderate
      - A host table write answered OKAY meets the fill's first write; a fill right after a swap writes the page in use.
@@ -80,7 +82,7 @@ against the plan; none was found by a run.
      - minor
      - Polynomial gains at the outer bins overflow Q2.10 and wrap.
      - The fill saturates each gain.
-     - ``saturate``
+     - ``conflicts`` (128 gain parts saturated, matching the model), ``fullscale``
    * - R13
      - minor
      - A core flop on an AXI port has 813.8 ps against a 900 ps budget.
@@ -102,7 +104,7 @@ against the plan; none was found by a run.
        the clock phase drifts, and two alignments are summed into one solve.
      - Pop on a fixed cadence from half full; a slip raises OBS_LOST and realigns. Latency is then constant while the
        FIFO runs.
-     - ``obs_drift``
+     - ``obs_drift`` (50 ppm: one pairing over three captures; 1%: OBS_LOST)
    * - S2
      - moderate
      - A swap during an uplink slot is lost or holds the AXI response for the rest of the slot, because the page
@@ -126,7 +128,7 @@ against the plan; none was found by a run.
      - serious
      - START with the observation stream invalid stores unpaired samples or waits forever.
      - A capture starts only with valid observation data and aborts if it is invalid at any point of its window.
-     - ``conflicts``
+     - ``obs_drift`` (START with the observation invalid aborts at once, a later START is accepted)
    * - S6
      - moderate
      - A host swap and AUTO_SWAP at the end of one fill cancel each other.
