@@ -5,6 +5,8 @@ THREADS ?= 8
 CONFIG := signoff/$(TOP).toml
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/$(TOP).func.sdc
+SDC_SHIFT := constraints/$(TOP).shift.sdc
+PYTHON_EXE ?= python3
 FLOORPLAN_FILES := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_FILES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
@@ -12,10 +14,10 @@ SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-# sign-off checks on the RTL alone, to which mutants are added once the bench passes
+# sign-off checks on the RTL alone; coverage joins at RTL freeze
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: synth floorplan place cts clock-report early eqcheck floorplan-check bench ci clean FORCE
+.PHONY: synth floorplan place cts clock-report route final gds views signoff early eqcheck floorplan-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -69,6 +71,61 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
 clock-report: $(PNR_DIR)/3_cts.odb
 	ODB_FILE=$(PNR_DIR)/3_cts.odb SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) $(PNR_RUN) scripts/clock_report.tcl
 
+# routing and the final database
+route: $(PNR_DIR)/4_route.odb
+
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb $(SDC_FUNC) flow/route.tcl tools/tools.mk FORCE
+	$(record_inputs)
+
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(PNR_DIR)/4_route.log flow/route.tcl > /dev/null || { tail -30 $(PNR_DIR)/4_route.log; exit 1; }
+
+final: $(PNR_DIR)/5_final.def
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/4_route.odb $(SDC_FUNC) flow/final.tcl tools/tools.mk FORCE
+	$(record_inputs)
+
+$(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def &: $(PNR_DIR)/final.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(PNR_DIR)/5_final.log flow/final.tcl > /dev/null || { tail -30 $(PNR_DIR)/5_final.log; exit 1; }
+
+gds: $(PNR_DIR)/5_final.gds
+
+$(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(PNR_DIR)/5_final.def $@ > $(PNR_DIR)/5_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/5_final_gds.log; exit 1; }
+
+# hand-off views
+# One session a corner writes that corner's timing model and parasitics, and the slow corner's session also writes
+# the abstract, the netlist and both modes' constraints.
+HANDOFF_DIR := build/handoff
+VIEW_ENV = $(LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(HANDOFF_DIR)
+SLOW_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .func.sdc .shift.sdc _ss.lib _ss.spef)
+CORNER_VIEWS := $(foreach corner,tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+
+views: $(SLOW_VIEWS) $(CORNER_VIEWS) $(HANDOFF_DIR)/$(TOP).gds
+
+$(HANDOFF_DIR)/inputs.sha256: $(PNR_DIR)/5_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl tools/tools.mk FORCE
+	$(record_inputs)
+
+$(SLOW_VIEWS) &: $(HANDOFF_DIR)/inputs.sha256
+	$(VIEW_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/views_ss.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_ss.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(HANDOFF_DIR)/inputs.sha256
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(HANDOFF_DIR)/views_$*.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/5_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target
+signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
+	@status=0; \
+	signoff run $(CONFIG) --out build/signoff/$(TOP) || status=1; \
+	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
+	  $(PNR_RUN) scripts/clock_report.tcl || status=1; \
+	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || status=1; \
+	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || status=1; \
+	exit $$status
+
 # checks
 early: $(PNR_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff-early
@@ -94,4 +151,4 @@ bench:
 ci: model-test bench synth place eqcheck early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/eqcheck build/signoff-early build/signoff-bench build/scantest build/xprop
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/eqcheck build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(HANDOFF_DIR) build/signoff

@@ -90,7 +90,10 @@ set capture_tx_x [snap [expr {$capture_obs_x - $capture_channel - $capture_width
 # Basis buffers either side of the accumulate channel, Gram banks at its south end. The banks stand a pin channel
 # off the buffers, whose lowest pins would else face a bank's back.
 set accumulate_channel 50.0
-set basis1_x [snap [expr {$capture_tx_x - $basis_width}] $site_width]
+# The backs of u_basis1 and u_cap_tx face each other across one keep-out width, since their obstructions abutting
+# within a few nanometres broke metal spacing at routing.
+set back_gap 1.08
+set basis1_x [snap [expr {$capture_tx_x - $back_gap - $basis_width}] $site_width]
 set basis0_x [snap [expr {$basis1_x - $accumulate_channel - $basis_width}] $site_width]
 set basis_y [snap [expr {0.25 * $core_height}] $macro_row_step]
 set gram0_x [snap [expr {$basis0_x + $basis_width + $pin_channel + $site_width}] $site_width]

@@ -20,6 +20,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# port buffers
+# every port that switches meets a buffer at the edge, so its driver and load are those of the constraints
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,0 +1,150 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
+set lib_dir $platform_dir/lib/NLDM
+set_thread_count $::env(THREADS)
+
+# corners
+# Setup is repaired at the slow corner and hold at the fast one. The macros have only a typical view, which
+# stands in both.
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_db $::env(OUT_DIR)/3_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set report_dir $::env(OUT_DIR)/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# layers
+# Signals route on M2 to M7 and the trees on M4 to M7. M1 holds the cells' pins and rails and is entered from M2.
+# M4 keeps nearly all its tracks and M6 all of them, because the crowded gcell edges are horizontal ones over the
+# Gram banks, where the macros block M1 to M4 and M6 alone carries the lane's nets across to the bank multiplexer.
+# Over a macro M6 needs no room for vias down to cells.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M7 0.10
+
+# vias off the macro pins
+# The macros' M4 signal pins stand 24 nm from their M4 supply bars. A V4 dropped straight onto a pin puts its M4
+# enclosure within the wide-metal spacing of a bar, which the router does not see until its final check, so a cut
+# blockage along each pin column makes the wires leave the pins on M4 first. The blockages go after routing.
+set via_layer [[ord::get_db_tech] findLayer V4]
+set inward [expr {round(0.020 * $dbu)}]
+set outward [expr {round(0.100 * $dbu)}]
+set pin_blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set low_x {}
+  set high_x {}
+  set low_y {}
+  set high_y {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend low_x [$box xMin]
+    lappend high_x [$box xMax]
+    lappend low_y [$box yMin]
+    lappend high_y [$box yMax]
+  }
+  set pins_west [tcl::mathfunc::min {*}$low_x]
+  set pins_east [tcl::mathfunc::max {*}$high_x]
+  set outline [$inst getBBox]
+  if {$pins_west - [$outline xMin] < [$outline xMax] - $pins_east} {
+    set west [expr {$pins_west - $outward}]
+    set east [expr {$pins_east + $inward}]
+  } else {
+    set west [expr {$pins_west - $inward}]
+    set east [expr {$pins_east + $outward}]
+  }
+  set south [expr {[tcl::mathfunc::min {*}$low_y] - $outward}]
+  set north [expr {[tcl::mathfunc::max {*}$high_y] + $outward}]
+  lappend pin_blockages [odb::dbObstruction_create $block $via_layer $west $south $east $north]
+}
+
+# global route
+# The router accepts overflow where the layer adjustment leaves free tracks, so the congestion report is read back:
+# every entry in it is an overflowing gcell edge, and a route without overflow writes none.
+proc check_overflow {report_file} {
+  set edges 0
+  if {[file exists $report_file]} {
+    set report [open $report_file]
+    set edges [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  puts "route: $edges gcell edges overflow ($report_file)"
+  if {$edges > 0} {
+    error "route: global routing overflows on $edges gcell edges"
+  }
+}
+
+file delete $report_dir/4_congestion.rpt $report_dir/4_congestion_repair.rpt
+global_route -congestion_report_file $report_dir/4_congestion.rpt -verbose
+check_overflow $report_dir/4_congestion.rpt
+
+# timing repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/4_congestion_repair.rpt
+check_overflow $report_dir/4_congestion_repair.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# antennas
+# The technology LEF has no antenna rules, so this finds nothing on ASAP7. It stays to catch a kit that has them.
+if {[check_antennas -report_file $report_dir/4_antenna_global.rpt] > 0} {
+  repair_antennas -jumper_only
+}
+
+# detailed route
+file delete $report_dir/4_route_drc.rpt
+detailed_route -output_drc $report_dir/4_route_drc.rpt -verbose 1
+
+foreach blockage $pin_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+
+set violations 0
+if {[file exists $report_dir/4_route_drc.rpt]} {
+  set report [open $report_dir/4_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+puts "route: $violations violations left after detailed routing"
+puts "route: [check_antennas -report_file $report_dir/4_antenna.rpt] antenna violations"
+
+write_db $::env(OUT_DIR)/4_route.odb
