@@ -145,7 +145,7 @@ module dpd_axi_regs (
       req_toggle <= seen_toggle;
     end else if (!core_ready) begin
       req_toggle <= 1'b0;
-    end else if (issue) begin
+    end else if (issue && !(issue_write ? write_fail : read_fail)) begin
       req_toggle <= !req_toggle;
     end
   end
