@@ -79,7 +79,8 @@
       "+test=fullscale",
       "+test=solve_fail",
       "+test=obs_drift",
-      "+test=registers"
+      "+test=registers",
+      "+test=narrowband"
     ]
   },
   "spec": "doc/plan.rst",

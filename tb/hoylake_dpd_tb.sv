@@ -263,6 +263,16 @@ module hoylake_dpd_tb;
   logic [32:0] conflicts_sweep_in [0:SWEEP_LENGTH-1];
   logic [32:0] conflicts_sweep [0:SWEEP_LENGTH-1];
   logic [31:0] solvefail_params [0:7];
+  logic [31:0] narrowband_tx [0:2046];
+  logic [31:0] narrowband_obs [0:2046];
+  logic [31:0] narrowband1_params [0:7];
+  logic [31:0] narrowband1_tables [0:PAGE_WORDS-1];
+  logic [32:0] narrowband1_sweep_in [0:SWEEP_LENGTH-1];
+  logic [32:0] narrowband1_sweep [0:SWEEP_LENGTH-1];
+  logic [31:0] narrowband2_params [0:7];
+  logic [31:0] narrowband2_tables [0:PAGE_WORDS-1];
+  logic [32:0] narrowband2_sweep_in [0:SWEEP_LENGTH-1];
+  logic [32:0] narrowband2_sweep [0:SWEEP_LENGTH-1];
   logic [32:0] sweep_in [0:SWEEP_LENGTH-1];
   logic [31:0] act_check [0:1023];
 
@@ -287,10 +297,22 @@ module hoylake_dpd_tb;
     $readmemh("tests/cases/conflicts_sweep_in.hex", conflicts_sweep_in);
     $readmemh("tests/cases/conflicts_sweep.hex", conflicts_sweep);
     $readmemh("tests/cases/solvefail_params.hex", solvefail_params);
+    $readmemh("tests/cases/narrowband_tx.hex", narrowband_tx);
+    $readmemh("tests/cases/narrowband_obs.hex", narrowband_obs);
+    $readmemh("tests/cases/narrowband1_params.hex", narrowband1_params);
+    $readmemh("tests/cases/narrowband1_tables.hex", narrowband1_tables);
+    $readmemh("tests/cases/narrowband1_sweep_in.hex", narrowband1_sweep_in);
+    $readmemh("tests/cases/narrowband1_sweep.hex", narrowband1_sweep);
+    $readmemh("tests/cases/narrowband2_params.hex", narrowband2_params);
+    $readmemh("tests/cases/narrowband2_tables.hex", narrowband2_tables);
+    $readmemh("tests/cases/narrowband2_sweep_in.hex", narrowband2_sweep_in);
+    $readmemh("tests/cases/narrowband2_sweep.hex", narrowband2_sweep);
     $readmemh("tests/cases/sweep_in.hex", sweep_in);
     $readmemh("tests/cases/act_check.hex", act_check);
     if (workload_params[PAR_PERIOD] !== 32'd2047 || fullscale_params[PAR_PERIOD] !== 32'd2
-        || conflicts_params[PAR_PERIOD] !== 32'd2 || solvefail_params[PAR_STATUS] !== ST_SOLVE_FAIL)
+        || conflicts_params[PAR_PERIOD] !== 32'd2 || solvefail_params[PAR_STATUS] !== ST_SOLVE_FAIL
+        || narrowband1_params[PAR_PERIOD] !== 32'd2047 || narrowband1_params[PAR_STATUS] !== ST_DONE
+        || narrowband2_params[PAR_PERIOD] !== 32'd2047 || narrowband2_params[PAR_STATUS] !== ST_DONE)
       fail("vectors in tests/cases are missing or stale: run tests/gen_cases.py");
   endtask
 
@@ -1961,6 +1983,79 @@ module hoylake_dpd_tb;
     wait_core(300);
   endtask
 
+  // +test=narrowband
+  task automatic timed_adaptation(input string label, input logic [31:0] params [0:7],
+                                  input logic [31:0] tables [0:PAGE_WORDS-1]);
+    logic [31:0] status;
+    longint      window_start;
+    longint      issue_edge;
+    longint      target;
+    int          fill_page;
+
+    set_control(CTRL_BYPASS | CTRL_AUTO_SWAP);
+    reg_write(REG_LAMBDA, params[PAR_LAMBDA]);
+    clear_sticky();
+
+    // START timed so that the capture holds stream samples W.. of the vectors
+    window_start = params[PAR_WINDOW];
+    target = -1;
+    issue_edge = tx_base + window_start + LATENCY - start_latency;
+    issue_edge += ((cyc + 200 - issue_edge) / tx_period + 1) * tx_period;
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 4 && target < 0; m++) begin
+      if (positive_mod(issue_edge - probe_issue, 2) == 0)
+        target = issue_edge;
+      issue_edge += tx_period;
+    end
+    axi_write_raw(REG_COMMAND, CMD_START, 4'hF, target);
+    if (axi_resp !== OKAY)
+      fail($sformatf("%s: START refused", label));
+    wait_idle(20000, status);
+
+    fill_page = 1 - active_page;
+    expect_status(label, status, ST_DONE | ST_SWAPPED | ((fill_page != 0) ? ST_PAGE : 0), ST_STICKY | ST_PAGE | 32'h1F);
+    active_page = fill_page;
+    page_snap[fill_page] = snap_from_words(tables);
+
+    read_capture(0, 0, 8);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      if (capture_buffer[k] != tx_seq[positive_mod(window_start + k, tx_period)])
+        fail($sformatf("%s: capture sample %0d is %s, the vectors assume stream sample %0d", label, k,
+                       sample_text(capture_buffer[k]), window_start + k));
+    read_capture(1, 0, 8);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++)
+      if (capture_buffer[k] != obs_seq[positive_mod(window_start + k, tx_period)])
+        fail($sformatf("%s: observation sample %0d is %s, the vectors assume stream sample %0d", label, k,
+                       sample_text(capture_buffer[k]), window_start + k));
+
+    // new page through the stream, then every entry through the sweep
+    set_control(CTRL_AUTO_SWAP);
+    wait_core(1500);
+    table_sweep(label);
+  endtask
+
+  task automatic run_narrowband();
+    init_common();
+    set_watchdog(2, 60000);
+    for (int k = 0; k < 2047; k++) begin
+      tx_seq[k] = narrowband_tx[k];
+      obs_seq[k] = narrowband_obs[k];
+    end
+    start_periodic(2047);
+    wait_obs_running();
+    reg_write(REG_OBS_GAIN, narrowband1_params[PAR_OBS_GAIN]);
+    reg_write(REG_SHIFT, narrowband1_params[PAR_SHIFT]);
+    calibrate_pairing(64);
+
+    load_sweep(narrowband1_sweep_in, narrowband1_sweep);
+    timed_adaptation("narrowband first window", narrowband1_params, narrowband1_tables);
+    load_sweep(narrowband2_sweep_in, narrowband2_sweep);
+    timed_adaptation("narrowband second window", narrowband2_params, narrowband2_tables);
+    wait_core(64);
+  endtask
+
   // +test=resets
   task automatic core_reset_pulse(input int hold);
     int view;
@@ -2042,6 +2137,182 @@ module hoylake_dpd_tb;
     note($sformatf("%s: capture after %0d START attempts matches both streams", label, attempts));
   endtask
 
+  // core reset from a falling fabric edge, with an address phase at its rising edge address_edge (0 for none)
+  int ready_last_aw;
+  int ready_last_ar;
+  bit address_taken;
+
+  task automatic reset_with_address(input int address_edge, input bit read, input logic [11:0] address);
+    ready_last_aw = 0;
+    ready_last_ar = 0;
+    address_taken = 0;
+    @(negedge clk_fabric);
+    fork
+      core_reset_pulse(6);
+      begin
+        bit aw_open;
+        bit ar_open;
+        aw_open = 1;
+        ar_open = 1;
+        for (int p = 1; p <= 8; p++) begin
+          if (p == address_edge) begin
+            if (read) begin
+              s_axi_arvalid = 1;
+              s_axi_araddr = address;
+            end else begin
+              s_axi_awvalid = 1;
+              s_axi_awaddr = address;
+            end
+          end
+          @(posedge clk_fabric);
+          aw_open &= s_axi_awready;
+          ar_open &= s_axi_arready;
+          if (aw_open)
+            ready_last_aw = p;
+          if (ar_open)
+            ready_last_ar = p;
+          if (p == address_edge)
+            address_taken = read ? s_axi_arready : s_axi_awready;
+          @(negedge clk_fabric);
+          if (p == address_edge) begin
+            s_axi_awvalid = 0;
+            s_axi_arvalid = 0;
+          end
+        end
+      end
+    join
+  endtask
+
+  localparam int HS_AW = 0;
+  localparam int HS_W = 1;
+  localparam int HS_B = 2;
+  localparam int HS_AR = 3;
+  localparam int HS_R = 4;
+
+  function automatic logic handshake_ready(int channel);
+    case (channel)
+      HS_AW: return s_axi_awready;
+      HS_W: return s_axi_wready;
+      HS_B: return s_axi_bvalid;
+      HS_AR: return s_axi_arready;
+      default: return s_axi_rvalid;
+    endcase
+  endfunction
+
+  // waits from a falling fabric edge for the handshake and returns on the next falling edge
+  task automatic wait_ready(input string label, input int channel);
+    int waited;
+    waited = 0;
+    @(posedge clk_fabric);
+    while (!handshake_ready(channel) && waited < 200) begin
+      @(posedge clk_fabric);
+      waited++;
+    end
+    if (!handshake_ready(channel))
+      fail($sformatf("%s: no handshake after %0d fabric cycles", label, waited));
+    @(negedge clk_fabric);
+  endtask
+
+  // The ready outputs are registered, so they can still be high at the first fabric edge that sees the core reset.
+  // An address taken there belongs to an access accepted in the reset and must be refused however late it completes.
+  task automatic accesses_at_reset_edge();
+    logic [1:0]  responses [3];
+    logic [31:0] read_values [3];
+    logic [31:0] value;
+    int          aw_edge;
+    int          ar_edge;
+    int          count;
+    int          waited;
+
+    // last edges with the ready outputs high
+    reset_with_address(0, 0, 0);
+    aw_edge = ready_last_aw;
+    ar_edge = ready_last_ar;
+    wait_core(40);
+    if (aw_edge == 0 || ar_edge == 0 || aw_edge == 8 || ar_edge == 8) begin
+      fail($sformatf("bench: AWREADY last high at fabric edge %0d and ARREADY at %0d of a core reset", aw_edge,
+                     ar_edge));
+      return;
+    end
+
+    // lone AW at that edge, W after the reset
+    write_outstanding = 1;
+    reset_with_address(aw_edge, 0, REG_CONTROL);
+    if (!address_taken)
+      fail($sformatf("AW not taken at fabric edge %0d of the core reset, where AWREADY was high before", aw_edge));
+    wait_fabric(8);
+    @(negedge clk_fabric);
+    s_axi_wvalid = 1;
+    s_axi_wdata = CTRL_BYPASS | CTRL_CAPTURE_ONLY | 32'h30;
+    s_axi_wstrb = 4'hF;
+    wait_ready("W after the core reset", HS_W);
+    s_axi_wvalid = 0;
+    s_axi_bready = 1;
+    wait_ready("B of the write taken in the core reset", HS_B);
+    responses[0] = s_axi_bresp;
+    s_axi_bready = 0;
+    write_outstanding = 0;
+    if (responses[0] !== SLVERR)
+      fail($sformatf("write whose AW was taken in the core reset answered %s", resp_name(responses[0])));
+    reg_read(REG_CONTROL, value);
+    if (value !== CTRL_BYPASS)
+      fail($sformatf("write whose AW was taken in the core reset was performed: CONTROL 0x%08h", value));
+
+    // AR at that edge, waiting behind a read whose answer is held by RREADY low
+    read_outstanding = 1;
+    s_axi_rready = 0;
+    @(negedge clk_fabric);
+    s_axi_arvalid = 1;
+    s_axi_araddr = REG_ID;
+    wait_ready("AR of the first read", HS_AR);
+    s_axi_arvalid = 0;
+    wait_ready("R of the first read", HS_R);
+    s_axi_arvalid = 1;
+    s_axi_araddr = REG_CONTROL;
+    wait_ready("AR of the second read", HS_AR);
+    s_axi_arvalid = 0;
+    wait_fabric(20);
+    reset_with_address(ar_edge, 1, REG_CAPTURE_DATA);
+    if (!address_taken)
+      fail($sformatf("AR not taken at fabric edge %0d of the core reset, where ARREADY was high before", ar_edge));
+    wait_fabric(8);
+    @(negedge clk_fabric);
+    s_axi_rready = 1;
+    count = 0;
+    waited = 0;
+    while (count < 3 && waited < 200) begin
+      @(posedge clk_fabric);
+      waited++;
+      if (s_axi_rvalid) begin
+        responses[count] = s_axi_rresp;
+        read_values[count] = s_axi_rdata;
+        count++;
+      end
+    end
+    @(negedge clk_fabric);
+    s_axi_rready = 0;
+    read_outstanding = 0;
+    if (count < 3)
+      fail($sformatf("%0d of 3 reads answered around the core reset", count));
+    else begin
+      if (responses[0] !== OKAY || read_values[0] !== 32'h4450_4431)
+        fail($sformatf("read of ID answered before the core reset: %s 0x%08h", resp_name(responses[0]),
+                       read_values[0]));
+      if (responses[1] !== SLVERR || read_values[1] !== 0)
+        fail($sformatf("read still unanswered at the core reset: %s 0x%08h, expected SLVERR 0",
+                       resp_name(responses[1]), read_values[1]));
+      if (responses[2] !== SLVERR || read_values[2] !== 0)
+        fail($sformatf("read whose AR was taken in the core reset: %s 0x%08h, expected SLVERR 0",
+                       resp_name(responses[2]), read_values[2]));
+    end
+    reg_read(REG_CAPTURE_ADDR, value);
+    if (value !== 0)
+      fail($sformatf("read of CAPTURE_DATA whose AR was taken in the core reset was performed: CAPTURE_ADDR 0x%08h",
+                     value));
+    note($sformatf("core reset: AW taken at its fabric edge %0d and AR at edge %0d, completed after the reset", aw_edge,
+                   ar_edge));
+  endtask
+
   task automatic run_resets();
     logic [31:0] status;
     int          refused;
@@ -2094,6 +2365,7 @@ module hoylake_dpd_tb;
     if (refused == 0)
       fail("no access was caught by a core reset at any of 16 offsets (none answered SLVERR)");
     note($sformatf("core reset: %0d of %0d accesses answered SLVERR", refused, answered));
+    accesses_at_reset_edge();
 
     // access in the first fabric cycle after the port reset ends
     set_core_registers();
@@ -2467,6 +2739,19 @@ module hoylake_dpd_tb;
     reg_write(12'h044, 32'h1, SLVERR);
     reg_write(12'hFFF, 32'h1, SLVERR);
 
+    // aliases of mapped registers above the map
+    /*verilator unroll_disable*/
+    for (int b = 6; b < 12; b++) begin
+      reg_write(REG_CONTROL | 12'(1 << b), CTRL_BYPASS | CTRL_CAPTURE_ONLY | 32'h30, SLVERR);
+      reg_write(REG_LAMBDA | 12'(1 << b), 32'hFFFF_FFFF, SLVERR);
+      reg_write(REG_COMMAND | 12'(1 << b), CMD_SWAP, SLVERR);
+      reg_read(REG_ID | 12'(1 << b), value, SLVERR);
+      reg_read(REG_CONTROL | 12'(1 << b), value, SLVERR);
+    end
+    reg_expect(REG_CONTROL, CTRL_BYPASS);
+    reg_expect(REG_LAMBDA, 0);
+    reg_expect(REG_STATUS, 0, ST_SWAPPED | ST_PAGE);
+
     // read-write fields and byte strobes
     check_rw(REG_OBS_GAIN, 32'hFFFF_FFFF, 32'h0000_4000);
     check_rw(REG_LAMBDA, 32'hFFFF_FFFF, 0);
@@ -2615,7 +2900,7 @@ module hoylake_dpd_tb;
     check_reference();
     note($sformatf("+test=%s, core period %0.4f ns, observation phase %0.3f ns", test_name, period_ns, obs_phase_ns));
     if (!(test_name inside {"workload", "fullscale", "conflicts", "solve_fail", "resets", "uplink", "obs_drift",
-                            "registers"})) begin
+                            "registers", "narrowband"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2679,6 +2964,14 @@ module hoylake_dpd_tb;
     wait (go);
     if (test_name == "obs_drift") begin
       run_obs_drift();
+      end_of_run();
+    end
+  end
+
+  initial begin : narrowband_run
+    wait (go);
+    if (test_name == "narrowband") begin
+      run_narrowband();
       end_of_run();
     end
   end

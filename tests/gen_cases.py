@@ -144,7 +144,7 @@ def resolved_parts(sweep, tables):
     return count
 
 
-def write_case(name, tx, obs, config_words, result, rng, window_start=0, accum_count=0):
+def write_case(name, tx, obs, config_words, result, rng, window_start=0, accum_count=0, streams=True):
     assert len(tx) == len(obs) <= SAMPLES_PER_PERIOD_MAX
     status = result.status_bits
     tables = result.tables
@@ -159,8 +159,9 @@ def write_case(name, tx, obs, config_words, result, rng, window_start=0, accum_c
         "saturated_parts": saturated_parts(tables) if tables else 0,
     }
     write_words(name + "_params.hex", [params[field] for field in PARAM_FIELDS])
-    write_words(name + "_tx.hex", [word(s) for s in tx])
-    write_words(name + "_obs.hex", [word(s) for s in obs])
+    if streams:
+        write_words(name + "_tx.hex", [word(s) for s in tx])
+        write_words(name + "_obs.hex", [word(s) for s in obs])
     if tables:
         sweep = sweep_input(rng, tables)
         write_words(name + "_tables.hex", table_words(tables), 6)
@@ -264,6 +265,35 @@ def solve_fail_case():
     print("solvefail  status %s" % result.status)
 
 
+# A narrowband stream makes u(n), u(n-1) and u(n-2) nearly collinear, so the pivots lose 10 to 12 bits and the
+# solve's subtractions cancel deeply. Two windows of the stream are adapted one after the other.
+def pivot_loss(result, lambda_):
+    trace = {}
+    dpd.solve(result.acc, lambda_, trace)
+    losses = []
+    for j in range(dpd.N_TERMS):
+        diagonal = result.acc[dpd.entry_index(j, j)][0] + lambda_
+        losses.append(math.log2(diagonal / dpd.float_to_real(trace["D"][j])))
+    return max(losses)
+
+
+def narrowband_case(rng):
+    period = 2047
+    tx = dpd.band_limited_signal(period, 8.0, 28000, bandwidth=0.002, seed=3)
+    obs = cyclic_amplifier(tx)
+    gain = dpd.DEFAULT_AMPLIFIER[(0, 1)]
+    write_words("narrowband_tx.hex", [word(s) for s in tx])
+    write_words("narrowband_obs.hex", [word(s) for s in obs])
+    for number, (start, lambda_) in enumerate([(0, 1 << 13), (1500, 1 << 12)], 1):
+        name = "narrowband%d" % number
+        config_words = {"obs_gain": dpd.obs_gain_register(1 / gain), "shift": 0x21, "lambda": lambda_}
+        result = adapt_case([window(tx, start)], [window(obs, start)], config_words)
+        assert result.status == "done", result.status
+        params = write_case(name, tx, obs, config_words, result, rng, window_start=start, streams=False)
+        report(name, params, result)
+        print("%-10s pivots lose up to %.1f bits" % (name, pivot_loss(result, lambda_)))
+
+
 # checks the bench's own actuator arithmetic
 def actuator_check(rng, tables):
     corners = [(-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768), (0, 0), (4095, 0), (0, -4096)]
@@ -290,6 +320,7 @@ def main():
     fullscale_case(rng)
     conflicts_case(rng)
     solve_fail_case()
+    narrowband_case(rng)
 
 
 if __name__ == "__main__":
