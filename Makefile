@@ -116,10 +116,12 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/5_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target
+# sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
 	  $(PNR_RUN) scripts/clock_report.tcl || status=1; \
 	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || status=1; \

@@ -176,8 +176,12 @@ set slvt 0
 set instances 0
 set cell_area 0.0
 set dbu [$block getDbUnitsPerMicron]
+# fillers and decaps only fill rows, so they count neither as instances nor as used area
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   incr instances
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
