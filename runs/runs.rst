@@ -64,9 +64,21 @@ overflow; DRC is the router's violation count.
      - 52,321
      - 6,913
      - 57.0%
+   * - s1
+     - p3 with ports buffered, 43,862 logic cells
+     - GDS and whole sign-off
+     - +22.3
+     - 0
+     - +8.0 func, +4.5 shift (FF)
+     - 0
+     - 0
+     - 52,566
+     - 6,810
+     - 57.1%
 
 Records
 -------
 
 - *Lane count* (``lanes.rst``): runs p1 and p2, which set ``LANES`` to 1.
 - *Clock trunk* (``doc/clock_trunk.rst``): run c1, the first tree on the planned trunk.
+- *First full sign-off* (``first_signoff.rst``): run s1, which found the reset-edge fault of the AXI slave.
