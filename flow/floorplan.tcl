@@ -146,6 +146,15 @@ foreach inst [$block getInsts] {
     set strip [list $edge $low_y [expr {min($core_margin + $core_width, $edge + $pin_strip)}] $high_y]
   }
   create_blockage -region $strip -max_density 50
+
+  # A basis buffer's 256-bit read bus turns down past the bottom of its pin edge to the buffer multiplexer, which
+  # packed under the macro's corner and took the vertical tracks of the pin column there. Below the corner, on both
+  # sides of the pin edge, the rows are held to half density too.
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set corner_half [expr {2 * $pin_strip}]
+    create_blockage -region [list [expr {$edge - $corner_half}] [expr {max($core_margin, $low_y - 2 * $pin_strip)}] \
+      [expr {$edge + $corner_half}] $low_y] -max_density 50
+  }
 }
 for {set index 0} {$index < 5} {incr index} {
   set west [expr {$core_margin + $table_x + $index * $table_pitch + $table_width}]
