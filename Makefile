@@ -14,10 +14,10 @@ SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-# sign-off checks on the RTL alone; coverage joins at RTL freeze
-BENCH_CHECKS ?= lock,design,bench,mutants
+# sign-off checks on the RTL alone, coverage included from the RTL freeze on
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report route final gds views signoff early eqcheck floorplan-check bench ci clean FORCE
+.PHONY: synth floorplan place cts clock-report route eco final gds views signoff early eqcheck floorplan-check model-test scantest xprop bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -80,9 +80,21 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb $(SDC_FUNC) flow/route.tcl tools/t
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(PNR_DIR)/4_route.log flow/route.tcl > /dev/null || { tail -30 $(PNR_DIR)/4_route.log; exit 1; }
 
+# ECO on the routed database: repairs what still fails, or lies within ECO_HOLD_MARGIN ps of failing hold, in
+# either mode, and leaves the database as it is when nothing does. The margin covers the ECO timer reading worst
+# ends up to about 2 ps away from sign-off.
+ECO_HOLD_MARGIN ?= 3
+eco: $(PNR_DIR)/4_eco.odb
+
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl tools/tools.mk FORCE
+	$(record_inputs)
+
+$(PNR_DIR)/4_eco.odb: $(PNR_DIR)/eco.sha256
+	$(LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR_RUN) -log $(PNR_DIR)/4_eco.log flow/eco.tcl > /dev/null || { tail -30 $(PNR_DIR)/4_eco.log; exit 1; }
+
 final: $(PNR_DIR)/5_final.def
 
-$(PNR_DIR)/final.sha256: $(PNR_DIR)/4_route.odb $(SDC_FUNC) flow/final.tcl tools/tools.mk FORCE
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/4_eco.odb $(SDC_FUNC) flow/final.tcl tools/tools.mk FORCE
 	$(record_inputs)
 
 $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def &: $(PNR_DIR)/final.sha256

@@ -19,7 +19,7 @@ foreach {corner tag} {ss SS ff FF} {
   }
 }
 
-read_db $::env(OUT_DIR)/4_route.odb
+read_db $::env(OUT_DIR)/4_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
