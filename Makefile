@@ -82,8 +82,8 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256
 
 # ECO on the routed database: repairs what still fails, or lies within ECO_HOLD_MARGIN ps of failing hold, in
 # either mode, and leaves the database as it is when nothing does. The margin covers the ECO timer reading worst
-# ends up to about 2 ps away from sign-off.
-ECO_HOLD_MARGIN ?= 3
+# ends up to about 2 ps away from sign-off, and the reroute moving them by a picosecond or two more.
+ECO_HOLD_MARGIN ?= 5
 eco: $(PNR_DIR)/4_eco.odb
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/4_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl tools/tools.mk FORCE
