@@ -75,6 +75,28 @@ overflow; DRC is the router's violation count.
      - 52,566
      - 6,810
      - 57.1%
+   * - s2
+     - AXI slave fixed, 44,034 logic cells; rows under the basis pin corners at half density
+     - GDS and whole sign-off
+     - +22.0
+     - 0
+     - -2.7 func, -3.3 shift (FF)
+     - 0
+     - 0
+     - 52,809
+     - 6,818
+     - 57.1%
+   * - s3
+     - s2 with the ECO stage
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +22.0
+     - 0
+     - +8.9 func and shift (FF)
+     - 0
+     - 0
+     - 53,223
+     - 6,843
+     - 57.2%
 
 Records
 -------
@@ -84,3 +106,5 @@ Records
 - *First full sign-off* (``first_signoff.rst``): run s1, which found the reset-edge fault of the AXI slave.
 - *Routing overflow at the accumulate channel* (``routing.rst``): runs r1 to r4, which set M6's routing capacity and
   the half-density rows under the basis buffers' pin corners.
+- *Hold at the scan inputs, mended by the ECO stage* (``eco.rst``): runs s2 and e1, and s3, the first run with
+  SIGNOFF PASS.
