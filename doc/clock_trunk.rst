@@ -140,9 +140,10 @@ one after the capture gate, one after the always-on head and three after the fab
 Measured latencies
 ------------------
 
-Measured in run c1, the clock tree stage on the placement of run p3, by the clock report (``scripts/clock_report.tcl``)
-on its database. The figures are late arrivals at the slow corner with the 5% derate, on wires estimated from the
-placement. The macros have typical timing only, so the figures at their clock pins are estimates.
+Measured in run s3, the run that passed sign-off, by the clock report (``scripts/clock_report.tcl``) on its final
+database with the extracted parasitics of ``build/pnr/5_final.spef``. The figures are late arrivals at the slow corner
+(0.63 V, 100 C) with the 5% derate. The macros have typical timing only, so the figures at their clock pins are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -152,25 +153,25 @@ placement. The macros have typical timing only, so the figures at their clock pi
      - Sinks
      - Leaf latency (ps)
    * - actuator
-     - 122.3
+     - 121.6
      - 1,498
-     - 251.9 to 270.7
+     - 272.5 to 289.4
    * - capture
-     - 122.6
+     - 122.1
      - 341
-     - 284.4 to 288.6
+     - 267.5 to 276.8
    * - accumulate
-     - 122.5
+     - 122.0
      - 3,167
-     - 266.4 to 283.2
+     - 268.3 to 282.4
    * - solve
-     - 122.5
+     - 121.9
      - 1,479
-     - 259.3 to 273.0
+     - 256.0 to 275.9
    * - always-on
      -
      - 334
-     - 282.9 to 288.5
+     - 281.6 to 286.2
 
 .. list-table::
    :header-rows: 1
@@ -179,21 +180,25 @@ placement. The macros have typical timing only, so the figures at their clock pi
      - Measured
      - Limit
    * - ``clk_core`` skew across all regions
-     - 36.8 ps
+     - 33.4 ps
      - 80 ps
    * - ``clk_core`` insertion delay
-     - 288.6 ps
+     - 289.4 ps
      - 350 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
-     - 11.2 ps
+     - 18.5 ps
      - 80 ps
    * - ``clk_fabric`` insertion delay, skew
-     - 294.5 ps, 4.5 ps
+     - 300.1 ps, 1.3 ps
      - 350 ps, 80 ps
    * - ``clk_obs`` insertion delay, skew
-     - 269.8 ps, 1.6 ps
+     - 265.1 ps, 2.8 ps
      - 350 ps, 80 ps
 
-The actuator region is the earliest because its mean fell just short of half a delay buffer below the latest region.
-The figures will move with the routed wires. Given a SPEF file (``SPEF_FILE``), the clock report reads it in place of
-the estimate.
+The skew between regions is the spread of their leaf latencies: the earliest leaf is in the solve region at 256.0 ps
+and the latest in the actuator region at 289.4 ps, so 33.4 ps. The region means lie within one delay buffer (about
+25 ps) of each other. At the tree stage of run c1, on wires estimated from the placement, the same figures were
+122.3 to 122.6 ps at the gates, 36.8 ps of skew and 288.6 ps of insertion.
+
+Sign-off's own clock figures in run s3, which count registers only: latency 280.7 ps, skew 36.8 ps, registers on port
+paths within 22.2 ps of their mean, clock-pin slew 28.6 ps at TT.
