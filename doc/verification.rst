@@ -71,4 +71,5 @@ Known limits
   modelled. OBS_DELAY is calibrated again after every restart for that reason.
 - The sign-off rtl check of run s3 proved 6,410 of 7,561 register next states and rested the other compare points,
   mostly the actuator's partial products, on 20,000 random cycles, as its note says.
-- The lines left uncovered are the float units' overflow and underflow branches, which no adaptation reaches.
+- Most of the lines left uncovered in run s3 are the float adder's and multiplier's overflow branches, which no
+  adaptation reaches; one is the basis generator waiting for a write grant that the vector feed never withholds.
