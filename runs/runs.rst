@@ -98,6 +98,9 @@ overflow; DRC is the router's violation count.
      - 6,843
      - 57.2%
 
+The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
+is part of the CI checks from then on.
+
 Records
 -------
 
