@@ -452,7 +452,8 @@ half, back up into the table write ports.
    * - north band, west
      - ``tx_in`` pins on the west edge, input register, squares, index
    * - north band, gain tables
-     - GT0 to GT4 in one row, in pairs facing each other across pin channels
+     - GT0 to GT4 in one row, each with its pins east on a pin channel of its own (facing pairs put the logic of
+       most table pins on the far side of the macro in a trial placement)
    * - north centre
      - AXI, registers, clock and reset pins, top of the clock trunk
    * - north band, east
@@ -466,7 +467,8 @@ half, back up into the table write ports.
      - capture RAMs facing the capture logic and the observation FIFO, ``obs`` pins on the south edge
 
 All macro pins sit on M4 along one vertical edge, so macros are placed R0, MX, MY or R180, with their pins facing the
-logic that uses them.
+logic that uses them. The measured outline of run s3 is a core of 227.9 x 113.9 um in a die of 232.2 x 118.3 um, for
+44,335 synthesized cells at one lane.
 
 Clock structure
 ---------------
