@@ -98,6 +98,18 @@ overflow; DRC is the router's violation count.
      - 6,843
      - 57.2%
 
+   * - s4
+     - s3, unchanged
+     - whole sign-off against the record: SIGNOFF PASS
+     - +22.0
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 53,223
+     - 6,843
+     - 57.2%
+
 The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
 is part of the CI checks from then on.
 
@@ -111,3 +123,5 @@ Records
   the half-density rows under the basis buffers' pin corners.
 - *Hold at the scan inputs, mended by the ECO stage* (``eco.rst``): runs s2 and e1, and s3, the first run with
   SIGNOFF PASS.
+- *Sign-off with the recorded figures* (``signoff_pass.rst``): run s4, SIGNOFF PASS with the record check, and the
+  report's verdict lines.
