@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report route eco final gds views signoff early eqcheck floorplan-check model-test scantest xprop bench ci clean FORCE
+.PHONY: synth floorplan place cts clock-report route eco final gds views signoff early equiv floorplan-check model-test scantest xprop bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -144,8 +144,8 @@ signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 early: $(PNR_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff-early
 
-eqcheck: $(PNR_DIR)/2_place.odb $(NETLIST)
-	$(EQUIV_RUN) build/eqcheck $(PNR_DIR)/2_place.odb $(SYNTH_DIR)/stages $(RTL_FILES)
+equiv: $(PNR_DIR)/2_place.odb $(NETLIST)
+	$(EQUIV_RUN) build/equiv $(PNR_DIR)/2_place.odb $(SYNTH_DIR)/stages $(RTL_FILES)
 
 floorplan-check: $(PNR_DIR)/2_place.def
 	CHECK_DEF=$(PNR_DIR)/2_place.def $(PNR_RUN) scripts/check_floorplan.tcl
@@ -162,7 +162,7 @@ xprop: $(NETLIST)
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: model-test bench synth place eqcheck early floorplan-check scantest xprop
+ci: model-test bench synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/eqcheck build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(HANDOFF_DIR) build/signoff

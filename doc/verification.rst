@@ -3,7 +3,7 @@ hoylake_dpd verification
 
 The design is verified against the bit-exact reference model (``model/dpd_model.py``), which implements the
 arithmetic of *hoylake_dpd specification* operation by operation. ``tests/gen_cases.py`` draws the stimulus from the
-model's signal and power-amplifier helpers and writes the expected outputs, table entries and sweep responses into
+model's signal and power-amplifier functions and writes the expected outputs, table entries and sweep responses into
 ``tests/cases/``. The self-checking testbench ``tb/hoylake_dpd_tb.sv`` was written from the specification and the
 interface, not from the RTL, and compares every output sample exactly.
 

@@ -107,7 +107,7 @@ if {$corner eq "ss"} {
   check_view $verilog_file
 
   # Each mode's constraints are written out resolved, with the reference register that the port budgets
-  # measured on this layout, so that they read without the sign-off helper.
+  # measured on this layout, so that they read without the sign-off command's script.
   foreach {mode sdc_file} [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] {
     read_sdc -mode $mode $sdc_file
     set mode_file $view_dir/$design.$mode.sdc

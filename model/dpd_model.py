@@ -12,7 +12,7 @@ EXPONENT_MAX = 127
 FLOAT_ZERO = 0
 
 
-# saturation and sign helpers
+# saturation and sign
 
 def clamp(value, low, high):
     return max(low, min(high, value))
