@@ -102,7 +102,10 @@ $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def &: $(PNR_DIR)/final.sha256
 
 gds: $(PNR_DIR)/5_final.gds
 
-$(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.def scripts/merge_gds.py
+$(PNR_DIR)/gds.sha256: $(PNR_DIR)/5_final.def scripts/merge_gds.py FORCE
+	$(record_inputs)
+
+$(PNR_DIR)/5_final.gds: $(PNR_DIR)/gds.sha256
 	$(PYTHON_EXE) scripts/merge_gds.py $(PNR_DIR)/5_final.def $@ > $(PNR_DIR)/5_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/5_final_gds.log; exit 1; }
 
 # hand-off views

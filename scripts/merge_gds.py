@@ -1,8 +1,3 @@
-"""Stream a routed DEF out to GDS, with the standard cells' own layout merged in.
-
-Usage: $PYTHON_EXE scripts/merge_gds.py DEF GDS [--top NAME]
-"""
-
 import argparse
 import os
 import re
@@ -19,7 +14,7 @@ BLACK_BOXES = re.compile(r"fake(regfile|ram)")
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="stream a routed DEF to GDS with the cells' layout")
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--top", default="hoylake_dpd")
