@@ -134,3 +134,79 @@ against the plan; none was found by a run.
      - A host swap and AUTO_SWAP at the end of one fill cancel each other.
      - All swaps pending at the end of a fill merge into one.
      - ``conflicts``
+
+Review of later changes
+-----------------------
+
+Four departures from the plan (one lane, no accumulator clamp, one page edge for all tables, all tables facing east)
+were reviewed in the same way, by working cases through the specification as built. All four hold. The review found
+faults in the documents, not in the design, and each was fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case, or what was checked
+     - Fix
+     - Covered by
+   * - C1
+     - holds
+     - One lane: 106,380 cycles a pass, 104.1 against the goal of 106; each Gram bank gets one read-modify-write in
+       four cycles, so no port is asked twice.
+     -
+     - ``workload`` figures, the goals check
+   * - C2
+     - holds
+     - No clamp: a product component lies in [-2^31 + 2^16, 2^31], after the floor in [-2^18 + 4, 2^18], and 4,088
+       of them stay 2^21 under 2^30.
+     -
+     - ``fullscale`` (corner values), model self-test
+   * - C3
+     - holds
+     - One page edge: with the page register changing at edge s, samples presented up to s-3 read the old page and
+       from s-2 the new, the last old read is at s+1 and the earliest fill write at s+3.
+     -
+     - ``workload``, ``registers``, ``uplink``
+   * - C4
+     - holds
+     - Tables facing east: 210 pins a channel instead of 420 for a facing pair.
+     -
+     - floorplan check in CI
+   * - F1
+     - moderate
+     - The interface gave CAPABILITY's reset value as 0x000D4002, which reads two lanes; one is built.
+     - Given as 0x000D4000 + LANES.
+     - ``registers`` checks all bits but LANES, the figure ``lanes`` reads 1
+   * - F2
+     - minor
+     - The pass length stood as 106,379 and 106,380 cycles.
+     - The testbench's 106,380 stated, the unit figure explained.
+     -
+   * - F3
+     - minor
+     - At one lane a four-pass adaptation spans about 263 us, and the uplink check at a later pass's start was not in
+       the interface.
+     - Interface row and specification paragraph added.
+     - not covered by a run: listed in the verification summary
+   * - F4
+     - minor
+     - The scaling note understated the summed bias of rounding down.
+     - Restated as up to 4,088 units; its effect on the gains not measured.
+     -
+   * - F5
+     - minor
+     - Whether IRQ_ENABLE bit 11 stores a value was not stated.
+     - Stated: stored, read back, no effect.
+     -
+   * - F6
+     - minor
+     - The units table still named a staggered page select.
+     - Corrected.
+     -
+   * - F7
+     - minor
+     - The orientation change rested on a trial with no run record.
+     - Record added (``runs/gain_tables.rst``).
+     -

@@ -165,7 +165,7 @@ Registers
    * - 0x004
      - CAPABILITY
      - RO
-     - 0x000D4002
+     - 0x000D4000 + LANES (0x000D4001 as built)
      - [1:0] LANES, [15:8] entries per page (64), [23:16] basis terms (13)
    * - 0x008
      - CONTROL
@@ -187,7 +187,7 @@ Registers
      - IRQ_ENABLE
      - RW
      - 0x00000000
-     - [13:8] enables of the sticky STATUS bits (bit 11 has no effect)
+     - [13:8] enables of the sticky STATUS bits; bit 11 is stored and reads back, and has no effect
    * - 0x018
      - OBS_DELAY
      - RW
@@ -257,8 +257,8 @@ Requests that meet
      - Outcome
    * - START while BUSY (capture, accumulate, solve or fill)
      - SLVERR, the running sequence is unchanged
-   * - START while the observation stream is not valid, ``tx_out_valid`` is low, ``tx_uplink`` is high or
-       OBS_LOST is set
+   * - START, or the start of a later pass of the same adaptation, while the observation stream is not valid,
+       ``tx_out_valid`` is low, ``tx_uplink`` is high or OBS_LOST is set
      - OKAY, then CAPTURE_ABORT at once and idle; a later START is accepted. After an observation reset or a slip
        the host clears OBS_LOST (and calibrates OBS_DELAY again) before START
    * - a sticky STATUS event in the same cycle as its write-1-to-clear

@@ -85,7 +85,7 @@ Units
      - Function
    * - ``dpd_actuator``
      - actuator
-     - index, five complex branches, sum, round, saturate, bypass, staggered page select
+     - index, five complex branches, sum, round, saturate, bypass, page select
    * - ``dpd_obs_fifo``
      - obs, and always-on read side
      - 8-word Gray-pointer FIFO in flops, fixed pop cadence, reset handshake
@@ -216,7 +216,7 @@ Adaptation
      - 1,024 cycles plus OBS_DELAY
    * - Accumulate
      - vectors n = 2 to 1,023, 104 entries each
-     - 1,022 x 104 cycles plus the start, 106,379 cycles (86.6 us)
+     - 1,022 x 104 cycles plus the start, 106,380 cycles (86.6 us), as the testbench measures it
    * - Repeat
      - capture and accumulate again, up to ACCUM_COUNT passes (1 to 4)
      -
@@ -237,6 +237,10 @@ A capture starts at core cycle T0 only if, at START or at the start of a later p
 ``tx_uplink`` is low, the FIFO is running with valid observation samples, and no FIFO slip is pending. Otherwise it
 aborts at once with CAPTURE_ABORT. Transmit sample k is the actuator output at cycle T0 + k, and observation sample k
 is the FIFO's sample at cycle T0 + OBS_DELAY + k, for k = 0 to 1,023 and OBS_DELAY from 0 to 1,023.
+
+At one lane, passes start about 107,400 + OBS_DELAY cycles (87 us) apart, so a four-pass adaptation needs about
+263 us in which no pass starts, and no capture window falls, inside an uplink slot. A pass that meets one aborts the
+whole adaptation, and the host starts it again.
 
 Inside the window, from T0 to T0 + OBS_DELAY + 1,023, the capture aborts with CAPTURE_ABORT if ``tx_out_valid`` is low,
 ``tx_uplink`` is high, an observation sample is not valid, the FIFO stops, or it slips (also OBS_LOST). Nothing of an
@@ -320,8 +324,10 @@ the rest of both, so no bank port is asked twice in one cycle. A vector takes ce
 Scaling. A product of two corner-valued terms is at most 2 x 2^30 = 2^31 in magnitude. Rounded down by 13 bits it is
 at most 2^18, and 4 passes of 1,022 vectors sum to at most 4,088 x 2^18, just under 2^30. An accumulator therefore
 never leaves its 32 bits, whatever the input, and needs no saturation. The plan's clamp and sticky flag would be logic
-that no input can reach, so they are left out and STATUS bit 11 is reserved. The 13 bits dropped per product lie below
-the resolution that the solve's 24-bit significand keeps of an accumulator that uses its range.
+that no input can reach, so they are left out and STATUS bit 11 is reserved. Rounding down biases each accumulator by up to one unit a
+product, 4,088 units at most over four passes, while the solve's 24-bit significand resolves 128 units of an
+accumulator near 2^30. The bias is the same in the reference model, so the comparison stays exact. Its effect on the solved gains was not
+measured.
 
 Floating-point format
 ~~~~~~~~~~~~~~~~~~~~~

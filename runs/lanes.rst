@@ -36,7 +36,8 @@ through the same floorplan and placement scripts, with the outline derived from 
 One lane is about 4,000 synthesized cells and 4,400 placed instances, taps and repair buffers included. The clock
 tree and hold repair will add to either count, which moves one lane closer to 52,000 still. ``LANES`` is therefore 1.
 
-At one lane a vector takes 104 cycles, and a pass 106,379 cycles (measured at unit level), so the locked goal
+At one lane a vector takes 104 cycles, and a pass 106,380 cycles (measured by the testbench's workload run; 106,379 at unit level, which counts from the start
+pulse one cycle later), so the locked goal
 ``accumulate_cycles * LANES / 1022`` reads 104.1 against its bound of 106. An adaptation with one capture takes about
 120,000 core cycles (98 us).
 

@@ -117,6 +117,7 @@ Records
 -------
 
 - *Lane count* (``lanes.rst``): runs p1 and p2, which set ``LANES`` to 1.
+- *Gain table orientation* (``gain_tables.rst``): the trial placement that turned every gain table east.
 - *Clock trunk* (``doc/clock_trunk.rst``): run c1, the first tree on the planned trunk.
 - *First full sign-off* (``first_signoff.rst``): run s1, which found the reset-edge fault of the AXI slave.
 - *Routing overflow at the accumulate channel* (``routing.rst``): runs r1 to r4, which set M6's routing capacity and
