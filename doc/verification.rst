@@ -63,8 +63,8 @@ Known limits
   later. Only static timing tells the two apart.
 - No input can make an accumulator leave 32 bits (*hoylake_dpd specification*, Accumulation), so there is no test of
   an overflow. The model's self-test checks the bound at the corner values.
-- No run starts a later pass of an adaptation during an uplink slot or with the observation invalid. The sequencer's
-  unit testbench covered it, but the top-level testbench does not.
+- No run starts a later pass of an adaptation during an uplink slot or with the observation invalid. A unit testbench
+  of the sequencer, which is not kept in the repository, exercised it during design.
 - The rule that a fill starts at least three cycles after a swap is exercised only where a run's swap happens to
   fall near the fill's start, because the ports cannot place the two exactly.
 - That no Gram bank port is asked twice in one cycle is checked by an assertion inside ``dpd_gram``, which the
