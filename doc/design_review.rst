@@ -189,7 +189,7 @@ faults in the documents, not in the design, and each was fixed as stated.
      - At one lane a four-pass adaptation spans about 263 us, and the uplink check at a later pass's start was not in
        the interface.
      - Interface row and specification paragraph added.
-     - not covered by a run: listed in the verification summary
+     - ``uplink`` (an uplink slot at the start of pass 2: CAPTURE_ABORT, tables unchanged)
    * - F4
      - minor
      - The scaling note understated the summed bias of rounding down.

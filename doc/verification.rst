@@ -27,7 +27,8 @@ Testbench runs
        merged with AUTO_SWAP, gains that saturate at Q2.10
    * - ``uplink``
      - samples dropped and counted around uplink slots, DROP_COUNT clear and saturation, SWAP inside a slot, START
-       inside a slot, uplink rising in a capture, a core reset with uplink high
+       inside a slot, uplink rising in a capture, an uplink slot at the start of a later pass, a core reset with
+       uplink high
    * - ``fullscale``
      - a corner-valued stream over four passes, matching the model with no accumulator beyond 2^30
    * - ``solve_fail``
@@ -41,7 +42,7 @@ Testbench runs
      - two adaptations on a 0.2% bandwidth observation, whose nearly singular Gram matrix makes the solve cancel up
        to 19 bits in a subtraction
 
-The nine runs take about 9 s together in Verilator. In run s3 the sign-off command passed them on the RTL, on the
+The nine runs take about 10 s together in Verilator. In run s3 the sign-off command passed them on the RTL, on the
 synthesized netlist and on the final netlist from three random starts and from all ones, and measured 99.2% of the
 RTL's lines and 98.3% of its branches (limits 90%). Its mutant check caught 29 of 30 mutants drawn over all modules and every one of the 20
 drawn in control logic.
@@ -63,8 +64,10 @@ Known limits
   later. Only static timing tells the two apart.
 - No input can make an accumulator leave 32 bits (*hoylake_dpd specification*, Accumulation), so there is no test of
   an overflow. The model's self-test checks the bound at the corner values.
-- No run starts a later pass of an adaptation during an uplink slot or with the observation invalid. A unit testbench
-  of the sequencer, which is not kept in the repository, exercised it during design.
+- The ``uplink`` run raises ``tx_uplink`` during the first pass's accumulation of a two-pass adaptation and checks
+  that the adaptation ends in CAPTURE_ABORT with the tables and page unchanged. It cannot tell from the ports whether
+  the second pass was refused at its start or aborted one cycle into its window, because the actuator's output valid
+  has fallen by then too.
 - The rule that a fill starts at least three cycles after a swap is exercised only where a run's swap happens to
   fall near the fill's start, because the ports cannot place the two exactly.
 - That no Gram bank port is asked twice in one cycle is checked by an assertion inside ``dpd_gram``, which the

@@ -2473,6 +2473,13 @@ module hoylake_dpd_tb;
     longint      latency;
     longint      normal_latency;
     int          view;
+    int          phase;
+    int          last_phase;
+    longint      accumulate_first;
+    longint      idle_edge;
+    int          pass_cycles;
+    longint      through_tables;
+    longint      drops_before;
 
     watchdog_limit = 160000;
     init_common();
@@ -2571,6 +2578,70 @@ module hoylake_dpd_tb;
     wait_core(600);
     swap_pages();
     wait_core(300);
+
+    // a second pass that starts in a slot aborts the adaptation, tables unchanged
+    set_watchdog(1, 80000);
+    pass_cycles = 1022 * ((104 + lanes - 1) / lanes);
+    set_control(CTRL_AUTO_SWAP | (1 << 4));
+    drops_before = drops_expected;
+    clear_sticky();
+    reg_write(REG_COMMAND, CMD_START);
+    accumulate_first = -1;
+    idle_edge = -1;
+    last_phase = PH_CAPTURE;
+    while (idle_edge < 0 && cyc < watchdog_limit - 1000) begin
+      read_status(status);
+      phase = phase_of(status);
+      if ((status & ST_PAGE) != ((active_page != 0) ? ST_PAGE : 0))
+        fail($sformatf("ACTIVE_PAGE changed in phase %0d of a two-pass adaptation", phase));
+      if (status[0] && phase != PH_CAPTURE && phase != PH_ACCUMULATE)
+        fail($sformatf("phase %0d in a two-pass adaptation whose second pass starts in a slot", phase));
+      if (phase == PH_CAPTURE && last_phase == PH_ACCUMULATE)
+        fail("second capture started with tx_uplink high");
+      if (phase == PH_ACCUMULATE && accumulate_first < 0) begin
+        accumulate_first = axi_done_edge;
+        tx_mode = TX_IDLE;
+        @(posedge clk_core);
+        uplink_level = 1;
+      end
+      if (!status[0])
+        idle_edge = axi_done_edge;
+      last_phase = phase;
+    end
+    if (accumulate_first < 0)
+      fail($sformatf("first pass did not reach accumulate, STATUS 0x%08h", status));
+    expect_status("second pass in an uplink slot", status, ST_ABORT | ((active_page != 0) ? ST_PAGE : 0),
+                  ST_STICKY | ST_PAGE | 32'h1D);
+
+    // The span runs from the first poll that reads accumulate to the first that reads idle. Its lower bound shows
+    // that the slot left the first accumulation whole, and the upper one that no second capture window ran.
+    if (accumulate_first >= 0 && idle_edge >= 0) begin
+      note($sformatf("second pass in a slot: idle %0d cycles after accumulate was seen", idle_edge - accumulate_first));
+      if (idle_edge - accumulate_first < pass_cycles || idle_edge - accumulate_first > pass_cycles + 400)
+        fail($sformatf("idle %0d cycles after accumulate was seen, expected the %0d of one accumulation",
+                       idle_edge - accumulate_first, pass_cycles));
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 30; k++) begin
+      read_status(status);
+      if (status[0])
+        fail($sformatf("phase %0d after the second pass aborted", phase_of(status)));
+    end
+    uplink_level = 0;
+    wait_core(4);
+    tx_mode = TX_RANDOM;
+    through_tables = samples_through_tables;
+    wait_core(300);
+    if (samples_through_tables - through_tables < 200)
+      fail("too few table outputs compared after the slot");
+    if (drops_expected != drops_before)
+      fail("bench: the transmit source presented samples in the slot over the second pass");
+    check_drop_count("slot over the second pass");
+    swap_pages();
+    wait_core(600);
+    swap_pages();
+    wait_core(300);
+    set_control(CTRL_AUTO_SWAP);
 
     // core reset with uplink high, samples still in the pipeline
     @(posedge clk_core);
