@@ -109,6 +109,17 @@ overflow; DRC is the router's violation count.
      - 53,223
      - 6,843
      - 57.2%
+   * - s5
+     - s4 with the GDS and views rebuilt after script edits
+     - whole sign-off against the record: SIGNOFF PASS
+     - +22.0
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 53,223
+     - 6,843
+     - 57.2%
 
 The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
 is part of the CI checks from then on.
