@@ -120,6 +120,17 @@ overflow; DRC is the router's violation count.
      - 53,223
      - 6,843
      - 57.2%
+   * - s6
+     - s5's layout, testbench with the later-pass uplink check
+     - lock, design, bench, gatesim, coverage, mutants, record: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
 is part of the CI checks from then on.
