@@ -7,7 +7,18 @@ read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the synthesized area
+# outline
+# The outline is fixed at the RTL freeze: 422 rows of 0.27 um and twice as wide, the core that a 54% starting
+# utilization gave on the frozen netlist, inside a 2.16 um margin. The die is 232.20 x 118.26 um (27,460 um2).
+set site_width 0.054
+set row_height 0.27
+set core_margin 2.16
+set rows 422
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {2.0 * $core_height}]
+set core_area [expr {$core_width * $core_height}]
+
+# the cell and macro area, for the log's utilization figure only
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
@@ -21,16 +32,6 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
-
-set utilization 0.54
-set site_width 0.054
-set row_height 0.27
-set core_margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(round(sqrt($core_target / 2.0) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {2.0 * $core_height}]
-set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: %d cells of %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f um2), utilization %.1f%%" \
   $cell_count $cell_area $macro_area $core_width $core_height $core_area \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -70,8 +70,9 @@ foreach inst [$block getInsts] {
 }
 
 # outline and utilization
-# The outline holds the synthesized cells and the macros at 54%. Scan flops, taps and repair add a few points by
-# placement. Below 53.5% the outline was drawn too large, above 62% the design has outgrown it.
+# The outline is fixed: a die of 232.20 x 118.26 um around a core of 227.88 x 113.94 um (422 rows), which held the
+# frozen netlist's cells and the macros at 54%. Scan flops, taps and repair add a few points by placement. Below
+# 53.5% the netlist has shrunk well below the one the outline was drawn for, above 62% it has outgrown it.
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set cell_area 0.0
@@ -83,8 +84,12 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result outline [expr {abs($core_width / $core_height - 2.0) < 0.01}] \
-  [format "core %.2f x %.2f um" $core_width $core_height]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+result outline [expr {abs($die_width - 232.20) < 0.001 && abs($die_height - 118.26) < 0.001 &&
+                      abs($core_width - 227.88) < 0.001 && abs($core_height - 113.94) < 0.001}] \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um, fixed at 232.20 x 118.26 and 227.88 x 113.94" \
+     $die_width $die_height $core_width $core_height]
 result utilization [expr {$utilization >= 53.5 && $utilization <= 62.0}] \
   [format "%.1f%% of the core in %d cells and taps and %d macros, 53.5 to 62 allowed" $utilization [llength $cells] [llength $macros]]
 

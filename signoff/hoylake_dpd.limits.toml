@@ -82,3 +82,8 @@ min = 1.0
 figure = "lane_cycles_per_vector"
 value = "bench_accumulate_cycles * bench_lanes / 1022"
 max = 106
+
+# outline fixed at the RTL freeze: the die that a 54% starting utilization gives, 232.2 x 118.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 27500
