@@ -10,6 +10,16 @@ create_clock -name clk_fabric -period 1627.6 -waveform {0 813.8} [get_ports clk_
 set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 10 [get_clocks clk_fabric]
 
+# paths between clk_core and clk_fabric
+# A path takes the uncertainty of its capture clock, so a fabric-to-core path would take clk_core's 25 ps although
+# its launch edge comes through the fabric clock's divider outside the block. Either direction sees that divider's
+# jitter at one end, so both directions take the fabric clock's 50 ps for setup. Hold compares edges of one common
+# source and keeps the 10 ps of both clocks.
+set_clock_uncertainty -setup 50 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_clock_uncertainty -setup 50 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 10 -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_clock_uncertainty -hold 10 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
 # clk_obs
 create_clock -name clk_obs -period 1627.6 -waveform {0 813.8} [get_ports clk_obs]
 set_clock_uncertainty -setup 50 [get_clocks clk_obs]

@@ -532,6 +532,8 @@ Budgets
      - 25 ps, 10 ps
    * - other clocks, setup and hold
      - 50 ps, 10 ps
+   * - paths between ``clk_core`` and ``clk_fabric``, both ways, setup and hold
+     - 50 ps, 10 ps
    * - OCV derate
      - 5% on cells and nets, 10% on the macros (typical-only views)
    * - placed timing at SS before the tree
@@ -544,6 +546,11 @@ Budgets
      - M1 to M7
    * - port delays (func)
      - transmit in 370 ps, out 410 ps; observation in 650 ps; AXI4-Lite in and out 900 ps
+
+A path takes the uncertainty of its capture clock unless the two clocks have their own. A path between ``clk_core``
+and ``clk_fabric`` sees the jitter of the fabric clock's divider, which is outside the block, at one of its ends, so it
+takes the fabric clock's 50 ps of setup uncertainty in both directions. Hold compares two edges of one source and keeps
+10 ps.
 
 Every ``s_axi_*`` signal and ``irq`` is registered in the fabric domain, because a core flop on an AXI port would have
 813.8 ps against a 900 ps budget. The macros have typical-only Liberty, so their timing carries the 10% derate, and
