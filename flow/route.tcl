@@ -112,6 +112,10 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 
+# Hold repair can leave a small hold buffer driving a long net, such as one write-data bit into both basis
+# buffers, so slew and capacitance are repaired once more.
+repair_design
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_repair.rpt
