@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report route eco final gds views signoff early equiv floorplan-check model-test scantest xprop bench ci clean FORCE
+.PHONY: synth floorplan place cts clock-report route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -116,7 +116,7 @@ VIEW_ENV = $(LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(HANDOFF_DIR)
 SLOW_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .func.sdc .shift.sdc _ss.lib _ss.spef)
 CORNER_VIEWS := $(foreach corner,tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 
-views: $(SLOW_VIEWS) $(CORNER_VIEWS) $(HANDOFF_DIR)/$(TOP).gds
+views: $(SLOW_VIEWS) $(CORNER_VIEWS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v.sha256
 
 $(HANDOFF_DIR)/inputs.sha256: $(PNR_DIR)/5_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl tools/tools.mk FORCE
 	$(record_inputs)
@@ -130,6 +130,18 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(HANDOFF_DIR)/input
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/5_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The netlist is a built output like the GDS and the SPEF, so only its digest is committed beside the other views.
+$(HANDOFF_DIR)/$(TOP).v.sha256: $(HANDOFF_DIR)/$(TOP).v
+	cd $(@D) && sha256sum $(TOP).v > $(@F)
+
+# committed hand-off views: make handoff copies the built ones into handoff/, and sign-off's rebuilt check
+# compares the two on every run
+COMMITTED_VIEWS := $(addprefix $(TOP),.lef .func.sdc .shift.sdc _ss.lib _tt.lib _ff.lib .v.sha256)
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p handoff
+	cp $^ handoff/
 
 # sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.

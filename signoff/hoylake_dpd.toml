@@ -71,3 +71,20 @@ reason = "the register interface has no protection levels, so the AXI4-Lite prot
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+# hand-off views: the committed copies in handoff/ equal the ones that make views has just built
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.lef"
+built = "build/handoff/hoylake_dpd.lef"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd_*.lib"
+built = "build/handoff/hoylake_dpd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.*.sdc"
+built = "build/handoff/hoylake_dpd.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.v.sha256"
+built = "build/handoff/hoylake_dpd.v.sha256"
