@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean FORCE
+.PHONY: synth floorplan place cts clock-report route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -152,6 +152,7 @@ signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
 	  $(PNR_RUN) scripts/clock_report.tcl || status=1; \
 	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-table-check || status=1; \
 	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || status=1; \
 	exit $$status
 
@@ -181,3 +182,35 @@ ci: model-test bench synth place equiv early floorplan-check scantest xprop
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(HANDOFF_DIR) build/signoff
+
+# scan chain table for the hand-off
+# These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
+# database unless given, and trace the netlist written from it to SCAN_NETLIST.
+SCAN_INPUT ?= $(PNR_DIR)/5_final.odb
+SCAN_NETLIST ?= build/scan-handoff/netlist.v
+SCAN_TABLE := handoff/$(TOP).scan.csv
+
+# the database is copied first, because the layout stages rewrite theirs in place
+define write_scan_netlist
+@test -f $(SCAN_INPUT) || { echo "scan: $(SCAN_INPUT) does not exist"; exit 1; }
+@mkdir -p $(dir $(SCAN_NETLIST))
+cp $(SCAN_INPUT) $(dir $(SCAN_NETLIST))input.odb
+DATABASE=$(dir $(SCAN_NETLIST))input.odb NETLIST=$(SCAN_NETLIST) $(PNR_RUN) tests/scan/netlist.tcl > $(dir $(SCAN_NETLIST))netlist.log 2>&1 || { tail -20 $(dir $(SCAN_NETLIST))netlist.log; exit 1; }
+rm $(dir $(SCAN_NETLIST))input.odb
+endef
+
+scan-netlist:
+	$(write_scan_netlist)
+
+$(SCAN_NETLIST):
+	$(write_scan_netlist)
+
+scan-table: scan-netlist
+	python3 tests/scan/chain_table.py $(SCAN_NETLIST) --sdc $(SDC_FUNC) --write $(SCAN_TABLE) 2>&1
+
+scan-table-check: scan-netlist
+	python3 tests/scan/chain_table.py $(SCAN_NETLIST) --sdc $(SDC_FUNC) --check $(SCAN_TABLE) 2>&1
+
+# the tracer alone, on a netlist that is written from SCAN_INPUT only where none exists yet
+scan-trace: $(SCAN_NETLIST)
+	python3 tests/scan/chains.py $(SCAN_NETLIST) $(dir $(SCAN_NETLIST)) 2>&1

@@ -88,3 +88,18 @@ built = "build/handoff/hoylake_dpd.*.sdc"
 [[rebuilt]]
 committed = "handoff/hoylake_dpd.v.sha256"
 built = "build/handoff/hoylake_dpd.v.sha256"
+
+# the project's own checks, each seen to fail on one planted fault
+[[fault]]
+name = "scan_table_length"
+patch = "tests/faults/scan_table_length.patch"
+command = "make scan-table-check THREADS=4"
+says = "chain 5 length: table 487, netlist 486"
+needs = ["build/pnr/5_final.odb"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "make scan-netlist SCAN_NETLIST=build/faults/scan_cut/netlist.v THREADS=4 && python3 tests/faults/cut_scan_chain.py build/faults/scan_cut/netlist.v"
+command = "make scan-trace SCAN_NETLIST=build/faults/scan_cut/netlist.v THREADS=4"
+says = "chain 7 is broken, net scan_in[3]"
+needs = ["build/pnr/5_final.odb"]

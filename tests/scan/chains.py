@@ -98,13 +98,8 @@ def escaped(name):
     return name + " " if name.startswith("\\") else name
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("out_dir")
-    arguments = parser.parse_args()
-
-    instances, aliases = read_netlist(arguments.netlist)
+def trace_netlist(path):
+    instances, aliases = read_netlist(path)
     drivers = {}
     for name, (cell, connections) in instances.items():
         for pin, net in connections.items():
@@ -127,6 +122,17 @@ def main():
         errors.append("%d scan flops on no chain, first %s" % (len(missing), missing[0]))
     if errors:
         raise SystemExit("chains: " + "; ".join(errors))
+    return instances, aliases, drivers, chains
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("out_dir")
+    arguments = parser.parse_args()
+
+    instances, aliases, drivers, chains = trace_netlist(arguments.netlist)
+    stitched = [flop for flops, _ in chains for flop in flops]
 
     out_dir = Path(arguments.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)

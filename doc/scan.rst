@@ -1,0 +1,183 @@
+hoylake_dpd scan hand-off
+=========================
+
+Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains. The block has no test compression, test
+points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input
+of every flop and opens the four regional clock gates. No chain leaves the clock tree of its clock port, so the chains
+need no lockup latches. The final database of run r1 holds 7,557 scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock port and clock
+     - Flops per chain
+     - Chains that invert
+   * - 0 to 13
+     - ``clk_core``
+     - 485 or 486
+     - 0, 4 and 9
+   * - 14
+     - ``clk_fabric``
+     - 157
+     - 14
+   * - 15
+     - ``clk_obs``
+     - 599
+     - 15
+
+The chain table ``handoff/hoylake_dpd.scan.csv`` gives each chain's ports, clock, length, first and last flop and
+whether it inverts. ``make scan-table`` writes it from the final database, by tracing every chain from ``scan_out`` back
+to ``scan_in`` in the netlist written from that database. The clock of a chain is the port that the clock nets of its
+flops lead back to, named as in the functional constraints. ``make scan-table-check`` traces again and fails on any
+difference from the committed table. Both read the database named by ``SCAN_INPUT``, ``build/pnr/5_final.odb`` by
+default. Instance names are those of the hand-off netlist, where they are escaped identifiers, without the leading
+backslash.
+
+Chain construction
+------------------
+
+Synthesis maps every register to ``DFFHQNx*``. After the floorplan each of these is replaced by the ``SDFHx*`` of the
+same drive and threshold voltage on the same clock, data and output nets. Neither cell has a Q output, so the function
+is unchanged, and each scan flop passes its scan input to ``QN`` inverted. No scan flop of the kit has an asynchronous
+reset, which is why every reset in the design is synchronous behind its synchronizer.
+
+After the first global placement the chains are stitched by location. The clock domain of each flop is traced from its
+clock pin to a clock port. The ``clk_core`` flops are sorted from west to east and cut into 14 strips of equal count.
+Each strip forms one chain, and so do the ``clk_fabric`` flops and the ``clk_obs`` flops. A chain runs south through the
+west half of its strip and back north through the east half, in bands of 2.16 um crossed in alternate directions, so
+that both ends lie near the scan ports on the north edge. A synchronizer flop never closes a chain, so that no
+synchronizer stage drives a scan output. The ``clk_core`` chains cross the regional gates freely, since all of them are
+open in shift.
+
+``scan_en`` reaches each chain through one buffer, and under it one buffer for every 24 flops. Each ``scan_out[k]`` is
+driven by an AND of the chain's last ``QN`` with the chain's ``scan_en`` buffer, followed by an output buffer. The
+stitch adds no inverter, so a chain inverts end to end exactly when its length is odd.
+
+Shift mode
+----------
+
+The shift constraints (``constraints/hoylake_dpd.shift.sdc``) define the mode that sign-off times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Shift condition
+   * - ``scan_en``
+     - 1, held by case analysis
+   * - ``clk_core``, ``clk_fabric``, ``clk_obs``
+     - one tester clock ``clk_scan`` into all three, 10 ns period, high for the first 5 ns
+   * - ``scan_in`` and every other data input
+     - input delay at most 4 ns (40% of the period) and at least 0 from the mean clock arrival
+   * - ``scan_out`` and every other output
+     - output delay at most 4 ns and at least 0
+   * - ``rst_core_n``, ``rst_fabric_n``, ``rst_obs_n``
+     - asynchronous, timed only to their synchronizers' first stages within one scan period, hold not checked
+
+Clock uncertainty in shift is 50 ps for setup and 10 ps for hold. The level of the reset ports does not affect shifting,
+because no flop has an asynchronous reset and ``scan_en`` overrides every data input. The project's shift simulation
+holds them asserted (low) and holds every functional input at 0.
+
+That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
+and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
+traced netlist. On the final database of run r1 it measured all 16 chains at their traced lengths with no mismatch.
+
+ATPG assumptions left to the top
+--------------------------------
+
+No ATPG, fault simulation or capture-mode timing is run for this block. The items below are not checked here and must be
+modelled or constrained by the top-level test setup.
+
+Capture mode
+~~~~~~~~~~~~
+
+Capture is ``scan_en`` low, which selects the data input of every flop and hands each regional gate back to its
+functional enable. It is not one of the two signed-off modes (``func`` and ``shift``), so it has no constraints of its
+own. In the functional constraints ``clk_core`` and ``clk_fabric`` are timed against each other both ways, while paths
+between ``clk_obs`` and ``clk_core`` are only bounded by one core period with hold not checked. A capture that pulses
+``clk_obs`` together with another clock from one tester source gives these crossings an edge relation whose hold the
+block does not check. The top must either capture ``clk_obs`` in a window of its own or treat the flops that capture
+across the crossing as unknown.
+
+Regional clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The four gates are integrated clock-gating cells (``ICGx4_ASAP7_75t_SL`` in the final netlist), whose enable is latched
+while the clock is low. Their test enable pin ``SE`` is driven from ``scan_en`` through one buffer and is not tied, and
+the block has no separate test-mode input. In capture each gate passes the capture edge only if its functional enable is
+set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must
+model the gating cell and load the enable flop, or the reset synchronizer, to capture into a region. The figures are
+from the final database of run r1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Region
+     - Scan flops
+     - Macro clock pins behind it
+   * - ``u_cg_act.u_icg``
+     - actuator
+     - 1,493
+     - read clocks of ``u_gt0`` to ``u_gt4``
+   * - ``u_cg_cap.u_icg``
+     - capture
+     - 339
+     - ``u_adapt.u_cap_tx``, ``u_adapt.u_cap_obs``
+   * - ``u_cg_acc.u_icg``
+     - accumulate
+     - 3,161
+     - ``u_adapt.u_basis0``, ``u_adapt.u_basis1``, ``u_adapt.u_gram0``, ``u_adapt.u_gram1``
+   * - ``u_cg_slv.u_icg``
+     - solve
+     - 1,474
+     - write clocks of ``u_gt0`` to ``u_gt4``
+   * - none
+     - always-on ``clk_core``
+     - 334
+     -
+
+Memories
+~~~~~~~~
+
+The 11 macros (seven ``fakeregfile_128x64``, two ``fakeram_256x128`` and two ``fakeram7_64x256``, each the ``u_macro``
+of a wrapper named in the table above) have no bypass and no scan collar. Their read data are unknown to ATPG unless the
+top supplies a model for each, and without one the logic between the read data and the next flops loses coverage. Every
+macro sits behind a regional gate, and the gates are open in shift, so the macros are clocked on every shift cycle with
+inputs that follow the chain contents. A macro can therefore be written during a load, and its contents are not kept
+from one pattern to the next.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Every synchronizer flop is a scan flop on a chain, and none ends a chain. They are the three reset synchronizers
+(``u_rst_core_sync``, ``u_rst_fabric_sync``, ``u_rst_obs_sync``), the write pointer, write request and write acknowledge
+synchronizers into ``clk_core`` and the read request and read acknowledge synchronizers into ``clk_obs``, all in
+``u_obs_fifo``. Where a first stage's source domain is pulsed in the same capture, the block does not check hold into
+that stage, so ATPG should treat its captured value as unknown. The reset synchronizers' first stages capture the reset
+ports, which the tester drives. Because every reset is synchronous behind its synchronizer, ATPG controls the internal
+resets through the second stages.
+
+Observation FIFO
+~~~~~~~~~~~~~~~~
+
+The FIFO's eight 65-bit words are 520 flops in ``clk_obs`` on chain 15, so they load and unload like any other flop. The
+``clk_core`` read side takes a word through the read-address multiplexer with no synchronizer on the data, once the
+synchronized write pointer shows it written. In capture these words reach ``clk_core`` flops directly across the
+asynchronous crossing described under capture mode.
+
+Inverted chains
+~~~~~~~~~~~~~~~
+
+Chains 0, 4, 9, 14 and 15 invert from ``scan_in`` to ``scan_out``, because each has an odd number of flops and each flop
+inverts. The table's inversion column gives this for every chain. Successive flops of a chain hold the shifted bit in
+alternating polarity, so the top's patterns must take each flop's polarity from the netlist and each chain's inversion
+from the table.
+
+Scan output gating
+~~~~~~~~~~~~~~~~~~
+
+While ``scan_en`` is low every ``scan_out`` is 0, which keeps the outputs known after reset in functional mode. The
+value that a capture leaves in a chain's last flop therefore appears at ``scan_out`` only once ``scan_en`` is high
+again, and a tester that strobes ``scan_out`` in the capture cycle reads 0.
