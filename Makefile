@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -149,12 +149,17 @@ SIGNOFF_ARGS ?=
 signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
-	  $(PNR_RUN) scripts/clock_report.tcl || status=1; \
+	$(MAKE) --no-print-directory clock-report-final || status=1; \
 	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-table-check || status=1; \
 	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || status=1; \
 	exit $$status
+
+# The -only forms of the own checks run on the built files as they are and rebuild nothing, so that a fault
+# planted in a built file is checked as planted.
+clock-report-final:
+	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
+	  $(PNR_RUN) scripts/clock_report.tcl
 
 # checks
 early: $(PNR_DIR)/2_place.def
@@ -164,6 +169,9 @@ equiv: $(PNR_DIR)/2_place.odb $(NETLIST)
 	$(EQUIV_RUN) build/equiv $(PNR_DIR)/2_place.odb $(SYNTH_DIR)/stages $(RTL_FILES)
 
 floorplan-check: $(PNR_DIR)/2_place.def
+	$(MAKE) --no-print-directory floorplan-check-only
+
+floorplan-check-only:
 	CHECK_DEF=$(PNR_DIR)/2_place.def $(PNR_RUN) scripts/check_floorplan.tcl
 
 model-test:
@@ -214,3 +222,11 @@ scan-table-check: scan-netlist
 # the tracer alone, on a netlist that is written from SCAN_INPUT only where none exists yet
 scan-trace: $(SCAN_NETLIST)
 	python3 tests/scan/chains.py $(SCAN_NETLIST) $(dir $(SCAN_NETLIST)) 2>&1
+
+# planted faults for sign-off's fault check
+# Each writes a damaged copy of a built file under build/faults/, and the fault entry puts it in place inside
+# sign-off's copy of the project.
+fault-gate-delay:
+	@mkdir -p build/faults/gate_delay
+	FAULT_INPUT=$(PNR_DIR)/5_final.odb FAULT_OUTPUT=build/faults/gate_delay/5_final.odb THREADS=$(THREADS) \
+	  $(PNR_RUN) tests/faults/delay_gate.tcl

@@ -91,6 +91,20 @@ built = "build/handoff/hoylake_dpd.v.sha256"
 
 # the project's own checks, each seen to fail on one planted fault
 [[fault]]
+name = "floorplan_macro_off_grid"
+build = "python3 tests/faults/move_macro.py build/pnr/2_place.def"
+command = "make floorplan-check-only THREADS=4"
+says = "u_gt2.u_macro off the row grid"
+needs = ["build/pnr/2_place.def"]
+
+[[fault]]
+name = "clock_gate_late"
+build = "make fault-gate-delay THREADS=4 && cp build/faults/gate_delay/5_final.odb build/pnr/5_final.odb"
+command = "make clock-report-final THREADS=4"
+says = "FAIL u_cg_act clock pin"
+needs = ["build/pnr/5_final.odb", "build/pnr/5_final.spef"]
+
+[[fault]]
 name = "scan_table_length"
 patch = "tests/faults/scan_table_length.patch"
 command = "make scan-table-check THREADS=4"
