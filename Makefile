@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -154,6 +154,19 @@ signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 	$(MAKE) --no-print-directory scan-table-check || status=1; \
 	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || status=1; \
 	exit $$status
+
+# worst paths for the run record, from the final database with the parasitics that sign-off extracted
+TIMING_PATHS_DIR := build/timing_paths
+SIGNOFF_SPEF := build/signoff/$(TOP)/parasitics
+timing-paths:
+	@mkdir -p $(TIMING_PATHS_DIR)
+	set -e; for run in ss:func:$(SDC_FUNC) ff:func:$(SDC_FUNC) ff:shift:$(SDC_SHIFT); do \
+	  corner=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; sdc=$${rest#*:}; \
+	  PATHS_CORNER=$$corner PATHS_MODE=$$mode SDC_FILE=$$sdc ODB_FILE=$(PNR_DIR)/5_final.odb \
+	    SPEF_FILE=$(SIGNOFF_SPEF)/$$(echo $$corner | tr a-z A-Z).spef THREADS=$(THREADS) \
+	    $(PNR_RUN) -log $(TIMING_PATHS_DIR)/$${corner}_$$mode.log scripts/timing_paths.tcl > /dev/null; \
+	  grep -A100000 '^timing paths:' $(TIMING_PATHS_DIR)/$${corner}_$$mode.log > $(TIMING_PATHS_DIR)/$${corner}_$$mode.txt; \
+	done
 
 # The -only forms of the own checks run on the built files as they are and rebuild nothing, so that a fault
 # planted in a built file is checked as planted.
