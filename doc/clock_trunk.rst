@@ -140,9 +140,9 @@ one after the capture gate, one after the always-on head and three after the fab
 Measured latencies
 ------------------
 
-Measured in run s3, the run that passed sign-off, by the clock report (``scripts/clock_report.tcl``) on its final
-database with the extracted parasitics of ``build/pnr/5_final.spef``. The figures are late arrivals at the slow corner
-(0.63 V, 100 C) with the 5% derate. The macros have typical timing only, so the figures at their clock pins are
+Measured in run s8, the signed-off run of the fixed outline, by the clock report (``scripts/clock_report.tcl``) on its
+final database with the extracted parasitics of ``build/pnr/5_final.spef``. The figures are late arrivals at the slow
+corner (0.63 V, 100 C) with the 5% derate. The macros have typical timing only, so the figures at their clock pins are
 estimates.
 
 .. list-table::
@@ -153,25 +153,25 @@ estimates.
      - Sinks
      - Leaf latency (ps)
    * - actuator
-     - 121.6
+     - 121.2
      - 1,498
-     - 272.5 to 289.4
+     - 273.3 to 286.3
    * - capture
-     - 122.1
+     - 121.8
      - 341
-     - 267.5 to 276.8
+     - 271.5 to 278.4
    * - accumulate
-     - 122.0
+     - 122.1
      - 3,167
-     - 268.3 to 282.4
+     - 266.4 to 281.9
    * - solve
-     - 121.9
+     - 122.0
      - 1,479
-     - 256.0 to 275.9
+     - 268.4 to 290.5
    * - always-on
      -
      - 334
-     - 281.6 to 286.2
+     - 278.9 to 284.6
 
 .. list-table::
    :header-rows: 1
@@ -180,25 +180,26 @@ estimates.
      - Measured
      - Limit
    * - ``clk_core`` skew across all regions
-     - 33.4 ps
+     - 24.2 ps
      - 80 ps
    * - ``clk_core`` insertion delay
-     - 289.4 ps
+     - 290.5 ps
      - 350 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
-     - 18.5 ps
+     - 7.7 ps
      - 80 ps
    * - ``clk_fabric`` insertion delay, skew
-     - 300.1 ps, 1.3 ps
+     - 287.5 ps, 1.7 ps
      - 350 ps, 80 ps
    * - ``clk_obs`` insertion delay, skew
-     - 265.1 ps, 2.8 ps
+     - 268.0 ps, 3.2 ps
      - 350 ps, 80 ps
 
-The skew between regions is the spread of their leaf latencies: the earliest leaf is in the solve region at 256.0 ps
-and the latest in the actuator region at 289.4 ps, so 33.4 ps. The region means lie within one delay buffer (about
-25 ps) of each other. At the tree stage of run c1, on wires estimated from the placement, the same figures were
-122.3 to 122.6 ps at the gates, 36.8 ps of skew and 288.6 ps of insertion.
+The skew between regions is the spread of their leaf latencies: the earliest leaf is in the accumulate region at
+266.4 ps and the latest in the solve region at 290.5 ps, so 24.2 ps. Run s3, on the outline derived from that netlist,
+gave 121.6 to 122.1 ps at the gates, 33.4 ps of skew and 289.4 ps of insertion.
 
-Sign-off's own clock figures in run s3, which count registers only: latency 280.7 ps, skew 36.8 ps, registers on port
-paths within 22.2 ps of their mean, clock-pin slew 28.6 ps at TT.
+Sign-off's own clock figures in run s8 count registers only. The mean clock arrival at SS is 260.5 ps on
+``clk_core``, 268.6 ps on ``clk_fabric`` and 247.8 ps on ``clk_obs``, the skew is 23.1 ps, the port registers lie
+within 5.8 ps of their clock's mean in func mode and within 13.4 ps of the scan clock's in shift mode, and the worst
+clock-pin slew is 29.3 ps at TT.

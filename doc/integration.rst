@@ -2,60 +2,199 @@ hoylake_dpd integration notes
 =============================
 
 The front-end ASIC places eight copies of hoylake_dpd, one per transmit chain. Each copy is a hard macro with its own
-clocks, resets and register slave. This document gives what the chip needs to place, clock, power and program it. The
-ports and registers are specified in *hoylake_dpd interface*.
+clocks, resets and register slave, and the copies share nothing inside. This document gives what the chip needs to
+place, clock, power and program them. The ports and registers are specified in *hoylake_dpd interface*, and the scan
+chains in *hoylake_dpd scan hand-off*. Figures come from run s8 of the runs table, the signed-off run of the fixed
+outline, unless another run is named.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a rectangle about 237 x 121 um, twice as wide as tall, with its outline derived from the synthesized area
-at 54% utilization (run p3 of the runs table). Pins sit on the edges that their data flow needs:
+The die is 232.20 x 118.26 um (27,460 um\ :sup:`2`), with the core 2.16 um inside each edge. The outline is fixed
+and does not follow the netlist. Pins sit on the edges that their data flow needs:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Span (um from the south-west corner)
    * - west
-     - ``tx_in_i``, ``tx_in_q``, ``tx_in_valid``, ``tx_uplink``
+     - M4
+     - ``tx_in_i``, ``tx_in_q``, ``tx_in_valid``, ``tx_uplink`` (34 pins)
+     - y 87.61 to 112.67
    * - east
-     - ``tx_out_i``, ``tx_out_q``, ``tx_out_valid``, at the same heights and in the same bit order as the inputs
+     - M4
+     - ``tx_out_i``, ``tx_out_q``, ``tx_out_valid`` (33 pins), at the heights and in the bit order of the inputs
+     - y 87.61 to 112.67
    * - south
-     - ``obs_in_*``
-   * - north, centre
-     - ``s_axi_*``, ``irq``, the three clocks and the three resets, with ``clk_core`` at the exact centre
-   * - north, either side of the control group
-     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - ``obs_in_*`` (65 pins)
+     - x 188.27 to 211.31
+   * - north
+     - M5
+     - ``s_axi_*``, ``irq``, the three clocks and the three resets, with ``clk_core`` at x 116.12, and the scan ports
+       on either side of them (152 pins)
+     - x 91.84 to 137.96
 
-The transmit path therefore runs straight through the block from west to east, and copies can stand side by side
-along the transmit data flow. Signals route on M2 to M7 inside the block. The supply pins are the M7 straps.
+The abstract obstructs M1 to M7 over the whole outline, so the top routes over the block on M8 and M9 only.
 
-Clocks
+Orientation and spacing of the copies
+-------------------------------------
+
+The transmit data must run from west to east through every copy, so a copy may be placed in R0 or in MX (mirrored
+north to south, which puts the control pins on the south edge and the observation pins on the north). MY and R180
+reverse the transmit direction and are not allowed. The rows inside are 0.27 um high on the kit's site, so the block
+is placed on a multiple of 0.27 um in y and of 0.054 um in x, as the top's rows require.
+
+Two arrangements suit eight chains: one row of eight copies, 1,857.6 um of blocks, or two rows of four in R0 and MX
+facing a shared channel for the AXI fabric, the clocks and the resets. The following figures are the block's
+assumptions for a top, not results of a top-level run, because none was made:
+
+- Keep top-level cells 2.16 um clear of every edge, the same margin the block keeps inside its own die edge.
+- Leave at least 10 um between copies that stand side by side. Each such channel carries the 33 output nets of one
+  copy and the 34 input nets of the next out of the row on the channel's vertical layers, and takes the top's own
+  supply straps.
+- Leave at least 10 um between the rows of the second arrangement for the 152 north-edge pins of each copy.
+
+Supply
 ------
 
-``clk_fabric`` must be divided from the same source as ``clk_core`` and arrive edge-aligned with it: the block times
-every path between the two as synchronous. ``clk_obs`` may have any phase and a small frequency offset. The
-observation FIFO tolerates about two words of accumulated drift between restarts. Beyond that it raises OBS_LOST and
-realigns, and OBS_DELAY must then be calibrated again.
+VDD and VSS are pins on M7, 22 straps of each. Every strap is 0.544 um wide and runs from y 2.151 to y 116.128. The
+straps repeat every 10.752 um, VSS with its west edge at x 2.944 and VDD at x 3.584, plus a multiple of 10.752 um.
 
-Each port budget counts from the mean clock arrival at the registers inside the block, as the constraints state:
-transmit input 370 ps and output 410 ps of ``clk_core``, observation input 650 ps of ``clk_obs``, AXI4-Lite 900 ps of
-``clk_fabric`` each way. In shift mode the tester drives one 100 MHz clock into all three clock ports, and every scan
-port has 40% of its period.
-
-Resets
-------
-
-The three resets are asynchronous active-low ports with synchronizers inside. Each must be held for at least four
-cycles of its clock with the clock running. They can be applied in any order and alone. A reset of the core domain
-answers an AXI access in flight with SLVERR, so a bus master never hangs on the block.
+The block's static drop was computed with every M7 strap held at the supply along its whole length: 1.09% on VDD and
+1.02% on VSS (estimates, because the macros' power comes from typical-only views). The drop of the top's grid adds to
+that, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does not size
+the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more than
+21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that every
+M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
 
 Power
 -----
 
-The static IR-drop limit of 3% per rail is the block's whole budget as specified. At the chip level the drop of the
-chip's own grid adds to the block's, so the chip must take the block's share out of its limit, or feed the block's M7
-straps directly from the bumps above it. The block's current estimate is in the run records.
+Power on the testbench's workload run at TT, from sign-off's power check with that run's activity over its 110 us.
+The run calibrates OBS_DELAY, adapts once with the transmit stream at one sample per cycle throughout, and sweeps the
+tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - One copy (mW)
+     - Eight copies (mW)
+   * - memories (estimate)
+     - 68.5
+     - 548.1
+   * - clock network
+     - 4.2
+     - 33.6
+   * - registers
+     - 10.0
+     - 79.8
+   * - combinational cells
+     - 8.9
+     - 71.0
+   * - total
+     - 91.6
+     - 732.5
+
+Leakage is 1.5 mW of the total at TT. The memories' figures rest on their typical views and are estimates. A chain that
+adapts only now and then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF
+was not computed.
+
+Clocks
+------
+
+``clk_fabric`` must be divided from the same source as ``clk_core`` and arrive edge-aligned with it, because the block
+times every path between the two as synchronous. ``clk_obs`` may have any phase and a small frequency offset. The
+observation FIFO tolerates about two words of accumulated drift between restarts. Beyond that it raises OBS_LOST and
+realigns, and OBS_DELAY must then be calibrated again.
+
+The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Skew used inside (ps)
+     - Mean arrival at the registers, SS, TT, FF (ps)
+   * - ``clk_core``
+     - 290.5
+     - 24.2
+     - 260.5, 198.1, 164.5
+   * - ``clk_fabric``
+     - 287.5
+     - 1.7
+     - 268.6, 202.0, 165.0
+   * - ``clk_obs``
+     - 268.0
+     - 3.2
+     - 247.8, 189.6, 158.2
+
+Insertion and skew come from the clock report, latest leaf against earliest across all regions and macros. The mean
+arrivals come from sign-off's clock check. The block's setup and hold already include the specification's uncertainty
+(25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and ``clk_fabric``, 10 ps of hold), so the top
+must hold the clock edges at the pins within those figures, jitter included. The views were written from the routed
+block, one corner a session, so a top that balances to them sees the latencies that the block's sign-off saw.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's registers, as the constraints state. The top meets the
+other side of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Func mode
+     - Shift mode
+   * - ``tx_in_*``, ``tx_uplink``
+     - input delay at most 370 ps and at least 0 of ``clk_core``
+     - at most 4 ns and at least 0 of the 10 ns scan clock
+   * - ``tx_out_*``
+     - output delay at most 410 ps and at least 0 of ``clk_core``
+     - at most 4 ns and at least 0
+   * - ``obs_in_*``
+     - input delay at most 650 ps and at least 0 of ``clk_obs``
+     - at most 4 ns and at least 0
+   * - ``s_axi_*`` inputs, ``s_axi_*`` outputs and ``irq``
+     - 900 ps each way, at least 0, of ``clk_fabric``
+     - at most 4 ns and at least 0
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 40% of the period of the chain's clock (325.52 ps on ``clk_core``, 651.04 ps on the others), at least 0
+     - at most 4 ns and at least 0
+   * - ``rst_core_n``, ``rst_fabric_n``, ``rst_obs_n``
+     - asynchronous, at most one period of their own clock to the first synchronizer stage
+     - the same, within one scan period
+
+Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. At SS the tightest ports keep +176 ps of setup
+on ``tx_out`` and +6.4 ps of hold on ``obs_in`` at FF (runs/timing_paths.rst). ``scan_en`` is held at 0 in func mode
+and at 1 in shift mode.
+
+Resets
+------
+
+The three resets are asynchronous active-low ports with two-flop synchronizers inside. Each must be held for at least
+four cycles of its clock with that clock running. They can be applied in any order and alone, with the effects that
+*hoylake_dpd interface*, section Resets, gives. At power-on the top asserts all three, starts the clocks, and may then
+release them in any order. An AXI master that starts while the core is still in reset waits, because the slave keeps
+its ready outputs low until the core is out of reset. A reset of the core domain answers an AXI access in flight with
+SLVERR. Each copy's resets are its own, and the copies need no order between them.
+
+Sharing between the copies
+--------------------------
+
+Nothing is shared inside the block. Each copy has its own AXI4-Lite slave, 4 KiB of address space and its own ``irq``.
+The top's interconnect decodes one region per copy and can run all eight on one ``clk_fabric``. Each copy needs its own
+observation stream, because the block captures and correlates its own chain's feedback. A top whose observation
+receiver is shared between chains must switch the stream between copies outside the block, start each copy's
+adaptation only while its chain is switched in, and keep ``obs_in_valid`` low for the others. A switch during a
+capture makes the capture abort with CAPTURE_ABORT, and OBS_DELAY must be calibrated again after the receiver has been
+switched.
 
 Programming
 -----------
@@ -72,32 +211,59 @@ After reset the actuator is in bypass and both table pages are unwritten. A typi
 SOLVE_FAIL means a pivot was not positive: raise LAMBDA or the signal level. After OBS_LOST, clear it and calibrate
 OBS_DELAY again before the next START.
 
+What the block assumes and does not check
+-----------------------------------------
+
+- ``clk_fabric`` is edge-aligned with ``clk_core`` within the 50 ps of uncertainty; the block cannot see the
+  divider.
+- The top's supply reaches every M7 strap with a drop that leaves the block's share of the 3%.
+- The top balances its clocks to the insertion delays above and meets the port budgets, including hold at 0 from the
+  mean arrival.
+- The transmit source keeps ``tx_in_valid`` low for four cycles after ``tx_uplink`` falls.
+- The observation stream belongs to this copy's chain while a capture runs.
+- Capture-mode test timing and ATPG are left to the top (*hoylake_dpd scan hand-off*).
+- No top-level route, flat timing or top-level drop analysis was run with eight copies.
+
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database into ``build/handoff/``. They are built, never kept in
-the repository. The timing model and the parasitics are written for each of the kit's corners (SS, TT and FF) in a
-session of its own, because a session with several corners loaded gives every model the slow corner's
-clock-to-output delay.
+``make views`` writes the views from the final routed database into ``build/handoff/``, and ``make handoff`` copies the
+committed ones into ``handoff/``. Sign-off's rebuilt check compares the committed views with the ones just built on
+every run. The timing model and the parasitics are written for each corner (SS, TT and FF) in a session of its own,
+because a session with several corners loaded gives every model the slow corner's clock-to-output delay.
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Committed
      - Contents
-   * - ``hoylake_dpd.gds``
-     - layout of the block with the standard cells' layout merged in
    * - ``hoylake_dpd.lef``
+     - yes
      - abstract: outline, signal pins on M4 (west and east edges) and M5 (north and south edges), VDD and VSS on the
        M7 straps, M1 to M7 obstructed
-   * - ``hoylake_dpd.v``
-     - final netlist with scan chains, clock trees and repair buffers, without fillers, taps and supplies
    * - ``hoylake_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - yes
      - timing model of the functional mode at SS, TT and FF
-   * - ``hoylake_dpd_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - parasitics of every signal net
    * - ``hoylake_dpd.func.sdc``, ``hoylake_dpd.shift.sdc``
+     - yes
      - constraints of both modes as the timer reads them, with reference pins resolved for this layout
+   * - ``hoylake_dpd.scan.csv``
+     - yes
+     - the 16 scan chains, written by ``make scan-table``
+   * - ``hoylake_dpd.v``
+     - its SHA-256 digest only
+     - final netlist with scan chains, clock trees and repair buffers, without fillers, taps and supplies
+   * - ``hoylake_dpd.gds``
+     - no
+     - layout of the block with the standard cells' layout merged in
+   * - ``hoylake_dpd_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - no
+     - parasitics of every signal net
+
+The netlist, the GDS and the SPEF files are built outputs: ``make views`` rebuilds them from a clean checkout, and the
+committed digest proves that the rebuilt netlist is the released one. Each committed view opens with a line saying that
+``make views`` generated it.
 
 Each timing model describes the block in functional mode, with ``scan_en`` low, as one cell: setup and hold at each
 input against its clock, clock-to-output at each output, and the insertion delay, minimum period and pulse width of

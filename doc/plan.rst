@@ -442,10 +442,12 @@ merged into the five-term sum, which gives rounding and saturation a stage each.
 Floorplan
 ---------
 
-The outline is derived from the synthesized area at a starting utilization of 54%, cells and macros over the core, with
-the core twice as wide as it is tall. The floorplan script computes it from the netlist by query and prints the figures.
-The plan's estimate was 43,000 cells at 0.14 um\ :sup:`2` (6,000 um\ :sup:`2`) plus 7,887 um\ :sup:`2` of macros,
-13,900 um\ :sup:`2` at 54% over a core of about 227 x 113 um. The measured figures are in the runs table.
+The outline was sized at the RTL freeze for a starting utilization of 54%, cells and macros over the core, with the
+core twice as wide as it is tall, and is fixed from then on. The core is 422 rows of 0.27 um, 227.88 x 113.94 um,
+inside a margin of 2.16 um, so the die is 232.20 x 118.26 um (27,460 um\ :sup:`2`, against the specification's
+27,500 at most). The plan's estimate was 43,000 cells at 0.14 um\ :sup:`2` (6,000 um\ :sup:`2`) plus 7,887
+um\ :sup:`2` of macros, 13,900 um\ :sup:`2` at 54% over a core of about 227 x 113 um. The measured figures are in the
+runs table.
 
 Data flows west to east along the transmit band in the north half, and east to west through the adaptation in the south
 half, back up into the table write ports.
@@ -473,8 +475,8 @@ half, back up into the table write ports.
      - capture RAMs facing the capture logic and the observation FIFO, ``obs`` pins on the south edge
 
 All macro pins sit on M4 along one vertical edge, so macros are placed R0, MX, MY or R180, with their pins facing the
-logic that uses them. The measured outline of run s3 is a core of 227.9 x 113.9 um in a die of 232.2 x 118.3 um, for
-44,335 synthesized cells at one lane.
+logic that uses them. Run s3 derived that outline from 44,335 synthesized cells at one lane, and the floorplan has
+stated it as numbers since run s7.
 
 Clock structure
 ---------------

@@ -4,7 +4,7 @@ hoylake_dpd scan hand-off
 Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains. The block has no test compression, test
 points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input
 of every flop and opens the four regional clock gates. No chain leaves the clock tree of its clock port, so the chains
-need no lockup latches. The final database of run r1 holds 7,557 scan flops:
+need no lockup latches. The final database of run s8 holds 7,557 scan flops:
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ holds them asserted (low) and holds every functional input at 0.
 
 That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
 and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
-traced netlist. On the final database of run r1 it measured all 16 chains at their traced lengths with no mismatch.
+traced netlist. On the final database of run s8 it measured all 16 chains at their traced lengths with no mismatch.
 
 ATPG assumptions left to the top
 --------------------------------
@@ -108,7 +108,7 @@ while the clock is low. Their test enable pin ``SE`` is driven from ``scan_en`` 
 the block has no separate test-mode input. In capture each gate passes the capture edge only if its functional enable is
 set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must
 model the gating cell and load the enable flop, or the reset synchronizer, to capture into a region. The figures are
-from the final database of run r1:
+from the final database of run s8:
 
 .. list-table::
    :header-rows: 1

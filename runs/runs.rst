@@ -132,6 +132,29 @@ overflow; DRC is the router's violation count.
      -
      -
 
+   * - s7
+     - frozen RTL, 43,927 cells; outline fixed at 232.20 x 118.26 um, 50 ps between clk_core and clk_fabric
+     - GDS and whole sign-off: failed on slew at one pin
+     - +21.7
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 52,820
+     - 6,809
+     - 57.1%
+   * - s8
+     - s7 with slew repaired again after hold repair
+     - GDS, views and whole sign-off with the rebuilt views and four faults: SIGNOFF PASS
+     - +21.3
+     - 0
+     - +6.4 func, +5.1 shift (FF)
+     - 0
+     - 0
+     - 52,820
+     - 6,809
+     - 57.1%
+
 The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
 is part of the CI checks from then on.
 
@@ -148,3 +171,6 @@ Records
   SIGNOFF PASS.
 - *Sign-off with the recorded figures* (``signoff_pass.rst``): run s4, SIGNOFF PASS with the record check, and the
   report's verdict lines.
+- *Fixed outline and crossing uncertainty* (``fixed_outline.rst``): runs s7 and s8, the slew miss of a hold buffer
+  and its repair.
+- *Worst paths* (``timing_paths.rst``): the worst setup and hold ends, the gate enables and the crossings of run s8.
