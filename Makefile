@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -173,6 +173,13 @@ timing-paths:
 clock-report-final:
 	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
 	  $(PNR_RUN) scripts/clock_report.tcl
+
+# layout picture for the README, from the final DEF, drawn by OpenROAD's viewer without a display and reduced
+# to 800 pixels wide
+picture: $(PNR_DIR)/5_final.def
+	LAYOUT_DEF=$(PNR_DIR)/5_final.def LAYOUT_IMAGE=build/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image.log 2>&1 || { tail -20 build/layout_image.log; exit 1; }
+	convert build/layout.png -resize 800x -colors 256 PNG8:doc/layout.png
 
 # checks
 early: $(PNR_DIR)/2_place.def
