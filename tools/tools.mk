@@ -16,6 +16,9 @@ SIM_RUN = $(SIM) sim
 SCAN_SIM_RUN = tools/scan_sim.sh
 XPROP_SIM_RUN = tools/xprop_sim.sh
 
+# probe testbench on the RTL: work folder, then the runs
+PROBE_SIM_RUN = tools/probe_sim.sh
+
 # equivalence of a placed database with the RTL: work folder, database, sources
 EQUIV_RUN = tools/eqcheck/run.sh
 
