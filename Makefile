@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -203,13 +203,20 @@ scantest: $(PNR_DIR)/2_place.odb
 xprop: $(NETLIST)
 	$(XPROP_SIM_RUN) build/xprop/synth $(NETLIST)
 
+# the probe testbench on the RTL, with the runs whose probes need its hierarchy and so cannot run on the flattened
+# mutant netlists of sign-off
+PROBE_DIR ?= build/probe
+PROBE_TESTS := macro_clocks fill_after_swap uplink_later_pass
+probe:
+	$(PROBE_SIM_RUN) $(PROBE_DIR) $(PROBE_TESTS)
+
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: model-test bench synth place equiv early floorplan-check scantest xprop
+ci: model-test bench probe synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final

@@ -67,7 +67,8 @@ against the plan; none was found by a run.
      - A host table write answered OKAY meets the fill's first write; a fill right after a swap writes the page in use.
      - Arbitration at the table write port, response after the core decides; fill no sooner than 3 cycles after a
        swap.
-     - ``conflicts``
+     - ``conflicts``; ``fill_after_swap`` of the probe testbench (page change in the last cycles of the solve, fill
+       start exactly 3 cycles later, shadow page only), with the spacing checked in every probe run
    * - R10
      - moderate
      - A valid sample sent while the actuator gate closes is frozen and leaves later; invalid-cycle data enters the lags.
@@ -168,7 +169,7 @@ faults in the documents, not in the design, and each was fixed as stated.
      - One page edge: with the page register changing at edge s, samples presented up to s-3 read the old page and
        from s-2 the new, the last old read is at s+1 and the earliest fill write at s+3.
      -
-     - ``workload``, ``registers``, ``uplink``
+     - ``workload``, ``registers``, ``uplink``; ``fill_after_swap`` of the probe testbench (fill start at s+3)
    * - C4
      - holds
      - Tables facing east: 210 pins a channel instead of 420 for a facing pair.
@@ -189,7 +190,8 @@ faults in the documents, not in the design, and each was fixed as stated.
      - At one lane a four-pass adaptation spans about 263 us, and the uplink check at a later pass's start was not in
        the interface.
      - Interface row and specification paragraph added.
-     - ``uplink`` (an uplink slot at the start of pass 2: CAPTURE_ABORT, tables unchanged)
+     - ``uplink`` (an uplink slot at the start of pass 2: CAPTURE_ABORT, tables unchanged); ``uplink_later_pass`` of
+       the probe testbench (pass 2 refused at its start, no second capture)
    * - F4
      - minor
      - The scaling note understated the summed bias of rounding down.

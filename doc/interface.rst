@@ -261,6 +261,9 @@ Requests that meet
        ``tx_out_valid`` is low, ``tx_uplink`` is high or OBS_LOST is set
      - OKAY, then CAPTURE_ABORT at once and idle; a later START is accepted. After an observation reset or a slip
        the host clears OBS_LOST (and calibrates OBS_DELAY again) before START
+   * - an uplink slot that begins in the very cycle in which a START or a later pass starts
+     - the start reads ``tx_uplink`` as registered in the cycle before, so the capture starts and is aborted in the
+       first cycle of its window: CAPTURE_ABORT and idle, nothing accumulated
    * - a sticky STATUS event in the same cycle as its write-1-to-clear
      - the bit stays set
    * - a drop in the same cycle as the DROP_COUNT clear

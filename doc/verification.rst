@@ -47,6 +47,47 @@ synthesized netlist and on the final netlist from three random starts and from a
 RTL's lines and 98.3% of its branches (limits 90%). Its mutant check caught 29 of 30 mutants drawn over all modules and every one of the 20
 drawn in control logic.
 
+Probe testbench
+---------------
+
+``tb/hoylake_dpd_probe_tb.sv`` drives the block through its ports as the main testbench does, and adds checks that
+only the inside of the design can show. Its probes are bound to modules and cells instead of being reached by
+hierarchical name. One sits on the output of each regional clock gate and one on each of the 18 clock pins of the
+11 macros, and one each in ``dpd_sequencer`` and ``dpd_solve``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``macro_clocks``
+     - one pass with AUTO_SWAP, from the ports alone, so that every regional clock runs
+   * - ``fill_after_swap``
+     - a SWAP timed from the solve's backward substitution, so that the page changes in one of the last two cycles
+       before the fill phase. The fill must start exactly 3 cycles after the page change, the closest that the
+       sequencer allows, and write the shadow page no sooner than that
+   * - ``uplink_later_pass``
+     - ``tx_uplink`` raised in the first pass's accumulation of a two-pass adaptation and held. The second pass must
+       be refused at its start, with the sequencer going from accumulate straight to idle with CAPTURE_ABORT and
+       no second capture started, and must not be aborted inside a capture window
+
+Two checks run in every run. Each macro clock pin must rise at exactly the instants at which its region's gated
+clock rises: the gain tables' read ports on the actuator clock and their write ports on the solve clock, the capture
+RAMs on the capture clock, and the basis buffers and Gram banks on the accumulate clock. Every fill start and every
+fill write must come at least 3 cycles after the last page change, and a fill must write the shadow page only.
+
+Sign-off runs ``macro_clocks`` as an extra bench in its coverage and mutant checks. The mutants are simulated on a
+flattened netlist, in which only the macros and the clock gate cells keep their instances, so the sequencer and solve
+probes are absent there and the other two runs cannot be given to sign-off. Both fail at once when their probes are
+missing. ``make probe`` runs all three on the RTL in the simulator, in CI, in a few seconds. An extra bench does not
+count at a release, where the main testbench alone binds.
+
+With the probe testbench as an extra bench, the function checks of sign-off (design, bench, coverage and mutants) on
+the frozen RTL caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. The main testbench alone
+catches 29 of 30 and 20 of 20. Coverage stays at 99.2% of the lines and 98.3% of the branches, because
+``macro_clocks`` reaches no line that the main testbench misses. The nine runs of the main testbench and
+``macro_clocks`` took about 11 s together in Verilator.
+
 Netlist checks of the project's own
 -----------------------------------
 
@@ -59,17 +100,23 @@ review's uplink case among its traffic. Both run on the placed netlist in CI and
 Known limits
 ------------
 
-- A mutant that clocks a capture RAM on the falling edge survives. In a simulation without delays such a RAM
-  behaves the same at every port, because its inputs change only at rising edges and its read data is taken a cycle
-  later. Only static timing tells the two apart.
+- A mutant that clocks a capture RAM on the falling edge survives the main testbench. In a simulation without delays
+  such a RAM behaves the same at every port, because its inputs change only at rising edges and its read data is
+  taken a cycle later. The probe testbench's clock pin check catches it, so it is caught where the extra bench counts
+  and survives at a release.
 - No input can make an accumulator leave 32 bits (*hoylake_dpd specification*, Accumulation), so there is no test of
   an overflow. The model's self-test checks the bound at the corner values.
 - The ``uplink`` run raises ``tx_uplink`` during the first pass's accumulation of a two-pass adaptation and checks
   that the adaptation ends in CAPTURE_ABORT with the tables and page unchanged. It cannot tell from the ports whether
   the second pass was refused at its start or aborted one cycle into its window, because the actuator's output valid
-  has fallen by then too.
-- The rule that a fill starts at least three cycles after a swap is exercised only where a run's swap happens to
-  fall near the fill's start, because the ports cannot place the two exactly.
+  has fallen by then too. ``uplink_later_pass`` tells the two apart by the sequencer's phase, on the RTL only.
+- The sequencer decides a START or the start of a later pass on its registered copy of ``tx_uplink``. An uplink
+  slot that begins in the very cycle of that decision is therefore not refused, and the capture starts and aborts in
+  the first cycle of its window, as *hoylake_dpd interface* now states. A one-off run placed a slot there and saw
+  exactly that, but no kept run does.
+- The closest spacing of a swap and a fill is placed only by ``fill_after_swap``, which needs the solve's probes and
+  so runs in ``make probe`` and not in sign-off. The main testbench exercises the rule only where a swap happens to
+  fall near a fill's start.
 - That no Gram bank port is asked twice in one cycle is checked by an assertion inside ``dpd_gram``, which the
   testbench cannot see from the ports. It holds in every run.
 - Synchronizers are simulated without metastability, so a FIFO restart that resolves a cycle later on silicon is not

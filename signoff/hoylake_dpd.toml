@@ -117,3 +117,28 @@ build = "make scan-netlist SCAN_NETLIST=build/faults/scan_cut/netlist.v THREADS=
 command = "make scan-trace SCAN_NETLIST=build/faults/scan_cut/netlist.v THREADS=4"
 says = "chain 7 is broken, net scan_in[3]"
 needs = ["build/pnr/5_final.odb"]
+
+# probe testbench: its probes are bound to the macros and the clock gate cells, so its clock pin run also works on the
+# flattened netlists of the mutant check; its other runs need the RTL's hierarchy and run in make probe
+[[extra_bench]]
+top = "hoylake_dpd_probe_tb"
+files = ["tb/hoylake_dpd_probe_tb.sv"]
+plusargs = ["+test=macro_clocks"]
+
+[[fault]]
+name = "capture_ram_falling_edge"
+patch = "tests/faults/capture_ram_falling_edge.patch"
+command = "make probe"
+says = "u_cap_obs.u_macro.u_clock_probe last rose"
+
+[[fault]]
+name = "fill_close_to_swap"
+patch = "tests/faults/fill_close_to_swap.patch"
+command = "make probe"
+says = "fill started 2 cycles after the page change"
+
+[[fault]]
+name = "later_pass_in_uplink"
+patch = "tests/faults/later_pass_in_uplink.patch"
+command = "make probe"
+says = "second pass entered its capture window"

@@ -1,0 +1,792 @@
+`timescale 1ns/1ps
+
+module hoylake_dpd_probe_tb;
+
+  localparam int MAX_ERRORS = 20;
+  localparam int AXI_TIMEOUT = 4000;
+
+  // register map
+  localparam logic [11:0] REG_CONTROL = 12'h008;
+  localparam logic [11:0] REG_COMMAND = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_LAMBDA = 12'h024;
+  localparam logic [11:0] REG_TABLE_ADDR = 12'h030;
+  localparam logic [11:0] REG_TABLE_DATA = 12'h034;
+
+  localparam logic [31:0] CTRL_AUTO_SWAP = 32'h2;
+  localparam logic [31:0] CMD_START = 32'h1;
+  localparam logic [31:0] CMD_SWAP = 32'h2;
+
+  localparam logic [31:0] ST_PAGE = 32'h0002;
+  localparam logic [31:0] ST_OBS_RUNNING = 32'h0020;
+  localparam logic [31:0] ST_DONE = 32'h0100;
+  localparam logic [31:0] ST_ABORT = 32'h0200;
+  localparam logic [31:0] ST_SWAPPED = 32'h2000;
+  localparam logic [31:0] ST_STICKY = 32'h3F00;
+
+  localparam logic [2:0] PH_IDLE = 3'd0;
+  localparam logic [2:0] PH_CAPTURE = 3'd1;
+  localparam logic [2:0] PH_ACCUMULATE = 3'd2;
+  localparam logic [2:0] PH_FILL = 3'd4;
+
+  localparam logic [1:0] OKAY = 2'b00;
+
+  // ports
+  logic        clk_core;
+  logic        clk_fabric;
+  logic        clk_obs;
+  logic        rst_core_n;
+  logic        rst_fabric_n;
+  logic        rst_obs_n;
+  logic [15:0] tx_in_i;
+  logic [15:0] tx_in_q;
+  logic        tx_in_valid;
+  logic        tx_uplink;
+  logic [15:0] tx_out_i;
+  logic [15:0] tx_out_q;
+  logic        tx_out_valid;
+  logic [15:0] obs_in_i0;
+  logic [15:0] obs_in_q0;
+  logic [15:0] obs_in_i1;
+  logic [15:0] obs_in_q1;
+  logic        obs_in_valid;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0]  s_axi_awprot;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0]  s_axi_arprot;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        irq;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  hoylake_dpd dut (
+    .clk_core      (clk_core),
+    .clk_fabric    (clk_fabric),
+    .clk_obs       (clk_obs),
+    .rst_core_n    (rst_core_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .rst_obs_n     (rst_obs_n),
+    .tx_in_i       (tx_in_i),
+    .tx_in_q       (tx_in_q),
+    .tx_in_valid   (tx_in_valid),
+    .tx_uplink     (tx_uplink),
+    .tx_out_i      (tx_out_i),
+    .tx_out_q      (tx_out_q),
+    .tx_out_valid  (tx_out_valid),
+    .obs_in_i0     (obs_in_i0),
+    .obs_in_q0     (obs_in_q0),
+    .obs_in_i1     (obs_in_i1),
+    .obs_in_q1     (obs_in_q1),
+    .obs_in_valid  (obs_in_valid),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run state
+  string  test_name = "macro_clocks";
+  real    period_ns = 0.8138;
+  bit     clocks_ready = 0;
+  longint cyc = 0;
+  longint watchdog_limit = 150000;
+  int     errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("[%0d] ERROR: %s", cyc, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cyc, message);
+  endfunction
+
+  function automatic int positive_mod(longint value, longint modulus);
+    longint result;
+    result = value % modulus;
+    if (result < 0)
+      result += modulus;
+    return int'(result);
+  endfunction
+
+  // clocks
+  initial begin : core_clock
+    real edge_time;
+    clk_core = 0;
+    clk_fabric = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "macro_clocks";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8138;
+    clocks_ready = 1;
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + period_ns / 2.0;
+      #(edge_time - $realtime);
+      clk_core = ~clk_core;
+      if (clk_core)
+        clk_fabric = ~clk_fabric;
+    end
+  end
+
+  initial begin : observation_clock
+    real edge_time;
+    clk_obs = 0;
+    wait (clocks_ready);
+    edge_time = period_ns * 2.0 * real'($urandom_range(999)) / 1000.0 + 0.0013;
+    #(edge_time);
+    forever begin
+      edge_time = edge_time + period_ns;
+      #(edge_time - $realtime);
+      clk_obs = ~clk_obs;
+    end
+  end
+
+  always @(posedge clk_core)
+    cyc <= cyc + 1;
+
+  // stimulus: random samples on both streams, uplink under control of the run
+  bit tx_on = 0;
+  bit uplink_level = 0;
+
+  function automatic logic [15:0] random_part(int amplitude);
+    return 16'(int'($urandom_range(2 * amplitude)) - amplitude);
+  endfunction
+
+  initial begin
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    rst_obs_n = 0;
+    tx_in_i = 0;
+    tx_in_q = 0;
+    tx_in_valid = 0;
+    tx_uplink = 0;
+    obs_in_i0 = 0;
+    obs_in_q0 = 0;
+    obs_in_i1 = 0;
+    obs_in_q1 = 0;
+    obs_in_valid = 0;
+    scan_en = 0;
+    scan_in = 0;
+  end
+
+  always @(posedge clk_core) begin : transmit_driver
+    tx_in_valid <= tx_on;
+    tx_in_i <= tx_on ? random_part(11000) : 16'h0;
+    tx_in_q <= tx_on ? random_part(11000) : 16'h0;
+    tx_uplink <= uplink_level;
+  end
+
+  always @(posedge clk_obs) begin : observation_driver
+    obs_in_i0 <= random_part(30000);
+    obs_in_q0 <= random_part(30000);
+    obs_in_i1 <= random_part(30000);
+    obs_in_q1 <= random_part(30000);
+    obs_in_valid <= 1;
+  end
+
+  // AXI4-Lite master
+  // The master drives on the falling fabric edge and samples on the rising one, as the main testbench does, so
+  // that no handshake moves a cycle under Verilator's scheduling.
+  logic [1:0]  axi_resp;
+  logic [31:0] axi_rdata;
+  longint      axi_issue_edge;
+
+  initial begin
+    s_axi_awvalid = 0;
+    s_axi_awaddr = 0;
+    s_axi_awprot = 0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = 0;
+    s_axi_arprot = 0;
+    s_axi_rready = 0;
+  end
+
+  task automatic axi_timeout(input string what, input int waited);
+    if (waited > AXI_TIMEOUT) begin
+      fail($sformatf("%s: no handshake after %0d fabric cycles", what, waited));
+      finish_run();
+    end
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input longint at_edge = -1);
+    int waited;
+    @(posedge clk_fabric);
+    while (at_edge >= 0 && cyc + 2 < at_edge)
+      @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    s_axi_awvalid = 1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1;
+    @(posedge clk_fabric);
+    axi_issue_edge = cyc;
+    if (at_edge >= 0 && axi_issue_edge != at_edge)
+      fail($sformatf("bench: write to 0x%03h planned for edge %0d went out at edge %0d", address, at_edge, cyc));
+    waited = 0;
+    while (!(s_axi_awready && s_axi_wready)) begin
+      axi_timeout($sformatf("write to 0x%03h", address), ++waited);
+      @(posedge clk_fabric);
+    end
+    @(negedge clk_fabric);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    do begin
+      @(posedge clk_fabric);
+      axi_timeout($sformatf("response to the write of 0x%03h", address), ++waited);
+    end while (!s_axi_bvalid);
+    axi_resp = s_axi_bresp;
+    @(negedge clk_fabric);
+    s_axi_bready = 0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address);
+    int waited;
+    @(negedge clk_fabric);
+    s_axi_arvalid = 1;
+    s_axi_araddr = address;
+    s_axi_rready = 1;
+    waited = 0;
+    do begin
+      @(posedge clk_fabric);
+      axi_timeout($sformatf("read of 0x%03h", address), ++waited);
+    end while (!s_axi_arready);
+    @(negedge clk_fabric);
+    s_axi_arvalid = 0;
+    do begin
+      @(posedge clk_fabric);
+      axi_timeout($sformatf("response to the read of 0x%03h", address), ++waited);
+    end while (!s_axi_rvalid);
+    axi_resp = s_axi_rresp;
+    axi_rdata = s_axi_rdata;
+    @(negedge clk_fabric);
+    s_axi_rready = 0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input longint at_edge = -1);
+    axi_write(address, data, at_edge);
+    if (axi_resp !== OKAY)
+      fail($sformatf("write 0x%08h to 0x%03h answered %b", data, address, axi_resp));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    axi_read(REG_STATUS);
+    if (axi_resp !== OKAY)
+      fail($sformatf("STATUS read answered %b", axi_resp));
+    status = axi_rdata;
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // resets, then the stream running and a few shadow entries written so that every region's clock has run
+  task automatic start_up();
+    logic [31:0] status;
+    int polls;
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    rst_obs_n = 0;
+    repeat (8) @(posedge clk_fabric);
+    @(posedge clk_obs);
+    rst_obs_n <= 1;
+    @(posedge clk_fabric);
+    rst_fabric_n <= 1;
+    @(posedge clk_core);
+    rst_core_n <= 1;
+    wait_core(12);
+    tx_on = 1;
+    reg_write(REG_TABLE_ADDR, 32'h0);
+    for (int k = 0; k < 4; k++)
+      reg_write(REG_TABLE_DATA, 32'h400);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (!(status & ST_OBS_RUNNING) && polls < 100);
+    if (!(status & ST_OBS_RUNNING))
+      fail("OBS_RUNNING did not rise with the observation stream running");
+  endtask
+
+  // macro clock pins against their regions' gated clocks
+  // Probes bound into every regional clock gate and every macro report their clock edges here. They are bound to
+  // the cells rather than reached by name, so the check also runs on a flattened netlist. Each macro clock pin must
+  // rise exactly when its region's clock rises. They are compared at the falling core edge, half a period after the
+  // last rising one, because a pin clocked on the falling edge would rise at that same instant.
+  localparam int REGIONS = 4;
+  localparam int PINS = 18;
+  localparam int CLOCK_SLOTS = 32;
+  localparam string REGION_NAME [REGIONS] = '{"actuator", "capture", "accumulate", "solve"};
+  localparam string GATE_NAME [REGIONS] = '{"u_cg_act", "u_cg_cap", "u_cg_acc", "u_cg_slv"};
+
+  int      clocks_found = 0;
+  string   clock_path [CLOCK_SLOTS];
+  realtime clock_rise [CLOCK_SLOTS];
+  longint  clock_rises [CLOCK_SLOTS];
+  int      clock_region [CLOCK_SLOTS];
+  bit      clock_failed [CLOCK_SLOTS];
+  int      gate_slot [REGIONS];
+  bit      clocks_mapped = 0;
+
+  function automatic bit contains(string text, string part);
+    for (int k = 0; k + part.len() <= text.len(); k++)
+      if (text.substr(k, k + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int pin_region(string path);
+    if (contains(path, "u_cap_tx") || contains(path, "u_cap_obs"))
+      return 1;
+    if (contains(path, "u_basis") || contains(path, "u_gram"))
+      return 2;
+    if (contains(path, "u_gt") && contains(path, "u_read_probe"))
+      return 0;
+    if (contains(path, "u_gt") && contains(path, "u_write_probe"))
+      return 3;
+    return -1;
+  endfunction
+
+  task automatic map_clocks();
+    int pins;
+    for (int r = 0; r < REGIONS; r++)
+      gate_slot[r] = -1;
+    pins = 0;
+    for (int k = 0; k < clocks_found; k++) begin
+      clock_region[k] = -1;
+      for (int r = 0; r < REGIONS; r++)
+        if (contains(clock_path[k], GATE_NAME[r]))
+          gate_slot[r] = k;
+      if (contains(clock_path[k], "u_macro")) begin
+        clock_region[k] = pin_region(clock_path[k]);
+        if (clock_region[k] < 0)
+          fail($sformatf("macro clock pin %s belongs to no region", clock_path[k]));
+        pins++;
+      end
+    end
+    clocks_mapped = 1;
+    for (int r = 0; r < REGIONS; r++)
+      if (gate_slot[r] < 0) begin
+        fail($sformatf("no probe on the %s region's clock gate", REGION_NAME[r]));
+        clocks_mapped = 0;
+      end
+    if (pins != PINS)
+      fail($sformatf("%0d macro clock pins probed, the 11 macros have %0d", pins, PINS));
+    note($sformatf("%0d macro clock pins checked against the regional clocks", pins));
+  endtask
+
+  always @(negedge clk_core)
+    if (clocks_mapped)
+      for (int k = 0; k < clocks_found; k++)
+        if (clock_region[k] >= 0 && !clock_failed[k]
+            && clock_rise[k] != clock_rise[gate_slot[clock_region[k]]]) begin
+          clock_failed[k] = 1;
+          fail($sformatf("macro clock pin %s last rose at %0.3f ns, the %s region's clock at %0.3f ns", clock_path[k],
+                         clock_rise[k], REGION_NAME[clock_region[k]], clock_rise[gate_slot[clock_region[k]]]));
+        end
+
+  task automatic check_pins_toggled();
+    for (int k = 0; k < clocks_found; k++)
+      if (clock_rises[k] == 0)
+        fail($sformatf("clock %s never rose, so its check saw nothing", clock_path[k]));
+  endtask
+
+  // sequencer and solve probes, bound into the RTL modules; a flattened netlist has neither
+  int         sequencer_probes = 0;
+  int         solve_probes = 0;
+  logic       probe_reset;
+  logic [2:0] probe_phase;
+  logic       probe_page;
+  logic       probe_cap_start;
+  logic       probe_fill_start;
+  logic       probe_abort;
+  logic       probe_backward;
+  logic [3:0] probe_step;
+  logic       probe_filling;
+  logic [4:0] probe_table_wen;
+  logic [4:0] probe_table_page;
+
+  // A sample taken at a rising core edge holds the registers as the previous edge left them, so every event below
+  // is numbered by the sample that first shows it, and differences between events are exact cycle counts.
+  logic [2:0] seq_phase = PH_IDLE;
+  logic       page;
+  longint     page_change_edge = -1;
+  longint     fill_start_edge = -1;
+  longint     fill_write_edge = -1;
+  longint     cap_starts = 0;
+  longint     aborts = 0;
+  bit         abort_with_phase_change = 0;
+  logic [2:0] phase_history[$];
+  longint     phase_history_edge[$];
+
+  always @(posedge clk_core) begin : sequencer_events
+    if (sequencer_probes != 1 || solve_probes != 1) begin
+      seq_phase = PH_IDLE;
+    end else if (probe_reset !== 1'b0) begin
+      seq_phase = PH_IDLE;
+      page = probe_page;
+    end else begin
+      if (probe_page !== page)
+        page_change_edge = cyc;
+      page = probe_page;
+      if (probe_phase !== seq_phase) begin
+        phase_history.push_back(probe_phase);
+        phase_history_edge.push_back(cyc);
+        if (probe_phase == PH_IDLE && seq_phase == PH_ACCUMULATE)
+          abort_with_phase_change = probe_abort;
+      end
+      seq_phase = probe_phase;
+      if (probe_cap_start)
+        cap_starts++;
+      if (probe_abort)
+        aborts++;
+
+      // the fill start and every fill write keep their distance from the last page change
+      if (probe_fill_start) begin
+        fill_start_edge = cyc;
+        if (page_change_edge >= 0 && cyc - page_change_edge < 3)
+          fail($sformatf("fill started %0d cycles after the page change at %0d, at least 3 required",
+                         cyc - page_change_edge, page_change_edge));
+      end
+      if (probe_table_wen != 0 && probe_filling) begin
+        if (fill_write_edge < fill_start_edge)
+          fill_write_edge = cyc;
+        if (page_change_edge >= 0 && cyc - page_change_edge < 3)
+          fail($sformatf("fill wrote a table %0d cycles after the page change at %0d, at least 3 required",
+                         cyc - page_change_edge, page_change_edge));
+        for (int t = 0; t < 5; t++)
+          if (probe_table_wen[t] && probe_table_page[t] == probe_page)
+            fail($sformatf("fill wrote table %0d on the active page %0d", t, probe_page));
+      end
+    end
+  end
+
+  // solve end prediction
+  // Backward step i of the substitution issues 12 - i chain tokens at a fixed spacing, so the step lengths form an
+  // arithmetic series. Steps 2 and 1 give the length of step 0, whose end is the solve's done state, and the
+  // sequencer enters the fill two edges after that state.
+  longint backward_edge [3] = '{-1, -1, -1};
+  longint fill_phase_predicted = -1;
+
+  always @(posedge clk_core)
+    if (probe_backward === 1'b1 && probe_step < 3 && backward_edge[probe_step] < 0) begin
+      backward_edge[probe_step] = cyc;
+      if (probe_step == 0)
+        fill_phase_predicted = backward_edge[0] + 2 * (backward_edge[0] - backward_edge[1])
+                               - (backward_edge[1] - backward_edge[2]) + 2;
+    end
+
+  task automatic need_rtl_probes();
+    if (sequencer_probes != 1 || solve_probes != 1) begin
+      fail($sformatf("+test=%s needs the probes bound into dpd_sequencer and dpd_solve, found %0d and %0d",
+                     test_name, sequencer_probes, solve_probes));
+      finish_run();
+    end
+  endtask
+
+  // +test=macro_clocks
+  // One pass with AUTO_SWAP from the ports alone, so that every region's clock runs in its own way.
+  task automatic run_macro_clocks();
+    logic [31:0] status;
+
+    start_up();
+    reg_write(REG_LAMBDA, 32'h0000_1000);
+    reg_write(REG_CONTROL, CTRL_AUTO_SWAP);
+    reg_write(REG_STATUS, ST_STICKY);
+    reg_write(REG_COMMAND, CMD_START);
+    do begin
+      wait_core(200);
+      read_status(status);
+    end while (status[0] && cyc < watchdog_limit);
+    if ((status & ST_STICKY) != (ST_DONE | ST_SWAPPED))
+      fail($sformatf("STATUS 0x%08h after one pass, expected DONE and SWAPPED", status));
+  endtask
+
+  // +test=fill_after_swap
+  task automatic run_fill_after_swap();
+    logic [31:0] status;
+    longint      swap_latency [2];
+    longint      fabric_parity;
+    longint      target;
+    longint      issue;
+    longint      fill_phase;
+    int          start_page;
+
+    need_rtl_probes();
+    start_up();
+    reg_write(REG_LAMBDA, 32'h0000_1000);
+    reg_write(REG_CONTROL, 32'h0);
+
+    // swap latency from the AXI issue edge to the page change, measured twice while idle
+    for (int k = 0; k < 2; k++) begin
+      wait_core(20);
+      page_change_edge = -1;
+      reg_write(REG_COMMAND, CMD_SWAP);
+      wait_core(4);
+      swap_latency[k] = page_change_edge - axi_issue_edge;
+    end
+    fabric_parity = axi_issue_edge % 2;
+    if (page_change_edge < 0 || swap_latency[0] != swap_latency[1])
+      fail($sformatf("bench: swap latency not constant (%0d, %0d)", swap_latency[0], swap_latency[1]));
+    note($sformatf("SWAP issue to page change %0d cycles", swap_latency[0]));
+
+    // one pass, then a swap timed to land in the last cycles of the solve
+    start_page = probe_page;
+    reg_write(REG_STATUS, ST_STICKY);
+    reg_write(REG_COMMAND, CMD_START);
+    wait (fill_phase_predicted >= 0);
+    target = (positive_mod(fill_phase_predicted - swap_latency[0] - fabric_parity, 2) == 0) ? fill_phase_predicted
+                                                                                            : fill_phase_predicted - 1;
+    issue = target - swap_latency[0];
+    note($sformatf("fill phase expected at %0d, SWAP issued at %0d for a page change at %0d", fill_phase_predicted,
+                   issue, target));
+    if (issue < cyc + 6)
+      fail($sformatf("bench: the solve end was predicted too late to time the SWAP (issue %0d)", issue));
+    reg_write(REG_COMMAND, CMD_SWAP, issue);
+
+    // fill start and first table write against the page change
+    wait (fill_write_edge > fill_start_edge || cyc > watchdog_limit);
+    fill_phase = -1;
+    for (int k = 0; k < phase_history.size(); k++)
+      if (phase_history[k] == PH_FILL)
+        fill_phase = phase_history_edge[k];
+    if (fill_phase != fill_phase_predicted)
+      fail($sformatf("bench: fill phase predicted at %0d, seen at %0d", fill_phase_predicted, fill_phase));
+    if (page_change_edge != target)
+      fail($sformatf("page change at %0d, the SWAP was timed for %0d", page_change_edge, target));
+    if (page_change_edge < fill_phase - 1 || page_change_edge > fill_phase)
+      fail($sformatf("page change at %0d is not in the last two cycles before the fill phase at %0d",
+                     page_change_edge, fill_phase));
+    if (fill_start_edge - page_change_edge != 3)
+      fail($sformatf("fill started %0d cycles after the page change, the sequencer allows 3 at the closest",
+                     fill_start_edge - page_change_edge));
+    if (fill_write_edge - page_change_edge < 3)
+      fail($sformatf("first fill write %0d cycles after the page change", fill_write_edge - page_change_edge));
+    note($sformatf("page change at %0d, fill phase at %0d, fill start +%0d, first shadow write +%0d", page_change_edge,
+                   fill_phase, fill_start_edge - page_change_edge, fill_write_edge - page_change_edge));
+
+    // the fill ends without another swap
+    do
+      read_status(status);
+    while (status[0] && cyc < watchdog_limit);
+    if ((status & (ST_STICKY | ST_PAGE)) != (ST_DONE | ST_SWAPPED | ((start_page != 0) ? 0 : ST_PAGE)))
+      fail($sformatf("STATUS 0x%08h after the fill, expected DONE and SWAPPED with page %0d", status,
+                     1 - start_page));
+  endtask
+
+  // +test=uplink_later_pass
+  // Uplink rises in the first pass's accumulation of a two-pass adaptation and stays high. The second pass must be
+  // refused at its start: the sequencer goes from accumulate straight to idle with CAPTURE_ABORT, and never issues a
+  // second capture.
+  task automatic run_uplink_later_pass();
+    logic [31:0] status;
+    int          start_page;
+    string       sequence_text;
+
+    need_rtl_probes();
+    start_up();
+    reg_write(REG_CONTROL, CTRL_AUTO_SWAP | 32'h10);
+    reg_write(REG_STATUS, ST_STICKY);
+    start_page = probe_page;
+    phase_history.delete();
+    phase_history_edge.delete();
+    cap_starts = 0;
+    aborts = 0;
+    reg_write(REG_COMMAND, CMD_START);
+
+    wait (seq_phase == PH_ACCUMULATE);
+    tx_on = 0;
+    @(posedge clk_core);
+    uplink_level = 1;
+    wait (seq_phase == PH_IDLE);
+    wait_core(8);
+
+    sequence_text = "";
+    for (int k = 0; k < phase_history.size(); k++)
+      sequence_text = {sequence_text, $sformatf(" %0d@%0d", phase_history[k], phase_history_edge[k])};
+    note($sformatf("phases after START:%s", sequence_text));
+    if (phase_history.size() != 3 || phase_history[0] != PH_CAPTURE || phase_history[1] != PH_ACCUMULATE
+        || phase_history[2] != PH_IDLE) begin
+      if (phase_history.size() >= 4 && phase_history[2] == PH_CAPTURE)
+        fail({$sformatf("second pass entered its capture window at %0d and was aborted inside it at %0d, ",
+                        phase_history_edge[2], phase_history_edge[3]),
+              "but a pass that starts with tx_uplink high must be refused at its start"});
+      else
+        fail($sformatf("phases after START:%s, expected capture, accumulate, idle", sequence_text));
+    end
+    if (cap_starts != 1)
+      fail($sformatf("%0d capture starts, expected the first pass's alone", cap_starts));
+    if (aborts != 1 || !abort_with_phase_change)
+      fail($sformatf("CAPTURE_ABORT raised %0d times, %0s the step from accumulate to idle", aborts,
+                     abort_with_phase_change ? "with" : "not with"));
+    read_status(status);
+    if ((status & (ST_STICKY | ST_PAGE)) != (ST_ABORT | ((start_page != 0) ? ST_PAGE : 0)))
+      fail($sformatf("STATUS 0x%08h, expected CAPTURE_ABORT alone and page %0d", status, start_page));
+
+    uplink_level = 0;
+    wait_core(8);
+    tx_on = 1;
+    wait_core(100);
+  endtask
+
+  task automatic finish_run();
+    check_pins_toggled();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in +test=%s", errors, test_name);
+    $finish;
+  endtask
+
+  always @(posedge clk_core)
+    if (cyc > watchdog_limit) begin
+      fail($sformatf("watchdog: +test=%s still running after %0d core cycles", test_name, cyc));
+      finish_run();
+    end else if (errors >= MAX_ERRORS) begin
+      finish_run();
+    end
+
+  initial begin : main
+    wait (clocks_ready);
+    note($sformatf("+test=%s, core period %0.4f ns", test_name, period_ns));
+    @(posedge clk_core);
+    map_clocks();
+    case (test_name)
+      "macro_clocks": run_macro_clocks();
+      "fill_after_swap": run_fill_after_swap();
+      "uplink_later_pass": run_uplink_later_pass();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_core(20);
+    finish_run();
+  end
+
+endmodule
+
+module hoylake_dpd_clock_probe (
+  input logic clock
+);
+
+  int slot;
+
+  initial begin
+    slot = hoylake_dpd_probe_tb.clocks_found++;
+    hoylake_dpd_probe_tb.clock_path[slot] = $sformatf("%m");
+    hoylake_dpd_probe_tb.clock_rise[slot] = -1.0;
+    hoylake_dpd_probe_tb.clock_rises[slot] = 0;
+  end
+
+  always @(posedge clock) begin
+    hoylake_dpd_probe_tb.clock_rise[slot] = $realtime;
+    hoylake_dpd_probe_tb.clock_rises[slot]++;
+  end
+
+endmodule
+
+module hoylake_dpd_sequencer_probe (
+  input logic       rst,
+  input logic [2:0] phase,
+  input logic       active_page,
+  input logic       cap_start,
+  input logic       fill_start,
+  input logic       evt_capture_abort
+);
+
+  initial hoylake_dpd_probe_tb.sequencer_probes++;
+
+  always_comb begin
+    hoylake_dpd_probe_tb.probe_reset = rst;
+    hoylake_dpd_probe_tb.probe_phase = phase;
+    hoylake_dpd_probe_tb.probe_page = active_page;
+    hoylake_dpd_probe_tb.probe_cap_start = cap_start;
+    hoylake_dpd_probe_tb.probe_fill_start = fill_start;
+    hoylake_dpd_probe_tb.probe_abort = evt_capture_abort;
+  end
+
+endmodule
+
+module hoylake_dpd_solve_probe (
+  input logic            backward,
+  input logic [3:0]      step,
+  input logic            filling,
+  input logic [4:0]      table_wen,
+  input logic [4:0][6:0] table_address
+);
+
+  initial hoylake_dpd_probe_tb.solve_probes++;
+
+  always_comb begin
+    hoylake_dpd_probe_tb.probe_backward = backward;
+    hoylake_dpd_probe_tb.probe_step = step;
+    hoylake_dpd_probe_tb.probe_filling = filling;
+    hoylake_dpd_probe_tb.probe_table_wen = table_wen;
+    for (int t = 0; t < 5; t++)
+      hoylake_dpd_probe_tb.probe_table_page[t] = table_address[t][6];
+  end
+
+endmodule
+
+// the macros' read and write clocks, and the output of each regional clock gate
+bind fakeregfile_128x64 hoylake_dpd_clock_probe u_read_probe (.clock(rclk));
+bind fakeregfile_128x64 hoylake_dpd_clock_probe u_write_probe (.clock(wclk));
+bind fakeram_256x128 hoylake_dpd_clock_probe u_clock_probe (.clock(clk));
+bind fakeram7_64x256 hoylake_dpd_clock_probe u_clock_probe (.clock(clk));
+bind ICGx1_ASAP7_75t_R hoylake_dpd_clock_probe u_clock_probe (.clock(GCLK));
+
+bind dpd_sequencer hoylake_dpd_sequencer_probe u_probe (
+  .rst               (rst),
+  .phase             (phase),
+  .active_page       (active_page),
+  .cap_start         (cap_start),
+  .fill_start        (fill_start),
+  .evt_capture_abort (evt_capture_abort)
+);
+
+bind dpd_solve hoylake_dpd_solve_probe u_probe (
+  .backward      (phase == PH_BACKWARD && state != ST_IDLE),
+  .step          (i),
+  .filling       (filling),
+  .table_wen     (gt_wen),
+  .table_address (gt_waddr)
+);
