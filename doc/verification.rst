@@ -125,3 +125,42 @@ Known limits
   mostly the actuator's partial products, on 20,000 random cycles, as its note says.
 - Most of the lines left uncovered in run s3 are the float adder's and multiplier's overflow branches, which no
   adaptation reaches; one is the basis generator waiting for a write grant that the vector feed never withholds.
+
+Analyses not run
+----------------
+
+The sign-off covers static timing with a flat derate, static IR drop, DRC and LVS. The analyses below were not run
+for this block, because the kit or the installed tools give nothing to run them with, and the table names what stands
+in for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Why it was not run
+     - What stands in
+   * - crosstalk delay and noise (signal integrity)
+     - the timer has no coupling analysis, and the kit's extraction gives ground capacitance only
+     - the specification's clock uncertainty (25 ps on ``clk_core``, 50 ps elsewhere) and 5% OCV on nets as well as
+       cells; clock nets of the trunk at double width and spacing
+   * - electromigration, signal and supply
+     - the kit's technology LEF has no current-density rules
+     - M7 straps of 0.544 um at 10.752 um pitch on each rail, and a static drop of about 1% per rail
+   * - dynamic IR drop
+     - no vector-based or vectorless dynamic analysis is installed
+     - the static drop, well under the specification's 3%, and the clock uncertainty
+   * - variation beyond a flat derate (AOCV, POCV, LVF)
+     - the kit's Liberty has no variation tables
+     - 5% OCV on cells and nets, 10% on the memories
+   * - separate RC corners
+     - the kit has one set of extraction rules
+     - the same parasitics at SS, TT and FF, with the cells' own corner
+   * - memory timing and power at SS and FF
+     - the memories have a typical view only
+     - the typical view at every corner with twice the cells' derate; every such figure is an estimate
+   * - capture-mode and at-speed test timing, ATPG
+     - neither is a mode of the specification, and no ATPG tool is installed
+     - scan shift timing and simulation; the assumptions left to the top are in *hoylake_dpd scan hand-off*
+   * - synchronizer MTBF
+     - no metastability model of the kit's flops
+     - two-flop synchronizers on every crossing, and the crossing check of the sign-off
