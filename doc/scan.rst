@@ -76,8 +76,9 @@ The shift constraints (``constraints/hoylake_dpd.shift.sdc``) define the mode th
      - asynchronous, timed only to their synchronizers' first stages within one scan period, hold not checked
 
 Clock uncertainty in shift is 50 ps for setup and 10 ps for hold. The level of the reset ports does not affect shifting,
-because no flop has an asynchronous reset and ``scan_en`` overrides every data input. The project's shift simulation
-holds them asserted (low) and holds every functional input at 0.
+because no flop has an asynchronous reset and ``scan_en`` overrides every data input. The top should still hold them inactive
+(high) through a pattern, because in a capture cycle the synchronizers' first stages load the reset level. The project's shift simulation holds them asserted (low), to show that shifting does not depend on them, and
+holds every functional input at 0.
 
 That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
 and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
