@@ -42,10 +42,10 @@ Testbench runs
      - two adaptations on a 0.2% bandwidth observation, whose nearly singular Gram matrix makes the solve cancel up
        to 19 bits in a subtraction
 
-The nine runs take about 10 s together in Verilator. In run s3 the sign-off command passed them on the RTL, on the
-synthesized netlist and on the final netlist from three random starts and from all ones, and measured 99.2% of the
-RTL's lines and 98.3% of its branches (limits 90%). Its mutant check caught 29 of 30 mutants drawn over all modules and every one of the 20
-drawn in control logic.
+The nine runs take about 10 s together in Verilator. In release run s9 the sign-off command passed them on the RTL,
+on the synthesized netlist and on the final netlist from three random starts and from all ones, and measured 99.2% of
+the RTL's lines and 98.3% of its branches (limits 90%). By the main testbench alone its mutant check caught 29 of 30
+mutants drawn over all modules and every one of the 20 drawn in control logic.
 
 Probe testbench
 ---------------
@@ -82,10 +82,10 @@ probes are absent there and the other two runs cannot be given to sign-off. Both
 missing. ``make probe`` runs all three on the RTL in the simulator, in CI, in a few seconds. An extra bench does not
 count at a release, where the main testbench alone binds.
 
-With the probe testbench as an extra bench, the function checks of sign-off (design, bench, coverage and mutants) on
-the frozen RTL caught 30 of 30 mutants drawn over all modules and 20 of 20 in control logic. The main testbench alone
-catches 29 of 30 and 20 of 20. Coverage stays at 99.2% of the lines and 98.3% of the branches, because
-``macro_clocks`` reaches no line that the main testbench misses. The nine runs of the main testbench and
+In the sign-off of release run s9, with the probe testbench as an extra bench, the mutant check caught 30 of 30
+mutants drawn over all modules and 20 of 20 in control logic (one more proved equivalent). The main testbench alone
+catches 29 of 30 and 20 of 20, which is what binds at a release. Coverage stays at 99.2% of the lines and 98.3% of the
+branches, because ``macro_clocks`` reaches no line that the main testbench misses. The nine runs of the main testbench and
 ``macro_clocks`` took about 11 s together in Verilator.
 
 Netlist checks of the project's own
@@ -121,9 +121,9 @@ Known limits
   testbench cannot see from the ports. It holds in every run.
 - Synchronizers are simulated without metastability, so a FIFO restart that resolves a cycle later on silicon is not
   modelled. OBS_DELAY is calibrated again after every restart for that reason.
-- The sign-off rtl check of run s3 proved 6,410 of 7,561 register next states and rested the other compare points,
-  mostly the actuator's partial products, on 20,000 random cycles, as its note says.
-- Most of the lines left uncovered in run s3 are the float adder's and multiplier's overflow branches, which no
+- The sign-off rtl check of release run s9 proved 6,411 of 7,561 register next states and rested the other compare
+  points, mostly the actuator's partial products, on 20,000 random cycles, as its note says.
+- Most of the lines left uncovered in release run s9 are the float adder's and multiplier's overflow branches, which no
   adaptation reaches; one is the basis generator waiting for a write grant that the vector feed never withholds.
 
 Analyses not run

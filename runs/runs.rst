@@ -154,6 +154,17 @@ overflow; DRC is the router's violation count.
      - 52,820
      - 6,809
      - 57.1%
+   * - s9
+     - release 1.0: a fresh clone of commit 798fc09 with an empty build
+     - synthesis to GDS, views, whole sign-off (SIGNOFF PASS) and the release run of sign-off
+     - +21.3
+     - 0
+     - +6.4 func, +5.1 shift (FF)
+     - 0
+     - 0
+     - 52,820
+     - 6,809
+     - 57.1%
 
 The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
 is part of the CI checks from then on.
@@ -174,3 +185,4 @@ Records
 - *Fixed outline and crossing uncertainty* (``fixed_outline.rst``): runs s7 and s8, the slew miss of a hold buffer
   and its repair.
 - *Worst paths* (``timing_paths.rst``): the worst setup and hold ends, the gate enables and the crossings of run s8.
+- *Release 1.0* (``release.rst``): run s9, from an empty build to the release run of sign-off.
