@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: eco-src eco-synth synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -257,3 +257,38 @@ fault-gate-delay:
 	@mkdir -p build/faults/gate_delay
 	FAULT_INPUT=$(PNR_DIR)/5_final.odb FAULT_OUTPUT=build/faults/gate_delay/5_final.odb THREADS=$(THREADS) \
 	  $(PNR_RUN) tests/faults/delay_gate.tcl
+
+# ECO 1 on release 1.0: the sticky STATUS bit DROPPED
+# The released sources stay as they are. Their copy in ECO_SRC takes the patches in eco/, and the ECO's own
+# design file points sign-off at that copy.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+eco-src: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/src.sha256: $(ECO_PATCHES) eco/design_paths.py design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py doc/*.rst) FORCE
+	$(record_inputs)
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r design.json rtl tb model doc $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+
+# the patched copy's synthesis, for sign-off's equivalence with the ECO's layout
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+eco-synth: $(ECO_NETLIST)
+
+# only the copy's RTL counts here, so that a change to the tests resynthesizes nothing
+$(ECO_DIR)/synth/inputs.sha256: $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE | $(ECO_DIR)/design.json
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
+	rm -rf $(ECO_DIR)/synth/stages
+	THREADS=$(THREADS) $(SYNTH_RUN) $(ECO_DIR)/synth $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(ECO_DIR)/synth/synth.log
