@@ -1,5 +1,8 @@
 include = "signoff/hoylake_dpd.limits.toml"
 name = "hoylake_dpd_eco"
+
+# ECO 1 on release 1.0: the patched copy's sources and synthesis, and the layout that eco/layout.tcl makes from the
+# released final database
 design = "build/eco/design.json"
 
 # the fabric clock is divided from the core's source outside the block, edge-aligned, and timed against it
@@ -73,73 +76,51 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
-# hand-off views: the committed copies in handoff/ equal the ones that make views has just built
+# the released layout stays as it was, apart from the new cells, their wires and the fillers they displace
+[frozen]
+start = "build/pnr/5_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# the ECO's own targets, derived in its run record
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 9
+
+[[goal]]
+figure = "nets_rerouted"
+max = 29
+
+# hand-off views of the ECO
 [[rebuilt]]
-committed = "handoff/hoylake_dpd.lef"
-built = "build/handoff/hoylake_dpd.lef"
+committed = "handoff/eco1/hoylake_dpd.lef"
+built = "build/eco/handoff/hoylake_dpd.lef"
 
 [[rebuilt]]
-committed = "handoff/hoylake_dpd_*.lib"
-built = "build/handoff/hoylake_dpd_*.lib"
+committed = "handoff/eco1/hoylake_dpd_*.lib"
+built = "build/eco/handoff/hoylake_dpd_*.lib"
 
 [[rebuilt]]
-committed = "handoff/hoylake_dpd.*.sdc"
-built = "build/handoff/hoylake_dpd.*.sdc"
+committed = "handoff/eco1/hoylake_dpd.*.sdc"
+built = "build/eco/handoff/hoylake_dpd.*.sdc"
 
 [[rebuilt]]
-committed = "handoff/hoylake_dpd.v.sha256"
-built = "build/handoff/hoylake_dpd.v.sha256"
+committed = "handoff/eco1/hoylake_dpd.v.sha256"
+built = "build/eco/handoff/hoylake_dpd.v.sha256"
 
-# the project's own checks, each seen to fail on one planted fault
-[[fault]]
-name = "floorplan_macro_off_grid"
-build = "python3 tests/faults/move_macro.py build/pnr/2_place.def"
-command = "make floorplan-check-only THREADS=4"
-says = "u_gt2.u_macro off the row grid"
-needs = ["build/pnr/2_place.def"]
+[[rebuilt]]
+committed = "handoff/eco1/hoylake_dpd.scan.csv"
+built = "build/eco/handoff/hoylake_dpd.scan.csv"
 
-[[fault]]
-name = "clock_gate_late"
-build = "make fault-gate-delay THREADS=4 && cp build/faults/gate_delay/5_final.odb build/pnr/5_final.odb"
-command = "make clock-report-final THREADS=4"
-says = "FAIL u_cg_act clock pin"
-needs = ["build/pnr/5_final.odb", "build/pnr/5_final.spef"]
-
-[[fault]]
-name = "scan_table_length"
-patch = "tests/faults/scan_table_length.patch"
-command = "make scan-table-check THREADS=4"
-says = "chain 5 length: table 487, netlist 486"
-needs = ["build/pnr/5_final.odb"]
-
-[[fault]]
-name = "scan_chain_cut"
-build = "make scan-netlist SCAN_NETLIST=build/faults/scan_cut/netlist.v THREADS=4 && python3 tests/faults/cut_scan_chain.py build/faults/scan_cut/netlist.v"
-command = "make scan-trace SCAN_NETLIST=build/faults/scan_cut/netlist.v THREADS=4"
-says = "chain 7 is broken, net scan_in[3]"
-needs = ["build/pnr/5_final.odb"]
-
-# probe testbench: its probes are bound to the macros and the clock gate cells, so its clock pin run also works on the
-# flattened netlists of the mutant check; its other runs need the RTL's hierarchy and run in make probe
+# probe testbench, as in the release
 [[extra_bench]]
 top = "hoylake_dpd_probe_tb"
-files = ["tb/hoylake_dpd_probe_tb.sv"]
+files = ["build/eco/src/tb/hoylake_dpd_probe_tb.sv"]
 plusargs = ["+test=macro_clocks"]
-
-[[fault]]
-name = "capture_ram_falling_edge"
-patch = "tests/faults/capture_ram_falling_edge.patch"
-command = "make probe"
-says = "u_cap_obs.u_macro.u_clock_probe last rose"
-
-[[fault]]
-name = "fill_close_to_swap"
-patch = "tests/faults/fill_close_to_swap.patch"
-command = "make probe"
-says = "fill started 2 cycles after the page change"
-
-[[fault]]
-name = "later_pass_in_uplink"
-patch = "tests/faults/later_pass_in_uplink.patch"
-command = "make probe"
-says = "second pass entered its capture window"
