@@ -25,7 +25,7 @@ esac
 cd "$root"
 status=0
 poppy sim -f "$work/cells.f" "$netlist" models/fakeregfile_128x64.sv models/fakeram_256x128.sv \
-  models/fakeram7_64x256.sv tests/xprop/xprop_tb.sv -nospecify --top xprop_tb --threads 4 "$@" \
+  models/fakeram7_64x256.sv "${XPROP_BENCH:-tests/xprop/xprop_tb.sv}" -nospecify --top xprop_tb --threads 4 "$@" \
   > "$work/sim.log" 2>&1 || status=$?
 grep -E '^\[[0-9]+\] [a-z0-9]|unknown in|^XPROP' "$work/sim.log" | grep -v 'ERROR' || true
 if [ $status -ne 0 ] || ! grep -qx 'XPROP PASS' "$work/sim.log"; then
