@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: eco-new-paths eco-picture eco-model-test eco-bench eco-src eco-synth eco-route eco-final eco-views eco-handoff eco-scan-table-check eco-clock-report synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: eco-probe eco-xprop eco-new-paths eco-picture eco-model-test eco-bench eco-src eco-synth eco-route eco-final eco-views eco-handoff eco-scan-table-check eco-clock-report synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -161,7 +161,7 @@ signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views eco-synth $(ECO_PNR
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
 	$(SCAN_SIM_RUN) build/scantest-eco $(ECO_PNR)/5_final.odb || status=1; \
 	$(MAKE) --no-print-directory eco-scan-table-check || status=1; \
-	$(XPROP_SIM_RUN) build/xprop/eco $(ECO_PNR)/5_final.odb || status=1; \
+	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) build/xprop/eco $(ECO_PNR)/5_final.odb || status=1; \
 	exit $$status
 
 # worst paths for the run record, from the final database with the parasitics that sign-off extracted
@@ -222,7 +222,8 @@ probe:
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: model-test bench probe synth place equiv early floorplan-check scantest xprop eco-model-test eco-bench
+ci: model-test bench probe synth place equiv early floorplan-check scantest xprop eco-model-test eco-bench eco-probe \
+  eco-xprop
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff build/eco build/scantest-eco build/signoff-eco-bench
@@ -278,13 +279,15 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 
 eco-src: $(ECO_DIR)/design.json
 
-$(ECO_DIR)/src.sha256: $(ECO_PATCHES) eco/design_paths.py design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py doc/*.rst) FORCE
+$(ECO_DIR)/src.sha256: $(ECO_PATCHES) eco/design_paths.py design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py doc/*.rst tests/xprop/*) FORCE
 	$(record_inputs)
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r design.json rtl tb model doc $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tests/xprop $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
 
@@ -388,6 +391,14 @@ eco-model-test: eco-src
 
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-eco-bench
+
+eco-probe: eco-src
+	DESIGN_FILE=$(ECO_DIR)/design.json PROBE_BENCH=$(ECO_SRC)/tb/hoylake_dpd_probe_tb.sv \
+	  $(PROBE_SIM_RUN) $(ECO_DIR)/probe $(PROBE_TESTS)
+
+# the four-state simulation of the patched copy's synthesis
+eco-xprop: $(ECO_NETLIST)
+	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) $(ECO_DIR)/xprop $(ECO_NETLIST)
 
 # the ECO's region for its run record
 eco-picture: $(ECO_PNR)/5_final.def
