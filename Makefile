@@ -406,12 +406,16 @@ eco-picture: $(ECO_PNR)/5_final.def
 	  openroad -exit -no_splash eco/region_image.tcl > $(ECO_DIR)/region_image.log 2>&1 || { tail -20 $(ECO_DIR)/region_image.log; exit 1; }
 	convert $(ECO_DIR)/region.png -resize 800x -colors 256 PNG8:runs/eco1_region.png
 
-# the worst paths through the ECO's cells, with the parasitics that sign-off extracted
+# the worst paths into the changed registers before and after the ECO, and through its cells, with the
+# parasitics that sign-off extracted from each layout
 eco-new-paths:
 	@mkdir -p $(ECO_DIR)/paths
-	set -e; for corner in ss ff; do \
-	  PATHS_CORNER=$$corner SDC_FILE=$(SDC_FUNC) ODB_FILE=$(ECO_PNR)/5_final.odb \
-	    SPEF_FILE=build/signoff/$(TOP)_eco/parasitics/$$(echo $$corner | tr a-z A-Z).spef THREADS=$(THREADS) \
-	    $(PNR_RUN) -log $(ECO_DIR)/paths/$$corner.log eco/new_paths.tcl > /dev/null; \
+	set -e; for run in release:$(PNR_DIR):$(TOP) eco:$(ECO_PNR):$(TOP)_eco; do \
+	  name=$${run%%:*}; rest=$${run#*:}; pnr=$${rest%%:*}; report=$${rest#*:}; \
+	  for corner in ss ff; do \
+	    PATHS_CORNER=$$corner SDC_FILE=$(SDC_FUNC) ODB_FILE=$$pnr/5_final.odb \
+	      SPEF_FILE=build/signoff/$$report/parasitics/$$(echo $$corner | tr a-z A-Z).spef THREADS=$(THREADS) \
+	      $(PNR_RUN) -log $(ECO_DIR)/paths/$${name}_$$corner.log eco/new_paths.tcl > /dev/null; \
+	    grep -h '^new paths:' $(ECO_DIR)/paths/$${name}_$$corner.log; \
+	  done; \
 	done
-	@grep -h '^new paths:' $(ECO_DIR)/paths/ss.log $(ECO_DIR)/paths/ff.log

@@ -141,9 +141,12 @@ set address_low_read [add_cell eco1_address_low_read AND5x1_ASAP7_75t_R \
 # from A of its XOR cells.
 set request [add_cell eco1_request XOR2x2_ASAP7_75t_L \
   [list A [inverted_output u_axi_regs.req_toggle] B [inverted_output u_core_regs.seen_toggle]]]
+# cap_rd_req stands about 80 um east of the other request registers. A buffer beside it drives the long wire, so
+# that the released flop and its own paths take one more pin rather than the wire.
+set capture_read [add_cell eco1_capture_read BUFx2_ASAP7_75t_R [list A [inverted_output u_core_regs.cap_rd_req]]]
 set take [add_cell eco1_take AND4x1_ASAP7_75t_R \
-  [list A [inverted_output u_core_regs.swap_req] B [inverted_output u_core_regs.host_wr_req] \
-     C [inverted_output u_core_regs.cap_rd_req] D $request]]
+  [list A [inverted_output u_core_regs.swap_req] B [inverted_output u_core_regs.host_wr_req] C $capture_read \
+     D $request]]
 set status_drop [add_cell eco1_status_drop NOR3x1_ASAP7_75t_R \
   [list A [lindex $not_address 2] B $no_drop C $reset]]
 set read_drop [add_cell eco1_read_drop AND4x1_ASAP7_75t_R \

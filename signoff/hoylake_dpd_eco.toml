@@ -92,11 +92,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 9
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 30
 
 # hand-off views of the ECO
 [[rebuilt]]
@@ -124,3 +124,17 @@ built = "build/eco/handoff/hoylake_dpd.scan.csv"
 top = "hoylake_dpd_probe_tb"
 files = ["build/eco/src/tb/hoylake_dpd_probe_tb.sv"]
 plusargs = ["+test=macro_clocks"]
+
+# planted faults: a wrong ECO change caught by the patched testbench, and the ECO's scan table checked by the tracer
+[[fault]]
+name = "eco_dropped_not_set"
+patch = "tests/faults/eco_dropped_not_set.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+name = "eco_scan_table_length"
+patch = "tests/faults/eco_scan_table_length.patch"
+command = "make eco-scan-table-check THREADS=4"
+says = "chain 5 length: table 487, netlist 486"
+needs = ["build/eco/pnr/5_final.odb"]
