@@ -278,3 +278,16 @@ that passes through a memory are estimates. They are empty cells in the GDS, bec
 only. The kit has one set of extraction rules, so the three SPEF files differ only by the corner of the cells around
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
+
+Release 1.1
+-----------
+
+Release 1.1 changes no port, pin, outline, clock tree or scan chain of release 1.0, as sign-off's frozen check shows
+for its layout, so a top built on 1.0's abstract takes 1.1 by swapping the views. ``make eco-views`` writes 1.1's
+views into ``build/eco/handoff/`` with the same script, and its committed ones are in ``handoff/eco1/``. Its LEF and
+scan chain table equal 1.0's. Its timing models differ from 1.0's by at most 1.4 ps, the largest change being the
+minimum period of ``clk_fabric`` at SS (936.3 to 937.7 ps), and its constraint files name the reference registers
+that the port budgets measured on the ECO's layout.
+
+For software, STATUS bit 11 becomes DROPPED and IRQ_ENABLE bit 11 enables it onto ``irq``. A driver that enabled
+every sticky bit under 1.0 will see ``irq`` rise for dropped transmit samples under 1.1.

@@ -126,6 +126,66 @@ Known limits
 - Most of the lines left uncovered in release run s9 are the float adder's and multiplier's overflow branches, which no
   adaptation reaches; one is the basis generator waiting for a write grant that the vector feed never withholds.
 
+ECO 1
+-----
+
+ECO 1 adds the sticky STATUS bit DROPPED. Its tests live in ``eco/tests.patch``, which ``make eco-src`` applies with
+the RTL and interface patches to a copy of the released sources, so that the testbench of release 1.0 stays as it
+was. The patch renames bit 11 from SATURATED to DROPPED in the testbench and the reference model, keeps the
+``fullscale`` check in the form "DROPPED set with no sample dropped", and adds the run ``dropped``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - drop in mid-traffic
+     - valid samples streaming through an uplink slot set DROPPED, DROP_COUNT equals the testbench's own count,
+       writes of 1 to the other sticky bits leave it set, its write-1-to-clear clears it and keeps the count, the
+       DROP_COUNT clear leaves it set, a quiet slot leaves it clear, a sample 4 edges after a slot sets it and one
+       5 edges after does not
+   * - interrupt
+     - ``irq`` stays low with every enable but bit 11, rises once bit 11 is enabled, stays high while the other bits
+       are cleared, falls after the clear, and falls when the enable is cleared
+   * - drop against the write-1-to-clear of DROPPED
+     - one drop at each offset from -8 to +16 core edges around the write's hand-over edge, 25 trials
+   * - drop against the DROP_COUNT clear
+     - the same sweep: the count reads 0 and then 1, never back, and DROPPED is set at every offset
+   * - saturation
+     - 65,534 drops read back as 0xFFFE, then three times a clear of DROPPED and one drop (count 0xFFFF, DROPPED and
+       ``irq`` set), 40 more drops at 0xFFFF, and the DROP_COUNT clear (0, DROPPED still set)
+   * - core reset alone
+     - with DROPPED set, ``irq`` high and samples streaming, a core reset, and a STATUS read presented at the first
+       fabric edge after it ends: OKAY with DROPPED, ``irq``, IRQ_ENABLE and DROP_COUNT at 0, and a later drop sets
+       DROPPED again
+
+Each trial of the two sweeps asserts that the write was taken at its planned edge and that exactly one dropped
+sample sat at the planned edge, so a trial cannot pass by missing the cycle. For the clear of DROPPED the first
+offset that keeps the bit set must be one at which ``irq`` never fell, every earlier offset must clear it, and the
+offsets from three later on must show ``irq`` falling. The first offset at which the DROP_COUNT clear leaves a count
+of 1 must equal the offset that met the clear of DROPPED. Both met at offset 2.
+
+The ``dropped`` run takes about 75,000 core cycles, 66,000 of them for the saturation, and under 0.4 s in Verilator.
+In run e3 sign-off passed the ten runs on the patched RTL and on the ECO's synthesized and final netlists, measured
+99.2% of lines and 98.3% of branches, and its mutant check on the patched RTL caught 30 of 30 mutants with the probe
+testbench and 29 of 30 by the main testbench alone, as in release 1.0. Seven wrong versions of the change, made by
+hand in a scratch copy, were each caught by ``dropped``: DROPPED not set by a drop, the clear winning over a
+same-cycle drop, the DROP_COUNT clear clearing DROPPED, ``irq`` ignoring the enable, the DROP_COUNT clear winning
+over a same-cycle drop, DROPPED not set at 0xFFFF, and DROPPED kept through a core reset. The planted fault
+``eco_dropped_not_set`` keeps the first of these for sign-off's fault check.
+
+Known limits of these tests:
+
+- If both clears won over a same-cycle drop, both offsets would move to 3 together and the run would pass. From the
+  ports that design looks like one whose register writes take a cycle longer, and the interface states no write
+  latency.
+- The cross-check between the two sweeps assumes that both writes reach the core registers equally late after their
+  hand-over. It holds in this RTL, and the interface does not state it.
+- A core reset that ends while drops are still arriving is not tested, and the interface does not say what it does.
+- The testbench of release 1.0 places no sticky event or drop in the same cycle as its clear, so those two rows of
+  the interface's table were untested there. The ``dropped`` run places them for DROPPED and DROP_COUNT only; the
+  other sticky bits' rule is still untested.
+
 Analyses not run
 ----------------
 

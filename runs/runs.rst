@@ -165,6 +165,28 @@ overflow; DRC is the router's violation count.
      - 52,820
      - 6,809
      - 57.1%
+   * - e2
+     - ECO 1 on the final database of release 1.0: 9 cells, 29 nets routed again
+     - GDS, views and whole sign-off of the ECO: all passed but record, which had no row yet
+     - +21.3
+     - 0
+     - +6.4 func, +5.2 shift (FF)
+     - 0
+     - 0
+     - 52,829
+     - 6,810
+     - 57.1%
+   * - e3
+     - e2 with a buffer beside ``cap_rd_req``: 10 cells, 30 nets routed again
+     - GDS, views and whole sign-off of the ECO with two faults: SIGNOFF PASS, figures recorded
+     - +21.3
+     - 0
+     - +6.4 func, +5.2 shift (FF)
+     - 0
+     - 0
+     - 52,830
+     - 6,811
+     - 57.1%
 
 The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
 is part of the CI checks from then on.
@@ -186,3 +208,4 @@ Records
   and its repair.
 - *Worst paths* (``timing_paths.rst``): the worst setup and hold ends, the gate enables and the crossings of run s8.
 - *Release 1.0* (``release.rst``): run s9, from an empty build to the release run of sign-off.
+- *ECO 1, the DROPPED status bit* (``eco1.rst``): runs e2 and e3 on the routed database of release 1.0.
