@@ -137,8 +137,8 @@ set address_high [add_cell eco1_address_high AND5x1_ASAP7_75t_R \
 set address_low_read [add_cell eco1_address_low_read AND5x1_ASAP7_75t_R \
   [list A [lindex $not_address 4] B [lindex $not_address 3] C [lindex $not_address 1] \
      D [lindex $not_address 0] E [inverted_output u_axi_regs.req_write]]]
-# The toggle comparison is an LVT XOR, since the fast RVT library that the layout stages read has no timing arc
-# from A of its XOR cells.
+# The toggle comparison is an LVT XOR. A session with the slow and the fast libraries loaded together finds no
+# fast-corner arc to match the A pin of the RVT XOR cells, and leaves that pin untimed at FF.
 set request [add_cell eco1_request XOR2x2_ASAP7_75t_L \
   [list A [inverted_output u_axi_regs.req_toggle] B [inverted_output u_core_regs.seen_toggle]]]
 # cap_rd_req stands about 80 um east of the other request registers. A buffer beside it drives the long wire, so
