@@ -149,8 +149,7 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 # The release and ECO 1 are judged one after the other, each by sign-off and by the project's own scripts.
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views eco-synth $(ECO_PNR)/5_final.gds $(ECO_PNR)/5_final.odb \
-  eco-views
+signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report-final || status=1; \
@@ -370,6 +369,9 @@ $(ECO_HANDOFF_DIR)/$(TOP).v.sha256: $(ECO_HANDOFF_DIR)/$(TOP).v
 eco-handoff: $(addprefix $(ECO_HANDOFF_DIR)/,$(COMMITTED_VIEWS) $(TOP).scan.csv)
 	@mkdir -p $(ECO_COMMITTED)
 	cp $^ $(ECO_COMMITTED)/
+
+# the ECO's part of make signoff, named here because its folders are defined above
+signoff: eco-synth $(ECO_PNR)/5_final.gds $(ECO_PNR)/5_final.odb eco-views
 
 # the ECO's scan chain table, written by the same script as the release's, and its committed copy checked
 # against the ECO's netlist by the tracer
