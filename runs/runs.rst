@@ -187,6 +187,18 @@ overflow; DRC is the router's violation count.
      - 52,830
      - 6,811
      - 57.1%
+   * - s10
+     - release 1.1: a fresh clone of commit a4c2d56 with an empty build, release 1.0 and ECO 1
+     - synthesis to GDS for 1.0, the ECO on it, views of both, whole sign-off of both (SIGNOFF PASS) and the release
+       runs of sign-off on both configurations
+     - +21.3
+     - 0
+     - +6.4 func, +5.2 shift (FF), ECO; 1.0 as s9
+     - 0
+     - 0
+     - 52,830 (52,820 for 1.0)
+     - 6,811
+     - 57.1%
 
 The RTL is frozen at commit bf5da45, the fix that run s1 called for. Runs s2 and s3 use the frozen RTL, and coverage
 is part of the CI checks from then on.
@@ -209,3 +221,5 @@ Records
 - *Worst paths* (``timing_paths.rst``): the worst setup and hold ends, the gate enables and the crossings of run s8.
 - *Release 1.0* (``release.rst``): run s9, from an empty build to the release run of sign-off.
 - *ECO 1, the DROPPED status bit* (``eco1.rst``): runs e2 and e3 on the routed database of release 1.0.
+- *Release 1.1* (``release_1_1.rst``): run s10, from an empty build through both configurations to their release
+  runs of sign-off.
