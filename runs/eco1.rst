@@ -87,8 +87,7 @@ The estimate that the ``[[goal]]`` entries of ``signoff/hoylake_dpd_eco.toml`` h
 - Cells added, 10. Two gates for the set term, seven for the read term (two address ANDs, the toggle XOR, the
   take AND, the NOR3 of bit 2, the drop and the reset, the AND that joins them and the OR into the D pin) and the
   buffer beside ``cap_rd_req``. The shortest new path had 44.8 ps of hold slack at FF in run e2, above the hold
-  stage's 5 ps margin, and every new net drives one pin over a few tens of microns, so no repair buffer was
-  expected.
+  stage's 5 ps margin, and every new net drives a single pin, so no repair buffer was expected.
 - Nets routed again, 30. The ten new nets, the two former D nets, and the 18 released nets that gain a pin: ten
   address bits, ``req_write``, ``req_toggle``, ``seen_toggle``, ``swap_req``, ``host_wr_req``, ``cap_rd_req``,
   ``evt_drop`` and the synchronized core reset.
@@ -170,8 +169,10 @@ The worst paths into the two changed registers, from ``make eco-new-paths``:
 Both setup ends lost about 80 ps to the OR in front of their D pins and the longer wires to it, and keep more than
 six times the design's worst slack. The worst setup path through the new logic itself runs from ``cap_rd_req``
 through the buffer, ``eco1_take``, ``eco1_read_drop`` and ``eco1_read_data_next`` to ``ack_rdata[11]``, at +351.1 ps.
-Of the released registers that the ECO loads, the one that lost most is ``host_wr_req``, from +134.0 to +120.5 ps at
-SS, to ``u_solve.table_data[5]``.
+The released registers that the ECO loads lost 9 to 23 ps of setup slack on paths to released ends at SS, most of
+all ``evt_drop`` (+313.6 to +291.1 ps, to ``drop_count[3]``). For ``req_toggle``, ``req_write``, ``seen_toggle``,
+``swap_req`` and seven address bits the worst path now ends at one of the two changed registers above. Hold at FF
+from the same registers rose or fell by at most 10 ps and stayed at +21.8 ps or more.
 
 The project's own scripts passed on the layout of run e3: the clock report (every figure as in release 1.0, 52,830
 instances, utilization 57.1%), the scan shift simulation of all 16 chains, the scan table check of
