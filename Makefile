@@ -17,7 +17,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: eco-probe eco-xprop eco-new-paths eco-picture eco-model-test eco-bench eco-src eco-synth eco-route eco-final eco-views eco-handoff eco-scan-table-check eco-clock-report synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -147,7 +147,6 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 
 # sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# The release and ECO 1 are judged one after the other, each by sign-off and by the project's own scripts.
 SIGNOFF_ARGS ?=
 signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 	@status=0; \
@@ -156,11 +155,6 @@ signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
 	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-table-check || status=1; \
 	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || status=1; \
-	signoff run $(ECO_CONFIG) --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-clock-report || status=1; \
-	$(SCAN_SIM_RUN) build/scantest-eco $(ECO_PNR)/5_final.odb || status=1; \
-	$(MAKE) --no-print-directory eco-scan-table-check || status=1; \
-	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) build/xprop/eco $(ECO_PNR)/5_final.odb || status=1; \
 	exit $$status
 
 # worst paths for the run record, from the final database with the parasitics that sign-off extracted
@@ -221,11 +215,10 @@ probe:
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: model-test bench probe synth place equiv early floorplan-check scantest xprop eco-model-test eco-bench eco-probe \
-  eco-xprop
+ci: model-test bench probe synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff build/eco build/scantest-eco build/signoff-eco-bench
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
@@ -266,158 +259,3 @@ fault-gate-delay:
 	@mkdir -p build/faults/gate_delay
 	FAULT_INPUT=$(PNR_DIR)/5_final.odb FAULT_OUTPUT=build/faults/gate_delay/5_final.odb THREADS=$(THREADS) \
 	  $(PNR_RUN) tests/faults/delay_gate.tcl
-
-# ECO 1 on release 1.0: the sticky STATUS bit DROPPED
-# The released sources stay as they are. Their copy in ECO_SRC takes the patches in eco/, and the ECO's own
-# design file points sign-off at that copy.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
-eco-src: $(ECO_DIR)/design.json
-
-$(ECO_DIR)/src.sha256: $(ECO_PATCHES) eco/design_paths.py design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py doc/*.rst tests/xprop/*) FORCE
-	$(record_inputs)
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb model doc $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests
-	cp -r tests/xprop $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
-
-# the patched copy's synthesis, for sign-off's equivalence with the ECO's layout
-ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
-eco-synth: $(ECO_NETLIST)
-
-# only the copy's RTL counts here, so that a change to the tests resynthesizes nothing
-$(ECO_DIR)/synth/inputs.sha256: $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE | $(ECO_DIR)/design.json
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_RTL_FILES) $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
-	rm -rf $(ECO_DIR)/synth/stages
-	THREADS=$(THREADS) $(SYNTH_RUN) $(ECO_DIR)/synth $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(ECO_DIR)/synth/synth.log
-
-# the ECO's layout: eco/layout.tcl edits and routes the released final database, and the release's hold repair
-# and final stages then run on it unchanged
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_LAYOUT_ENV = NETLIST=$(ECO_NETLIST) OUT_DIR=$(ECO_PNR) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
-
-eco-route: $(ECO_PNR)/4_route.odb
-
-$(ECO_PNR)/route.sha256: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.spef $(SDC_FUNC) eco/layout.tcl tools/tools.mk FORCE
-	$(record_inputs)
-
-$(ECO_PNR)/4_route.odb: $(ECO_PNR)/route.sha256
-	$(ECO_LAYOUT_ENV) ECO_START=$(PNR_DIR)/5_final.odb ECO_START_SPEF=$(PNR_DIR)/5_final.spef \
-	  $(PNR_RUN) -log $(ECO_PNR)/4_route.log eco/layout.tcl > /dev/null || { tail -30 $(ECO_PNR)/4_route.log; exit 1; }
-
-$(ECO_PNR)/eco.sha256: $(ECO_PNR)/4_route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/eco.tcl tools/tools.mk FORCE
-	$(record_inputs)
-
-$(ECO_PNR)/4_eco.odb: $(ECO_PNR)/eco.sha256
-	$(ECO_LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(PNR_RUN) -log $(ECO_PNR)/4_eco.log flow/eco.tcl > /dev/null || { tail -30 $(ECO_PNR)/4_eco.log; exit 1; }
-	@touch $@
-
-eco-final: $(ECO_PNR)/5_final.def
-
-$(ECO_PNR)/final.sha256: $(ECO_PNR)/4_eco.odb $(SDC_FUNC) flow/final.tcl tools/tools.mk FORCE
-	$(record_inputs)
-
-$(ECO_PNR)/5_final.odb $(ECO_PNR)/5_final.def &: $(ECO_PNR)/final.sha256
-	$(ECO_LAYOUT_ENV) $(PNR_RUN) -log $(ECO_PNR)/5_final.log flow/final.tcl > /dev/null || { tail -30 $(ECO_PNR)/5_final.log; exit 1; }
-
-$(ECO_PNR)/gds.sha256: $(ECO_PNR)/5_final.def scripts/merge_gds.py FORCE
-	$(record_inputs)
-
-$(ECO_PNR)/5_final.gds: $(ECO_PNR)/gds.sha256
-	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_PNR)/5_final.def $@ > $(ECO_PNR)/5_final_gds.log 2>&1 || { tail -20 $(ECO_PNR)/5_final_gds.log; exit 1; }
-
-# the ECO's hand-off views, built as the release's are and committed to handoff/eco1/
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_VIEW_ENV = $(ECO_LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(ECO_HANDOFF_DIR)
-ECO_SLOW_VIEWS := $(addprefix $(ECO_HANDOFF_DIR)/$(TOP),.lef .v .func.sdc .shift.sdc _ss.lib _ss.spef)
-ECO_CORNER_VIEWS := $(foreach corner,tt ff,$(ECO_HANDOFF_DIR)/$(TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(TOP)_$(corner).spef)
-ECO_COMMITTED := handoff/eco1
-
-eco-views: $(ECO_SLOW_VIEWS) $(ECO_CORNER_VIEWS) $(ECO_HANDOFF_DIR)/$(TOP).gds $(ECO_HANDOFF_DIR)/$(TOP).v.sha256 \
-  $(ECO_HANDOFF_DIR)/$(TOP).scan.csv
-
-$(ECO_HANDOFF_DIR)/inputs.sha256: $(ECO_PNR)/5_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl tools/tools.mk FORCE
-	$(record_inputs)
-
-$(ECO_SLOW_VIEWS) &: $(ECO_HANDOFF_DIR)/inputs.sha256
-	$(ECO_VIEW_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(ECO_HANDOFF_DIR)/views_ss.log flow/views.tcl > /dev/null || { tail -30 $(ECO_HANDOFF_DIR)/views_ss.log; exit 1; }
-
-$(ECO_HANDOFF_DIR)/$(TOP)_%.lib $(ECO_HANDOFF_DIR)/$(TOP)_%.spef &: $(ECO_HANDOFF_DIR)/inputs.sha256
-	$(ECO_VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(ECO_HANDOFF_DIR)/views_$*.log flow/views.tcl > /dev/null || { tail -30 $(ECO_HANDOFF_DIR)/views_$*.log; exit 1; }
-
-$(ECO_HANDOFF_DIR)/$(TOP).gds: $(ECO_PNR)/5_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF_DIR)/$(TOP).v.sha256: $(ECO_HANDOFF_DIR)/$(TOP).v
-	cd $(@D) && sha256sum $(TOP).v > $(@F)
-
-eco-handoff: $(addprefix $(ECO_HANDOFF_DIR)/,$(COMMITTED_VIEWS) $(TOP).scan.csv)
-	@mkdir -p $(ECO_COMMITTED)
-	cp $^ $(ECO_COMMITTED)/
-
-# the ECO's part of make signoff, named here because its folders are defined above
-signoff: eco-synth $(ECO_PNR)/5_final.gds $(ECO_PNR)/5_final.odb eco-views
-
-# the ECO's scan chain table, written by the same script as the release's, and its committed copy checked
-# against the ECO's netlist by the tracer
-ECO_SCAN = SCAN_INPUT=$(ECO_PNR)/5_final.odb SCAN_NETLIST=$(ECO_DIR)/scan/netlist.v
-
-$(ECO_HANDOFF_DIR)/$(TOP).scan.csv: $(ECO_PNR)/5_final.odb
-	$(MAKE) --no-print-directory scan-table $(ECO_SCAN) SCAN_TABLE=$@
-
-eco-scan-table-check:
-	$(MAKE) --no-print-directory scan-table-check $(ECO_SCAN) SCAN_TABLE=$(ECO_COMMITTED)/$(TOP).scan.csv
-
-eco-clock-report:
-	ODB_FILE=$(ECO_PNR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(ECO_PNR)/5_final.spef THREADS=$(THREADS) \
-	  $(PNR_RUN) scripts/clock_report.tcl
-
-# the ECO's model test and its testbench checks on the patched copy, in CI as the release's are
-eco-model-test: eco-src
-	python3 $(ECO_SRC)/model/test_dpd_model.py
-
-eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-eco-bench
-
-eco-probe: eco-src
-	DESIGN_FILE=$(ECO_DIR)/design.json PROBE_BENCH=$(ECO_SRC)/tb/hoylake_dpd_probe_tb.sv \
-	  $(PROBE_SIM_RUN) $(ECO_DIR)/probe $(PROBE_TESTS)
-
-# the four-state simulation of the patched copy's synthesis
-eco-xprop: $(ECO_NETLIST)
-	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) $(ECO_DIR)/xprop $(ECO_NETLIST)
-
-# the ECO's region for its run record
-eco-picture: $(ECO_PNR)/5_final.def
-	LAYOUT_DEF=$(ECO_PNR)/5_final.def LAYOUT_IMAGE=$(ECO_DIR)/region.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash eco/region_image.tcl > $(ECO_DIR)/region_image.log 2>&1 || { tail -20 $(ECO_DIR)/region_image.log; exit 1; }
-	convert $(ECO_DIR)/region.png -resize 800x -colors 256 PNG8:runs/eco1_region.png
-
-# the worst paths into the changed registers before and after the ECO, and through its cells, with the
-# parasitics that sign-off extracted from each layout
-eco-new-paths:
-	@mkdir -p $(ECO_DIR)/paths
-	set -e; for run in release:$(PNR_DIR):$(TOP) eco:$(ECO_PNR):$(TOP)_eco; do \
-	  name=$${run%%:*}; rest=$${run#*:}; pnr=$${rest%%:*}; report=$${rest#*:}; \
-	  for corner in ss ff; do \
-	    PATHS_CORNER=$$corner SDC_FILE=$(SDC_FUNC) ODB_FILE=$$pnr/5_final.odb \
-	      SPEF_FILE=build/signoff/$$report/parasitics/$$(echo $$corner | tr a-z A-Z).spef THREADS=$(THREADS) \
-	      $(PNR_RUN) -log $(ECO_DIR)/paths/$${name}_$$corner.log eco/new_paths.tcl > /dev/null; \
-	    grep -h '^new paths:' $(ECO_DIR)/paths/$${name}_$$corner.log; \
-	  done; \
-	done

@@ -80,7 +80,8 @@
       "+test=solve_fail",
       "+test=obs_drift",
       "+test=registers",
-      "+test=narrowband"
+      "+test=narrowband",
+      "+test=dropped"
     ]
   },
   "spec": "doc/plan.rst",

@@ -283,8 +283,8 @@ Release 1.1
 -----------
 
 Release 1.1 changes no port, pin, outline, clock tree or scan chain of release 1.0, as sign-off's frozen check shows
-for its layout, so a top built on 1.0's abstract takes 1.1 by swapping the views. ``make eco-views`` writes 1.1's
-views into ``build/eco/handoff/`` with the same script, and its committed ones are in ``handoff/eco1/``. Its LEF and
+for its layout, so a top built on 1.0's abstract takes 1.1 by swapping the views. Release 1.1's views are rebuilt from its own
+commit (see the README's release table). Its LEF and
 scan chain table equal 1.0's. Its timing models differ from 1.0's by at most 1.4 ps, the largest change being the
 minimum period of ``clk_fabric`` at SS (936.3 to 937.7 ps), and its constraint files name the reference registers
 that the port budgets measured on the ECO's layout.

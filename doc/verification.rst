@@ -126,13 +126,12 @@ Known limits
 - Most of the lines left uncovered in release run s9 are the float adder's and multiplier's overflow branches, which no
   adaptation reaches; one is the basis generator waiting for a write grant that the vector feed never withholds.
 
-ECO 1
------
+Dropped samples
+---------------
 
-ECO 1 adds the sticky STATUS bit DROPPED. Its tests live in ``eco/tests.patch``, which ``make eco-src`` applies with
-the RTL and interface patches to a copy of the released sources, so that the testbench of release 1.0 stays as it
-was. The patch renames bit 11 from SATURATED to DROPPED in the testbench and the reference model, keeps the
-``fullscale`` check in the form "DROPPED set with no sample dropped", and adds the run ``dropped``:
+The sticky STATUS bit DROPPED came in as ECO 1 on release 1.0 and is part of the RTL from release 2.0 on. Its tests
+are in the testbench, which names bit 11 DROPPED as the reference model does, keeps the ``fullscale`` check in the
+form "DROPPED set with no sample dropped", and has the run ``dropped``:
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +165,13 @@ offsets from three later on must show ``irq`` falling. The first offset at which
 of 1 must equal the offset that met the clear of DROPPED. Both met at offset 2.
 
 The ``dropped`` run takes about 75,000 core cycles, 66,000 of them for the saturation, and under 0.4 s in Verilator.
-In run e3 sign-off passed the ten runs on the patched RTL and on the ECO's synthesized and final netlists, measured
-99.2% of lines and 98.3% of branches, and its mutant check on the patched RTL caught 30 of 30 mutants with the probe
-testbench and 29 of 30 by the main testbench alone, as in release 1.0. Seven wrong versions of the change, made by
+In run e3 (ECO 1 on release 1.0) sign-off passed the ten runs on the patched RTL and on the ECO's synthesized and
+final netlists, measured 99.2% of lines and 98.3% of branches, and its mutant check on the patched RTL caught 30 of
+30 mutants with the probe testbench and 29 of 30 by the main testbench alone. Seven wrong versions of the change, made by
 hand in a scratch copy, were each caught by ``dropped``: DROPPED not set by a drop, the clear winning over a
 same-cycle drop, the DROP_COUNT clear clearing DROPPED, ``irq`` ignoring the enable, the DROP_COUNT clear winning
-over a same-cycle drop, DROPPED not set at 0xFFFF, and DROPPED kept through a core reset. The planted fault
-``eco_dropped_not_set`` keeps the first of these for sign-off's fault check.
+over a same-cycle drop, DROPPED not set at 0xFFFF, and DROPPED kept through a core reset. Release 1.1 kept the
+first of these as a planted fault of its own configuration, which left with the ECO's machinery.
 
 Known limits of these tests:
 
