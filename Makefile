@@ -3,6 +3,11 @@ include tools/tools.mk
 TOP := hoylake_dpd
 THREADS ?= 8
 CONFIG := signoff/$(TOP).toml
+CONFIG_1474 := signoff/$(TOP)_1474.toml
+
+# One layout serves both speed grades. It is synthesized and laid out against the faster grade's constraints, and
+# sign-off judges it under each grade's configuration.
+export SPEED_GRADE := 1474.56
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc

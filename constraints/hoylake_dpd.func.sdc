@@ -1,12 +1,30 @@
+# speed grade
+# SPEED_GRADE names the sample rate in MHz, and each grade gives the core period and the port budgets. The
+# 1474.56 MHz grade scales the budgets by 1/1.2, rounded up. Its true period is 678.168 ps, cut to 0.1 ps.
+set speed_grades {
+  1228.8  {core 813.8 tx_in 370 tx_out 410 obs_in 650 axi 900}
+  1474.56 {core 678.1 tx_in 309 tx_out 342 obs_in 542 axi 750}
+}
+if {![info exists ::env(SPEED_GRADE)] || ![dict exists $speed_grades $::env(SPEED_GRADE)]} {
+  error "SPEED_GRADE must be one of [dict keys $speed_grades]"
+}
+set grade [dict get $speed_grades $::env(SPEED_GRADE)]
+set core_period [dict get $grade core]
+
+# clk_fabric and clk_obs run at half the core rate. Their period is derived as exactly twice the core's, because
+# the timer finds the edges of an edge-aligned pair only from a common period, and a fabric period cut to 0.1 ps
+# on its own would leave a 0.1 ps window for every fabric-to-core path.
+set half_rate_period [expr {2 * $core_period}]
+
 # clk_core
-create_clock -name clk_core -period 813.8 -waveform {0 406.9} [get_ports clk_core]
+create_clock -name clk_core -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # clk_fabric
 # divided from the core source outside the block and edge-aligned with it, so it shares the core's origin and
 # every path between the two is timed
-create_clock -name clk_fabric -period 1627.6 -waveform {0 813.8} [get_ports clk_fabric]
+create_clock -name clk_fabric -period $half_rate_period -waveform [list 0 $core_period] [get_ports clk_fabric]
 set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 10 [get_clocks clk_fabric]
 
@@ -21,7 +39,7 @@ set_clock_uncertainty -hold 10 -from [get_clocks clk_core] -to [get_clocks clk_f
 set_clock_uncertainty -hold 10 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
 # clk_obs
-create_clock -name clk_obs -period 1627.6 -waveform {0 813.8} [get_ports clk_obs]
+create_clock -name clk_obs -period $half_rate_period -waveform [list 0 $core_period] [get_ports clk_obs]
 set_clock_uncertainty -setup 50 [get_clocks clk_obs]
 set_clock_uncertainty -hold 10 [get_clocks clk_obs]
 
@@ -50,15 +68,15 @@ source /opt/signoff/sdc.tcl
 set tx_inputs [get_ports {tx_in_i[*] tx_in_q[*] tx_in_valid tx_uplink}]
 set tx_outputs [get_ports {tx_out_i[*] tx_out_q[*] tx_out_valid}]
 set core_edge [at_mean_arrival clk_core]
-set_input_delay {*}$core_edge -max 370 $tx_inputs
+set_input_delay {*}$core_edge -max [dict get $grade tx_in] $tx_inputs
 set_input_delay {*}$core_edge -min 0 $tx_inputs
-set_output_delay {*}$core_edge -max 410 $tx_outputs
+set_output_delay {*}$core_edge -max [dict get $grade tx_out] $tx_outputs
 set_output_delay {*}$core_edge -min 0 $tx_outputs
 
 # observation input
 set obs_inputs [get_ports {obs_in_i0[*] obs_in_q0[*] obs_in_i1[*] obs_in_q1[*] obs_in_valid}]
 set obs_edge [at_mean_arrival clk_obs]
-set_input_delay {*}$obs_edge -max 650 $obs_inputs
+set_input_delay {*}$obs_edge -max [dict get $grade obs_in] $obs_inputs
 set_input_delay {*}$obs_edge -min 0 $obs_inputs
 
 # register interface
@@ -68,9 +86,9 @@ set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_w
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
                             s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
 set fabric_edge [at_mean_arrival clk_fabric]
-set_input_delay {*}$fabric_edge -max 900 $axi_inputs
+set_input_delay {*}$fabric_edge -max [dict get $grade axi] $axi_inputs
 set_input_delay {*}$fabric_edge -min 0 $axi_inputs
-set_output_delay {*}$fabric_edge -max 900 $axi_outputs
+set_output_delay {*}$fabric_edge -max [dict get $grade axi] $axi_outputs
 set_output_delay {*}$fabric_edge -min 0 $axi_outputs
 
 # scan ports
@@ -81,27 +99,29 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
                               scan_out[12] scan_out[13]}]
-set_input_delay {*}$core_edge -max 325.52 [concat $core_scan_in [get_ports scan_en]]
+set core_scan_budget [expr {0.4 * $core_period}]
+set half_rate_scan_budget [expr {0.4 * $half_rate_period}]
+set_input_delay {*}$core_edge -max $core_scan_budget [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core_edge -min 0 [concat $core_scan_in [get_ports scan_en]]
-set_output_delay {*}$core_edge -max 325.52 $core_scan_out
+set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$fabric_edge -max 651.04 [get_ports {scan_in[14]}]
+set_input_delay {*}$fabric_edge -max $half_rate_scan_budget [get_ports {scan_in[14]}]
 set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[14]}]
-set_output_delay {*}$fabric_edge -max 651.04 [get_ports {scan_out[14]}]
+set_output_delay {*}$fabric_edge -max $half_rate_scan_budget [get_ports {scan_out[14]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[14]}]
-set_input_delay {*}$obs_edge -max 651.04 [get_ports {scan_in[15]}]
+set_input_delay {*}$obs_edge -max $half_rate_scan_budget [get_ports {scan_in[15]}]
 set_input_delay {*}$obs_edge -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$obs_edge -max 651.04 [get_ports {scan_out[15]}]
+set_output_delay {*}$obs_edge -max $half_rate_scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$obs_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # each reset port is asserted and released with no relation to its clock and enters only its two-flop
 # synchronizer, so the path to the first stage is bounded by one period of that clock and hold is not checked
-set_max_delay 813.8 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
-set_max_delay 1627.6 -ignore_clock_latency -from [get_ports rst_fabric_n]
+set_max_delay $half_rate_period -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
-set_max_delay 1627.6 -ignore_clock_latency -from [get_ports rst_obs_n]
+set_max_delay $half_rate_period -ignore_clock_latency -from [get_ports rst_obs_n]
 set_false_path -hold -from [get_ports rst_obs_n]
 
 # observation crossings
@@ -109,10 +129,10 @@ set_false_path -hold -from [get_ports rst_obs_n]
 # write pointer and the reset handshake) or at a read-side register that takes a FIFO word only once the
 # synchronized pointer shows it written. One core period bounds the delay, which keeps the pointer bits within one
 # write cycle of each other, and hold is not checked because no edge relation exists.
-set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_core]
 
 # the read side's handshake bits enter the observation domain only through synchronizers, under the same bound
 # and for the same reason
-set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_obs]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_obs]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_obs]

@@ -9,9 +9,11 @@ synth = "build/synth/hoylake_dpd.v"
 def = "build/pnr/5_final.def"
 gds = "build/pnr/5_final.gds"
 
+# the constraints take the speed grade's periods and port budgets from SPEED_GRADE
 [[mode]]
 name = "func"
 sdc = ["constraints/hoylake_dpd.func.sdc"]
+vars = { SPEED_GRADE = "1228.8" }
 
 [[mode]]
 name = "shift"
