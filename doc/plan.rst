@@ -557,3 +557,60 @@ takes the fabric clock's 50 ps of setup uncertainty in both directions. Hold com
 Every ``s_axi_*`` signal and ``irq`` is registered in the fabric domain, because a core flop on an AXI port would have
 813.8 ps against a 900 ps budget. The macros have typical-only Liberty, so their timing carries the 10% derate, and
 figures that rest on them are estimates.
+
+Speed grade 1474.56 MHz
+-----------------------
+
+Release 2.0 adds a faster grade on the same layout. One netlist and one layout are signed off at 1228.8 MHz under
+``hoylake_dpd`` and at 1474.56 MHz under ``hoylake_dpd_1474``. The function, registers, ports and pin order, the
+outline, the 11 macros, the four regions, the 16 scan chains, ``LANES`` = 1 and the transmit latency of exactly 11
+core cycles stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1228.8 MHz
+     - 1474.56 MHz
+   * - ``clk_core`` period
+     - 813.8 ps
+     - 678.1 ps
+   * - ``clk_fabric``, ``clk_obs`` period
+     - 1627.6 ps
+     - 1356.2 ps
+   * - transmit input and output delay
+     - 370 ps, 410 ps
+     - 309 ps, 342 ps
+   * - observation input delay
+     - 650 ps
+     - 542 ps
+   * - AXI4-Lite input and output delay
+     - 900 ps
+     - 750 ps
+   * - macro power for the IR-drop check, gain table and Gram bank, other macros
+     - 3 mW, 1.5 mW
+     - 3.6 mW, 1.8 mW
+
+The true periods are 678.168 and 1356.336 ps. Each is cut to 0.1 ps, and the fabric period is exactly twice the
+core's, because the timer finds the edges of an edge-aligned pair only from a common period. The constraints take
+the grade from ``SPEED_GRADE``, which each sign-off configuration sets for its ``func`` mode, and derive the
+half-rate periods from the core's. Port budgets and macro power scale with the sample rate. Uncertainty and the
+clock-tree targets are absolute and stay.
+
+Baseline at 678.1 ps
+~~~~~~~~~~~~~~~~~~~~
+
+Actuator pipeline
+~~~~~~~~~~~~~~~~~
+
+Fabric-to-core requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Adaptation multipliers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization
+~~~~~~~~~~~
+
+The core is fixed at 25,965 um2, and the floorplan check allows at most 62% placed utilization. Each RTL change
+below is costed in flops and placed utilization before it is written.
