@@ -223,3 +223,67 @@ Records
 - *ECO 1, the DROPPED status bit* (``eco1.rst``): runs e2 and e3 on the routed database of release 1.0.
 - *Release 1.1* (``release_1_1.rst``): run s10, from an empty build through both configurations to their release
   runs of sign-off.
+
+Release 2.0 (1474.56 MHz grade)
+-------------------------------
+
+From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``SPEED_GRADE`` = 1474.56.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - t1
+     - release 1.1's final database (run s10), timed at 678.1 ps (``runs/baseline_1474.rst``)
+     - timing only
+     - -122.3
+     - -84,216
+     -
+     -
+     -
+     - 52,830
+     - 6,811
+     - 57.1%
+   * - p4
+     - head RTL (release 1.1's) synthesized at 678.1 ps, 50,637 cells
+     - placement
+     - -5.9
+     - -15.2
+     -
+     -
+     -
+     - 57,579
+     - 7,317
+     - 58.6%
+   * - c2
+     - p4
+     - clock tree
+     - +3.1
+     - 0
+     - +10.0 (FF)
+     -
+     -
+     -
+     -
+     - 59.0%
+   * - g1
+     - c2
+     - global route and its repairs, overflow check skipped; no detailed route
+     - +9.3
+     - 0
+     - +10.0 (FF)
+     - 3 edges, M2, under ``u_gram0``
+     -
+     -
+     -
+     -
