@@ -223,6 +223,8 @@ Records
 - *ECO 1, the DROPPED status bit* (``eco1.rst``): runs e2 and e3 on the routed database of release 1.0.
 - *Release 1.1* (``release_1_1.rst``): run s10, from an empty build through both configurations to their release
   runs of sign-off.
+- *Baseline at 678.1 ps* (``baseline_1474.rst``): runs t1, p4, c2 and g1, every failing end by class before the RTL
+  changes of release 2.0.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
