@@ -606,6 +606,52 @@ Actuator pipeline
 Fabric-to-core requests
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+``dpd_axi_regs`` hands each register access to the core as a request of five fields in ``clk_fabric`` flops
+(``req_toggle``, ``req_write``, ``req_addr``, ``req_wdata``, ``req_wstrb``). A new request inverts the toggle, and
+the core answers by copying it into ``ack_toggle`` with ``ack_rdata`` and ``ack_error``. A fabric launch is captured
+at the next core edge, so a path from a fabric flop to a core flop has one core period less the 50 ps of
+inter-clock uncertainty, 628.1 ps at this grade, and it also carries the skew between the two clock trees.
+
+In release 1.1 the core decoded the request straight from the fabric flops. The address compare, the byte merge, the
+read multiplexer and the sticky clear all lay in that window, and on release 1.1's routed database timed at 678.1 ps
+five such ends fail, the worst by 16.9 ps (``req_addr[4]`` to ``sticky[3]``, the clear of DROPPED).
+
+The core therefore registers the request before it decodes it. ``dpd_core_regs`` takes the five fields into
+``clk_core`` flops with no logic between (the toggle passes its synchronous reset), and every decision of the core
+is made from these flops. Every fabric-to-core path is then a single flop-to-flop hop, and the decode becomes a core
+path with the full period, the core's 25 ps of uncertainty and no skew between trees. No exception is added for
+these paths.
+
+The registered toggle is also what the core returns as ``seen_toggle``, which the fabric side takes up while it is
+in reset. At every fabric edge it equals the fabric's own toggle unless the core is in reset, so a request issued
+just before a fabric reset is still completed in the core, as *hoylake_dpd interface*, section Resets, states.
+Returning the toggle of the decode stage instead would let the fabric side withdraw a request that the core takes
+one cycle later, and the core would then see a second request that was never issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, counted from the fabric edge that issues the request
+     - Release 1.1
+     - Registered request
+   * - request seen by the core
+     - 1 core edge
+     - 1 core edge (copy only)
+   * - register written or read, answer sent
+     - 1 core edge
+     - 2 core edges
+   * - answer seen by the fabric side
+     - 1 fabric edge
+     - 2 fabric edges
+
+Every access therefore takes one core cycle more in the core and one fabric cycle more at the AXI port. The
+interface fixes no latency for either, and a write still reaches the core registers before its response is sent.
+
+The copy costs 48 flops (1 toggle, 1 write, 10 address, 32 data and 4 strobe bits). As ``SDFHx1`` scan flops of
+0.36 um2 they add about 17.5 um2, and hold buffers on the 48 short hops at most about 3.5 um2 more, together under
+0.1% of the 25,965 um2 core, so placed utilization moves from 58.6% to about 58.7%. The decode logic itself is
+unchanged.
+
 Adaptation multipliers
 ~~~~~~~~~~~~~~~~~~~~~~
 
