@@ -70,6 +70,34 @@ module dpd_core_regs #(
   localparam logic [1:0]  LANES_FIELD = 2'(LANES);
   localparam logic [31:0] CAPABILITY_VALUE = {8'd0, 8'd13, 8'd64, 6'd0, LANES_FIELD};
 
+  // request registered from the fabric
+  // every decision below is made from these flops, so each fabric-to-core path is a single hop
+  logic        request_toggle;
+  logic        request_write;
+  logic [9:0]  request_addr;
+  logic [31:0] request_wdata;
+  logic [3:0]  request_wstrb;
+  logic        taken_toggle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_toggle <= 1'b0;
+    end else begin
+      request_toggle <= req_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= req_write;
+    request_addr  <= req_addr;
+    request_wdata <= req_wdata;
+    request_wstrb <= req_wstrb;
+  end
+
+  // the fabric side takes this toggle up in its own reset, because taken_toggle lags a request held here by a
+  // cycle and would withdraw one that the core still performs
+  assign seen_toggle = request_toggle;
+
   // registers
   logic        bypass;
   logic        auto_swap;
@@ -134,17 +162,17 @@ module dpd_core_regs #(
   logic [31:0] written;
 
   always_comb begin
-    case (req_addr)
-      ADDR_CONTROL:      written = merge(control_view, req_wdata, req_wstrb);
-      ADDR_STATUS:       written = merge(32'd0, req_wdata, req_wstrb);
-      ADDR_IRQ_ENABLE:   written = merge(irq_enable_view, req_wdata, req_wstrb);
-      ADDR_OBS_DELAY:    written = merge(obs_delay_view, req_wdata, req_wstrb);
-      ADDR_OBS_GAIN:     written = merge(obs_gain, req_wdata, req_wstrb);
-      ADDR_SHIFT:        written = merge(shift_view, req_wdata, req_wstrb);
-      ADDR_LAMBDA:       written = merge(lambda, req_wdata, req_wstrb);
-      ADDR_TABLE_ADDR:   written = merge(table_addr_view, req_wdata, req_wstrb);
-      ADDR_CAPTURE_ADDR: written = merge(capture_addr_view, req_wdata, req_wstrb);
-      default:           written = req_wdata;
+    case (request_addr)
+      ADDR_CONTROL:      written = merge(control_view, request_wdata, request_wstrb);
+      ADDR_STATUS:       written = merge(32'd0, request_wdata, request_wstrb);
+      ADDR_IRQ_ENABLE:   written = merge(irq_enable_view, request_wdata, request_wstrb);
+      ADDR_OBS_DELAY:    written = merge(obs_delay_view, request_wdata, request_wstrb);
+      ADDR_OBS_GAIN:     written = merge(obs_gain, request_wdata, request_wstrb);
+      ADDR_SHIFT:        written = merge(shift_view, request_wdata, request_wstrb);
+      ADDR_LAMBDA:       written = merge(lambda, request_wdata, request_wstrb);
+      ADDR_TABLE_ADDR:   written = merge(table_addr_view, request_wdata, request_wstrb);
+      ADDR_CAPTURE_ADDR: written = merge(capture_addr_view, request_wdata, request_wstrb);
+      default:           written = request_wdata;
     endcase
   end
 
@@ -159,15 +187,15 @@ module dpd_core_regs #(
   logic [31:0] read_value;
 
   assign waiting      = swap_req || host_wr_req || cap_rd_req;
-  assign take         = req_toggle != seen_toggle && !waiting;
-  assign full_strobe  = req_wstrb == 4'hF;
-  assign start_bit    = req_wdata[0];
-  assign swap_bit     = req_wdata[1];
+  assign take         = request_toggle != taken_toggle && !waiting;
+  assign full_strobe  = request_wstrb == 4'hF;
+  assign start_bit    = request_wdata[0];
+  assign swap_bit     = request_wdata[1];
   assign capture_busy = seq_phase == 3'd1 || seq_phase == 3'd2;
 
   always_comb begin
     mapped = 1'b1;
-    case (req_addr)
+    case (request_addr)
       ADDR_ID:           read_value = ID_VALUE;
       ADDR_CAPABILITY:   read_value = CAPABILITY_VALUE;
       ADDR_CONTROL:      read_value = control_view;
@@ -202,22 +230,22 @@ module dpd_core_regs #(
   logic answer_error;
   logic start_lost;
 
-  assign write_command = take && req_write && req_addr == ADDR_COMMAND;
-  assign write_table   = take && req_write && req_addr == ADDR_TABLE_DATA;
-  assign write_drop    = take && req_write && req_addr == ADDR_DROP_COUNT;
+  assign write_command = take && request_write && request_addr == ADDR_COMMAND;
+  assign write_table   = take && request_write && request_addr == ADDR_TABLE_DATA;
+  assign write_drop    = take && request_write && request_addr == ADDR_DROP_COUNT;
 
   assign begin_start        = write_command && full_strobe && start_bit && !swap_bit && !seq_busy;
   assign begin_swap         = write_command && full_strobe && swap_bit && !start_bit;
   assign begin_table        = write_table && full_strobe && table_index <= 3'd4;
-  assign begin_capture_read = take && !req_write && req_addr == ADDR_CAPTURE_DATA && !capture_busy;
+  assign begin_capture_read = take && !request_write && request_addr == ADDR_CAPTURE_DATA && !capture_busy;
 
   assign answer_now = take && !begin_swap && !begin_table && !begin_capture_read;
 
   always_comb begin
-    if (!req_write) begin
-      answer_error = !mapped || (req_addr == ADDR_CAPTURE_DATA && capture_busy);
+    if (!request_write) begin
+      answer_error = !mapped || (request_addr == ADDR_CAPTURE_DATA && capture_busy);
     end else begin
-      case (req_addr)
+      case (request_addr)
         ADDR_COMMAND:    answer_error = !full_strobe || (start_bit && swap_bit) || (start_bit && seq_busy);
         ADDR_TABLE_DATA: answer_error = !full_strobe || table_index > 3'd4;
         ADDR_DROP_COUNT: answer_error = !full_strobe;
@@ -234,30 +262,30 @@ module dpd_core_regs #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      seen_toggle <= 1'b0;
-      ack_toggle  <= 1'b0;
-      ack_rdata   <= 32'd0;
-      ack_error   <= 1'b0;
-      cmd_start   <= 1'b0;
+      taken_toggle <= 1'b0;
+      ack_toggle   <= 1'b0;
+      ack_rdata    <= 32'd0;
+      ack_error    <= 1'b0;
+      cmd_start    <= 1'b0;
     end else begin
       cmd_start <= begin_start && !obs_lost_pending;
       if (take) begin
-        seen_toggle <= req_toggle;
+        taken_toggle <= request_toggle;
       end
       if (answer_now) begin
-        ack_toggle <= req_toggle;
-        ack_rdata  <= (req_write || answer_error) ? 32'd0 : read_value;
+        ack_toggle <= request_toggle;
+        ack_rdata  <= (request_write || answer_error) ? 32'd0 : read_value;
         ack_error  <= answer_error;
       end else if (swap_req && swap_done) begin
-        ack_toggle <= seen_toggle;
+        ack_toggle <= taken_toggle;
         ack_rdata  <= 32'd0;
         ack_error  <= 1'b0;
       end else if (host_wr_req && (host_wr_done || host_wr_refused)) begin
-        ack_toggle <= seen_toggle;
+        ack_toggle <= taken_toggle;
         ack_rdata  <= 32'd0;
         ack_error  <= host_wr_refused;
       end else if (cap_rd_req && cap_rd_done) begin
-        ack_toggle <= seen_toggle;
+        ack_toggle <= taken_toggle;
         ack_rdata  <= cap_rd_data;
         ack_error  <= 1'b0;
       end
@@ -280,7 +308,7 @@ module dpd_core_regs #(
 
       if (begin_table) begin
         host_wr_req  <= 1'b1;
-        host_wr_data <= req_wdata[23:0];
+        host_wr_data <= request_wdata[23:0];
       end else if (host_wr_done || host_wr_refused) begin
         host_wr_req <= 1'b0;
       end
@@ -296,7 +324,7 @@ module dpd_core_regs #(
   // configuration and address registers
   logic register_write;
 
-  assign register_write = take && req_write;
+  assign register_write = take && request_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -315,37 +343,37 @@ module dpd_core_regs #(
       capture_select <= 1'b0;
       capture_sample <= 10'd0;
     end else begin
-      if (register_write && req_addr == ADDR_CONTROL) begin
+      if (register_write && request_addr == ADDR_CONTROL) begin
         bypass       <= written[0];
         auto_swap    <= written[1];
         capture_only <= written[2];
         accum_count  <= written[5:4];
       end
-      if (register_write && req_addr == ADDR_IRQ_ENABLE) begin
+      if (register_write && request_addr == ADDR_IRQ_ENABLE) begin
         irq_enable <= written[13:8];
       end
-      if (register_write && req_addr == ADDR_OBS_DELAY) begin
+      if (register_write && request_addr == ADDR_OBS_DELAY) begin
         obs_delay <= written[9:0];
       end
-      if (register_write && req_addr == ADDR_OBS_GAIN) begin
+      if (register_write && request_addr == ADDR_OBS_GAIN) begin
         obs_gain <= written;
       end
-      if (register_write && req_addr == ADDR_SHIFT) begin
+      if (register_write && request_addr == ADDR_SHIFT) begin
         shift3 <= written[2:0];
         shift5 <= written[6:4];
       end
-      if (register_write && req_addr == ADDR_LAMBDA) begin
+      if (register_write && request_addr == ADDR_LAMBDA) begin
         lambda <= written;
       end
 
-      if (register_write && req_addr == ADDR_TABLE_ADDR) begin
+      if (register_write && request_addr == ADDR_TABLE_ADDR) begin
         table_index <= written[10:8];
         table_entry <= written[5:0];
       end else if (host_wr_req && host_wr_done && !host_wr_refused) begin
         table_entry <= table_entry + 6'd1;
       end
 
-      if (register_write && req_addr == ADDR_CAPTURE_ADDR) begin
+      if (register_write && request_addr == ADDR_CAPTURE_ADDR) begin
         capture_select <= written[12];
         capture_sample <= written[9:0];
       end else if (cap_rd_req && cap_rd_done) begin
@@ -358,7 +386,7 @@ module dpd_core_regs #(
   logic [5:0] sticky_clear;
 
   assign sticky_set   = {evt_swapped, evt_obs_lost, evt_drop, evt_solve_fail, evt_capture_abort || start_lost, evt_done};
-  assign sticky_clear = register_write && req_addr == ADDR_STATUS ? written[13:8] : 6'd0;
+  assign sticky_clear = register_write && request_addr == ADDR_STATUS ? written[13:8] : 6'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
