@@ -617,10 +617,10 @@ read multiplexer and the sticky clear all lay in that window, and on release 1.1
 five such ends fail, the worst by 16.9 ps (``req_addr[4]`` to ``sticky[3]``, the clear of DROPPED).
 
 The core therefore registers the request before it decodes it. ``dpd_core_regs`` takes the five fields into
-``clk_core`` flops with no logic between (the toggle passes its synchronous reset), and every decision of the core
-is made from these flops. Every fabric-to-core path is then a single flop-to-flop hop, and the decode becomes a core
-path with the full period, the core's 25 ps of uncertainty and no skew between trees. No exception is added for
-these paths.
+``clk_core`` flops with no logic between in the RTL (the toggle passes its synchronous reset), and every decision of
+the core is made from these flops. Every fabric-to-core path is then a single flop-to-flop hop, and the decode
+becomes a core path with the full period, the core's 25 ps of uncertainty and no skew between trees. No exception is
+added for these paths.
 
 The registered toggle is also what the core returns as ``seen_toggle``, which the fabric side takes up while it is
 in reset. At every fabric edge it equals the fabric's own toggle unless the core is in reset, so a request issued
@@ -651,6 +651,54 @@ The copy costs 48 flops (1 toggle, 1 write, 10 address, 32 data and 4 strobe bit
 0.36 um2 they add about 17.5 um2, and hold buffers on the 48 short hops at most about 3.5 um2 more, together under
 0.1% of the 25,965 um2 core, so placed utilization moves from 58.6% to about 58.7%. The decode logic itself is
 unchanged.
+
+The change was synthesized and placed at 678.1 ps from commit e1df251, against commit 127bf24 before it, and both
+were taken through the clock tree. Slack is at SS, with ideal clocks at placement and propagated clocks with
+estimated wires after the tree. The decode row gives the worst path from the request to a core register, which
+crosses the two domains before the change and lies within ``clk_core`` after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 127bf24
+     - e1df251
+   * - registers after synthesis
+     - 7,557
+     - 7,605
+   * - placed instances, utilization
+     - 57,579, 58.6%
+     - 55,843, 58.0%
+   * - fabric to core, at placement
+     - +75.5 ps
+     - +365.6 ps
+   * - fabric to core, after the tree
+     - +59.5 ps
+     - +329.6 ps
+   * - request decode, at placement
+     - +75.5 ps
+     - +69.5 ps
+   * - request decode, after the tree
+     - +59.5 ps
+     - +92.9 ps
+   * - core to fabric, at placement
+     - +218.2 ps
+     - +241.9 ps
+   * - core to fabric, after the tree
+     - +133.4 ps
+     - +144.9 ps
+
+After the change the worst fabric-to-core path runs from ``u_axi_regs.req_wdata[25]`` through one inverter to
+``u_core_regs.request_wdata[25]``. It is launched by the fabric edge at 0 ps and captured by the core edge at
+678.1 ps, less the 50 ps of inter-clock uncertainty, so its window is one core period. The worst core-to-fabric path
+after the tree starts at the core reset synchronizer (``core_ready``), and the worst from the answer flops
+(``ack_toggle`` to ``s_axi_rdata[0]``) keeps +164.9 ps. Hold on the new hop keeps +51.2 ps at SS after the tree,
+and the tree stage's hold repair at FF ends with no failing end in either build.
+
+Synthesis of the changed sources also returned 1,866 fewer logic cells, so utilization fell by 0.6% instead of
+rising by 0.1%, and the actuator multiply's worst slack at placement moved from -5.9 to -21.9 ps. The actuator's
+paths do not touch the request, and both figures are to be read again when the other changes of this grade are
+synthesized with this one. The routed database was not built.
 
 Adaptation multipliers
 ~~~~~~~~~~~~~~~~~~~~~~
