@@ -603,6 +603,63 @@ Baseline at 678.1 ps
 Actuator pipeline
 ~~~~~~~~~~~~~~~~~
 
+At 678.1 ps the products of stage 7 and the five-term sums of stage 8 both end at -5.9 ps at placement (run p4). A
+product stage holds a whole 12 x 8 multiply, from the partial products through the compressors to a carry-propagate
+adder, and a sum stage adds ten products for each half of a component. The squares of stage 2 end at +29.7 ps and the
+index of stage 3 at +67.6 ps.
+
+The index and the table address are formed in one stage. The address is the index with the page bit and needs no
+logic of its own, so the table address register takes the clamped sum of the squares directly, and samples the page
+register one edge earlier than before. The stage that this frees splits each complex multiply in two:
+
+#. The partial products of each of the 40 products, eight per branch, are compressed to a sum and a carry vector,
+   and both vectors are registered. Each row's sign bit is inverted and a constant row makes up for it, so a product
+   has eight rows and the constant, which four levels of full adders reduce to two.
+#. The four vectors that make up one half of a component are added (for example the high half of
+   ``gr*I - gi*Q``). The register after this stage holds each branch's product as a high and a low half of each
+   component.
+
+The five-term sum then adds five terms per half instead of ten. Rounding, saturation, the output register and the
+latency of 11 cycles stay as they are.
+
+A half of a component has a magnitude of at most 524,288 (high) or 1,044,480 (low), both below 2^20, so every
+carry-save vector is kept modulo 2^21. The sum of the four vectors of a half is exact in that width because the half
+fits in it. The carry vector's lowest bit is always zero and is not registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Actuator registers
+     - Flops in run p4
+     - Flops after the change
+   * - products in carry-save form (40 of 21 + 20 bits)
+     - 0
+     - 1,640
+   * - products (40 of 20 bits), then branch halves (20 of 21 bits)
+     - 800
+     - 420
+   * - index
+     - 6
+     - 0
+   * - sample delay line, 32 bits a stage (8 stages, then 7)
+     - 256
+     - 224
+   * - bypass flags
+     - 5
+     - 4
+   * - all of the actuator, as synthesized
+     - 1,509
+     - about 2,730
+
+The 1,221 added flops are placed as SDFHx1 scan flops of 1.35 x 0.27 um (0.3645 um\ :sup:`2` in the kit's LEF),
+which makes 445 um\ :sup:`2`, 1.7% of the 25,965 um\ :sup:`2` core. Placed utilization then goes from 58.6% (run
+p4) to about 60.3%, taking the logic as unchanged in size. The logic mostly moves. Partial products and their
+compression are still needed, the 40 carry-propagate adders of the products become 20 adders of four vectors each,
+and the five-term sums lose half of their inputs. The floorplan check's bound of 62% then leaves about 1.7%
+(440 um\ :sup:`2`) for the other changes of this release. Registering the raw partial-product rows instead, eight
+rows of 12 bits for each of the 40 products, would add 3,840 flops (1,400 um\ :sup:`2`, 5.4%) and take utilization
+to about 64%.
+
 Fabric-to-core requests
 ~~~~~~~~~~~~~~~~~~~~~~~
 
