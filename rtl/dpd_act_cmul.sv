@@ -4,37 +4,112 @@ module dpd_act_cmul (
   input  logic signed [11:0] gain_im,
   input  logic        [15:0] sample_i,
   input  logic        [15:0] sample_q,
-  output logic signed [19:0] real_i_high,
-  output logic signed [19:0] real_i_low,
-  output logic signed [19:0] real_q_high,
-  output logic signed [19:0] real_q_low,
-  output logic signed [19:0] imag_i_high,
-  output logic signed [19:0] imag_i_low,
-  output logic signed [19:0] imag_q_high,
-  output logic signed [19:0] imag_q_low
+  output logic signed [20:0] re_high,
+  output logic signed [20:0] re_low,
+  output logic signed [20:0] im_high,
+  output logic signed [20:0] im_low
 );
 
-  // each sample is split into a signed high byte and an unsigned low byte, so every
-  // product here is 12 x 8 bits, and the next stage weights and sums them.
-  logic signed [7:0] i_high;
-  logic signed [8:0] i_low;
-  logic signed [7:0] q_high;
-  logic signed [8:0] q_low;
+  // each sample is split into a signed high byte and an unsigned low byte, so every product here is 12 x 8 bits,
+  // and the five-term sum weights the halves.
+  logic [7:0] i_high;
+  logic [7:0] i_low;
+  logic [7:0] q_high;
+  logic [7:0] q_low;
 
   assign i_high = sample_i[15:8];
-  assign i_low  = {1'b0, sample_i[7:0]};
+  assign i_low  = sample_i[7:0];
   assign q_high = sample_q[15:8];
-  assign q_low  = {1'b0, sample_q[7:0]};
+  assign q_low  = sample_q[7:0];
 
+  // products in carry-save form
+  logic [20:0] real_i_high_sum;
+  logic [20:0] real_i_low_sum;
+  logic [20:0] real_q_high_sum;
+  logic [20:0] real_q_low_sum;
+  logic [20:0] imag_i_high_sum;
+  logic [20:0] imag_i_low_sum;
+  logic [20:0] imag_q_high_sum;
+  logic [20:0] imag_q_low_sum;
+  logic [20:1] real_i_high_carry;
+  logic [20:1] real_i_low_carry;
+  logic [20:1] real_q_high_carry;
+  logic [20:1] real_q_low_carry;
+  logic [20:1] imag_i_high_carry;
+  logic [20:1] imag_i_low_carry;
+  logic [20:1] imag_q_high_carry;
+  logic [20:1] imag_q_low_carry;
+
+  dpd_act_product #(.SIGNED(1'b1)) u_real_i_high (
+    .clk        (clk),
+    .gain       (gain_re),
+    .multiplier (i_high),
+    .sum        (real_i_high_sum),
+    .carry      (real_i_high_carry)
+  );
+
+  dpd_act_product #(.SIGNED(1'b0)) u_real_i_low (
+    .clk        (clk),
+    .gain       (gain_re),
+    .multiplier (i_low),
+    .sum        (real_i_low_sum),
+    .carry      (real_i_low_carry)
+  );
+
+  dpd_act_product #(.SIGNED(1'b1)) u_real_q_high (
+    .clk        (clk),
+    .gain       (gain_re),
+    .multiplier (q_high),
+    .sum        (real_q_high_sum),
+    .carry      (real_q_high_carry)
+  );
+
+  dpd_act_product #(.SIGNED(1'b0)) u_real_q_low (
+    .clk        (clk),
+    .gain       (gain_re),
+    .multiplier (q_low),
+    .sum        (real_q_low_sum),
+    .carry      (real_q_low_carry)
+  );
+
+  dpd_act_product #(.SIGNED(1'b1)) u_imag_i_high (
+    .clk        (clk),
+    .gain       (gain_im),
+    .multiplier (i_high),
+    .sum        (imag_i_high_sum),
+    .carry      (imag_i_high_carry)
+  );
+
+  dpd_act_product #(.SIGNED(1'b0)) u_imag_i_low (
+    .clk        (clk),
+    .gain       (gain_im),
+    .multiplier (i_low),
+    .sum        (imag_i_low_sum),
+    .carry      (imag_i_low_carry)
+  );
+
+  dpd_act_product #(.SIGNED(1'b1)) u_imag_q_high (
+    .clk        (clk),
+    .gain       (gain_im),
+    .multiplier (q_high),
+    .sum        (imag_q_high_sum),
+    .carry      (imag_q_high_carry)
+  );
+
+  dpd_act_product #(.SIGNED(1'b0)) u_imag_q_low (
+    .clk        (clk),
+    .gain       (gain_im),
+    .multiplier (q_low),
+    .sum        (imag_q_low_sum),
+    .carry      (imag_q_low_carry)
+  );
+
+  // halves of each component
   always_ff @(posedge clk) begin
-    real_i_high <= 20'(gain_re * i_high);
-    real_i_low  <= 20'(gain_re * i_low);
-    real_q_high <= 20'(gain_re * q_high);
-    real_q_low  <= 20'(gain_re * q_low);
-    imag_i_high <= 20'(gain_im * i_high);
-    imag_i_low  <= 20'(gain_im * i_low);
-    imag_q_high <= 20'(gain_im * q_high);
-    imag_q_low  <= 20'(gain_im * q_low);
+    re_high <= real_i_high_sum + {real_i_high_carry, 1'b0} - imag_q_high_sum - {imag_q_high_carry, 1'b0};
+    re_low  <= real_i_low_sum + {real_i_low_carry, 1'b0} - imag_q_low_sum - {imag_q_low_carry, 1'b0};
+    im_high <= real_q_high_sum + {real_q_high_carry, 1'b0} + imag_i_high_sum + {imag_i_high_carry, 1'b0};
+    im_low  <= real_q_low_sum + {real_q_low_carry, 1'b0} + imag_i_low_sum + {imag_i_low_carry, 1'b0};
   end
 
 endmodule

@@ -19,13 +19,13 @@ module dpd_actuator (
 
   // per-sample control, indexed by stage
   logic [10:1] valid;
-  logic [5:1]  bypassed;
+  logic [4:1]  bypassed;
   logic [4:0]  table_read;
   logic [4:0]  gain_load;
 
   // sample data, indexed by stage
-  logic [15:0] sample_i [1:8];
-  logic [15:0] sample_q [1:8];
+  logic [15:0] sample_i [1:7];
+  logic [15:0] sample_q [1:7];
 
   // reset refuses samples too, so the input register never holds data with valid low.
   logic accept;
@@ -42,17 +42,17 @@ module dpd_actuator (
       out_valid  <= 1'b0;
     end else begin
       valid     <= {valid[9:1], accept};
-      bypassed  <= {bypassed[4:1], bypass};
+      bypassed  <= {bypassed[3:1], bypass};
       gain_load <= table_read;
       out_valid <= valid[10];
 
       // a lag table is read only when its own sample was valid, so a gap leaves
       // that gain at zero instead of multiplying an unused word by zero.
-      table_read[0] <= valid[3] && !bypassed[3];
-      table_read[1] <= valid[3] && !bypassed[3] && valid[4];
-      table_read[2] <= valid[3] && !bypassed[3] && valid[5];
-      table_read[3] <= valid[3] && !bypassed[3] && valid[4];
-      table_read[4] <= valid[3] && !bypassed[3] && valid[5];
+      table_read[0] <= valid[2] && !bypassed[2];
+      table_read[1] <= valid[2] && !bypassed[2] && valid[3];
+      table_read[2] <= valid[2] && !bypassed[2] && valid[4];
+      table_read[3] <= valid[2] && !bypassed[2] && valid[3];
+      table_read[4] <= valid[2] && !bypassed[2] && valid[4];
     end
   end
 
@@ -60,7 +60,7 @@ module dpd_actuator (
   always_ff @(posedge clk) begin
     sample_i[1] <= accept ? in_i : '0;
     sample_q[1] <= accept ? in_q : '0;
-    for (int stage = 2; stage <= 8; stage++) begin
+    for (int stage = 2; stage <= 7; stage++) begin
       sample_i[stage] <= sample_i[stage - 1];
       sample_q[stage] <= sample_q[stage - 1];
     end
@@ -75,20 +75,15 @@ module dpd_actuator (
     square_q <= 31'($signed(sample_q[1]) * $signed(sample_q[1]));
   end
 
-  // index
-  logic [7:0] magnitude;
-  logic [5:0] index;
-
-  assign magnitude = 8'(({1'b0, square_i} + {1'b0, square_q}) >> 24);
-
-  always_ff @(posedge clk) begin
-    index <= (magnitude[7:6] != 2'b00) ? 6'd63 : magnitude[5:0];
-  end
-
-  // table address
+  // index and table address
   // GT1 and GT2 take the index of the previous sample and of the one before, so
   // all five tables of one output are read at the same edge with the same page bit.
+  logic [7:0] magnitude;
+  logic [5:0] index;
   logic [6:0] table_address [BRANCHES];
+
+  assign magnitude = 8'(({1'b0, square_i} + {1'b0, square_q}) >> 24);
+  assign index     = (magnitude[7:6] != 2'b00) ? 6'd63 : magnitude[5:0];
 
   always_ff @(posedge clk) begin
     table_address[0] <= {page, index};
@@ -117,7 +112,7 @@ module dpd_actuator (
       gain_re[b] <= gain_load[b] ? gt_rdata[b][11:0] : 12'sd0;
       gain_im[b] <= gain_load[b] ? gt_rdata[b][23:12] : 12'sd0;
     end
-    if (valid[5] && bypassed[5]) begin
+    if (valid[4] && bypassed[4]) begin
       gain_re[0] <= 12'sd1024;
     end
   end
@@ -126,41 +121,33 @@ module dpd_actuator (
   logic [15:0] branch_i [BRANCHES];
   logic [15:0] branch_q [BRANCHES];
 
-  assign branch_i[0] = sample_i[6];
-  assign branch_q[0] = sample_q[6];
-  assign branch_i[1] = sample_i[7];
-  assign branch_q[1] = sample_q[7];
-  assign branch_i[2] = sample_i[8];
-  assign branch_q[2] = sample_q[8];
-  assign branch_i[3] = sample_i[7];
-  assign branch_q[3] = sample_q[7];
-  assign branch_i[4] = sample_i[8];
-  assign branch_q[4] = sample_q[8];
+  assign branch_i[0] = sample_i[5];
+  assign branch_q[0] = sample_q[5];
+  assign branch_i[1] = sample_i[6];
+  assign branch_q[1] = sample_q[6];
+  assign branch_i[2] = sample_i[7];
+  assign branch_q[2] = sample_q[7];
+  assign branch_i[3] = sample_i[6];
+  assign branch_q[3] = sample_q[6];
+  assign branch_i[4] = sample_i[7];
+  assign branch_q[4] = sample_q[7];
 
-  logic signed [19:0] real_i_high [BRANCHES];
-  logic signed [19:0] real_i_low  [BRANCHES];
-  logic signed [19:0] real_q_high [BRANCHES];
-  logic signed [19:0] real_q_low  [BRANCHES];
-  logic signed [19:0] imag_i_high [BRANCHES];
-  logic signed [19:0] imag_i_low  [BRANCHES];
-  logic signed [19:0] imag_q_high [BRANCHES];
-  logic signed [19:0] imag_q_low  [BRANCHES];
+  logic signed [20:0] product_re_high [BRANCHES];
+  logic signed [20:0] product_re_low  [BRANCHES];
+  logic signed [20:0] product_im_high [BRANCHES];
+  logic signed [20:0] product_im_low  [BRANCHES];
 
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
     dpd_act_cmul u_cmul (
-      .clk         (clk),
-      .gain_re     (gain_re[b]),
-      .gain_im     (gain_im[b]),
-      .sample_i    (branch_i[b]),
-      .sample_q    (branch_q[b]),
-      .real_i_high (real_i_high[b]),
-      .real_i_low  (real_i_low[b]),
-      .real_q_high (real_q_high[b]),
-      .real_q_low  (real_q_low[b]),
-      .imag_i_high (imag_i_high[b]),
-      .imag_i_low  (imag_i_low[b]),
-      .imag_q_high (imag_q_high[b]),
-      .imag_q_low  (imag_q_low[b])
+      .clk      (clk),
+      .gain_re  (gain_re[b]),
+      .gain_im  (gain_im[b]),
+      .sample_i (branch_i[b]),
+      .sample_q (branch_q[b]),
+      .re_high  (product_re_high[b]),
+      .re_low   (product_re_low[b]),
+      .im_high  (product_im_high[b]),
+      .im_low   (product_im_low[b])
     );
   end
 
@@ -176,10 +163,10 @@ module dpd_actuator (
     im_high = '0;
     im_low  = '0;
     for (int b = 0; b < BRANCHES; b++) begin
-      re_high = re_high + 24'(real_i_high[b]) - 24'(imag_q_high[b]);
-      re_low  = re_low + 24'(real_i_low[b]) - 24'(imag_q_low[b]);
-      im_high = im_high + 24'(real_q_high[b]) + 24'(imag_i_high[b]);
-      im_low  = im_low + 24'(real_q_low[b]) + 24'(imag_i_low[b]);
+      re_high = re_high + 24'(product_re_high[b]);
+      re_low  = re_low + 24'(product_re_low[b]);
+      im_high = im_high + 24'(product_im_high[b]);
+      im_low  = im_low + 24'(product_im_low[b]);
     end
   end
 
