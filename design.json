@@ -10,6 +10,7 @@
     "rtl/dpd_core_regs.sv",
     "rtl/dpd_obs_fifo.sv",
     "rtl/dpd_sequencer.sv",
+    "rtl/dpd_act_compress.sv",
     "rtl/dpd_act_product.sv",
     "rtl/dpd_act_cmul.sv",
     "rtl/dpd_actuator.sv",

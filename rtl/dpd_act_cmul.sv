@@ -4,14 +4,14 @@ module dpd_act_cmul (
   input  logic signed [11:0] gain_im,
   input  logic        [15:0] sample_i,
   input  logic        [15:0] sample_q,
-  output logic signed [20:0] re_high,
-  output logic signed [20:0] re_low,
-  output logic signed [20:0] im_high,
-  output logic signed [20:0] im_low
+  output logic [3:0][19:0]   re_high,
+  output logic [3:0][19:0]   re_low,
+  output logic [3:0][19:0]   im_high,
+  output logic [3:0][19:0]   im_low
 );
 
   // each sample is split into a signed high byte and an unsigned low byte, so every product here is 12 x 8 bits,
-  // and the five-term sum weights the halves.
+  // and the actuator weights the halves.
   logic [7:0] i_high;
   logic [7:0] i_low;
   logic [7:0] q_high;
@@ -23,22 +23,22 @@ module dpd_act_cmul (
   assign q_low  = sample_q[7:0];
 
   // products in carry-save form
-  logic [20:0] real_i_high_sum;
-  logic [20:0] real_i_low_sum;
-  logic [20:0] real_q_high_sum;
-  logic [20:0] real_q_low_sum;
-  logic [20:0] imag_i_high_sum;
-  logic [20:0] imag_i_low_sum;
-  logic [20:0] imag_q_high_sum;
-  logic [20:0] imag_q_low_sum;
-  logic [20:1] real_i_high_carry;
-  logic [20:1] real_i_low_carry;
-  logic [20:1] real_q_high_carry;
-  logic [20:1] real_q_low_carry;
-  logic [20:1] imag_i_high_carry;
-  logic [20:1] imag_i_low_carry;
-  logic [20:1] imag_q_high_carry;
-  logic [20:1] imag_q_low_carry;
+  logic [18:0] real_i_high_sum;
+  logic [18:0] real_i_low_sum;
+  logic [18:0] real_q_high_sum;
+  logic [18:0] real_q_low_sum;
+  logic [18:0] imag_i_high_sum;
+  logic [18:0] imag_i_low_sum;
+  logic [18:0] imag_q_high_sum;
+  logic [18:0] imag_q_low_sum;
+  logic [19:5] real_i_high_carry;
+  logic [19:5] real_i_low_carry;
+  logic [19:5] real_q_high_carry;
+  logic [19:5] real_q_low_carry;
+  logic [19:5] imag_i_high_carry;
+  logic [19:5] imag_i_low_carry;
+  logic [19:5] imag_q_high_carry;
+  logic [19:5] imag_q_low_carry;
 
   dpd_act_product #(.SIGNED(1'b1)) u_real_i_high (
     .clk        (clk),
@@ -104,12 +104,12 @@ module dpd_act_cmul (
     .carry      (imag_q_low_carry)
   );
 
-  // halves of each component
-  always_ff @(posedge clk) begin
-    re_high <= real_i_high_sum + {real_i_high_carry, 1'b0} - imag_q_high_sum - {imag_q_high_carry, 1'b0};
-    re_low  <= real_i_low_sum + {real_i_low_carry, 1'b0} - imag_q_low_sum - {imag_q_low_carry, 1'b0};
-    im_high <= real_q_high_sum + {real_q_high_carry, 1'b0} + imag_i_high_sum + {imag_i_high_carry, 1'b0};
-    im_low  <= real_q_low_sum + {real_q_low_carry, 1'b0} + imag_i_low_sum + {imag_i_low_carry, 1'b0};
-  end
+  // rows of each half of a component
+  // gi*Q is subtracted by inverting its two vectors, which leaves the real rows 2^19 - 1 + 2^20 - 2^5 above the
+  // real half; the actuator takes this back in its constant
+  assign re_high = {{~imag_q_high_carry, 5'd0}, {1'b0, ~imag_q_high_sum}, {real_i_high_carry, 5'd0}, {1'b0, real_i_high_sum}};
+  assign re_low  = {{~imag_q_low_carry, 5'd0}, {1'b0, ~imag_q_low_sum}, {real_i_low_carry, 5'd0}, {1'b0, real_i_low_sum}};
+  assign im_high = {{imag_i_high_carry, 5'd0}, {1'b0, imag_i_high_sum}, {real_q_high_carry, 5'd0}, {1'b0, real_q_high_sum}};
+  assign im_low  = {{imag_i_low_carry, 5'd0}, {1'b0, imag_i_low_sum}, {real_q_low_carry, 5'd0}, {1'b0, real_q_low_sum}};
 
 endmodule

@@ -132,10 +132,10 @@ module dpd_actuator (
   assign branch_i[4] = sample_i[7];
   assign branch_q[4] = sample_q[7];
 
-  logic signed [20:0] product_re_high [BRANCHES];
-  logic signed [20:0] product_re_low  [BRANCHES];
-  logic signed [20:0] product_im_high [BRANCHES];
-  logic signed [20:0] product_im_low  [BRANCHES];
+  // half 0 and 1 are the high and low halves of the real part, 2 and 3 those of the imaginary part
+  localparam int HALVES = 4;
+
+  logic [3:0][19:0] branch_rows [HALVES][BRANCHES];
 
   for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
     dpd_act_cmul u_cmul (
@@ -144,51 +144,117 @@ module dpd_actuator (
       .gain_im  (gain_im[b]),
       .sample_i (branch_i[b]),
       .sample_q (branch_q[b]),
-      .re_high  (product_re_high[b]),
-      .re_low   (product_re_low[b]),
-      .im_high  (product_im_high[b]),
-      .im_low   (product_im_low[b])
+      .re_high  (branch_rows[0][b]),
+      .re_low   (branch_rows[1][b]),
+      .im_high  (branch_rows[2][b]),
+      .im_low   (branch_rows[3][b])
     );
   end
 
-  // five-term sum of each half
-  logic signed [23:0] re_high;
-  logic signed [23:0] re_low;
-  logic signed [23:0] im_high;
-  logic signed [23:0] im_low;
+  // partial sums
+  // the twenty rows of each half are compressed to four vectors, registered without the bits that are always zero
+  logic [3:0][24:0] compressed [HALVES];
 
-  always_comb begin
-    re_high = '0;
-    re_low  = '0;
-    im_high = '0;
-    im_low  = '0;
-    for (int b = 0; b < BRANCHES; b++) begin
-      re_high = re_high + 24'(product_re_high[b]);
-      re_low  = re_low + 24'(product_re_low[b]);
-      im_high = im_high + 24'(product_im_high[b]);
-      im_low  = im_low + 24'(product_im_low[b]);
+  for (genvar h = 0; h < HALVES; h++) begin : g_half
+    logic [19:0][24:0] rows;
+    logic [13:0][24:0] level_1;
+    logic [9:0][24:0]  level_2;
+    logic [6:0][24:0]  level_3;
+    logic [4:0][24:0]  level_4;
+
+    for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+      for (genvar r = 0; r < 4; r++) begin : g_row
+        assign rows[4 * b + r] = 25'(branch_rows[h][b][r]);
+      end
+    end
+
+    dpd_act_compress #(.ROWS(20), .WIDTH(25)) u_level_1 (.rows(rows), .vectors(level_1));
+    dpd_act_compress #(.ROWS(14), .WIDTH(25)) u_level_2 (.rows(level_1), .vectors(level_2));
+    dpd_act_compress #(.ROWS(10), .WIDTH(25)) u_level_3 (.rows(level_2), .vectors(level_3));
+    dpd_act_compress #(.ROWS(7), .WIDTH(25)) u_level_4 (.rows(level_3), .vectors(level_4));
+    dpd_act_compress #(.ROWS(5), .WIDTH(25)) u_level_5 (.rows(level_4), .vectors(compressed[h]));
+  end
+
+  logic [21:0] partial_0 [HALVES];
+  logic [22:1] partial_1 [HALVES];
+  logic [22:2] partial_2 [HALVES];
+  logic [19:5] partial_3 [HALVES];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < HALVES; h++) begin
+      partial_0[h] <= compressed[h][0][21:0];
+      partial_1[h] <= compressed[h][1][22:1];
+      partial_2[h] <= compressed[h][2][22:2];
+      partial_3[h] <= compressed[h][3][19:5];
     end
   end
 
-  logic signed [23:0] sum_re_high;
-  logic signed [23:0] sum_re_low;
-  logic signed [23:0] sum_im_high;
-  logic signed [23:0] sum_im_low;
+  // five-term sums
+  // The rows of a real half are 2^19 - 1 + 2^20 - 2^5 above it for each branch, and those of an imaginary half
+  // exceed it by twice the offset of each product. The constant row takes this back, weights the high half by
+  // 2^8 and adds the rounding half (512), so the sum is exact modulo 2^32.
+  localparam longint REAL_EXCESS      = 2 ** 19 - 1 + 2 ** 20 - 2 ** 5;
+  localparam longint IMAG_EXCESS_HIGH = 2 ** 20 - 2 ** 12 - 2 ** 8;
+  localparam longint IMAG_EXCESS_LOW  = 2 ** 20 - 2 ** 12;
+  localparam logic [31:0] REAL_CONSTANT = 32'(512 - BRANCHES * (256 * REAL_EXCESS + REAL_EXCESS));
+  localparam logic [31:0] IMAG_CONSTANT = 32'(512 - BRANCHES * (256 * IMAG_EXCESS_HIGH + IMAG_EXCESS_LOW));
 
-  always_ff @(posedge clk) begin
-    sum_re_high <= re_high;
-    sum_re_low  <= re_low;
-    sum_im_high <= im_high;
-    sum_im_low  <= im_low;
+  logic [3:0][24:0] partial [HALVES];
+  logic [1:0][31:0] total [2];
+
+  always_comb begin
+    for (int h = 0; h < HALVES; h++) begin
+      partial[h][0] = 25'(partial_0[h]);
+      partial[h][1] = 25'({partial_1[h], 1'b0});
+      partial[h][2] = 25'({partial_2[h], 2'b0});
+      partial[h][3] = 25'({partial_3[h], 5'b0});
+    end
   end
 
-  // halves joined and rounded
+  for (genvar c = 0; c < 2; c++) begin : g_component
+    logic [8:0][31:0] rows;
+    logic [5:0][31:0] level_1;
+    logic [3:0][31:0] level_2;
+    logic [2:0][31:0] level_3;
+
+    assign rows[0] = (c == 0) ? REAL_CONSTANT : IMAG_CONSTANT;
+
+    for (genvar j = 0; j < 4; j++) begin : g_vector
+      assign rows[1 + j] = 32'(partial[2 * c][j]) << 8;
+      assign rows[5 + j] = 32'(partial[2 * c + 1][j]);
+    end
+
+    dpd_act_compress #(.ROWS(9), .WIDTH(32)) u_level_1 (.rows(rows), .vectors(level_1));
+    dpd_act_compress #(.ROWS(6), .WIDTH(32)) u_level_2 (.rows(level_1), .vectors(level_2));
+    dpd_act_compress #(.ROWS(4), .WIDTH(32)) u_level_3 (.rows(level_2), .vectors(level_3));
+    dpd_act_compress #(.ROWS(3), .WIDTH(32)) u_level_4 (.rows(level_3), .vectors(total[c]));
+  end
+
+  // bits 2:0 of the carry vector are always zero, so those of the sum never reach the rounded result
+  logic [31:3] sum_re;
+  logic [31:3] carry_re;
+  logic [31:3] sum_im;
+  logic [31:3] carry_im;
+
+  always_ff @(posedge clk) begin
+    sum_re   <= total[0][0][31:3];
+    carry_re <= total[0][1][31:3];
+    sum_im   <= total[1][0][31:3];
+    carry_im <= total[1][1][31:3];
+  end
+
+  // carry-propagate addition and rounding
+  logic [31:3] value_re;
+  logic [31:3] value_im;
   logic signed [21:0] rounded_re;
   logic signed [21:0] rounded_im;
 
+  assign value_re = sum_re + carry_re;
+  assign value_im = sum_im + carry_im;
+
   always_ff @(posedge clk) begin
-    rounded_re <= 22'(((32'(sum_re_high) <<< 8) + 32'(sum_re_low) + 32'sd512) >>> 10);
-    rounded_im <= 22'(((32'(sum_im_high) <<< 8) + 32'(sum_im_low) + 32'sd512) >>> 10);
+    rounded_re <= value_re[31:10];
+    rounded_im <= value_im[31:10];
   end
 
   // saturate
