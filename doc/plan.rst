@@ -156,7 +156,7 @@ the same sample.
 All five tables are read at the same edge with one page bit. The lag tables GT1 and GT2 are addressed with the
 delayed indices of x(n-1) and x(n-2), and the lag samples are delayed to the multiply stage. Every branch of one output
 sample therefore reads the same page, and a swap changes whole output samples only. The page bit used for the output
-whose input was presented at edge t is the page register at edge t+3. The plan's alternative, computing each static
+whose input was presented at edge t is the page register at edge t+2. The plan's alternative, computing each static
 branch when its sample arrives and delaying the product, needs a staggered copy of the page bit per table and about 70
 more flops for the delayed products.
 
@@ -417,27 +417,29 @@ Transmit latency
    * - 2
      - squares
    * - 3
-     - index
+     - index, table address and page
    * - 4
-     - table address and page
-   * - 5
      - table read (macro output register)
-   * - 6
+   * - 5
      - gain transport
+   * - 6
+     - products: each sample split into a signed high byte and an unsigned low byte, the partial products of each
+       12 x 8 product compressed to a sum and a carry vector
    * - 7
-     - partial products: each sample split into a signed high byte and an unsigned low byte
+     - partial sums: the 20 vectors of each half of a component compressed to four
    * - 8
-     - five-term sums of the high and the low halves
+     - five-term sums: both halves and the constant row compressed to two vectors per component
    * - 9
-     - halves joined and rounded
+     - carry-propagate addition and rounding
    * - 10
      - saturation
    * - 11
      - output register
 
 The latency from the ``tx_in`` port to the ``tx_out`` port is 11 core cycles, constant, one under the limit of 12.
-Pipelining cannot absorb the west-to-east span, so the five gain tables sit along it. The second half of each multiply is
-merged into the five-term sum, which gives rounding and saturation a stage each. The testbench measures the latency (``FIGURE tx_latency_cycles``).
+Pipelining cannot absorb the west-to-east span, so the five gain tables sit along it. The products and sums stay in
+carry-save form from stage 6 to stage 8, so a single carry-propagate adder in stage 9 serves them all, and rounding and
+saturation keep a stage each. The testbench measures the latency (``FIGURE tx_latency_cycles``).
 
 Floorplan
 ---------
@@ -610,21 +612,24 @@ index of stage 3 at +67.6 ps.
 
 The index and the table address are formed in one stage. The address is the index with the page bit and needs no
 logic of its own, so the table address register takes the clamped sum of the squares directly, and samples the page
-register one edge earlier than before. The stage that this frees splits each complex multiply in two:
+register one edge earlier than before. The stage that this frees splits each complex multiply after the compression
+of its partial products, and the sums after it stay in carry-save form up to one adder:
 
-#. The partial products of each of the 40 products, eight per branch, are compressed to a sum and a carry vector,
-   and both vectors are registered. Each row's sign bit is inverted and a constant row makes up for it, so a product
-   has eight rows and the constant, which four levels of full adders reduce to two.
-#. The four vectors that make up one half of a component are added (for example the high half of
-   ``gr*I - gi*Q``). The register after this stage holds each branch's product as a high and a low half of each
-   component.
+#. Stage 6 compresses the eight partial-product rows of each of the 40 products with four levels of full adders to a
+   sum and a carry vector, which are registered. Each row's sign bit is inverted, and the whole last row for a
+   signed byte, so the rows are non-negative and add up to less than 2^20. The offset that this adds is left to one
+   constant.
+#. Stage 7 compresses the 20 vectors of each half of a component (two products in each of five branches) to four. The
+   subtracted product of a real half (``gi*Q``) enters with both vectors inverted.
+#. Stage 8 compresses the four vectors of the high half, weighted by 2^8, those of the low half and a constant row to
+   two vectors per component, modulo 2^32. The constant takes back the offsets and inversions of all rows and adds the
+   rounding half (512).
+#. Stage 9 adds the two vectors in one adder and takes bits 31:10 as the rounded value.
 
-The five-term sum then adds five terms per half instead of ten. Rounding, saturation, the output register and the
-latency of 11 cycles stay as they are.
-
-A half of a component has a magnitude of at most 524,288 (high) or 1,044,480 (low), both below 2^20, so every
-carry-save vector is kept modulo 2^21. The sum of the four vectors of a half is exact in that width because the half
-fits in it. The carry vector's lowest bit is always zero and is not registered.
+Bits that are always zero are not registered: bit 19 of a product's sum vector, bits 4:0 of its carry vector, and the
+low bits of the later vectors. The rows of stage 7 are summed without loss in 25 bits, because the 20 rows are each
+below 2^20. The first version of this change kept a carry-propagate adder in stages 7 and 8, one per branch and half
+and one per half. It placed at -36.1 ps in stage 7 and -16.0 ps in stage 8, so both adders were moved to stage 9.
 
 .. list-table::
    :header-rows: 1
@@ -632,12 +637,18 @@ fits in it. The carry vector's lowest bit is always zero and is not registered.
    * - Actuator registers
      - Flops in run p4
      - Flops after the change
-   * - products in carry-save form (40 of 21 + 20 bits)
+   * - products in carry-save form (40 of 19 + 15 bits)
      - 0
-     - 1,640
-   * - products (40 of 20 bits), then branch halves (20 of 21 bits)
+     - 1,360
+   * - products (40 of 20 bits)
      - 800
-     - 420
+     - 0
+   * - partial sums (4 halves of 22 + 22 + 21 + 15 bits)
+     - 0
+     - 320
+   * - five-term sums (4 of 24 bits), then 2 vectors of 29 bits per component
+     - 96
+     - 116
    * - index
      - 6
      - 0
@@ -647,18 +658,60 @@ fits in it. The carry vector's lowest bit is always zero and is not registered.
    * - bypass flags
      - 5
      - 4
-   * - all of the actuator, as synthesized
+   * - all of the actuator, as the synthesis register record lists them
      - 1,509
-     - about 2,730
+     - 2,370
 
-The 1,221 added flops are placed as SDFHx1 scan flops of 1.35 x 0.27 um (0.3645 um\ :sup:`2` in the kit's LEF),
-which makes 445 um\ :sup:`2`, 1.7% of the 25,965 um\ :sup:`2` core. Placed utilization then goes from 58.6% (run
-p4) to about 60.3%, taking the logic as unchanged in size. The logic mostly moves. Partial products and their
-compression are still needed, the 40 carry-propagate adders of the products become 20 adders of four vectors each,
-and the five-term sums lose half of their inputs. The floorplan check's bound of 62% then leaves about 1.7%
-(440 um\ :sup:`2`) for the other changes of this release. Registering the raw partial-product rows instead, eight
-rows of 12 bits for each of the 40 products, would add 3,840 flops (1,400 um\ :sup:`2`, 5.4%) and take utilization
-to about 64%.
+Synthesis keeps 876 more of them (2,369 against 1,493), which are placed as SDFHx1 scan flops of 1.35 x 0.27 um
+(0.3645 um\ :sup:`2` in the kit's LEF). That makes 319 um\ :sup:`2`, 1.2% of the 25,965 um\ :sup:`2` core, and would
+take placed utilization from 58.6% to 59.8% if the logic stayed the same size. The logic shrinks instead, because
+stages 6 to 8 hold no carry-propagate adder and need less upsizing. Registering the raw partial-product rows, eight rows
+of 12 bits for each of the 40 products, would add 3,840 flops (1,400 um\ :sup:`2`, 5.4%) and take utilization to about
+64%, above the floorplan check's bound of 62%.
+
+The unchanged RTL, synthesized and placed again at 678.1 ps, repeated run p4 (57,579 instances, 58.6%, -5.9 ps) and
+gives the classes above +50 ps. The change was placed from commit 73eb656. Both are placements with ideal clocks and
+estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run p4
+     - Commit 73eb656
+   * - actuator multiply, worst slack
+     - -5.9 ps
+     - +41.7 ps
+   * - actuator sum (stage 8, then stages 7 and 8)
+     - -5.9 ps
+     - +36.9 ps
+   * - actuator round and saturate
+     - +64.3 ps
+     - +52.0 ps
+   * - actuator squares
+     - +29.7 ps
+     - +28.2 ps
+   * - actuator other (index, then index and table address)
+     - +67.6 ps
+     - +81.8 ps
+   * - ``clk_core`` worst slack
+     - -5.9 ps
+     - +7.9 ps (``tx_uplink`` to the actuator's gate enable)
+   * - actuator flops in the register record
+     - 1,509
+     - 2,370
+   * - synthesized cells
+     - 50,637
+     - 46,750
+   * - placed instances
+     - 57,579
+     - 54,382
+   * - placed utilization
+     - 58.6%
+     - 58.4%
+
+The squares are now the actuator's lowest class. They take SLVT cells at layout first, and saturation merges into the
+output register only if that is not enough.
 
 Fabric-to-core requests
 ~~~~~~~~~~~~~~~~~~~~~~~
