@@ -190,9 +190,10 @@ module dpd_actuator (
   end
 
   // five-term sums
-  // The rows of a real half are 2^19 - 1 + 2^20 - 2^5 above it for each branch, and those of an imaginary half
-  // exceed it by twice the offset of each product. The constant row takes this back, weights the high half by
-  // 2^8 and adds the rounding half (512), so the sum is exact modulo 2^32.
+  // Each branch's rows lie above its half by a fixed amount: 2^19 - 1 + 2^20 - 2^5 for a real half (the two
+  // inverted vectors), and twice what dpd_act_product adds to each product for an imaginary half. The constant row
+  // subtracts this for all five branches, 2^8 times over for the high halves, and adds the rounding half (512), so
+  // the sum is exact modulo 2^32.
   localparam longint REAL_EXCESS      = 2 ** 19 - 1 + 2 ** 20 - 2 ** 5;
   localparam longint IMAG_EXCESS_HIGH = 2 ** 20 - 2 ** 12 - 2 ** 8;
   localparam longint IMAG_EXCESS_LOW  = 2 ** 20 - 2 ** 12;
