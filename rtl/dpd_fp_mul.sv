@@ -13,16 +13,13 @@ module dpd_fp_mul (
     b_0 <= b;
   end
 
-  // four 12 x 12 partial products keep each stage short
-  logic [23:0] a_significand;
-  logic [23:0] b_significand;
-  logic        zero_1;
-  logic        sign_1;
-  logic [8:0]  exponent_sum_1;
-  logic [23:0] low_low_1;
-  logic [23:0] low_high_1;
-  logic [23:0] high_low_1;
-  logic [23:0] high_high_1;
+  // six 12 x 8 partial products keep each stage short
+  logic [23:0]           a_significand;
+  logic [23:0]           b_significand;
+  logic                  zero_1;
+  logic                  sign_1;
+  logic [8:0]            exponent_sum_1;
+  logic [1:0][2:0][19:0] piece_1;
 
   assign a_significand = {1'b1, a_0[22:0]};
   assign b_significand = {1'b1, b_0[22:0]};
@@ -31,23 +28,39 @@ module dpd_fp_mul (
     zero_1         <= (a_0[30:23] == 8'd0) || (b_0[30:23] == 8'd0);
     sign_1         <= a_0[31] ^ b_0[31];
     exponent_sum_1 <= {1'b0, a_0[30:23]} + {1'b0, b_0[30:23]};
-    low_low_1      <= a_significand[11:0] * b_significand[11:0];
-    low_high_1     <= a_significand[11:0] * b_significand[23:12];
-    high_low_1     <= a_significand[23:12] * b_significand[11:0];
-    high_high_1    <= a_significand[23:12] * b_significand[23:12];
+    for (int half = 0; half < 2; half++) begin
+      for (int third = 0; third < 3; third++) begin
+        piece_1[half][third] <= a_significand[12*half +: 12] * b_significand[8*third +: 8];
+      end
+    end
   end
 
-  // full product
-  logic        zero_2;
-  logic        sign_2;
-  logic [8:0]  exponent_sum_2;
-  logic [24:0] product_2;
+  // products of each half of a with the whole of b
+  logic             zero_2;
+  logic             sign_2;
+  logic [8:0]       exponent_sum_2;
+  logic [1:0][35:0] row_2;
 
   always_ff @(posedge clk) begin
     zero_2         <= zero_1;
     sign_2         <= sign_1;
     exponent_sum_2 <= exponent_sum_1;
-    product_2      <= 25'(({24'd0, low_low_1} + {12'd0, low_high_1, 12'd0} + {12'd0, high_low_1, 12'd0} + {high_high_1, 24'd0}) >> 23);
+    for (int half = 0; half < 2; half++) begin
+      row_2[half] <= {16'd0, piece_1[half][0]} + {8'd0, piece_1[half][1], 8'd0} + {piece_1[half][2], 16'd0};
+    end
+  end
+
+  // full product
+  logic        zero_3;
+  logic        sign_3;
+  logic [8:0]  exponent_sum_3;
+  logic [24:0] product_3;
+
+  always_ff @(posedge clk) begin
+    zero_3         <= zero_2;
+    sign_3         <= sign_2;
+    exponent_sum_3 <= exponent_sum_2;
+    product_3      <= 25'(({12'd0, row_2[0]} + {row_2[1], 12'd0}) >> 23);
   end
 
   // normalize and range
@@ -55,22 +68,22 @@ module dpd_fp_mul (
   logic [22:0] fraction;
 
   always_comb begin
-    if (product_2[24]) begin
-      exponent = {1'b0, exponent_sum_2} - 10'd127;
-      fraction = product_2[23:1];
+    if (product_3[24]) begin
+      exponent = {1'b0, exponent_sum_3} - 10'd127;
+      fraction = product_3[23:1];
     end else begin
-      exponent = {1'b0, exponent_sum_2} - 10'd128;
-      fraction = product_2[22:0];
+      exponent = {1'b0, exponent_sum_3} - 10'd128;
+      fraction = product_3[22:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (zero_2 || exponent[9] || (exponent == 10'd0)) begin
+    if (zero_3 || exponent[9] || (exponent == 10'd0)) begin
       y <= 32'd0;
     end else if (exponent > 10'd255) begin
-      y <= {sign_2, 8'hff, 23'h7fffff};
+      y <= {sign_3, 8'hff, 23'h7fffff};
     end else begin
-      y <= {sign_2, exponent[7:0], fraction};
+      y <= {sign_3, exponent[7:0], fraction};
     end
   end
 

@@ -29,7 +29,8 @@ module dpd_solve (
 );
 
   // pipeline timing, in cycles after a token is issued; X and Y arrive 5 and 6 cycles after their reads
-  localparam int MUL_LATENCY  = 4;
+  // MUL_LATENCY is the depth of u_mul, from its operands to its result
+  localparam int MUL_LATENCY  = 5;
   localparam int ADD_LATENCY  = 3;
   localparam int MUL_SLOT     = 6;
   localparam int ADD_SLOT     = MUL_SLOT + MUL_LATENCY;
@@ -38,7 +39,8 @@ module dpd_solve (
   localparam int CHAIN_PERIOD = 2 * ADD_LATENCY;
   localparam int ROW_PERIOD   = 3;
 
-  // fill tokens every 4 cycles: products at 0, 1, 3, 6 and sums at 4, 5, 7, 10 fill both units exactly
+  // fill tokens every 4 cycles fill both units exactly, with products at 0, 1, 3 and 6 cycles after MUL_SLOT and sums
+  // at the same offsets after ADD_SLOT
   localparam int FILL_PERIOD     = 4;
   localparam int FILL_MUL_LAST   = MUL_SLOT + 6;
   localparam int FILL_HOLD_SLOT  = ADD_SLOT + 1 + ADD_LATENCY;
