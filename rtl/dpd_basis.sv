@@ -20,34 +20,43 @@ module dpd_basis (
   output logic [1:0][255:0] buffer_wdata
 );
 
-  // steps of one sample
-  localparam logic [4:0] STEP_READ   = 5'd0;
-  localparam logic [4:0] STEP_LATCH  = 5'd1;
-  localparam logic [4:0] STEP_U_RE   = 5'd2;
-  localparam logic [4:0] STEP_U_IM   = 5'd3;
-  localparam logic [4:0] STEP_E2     = 5'd6;
-  localparam logic [4:0] STEP_E4     = 5'd9;
-  localparam logic [4:0] STEP_T1     = 5'd10;
-  localparam logic [4:0] STEP_T9     = 5'd11;
-  localparam logic [4:0] STEP_T2     = 5'd12;
-  localparam logic [4:0] STEP_T11    = 5'd13;
-  localparam logic [4:0] STEP_T10    = 5'd14;
-  localparam logic [4:0] STEP_T12    = 5'd15;
-  localparam logic [4:0] STEP_WRITE0 = 5'd18;
-  localparam logic [4:0] STEP_WRITE1 = 5'd19;
+  // multiplier depth, issue to readable result: operand, piece, product and result registers
+  localparam int LATENCY = 4;
 
-  // multiplier operations
-  localparam logic [3:0] OP_NONE = 4'd0;
-  localparam logic [3:0] OP_U_RE = 4'd1;
-  localparam logic [3:0] OP_U_IM = 4'd2;
-  localparam logic [3:0] OP_E2   = 4'd3;
-  localparam logic [3:0] OP_E4   = 4'd4;
-  localparam logic [3:0] OP_T1   = 4'd5;
-  localparam logic [3:0] OP_T2   = 4'd6;
-  localparam logic [3:0] OP_T9   = 4'd7;
-  localparam logic [3:0] OP_T10  = 4'd8;
-  localparam logic [3:0] OP_T11  = 4'd9;
-  localparam logic [3:0] OP_T12  = 4'd10;
+  // capture RAM, read enable to data
+  localparam int READ_LATENCY = 1;
+
+  // steps of one sample, 11 + 3 LATENCY in all
+  // The e2 terms fill the steps in which e4 is computed, so the e4 terms start no earlier than four steps after it.
+  localparam logic [4:0] STEP_READ   = 5'd0;
+  localparam logic [4:0] STEP_LATCH  = STEP_READ + 5'(READ_LATENCY);
+  localparam logic [4:0] STEP_U_RE   = STEP_LATCH + 5'd1;
+  localparam logic [4:0] STEP_U_IM   = STEP_U_RE + 5'd1;
+  localparam logic [4:0] STEP_E2     = STEP_U_IM + 5'(LATENCY);
+  localparam logic [4:0] STEP_E4     = STEP_E2 + 5'(LATENCY);
+  localparam logic [4:0] STEP_T1     = STEP_E4 + 5'd1;
+  localparam logic [4:0] STEP_T9     = STEP_E4 + 5'd2;
+  localparam logic [4:0] STEP_T11    = STEP_E4 + 5'd3;
+  localparam logic [4:0] STEP_T2     = STEP_E4 + 5'(LATENCY > 4 ? LATENCY : 4);
+  localparam logic [4:0] STEP_T10    = STEP_T2 + 5'd1;
+  localparam logic [4:0] STEP_T12    = STEP_T2 + 5'd2;
+  localparam logic [4:0] STEP_WRITE0 = STEP_T12 + 5'(LATENCY);
+  localparam logic [4:0] STEP_WRITE1 = STEP_WRITE0 + 5'd1;
+
+  // multiplier operations, and the capture read and latch as sources of operands
+  localparam logic [3:0] OP_NONE  = 4'd0;
+  localparam logic [3:0] OP_U_RE  = 4'd1;
+  localparam logic [3:0] OP_U_IM  = 4'd2;
+  localparam logic [3:0] OP_E2    = 4'd3;
+  localparam logic [3:0] OP_E4    = 4'd4;
+  localparam logic [3:0] OP_T1    = 4'd5;
+  localparam logic [3:0] OP_T2    = 4'd6;
+  localparam logic [3:0] OP_T9    = 4'd7;
+  localparam logic [3:0] OP_T10   = 4'd8;
+  localparam logic [3:0] OP_T11   = 4'd9;
+  localparam logic [3:0] OP_T12   = 4'd10;
+  localparam logic [3:0] OP_READ  = 4'd11;
+  localparam logic [3:0] OP_LATCH = 4'd12;
 
   function automatic logic [15:0] sat16(input logic signed [35:0] value);
     if (value > 36'sd32767) begin
@@ -236,54 +245,63 @@ module dpd_basis (
     endcase
   end
 
-  // two multipliers, each product split by the low nine and high eight bits of its second operand
+  // two multipliers, each product split by three slices of its second operand, then summed
   logic [3:0]         operand_code;
   logic signed [16:0] operand_a0;
   logic signed [16:0] operand_b0;
   logic signed [15:0] operand_a1;
   logic signed [16:0] operand_b1;
+  logic [3:0]         piece_code;
+  logic signed [23:0] piece0_low;
+  logic signed [23:0] piece0_middle;
+  logic signed [21:0] piece0_high;
+  logic signed [22:0] piece1_low;
+  logic signed [22:0] piece1_middle;
+  logic signed [20:0] piece1_high;
   logic [3:0]         product_code;
-  logic signed [25:0] product0_low;
-  logic signed [24:0] product0_high;
-  logic signed [24:0] product1_low;
-  logic signed [23:0] product1_high;
+  logic signed [33:0] product0;
+  logic signed [32:0] product1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_code <= OP_NONE;
+      piece_code   <= OP_NONE;
       product_code <= OP_NONE;
     end else begin
       operand_code <= running ? issue_code : OP_NONE;
-      product_code <= operand_code;
+      piece_code   <= operand_code;
+      product_code <= piece_code;
     end
   end
 
-  logic signed [9:0] b0_low;
-  logic signed [7:0] b0_high;
-  logic signed [9:0] b1_low;
-  logic signed [7:0] b1_high;
+  logic signed [6:0] b0_low;
+  logic signed [6:0] b0_middle;
+  logic signed [4:0] b0_high;
+  logic signed [6:0] b1_low;
+  logic signed [6:0] b1_middle;
+  logic signed [4:0] b1_high;
 
-  assign b0_low  = {1'b0, operand_b0[8:0]};
-  assign b0_high = operand_b0[16:9];
-  assign b1_low  = {1'b0, operand_b1[8:0]};
-  assign b1_high = operand_b1[16:9];
+  assign b0_low    = {1'b0, operand_b0[5:0]};
+  assign b0_middle = {1'b0, operand_b0[11:6]};
+  assign b0_high   = operand_b0[16:12];
+  assign b1_low    = {1'b0, operand_b1[5:0]};
+  assign b1_middle = {1'b0, operand_b1[11:6]};
+  assign b1_high   = operand_b1[16:12];
 
   always_ff @(posedge clk) begin
     operand_a0    <= issue_a0;
     operand_b0    <= issue_b0;
     operand_a1    <= issue_a1;
     operand_b1    <= issue_b1;
-    product0_low  <= operand_a0 * b0_low;
-    product0_high <= operand_a0 * b0_high;
-    product1_low  <= operand_a1 * b1_low;
-    product1_high <= operand_a1 * b1_high;
+    piece0_low    <= operand_a0 * b0_low;
+    piece0_middle <= operand_a0 * b0_middle;
+    piece0_high   <= operand_a0 * b0_high;
+    piece1_low    <= operand_a1 * b1_low;
+    piece1_middle <= operand_a1 * b1_middle;
+    piece1_high   <= operand_a1 * b1_high;
+    product0      <= 34'(piece0_low) + (34'(piece0_middle) <<< 6) + (34'(piece0_high) <<< 12);
+    product1      <= 33'(piece1_low) + (33'(piece1_middle) <<< 6) + (33'(piece1_high) <<< 12);
   end
-
-  logic signed [33:0] product0;
-  logic signed [32:0] product1;
-
-  assign product0 = 34'(product0_low) + (34'(product0_high) <<< 9);
-  assign product1 = 33'(product1_low) + (33'(product1_high) <<< 9);
 
   // result scaling
   logic signed [34:0] combined;
@@ -360,5 +378,70 @@ module dpd_basis (
       buffer_wdata[b] = write_word ? word1 : word0;
     end
   end
+
+  // operand hazards
+  // An operation is issued, and a buffer word written, only when every result that it reads can be read: none may
+  // still be in the multiplier, and by the step constants each was issued at least its latency before.
+  function automatic logic [15:0] code_bit(input logic [3:0] code);
+    return 16'd1 << code;
+  endfunction
+
+  function automatic logic [15:0] sources(input logic [3:0] code, input logic [4:0] at);
+    logic [15:0] read;
+    case (code)
+      OP_U_RE, OP_U_IM:      read = code_bit(OP_LATCH);
+      OP_E2:                 read = code_bit(OP_U_RE) | code_bit(OP_U_IM);
+      OP_E4, OP_T9, OP_T11:  read = code_bit(OP_E2);
+      OP_T1:                 read = code_bit(OP_U_RE) | code_bit(OP_U_IM) | code_bit(OP_E2);
+      OP_T2:                 read = code_bit(OP_U_RE) | code_bit(OP_U_IM) | code_bit(OP_E4);
+      OP_T10, OP_T12:        read = code_bit(OP_E4);
+      default:               read = 16'd0;
+    endcase
+    if (at == STEP_LATCH) begin
+      read = read | code_bit(OP_READ);
+    end
+    if (at == STEP_WRITE0) begin
+      read = read | code_bit(OP_U_RE) | code_bit(OP_U_IM) | code_bit(OP_T1) | code_bit(OP_T2);
+    end
+    if (at == STEP_WRITE1) begin
+      read = read | code_bit(OP_LATCH) | code_bit(OP_T9) | code_bit(OP_T10) | code_bit(OP_T11) | code_bit(OP_T12);
+    end
+    return read;
+  endfunction
+
+  function automatic logic [4:0] readable_step(input logic [3:0] code);
+    case (code)
+      OP_READ:  return STEP_READ + 5'(READ_LATENCY);
+      OP_LATCH: return STEP_LATCH + 5'd1;
+      OP_U_RE:  return STEP_U_RE + 5'(LATENCY);
+      OP_U_IM:  return STEP_U_IM + 5'(LATENCY);
+      OP_E2:    return STEP_E2 + 5'(LATENCY);
+      OP_E4:    return STEP_E4 + 5'(LATENCY);
+      OP_T1:    return STEP_T1 + 5'(LATENCY);
+      OP_T2:    return STEP_T2 + 5'(LATENCY);
+      OP_T9:    return STEP_T9 + 5'(LATENCY);
+      OP_T10:   return STEP_T10 + 5'(LATENCY);
+      OP_T11:   return STEP_T11 + 5'(LATENCY);
+      OP_T12:   return STEP_T12 + 5'(LATENCY);
+      default:  return 5'd0;
+    endcase
+  endfunction
+
+  function automatic logic in_time(input logic [15:0] read, input logic [4:0] at);
+    for (int code = 0; code < 16; code++) begin
+      if (read[code] && at < readable_step(4'(code))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [15:0] in_flight(input logic [3:0] operand, input logic [3:0] piece, input logic [3:0] product);
+    return (code_bit(operand) | code_bit(piece) | code_bit(product)) & ~code_bit(OP_NONE);
+  endfunction
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    running |-> (sources(issue_code, step) & in_flight(operand_code, piece_code, product_code)) == 16'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) running |-> in_time(sources(issue_code, step), step));
 
 endmodule

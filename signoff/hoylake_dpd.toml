@@ -144,3 +144,8 @@ name = "later_pass_in_uplink"
 patch = "tests/faults/later_pass_in_uplink.patch"
 command = "make probe"
 says = "second pass entered its capture window"
+
+# the basis generator's operand hazard assertion, on a step constant set one step short
+[[fault]]
+patch = "tests/faults/basis_e4_early.patch"
+fails = "bench"
