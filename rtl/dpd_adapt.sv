@@ -136,7 +136,7 @@ module dpd_adapt #(
   );
 
   // vector pairs for the lanes
-  localparam int STAGES    = LANES == 3 ? 6 : 5;
+  localparam int STAGES    = LANES == 3 ? 7 : 6;
   localparam int SLOT_BITS = LANES == 1 ? 7 : 6;
 
   logic                   lane_run;

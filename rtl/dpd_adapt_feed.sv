@@ -1,6 +1,6 @@
 module dpd_adapt_feed #(
   parameter int LANES     = 2,
-  parameter int STAGES    = LANES == 3 ? 6 : 5,
+  parameter int STAGES    = LANES == 3 ? 7 : 6,
   parameter int SLOT_BITS = LANES == 1 ? 7 : 6
 ) (
   input  logic              clk,
@@ -133,10 +133,24 @@ module dpd_adapt_feed #(
     end
   end
 
+  // copies of the vector bit, one for each value, so that no single flop selects all 448 bits
+  logic [13:0] value_select;
+
+  always_ff @(posedge clk) begin
+    if (rst || acc_start || take) begin
+      value_select <= 14'd0;
+    end else if (run && cycle != LAST_CYCLE) begin
+      value_select <= {14{!cycle[0]}};
+    end
+  end
+
   assign lane_run    = run;
   assign lane_vector = cycle[0];
   assign lane_last   = cycle == LAST_CYCLE;
-  assign lane_values = cycle[0] ? working[1] : working[0];
+
+  for (genvar value = 0; value < 14; value++) begin : g_value
+    assign lane_values[32*value +: 32] = value_select[value] ? working[1][32*value +: 32] : working[0][32*value +: 32];
+  end
 
   // lane pipeline tags, stage 0 is the operand selection
   logic [STAGES-1:1]                valid_pipe;

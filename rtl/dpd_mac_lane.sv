@@ -1,7 +1,7 @@
 module dpd_mac_lane #(
   parameter int LANES     = 2,
   parameter int LANE      = 0,
-  parameter int STAGES    = LANES == 3 ? 6 : 5,
+  parameter int STAGES    = LANES == 3 ? 7 : 6,
   parameter int SLOT_BITS = LANES == 1 ? 7 : 6
 ) (
   input  logic                   clk,
@@ -35,10 +35,10 @@ module dpd_mac_lane #(
 
   // the split lane runs one stage late, so its bank ports alternate with those of the other lanes
   localparam int LAG = SPLIT ? 1 : 0;
-  localparam int REQUEST    = 1 + LAG;
-  localparam int PRODUCT    = 2 + LAG;
-  localparam int ACCUMULATE = 3 + LAG;
-  localparam int WRITE      = 4 + LAG;
+  localparam int REQUEST    = 2 + LAG;
+  localparam int PAIR       = 3 + LAG;
+  localparam int ACCUMULATE = 4 + LAG;
+  localparam int WRITE      = 5 + LAG;
 
   // position of an entry: row i and column j, column 13 for the target
   function automatic logic [7:0] entry_position(input int entry);
@@ -140,38 +140,58 @@ module dpd_mac_lane #(
   assign rd_bank       = request_entry[0];
   assign rd_word       = request_entry[6:1];
 
-  // products conj(a) * b, each split into partial products by the low and high byte of b
+  // products conj(a) * b, each split into partial products by three slices of b, then summed
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
-  logic signed [8:0]  b_re_low;
-  logic signed [7:0]  b_re_high;
-  logic signed [8:0]  b_im_low;
-  logic signed [7:0]  b_im_high;
-  logic signed [23:0] rr_low;
-  logic signed [23:0] rr_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ri_low;
-  logic signed [23:0] ri_high;
-  logic signed [23:0] ir_low;
-  logic signed [23:0] ir_high;
+  logic signed [6:0]  b_re_low;
+  logic signed [5:0]  b_re_middle;
+  logic signed [4:0]  b_re_high;
+  logic signed [6:0]  b_im_low;
+  logic signed [5:0]  b_im_middle;
+  logic signed [4:0]  b_im_high;
+  logic signed [22:0] rr_low;
+  logic signed [21:0] rr_middle;
+  logic signed [20:0] rr_high;
+  logic signed [22:0] ii_low;
+  logic signed [21:0] ii_middle;
+  logic signed [20:0] ii_high;
+  logic signed [22:0] ri_low;
+  logic signed [21:0] ri_middle;
+  logic signed [20:0] ri_high;
+  logic signed [22:0] ir_low;
+  logic signed [21:0] ir_middle;
+  logic signed [20:0] ir_high;
+  logic signed [31:0] rr_product;
+  logic signed [31:0] ii_product;
+  logic signed [31:0] ri_product;
+  logic signed [31:0] ir_product;
 
-  assign a_re      = issue_a[15:0];
-  assign a_im      = issue_a[31:16];
-  assign b_re_low  = {1'b0, issue_b[7:0]};
-  assign b_re_high = issue_b[15:8];
-  assign b_im_low  = {1'b0, issue_b[23:16]};
-  assign b_im_high = issue_b[31:24];
+  assign a_re        = issue_a[15:0];
+  assign a_im        = issue_a[31:16];
+  assign b_re_low    = {1'b0, issue_b[5:0]};
+  assign b_re_middle = {1'b0, issue_b[10:6]};
+  assign b_re_high   = issue_b[15:11];
+  assign b_im_low    = {1'b0, issue_b[21:16]};
+  assign b_im_middle = {1'b0, issue_b[26:22]};
+  assign b_im_high   = issue_b[31:27];
 
   always_ff @(posedge clk) begin
-    rr_low  <= a_re * b_re_low;
-    rr_high <= a_re * b_re_high;
-    ii_low  <= a_im * b_im_low;
-    ii_high <= a_im * b_im_high;
-    ri_low  <= a_re * b_im_low;
-    ri_high <= a_re * b_im_high;
-    ir_low  <= a_im * b_re_low;
-    ir_high <= a_im * b_re_high;
+    rr_low     <= a_re * b_re_low;
+    rr_middle  <= a_re * b_re_middle;
+    rr_high    <= a_re * b_re_high;
+    ii_low     <= a_im * b_im_low;
+    ii_middle  <= a_im * b_im_middle;
+    ii_high    <= a_im * b_im_high;
+    ri_low     <= a_re * b_im_low;
+    ri_middle  <= a_re * b_im_middle;
+    ri_high    <= a_re * b_im_high;
+    ir_low     <= a_im * b_re_low;
+    ir_middle  <= a_im * b_re_middle;
+    ir_high    <= a_im * b_re_high;
+    rr_product <= 32'(rr_low) + (32'(rr_middle) <<< 6) + (32'(rr_high) <<< 11);
+    ii_product <= 32'(ii_low) + (32'(ii_middle) <<< 6) + (32'(ii_high) <<< 11);
+    ri_product <= 32'(ri_low) + (32'(ri_middle) <<< 6) + (32'(ri_high) <<< 11);
+    ir_product <= 32'(ir_low) + (32'(ir_middle) <<< 6) + (32'(ir_high) <<< 11);
   end
 
   // scaled products, summed over the pair
@@ -185,13 +205,13 @@ module dpd_mac_lane #(
   logic signed [20:0] pair_re;
   logic signed [20:0] pair_im;
 
-  assign full_re  = 33'(rr_low) + (33'(rr_high) <<< 8) + 33'(ii_low) + (33'(ii_high) <<< 8);
-  assign full_im  = 33'(ri_low) + (33'(ri_high) <<< 8) - 33'(ir_low) - (33'(ir_high) <<< 8);
+  assign full_re  = 33'(rr_product) + 33'(ii_product);
+  assign full_im  = 33'(ri_product) - 33'(ir_product);
   assign total_re = 34'(full_re) + (34'(held_re) <<< 13);
   assign total_im = 34'(full_im) + (34'(held_im) <<< 13);
 
   always_ff @(posedge clk) begin
-    if (!stage_vector[PRODUCT]) begin
+    if (!stage_vector[PAIR]) begin
       held_re <= 20'(full_re >>> 13);
       held_im <= 20'(full_im >>> 13);
     end
