@@ -36,7 +36,6 @@ module dpd_mac_lane #(
   // the split lane runs one stage late, so its bank ports alternate with those of the other lanes
   localparam int LAG = SPLIT ? 1 : 0;
   localparam int REQUEST    = 2 + LAG;
-  localparam int PAIR       = 3 + LAG;
   localparam int ACCUMULATE = 4 + LAG;
   localparam int WRITE      = 5 + LAG;
 
@@ -132,11 +131,11 @@ module dpd_mac_lane #(
     assign issue_b = op_b;
   end
 
-  // the accumulator is read once, with the second vector of the pair
+  // the accumulator is read once, with the first vector of the pair
   logic [6:0] request_entry;
 
   assign request_entry = entry_of(stage_slot[REQUEST]);
-  assign rd_en         = stage_valid[REQUEST] && stage_vector[REQUEST] && !stage_clear[REQUEST] && slot_used(stage_slot[REQUEST]);
+  assign rd_en         = stage_valid[REQUEST] && !stage_vector[REQUEST] && !stage_clear[REQUEST] && slot_used(stage_slot[REQUEST]);
   assign rd_bank       = request_entry[0];
   assign rd_word       = request_entry[6:1];
 
@@ -194,46 +193,33 @@ module dpd_mac_lane #(
     ir_product <= 32'(ir_low) + (32'(ir_middle) <<< 6) + (32'(ir_high) <<< 11);
   end
 
-  // scaled products, summed over the pair
-  // the held value of the first vector joins the same sum, so one carry chain serves the floor and the pair
-  logic signed [32:0] full_re;
-  logic signed [32:0] full_im;
-  logic signed [33:0] total_re;
-  logic signed [33:0] total_im;
-  logic signed [19:0] held_re;
-  logic signed [19:0] held_im;
-  logic signed [20:0] pair_re;
-  logic signed [20:0] pair_im;
-
-  assign full_re  = 33'(rr_product) + 33'(ii_product);
-  assign full_im  = 33'(ri_product) - 33'(ir_product);
-  assign total_re = 34'(full_re) + (34'(held_re) <<< 13);
-  assign total_im = 34'(full_im) + (34'(held_im) <<< 13);
+  // scaled products
+  logic signed [19:0] pair_re;
+  logic signed [19:0] pair_im;
 
   always_ff @(posedge clk) begin
-    if (!stage_vector[PAIR]) begin
-      held_re <= 20'(full_re >>> 13);
-      held_im <= 20'(full_im >>> 13);
-    end
-    pair_re <= 21'(total_re >>> 13);
-    pair_im <= 21'(total_im >>> 13);
+    pair_re <= 20'((33'(rr_product) + 33'(ii_product)) >>> 13);
+    pair_im <= 20'((33'(ri_product) - 33'(ir_product)) >>> 13);
   end
 
   // accumulate
-  // Each pair adds at most 2^19 and a sequence makes at most 2,044 updates, so an accumulator stays below 2^30 and
-  // needs no saturation.
+  // The first vector of the pair adds its product to the accumulator that it read, and the second adds its own to
+  // that sum in the next cycle. Each pair adds at most 2^19 and a sequence makes at most 2,044 updates, so an
+  // accumulator stays below 2^30 and needs no saturation.
   logic        accumulate_bank;
   logic [63:0] base;
+  logic [63:0] start;
   logic [31:0] sum_re;
   logic [31:0] sum_im;
 
-  assign accumulate_bank  = bank_of(stage_slot[ACCUMULATE][0]);
-  assign base             = stage_clear[ACCUMULATE] ? 64'd0 : bank_rdata[accumulate_bank];
-  assign sum_re           = base[31:0] + 32'(signed'(pair_re));
-  assign sum_im           = base[63:32] + 32'(signed'(pair_im));
+  assign accumulate_bank = bank_of(stage_slot[ACCUMULATE][0]);
+  assign base            = stage_clear[ACCUMULATE] ? 64'd0 : bank_rdata[accumulate_bank];
+  assign start           = stage_vector[ACCUMULATE] ? wr_data : base;
+  assign sum_re          = start[31:0] + 32'(pair_re);
+  assign sum_im          = start[63:32] + 32'(pair_im);
 
   always_ff @(posedge clk) begin
-    wr_data <= {sum_im[31:0], sum_re[31:0]};
+    wr_data <= {sum_im, sum_re};
   end
 
   logic [6:0] write_entry;
