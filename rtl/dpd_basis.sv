@@ -252,12 +252,12 @@ module dpd_basis (
   logic signed [15:0] operand_a1;
   logic signed [16:0] operand_b1;
   logic [3:0]         piece_code;
-  logic signed [23:0] piece0_low;
-  logic signed [23:0] piece0_middle;
-  logic signed [21:0] piece0_high;
-  logic signed [22:0] piece1_low;
-  logic signed [22:0] piece1_middle;
-  logic signed [20:0] piece1_high;
+  logic signed [23:0] product0_low;
+  logic signed [23:0] product0_middle;
+  logic signed [21:0] product0_high;
+  logic signed [22:0] product1_low;
+  logic signed [22:0] product1_middle;
+  logic signed [20:0] product1_high;
   logic [3:0]         product_code;
   logic signed [33:0] product0;
   logic signed [32:0] product1;
@@ -289,18 +289,18 @@ module dpd_basis (
   assign b1_high   = operand_b1[16:12];
 
   always_ff @(posedge clk) begin
-    operand_a0    <= issue_a0;
-    operand_b0    <= issue_b0;
-    operand_a1    <= issue_a1;
-    operand_b1    <= issue_b1;
-    piece0_low    <= operand_a0 * b0_low;
-    piece0_middle <= operand_a0 * b0_middle;
-    piece0_high   <= operand_a0 * b0_high;
-    piece1_low    <= operand_a1 * b1_low;
-    piece1_middle <= operand_a1 * b1_middle;
-    piece1_high   <= operand_a1 * b1_high;
-    product0      <= 34'(piece0_low) + (34'(piece0_middle) <<< 6) + (34'(piece0_high) <<< 12);
-    product1      <= 33'(piece1_low) + (33'(piece1_middle) <<< 6) + (33'(piece1_high) <<< 12);
+    operand_a0      <= issue_a0;
+    operand_b0      <= issue_b0;
+    operand_a1      <= issue_a1;
+    operand_b1      <= issue_b1;
+    product0_low    <= operand_a0 * b0_low;
+    product0_middle <= operand_a0 * b0_middle;
+    product0_high   <= operand_a0 * b0_high;
+    product1_low    <= operand_a1 * b1_low;
+    product1_middle <= operand_a1 * b1_middle;
+    product1_high   <= operand_a1 * b1_high;
+    product0        <= 34'(product0_low) + (34'(product0_middle) <<< 6) + (34'(product0_high) <<< 12);
+    product1        <= 33'(product1_low) + (33'(product1_middle) <<< 6) + (33'(product1_high) <<< 12);
   end
 
   // result scaling

@@ -13,13 +13,13 @@ module dpd_fp_mul (
     b_0 <= b;
   end
 
-  // six 12 x 8 partial products keep each stage short
+  // nine 8 x 8 partial products keep each stage short
   logic [23:0]           a_significand;
   logic [23:0]           b_significand;
   logic                  zero_1;
   logic                  sign_1;
   logic [8:0]            exponent_sum_1;
-  logic [1:0][2:0][19:0] piece_1;
+  logic [2:0][2:0][15:0] piece_1;
 
   assign a_significand = {1'b1, a_0[22:0]};
   assign b_significand = {1'b1, b_0[22:0]};
@@ -28,25 +28,25 @@ module dpd_fp_mul (
     zero_1         <= (a_0[30:23] == 8'd0) || (b_0[30:23] == 8'd0);
     sign_1         <= a_0[31] ^ b_0[31];
     exponent_sum_1 <= {1'b0, a_0[30:23]} + {1'b0, b_0[30:23]};
-    for (int half = 0; half < 2; half++) begin
-      for (int third = 0; third < 3; third++) begin
-        piece_1[half][third] <= a_significand[12*half +: 12] * b_significand[8*third +: 8];
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < 3; column++) begin
+        piece_1[row][column] <= a_significand[8*row +: 8] * b_significand[8*column +: 8];
       end
     end
   end
 
-  // products of each half of a with the whole of b
+  // products of each byte of a with the whole of b
   logic             zero_2;
   logic             sign_2;
   logic [8:0]       exponent_sum_2;
-  logic [1:0][35:0] row_2;
+  logic [2:0][31:0] row_2;
 
   always_ff @(posedge clk) begin
     zero_2         <= zero_1;
     sign_2         <= sign_1;
     exponent_sum_2 <= exponent_sum_1;
-    for (int half = 0; half < 2; half++) begin
-      row_2[half] <= {16'd0, piece_1[half][0]} + {8'd0, piece_1[half][1], 8'd0} + {piece_1[half][2], 16'd0};
+    for (int row = 0; row < 3; row++) begin
+      row_2[row] <= {16'd0, piece_1[row][0]} + {8'd0, piece_1[row][1], 8'd0} + {piece_1[row][2], 16'd0};
     end
   end
 
@@ -60,7 +60,7 @@ module dpd_fp_mul (
     zero_3         <= zero_2;
     sign_3         <= sign_2;
     exponent_sum_3 <= exponent_sum_2;
-    product_3      <= 25'(({12'd0, row_2[0]} + {row_2[1], 12'd0}) >> 23);
+    product_3      <= 25'(({16'd0, row_2[0]} + {8'd0, row_2[1], 8'd0} + {row_2[2], 16'd0}) >> 23);
   end
 
   // normalize and range

@@ -510,65 +510,119 @@ module dpd_solve (
   );
 
   // multiplier operands
+  // The operand selects are decoded from the token line one cycle ahead and registered, because the decode of five
+  // token slots fans out to 64 multiplexers.
+  localparam int A_X_RE = 0;
+  localparam int A_X_IM = 1;
+  localparam int A_Y_RE = 2;
+  localparam int A_Y_IM = 3;
+  localparam int A_S_RE = 4;
+  localparam int A_S_IM = 5;
+  localparam int B_Y_RE = 0;
+  localparam int B_Y_IM = 1;
+  localparam int B_A    = 2;
+  localparam int B_B    = 3;
+  localparam int B_R    = 4;
+
+  logic [5:0] mul_a_next;
+  logic [4:0] mul_b_next;
+  logic [5:0] mul_a_select;
+  logic [4:0] mul_b_select;
+
   always_comb begin
-    mul_a = 32'd0;
-    mul_b = 32'd0;
-    case (kind_at[MUL_SLOT])
+    mul_a_next = 6'd0;
+    mul_b_next = 5'd0;
+    case (kind_at[MUL_SLOT-1])
       KIND_CMS, KIND_ROW: begin
-        mul_a = x_operand[31:0];
-        mul_b = y_operand[31:0];
+        mul_a_next[A_X_RE] = 1'b1;
+        mul_b_next[B_Y_RE] = 1'b1;
       end
       KIND_FILL: begin
-        mul_a = x_operand[31:0];
-        mul_b = a_value;
+        mul_a_next[A_X_RE] = 1'b1;
+        mul_b_next[B_A]    = 1'b1;
       end
       KIND_SCALE_L, KIND_SCALE_S: begin
-        mul_a = s_value[31:0];
-        mul_b = recip_value;
+        mul_a_next[A_S_RE] = 1'b1;
+        mul_b_next[B_R]    = 1'b1;
       end
       default: begin
       end
     endcase
-    case (kind_at[MUL_SLOT+1])
+    case (kind_at[MUL_SLOT])
       KIND_CMS: begin
-        mul_a = x_operand[31:0];
-        mul_b = y_operand[63:32];
+        mul_a_next = 6'd0;
+        mul_b_next = 5'd0;
+        mul_a_next[A_X_RE] = 1'b1;
+        mul_b_next[B_Y_IM] = 1'b1;
       end
       KIND_ROW: begin
-        mul_a = x_operand[63:32];
-        mul_b = y_operand[31:0];
+        mul_a_next = 6'd0;
+        mul_b_next = 5'd0;
+        mul_a_next[A_X_IM] = 1'b1;
+        mul_b_next[B_Y_RE] = 1'b1;
       end
       KIND_FILL: begin
-        mul_a = x_operand[63:32];
-        mul_b = a_value;
+        mul_a_next = 6'd0;
+        mul_b_next = 5'd0;
+        mul_a_next[A_X_IM] = 1'b1;
+        mul_b_next[B_A]    = 1'b1;
       end
       KIND_SCALE_L, KIND_SCALE_S: begin
-        mul_a = s_value[63:32];
-        mul_b = recip_value;
+        mul_a_next = 6'd0;
+        mul_b_next = 5'd0;
+        mul_a_next[A_S_IM] = 1'b1;
+        mul_b_next[B_R]    = 1'b1;
       end
       default: begin
       end
     endcase
-    case (kind_at[MUL_SLOT+ADD_LATENCY])
+    case (kind_at[MUL_SLOT+ADD_LATENCY-1])
       KIND_CMS: begin
-        mul_a = x_operand[63:32];
-        mul_b = y_operand[63:32];
+        mul_a_next = 6'd0;
+        mul_b_next = 5'd0;
+        mul_a_next[A_X_IM] = 1'b1;
+        mul_b_next[B_Y_IM] = 1'b1;
       end
       KIND_FILL: begin
-        mul_a = y_operand[31:0];
-        mul_b = b_value;
+        mul_a_next = 6'd0;
+        mul_b_next = 5'd0;
+        mul_a_next[A_Y_RE] = 1'b1;
+        mul_b_next[B_B]    = 1'b1;
       end
       default: begin
       end
     endcase
-    if (kind_at[MUL_SLOT+ADD_LATENCY+1] == KIND_CMS) begin
-      mul_a = x_operand[63:32];
-      mul_b = y_operand[31:0];
+    if (kind_at[MUL_SLOT+ADD_LATENCY] == KIND_CMS) begin
+      mul_a_next = 6'd0;
+      mul_b_next = 5'd0;
+      mul_a_next[A_X_IM] = 1'b1;
+      mul_b_next[B_Y_RE] = 1'b1;
     end
-    if (kind_at[FILL_MUL_LAST] == KIND_FILL) begin
-      mul_a = y_operand[63:32];
-      mul_b = b_value;
+    if (kind_at[FILL_MUL_LAST-1] == KIND_FILL) begin
+      mul_a_next = 6'd0;
+      mul_b_next = 5'd0;
+      mul_a_next[A_Y_IM] = 1'b1;
+      mul_b_next[B_B]    = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mul_a_select <= 6'd0;
+      mul_b_select <= 5'd0;
+    end else begin
+      mul_a_select <= mul_a_next;
+      mul_b_select <= mul_b_next;
+    end
+  end
+
+  always_comb begin
+    mul_a = ({32{mul_a_select[A_X_RE]}} & x_operand[31:0]) | ({32{mul_a_select[A_X_IM]}} & x_operand[63:32])
+          | ({32{mul_a_select[A_Y_RE]}} & y_operand[31:0]) | ({32{mul_a_select[A_Y_IM]}} & y_operand[63:32])
+          | ({32{mul_a_select[A_S_RE]}} & s_value[31:0]) | ({32{mul_a_select[A_S_IM]}} & s_value[63:32]);
+    mul_b = ({32{mul_b_select[B_Y_RE]}} & y_operand[31:0]) | ({32{mul_b_select[B_Y_IM]}} & y_operand[63:32])
+          | ({32{mul_b_select[B_A]}} & a_value) | ({32{mul_b_select[B_B]}} & b_value)
+          | ({32{mul_b_select[B_R]}} & recip_value);
   end
 
   dpd_fp_mul u_mul (
