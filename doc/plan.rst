@@ -216,7 +216,7 @@ Adaptation
      - 1,024 cycles plus OBS_DELAY
    * - Accumulate
      - vectors n = 2 to 1,023, 104 entries each
-     - 1,022 x 104 cycles plus the start, 106,380 cycles (86.6 us), as the testbench measures it
+     - 1,022 x 104 cycles plus the start, 106,390 cycles (86.6 us), as the testbench measures it
    * - Repeat
      - capture and accumulate again, up to ACCUM_COUNT passes (1 to 4)
      -
@@ -608,6 +608,228 @@ Fabric-to-core requests
 
 Adaptation multipliers
 ~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulate lane, the basis generator and the solve unit each take one more register stage in their multipliers,
+and each stage works on narrower partial products. None of them is on the transmit path, so the extra stage costs
+only cycles of the adaptation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Multiplier stages
+     - Latency
+     - Effect on the schedule
+   * - accumulate lane
+     - three partial products of each real product (6-, 5- and 5-bit slices of b), the four real products, the scaled
+       product, the accumulate
+     - 6 stages at one lane (5 before)
+     - one cycle more a pass
+   * - basis generator
+     - three partial products of each product (6-, 6- and 5-bit slices of the second operand), the two products
+     - L = 4 from issue to a readable result (3 before)
+     - 23 cycles a sample (20 before)
+   * - solve multiplier
+     - nine 8 x 8 significand pieces, three byte rows, the full product, normalization
+     - 5 (4 before)
+     - ``MUL_LATENCY`` = 5, every slot of the solve schedule follows it
+
+Reasons
+^^^^^^^
+
+Run p4 placed the unchanged RTL at 678.1 ps with ideal clocks. The flow lost 9 to 15 ps of setup from placement to
+the routed result in release 1.0, and the clock tree adds skew, so a class below about +30 ps at placement is
+treated as at risk. The classes are those of the end classification script, worst end each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (run p4)
+     - Worst path
+     - Decision
+   * - solve multiply, +11.3 ps
+     - 12 x 12 significand piece (``b_0`` to ``low_high_1``)
+     - one more stage with 8 x 8 pieces
+   * - lane accumulate, +16.0 ps
+     - the vector select ``u_feed.cycle[0]``, which drives 448 multiplexers, into ``op_b``
+     - one copy of the select for each of the 14 values
+   * - lane accumulate, +22.1 ps
+     - sum of four partial products and the held value into ``pair_re``
+     - two-operand sums in their own stages
+   * - lane multiply, +24.2 ps
+     - 16 x 9 partial product
+     - one more stage with 16 x 7 and narrower pieces
+   * - basis multiply, +24.8 ps
+     - 17 x 10 partial product
+     - one more stage with 17 x 7 and narrower pieces
+   * - solve add, +38.1 ps
+     - alignment shift and significand add
+     - left as it is
+   * - basis terms, +58.6 ps
+     - scaling and saturation of a product
+     - left as it is
+
+Accumulate lane
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - operand selection from the vector pair
+   * - 1
+     - twelve partial products
+   * - 2
+     - the four real products ``rr``, ``ii``, ``ri`` and ``ir``, and the Gram bank read for the first vector of the
+       pair
+   * - 3
+     - the scaled product, floor((rr + ii) / 2^13) and floor((ri - ir) / 2^13)
+   * - 4
+     - accumulate: the first vector adds its scaled product to the accumulator read, the second adds its own to that
+       sum in the next cycle
+   * - 5
+     - write of the second vector's sum
+
+Each pair still reads and writes an entry once, and the sum equals the plan's
+``acc + floor(p(v) / 2^13) + floor(p(v+1) / 2^13)`` exactly. At one lane an entry recurs every 208 cycles, far behind
+its write. The workload run measures 106,390 accumulate cycles (106,380 before), so ``lane_cycles_per_vector`` is
+106,390 x 1 / 1,022 = 104.10, against the bound of 106.
+
+Basis schedule
+^^^^^^^^^^^^^^
+
+Every step of a sample is derived from the multiplier latency L and from the capture RAM's read latency of 1 cycle.
+A result is readable L steps after its operation is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - At L = 4
+   * - read
+     - capture RAM read
+     - 0
+   * - latch
+     - read + 1, latch the observation and target samples
+     - 1
+   * - u.re, u.im
+     - latch + 1 and latch + 2
+     - 2, 3
+   * - e2
+     - u.im + L
+     - 7
+   * - e4
+     - e2 + L
+     - 11
+   * - terms 1, 9, 11 (from e2)
+     - e4 + 1 to e4 + 3
+     - 12 to 14
+   * - terms 2, 10, 12 (from e4)
+     - e4 + max(L, 4) and the two steps after
+     - 15 to 17
+   * - first buffer word
+     - term 12 + L
+     - 21
+   * - second buffer word
+     - one step later
+     - 22
+
+A sample takes 11 + 3L cycles, 23 at L = 4, far inside the 104 cycles of a vector at one lane. Two assertions in the
+generator check every issue and every buffer word write. No result that it reads may still be in the multiplier,
+and by the step constants each was issued at least its latency earlier. The planted fault ``basis_e4_early`` issues
+e4 one step early, and six of the testbench's ten runs fail on the second assertion. With L set to 3 and the
+multiplier left at four stages, the first assertion fires instead. No register is added at the capture RAM's output
+(its reads are not among the classes at risk), so its read step stays one cycle before the latch.
+
+Solve schedule
+^^^^^^^^^^^^^^
+
+The chain period depends only on the adder latency (3), so a multiplier latency of 5 moves every product and sum slot
+one cycle later and adds one cycle to each wait for an empty pipeline. The fill keeps its period of 4 cycles with
+products and sums at the same offsets. The operand selects of the multiplier are decoded one slot ahead and
+registered, because their decode drives 64 multiplexers.
+
+Cost
+^^^^
+
+The flops of each change were estimated from the widths of the new registers before it was written, and counted in
+the synthesis register record after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Flops, run p4
+     - Flops, run a5
+   * - accumulate lane
+     - +200 (pieces +72, real products +128)
+     - 410
+     - 568
+   * - lane feed
+     - +24 (select copies 14, stage tags 10)
+     - 1,870
+     - 1,894
+   * - basis generator
+     - +108
+     - 751
+     - 859
+   * - solve multiplier
+     - +155 (pieces +48, rows +96, stage flags +11)
+     - 227
+     - 378
+   * - solve unit, other
+     - +16 (token line 5, operand selects 11)
+     - 1,049
+     - 1,065
+   * - total registers
+     - +503
+     - 7,557
+     - 8,014
+
+The lane's final form reads the accumulator with the first vector and drops the 40 held flops of the first estimate.
+Synthesis then gave 50,546 cells (50,637 in run p4), because the shorter stages need fewer upsized and LVT cells.
+Placement gave 57,689 instances and 7,454 um\ :sup:`2` of cells, 59.1% placed utilization against 58.6%. With the
+actuator's carry-save register of about 1,600 flops (about 580 um\ :sup:`2` of scan flops alone, 2.2 points), the
+estimate is about 61.4%, under the floorplan check's bound of 62%.
+
+Results
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run p4 (ps)
+     - Run a5 (ps)
+   * - solve multiply
+     - +11.3
+     - +27.3
+   * - lane accumulate
+     - +16.0
+     - +23.0
+   * - lane multiply
+     - +24.2
+     - +37.2
+   * - basis multiply
+     - +24.8
+     - +18.9
+   * - solve add
+     - +38.1
+     - +36.8
+   * - basis terms
+     - +58.6
+     - +77.0
+
+Synthesis meets 678 ps with no margin of its own and downsizes every path that has slack. After the change the
+worst end of each class is a path of mostly minimum-size cells that synthesis sized to the clock (the basis worst is a
+three-operand sum, the lane worst a two-operand add), not a multiplier stage at its fastest. Such paths move with the
+placement. Runs a2 and a3 placed the same logic with only register names changed, and the basis partial products
+came to +10.2 and +36.5 ps. The multiplier stages now leave room for upsizing, but at placement the classes are not
+all above +30 ps, and they rest on the timing repair after the clock tree.
 
 Utilization
 ~~~~~~~~~~~
