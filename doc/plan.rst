@@ -830,7 +830,7 @@ three-operand sum, the lane worst a two-operand add), not a multiplier stage at 
 placement. Runs a2 and a3 placed the same logic with only register names changed, and the basis partial products
 came to +10.2 and +36.5 ps. Part of the difference is the scan flop, which the layout puts in place of every flop
 after synthesis: its setup time at the slow corner is 16 ps or more above that of the plain flop that synthesis
-times, and 42 to 59 ps at the worst ends seen here. The multiplier stages now leave room for upsizing, but at
+times, and 42 to 46 ps at the worst ends of runs a1 and a2. The multiplier stages now leave room for upsizing, but at
 placement the classes are not all above +30 ps, and they rest on the timing repair after the clock tree.
 
 Utilization
