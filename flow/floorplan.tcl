@@ -149,12 +149,19 @@ foreach inst [$block getInsts] {
   create_blockage -region $strip -max_density 50
 
   # A basis buffer's 256-bit read bus turns down past the bottom of its pin edge to the buffer multiplexer, which
-  # packed under the macro's corner and took the vertical tracks of the pin column there. Below the corner, on both
-  # sides of the pin edge, the rows are held to half density too.
+  # packed under the macro's corner and took the vertical tracks of the pin column there. Below the corner the rows
+  # on the channel side are held to half density, and those under the macro's body to a tenth, because every wire
+  # to a cell under the body must pass the corner's one gcell column.
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set corner_half [expr {2 * $pin_strip}]
-    create_blockage -region [list [expr {$edge - $corner_half}] [expr {max($core_margin, $low_y - 2 * $pin_strip)}] \
-      [expr {$edge + $corner_half}] $low_y] -max_density 50
+    set corner_low [expr {max($core_margin, $low_y - 2 * $pin_strip)}]
+    set body_side [expr {[$inst getOrient] eq "R0" ? 1 : -1}]
+    set channel_x [expr {$edge - $body_side * $corner_half}]
+    set body_x [expr {$edge + $body_side * 2 * $corner_half}]
+    create_blockage -region [list [expr {min($edge, $channel_x)}] $corner_low [expr {max($edge, $channel_x)}] $low_y] \
+      -max_density 50
+    create_blockage -region [list [expr {min($edge, $body_x)}] $corner_low [expr {max($edge, $body_x)}] $low_y] \
+      -max_density 10
   }
 }
 for {set index 0} {$index < 5} {incr index} {
