@@ -602,6 +602,14 @@ clock-tree targets are absolute and stay.
 Baseline at 678.1 ps
 ~~~~~~~~~~~~~~~~~~~~
 
+Release 1.1's routed database, timed at 678.1 ps, fails on 1,422 ends (run t1). Every multiplier stage misses by 100
+to 122 ps, and so do the actuator's five-term sum and rounding and the solve unit's float adder. The fabric-to-core
+decode of the DROPPED clear misses by 16.9 ps, ``tx_uplink`` into the input register by 21.5 ps, and the capture
+RAM's write address by 48.3 ps. The gate enables keep +264 to +278 ps. The same RTL synthesized and placed at the
+grade's clocks misses by only 5.9 ps, in the actuator (run p4), because synthesis meets the period by sizing up and by
+LVT, at 6,700 more cells than at 813.8 ps. The classes and their worst paths are in the run record *Baseline at
+678.1 ps*. The changes below are each reasoned from that report.
+
 Actuator pipeline
 ~~~~~~~~~~~~~~~~~
 
@@ -1041,4 +1049,6 @@ Utilization
 ~~~~~~~~~~~
 
 The core is fixed at 25,965 um2, and the floorplan check allows at most 62% placed utilization. Each RTL change
-below is costed in flops and placed utilization before it is written.
+above was costed in flops and placed utilization before it was written. Together they add 1,381 flops (8,938
+registers after synthesis against 7,557 in run p4) and remove 3,024 cells (47,613 against 50,637), because shorter
+stages need fewer upsized cells. The whole RTL placed at 59.2% (run p7).
