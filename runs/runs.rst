@@ -289,3 +289,69 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
      -
      -
      -
+   * - x1
+     - actuator change alone (commit 73eb656), 46,750 cells
+     - placement
+     - +7.9
+     - 0
+     -
+     -
+     -
+     - 54,382
+     -
+     - 58.4%
+   * - f1
+     - fabric request change alone (commit e1df251)
+     - clock tree
+     - fabric to core +329.6
+     -
+     -
+     -
+     -
+     - 55,843
+     -
+     - 58.0%
+   * - a5
+     - adaptation multiplier changes alone (``doc/plan.rst``, runs a1 to a5), 50,546 cells
+     - placement
+     - -8.1 (actuator)
+     -
+     -
+     -
+     -
+     - 57,689
+     - 7,454
+     - 59.1%
+   * - p5
+     - actuator and fabric changes
+     - global route: 1 overflowing edge (M3, bottom of ``u_basis0``'s pin column)
+     - +1.8 (tree)
+     - 0
+     - +10.0 (FF)
+     - 1 edge
+     -
+     - 54,723
+     - 7,300
+     - 58.5%
+   * - p6
+     - all three changes, 47,613 cells (8,938 flops); RTL frozen at commit 6e77303
+     - global route: the same edge
+     - -25.4 (placement), +0.7 (tree)
+     - -39.9 (placement)
+     - +10.0 (FF)
+     - 1 edge
+     -
+     - 55,202
+     - 7,495
+     - 59.2%
+   * - p7
+     - p6 with the rows under each basis buffer's body below its pin corner at a tenth of density
+     - GDS; sign-off's timing group under ``hoylake_dpd_1474``: all 8 checks pass
+     - +6.0 (sign-off), +5.6 (final stage)
+     - 0
+     - +6.3 (sign-off), +6.7 func and shift (final stage, FF)
+     - 0
+     - 0
+     - 55,127 (placement)
+     - 7,490 (placement)
+     - 59.2% (placement)
