@@ -116,23 +116,34 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/gds.sha256
 	$(PYTHON_EXE) scripts/merge_gds.py $(PNR_DIR)/5_final.def $@ > $(PNR_DIR)/5_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/5_final_gds.log; exit 1; }
 
 # hand-off views
-# One session a corner writes that corner's timing model and parasitics, and the slow corner's session also writes
-# the abstract, the netlist and both modes' constraints.
+# Each session loads one corner, because a session with several corners loaded gives every timing model the slow
+# corner's clock-to-output. The timing models, the parasitics, the abstract, the netlist and the shift constraints
+# have no grade, and the sessions of the layout's own grade write them (VIEW_SHARED=1). The functional constraints
+# are written once for each grade, by a slow-corner session.
 HANDOFF_DIR := build/handoff
+CORNERS := ss tt ff
 VIEW_ENV = $(LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(HANDOFF_DIR)
-SLOW_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .func.sdc .shift.sdc _ss.lib _ss.spef)
-CORNER_VIEWS := $(foreach corner,tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib)
+SDC_VIEWS := $(TOP).1228.func.sdc $(TOP).1474.func.sdc $(TOP).shift.sdc
+BUILT_VIEWS := $(TOP).lef $(TOP).v $(LIBERTY_VIEWS) $(SDC_VIEWS) $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef)
 
-views: $(SLOW_VIEWS) $(CORNER_VIEWS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v.sha256
+views: $(addprefix $(HANDOFF_DIR)/,$(BUILT_VIEWS) $(TOP).gds $(TOP).v.sha256)
 
 $(HANDOFF_DIR)/inputs.sha256: $(PNR_DIR)/5_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl tools/tools.mk FORCE
 	$(record_inputs)
 
-$(SLOW_VIEWS) &: $(HANDOFF_DIR)/inputs.sha256
-	$(VIEW_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/views_ss.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_ss.log; exit 1; }
+# speed grade, corner, and 1 for a session that writes the views without a grade
+view_session = $(VIEW_ENV) SPEED_GRADE=$1 VIEW_CORNER=$2 VIEW_SHARED=$3 \
+  $(PNR_RUN) -log $(HANDOFF_DIR)/views_$1_$2.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_$1_$2.log; exit 1; }
+
+$(addprefix $(HANDOFF_DIR)/$(TOP),_ss.lib _ss.spef .lef .v .shift.sdc .1474.func.sdc) &: $(HANDOFF_DIR)/inputs.sha256
+	$(call view_session,1474.56,ss,1)
+
+$(HANDOFF_DIR)/$(TOP).1228.func.sdc: $(HANDOFF_DIR)/inputs.sha256
+	$(call view_session,1228.8,ss,0)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(HANDOFF_DIR)/inputs.sha256
-	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(HANDOFF_DIR)/views_$*.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+	$(call view_session,1474.56,$*,1)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/5_final.gds
 	@mkdir -p $(@D)
@@ -142,12 +153,13 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/5_final.gds
 $(HANDOFF_DIR)/$(TOP).v.sha256: $(HANDOFF_DIR)/$(TOP).v
 	cd $(@D) && sha256sum $(TOP).v > $(@F)
 
-# committed hand-off views: make handoff copies the built ones into handoff/, and sign-off's rebuilt check
-# compares the two on every run
-COMMITTED_VIEWS := $(addprefix $(TOP),.lef .func.sdc .shift.sdc _ss.lib _tt.lib _ff.lib .v.sha256)
+# committed hand-off views: make handoff replaces the views in handoff/ with the built ones, leaving the scan
+# table, and sign-off's rebuilt check compares the two on every run
+COMMITTED_VIEWS := $(TOP).lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(TOP).v.sha256
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p handoff
+	rm -f $(filter-out handoff/$(TOP).scan.csv,$(wildcard handoff/*))
 	cp $^ handoff/
 
 # sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target.

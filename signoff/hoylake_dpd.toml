@@ -74,7 +74,8 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
-# hand-off views: the committed copies in handoff/ equal the ones that make views has just built
+# hand-off views of the 1228.8 MHz grade: the committed copies in handoff/ equal the ones that make views has just
+# built; the timing models, the abstract, the shift constraints and the netlist serve both grades
 [[rebuilt]]
 committed = "handoff/hoylake_dpd.lef"
 built = "build/handoff/hoylake_dpd.lef"
@@ -84,8 +85,12 @@ committed = "handoff/hoylake_dpd_*.lib"
 built = "build/handoff/hoylake_dpd_*.lib"
 
 [[rebuilt]]
-committed = "handoff/hoylake_dpd.*.sdc"
-built = "build/handoff/hoylake_dpd.*.sdc"
+committed = "handoff/hoylake_dpd.1228.func.sdc"
+built = "build/handoff/hoylake_dpd.1228.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.shift.sdc"
+built = "build/handoff/hoylake_dpd.shift.sdc"
 
 [[rebuilt]]
 committed = "handoff/hoylake_dpd.v.sha256"

@@ -76,6 +76,28 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
+# hand-off views of the 1474.56 MHz grade: the committed copies in handoff/ equal the ones that make views has just
+# built; the timing models, the abstract, the shift constraints and the netlist serve both grades
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.lef"
+built = "build/handoff/hoylake_dpd.lef"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd_*.lib"
+built = "build/handoff/hoylake_dpd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.1474.func.sdc"
+built = "build/handoff/hoylake_dpd.1474.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.shift.sdc"
+built = "build/handoff/hoylake_dpd.shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.v.sha256"
+built = "build/handoff/hoylake_dpd.v.sha256"
+
 # probe testbench: its clock pin run works on the flattened netlists of the mutant check as well; the planted faults
 # of the project's own checks are judged under the 1228.8 MHz configuration, on the same layout
 [[extra_bench]]
