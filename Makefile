@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -162,17 +162,39 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	rm -f $(filter-out handoff/$(TOP).scan.csv,$(wildcard handoff/*))
 	cp $^ handoff/
 
-# sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# sign-off
+# The layout is judged under each grade's configuration in turn, never both at once, because two runs side by side
+# run out of memory. Every run and script goes on after a failure, and the target fails at the end if any failed.
+# SIGNOFF_ARGS (--record, --release) goes to both runs. A recipe line that names $(MAKE) runs even under make -n,
+# so the runs and scripts stand on lines of their own and make -n only prints them.
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
-	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report-final || status=1; \
-	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-table-check || status=1; \
-	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || status=1; \
-	exit $$status
+SIGNOFF_INPUTS := $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb $(PNR_DIR)/2_place.def views
+SIGNOFF_FAILED := build/signoff/failed.txt
+SCRIPTS_FAILED := build/signoff/scripts_failed.txt
+signoff_run = signoff run signoff/$1.toml --out build/signoff/$1 $(SIGNOFF_ARGS)
+
+signoff: $(SIGNOFF_INPUTS)
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)) || echo "sign-off under $(TOP)" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_1474) || echo "sign-off under $(TOP)_1474" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-scripts || echo "the project's own scripts" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+signoff-1228: $(SIGNOFF_INPUTS)
+	$(call signoff_run,$(TOP))
+
+signoff-1474: $(SIGNOFF_INPUTS)
+	$(call signoff_run,$(TOP)_1474)
+
+# the project's own scripts on the built layout as it stands, once for both grades
+signoff-scripts:
+	@mkdir -p build/signoff && rm -f $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory clock-report-final || echo "clock report" >> $(SCRIPTS_FAILED)
+	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || echo "scan shift simulation" >> $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory scan-table-check || echo "scan table check" >> $(SCRIPTS_FAILED)
+	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || echo "four-state simulation" >> $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory floorplan-check-only || echo "floorplan check" >> $(SCRIPTS_FAILED)
+	@if [ -s $(SCRIPTS_FAILED) ]; then echo "failed:"; cat $(SCRIPTS_FAILED); exit 1; fi
 
 # worst paths for the run record, from the final database with the parasitics that sign-off extracted
 TIMING_PATHS_DIR := build/timing_paths
