@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -223,8 +223,13 @@ picture: $(PNR_DIR)/5_final.def
 	convert build/layout.png -resize 800x -colors 256 PNG8:doc/layout.png
 
 # checks
-early: $(PNR_DIR)/2_place.def
-	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff-early
+early: early-1228 early-1474
+
+early-1228: $(PNR_DIR)/2_place.def
+	signoff run $(CONFIG) --early $< --out build/signoff-early/$(TOP)
+
+early-1474: $(PNR_DIR)/2_place.def
+	signoff run $(CONFIG_1474) --early $< --out build/signoff-early/$(TOP)_1474
 
 equiv: $(PNR_DIR)/2_place.odb $(NETLIST)
 	$(EQUIV_RUN) build/equiv $(PNR_DIR)/2_place.odb $(SYNTH_DIR)/stages $(RTL_FILES)
@@ -254,10 +259,14 @@ probe:
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: model-test bench probe synth place equiv early floorplan-check scantest xprop
+# the testbench at the faster grade's clocks, from its own design file
+bench-1474:
+	signoff run $(CONFIG_1474) --only lock,design,bench --out build/signoff-bench-1474
+
+ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
