@@ -4,8 +4,64 @@ hoylake_dpd integration notes
 The front-end ASIC places eight copies of hoylake_dpd, one per transmit chain. Each copy is a hard macro with its own
 clocks, resets and register slave, and the copies share nothing inside. This document gives what the chip needs to
 place, clock, power and program them. The ports and registers are specified in *hoylake_dpd interface*, and the scan
-chains in *hoylake_dpd scan hand-off*. Figures come from run s8 of the runs table, the signed-off run of the fixed
-outline, unless another run is named.
+chains in *hoylake_dpd scan hand-off*.
+
+One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain.
+Release 2.0 is a new layout with the outline, ports and pin order of release 1.0. Figures of the layout come from
+run s8 of the runs table, release 1.0's signed-off run at 1228.8 MHz, unless another run is named, and release 2.0's
+sign-off runs under both grades replace them.
+
+Speed grades
+------------
+
+The layout, the abstract, the netlist and the timing models are the same at both grades. The clock periods differ,
+and with them the port budgets, the power and the static drop. The top takes every constraint and figure of a copy
+from the column of that copy's grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1228.8 MHz
+     - 1474.56 MHz
+   * - ``clk_core`` period
+     - 813.8 ps
+     - 678.1 ps
+   * - ``clk_fabric`` and ``clk_obs`` period
+     - 1627.6 ps
+     - 1356.2 ps
+   * - functional constraints
+     - ``hoylake_dpd.1228.func.sdc``
+     - ``hoylake_dpd.1474.func.sdc``
+   * - shift constraints
+     - ``hoylake_dpd.shift.sdc``
+     - ``hoylake_dpd.shift.sdc``
+   * - timing models
+     - ``hoylake_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``hoylake_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - sign-off configuration
+     - ``hoylake_dpd``
+     - ``hoylake_dpd_1474``
+   * - power and static drop
+     - the 1228.8 MHz figures under Power and Supply
+     - the 1474.56 MHz figures under Power and Supply
+
+The true periods of the faster grade are 678.168 and 1356.336 ps. The constraints cut them to 0.1 ps and keep the
+fabric period exactly twice the core's, because the timer finds the edges of an edge-aligned pair only from a common
+period. A top that times a copy at 1474.56 MHz must use the same two periods.
+
+Power and static drop grow with the clock, so a copy at 1474.56 MHz is budgeted with that grade's figures and never
+with the 1228.8 MHz ones. A chip that runs copies at both grades adds up each copy's figures at its own grade.
+
+The timing models carry no grade. The model writer takes from the functional constraints the clocks and their
+propagation, the uncertainty, the derates, the case analysis and the exceptions that name no ``-to`` or
+``-through`` point, and measures every arc from the block's pins: setup and hold at the inputs, clock-to-output, the
+insertion delay of each clock and the minimum period of its worst register path. The periods and port budgets that
+a grade sets enter no arc. Models written from release 1.1's routed database under each grade's constraints
+differed only in the minimum period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every
+corner. The top's own clock periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the
+model's minimum period of ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gives 800.4 ps, which
+meets 813.8 ps and fails 678.1 ps.
 
 Outline and pins
 ----------------
@@ -64,17 +120,35 @@ Supply
 VDD and VSS are pins on M7, 22 straps of each. Every strap is 0.544 um wide and runs from y 2.151 to y 116.128. The
 straps repeat every 10.752 um, VSS with its west edge at x 2.944 and VDD at x 3.584, plus a multiple of 10.752 um.
 
-The block's static drop was computed with every M7 strap held at the supply along its whole length: 1.09% on VDD and
-1.02% on VSS (estimates, because the macros' power comes from typical-only views). The drop of the top's grid adds to
-that, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does not size
-the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more than
-21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that every
-M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
+The block's static drop is computed by sign-off under each grade's configuration with every M7 strap held at the
+supply along its whole length, at that grade's workload power and macro power (3 mW for a gain table or Gram bank
+and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - 1228.8 MHz, release 1.0 (run s8)
+     - 1474.56 MHz
+   * - VDD
+     - 1.09%
+     - not measured
+   * - VSS
+     - 1.02%
+     - not measured
+
+These are estimates, because the macros' power comes from typical-only views. The drop of the top's grid adds to the
+block's drop at the copy's grade, and both must stay within the specification's 3% together. The block's analysis
+starts at its own pins and does not size the top's grid. The block requires horizontal M8 straps of each rail over it,
+at least 1.6 um wide and no more than 21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail
+with vias at every crossing, so that every M7 strap is fed at five points or more along its 114 um. The top's own drop
+analysis must confirm them.
 
 Power
 -----
 
-Power on the testbench's workload run at TT, from sign-off's power check with that run's activity over its 110 us.
+Power is that of the testbench's workload run at TT, from sign-off's power check with that run's activity. Each
+grade's figure comes from sign-off under its own configuration, in which the workload runs at the grade's clocks.
 The run calibrates OBS_DELAY, adapts once with the transmit stream at one sample per cycle throughout, and sweeps the
 tables:
 
@@ -82,27 +156,33 @@ tables:
    :header-rows: 1
 
    * - Group
-     - One copy (mW)
-     - Eight copies (mW)
+     - 1228.8 MHz, one copy (mW)
+     - 1228.8 MHz, eight copies (mW)
+     - 1474.56 MHz, one copy (mW)
    * - memories (estimate)
      - 68.5
      - 548.1
+     - not measured
    * - clock network
      - 4.2
      - 33.6
+     - not measured
    * - registers
      - 10.0
      - 79.8
+     - not measured
    * - combinational cells
      - 8.9
      - 71.0
+     - not measured
    * - total
      - 91.6
      - 732.5
+     - not measured
 
-Leakage is 1.5 mW of the total at TT. The memories' figures rest on their typical views and are estimates. A chain that
-adapts only now and then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF
-was not computed.
+The 1228.8 MHz figures are release 1.0's (run s8), over the run's 110 us. Leakage is 1.5 mW of the total at TT. The
+memories' figures rest on their typical views and are estimates. A chain that adapts only now and then spends less in
+the accumulate lanes and the memories than this run does. Power at SS and FF was not computed.
 
 Clocks
 ------
@@ -112,7 +192,8 @@ times every path between the two as synchronous. ``clk_obs`` may have any phase 
 observation FIFO tolerates about two words of accumulated drift between restarts. Beyond that it raises OBS_LOST and
 realigns, and OBS_DELAY must then be calibrated again.
 
-The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``):
+The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``).
+They do not depend on the grade. The figures are those of release 1.0's layout (run s8):
 
 .. list-table::
    :header-rows: 1
@@ -144,36 +225,44 @@ Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the block's registers, as the constraints state. The top meets the
-other side of each.
+other side of each. Every minimum is 0. The 1474.56 MHz port delays are the 1228.8 MHz ones divided by 1.2 and
+rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the same at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Func mode
-     - Shift mode
+     - Func, 1228.8 MHz
+     - Func, 1474.56 MHz
+     - Shift
    * - ``tx_in_*``, ``tx_uplink``
-     - input delay at most 370 ps and at least 0 of ``clk_core``
-     - at most 4 ns and at least 0 of the 10 ns scan clock
+     - input delay at most 370 ps of ``clk_core``
+     - at most 309 ps
+     - at most 4 ns of the 10 ns scan clock
    * - ``tx_out_*``
-     - output delay at most 410 ps and at least 0 of ``clk_core``
-     - at most 4 ns and at least 0
+     - output delay at most 410 ps of ``clk_core``
+     - at most 342 ps
+     - at most 4 ns
    * - ``obs_in_*``
-     - input delay at most 650 ps and at least 0 of ``clk_obs``
-     - at most 4 ns and at least 0
+     - input delay at most 650 ps of ``clk_obs``
+     - at most 542 ps
+     - at most 4 ns
    * - ``s_axi_*`` inputs, ``s_axi_*`` outputs and ``irq``
-     - 900 ps each way, at least 0, of ``clk_fabric``
-     - at most 4 ns and at least 0
+     - 900 ps each way of ``clk_fabric``
+     - 750 ps each way
+     - at most 4 ns
    * - ``scan_in``, ``scan_out``, ``scan_en``
-     - 40% of the period of the chain's clock (325.52 ps on ``clk_core``, 651.04 ps on the others), at least 0
-     - at most 4 ns and at least 0
+     - 40% of the period of the chain's clock: 325.52 ps on ``clk_core``, 651.04 ps on the others
+     - 271.24 ps on ``clk_core``, 542.48 ps on the others
+     - at most 4 ns
    * - ``rst_core_n``, ``rst_fabric_n``, ``rst_obs_n``
      - asynchronous, at most one period of their own clock to the first synchronizer stage
+     - the same, at the grade's periods
      - the same, within one scan period
 
-Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. At SS the tightest ports keep +176 ps of setup
-on ``tx_out`` and +6.4 ps of hold on ``obs_in`` at FF (runs/timing_paths.rst). ``scan_en`` is held at 0 in func mode
-and at 1 in shift mode.
+Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. On release 1.0's layout at 1228.8 MHz (run
+s8) the tightest ports kept +176 ps of setup on ``tx_out`` at SS and +6.4 ps of hold on ``obs_in`` at FF
+(runs/timing_paths.rst). ``scan_en`` is held at 0 in func mode and at 1 in shift mode.
 
 Resets
 ------
@@ -189,7 +278,9 @@ Sharing between the copies
 --------------------------
 
 Nothing is shared inside the block. Each copy has its own AXI4-Lite slave, 4 KiB of address space and its own ``irq``.
-The top's interconnect decodes one region per copy and can run all eight on one ``clk_fabric``. Each copy needs its own
+The top's interconnect decodes one region per copy and can run all copies of one grade on one ``clk_fabric``.
+Copies at different grades need different fabric clocks, because each copy's ``clk_fabric`` is divided from its own
+core clock. Each copy needs its own
 observation stream, because the block captures and correlates its own chain's feedback. A top whose observation
 receiver is shared between chains must switch the stream between copies outside the block, start each copy's
 adaptation only while its chain is switched in, and keep ``obs_in_valid`` low for the others. A switch during a
@@ -206,7 +297,7 @@ After reset the actuator is in bypass and both table pages are unwritten. A typi
 #. With transmit and observation streams running, set CAPTURE_ONLY and START, wait for DONE, and read both captures
    through CAPTURE_ADDR and CAPTURE_DATA. Cross-correlate them and write OBS_DELAY.
 #. Set OBS_GAIN, SHIFT, LAMBDA and ACCUM_COUNT, clear CAPTURE_ONLY, set AUTO_SWAP, and START. DONE and SWAPPED follow
-   after about 120,000 core cycles per capture (98 us) with one lane.
+   after about 120,000 core cycles per capture with one lane (98 us at 1228.8 MHz, 81 us at 1474.56 MHz).
 
 SOLVE_FAIL means a pivot was not positive: raise LAMBDA or the signal level. After OBS_LOST, clear it and calibrate
 OBS_DELAY again before the next START.
@@ -216,6 +307,7 @@ What the block assumes and does not check
 
 - ``clk_fabric`` is edge-aligned with ``clk_core`` within the 50 ps of uncertainty; the block cannot see the
   divider.
+- Each copy runs at one grade, and the top times it with that grade's functional constraints and periods.
 - The top's supply reaches every M7 strap with a drop that leaves the block's share of the 3%.
 - The top balances its clocks to the insertion delays above and meets the port budgets, including hold at 0 from the
   mean arrival.
@@ -227,43 +319,61 @@ What the block assumes and does not check
 Hand-off views
 --------------
 
-``make views`` writes the views from the final routed database into ``build/handoff/``, and ``make handoff`` copies the
-committed ones into ``handoff/``. Sign-off's rebuilt check compares the committed views with the ones just built on
-every run. The timing model and the parasitics are written for each corner (SS, TT and FF) in a session of its own,
-because a session with several corners loaded gives every model the slow corner's clock-to-output delay.
+``make views`` writes the views from the final routed database into ``build/handoff/``, and ``make handoff`` replaces
+the committed views in ``handoff/`` with them. Sign-off's rebuilt check compares the committed views with the ones
+just built on every run, under each grade's configuration for the views that the grade uses. Each corner's timing
+model and parasitics are written in a session of their own, because a session with several corners loaded gives
+every model the slow corner's clock-to-output delay. Each grade's functional constraints are written in a
+slow-corner session of that grade.
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Grade
      - Committed
      - Contents
    * - ``hoylake_dpd.lef``
+     - both
      - yes
      - abstract: outline, signal pins on M4 (west and east edges) and M5 (north and south edges), VDD and VSS on the
        M7 straps, M1 to M7 obstructed
    * - ``hoylake_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - both
      - yes
      - timing model of the functional mode at SS, TT and FF
-   * - ``hoylake_dpd.func.sdc``, ``hoylake_dpd.shift.sdc``
+   * - ``hoylake_dpd.1228.func.sdc``
+     - 1228.8 MHz
      - yes
-     - constraints of both modes as the timer reads them, with reference pins resolved for this layout
+     - functional constraints as the timer reads them, with reference pins resolved for this layout
+   * - ``hoylake_dpd.1474.func.sdc``
+     - 1474.56 MHz
+     - yes
+     - functional constraints as the timer reads them, with reference pins resolved for this layout
+   * - ``hoylake_dpd.shift.sdc``
+     - both
+     - yes
+     - shift constraints as the timer reads them
    * - ``hoylake_dpd.scan.csv``
+     - both
      - yes
      - the 16 scan chains, written by ``make scan-table``
    * - ``hoylake_dpd.v``
+     - both
      - its SHA-256 digest only
      - final netlist with scan chains, clock trees and repair buffers, without fillers, taps and supplies
    * - ``hoylake_dpd.gds``
+     - both
      - no
      - layout of the block with the standard cells' layout merged in
    * - ``hoylake_dpd_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - both
      - no
      - parasitics of every signal net
 
 The netlist, the GDS and the SPEF files are built outputs: ``make views`` rebuilds them from a clean checkout, and the
 committed digest proves that the rebuilt netlist is the released one. Each committed view opens with a line saying that
-``make views`` generated it.
+``make views`` generated it, and each functional constraint file names its grade in that line.
 
 Each timing model describes the block in functional mode, with ``scan_en`` low, as one cell: setup and hold at each
 input against its clock, clock-to-output at each output, and the insertion delay, minimum period and pulse width of
@@ -279,15 +389,14 @@ only. The kit has one set of extraction rules, so the three SPEF files differ on
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 changes no port, pin, outline, clock tree or scan chain of release 1.0, as sign-off's frozen check shows
-for its layout, so a top built on 1.0's abstract takes 1.1 by swapping the views. Release 1.1's views are rebuilt from its own
-commit (see the README's release table). Its LEF and
-scan chain table equal 1.0's. Its timing models differ from 1.0's by at most 1.4 ps, the largest change being the
-minimum period of ``clk_fabric`` at SS (936.3 to 937.7 ps), and its constraint files name the reference registers
-that the port budgets measured on the ECO's layout.
+The specification (*hoylake_dpd specification*, section Speed grade 1474.56 MHz) keeps the ports, their pin order,
+the outline and the 16 scan chains of release 1.0 for release 2.0. The netlist, the clock tree and the flops of each
+chain come from a new synthesis and layout, so a top built on the views of release 1.0 or 1.1 takes release 2.0 by
+replacing every view, the scan chain table included. The views of releases 1.0 and 1.1 are rebuilt from their own
+commits (see the README's release table).
 
-For software, STATUS bit 11 becomes DROPPED and IRQ_ENABLE bit 11 enables it onto ``irq``. A driver that enabled
-every sticky bit under 1.0 will see ``irq`` rise for dropped transmit samples under 1.1.
+For software, STATUS bit 11 is DROPPED and IRQ_ENABLE bit 11 enables it onto ``irq``, as in release 1.1. A driver
+written for release 1.0 that enabled every sticky bit will see ``irq`` rise for dropped transmit samples.
