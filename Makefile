@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff early equiv floorplan-check model-test scantest xprop probe bench ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -116,23 +116,34 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/gds.sha256
 	$(PYTHON_EXE) scripts/merge_gds.py $(PNR_DIR)/5_final.def $@ > $(PNR_DIR)/5_final_gds.log 2>&1 || { tail -20 $(PNR_DIR)/5_final_gds.log; exit 1; }
 
 # hand-off views
-# One session a corner writes that corner's timing model and parasitics, and the slow corner's session also writes
-# the abstract, the netlist and both modes' constraints.
+# Each session loads one corner, because a session with several corners loaded gives every timing model the slow
+# corner's clock-to-output. The timing models, the parasitics, the abstract, the netlist and the shift constraints
+# have no grade, and the sessions of the layout's own grade write them (VIEW_SHARED=1). The functional constraints
+# are written once for each grade, by a slow-corner session.
 HANDOFF_DIR := build/handoff
+CORNERS := ss tt ff
 VIEW_ENV = $(LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(HANDOFF_DIR)
-SLOW_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .func.sdc .shift.sdc _ss.lib _ss.spef)
-CORNER_VIEWS := $(foreach corner,tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib)
+SDC_VIEWS := $(TOP).1228.func.sdc $(TOP).1474.func.sdc $(TOP).shift.sdc
+BUILT_VIEWS := $(TOP).lef $(TOP).v $(LIBERTY_VIEWS) $(SDC_VIEWS) $(foreach corner,$(CORNERS),$(TOP)_$(corner).spef)
 
-views: $(SLOW_VIEWS) $(CORNER_VIEWS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v.sha256
+views: $(addprefix $(HANDOFF_DIR)/,$(BUILT_VIEWS) $(TOP).gds $(TOP).v.sha256)
 
 $(HANDOFF_DIR)/inputs.sha256: $(PNR_DIR)/5_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl tools/tools.mk FORCE
 	$(record_inputs)
 
-$(SLOW_VIEWS) &: $(HANDOFF_DIR)/inputs.sha256
-	$(VIEW_ENV) VIEW_CORNER=ss $(PNR_RUN) -log $(HANDOFF_DIR)/views_ss.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_ss.log; exit 1; }
+# speed grade, corner, and 1 for a session that writes the views without a grade
+view_session = $(VIEW_ENV) SPEED_GRADE=$1 VIEW_CORNER=$2 VIEW_SHARED=$3 \
+  $(PNR_RUN) -log $(HANDOFF_DIR)/views_$1_$2.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_$1_$2.log; exit 1; }
+
+$(addprefix $(HANDOFF_DIR)/$(TOP),_ss.lib _ss.spef .lef .v .shift.sdc .1474.func.sdc) &: $(HANDOFF_DIR)/inputs.sha256
+	$(call view_session,1474.56,ss,1)
+
+$(HANDOFF_DIR)/$(TOP).1228.func.sdc: $(HANDOFF_DIR)/inputs.sha256
+	$(call view_session,1228.8,ss,0)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef &: $(HANDOFF_DIR)/inputs.sha256
-	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) -log $(HANDOFF_DIR)/views_$*.log flow/views.tcl > /dev/null || { tail -30 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+	$(call view_session,1474.56,$*,1)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/5_final.gds
 	@mkdir -p $(@D)
@@ -142,25 +153,48 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/5_final.gds
 $(HANDOFF_DIR)/$(TOP).v.sha256: $(HANDOFF_DIR)/$(TOP).v
 	cd $(@D) && sha256sum $(TOP).v > $(@F)
 
-# committed hand-off views: make handoff copies the built ones into handoff/, and sign-off's rebuilt check
-# compares the two on every run
-COMMITTED_VIEWS := $(addprefix $(TOP),.lef .func.sdc .shift.sdc _ss.lib _tt.lib _ff.lib .v.sha256)
+# committed hand-off views: make handoff replaces the views in handoff/ with the built ones, leaving the scan
+# table, and sign-off's rebuilt check compares the two on every run
+COMMITTED_VIEWS := $(TOP).lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(TOP).v.sha256
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p handoff
+	rm -f $(filter-out handoff/$(TOP).scan.csv,$(wildcard handoff/*))
 	cp $^ handoff/
 
-# sign-off: the whole run and the project's own scripts; every one runs, and any failure fails the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# sign-off
+# The layout is judged under each grade's configuration in turn, never both at once, because two runs side by side
+# run out of memory. Every run and script goes on after a failure, and the target fails at the end if any failed.
+# SIGNOFF_ARGS (--record, --release) goes to both runs. A recipe line that names $(MAKE) runs even under make -n,
+# so the runs and scripts stand on lines of their own and make -n only prints them.
 SIGNOFF_ARGS ?=
-signoff: $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb views
-	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(TOP) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report-final || status=1; \
-	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-table-check || status=1; \
-	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || status=1; \
-	exit $$status
+SIGNOFF_INPUTS := $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb $(PNR_DIR)/2_place.def views
+SIGNOFF_FAILED := build/signoff/failed.txt
+SCRIPTS_FAILED := build/signoff/scripts_failed.txt
+signoff_run = signoff run signoff/$1.toml --out build/signoff/$1 $(SIGNOFF_ARGS)
+
+signoff: $(SIGNOFF_INPUTS)
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)) || echo "sign-off under $(TOP)" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_1474) || echo "sign-off under $(TOP)_1474" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory signoff-scripts || echo "the project's own scripts" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+signoff-1228: $(SIGNOFF_INPUTS)
+	$(call signoff_run,$(TOP))
+
+signoff-1474: $(SIGNOFF_INPUTS)
+	$(call signoff_run,$(TOP)_1474)
+
+# the project's own scripts on the built layout as it stands, once for both grades
+signoff-scripts:
+	@mkdir -p build/signoff && rm -f $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory clock-report-final || echo "clock report" >> $(SCRIPTS_FAILED)
+	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || echo "scan shift simulation" >> $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory scan-table-check || echo "scan table check" >> $(SCRIPTS_FAILED)
+	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || echo "four-state simulation" >> $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory floorplan-check-only || echo "floorplan check" >> $(SCRIPTS_FAILED)
+	@if [ -s $(SCRIPTS_FAILED) ]; then echo "failed:"; cat $(SCRIPTS_FAILED); exit 1; fi
 
 # worst paths for the run record, from the final database with the parasitics that sign-off extracted
 TIMING_PATHS_DIR := build/timing_paths
@@ -189,8 +223,13 @@ picture: $(PNR_DIR)/5_final.def
 	convert build/layout.png -resize 800x -colors 256 PNG8:doc/layout.png
 
 # checks
-early: $(PNR_DIR)/2_place.def
-	signoff run $(CONFIG) --early $(PNR_DIR)/2_place.def --out build/signoff-early
+early: early-1228 early-1474
+
+early-1228: $(PNR_DIR)/2_place.def
+	signoff run $(CONFIG) --early $< --out build/signoff-early/$(TOP)
+
+early-1474: $(PNR_DIR)/2_place.def
+	signoff run $(CONFIG_1474) --early $< --out build/signoff-early/$(TOP)_1474
 
 equiv: $(PNR_DIR)/2_place.odb $(NETLIST)
 	$(EQUIV_RUN) build/equiv $(PNR_DIR)/2_place.odb $(SYNTH_DIR)/stages $(RTL_FILES)
@@ -220,10 +259,14 @@ probe:
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
-ci: model-test bench probe synth place equiv early floorplan-check scantest xprop
+# the testbench at the faster grade's clocks, from its own design file
+bench-1474:
+	signoff run $(CONFIG_1474) --only lock,design,bench --out build/signoff-bench-1474
+
+ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
