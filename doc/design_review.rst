@@ -212,3 +212,67 @@ faults in the documents, not in the design, and each was fixed as stated.
      - The orientation change rested on a trial with no run record.
      - Record added (``runs/gain_tables.rst``).
      -
+
+Speed grade 1474.56 MHz
+-----------------------
+
+The plan's section on the 1474.56 MHz grade and the grade's limits were reviewed in the same way, from the side of
+budgets and limits, with the built design's timing and clock records of release 1.1 as facts. The cases S1 to S7 of
+this section are numbered apart from the cases of the first review. The plan and the limits were changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Core 678.2 ps and fabric 1356.3 ps are not exactly 2:1. The timer finds no common period and gives every
+       fabric-to-core path a 0.1 ps window.
+     - Periods cut to 0.1 ps with the fabric exactly twice the core (678.1 and 1356.2 ps), in the limits too. The
+       constraints derive the half-rate periods from the core's.
+     - sign-off's slack check under ``hoylake_dpd_1474``; the window read from path reports in run t1
+       (``runs/baseline_1474.rst``) and in the worst paths of the release run (``runs/timing_paths_1474.rst``)
+   * - S2
+     - serious
+     - Fabric-to-core paths lose the whole 135.7 ps. Release 1.1's DROPPED logic goes to -5.4 and -3.0 ps by
+       estimate (measured in run t1: -16.9 ps, ``req_addr[4]`` to ``sticky[3]``).
+     - The core registers the request before decoding it, so every fabric-to-core path is one flop-to-flop hop, with
+       no exception. An access takes one core cycle and one fabric cycle more.
+     - run t1 by class; the testbench's ``registers``, ``resets`` and ``dropped`` runs; sign-off's slack check
+   * - S3
+     - serious
+     - One more basis multiplier stage without a new schedule makes e2 square a new real part with the previous
+       sample's imaginary part, and every Gram entry is wrong.
+     - Every step constant derived from the multiplier latency L (23 cycles a sample at L = 4), with two assertions
+       that no operand is read before its result can be read.
+     - ``workload`` (exact Gram and table comparison); the assertions, and the planted fault ``basis_e4_early`` that
+       fails the testbench through them
+   * - S4
+     - serious
+     - Sign-off takes the bench clocks and the power check's clock from the design file (813.8 ps), so the grade has
+       no power or IR figure.
+     - The grade has its own design file with its periods (``design_1474.json``, written by
+       ``scripts/grade_design.py``).
+     - sign-off's bench, power and IR checks under ``hoylake_dpd_1474``
+   * - S5
+     - serious
+     - Registering the actuator's raw partial-product rows adds about 3,800 flops and takes placed utilization above
+       the floorplan check's 62%.
+     - The actuator's products are registered in carry-save form after their compression (1,360 flops), and every
+       change is costed in flops and utilization before it is written.
+     - the floorplan check in CI; flop counts in the plan section *Speed grade 1474.56 MHz* and runs x1, a5 and p7
+   * - S6
+     - minor
+     - The grade's latency goal allowed 12 cycles while the plan fixes 11.
+     - The goal is exactly 11, minimum and maximum.
+     - sign-off's goals check under ``hoylake_dpd_1474``
+   * - S7
+     - minor
+     - The squares of stage 2 had no stage left to take if they surfaced.
+     - The squares take SLVT first, and saturation merges into the output register only if that is not enough.
+     - runs x1 and p7: the squares stayed above the other actuator classes, so saturation was not merged
