@@ -17,21 +17,3 @@ hoylake_dpd,setup_slack_ns,0.021315
 hoylake_dpd,synth_cells,43927
 hoylake_dpd,timed_endpoints,32722
 hoylake_dpd,wire_length_um,333389
-hoylake_dpd_eco,bench_accumulate_cycles,106380
-hoylake_dpd_eco,bench_lanes,1
-hoylake_dpd_eco,bench_tx_latency_cycles,11
-hoylake_dpd_eco,bench_tx_samples_per_cycle,1
-hoylake_dpd_eco,cell_area_um2,6810.51
-hoylake_dpd_eco,core_area_um2,25964.6
-hoylake_dpd_eco,die_area_um2,27460
-hoylake_dpd_eco,excepted_endpoints,156
-hoylake_dpd_eco,exceptions,14
-hoylake_dpd_eco,hold_slack_ns,0.005194
-hoylake_dpd_eco,lane_cycles_per_vector,104.09
-hoylake_dpd_eco,max_delays_ns,12.4414
-hoylake_dpd_eco,period_ns,0.8138
-hoylake_dpd_eco,power_mw,91.5679
-hoylake_dpd_eco,setup_slack_ns,0.021315
-hoylake_dpd_eco,synth_cells,43609
-hoylake_dpd_eco,timed_endpoints,32722
-hoylake_dpd_eco,wire_length_um,333710

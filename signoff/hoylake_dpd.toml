@@ -125,7 +125,7 @@ needs = ["build/pnr/5_final.odb", "build/pnr/5_final.spef"]
 name = "scan_table_length"
 patch = "tests/faults/scan_table_length.patch"
 command = "make scan-table-check THREADS=4"
-says = "chain 5 length: table 487, netlist 486"
+says = "chain 5 length: table 585, netlist 584"
 needs = ["build/pnr/5_final.odb"]
 
 [[fault]]
