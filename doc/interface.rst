@@ -21,19 +21,19 @@ Ports
      - 1
      -
      - north
-     - 1228.8 MHz sample clock
+     - 1228.8 MHz sample clock, 1474.56 MHz in the faster grade
    * - ``clk_fabric``
      - in
      - 1
      -
      - north
-     - 614.4 MHz, edge-aligned with ``clk_core``
+     - 614.4 MHz (737.28 MHz in the faster grade), edge-aligned with ``clk_core``
    * - ``clk_obs``
      - in
      - 1
      -
      - north
-     - 614.4 MHz observation clock, asynchronous
+     - 614.4 MHz (737.28 MHz in the faster grade) observation clock, asynchronous
    * - ``rst_core_n``, ``rst_fabric_n``, ``rst_obs_n``
      - in
      - 1 each

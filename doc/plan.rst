@@ -2,8 +2,8 @@ hoylake_dpd specification
 =========================
 
 hoylake_dpd is the transmit digital predistorter of one radio chain. It takes 16-bit I/Q samples from crest-factor
-reduction at 1228.8 Msps, applies a five-branch dynamic-deviation-reduction Volterra actuator, and passes the result to
-the DAC interface in the same format. The actuator is adapted by indirect learning: the block captures its own output
+reduction at 1228.8 Msps, or at 1474.56 Msps in the faster speed grade, applies a five-branch
+dynamic-deviation-reduction Volterra actuator, and passes the result to the DAC interface in the same format. The actuator is adapted by indirect learning: the block captures its own output
 and the observation receiver, accumulates the least-squares normal equations, solves them, and refills the shadow pages
 of its gain tables. The front-end ASIC carries eight copies, one per transmit chain. The block is flat, in ASAP7, with
 about 52,000 placed instances and 11 SRAM macros.
@@ -23,15 +23,15 @@ Clocks, modes and resets
      - Relation
    * - ``clk_core``
      - ``clk_core``
-     - 813.8 ps (1228.8 MHz)
+     - 813.8 ps (1228.8 MHz), 678.1 ps in the faster grade
      - sample clock, main clock
    * - ``clk_fabric``
      - ``clk_fabric``
-     - 1627.6 ps (614.4 MHz)
+     - 1627.6 ps (614.4 MHz), 1356.2 ps in the faster grade
      - divided from the core source outside the block, edge-aligned, timed against ``clk_core`` both ways
    * - ``clk_obs``
      - ``clk_obs``
-     - 1627.6 ps (614.4 MHz)
+     - 1627.6 ps (614.4 MHz), 1356.2 ps in the faster grade
      - asynchronous to both
    * - ``clk_scan``
      - all three clock ports
@@ -503,7 +503,7 @@ always-on leaf flop placed next to the gate.
 
 Gate enable budget. The enable flop is a leaf, clocked at about 300 ps, and the gate's clock pin is reached at 100 to
 150 ps, so the enable path loses about 175 ps of the 813.8 ps period. With 25 ps of uncertainty, the ICG's setup and a
-short wire, about 500 ps remain. The enable flops hold no logic on their output.
+short wire, about 500 ps remain, and about 365 ps at 678.1 ps. The enable flops hold no logic on their output.
 
 The fabric tree is short, so a delay trunk brings its leaves to the core leaf latency. The observation clock runs from
 the north pin to the observation logic at the south edge. The trunk plan, with each gate's measured latency and the
@@ -557,7 +557,7 @@ takes the fabric clock's 50 ps of setup uncertainty in both directions. Hold com
 10 ps.
 
 Every ``s_axi_*`` signal and ``irq`` is registered in the fabric domain, because a core flop on an AXI port would have
-813.8 ps against a 900 ps budget. The macros have typical-only Liberty, so their timing carries the 10% derate, and
+813.8 ps against a 900 ps budget (678.1 against 750 ps in the faster grade). The macros have typical-only Liberty, so their timing carries the 10% derate, and
 figures that rest on them are estimates.
 
 Speed grade 1474.56 MHz

@@ -41,11 +41,15 @@ Testbench runs
    * - ``narrowband``
      - two adaptations on a 0.2% bandwidth observation, whose nearly singular Gram matrix makes the solve cancel up
        to 19 bits in a subtraction
+   * - ``dropped``
+     - the sticky STATUS bit DROPPED and its interrupt (section *Dropped samples* below)
 
-The nine runs take about 10 s together in Verilator. In release run s9 the sign-off command passed them on the RTL,
-on the synthesized netlist and on the final netlist from three random starts and from all ones, and measured 99.2% of
-the RTL's lines and 98.3% of its branches (limits 90%). By the main testbench alone its mutant check caught 29 of 30
-mutants drawn over all modules and every one of the 20 drawn in control logic.
+Sign-off runs every run at the clock periods of its configuration's design file, so the testbench runs at 813.8 ps
+under ``hoylake_dpd`` and at 678.1 ps under ``hoylake_dpd_1474``. Release 1.0's nine runs took about 10 s together in
+Verilator. In release run s9 the sign-off command passed them on the RTL, on the synthesized netlist and on the final
+netlist from three random starts and from all ones, and measured 99.2% of the RTL's lines and 98.3% of its branches
+(limits 90%). By the main testbench alone its mutant check caught 29 of 30 mutants drawn over all modules and every
+one of the 20 drawn in control logic. Release 2.0's figures are in the section *Release 2.0*.
 
 Probe testbench
 ---------------
@@ -184,6 +188,40 @@ Known limits of these tests:
 - The testbench of release 1.0 places no sticky event or drop in the same cycle as its clear, so those two rows of
   the interface's table were untested there. The ``dropped`` run places them for DROPPED and DROP_COUNT only; the
   other sticky bits' rule is still untested.
+
+Release 2.0
+-----------
+
+The testbench is release 1.1's, unchanged. In run s11, release 2.0's sign-off of its one layout, it passed all ten
+runs under both configurations, on the RTL, the synthesized netlist and the final netlist, with a transmit latency
+of 11 cycles, one sample per cycle and 106,404 accumulate cycles (``lane_cycles_per_vector`` 104.11). Coverage was
+99.3% of the lines and 98.4% of the branches. The mutant check caught 30 of 30 mutants over all modules and 20 of 20 in
+control logic with the probe testbench, and 29 of 30 by the main testbench alone, the survivor being the falling-edge
+capture RAM of the section *Known limits*.
+
+The basis generator checks its own schedule with two assertions, which every simulation of the RTL runs: no result
+that an operation reads may still be in the multiplier, and by the step constants each was issued at least the
+multiplier latency earlier. The planted fault ``basis_e4_early`` issues e4 one step early, and sign-off's fault check
+sees the testbench fail through the second assertion.
+
+The sign-off rtl check pairs every register of the final netlist with the RTL's but the actuator's partial sums,
+whose equal top bits the check's reading of the RTL merges. Those and the sums that they feed rest on random cycles,
+with the squares and the wide products of the adaptation, 495 of 28,723 compare points in all (run p7). The
+equivalence check proves the netlist equal to the RTL at every output.
+
+Known limits of release 2.0's tests:
+
+- The testbench builds only ``LANES`` = 1. The accumulate lane now reads the Gram bank with the first vector of a
+  pair. That the bank ports still alternate at two and three lanes rests on the design's reasoning and on the bank's
+  assertion, which no run at those lane counts exercises.
+- The solve unit's multiplier latency is a constant in ``dpd_solve``. If the multiplier's depth changed without it,
+  only the testbench's exact comparison of the tables would show it.
+- Which bits of the actuator's carry-save registers are always zero, and are therefore not registered, was worked out
+  by hand from the compression order. The equivalence check and the simulations confirm the present RTL, but no test
+  of its own checks the widths again if the order changes.
+- A register access now takes one core cycle and one fabric cycle more. The interface gives no latency, and the
+  ``dropped`` run's sweeps found the meeting of a drop with each clear at offset 3, one later than in release 1.1, for
+  both clears alike.
 
 Analyses not run
 ----------------

@@ -225,6 +225,10 @@ Records
   runs of sign-off.
 - *Baseline at 678.1 ps* (``baseline_1474.rst``): runs t1, p4, c2 and g1, every failing end by class before the RTL
   changes of release 2.0.
+- *RTL changes for 678.1 ps* (``rtl_1474.rst``): runs x1, f1 and a5, each change's classes, flops and utilization
+  before and after.
+- *Layout of release 2.0 at 678.1 ps* (``layout_1474.rst``): runs p5 to p7, the overflow at ``u_basis0``'s pin
+  corner and the rtl check's merged partial sums.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------

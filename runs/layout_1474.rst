@@ -1,0 +1,81 @@
+Layout of release 2.0 at 678.1 ps (runs p5 to p7)
+==================================================
+
+Runs p5 to p7 took the RTL of release 2.0 through the release's layout stages, with the constraints of the
+1474.56 MHz grade. Each run started from synthesis and used 8 threads.
+
+Overflow at the bottom of ``u_basis0``'s pin column (runs p5 and p6)
+-------------------------------------------------------------------
+
+Run p5 (actuator and fabric changes) and run p6 (all three changes) each stopped in the route stage on one
+overflowing gcell edge, the same in both:
+
+.. code-block:: text
+
+    violation type: Vertical congestion
+            comment: capacity:22 usage:23 congestion:1
+            bbox = (84.9300, 29.6400) - (85.5000, 30.2100) on Layer -
+
+The 23 nets were bits of ``u_basis0``'s 256-bit read bus (``rd_out[1]``, ``rd_out[5]`` and on). Their loads, the
+cells of the buffer multiplexer, stood under the macro's body just below its pin corner (x 75.8 to 85.3 um, y 27.5 to
+28.9 um), so every wire left a pin on the east edge and turned down through the one M3 gcell column at the corner.
+This is the place of run r3 of release 1.0, whose fix held the rows within 6 um of the pin edge below the corner to
+half density. At 59.2% utilization, two points above release 1.0, the placer still packed the multiplexer under the
+body.
+
+Run p7 keeps the channel side of the corner at half density and holds the rows under the macro's body below the corner
+(12 um wide, 6 um high) to a tenth of density during global placement. The multiplexer then sits in the channel, and
+the route stage found no overflowing edge before or after its repairs, with no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run p6
+     - Run p7
+   * - overflowing gcell edges
+     - 1
+     - 0
+   * - setup at placement (ideal clocks)
+     - -25.4 ps
+     - +9.1 ps
+   * - setup after the clock tree stage
+     - +0.7 ps
+     - +2.0 ps
+   * - router violations
+     - not routed
+     - 0
+   * - final stage, setup at SS and hold at FF
+     -
+     - +5.6 ps, +6.7 ps (func and shift)
+   * - placed utilization
+     - 59.2%
+     - 59.2%
+
+The ECO stage found nothing to repair in either mode.
+
+Sign-off of run p7 under ``hoylake_dpd_1474``
+--------------------------------------------
+
+The timing group of sign-off then passed every check: setup +6.0 ps at SS and hold +6.3 ps at FF (shift), with the
+fabric-to-core window of one core period. A whole run under the same configuration passed 27 checks and failed two:
+
+.. code-block:: text
+
+    FAIL  rtl          5 of 6 items passed, 1155 s
+            fail registers: 316 of 8982 registers' next states differ from the RTL: u_actuator.carry_im[10], ...
+            note: 32 registers of the final netlist have no partner: u_actuator.partial_1[0][22], ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for hoylake_dpd_1474: run once with --record, and commit it
+
+The record had no row yet. The rtl check's reading of the RTL merges the top bits of the actuator's partial sums
+``partial_1`` to ``partial_3``, which take the same next state, into one register, while synthesis keeps each bit.
+From independent start values the sums that they feed then differ. The bits are not constant: a copy of the RTL that
+left them out of the registers failed every testbench run. The equivalence check proves the netlist equal to the
+RTL at every output, and the testbench passed on both netlists (gatesim). The three registers are listed under
+``[[retimed]]`` in both configurations, and the rtl check then passed, with 495 of 28,723 compare points resting on
+random cycles.
+
+Power at TT with the grade's workload was 116.5 mW, 82.4 mW of it in the memories, and the static drop 1.32%
+(estimates, because the memories have typical views only). Utilization after routing was 60.3%, and SLVT 26.4% of
+57,058 instances.
