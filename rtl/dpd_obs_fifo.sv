@@ -86,34 +86,42 @@ module dpd_obs_fifo (
   end
 
   // crossings
-  dpd_sync #(.WIDTH(3)) u_write_pointer_sync (
-    .clk (rclk),
-    .d   (write_gray),
-    .q   (write_gray_seen)
+  // Each side's synchronizers are cleared by its own reset, so a side that leaves reset sees no request, no
+  // acknowledge and a zero pointer from the other side until they arrive, whatever the stages held at power-up.
+  // Left as they were, a side that leaves reset first can take a stale acknowledge and end its request early.
+  dpd_sync_clear #(.WIDTH(3)) u_write_pointer_sync (
+    .clk   (rclk),
+    .clear (rrst),
+    .d     (write_gray),
+    .q     (write_gray_seen)
   );
 
-  dpd_sync #(.WIDTH(1)) u_write_req_sync (
-    .clk (rclk),
-    .d   (write_req),
-    .q   (read_ack)
+  dpd_sync_clear #(.WIDTH(1)) u_write_req_sync (
+    .clk   (rclk),
+    .clear (rrst),
+    .d     (write_req),
+    .q     (read_ack)
   );
 
-  dpd_sync #(.WIDTH(1)) u_write_ack_sync (
-    .clk (rclk),
-    .d   (write_ack),
-    .q   (write_ack_seen)
+  dpd_sync_clear #(.WIDTH(1)) u_write_ack_sync (
+    .clk   (rclk),
+    .clear (rrst),
+    .d     (write_ack),
+    .q     (write_ack_seen)
   );
 
-  dpd_sync #(.WIDTH(1)) u_read_req_sync (
-    .clk (wclk),
-    .d   (read_req),
-    .q   (write_ack)
+  dpd_sync_clear #(.WIDTH(1)) u_read_req_sync (
+    .clk   (wclk),
+    .clear (wrst),
+    .d     (read_req),
+    .q     (write_ack)
   );
 
-  dpd_sync #(.WIDTH(1)) u_read_ack_sync (
-    .clk (wclk),
-    .d   (read_ack),
-    .q   (read_ack_seen)
+  dpd_sync_clear #(.WIDTH(1)) u_read_ack_sync (
+    .clk   (wclk),
+    .clear (wrst),
+    .d     (read_ack),
+    .q     (read_ack_seen)
   );
 
   // read side handshake
