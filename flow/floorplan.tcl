@@ -97,7 +97,10 @@ set back_gap 1.08
 set basis1_x [snap [expr {$capture_tx_x - $back_gap - $basis_width}] $site_width]
 set basis0_x [snap [expr {$basis1_x - $accumulate_channel - $basis_width}] $site_width]
 set basis_y [snap [expr {0.25 * $core_height}] $macro_row_step]
-set gram0_x [snap [expr {$basis0_x + $basis_width + $pin_channel + $site_width}] $site_width]
+# u_basis0's read bus turns down through the gap between its pin edge and u_gram0's back to the vector feed below
+# and west of the macro, so that gap is 4 um wider than a pin channel.
+set basis0_gap [expr {$pin_channel + 4.0}]
+set gram0_x [snap [expr {$basis0_x + $basis_width + $basis0_gap + $site_width}] $site_width]
 set gram1_x [snap [expr {$basis1_x - $pin_channel - $table_width}] $site_width]
 
 set macro_plan {}

@@ -86,6 +86,25 @@ foreach inst [$block getInsts] {
   lappend pin_blockages [odb::dbObstruction_create $block $via_layer $west $south $east $north]
 }
 
+# margin under the Gram banks
+# The banks stand on the core's south edge, and the lane's nets west of u_gram0 took the 2.16 um die margin under it
+# to reach the bank multiplexer east of it, which overflowed M2 there. No cell has a pin in the margin, so M2 to M4
+# are closed under each bank and the nets cross over it on M6, which has room there. They stop 0.2 um short of the
+# core, so that wires from a bank's lowest pins keep their spacing to them. The obstructions go after routing, with
+# the pin blockages.
+set core [$block getCoreArea]
+set margin_gap [expr {round(0.2 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [[$inst getBBox] yMin] != [$core yMin]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name {M2 M3 M4} {
+    lappend pin_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      [$box xMin] [[$block getDieArea] yMin] [$box xMax] [expr {[$core yMin] - $margin_gap}]]
+  }
+}
+
 # global route
 # The router accepts overflow where the layer adjustment leaves free tracks, so the congestion report is read back:
 # every entry in it is an overflowing gcell edge, and a route without overflow writes none.
