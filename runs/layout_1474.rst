@@ -1,5 +1,5 @@
-Layout of release 2.0 at 678.1 ps (runs p5 to p7)
-==================================================
+Layout of release 2.0 at 678.1 ps (runs p5 to p12)
+===================================================
 
 Runs p5 to p7 took the RTL of release 2.0 through the release's layout stages, with the constraints of the
 1474.56 MHz grade. Each run started from synthesis and used 8 threads.
@@ -79,3 +79,61 @@ random cycles.
 Power at TT with the grade's workload was 116.5 mW, 82.4 mW of it in the memories, and the static drop 1.32%
 (estimates, because the memories have typical views only). Utilization after routing was 60.3%, and SLVT 26.4% of
 57,058 instances.
+
+Four-state simulation and the FIFO's synchronizers (runs p8 to p12)
+-------------------------------------------------------------------
+
+The project's four-state simulation failed on run p7's synthesized netlist, which CI runs:
+
+.. code-block:: text
+
+    irq unknown in 230 cycles, from edge 77 to 332
+    [658] 650 core cycles checked, 230 unknown outputs, 233 errors
+
+It passed on the RTL and on release 1.1's netlist. Traced in the netlist, the core leaves reset at edge 7 while
+the observation FIFO's synchronized acknowledge ``write_ack_seen`` still holds its unknown power-up value, because the
+observation side's acknowledge needs two observation edges and two core edges to arrive. The read side's next
+``read_req`` is then unknown. Release 1.1's gates let the value clear a cycle later, but run p7's netlist computes it
+as ``r & ~r`` for an unknown ``r`` and keeps it unknown, so the FIFO's ``lost`` flag and with it STATUS.OBS_LOST and
+``irq`` stay unknown until a later restart. In silicon the read side would decide on whatever the stage held at
+power-up and could end its request before the observation side had seen it. Each side's synchronizers are now
+cleared by its own reset (``dpd_sync_clear``), so a side that leaves reset waits for a real acknowledge. The
+four-state simulation then passed on the synthesized netlist, as did the testbench under both configurations and the
+probe testbench. This is an RTL change after the freeze, and its reason is this failing check.
+
+The new netlist (46,792 cells) placed differently, and the route stage stopped on 16 overflowing edges (run p8):
+thirteen in the die margin under ``u_gram0`` (x 92.9 to 95.8 um, y 0 to 2.3 um), where the lane's nets passed
+under the bank on M2 to the bank multiplexer east of it, and three again at ``u_basis0``'s pin corner. The vector feed
+that ``u_basis0``'s read bus serves is placed below and west of the macro (x 20 to 80 um), so the 256 wires leave
+the east pin edge and turn down through the 8 um gap between the macro and ``u_gram0``'s back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflowing edges
+     - Result
+   * - p8
+     - the synchronizer change alone
+     - 16 (13 under ``u_gram0``, 3 at the corner)
+     - not routed
+   * - p9
+     - M2 to M4 closed in the die margin under each Gram bank, so the nets cross it on M6
+     - 9, all at the corner (x 84.9 to 91.8 um, y 29.6 to 31.4 um)
+     - not routed
+   * - p10
+     - p9 with routability-driven global placement
+     - 5, at the corner
+     - rejected: -44.2 ps after the tree, against +2.6 ps in p11
+   * - p11
+     - p9 with the gap between ``u_basis0``'s pin edge and ``u_gram0``'s back widened from 8 to 12 um
+     - 0
+     - 2 M4 spacing errors between wires from the banks' lowest pins and the margin obstructions
+   * - p12
+     - p11 with the obstructions ending 0.2 um short of the core
+     - 0
+     - 0 router violations; final stage +18.2 ps setup at SS, +8.9 ps hold at FF
+
+Run s11 rebuilt the same layout from synthesis on, with 8 threads where run p12's synthesis had 4, and came to the
+same figures at every stage. It is the layout that sign-off judged.

@@ -227,8 +227,9 @@ Records
   changes of release 2.0.
 - *RTL changes for 678.1 ps* (``rtl_1474.rst``): runs x1, f1 and a5, each change's classes, flops and utilization
   before and after.
-- *Layout of release 2.0 at 678.1 ps* (``layout_1474.rst``): runs p5 to p7, the overflow at ``u_basis0``'s pin
-  corner and the rtl check's merged partial sums.
+- *Layout of release 2.0 at 678.1 ps* (``layout_1474.rst``): runs p5 to p12, the overflows at ``u_basis0``'s pin
+  corner and under ``u_gram0``, the rtl check's merged partial sums, and the four-state simulation's unknown
+  acknowledge.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -359,3 +360,58 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
      - 55,127 (placement)
      - 7,490 (placement)
      - 59.2% (placement)
+   * - p8
+     - p7 with the observation FIFO's synchronizers cleared by their own side's reset, 46,792 cells
+     - global route: 16 overflowing edges
+     - +2.6 (tree)
+     - 0
+     - +10.0 (FF)
+     - 16 edges
+     -
+     - 54,256
+     - 7,445
+     - 59.1%
+   * - p9
+     - p8 with M2 to M4 closed in the die margin under each Gram bank
+     - global route: 9 overflowing edges at ``u_basis0``'s corner
+     - +2.6 (tree)
+     - 0
+     -
+     - 9 edges
+     -
+     -
+     -
+     -
+   * - p10
+     - p9 with routability-driven global placement (rejected)
+     - global route: 5 overflowing edges
+     - -44.2 (tree)
+     - -379.7 (tree)
+     -
+     - 5 edges
+     -
+     -
+     -
+     -
+   * - p11
+     - p9 with the gap between ``u_basis0`` and ``u_gram0`` widened from 8 to 12 um
+     - GDS: 2 router violations at the margin obstructions
+     - +9.1 (final stage)
+     - 0
+     - +9.2 func, +7.0 shift (FF)
+     - 0
+     - 2
+     - 54,256 (placement)
+     - 7,445 (placement)
+     - 59.1% (placement)
+   * - p12
+     - p11 with the margin obstructions 0.2 um short of the core
+     - GDS
+     - +18.2 (final stage)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 54,256 (placement)
+     - 7,445 (placement)
+     - 59.1% (placement)
