@@ -202,6 +202,11 @@ acknowledge is high, and the requesting side stays cleared until it sees the ack
 phases, so a reset of either domain alone completes, and neither side compares a stale or half-reset pointer. It costs
 a few cycles of each clock.
 
+Every synchronizer of the FIFO is cleared by the reset of the side that reads it, so a side that leaves reset sees no
+request, no acknowledge and a zero write pointer from the other side until they arrive. The core's reset can end
+before the observation side's acknowledge has crossed, and without the clear the read side would decide on whatever
+its synchronizer held at power-up.
+
 Adaptation
 ----------
 
