@@ -13,7 +13,7 @@ SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
 PYTHON_EXE ?= python3
 FLOORPLAN_FILES := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_FILES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_FILES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_leaves.tcl
 
 SYNTH_DIR := build/synth
 PNR_DIR := build/pnr

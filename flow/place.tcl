@@ -11,6 +11,12 @@ source [file dirname [info script]]/scan_stitch.tcl
 write_db $::env(OUT_DIR)/2_1_scan.odb
 
 global_placement -timing_driven -skip_initial_place -density $place_density
+
+# scan enable leaves
+# The chains were stitched after the first placement, and timing-driven placement then moved some flops far from
+# the buffer of their scan enable leaf (one leaf net spanned 176 um and broke the slew limit). The leaves are made
+# anew from the flops' places, up to 24 flops in each 20 um bin, with each buffer at the centre of its flops.
+source [file dirname [info script]]/scan_enable_leaves.tcl
 write_db $::env(OUT_DIR)/2_2_global_place.odb
 
 # the half-density strips at the macro pins served the placer only, and hold buffers take that room later
