@@ -137,3 +137,52 @@ the east pin edge and turn down through the 8 um gap between the macro and ``u_g
 
 Run s11 rebuilt the same layout from synthesis on, with 8 threads where run p12's synthesis had 4, and came to the
 same figures at every stage. It is the layout that sign-off judged.
+
+Scan enable slew (runs s11, p13 and p14)
+----------------------------------------
+
+Run s11 (``make signoff`` on run p12's layout) passed every check under both configurations but one:
+
+.. code-block:: text
+
+    FAIL  electrical   11 of 13 items passed, 429 s
+            fail slew/func/SS: 5 pins over; worst u_actuator.gain_re[2][5]$_DFF_P_/SE 0.3387 ns (at most 0.32), ...
+
+The five SE pins hang on the scan enable leaf net ``scan_en_4_24``, whose 24 flops lay from x 12 to x 188 um, with
+its buffer at x 69.6 um. The chains are stitched after the first placement, with one leaf buffer for every 24 flops
+of a chain in chain order, and the timing-driven placement after it moved the five gain registers 115 um east of their
+leaf. The leaf buffers are held from timing repair, so nothing mended the net. The project's own scripts passed on
+s11: clock report, scan shift simulation of all 16 chains, scan table check, four-state simulation and floorplan
+check.
+
+The place stage now makes the leaves anew after timing-driven placement, from the flops' places: up to 24 flops in
+each 20 um bin of a chain, each leaf buffer at the centre of its flops (``flow/scan_enable_leaves.tcl``). Run p13
+had 485 leaves instead of 382, and the far leaves then took 0.353 ns at their inputs from the chain's BUFx4. Run p14
+makes each chain's buffer a BUFx12 at the centre of its leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run s11
+     - Run p13
+     - Run p14
+   * - worst slew at SS (limit 320 ps)
+     - 338.7 ps, ``gain_re[2][5]/SE``
+     - 353.1 ps, ``scan_en_buffer_4_37/A``
+     - within the limit
+   * - electrical check under ``hoylake_dpd_1474``
+     - fail
+     - fail
+     - pass
+   * - setup at SS, sign-off (final stage)
+     - +16.0 ps (+18.2 ps)
+     - +39.2 ps (+33.4 ps)
+     - +7.4 ps (+9.9 ps)
+   * - hold at FF, sign-off (final stage)
+     - +8.5 ps (+8.9 ps)
+     - +9.7 ps (+9.8 ps)
+     - +9.2 ps (+9.6 ps)
+
+Run s12 then built this layout from a clean clone and was judged by sign-off under both configurations
+(``release_2_0.rst``).

@@ -415,3 +415,37 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
      - 54,256 (placement)
      - 7,445 (placement)
      - 59.1% (placement)
+   * - s11
+     - p12 rebuilt in the main checkout
+     - GDS, views, sign-off under both configurations: failed on slew at five SE pins under both, all else passed;
+       the project's own scripts passed
+     - +16.0 (1474.56 MHz), +90.7 (1228.8 MHz)
+     - 0
+     - +8.5 func, +5.6 shift (FF)
+     - 0
+     - 0
+     - 56,032
+     - 7,549
+     - 59.9%
+   * - p13
+     - p12 with the scan enable leaves made anew by place after timing-driven placement
+     - GDS; electrical and slack checks under ``hoylake_dpd_1474``: slew at the far leaves' inputs
+     - +39.2 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     -
+     -
+     -
+   * - p14
+     - p13 with each chain's scan enable buffer a BUFx12 at the centre of its leaves
+     - GDS; electrical and slack checks under ``hoylake_dpd_1474`` pass
+     - +7.4 (sign-off), +9.9 (final stage)
+     - 0
+     - +9.2 (sign-off), +9.6 (final stage)
+     - 0
+     - 0
+     -
+     -
+     -
