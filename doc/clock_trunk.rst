@@ -41,8 +41,9 @@ the trees are built, the stage compares the mean latency of each region with tha
 (LVT, about 25 ps) after the head of each region that is more than half a buffer early, until none is. The region means
 then differ by at most about one delay buffer.
 
-A gate's enable launches from an always-on leaf at about 285 ps and is captured at the gate's clock pin at about
-122 ps, so the enable path loses about 165 ps of the 813.8 ps period.
+A gate's enable launches from an always-on leaf at about 288 ps and is captured at the gate's clock pin at about
+122 ps, so the enable path loses about 165 ps of the core period, which is 813.8 ps at 1228.8 MHz and 678.1 ps at
+1474.56 MHz.
 
 Fabric and observation clocks
 -----------------------------
@@ -70,6 +71,8 @@ buffers, the heads and the gates are fixed in place.
 Placed cells
 ------------
 
+Positions in the final database of run s11:
+
 .. list-table::
    :header-rows: 1
 
@@ -79,71 +82,73 @@ Placed cells
      - y (um)
    * - ``clock_core_trunk_0``
      - BUFx16f_ASAP7_75t_L
-     - 114.70
-     - 112.45
+     - 114.86
+     - 112.19
    * - ``clock_core_trunk_1``
      - BUFx16f_ASAP7_75t_L
-     - 113.45
-     - 98.95
+     - 113.02
+     - 98.96
    * - ``clock_core_trunk_2``
      - BUFx16f_ASAP7_75t_L
-     - 112.16
-     - 85.45
+     - 112.00
+     - 86.00
    * - ``clock_core_trunk_3``
      - BUFx16f_ASAP7_75t_L
-     - 110.92
+     - 109.73
      - 72.23
    * - ``clock_core_trunk_4`` (root)
      - BUFx16f_ASAP7_75t_L
-     - 109.35
-     - 58.72
+     - 108.65
+     - 58.73
    * - ``u_cg_act.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 109.59
-     - 60.08
+     - 108.73
+     - 60.35
    * - ``u_cg_cap.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 112.67
+     - 111.75
      - 57.11
    * - ``u_cg_acc.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 109.70
-     - 54.41
+     - 108.51
+     - 54.14
    * - ``u_cg_slv.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 106.73
+     - 105.65
      - 57.11
    * - ``clock_core_always_on``
      - BUFx12_ASAP7_75t_L
-     - 112.54
-     - 59.81
+     - 111.46
+     - 60.08
    * - ``clock_fabric_trunk_0`` to ``_4``
      - BUFx16f_ASAP7_75t_L
-     - 112.32 to 107.62
-     - 112.45 to 58.72
+     - 112.43 to 106.49
+     - 112.46 to 58.73
    * - ``clock_fabric_head``
      - BUFx12_ASAP7_75t_L
-     - 106.54
-     - 59.53
+     - 105.35
+     - 60.89
    * - ``clock_obs_trunk_0`` to ``_6``
      - BUFx16f_ASAP7_75t_L
-     - 115.88 to 198.23
-     - 112.45
+     - 116.05 to 198.18
+     - 112.46 to 113.00
    * - ``clock_obs_trunk_7``, ``_8``
      - BUFx16f_ASAP7_75t_L
-     - 198.13, 198.23
-     - 99.23, 86.00
+     - 198.23, 198.23
+     - 99.23, 86.27
 
-The enable flops lie 3 to 7 um west of their gates. The delay buffers that balancing added stand beside the heads:
-one after the capture gate, one after the always-on head and three after the fabric head.
+The enable flops lie 1.6 to 3.9 um west of their gates and at most 1.9 um north of them. The delay buffers that
+balancing added stand beside the heads: one after the capture gate, one after the solve gate, one after the
+always-on head and three after the fabric head.
 
 Measured latencies
 ------------------
 
-Measured in run s8, the signed-off run of the fixed outline, by the clock report (``scripts/clock_report.tcl``) on its
-final database with the extracted parasitics of ``build/pnr/5_final.spef``. The figures are late arrivals at the slow
-corner (0.63 V, 100 C) with the 5% derate. The macros have typical timing only, so the figures at their clock pins are
-estimates.
+Measured in run s11, the sign-off run of release 2.0's layout, by the clock report (``scripts/clock_report.tcl``, run
+by ``make clock-report-final``) on its final database with the extracted parasitics of ``build/pnr/5_final.spef``. The
+figures are late arrivals at the slow corner (0.63 V, 100 C) with the 5% derate. The macros have typical timing only,
+so the figures at their clock pins are estimates. The tree is built once for the one layout and nothing in it depends
+on the speed grade, so the figures hold at 1228.8 MHz and at 1474.56 MHz alike.
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +158,25 @@ estimates.
      - Sinks
      - Leaf latency (ps)
    * - actuator
-     - 121.2
-     - 1,498
-     - 273.3 to 286.3
-   * - capture
-     - 121.8
-     - 341
-     - 271.5 to 278.4
-   * - accumulate
-     - 122.1
-     - 3,167
-     - 266.4 to 281.9
-   * - solve
      - 122.0
-     - 1,479
-     - 268.4 to 290.5
+     - 2,374
+     - 263.7 to 279.3
+   * - capture
+     - 122.5
+     - 341
+     - 263.3 to 270.6
+   * - accumulate
+     - 122.7
+     - 3,457
+     - 269.8 to 284.8
+   * - solve
+     - 122.6
+     - 1,646
+     - 264.5 to 285.0
    * - always-on
      -
-     - 334
-     - 278.9 to 284.6
+     - 382
+     - 284.0 to 288.8
 
 .. list-table::
    :header-rows: 1
@@ -180,26 +185,28 @@ estimates.
      - Measured
      - Limit
    * - ``clk_core`` skew across all regions
-     - 24.2 ps
+     - 25.5 ps
      - 80 ps
    * - ``clk_core`` insertion delay
-     - 290.5 ps
+     - 288.8 ps
      - 350 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
-     - 7.7 ps
+     - 3.0 ps
      - 80 ps
    * - ``clk_fabric`` insertion delay, skew
-     - 287.5 ps, 1.7 ps
+     - 287.3 ps, 1.6 ps
      - 350 ps, 80 ps
    * - ``clk_obs`` insertion delay, skew
-     - 268.0 ps, 3.2 ps
+     - 268.9 ps, 2.4 ps
      - 350 ps, 80 ps
 
-The skew between regions is the spread of their leaf latencies: the earliest leaf is in the accumulate region at
-266.4 ps and the latest in the solve region at 290.5 ps, so 24.2 ps. Run s3, on the outline derived from that netlist,
-gave 121.6 to 122.1 ps at the gates, 33.4 ps of skew and 289.4 ps of insertion.
+The skew across regions is the spread of all leaf latencies. The earliest leaf is in the capture region at 263.3 ps
+and the latest in the always-on region at 288.8 ps, 25.5 ps later. Release 1.0's layout (run s8) gave 121.2 to
+122.1 ps at the gates, 24.2 ps of skew and 290.5 ps of insertion. Release 2.0's layout reaches the gates 0.6 to
+0.8 ps later, with 1.3 ps more skew and 1.7 ps less insertion.
 
-Sign-off's own clock figures in run s8 count registers only. The mean clock arrival at SS is 260.5 ps on
-``clk_core``, 268.6 ps on ``clk_fabric`` and 247.8 ps on ``clk_obs``, the skew is 23.1 ps, the port registers lie
-within 5.8 ps of their clock's mean in func mode and within 13.4 ps of the scan clock's in shift mode, and the worst
-clock-pin slew is 29.3 ps at TT.
+Sign-off's own clock figures count registers only, and run s11 gave the same ones under both grades'
+configurations. The mean clock arrival at SS in func mode is 257.2 ps on ``clk_core``, 268.6 ps on ``clk_fabric``
+and 249.2 ps on ``clk_obs``, and the skew is 22.8 ps. The port registers lie within 12.1 ps of their clock's mean in
+func mode (``u_sequencer.uplink_history[0]`` on ``clk_core``) and within 12.4 ps of the scan clock's in shift mode.
+The worst clock-pin slew is 29.0 ps at TT.

@@ -8,8 +8,8 @@ chains in *hoylake_dpd scan hand-off*.
 
 One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain.
 Release 2.0 is a new layout with the outline, ports and pin order of release 1.0. Figures of the layout come from
-run s8 of the runs table, release 1.0's signed-off run at 1228.8 MHz, unless another run is named, and release 2.0's
-sign-off runs under both grades replace them.
+run s11 of the runs table, which ran sign-off on release 2.0's layout under both grades' configurations, unless
+another run is named.
 
 Speed grades
 ------------
@@ -60,8 +60,9 @@ insertion delay of each clock and the minimum period of its worst register path.
 a grade sets enter no arc. Models written from release 1.1's routed database under each grade's constraints
 differed only in the minimum period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every
 corner. The top's own clock periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the
-model's minimum period of ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gives 800.4 ps, which
-meets 813.8 ps and fails 678.1 ps.
+model's minimum period of ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which
+meets 813.8 ps and fails 678.1 ps. Release 2.0's model at SS, written from the layout of run s11, gives 651.9 ps, and
+meets both.
 
 Outline and pins
 ----------------
@@ -128,21 +129,21 @@ and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
    :header-rows: 1
 
    * - Rail
-     - 1228.8 MHz, release 1.0 (run s8)
+     - 1228.8 MHz
      - 1474.56 MHz
    * - VDD
-     - 1.09%
-     - not measured
+     - 1.04% (7.27 mV)
+     - 1.24% (8.71 mV)
    * - VSS
-     - 1.02%
-     - not measured
+     - 1.01% (7.06 mV)
+     - 1.21% (8.45 mV)
 
-These are estimates, because the macros' power comes from typical-only views. The drop of the top's grid adds to the
-block's drop at the copy's grade, and both must stay within the specification's 3% together. The block's analysis
-starts at its own pins and does not size the top's grid. The block requires horizontal M8 straps of each rail over it,
-at least 1.6 um wide and no more than 21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail
-with vias at every crossing, so that every M7 strap is fed at five points or more along its 114 um. The top's own drop
-analysis must confirm them.
+The figures are run s11's, and the worst point lies at ``u_adapt.u_gram1`` at both grades. They are estimates, because
+the macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the copy's
+grade, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does
+not size the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more
+than 21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that
+every M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
 
 Power
 -----
@@ -159,30 +160,37 @@ tables:
      - 1228.8 MHz, one copy (mW)
      - 1228.8 MHz, eight copies (mW)
      - 1474.56 MHz, one copy (mW)
+     - 1474.56 MHz, eight copies (mW)
    * - memories (estimate)
-     - 68.5
-     - 548.1
-     - not measured
+     - 68.9
+     - 551.0
+     - 82.4
+     - 659.0
    * - clock network
-     - 4.2
-     - 33.6
-     - not measured
+     - 5.0
+     - 40.3
+     - 6.0
+     - 48.3
    * - registers
-     - 10.0
-     - 79.8
-     - not measured
+     - 12.8
+     - 102.4
+     - 15.4
+     - 122.9
    * - combinational cells
-     - 8.9
-     - 71.0
-     - not measured
+     - 10.1
+     - 80.4
+     - 12.1
+     - 96.4
    * - total
-     - 91.6
-     - 732.5
-     - not measured
+     - 96.8
+     - 774.2
+     - 115.8
+     - 926.6
 
-The 1228.8 MHz figures are release 1.0's (run s8), over the run's 110 us. Leakage is 1.5 mW of the total at TT. The
-memories' figures rest on their typical views and are estimates. A chain that adapts only now and then spends less in
-the accumulate lanes and the memories than this run does. Power at SS and FF was not computed.
+The figures are run s11's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
+the total at TT at either grade. The memories' figures rest on their typical views and are estimates. A chain that
+adapts only now and then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF was
+not computed.
 
 Clocks
 ------
@@ -193,7 +201,8 @@ observation FIFO tolerates about two words of accumulated drift between restarts
 realigns, and OBS_DELAY must then be calibrated again.
 
 The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``).
-They do not depend on the grade. The figures are those of release 1.0's layout (run s8):
+They do not depend on the grade. The figures are those of release 2.0's layout (run s11), and sign-off gave the same
+mean arrivals under both grades' configurations:
 
 .. list-table::
    :header-rows: 1
@@ -203,17 +212,17 @@ They do not depend on the grade. The figures are those of release 1.0's layout (
      - Skew used inside (ps)
      - Mean arrival at the registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 290.5
-     - 24.2
-     - 260.5, 198.1, 164.5
+     - 288.8
+     - 25.5
+     - 257.2, 195.9, 162.9
    * - ``clk_fabric``
-     - 287.5
-     - 1.7
-     - 268.6, 202.0, 165.0
+     - 287.3
+     - 1.6
+     - 268.6, 201.6, 164.5
    * - ``clk_obs``
-     - 268.0
-     - 3.2
-     - 247.8, 189.6, 158.2
+     - 268.9
+     - 2.4
+     - 249.2, 191.2, 160.0
 
 Insertion and skew come from the clock report, latest leaf against earliest across all regions and macros. The mean
 arrivals come from sign-off's clock check. The block's setup and hold already include the specification's uncertainty
@@ -260,9 +269,31 @@ rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the
      - the same, at the grade's periods
      - the same, within one scan period
 
-Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. On release 1.0's layout at 1228.8 MHz (run
-s8) the tightest ports kept +176 ps of setup on ``tx_out`` at SS and +6.4 ps of hold on ``obs_in`` at FF
-(runs/timing_paths.rst). ``scan_en`` is held at 0 in func mode and at 1 in shift mode.
+Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at
+1 in shift mode. The tightest ports of release 2.0's layout in run s11 are given below. Hold does not depend on the
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and check
+     - 1228.8 MHz (ps)
+     - 1474.56 MHz (ps)
+   * - ``tx_uplink`` to ``u_actuator.sample_i[1][7]``, setup at SS
+     - +90.7
+     - +16.0
+   * - ``tx_out_i[14]`` from ``u_actuator.out_i[14]``, setup at SS
+     - +170.7
+     - +103.0
+   * - ``s_axi_wdata[21]`` to ``u_axi_regs.w_data[21]``, hold at FF, func mode
+     - +8.5
+     - +8.5
+   * - ``s_axi_wdata[21]`` to ``u_axi_regs.w_data[21]``, hold at FF, shift mode
+     - +5.6
+     - +5.6
+
+``tx_uplink`` holds the worst setup end of the whole block at both grades. Its paths are given in *Worst paths of
+run s11 at 1474.56 MHz*, section Setup at SS, func.
 
 Resets
 ------

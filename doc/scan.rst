@@ -4,7 +4,8 @@ hoylake_dpd scan hand-off
 Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains. The block has no test compression, test
 points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input
 of every flop and opens the four regional clock gates. No chain leaves the clock tree of its clock port, so the chains
-need no lockup latches. The final database of run s8 holds 7,557 scan flops:
+need no lockup latches. The final database of run s11 holds 8,938 scan flops, one for every register of release
+2.0's synthesis:
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +16,8 @@ need no lockup latches. The final database of run s8 holds 7,557 scan flops:
      - Chains that invert
    * - 0 to 13
      - ``clk_core``
-     - 485 or 486
-     - 0, 4 and 9
+     - 584 or 585
+     - 2, 4, 6, 9, 11 and 13
    * - 14
      - ``clk_fabric``
      - 157
@@ -82,7 +83,7 @@ holds every functional input at 0.
 
 That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
 and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
-traced netlist. On the final database of run s8 it measured all 16 chains at their traced lengths with no mismatch.
+traced netlist. On the final database of run s11 it measured all 16 chains at their traced lengths with no mismatch.
 
 ATPG assumptions left to the top
 --------------------------------
@@ -108,8 +109,10 @@ The four gates are integrated clock-gating cells (``ICGx4_ASAP7_75t_SL`` in the 
 while the clock is low. Their test enable pin ``SE`` is driven from ``scan_en`` through one buffer and is not tied, and
 the block has no separate test-mode input. In capture each gate passes the capture edge only if its functional enable is
 set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must
-model the gating cell and load the enable flop, or the reset synchronizer, to capture into a region. The figures are
-from the final database of run s8:
+model the gating cell and load the enable flop, or the reset synchronizer, to capture into a region. The scan flops
+behind each gate were counted in the netlist written from the final database of run s11 (``make scan-netlist``), by
+following the gate's output through the clock buffers to the flops' clock pins. Each count equals the clock report's
+sink count for the region less the macro clock pins listed:
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +123,7 @@ from the final database of run s8:
      - Macro clock pins behind it
    * - ``u_cg_act.u_icg``
      - actuator
-     - 1,493
+     - 2,369
      - read clocks of ``u_gt0`` to ``u_gt4``
    * - ``u_cg_cap.u_icg``
      - capture
@@ -128,15 +131,15 @@ from the final database of run s8:
      - ``u_adapt.u_cap_tx``, ``u_adapt.u_cap_obs``
    * - ``u_cg_acc.u_icg``
      - accumulate
-     - 3,161
+     - 3,451
      - ``u_adapt.u_basis0``, ``u_adapt.u_basis1``, ``u_adapt.u_gram0``, ``u_adapt.u_gram1``
    * - ``u_cg_slv.u_icg``
      - solve
-     - 1,474
+     - 1,641
      - write clocks of ``u_gt0`` to ``u_gt4``
    * - none
      - always-on ``clk_core``
-     - 334
+     - 382
      -
 
 Memories
@@ -171,10 +174,10 @@ asynchronous crossing described under capture mode.
 Inverted chains
 ~~~~~~~~~~~~~~~
 
-Chains 0, 4, 9, 14 and 15 invert from ``scan_in`` to ``scan_out``, because each has an odd number of flops and each flop
-inverts. The table's inversion column gives this for every chain. Successive flops of a chain hold the shifted bit in
-alternating polarity, so the top's patterns must take each flop's polarity from the netlist and each chain's inversion
-from the table.
+Chains 2, 4, 6, 9, 11, 13, 14 and 15 invert from ``scan_in`` to ``scan_out``, because each has an odd number of flops
+and each flop inverts. The table's inversion column gives this for every chain. Successive flops of a chain hold the
+shifted bit in alternating polarity, so the top's patterns must take each flop's polarity from the netlist and each
+chain's inversion from the table.
 
 Scan output gating
 ~~~~~~~~~~~~~~~~~~
