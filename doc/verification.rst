@@ -192,10 +192,10 @@ Known limits of these tests:
 Release 2.0
 -----------
 
-The testbench is release 1.1's, unchanged. In run s11, release 2.0's sign-off of its one layout, it passed all ten
-runs under both configurations, on the RTL, the synthesized netlist and the final netlist, with a transmit latency
-of 11 cycles, one sample per cycle and 106,404 accumulate cycles (``lane_cycles_per_vector`` 104.11). Coverage was
-99.3% of the lines and 98.4% of the branches. The mutant check caught 30 of 30 mutants over all modules and 20 of 20 in
+The testbench is release 1.1's, unchanged. In run s12, release 2.0's sign-off of its one layout from a clean clone,
+it passed all ten runs under both configurations, on the RTL, the synthesized netlist and the final netlist, with a
+transmit latency of 11 cycles, one sample per cycle and 106,404 accumulate cycles (``lane_cycles_per_vector`` 104.11).
+Coverage was 99.3% of the lines and 98.7% of the branches. The mutant check caught 30 of 30 mutants over all modules and 20 of 20 in
 control logic with the probe testbench, and 29 of 30 by the main testbench alone, the survivor being the falling-edge
 capture RAM of the section *Known limits*.
 
@@ -206,8 +206,14 @@ sees the testbench fail through the second assertion.
 
 The sign-off rtl check pairs every register of the final netlist with the RTL's but the actuator's partial sums,
 whose equal top bits the check's reading of the RTL merges. Those and the sums that they feed rest on random cycles,
-with the squares and the wide products of the adaptation, 495 of 28,723 compare points in all (run p7). The
+with the squares and the wide products of the adaptation, 500 of 28,723 compare points in all (run s12). The
 equivalence check proves the netlist equal to the RTL at every output.
+
+The four-state simulation (``tests/xprop``) first failed on release 2.0's synthesized netlist, with ``irq`` unknown for
+230 cycles after the power-on reset: the core left reset while the observation FIFO's synchronized acknowledge still
+held its power-up value. The FIFO's synchronizers are now cleared by their own side's reset
+(``runs/layout_1474.rst``), and the simulation passes on the synthesized and final netlists. The ``resets`` run
+covers a reset of each domain alone with the new clears.
 
 Known limits of release 2.0's tests:
 
