@@ -19,7 +19,7 @@ Core trunk and root
 The root point lies midway between the east edge of ``u_basis0`` and the west edge of ``u_basis1``, at half the core's
 height. The trunk buffers are BUFx16f in LVT, placed on a straight line from just inside the north edge to the root, at
 most 16 um apart. Each stage adds about 23 ps at the slow corner, so five stages and the port reach the gates' clock
-pins at about 122 ps, in the middle of the specification's window of 100 to 150 ps.
+pins at about 121 ps, in the middle of the specification's window of 100 to 150 ps.
 
 The gates are ICGx4 in SLVT, each 3 um off the root towards its region: the actuator gate north, capture east,
 accumulate south and solve west. Each gate's enable flop (``gate_en_*`` of the sequencer) and the inverter behind its
@@ -37,12 +37,23 @@ observation heads, and nothing above them. It uses SLVT buffers (BUFx4 to BUFx16
 each tree. Macro clock pins are sinks of the tree of their region, like the registers.
 
 The trees differ in size. The accumulate tree spans the whole south half, while the capture tree holds 341 sinks. After
-the trees are built, the stage compares the mean latency of each region with that of the latest one and puts one BUFx4
-(LVT, about 25 ps) after the head of each region that is more than half a buffer early, until none is. The region means
-then differ by at most about one delay buffer.
+the trees are built, the stage takes the mean latency of the latest region as its aim and puts one BUFx4 (LVT, reckoned
+at 25 ps) after the head of each region that is more than half a buffer early, until none is. The aim is not raised
+when a buffer overshoots it. In run s12 the stage printed, with wires estimated on M5:
 
-A gate's enable launches from an always-on leaf at about 288 ps and is captured at the gate's clock pin at about
-122 ps, so the enable path loses about 165 ps of the core period, which is 813.8 ps at 1228.8 MHz and 678.1 ps at
+.. code-block:: text
+
+    cts: aim 279.9 ps, act 279.9, cap 264.7, acc 278.5, slv 269.4, always_on 265.1
+    cts: aim 279.9 ps, act 279.9, cap 295.0, acc 278.5, slv 269.4, always_on 303.8
+
+A first buffer after a head drives the root buffer of its tree and added 30.3 ps (capture) and 38.7 ps (always-on)
+rather than 25, so the always-on region ended 23.9 ps after the aim while the solve region stayed 10.5 ps before it. The
+routed means of run s12 (the clock report's method, averaged over each region's sinks) are 262.7 ps for solve, 268.0 for
+accumulate, 272.1 for actuator, 281.9 for capture and 290.8 for always-on, so they span 28.1 ps, a little more than one
+delay buffer.
+
+A gate's enable launches from an always-on leaf at about 291 ps and is captured at the gate's clock pin at about
+121 ps, so the enable path loses about 170 ps of the core period, which is 813.8 ps at 1228.8 MHz and 678.1 ps at
 1474.56 MHz.
 
 Fabric and observation clocks
@@ -51,7 +62,10 @@ Fabric and observation clocks
 The fabric trunk starts at the ``clk_fabric`` pin and runs 2 um west of the core trunk, with the same cells and spacing,
 to a BUFx12 head beside the root. Its leaf tree climbs back to the register interface in the north centre. Delay buffers
 after the head bring the fabric tree's mean latency up to that of the core crossing registers, which are the core
-registers at either end of a path between ``clk_fabric`` and ``clk_core``.
+registers at either end of a path between ``clk_fabric`` and ``clk_core``. These are all registers of ``dpd_core_regs``,
+which sit on always-on leaves, so the fabric tree follows the always-on region's latency. In run s12 the stage aimed at
+303.8 ps and reached 315.0 ps with four buffers, the first of which added 36.8 ps and each of the others 25.5 ps.
+Routed, the 95 fabric crossing registers average 311.3 ps and the 52 core ones 291.4 ps.
 
 The observation trunk runs east from the ``clk_obs`` pin along the north edge to the channel between the capture RAMs,
 and south to a point above them. The last trunk buffer is the head of the leaf tree that reaches the write side of the
@@ -71,7 +85,7 @@ buffers, the heads and the gates are fixed in place.
 Placed cells
 ------------
 
-Positions in the final database of run s11:
+Positions in the final database of run s12:
 
 .. list-table::
    :header-rows: 1
@@ -82,19 +96,19 @@ Positions in the final database of run s11:
      - y (um)
    * - ``clock_core_trunk_0``
      - BUFx16f_ASAP7_75t_L
-     - 114.86
-     - 112.19
+     - 114.59
+     - 112.73
    * - ``clock_core_trunk_1``
      - BUFx16f_ASAP7_75t_L
      - 113.02
      - 98.96
    * - ``clock_core_trunk_2``
      - BUFx16f_ASAP7_75t_L
-     - 112.00
-     - 86.00
+     - 112.21
+     - 85.19
    * - ``clock_core_trunk_3``
      - BUFx16f_ASAP7_75t_L
-     - 109.73
+     - 110.11
      - 72.23
    * - ``clock_core_trunk_4`` (root)
      - BUFx16f_ASAP7_75t_L
@@ -102,11 +116,11 @@ Positions in the final database of run s11:
      - 58.73
    * - ``u_cg_act.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 108.73
-     - 60.35
+     - 108.51
+     - 60.08
    * - ``u_cg_cap.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 111.75
+     - 111.59
      - 57.11
    * - ``u_cg_acc.u_icg``
      - ICGx4_ASAP7_75t_SL
@@ -114,41 +128,42 @@ Positions in the final database of run s11:
      - 54.14
    * - ``u_cg_slv.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 105.65
-     - 57.11
+     - 105.76
+     - 56.84
    * - ``clock_core_always_on``
      - BUFx12_ASAP7_75t_L
      - 111.46
      - 60.08
    * - ``clock_fabric_trunk_0`` to ``_4``
      - BUFx16f_ASAP7_75t_L
-     - 112.43 to 106.49
+     - 112.81 to 106.43
      - 112.46 to 58.73
    * - ``clock_fabric_head``
      - BUFx12_ASAP7_75t_L
-     - 105.35
-     - 60.89
+     - 105.46
+     - 59.81
    * - ``clock_obs_trunk_0`` to ``_6``
      - BUFx16f_ASAP7_75t_L
-     - 116.05 to 198.18
+     - 115.99 to 198.07
      - 112.46 to 113.00
    * - ``clock_obs_trunk_7``, ``_8``
      - BUFx16f_ASAP7_75t_L
-     - 198.23, 198.23
+     - 198.61, 198.23
      - 99.23, 86.27
 
-The enable flops lie 1.6 to 3.9 um west of their gates and at most 1.9 um north of them. The delay buffers that
-balancing added stand beside the heads: one after the capture gate, one after the solve gate, one after the
-always-on head and three after the fabric head.
+The enable flops lie 0.6 to 3.7 um west of their gates and 0.8 to 1.9 um north of them. The delay buffers that
+balancing added stand beside the heads: one after the capture gate, one after the always-on head and four after the
+fabric head.
 
 Measured latencies
 ------------------
 
-Measured in run s11, the sign-off run of release 2.0's layout, by the clock report (``scripts/clock_report.tcl``, run
-by ``make clock-report-final``) on its final database with the extracted parasitics of ``build/pnr/5_final.spef``. The
-figures are late arrivals at the slow corner (0.63 V, 100 C) with the 5% derate. The macros have typical timing only,
-so the figures at their clock pins are estimates. The tree is built once for the one layout and nothing in it depends
-on the speed grade, so the figures hold at 1228.8 MHz and at 1474.56 MHz alike.
+Measured in run s12, the sign-off run of release 2.0's layout, by the clock report (``scripts/clock_report.tcl``, run
+by ``make clock-report-final`` among the project's own scripts at the end of ``make signoff``) on its final database
+with the extracted parasitics of ``build/pnr/5_final.spef``. The figures are late arrivals at the slow corner (0.63 V,
+100 C) with the 5% derate. The macros have typical timing only, so the figures at their clock pins are estimates. The
+tree is built once for the one layout and nothing in it depends on the speed grade, so the figures hold at 1228.8 MHz
+and at 1474.56 MHz alike.
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +173,25 @@ on the speed grade, so the figures hold at 1228.8 MHz and at 1474.56 MHz alike.
      - Sinks
      - Leaf latency (ps)
    * - actuator
-     - 122.0
+     - 120.9
      - 2,374
-     - 263.7 to 279.3
+     - 262.1 to 276.7
    * - capture
-     - 122.5
+     - 120.8
      - 341
-     - 263.3 to 270.6
+     - 268.2 to 283.5
    * - accumulate
-     - 122.7
+     - 121.4
      - 3,457
-     - 269.8 to 284.8
+     - 257.5 to 272.5
    * - solve
-     - 122.6
+     - 121.3
      - 1,646
-     - 264.5 to 285.0
+     - 248.3 to 266.3
    * - always-on
      -
      - 382
-     - 284.0 to 288.8
+     - 285.8 to 293.3
 
 .. list-table::
    :header-rows: 1
@@ -185,28 +200,36 @@ on the speed grade, so the figures hold at 1228.8 MHz and at 1474.56 MHz alike.
      - Measured
      - Limit
    * - ``clk_core`` skew across all regions
-     - 25.5 ps
+     - 45.0 ps
      - 80 ps
    * - ``clk_core`` insertion delay
-     - 288.8 ps
+     - 293.3 ps
      - 350 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
-     - 3.0 ps
+     - 21.8 ps
      - 80 ps
    * - ``clk_fabric`` insertion delay, skew
-     - 287.3 ps, 1.6 ps
+     - 312.5 ps, 1.9 ps
      - 350 ps, 80 ps
    * - ``clk_obs`` insertion delay, skew
-     - 268.9 ps, 2.4 ps
+     - 268.0 ps, 3.0 ps
      - 350 ps, 80 ps
 
-The skew across regions is the spread of all leaf latencies. The earliest leaf is in the capture region at 263.3 ps
-and the latest in the always-on region at 288.8 ps, 25.5 ps later. Release 1.0's layout (run s8) gave 121.2 to
-122.1 ps at the gates, 24.2 ps of skew and 290.5 ps of insertion. Release 2.0's layout reaches the gates 0.6 to
-0.8 ps later, with 1.3 ps more skew and 1.7 ps less insertion.
+The skew across regions is the spread of all leaf latencies. The earliest leaf is in the solve region at 248.3 ps and
+the latest in the always-on region at 293.3 ps, 45.0 ps later. Most of it is the spread of the region means described
+under Leaf trees and balancing, and the rest lies inside the regions (up to 18.0 ps in the solve tree). The fabric
+figure is the larger of the two offsets between the earliest and latest crossing registers of either clock, here the
+latest fabric register at 312.4 ps against the earliest core one at 290.5 ps.
 
-Sign-off's own clock figures count registers only, and run s11 gave the same ones under both grades'
-configurations. The mean clock arrival at SS in func mode is 257.2 ps on ``clk_core``, 268.6 ps on ``clk_fabric``
-and 249.2 ps on ``clk_obs``, and the skew is 22.8 ps. The port registers lie within 12.1 ps of their clock's mean in
-func mode (``u_sequencer.uplink_history[0]`` on ``clk_core``) and within 12.4 ps of the scan clock's in shift mode.
-The worst clock-pin slew is 29.0 ps at TT.
+Release 1.0's layout (run s8) gave 121.2 to 122.1 ps at the gates, 24.2 ps of skew and 290.5 ps of insertion. Release
+2.0's layout reaches the gates 0.4 to 0.7 ps earlier, with 20.8 ps more skew and 2.8 ps more insertion. Run s11, on
+the layout before the scan enable leaves were regrouped, gave 25.5 ps of skew, 288.8 ps of insertion and 3.0 ps
+between the fabric and core crossing registers. Its balancing had put one delay buffer each after the capture gate,
+the solve gate and the always-on head, and three after the fabric head.
+
+Sign-off's own clock figures count registers only, and run s12 gave the same ones under both grades' configurations.
+The mean clock arrival at SS in func mode is 250.9 ps on ``clk_core``, 291.9 ps on ``clk_fabric`` and 248.5 ps on
+``clk_obs``, and the skew is 56.1 ps. The port registers lie within 21.5 ps of their clock's mean in func mode
+(``u_sequencer.evt_drop`` on ``clk_core``) and within 41.3 ps of the scan clock's in shift mode
+(``u_axi_regs.w_data[1]``, a fabric register, against the scan clock's mean over the registers of all three clocks).
+The worst clock-pin slew is 29.3 ps at TT.

@@ -6,10 +6,9 @@ clocks, resets and register slave, and the copies share nothing inside. This doc
 place, clock, power and program them. The ports and registers are specified in *hoylake_dpd interface*, and the scan
 chains in *hoylake_dpd scan hand-off*.
 
-One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain.
-Release 2.0 is a new layout with the outline, ports and pin order of release 1.0. Figures of the layout come from
-run s11 of the runs table, which ran sign-off on release 2.0's layout under both grades' configurations, unless
-another run is named.
+One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain. Release
+2.0 is a new layout with the outline, ports and pin order of release 1.0. Figures of the layout come from run s12, which
+ran sign-off on release 2.0's layout under both grades' configurations, unless another run is named.
 
 Speed grades
 ------------
@@ -54,15 +53,15 @@ Power and static drop grow with the clock, so a copy at 1474.56 MHz is budgeted 
 with the 1228.8 MHz ones. A chip that runs copies at both grades adds up each copy's figures at its own grade.
 
 The timing models carry no grade. The model writer takes from the functional constraints the clocks and their
-propagation, the uncertainty, the derates, the case analysis and the exceptions that name no ``-to`` or
-``-through`` point, and measures every arc from the block's pins: setup and hold at the inputs, clock-to-output, the
-insertion delay of each clock and the minimum period of its worst register path. The periods and port budgets that
-a grade sets enter no arc. Models written from release 1.1's routed database under each grade's constraints
-differed only in the minimum period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every
-corner. The top's own clock periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the
-model's minimum period of ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which
-meets 813.8 ps and fails 678.1 ps. Release 2.0's model at SS, written from the layout of run s11, gives 651.9 ps, and
-meets both.
+propagation, the uncertainty, the derates, the case analysis and the exceptions that name no ``-to`` or ``-through``
+point, and measures every arc from the block's pins: setup and hold at the inputs, clock-to-output, the insertion delay
+of each clock and the minimum period of its worst register path. The periods and port budgets that a grade sets enter no
+arc. Models written from release 1.1's routed database under each grade's constraints differed only in the minimum
+period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every corner. The top's own clock
+periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the model's minimum period of
+``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which meets 813.8 ps and fails 678.1 ps.
+Release 2.0's committed model at SS, which run s12 wrote again identically from its layout, gives 651.9 ps, and meets
+both.
 
 Outline and pins
 ----------------
@@ -132,13 +131,13 @@ and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
      - 1228.8 MHz
      - 1474.56 MHz
    * - VDD
-     - 1.04% (7.27 mV)
+     - 1.04% (7.28 mV)
      - 1.24% (8.71 mV)
    * - VSS
      - 1.01% (7.06 mV)
-     - 1.21% (8.45 mV)
+     - 1.21% (8.46 mV)
 
-The figures are run s11's, and the worst point lies at ``u_adapt.u_gram1`` at both grades. They are estimates, because
+The figures are run s12's, and the worst point lies at ``u_adapt.u_gram1`` at both grades. They are estimates, because
 the macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the copy's
 grade, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does
 not size the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more
@@ -167,27 +166,27 @@ tables:
      - 82.4
      - 659.0
    * - clock network
-     - 5.0
-     - 40.3
-     - 6.0
-     - 48.3
+     - 5.1
+     - 40.6
+     - 6.1
+     - 48.7
    * - registers
-     - 12.8
-     - 102.4
-     - 15.4
-     - 122.9
+     - 13.0
+     - 104.0
+     - 15.6
+     - 124.7
    * - combinational cells
-     - 10.1
-     - 80.4
-     - 12.1
-     - 96.4
+     - 10.2
+     - 81.7
+     - 12.2
+     - 97.9
    * - total
-     - 96.8
-     - 774.2
-     - 115.8
-     - 926.6
+     - 97.2
+     - 777.2
+     - 116.3
+     - 930.3
 
-The figures are run s11's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
+The figures are run s12's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
 the total at TT at either grade. The memories' figures rest on their typical views and are estimates. A chain that
 adapts only now and then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF was
 not computed.
@@ -201,7 +200,7 @@ observation FIFO tolerates about two words of accumulated drift between restarts
 realigns, and OBS_DELAY must then be calibrated again.
 
 The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``).
-They do not depend on the grade. The figures are those of release 2.0's layout (run s11), and sign-off gave the same
+They do not depend on the grade. The figures are those of release 2.0's layout (run s12), and sign-off gave the same
 mean arrivals under both grades' configurations:
 
 .. list-table::
@@ -212,23 +211,26 @@ mean arrivals under both grades' configurations:
      - Skew used inside (ps)
      - Mean arrival at the registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 288.8
-     - 25.5
-     - 257.2, 195.9, 162.9
+     - 293.3
+     - 45.0
+     - 250.9, 191.0, 158.9
    * - ``clk_fabric``
-     - 287.3
-     - 1.6
-     - 268.6, 201.6, 164.5
+     - 312.5
+     - 1.9
+     - 291.9, 218.9, 178.1
    * - ``clk_obs``
-     - 268.9
-     - 2.4
-     - 249.2, 191.2, 160.0
+     - 268.0
+     - 3.0
+     - 248.5, 190.2, 158.7
 
 Insertion and skew come from the clock report, latest leaf against earliest across all regions and macros. The mean
-arrivals come from sign-off's clock check. The block's setup and hold already include the specification's uncertainty
-(25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and ``clk_fabric``, 10 ps of hold), so the top
-must hold the clock edges at the pins within those figures, jitter included. The views were written from the routed
-block, one corner a session, so a top that balances to them sees the latencies that the block's sign-off saw.
+arrivals come from sign-off's clock check. The fabric registers are clocked about 41 ps after the core's on average,
+because the fabric tree is balanced to the core crossing registers, which sit on the latest core leaves, and in run s12
+ended about 20 ps after them (*Clock trunk*, section Fabric and observation clocks). The block's setup and hold already
+include the specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and
+``clk_fabric``, 10 ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included.
+The views were written from the routed block, one corner a session, so a top that balances to them sees the latencies
+that the block's sign-off saw.
 
 Port budgets
 ------------
@@ -269,9 +271,11 @@ rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the
      - the same, at the grade's periods
      - the same, within one scan period
 
-Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at
-1 in shift mode. The tightest ports of release 2.0's layout in run s11 are given below. Hold does not depend on the
-grade.
+Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at 1 in
+shift mode. The tightest ports of release 2.0's layout in run s12 are given below. Setup at both ends and hold at the
+outputs are sign-off's. Sign-off's worst hold ends lie inside the block, so hold at the inputs was read from a timing
+session on the final database with sign-off's FF parasitics, as given in *Worst paths of run s12 at 1474.56 MHz*. Hold
+does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -279,21 +283,24 @@ grade.
    * - Port and check
      - 1228.8 MHz (ps)
      - 1474.56 MHz (ps)
-   * - ``tx_uplink`` to ``u_actuator.sample_i[1][7]``, setup at SS
-     - +90.7
-     - +16.0
-   * - ``tx_out_i[14]`` from ``u_actuator.out_i[14]``, setup at SS
-     - +170.7
-     - +103.0
-   * - ``s_axi_wdata[21]`` to ``u_axi_regs.w_data[21]``, hold at FF, func mode
-     - +8.5
-     - +8.5
-   * - ``s_axi_wdata[21]`` to ``u_axi_regs.w_data[21]``, hold at FF, shift mode
-     - +5.6
-     - +5.6
+   * - ``tx_uplink`` to ``u_actuator.sample_q[1][13]``, setup at SS
+     - +82.1
+     - +7.4
+   * - ``tx_out_i[13]`` from ``u_actuator.out_i[13]``, setup at SS
+     - +166.3
+     - +98.6
+   * - ``scan_in[0]`` to ``u_actuator.sample_i[1][15]`` (SI), hold at FF, func mode
+     - +21.0
+     - +21.0
+   * - ``scan_in[0]`` to ``u_actuator.sample_i[1][15]`` (SI), hold at FF, shift mode
+     - +20.9
+     - +20.9
+   * - ``s_axi_rdata[4]`` from ``u_axi_regs.s_axi_rdata[4]``, hold at FF, func mode
+     - +46.5
+     - +46.5
 
 ``tx_uplink`` holds the worst setup end of the whole block at both grades. Its paths are given in *Worst paths of
-run s11 at 1474.56 MHz*, section Setup at SS, func.
+run s12 at 1474.56 MHz*, section Setup at SS, func.
 
 Resets
 ------

@@ -4,7 +4,7 @@ hoylake_dpd scan hand-off
 Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains. The block has no test compression, test
 points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input
 of every flop and opens the four regional clock gates. No chain leaves the clock tree of its clock port, so the chains
-need no lockup latches. The final database of run s11 holds 8,938 scan flops, one for every register of release
+need no lockup latches. The final database of run s12 holds 8,938 scan flops, one for every register of release
 2.0's synthesis:
 
 .. list-table::
@@ -51,9 +51,20 @@ that both ends lie near the scan ports on the north edge. A synchronizer flop ne
 synchronizer stage drives a scan output. The ``clk_core`` chains cross the regional gates freely, since all of them are
 open in shift.
 
-``scan_en`` reaches each chain through one buffer, and under it one buffer for every 24 flops. Each ``scan_out[k]`` is
-driven by an AND of the chain's last ``QN`` with the chain's ``scan_en`` buffer, followed by an output buffer. The
-stitch adds no inverter, so a chain inverts end to end exactly when its length is odd.
+``scan_en`` reaches each chain through a buffer of its own, and that buffer drives the chain's leaf buffers, which drive
+the flops' ``SE`` pins. Timing-driven placement moves flops after the stitch, so the place stage then makes the leaves
+anew from the flops' places (``flow/scan_enable_leaves.tcl``). It sorts the flops of each chain into bins of 20 by
+20 um, splits the flops of a bin, taken from south to north, into equal leaves of at most 24, and places each leaf
+buffer (BUFx4) at the centre of its flops. The chain's buffer becomes a BUFx12 at the centre of its leaves. Both kinds
+are kept from timing repair. The final netlist of run s12 holds 16 chain buffers (``BUFx12_ASAP7_75t_R``) and 485 leaf
+buffers (``BUFx4_ASAP7_75t_R``), whose leaves take 1 to 24 flops, 18.4 on average.
+
+Timing repair may still buffer the nets around them. In run s12, 14 of the chain buffers take ``scan_en`` through one
+of two repair buffers and the other two straight from the port. On chains 0, 4 and 5, 49 leaves hang behind one or
+two repair buffers on the chain's net.
+
+Each ``scan_out[k]`` is driven by an AND of the chain's last ``QN`` with the chain's scan-enable net, followed by an
+output buffer. The stitch adds no inverter, so a chain inverts end to end exactly when its length is odd.
 
 Shift mode
 ----------
@@ -77,13 +88,14 @@ The shift constraints (``constraints/hoylake_dpd.shift.sdc``) define the mode th
      - asynchronous, timed only to their synchronizers' first stages within one scan period, hold not checked
 
 Clock uncertainty in shift is 50 ps for setup and 10 ps for hold. The level of the reset ports does not affect shifting,
-because no flop has an asynchronous reset and ``scan_en`` overrides every data input. The top should still hold them inactive
-(high) through a pattern, because in a capture cycle the synchronizers' first stages load the reset level. The project's shift simulation holds them asserted (low), to show that shifting does not depend on them, and
-holds every functional input at 0.
+because no flop has an asynchronous reset and ``scan_en`` overrides every data input. The top should still hold them
+inactive (high) through a pattern, because in a capture cycle the synchronizers' first stages load the reset level. The
+project's shift simulation holds them asserted (low), to show that shifting does not depend on them, and holds every
+functional input at 0.
 
 That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
 and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
-traced netlist. On the final database of run s11 it measured all 16 chains at their traced lengths with no mismatch.
+traced netlist. On the final database of run s12 it measured all 16 chains at their traced lengths with no mismatch.
 
 ATPG assumptions left to the top
 --------------------------------
@@ -106,13 +118,14 @@ Regional clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 The four gates are integrated clock-gating cells (``ICGx4_ASAP7_75t_SL`` in the final netlist), whose enable is latched
-while the clock is low. Their test enable pin ``SE`` is driven from ``scan_en`` through one buffer and is not tied, and
-the block has no separate test-mode input. In capture each gate passes the capture edge only if its functional enable is
-set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must
-model the gating cell and load the enable flop, or the reset synchronizer, to capture into a region. The scan flops
-behind each gate were counted in the netlist written from the final database of run s11 (``make scan-netlist``), by
-following the gate's output through the clock buffers to the flops' clock pins. Each count equals the clock report's
-sink count for the region less the macro clock pins listed:
+while the clock is low. Their test enable pin ``SE`` is not tied. In run s12 it hangs on the ``scan_en`` port net at the
+actuator and capture gates and behind one repair buffer at the accumulate and solve gates. The block has no separate
+test-mode input. In capture each gate passes the capture edge only if its functional enable is set. That enable is a
+flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must model the gating cell
+and load the enable flop, or the reset synchronizer, to capture into a region. The scan flops behind each gate were
+counted in the netlist written from the final database of run s12 (``make scan-netlist``, which the scan table check
+runs at the end of ``make signoff``), by following the gate's output through the clock buffers to the flops' clock pins.
+Each count equals the clock report's sink count for the region less the macro clock pins listed:
 
 .. list-table::
    :header-rows: 1
