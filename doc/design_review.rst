@@ -235,8 +235,8 @@ this section are numbered apart from the cases of the first review. The plan and
        fabric-to-core path a 0.1 ps window.
      - Periods cut to 0.1 ps with the fabric exactly twice the core (678.1 and 1356.2 ps), in the limits too. The
        constraints derive the half-rate periods from the core's.
-     - sign-off's slack check under ``hoylake_dpd_1474``; the window read from path reports in run t1
-       (``runs/baseline_1474.rst``) and in the worst paths of the release run (``runs/timing_paths_1474.rst``)
+     - sign-off's slack check under ``hoylake_dpd_1474``; the window read from path reports in the run records
+       *Baseline at 678.1 ps* (run t1) and *Worst paths of run s12 at 1474.56 MHz*
    * - S2
      - serious
      - Fabric-to-core paths lose the whole 135.7 ps. Release 1.1's DROPPED logic goes to -5.4 and -3.0 ps by
@@ -275,4 +275,5 @@ this section are numbered apart from the cases of the first review. The plan and
      - minor
      - The squares of stage 2 had no stage left to take if they surfaced.
      - The squares take SLVT first, and saturation merges into the output register only if that is not enough.
-     - runs x1 and p7: the squares stayed above the other actuator classes, so saturation was not merged
+     - runs x1 and s12: after routing the squares keep +53.0 ps at SS at 1474.56 MHz (*Worst paths of run s12 at
+       1474.56 MHz*), so saturation was not merged

@@ -212,7 +212,7 @@ equivalence check proves the netlist equal to the RTL at every output.
 The four-state simulation (``tests/xprop``) first failed on release 2.0's synthesized netlist, with ``irq`` unknown for
 230 cycles after the power-on reset: the core left reset while the observation FIFO's synchronized acknowledge still
 held its power-up value. The FIFO's synchronizers are now cleared by their own side's reset
-(``runs/layout_1474.rst``), and the simulation passes on the synthesized and final netlists. The ``resets`` run
+(run record *Layout of release 2.0 at 678.1 ps*), and the simulation passes on the synthesized and final netlists. The ``resets`` run
 covers a reset of each domain alone with the new clears.
 
 Known limits of release 2.0's tests:

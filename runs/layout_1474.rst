@@ -185,4 +185,4 @@ makes each chain's buffer a BUFx12 at the centre of its leaves.
      - +9.2 ps (+9.6 ps)
 
 Run s12 then built this layout from a clean clone and was judged by sign-off under both configurations
-(``release_2_0.rst``).
+(run record *Release 2.0 (runs s12 and r2)*).

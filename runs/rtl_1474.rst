@@ -1,7 +1,7 @@
 RTL changes for 678.1 ps (runs x1, f1 and a5)
 =============================================
 
-Each change was reasoned from the baseline (``baseline_1474.rst``), costed in the plan section *Speed grade 1474.56
+Each change was reasoned from the baseline (run record *Baseline at 678.1 ps*), costed in the plan section *Speed grade 1474.56
 MHz* before it was written, and then synthesized and placed alone at 678.1 ps from the baseline's RTL. Slack is the
 class's worst end at placement, at SS with ideal clocks, from ``scripts/failing_ends.tcl`` and
 ``scripts/end_classes.py``. Each change passed the testbench's ten runs under both configurations, the model self-test,
@@ -126,4 +126,4 @@ Together (run p6)
 
 The three changes together gave 47,613 cells with 8,938 registers (8,014 + 876 + 48), 59.2% placed utilization and
 -25.4 ps at placement, in the actuator's stage after the products, which the clock tree stage's repair took to
-+0.7 ps. The layout runs that followed are in ``layout_1474.rst``.
++0.7 ps. The layout runs that followed are in the run record *Layout of release 2.0 at 678.1 ps*.

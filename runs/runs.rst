@@ -227,9 +227,13 @@ Records
   changes of release 2.0.
 - *RTL changes for 678.1 ps* (``rtl_1474.rst``): runs x1, f1 and a5, each change's classes, flops and utilization
   before and after.
-- *Layout of release 2.0 at 678.1 ps* (``layout_1474.rst``): runs p5 to p12, the overflows at ``u_basis0``'s pin
-  corner and under ``u_gram0``, the rtl check's merged partial sums, and the four-state simulation's unknown
-  acknowledge.
+- *Layout of release 2.0 at 678.1 ps* (``layout_1474.rst``): runs p5 to p14 and s11, the overflows at ``u_basis0``'s
+  pin corner and under ``u_gram0``, the rtl check's merged partial sums, the four-state simulation's unknown
+  acknowledge, and the scan enable slew.
+- *Worst paths of run s12 at 1474.56 MHz* (``timing_paths_1474.rst``): setup, hold, gate enables and crossings of the
+  release layout.
+- *Release 2.0* (``release_2_0.rst``): runs s12 and r2, from a clean clone to the release runs of sign-off under both
+  configurations.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -449,3 +453,14 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
      -
      -
      -
+   * - s12
+     - release 2.0: a fresh clone of commit e044ee6 with an empty build
+     - synthesis to GDS, views, sign-off under both configurations (SIGNOFF PASS) and the project's own scripts
+     - +7.4 (1474.56 MHz), +82.1 (1228.8 MHz)
+     - 0
+     - +9.2 func and shift (FF)
+     - 0
+     - 0
+     - 56,425
+     - 7,590
+     - 60.1%
