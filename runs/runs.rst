@@ -464,3 +464,14 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
      - 56,425
      - 7,590
      - 60.1%
+   * - r2
+     - s12's build at commit dd5687f (the renewed ``runs/signoff.csv``)
+     - ``signoff run --release`` under both configurations, one after the other: SIGNOFF PASS, nothing open
+     - +7.4 (1474.56 MHz), +82.1 (1228.8 MHz)
+     - 0
+     - +9.2 func and shift (FF)
+     - 0
+     - 0
+     - 56,425
+     - 7,590
+     - 60.1%
