@@ -1057,3 +1057,41 @@ The core is fixed at 25,965 um2, and the floorplan check allows at most 62% plac
 above was costed in flops and placed utilization before it was written. Together they add 1,381 flops (8,938
 registers after synthesis against 7,557 in run p4) and remove 3,024 cells (47,613 against 50,637), because shorter
 stages need fewer upsized cells. The whole RTL placed at 59.2% (run p7).
+
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1 lowers the workload power of the one layout at both grades. The function, the register map, the
+transmit latency of 11 cycles, the ports, the outline, the macros and their places, the four regions and every limit
+of both grades stay as they are. Power is read at TT on the workload run, and the memories' part of it rests on their
+typical views, which charge every edge of a clock pin whether or not the port is enabled and nothing for an access.
+In that estimate only the clock-pin part of the memories' power can be moved, by stopping the clock at the pin. A
+memory that gates its own clock on its enable would save less in silicon than the estimate shows.
+
+The targets are at most 80.0 mW at 1228.8 MHz and at most 96.0 mW at 1474.56 MHz, given as goals on ``power_mw`` in
+both sign-off configurations.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each of the 18 memory clock pins has its own clock gate inside the memory's wrapper, under the regional clock that fed
+the pin before, enabled by the enable that the port samples at the same edge (``ren`` or ``wen`` of a register file,
+``ce`` of a RAM) and forced on by ``scan_en``. A port whose enable is low does nothing at that edge, and the read data
+of every macro holds while its port is idle, so the function is unchanged. The gate's enable is the port's own enable
+signal, so the gate and the port never disagree.
+
+The gates cost 18 cells and no flops. Sized in the clock-tree stage to ``ICGx8DC_ASAP7_75t_SL`` (0.70 um2) they take
+12.6 um2, 0.05% of the 25,965 um2 core, and add 18 SLVT instances. The RVT ``ICGx1`` of the wrapper would drive a
+25 fF macro pin in about 170 to 190 ps at SS with about 360 ps of slew, over the 320 ps slew limit, so the clock-tree
+stage sizes each leaf gate by query, places it beside its pin and balances the tree through it: the gate's clock pin
+is reached earlier by the gate's own delay, so that the macro pin keeps the latency of its region's registers.
+
+Actuator partial sums
+~~~~~~~~~~~~~~~~~~~~~
+
+The partial sums ``partial_1`` to ``partial_3`` were declared from bits 1, 2 and 5 up. No two of their top bits take
+the same next state: with the product registers free, a bit-level model of the compression found no equal pair, and
+in the workload every adjacent pair differs. The rtl check's reading maps each unpacked array as a memory and numbers
+its words from bit 0, while synthesis names the flops by the declared index, so each flop was paired with its
+neighbour. The registers are now declared from bit 0 and hold the same bits, which costs no cell, flop or area and
+lets the rtl check compare them without an exception.
