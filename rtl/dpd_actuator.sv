@@ -175,10 +175,13 @@ module dpd_actuator (
     dpd_act_compress #(.ROWS(5), .WIDTH(25)) u_level_5 (.rows(level_4), .vectors(compressed[h]));
   end
 
+  // The vectors are held from bit 0, without their low bits that are always zero. A reading of the RTL that maps
+  // unpacked arrays as memories numbers each word from 0, while synthesis names the flops by the declared index,
+  // so a vector declared from bit 1 or above pairs every flop with its neighbour's RTL register.
   logic [21:0] partial_0 [HALVES];
-  logic [22:1] partial_1 [HALVES];
-  logic [22:2] partial_2 [HALVES];
-  logic [19:5] partial_3 [HALVES];
+  logic [21:0] partial_1 [HALVES];
+  logic [20:0] partial_2 [HALVES];
+  logic [14:0] partial_3 [HALVES];
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < HALVES; h++) begin

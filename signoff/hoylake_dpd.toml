@@ -63,16 +63,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after the floorplan"
 
-# actuator partial sums
-# The top bits of the partial-sum vectors of the actuator's carry-save stage take the same next state, so the rtl
-# check's reading of the RTL merges them into one register, while synthesis keeps each bit. Compared from
-# independent start values, the sums that they feed then differ, although the copies are equal from the first clock
-# edge on. The equivalence check proves the netlist equal to the RTL at every output, and the testbench passes on
-# both netlists.
-[[retimed]]
-registers = ["u_actuator.partial_1", "u_actuator.partial_2", "u_actuator.partial_3"]
-reason = "synthesis keeps as separate registers the equal top bits of the partial sums, which the check's reading of the RTL merges"
-
 # unread inputs
 [[allow]]
 what = "unread_input"
