@@ -63,6 +63,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after the floorplan"
 
+# workload power at TT, release 2.1's target at 1228.8 MHz (the memories' part is an estimate on typical views)
+[[goal]]
+figure = "power_mw"
+max = 80.0
+
 # unread inputs
 [[allow]]
 what = "unread_input"
