@@ -4,6 +4,7 @@ module dpd_adapt #(
   input  logic             clk_cap,
   input  logic             clk_acc,
   input  logic             rst,
+  input  logic             test_en,
   input  logic [15:0]      tx_i,
   input  logic [15:0]      tx_q,
   input  logic             tx_valid,
@@ -71,7 +72,8 @@ module dpd_adapt #(
     .we    (cap_we[0]),
     .addr  (cap_addr[0]),
     .wdata (cap_wdata[0]),
-    .rdata (cap_rdata[0])
+    .rdata (cap_rdata[0]),
+    .test_en (test_en)
   );
 
   dpd_ram_256x128 u_cap_obs (
@@ -80,7 +82,8 @@ module dpd_adapt #(
     .we    (cap_we[1]),
     .addr  (cap_addr[1]),
     .wdata (cap_wdata[1]),
-    .rdata (cap_rdata[1])
+    .rdata (cap_rdata[1]),
+    .test_en (test_en)
   );
 
   // basis generator and its double buffer
@@ -123,7 +126,8 @@ module dpd_adapt #(
     .we    (buffer_we[0]),
     .addr  (buffer_addr[0]),
     .wdata (buffer_wdata[0]),
-    .rdata (buffer_rdata[0])
+    .rdata (buffer_rdata[0]),
+    .test_en (test_en)
   );
 
   dpd_ram_64x256 u_basis1 (
@@ -132,7 +136,8 @@ module dpd_adapt #(
     .we    (buffer_we[1]),
     .addr  (buffer_addr[1]),
     .wdata (buffer_wdata[1]),
-    .rdata (buffer_rdata[1])
+    .rdata (buffer_rdata[1]),
+    .test_en (test_en)
   );
 
   // vector pairs for the lanes
@@ -257,7 +262,8 @@ module dpd_adapt #(
     .wclk  (clk_acc),
     .wen   (bank_wen[0]),
     .waddr (bank_waddr[0]),
-    .wdata (bank_wdata[0])
+    .wdata (bank_wdata[0]),
+    .test_en (test_en)
   );
 
   dpd_rf_128x64 u_gram1 (
@@ -268,7 +274,8 @@ module dpd_adapt #(
     .wclk  (clk_acc),
     .wen   (bank_wen[1]),
     .waddr (bank_waddr[1]),
-    .wdata (bank_wdata[1])
+    .wdata (bank_wdata[1]),
+    .test_en (test_en)
   );
 
   // pass completion

@@ -342,27 +342,32 @@ module hoylake_dpd #(
 
   dpd_rf_128x64 u_gt0 (
     .rclk (clk_act), .ren (gt_ren[0]), .raddr (gt_raddr[0]), .rdata (gt_rdata[0]),
-    .wclk (clk_slv), .wen (gt_wen[0]), .waddr (gt_waddr[0]), .wdata ({40'd0, gt_wdata[0]})
+    .wclk (clk_slv), .wen (gt_wen[0]), .waddr (gt_waddr[0]), .wdata ({40'd0, gt_wdata[0]}),
+    .test_en (scan_en)
   );
 
   dpd_rf_128x64 u_gt1 (
     .rclk (clk_act), .ren (gt_ren[1]), .raddr (gt_raddr[1]), .rdata (gt_rdata[1]),
-    .wclk (clk_slv), .wen (gt_wen[1]), .waddr (gt_waddr[1]), .wdata ({40'd0, gt_wdata[1]})
+    .wclk (clk_slv), .wen (gt_wen[1]), .waddr (gt_waddr[1]), .wdata ({40'd0, gt_wdata[1]}),
+    .test_en (scan_en)
   );
 
   dpd_rf_128x64 u_gt2 (
     .rclk (clk_act), .ren (gt_ren[2]), .raddr (gt_raddr[2]), .rdata (gt_rdata[2]),
-    .wclk (clk_slv), .wen (gt_wen[2]), .waddr (gt_waddr[2]), .wdata ({40'd0, gt_wdata[2]})
+    .wclk (clk_slv), .wen (gt_wen[2]), .waddr (gt_waddr[2]), .wdata ({40'd0, gt_wdata[2]}),
+    .test_en (scan_en)
   );
 
   dpd_rf_128x64 u_gt3 (
     .rclk (clk_act), .ren (gt_ren[3]), .raddr (gt_raddr[3]), .rdata (gt_rdata[3]),
-    .wclk (clk_slv), .wen (gt_wen[3]), .waddr (gt_waddr[3]), .wdata ({40'd0, gt_wdata[3]})
+    .wclk (clk_slv), .wen (gt_wen[3]), .waddr (gt_waddr[3]), .wdata ({40'd0, gt_wdata[3]}),
+    .test_en (scan_en)
   );
 
   dpd_rf_128x64 u_gt4 (
     .rclk (clk_act), .ren (gt_ren[4]), .raddr (gt_raddr[4]), .rdata (gt_rdata[4]),
-    .wclk (clk_slv), .wen (gt_wen[4]), .waddr (gt_waddr[4]), .wdata ({40'd0, gt_wdata[4]})
+    .wclk (clk_slv), .wen (gt_wen[4]), .waddr (gt_waddr[4]), .wdata ({40'd0, gt_wdata[4]}),
+    .test_en (scan_en)
   );
 
   // actuator
@@ -395,6 +400,7 @@ module hoylake_dpd #(
     .clk_cap          (clk_cap),
     .clk_acc          (clk_acc),
     .rst              (rst_core),
+    .test_en          (scan_en),
     .tx_i             (tx_out_i),
     .tx_q             (tx_out_q),
     .tx_valid         (tx_out_valid),
