@@ -19,6 +19,9 @@ XPROP_SIM_RUN = tools/xprop_sim.sh
 # probe testbench on the RTL: work folder, then the runs
 PROBE_SIM_RUN = tools/probe_sim.sh
 
+# main testbench on the RTL: work folder, the run, then more sources such as bind files
+BENCH_SIM_RUN = tools/bench_sim.sh
+
 # equivalence of a placed database with the RTL: work folder, database, sources
 EQUIV_RUN = tools/eqcheck/run.sh
 
