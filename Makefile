@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -255,6 +255,12 @@ PROBE_DIR ?= build/probe
 PROBE_TESTS := macro_clocks fill_after_swap uplink_later_pass
 probe:
 	$(PROBE_SIM_RUN) $(PROBE_DIR) $(PROBE_TESTS)
+
+# load-enable duty of the register banks on the workload run, from counters bound into the design
+DUTY_DIR ?= build/enable-duty
+enable-duty:
+	$(BENCH_SIM_RUN) $(DUTY_DIR) workload tests/power/enable_duty.sv
+	python3 tests/power/enable_duty.py $(DUTY_DIR)/workload.log
 
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
