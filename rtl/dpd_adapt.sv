@@ -45,6 +45,7 @@ module dpd_adapt #(
   dpd_capture u_capture (
     .clk           (clk_cap),
     .rst           (rst),
+    .test_en       (test_en),
     .tx_i          (tx_i),
     .tx_q          (tx_q),
     .obs_i         (obs_i),
@@ -101,6 +102,7 @@ module dpd_adapt #(
   dpd_basis u_basis (
     .clk             (clk_acc),
     .rst             (rst),
+    .test_en         (test_en),
     .acc_start       (acc_start),
     .cfg_obs_gain    (cfg_obs_gain),
     .cfg_shift3      (cfg_shift3),
@@ -162,6 +164,7 @@ module dpd_adapt #(
   ) u_feed (
     .clk             (clk_acc),
     .rst             (rst),
+    .test_en         (test_en),
     .acc_start       (acc_start),
     .acc_first       (acc_first),
     .vectors_written (vectors_written),

@@ -5,6 +5,7 @@ module dpd_adapt_feed #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
   input  logic              acc_start,
   input  logic              acc_first,
   input  logic [9:0]        vectors_written,
@@ -86,20 +87,54 @@ module dpd_adapt_feed #(
   // staging and working registers, one vector is 14 values of 32 bits
   logic [1:0][447:0] staging;
   logic [1:0][447:0] working;
+  logic              working_clk;
 
   always_ff @(posedge clk) begin
     land_word   <= read_word;
     land_buffer <= pairs_read[4];
-    if (land_valid) begin
-      if (land_word[0]) begin
-        staging[land_word[1]][447:256] <= buffer_rdata[land_buffer][191:0];
-      end else begin
-        staging[land_word[1]][255:0] <= buffer_rdata[land_buffer];
-      end
+  end
+
+  // staging words, 256 and 192 bits of each vector
+  for (genvar vector = 0; vector < 2; vector++) begin : g_staging
+    logic         low_clk;
+    logic         high_clk;
+    logic [255:0] low;
+    logic [191:0] high;
+
+    dpd_clock_gate u_low_gate (
+      .clk     (clk),
+      .en      (land_valid && land_word == 2'(2 * vector)),
+      .test_en (test_en),
+      .gclk    (low_clk)
+    );
+
+    dpd_clock_gate u_high_gate (
+      .clk     (clk),
+      .en      (land_valid && land_word == 2'(2 * vector + 1)),
+      .test_en (test_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low <= buffer_rdata[land_buffer];
     end
-    if (take) begin
-      working <= staging;
+
+    always_ff @(posedge high_clk) begin
+      high <= buffer_rdata[land_buffer][191:0];
     end
+
+    assign staging[vector] = {high, low};
+  end
+
+  dpd_clock_gate u_working_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_en),
+    .gclk    (working_clk)
+  );
+
+  always_ff @(posedge working_clk) begin
+    working <= staging;
   end
 
   // pair timing, the next pair is taken in the last cycle of the current one

@@ -1,6 +1,7 @@
 module dpd_basis (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
   input  logic              acc_start,
   input  logic [31:0]       cfg_obs_gain,
   input  logic [2:0]        cfg_shift3,
@@ -81,14 +82,20 @@ module dpd_basis (
   logic [15:0] gain_im;
   logic [2:0]  shift3;
   logic [2:0]  shift5;
+  logic        config_clk;
 
-  always_ff @(posedge clk) begin
-    if (acc_start) begin
-      gain_re <= cfg_obs_gain[15:0];
-      gain_im <= cfg_obs_gain[31:16];
-      shift3  <= cfg_shift3;
-      shift5  <= cfg_shift5;
-    end
+  dpd_clock_gate u_config_gate (
+    .clk     (clk),
+    .en      (acc_start),
+    .test_en (test_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    gain_re <= cfg_obs_gain[15:0];
+    gain_im <= cfg_obs_gain[31:16];
+    shift3  <= cfg_shift3;
+    shift5  <= cfg_shift5;
   end
 
   // sample sequence
@@ -147,11 +154,18 @@ module dpd_basis (
   assign cap_ren   = running && step == STEP_READ;
   assign cap_raddr = sample_index[9:2];
 
-  always_ff @(posedge clk) begin
-    if (running && step == STEP_LATCH) begin
-      obs_sample <= cap_obs_rdata[32*sample_index[1:0] +: 32];
-      target     <= cap_tx_rdata[32*sample_index[1:0] +: 32];
-    end
+  logic        samples_clk;
+
+  dpd_clock_gate u_samples_gate (
+    .clk     (clk),
+    .en      (running && step == STEP_LATCH),
+    .test_en (test_en),
+    .gclk    (samples_clk)
+  );
+
+  always_ff @(posedge samples_clk) begin
+    obs_sample <= cap_obs_rdata[32*sample_index[1:0] +: 32];
+    target     <= cap_tx_rdata[32*sample_index[1:0] +: 32];
   end
 
   // results of the sample and its history, complex values are {im, re}
@@ -336,27 +350,102 @@ module dpd_basis (
       OP_U_IM: u_value[31:16] <= u_part;
       OP_E2:   e2             <= e2_next;
       OP_E4:   e4             <= e4_next;
-      OP_T1:   term1          <= term_next;
-      OP_T2:   term2          <= term_next;
-      OP_T9:   term9          <= term_next;
-      OP_T10:  term10         <= term_next;
-      OP_T11:  term11         <= term_next;
-      OP_T12:  term12         <= term_next;
       default: begin
       end
     endcase
   end
 
+  // term registers, each on its own gate
+  logic term1_clk;
+  logic term2_clk;
+  logic term9_clk;
+  logic term10_clk;
+  logic term11_clk;
+  logic term12_clk;
+
+  dpd_clock_gate u_term1_gate (
+    .clk     (clk),
+    .en      (product_code == OP_T1),
+    .test_en (test_en),
+    .gclk    (term1_clk)
+  );
+
+  dpd_clock_gate u_term2_gate (
+    .clk     (clk),
+    .en      (product_code == OP_T2),
+    .test_en (test_en),
+    .gclk    (term2_clk)
+  );
+
+  dpd_clock_gate u_term9_gate (
+    .clk     (clk),
+    .en      (product_code == OP_T9),
+    .test_en (test_en),
+    .gclk    (term9_clk)
+  );
+
+  dpd_clock_gate u_term10_gate (
+    .clk     (clk),
+    .en      (product_code == OP_T10),
+    .test_en (test_en),
+    .gclk    (term10_clk)
+  );
+
+  dpd_clock_gate u_term11_gate (
+    .clk     (clk),
+    .en      (product_code == OP_T11),
+    .test_en (test_en),
+    .gclk    (term11_clk)
+  );
+
+  dpd_clock_gate u_term12_gate (
+    .clk     (clk),
+    .en      (product_code == OP_T12),
+    .test_en (test_en),
+    .gclk    (term12_clk)
+  );
+
+  always_ff @(posedge term1_clk) begin
+    term1 <= term_next;
+  end
+
+  always_ff @(posedge term2_clk) begin
+    term2 <= term_next;
+  end
+
+  always_ff @(posedge term9_clk) begin
+    term9 <= term_next;
+  end
+
+  always_ff @(posedge term10_clk) begin
+    term10 <= term_next;
+  end
+
+  always_ff @(posedge term11_clk) begin
+    term11 <= term_next;
+  end
+
+  always_ff @(posedge term12_clk) begin
+    term12 <= term_next;
+  end
+
   // lags shift once the vector is written
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      u_prev2     <= u_prev1;
-      term1_prev2 <= term1_prev1;
-      term2_prev2 <= term2_prev1;
-      u_prev1     <= u_value;
-      term1_prev1 <= term1;
-      term2_prev1 <= term2;
-    end
+  logic lags_clk;
+
+  dpd_clock_gate u_lags_gate (
+    .clk     (clk),
+    .en      (finish),
+    .test_en (test_en),
+    .gclk    (lags_clk)
+  );
+
+  always_ff @(posedge lags_clk) begin
+    u_prev2     <= u_prev1;
+    term1_prev2 <= term1_prev1;
+    term2_prev2 <= term2_prev1;
+    u_prev1     <= u_value;
+    term1_prev1 <= term1;
+    term2_prev1 <= term2;
   end
 
   // basis buffer ports, reads of the feed side win

@@ -1,6 +1,7 @@
 module dpd_capture (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
   input  logic [15:0]       tx_i,
   input  logic [15:0]       tx_q,
   input  logic [15:0]       obs_i,
@@ -79,7 +80,7 @@ module dpd_capture (
     end
   end
 
-  // counters and packing
+  // counters
   always_ff @(posedge clk) begin
     if (cap_start) begin
       obs_wait <= cfg_obs_delay;
@@ -94,14 +95,28 @@ module dpd_capture (
         count[s] <= 10'd0;
       end else if (take[s]) begin
         count[s] <= count[s] + 10'd1;
-        case (count[s][1:0])
-          2'd0:    pack[s][31:0]  <= sample[s];
-          2'd1:    pack[s][63:32] <= sample[s];
-          2'd2:    pack[s][95:64] <= sample[s];
-          default: begin
-          end
-        endcase
       end
+    end
+  end
+
+  // packing words, the first three samples of each RAM word
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+    for (genvar word = 0; word < 3; word++) begin : g_word
+      logic        pack_clk;
+      logic [31:0] value;
+
+      dpd_clock_gate u_pack_gate (
+        .clk     (clk),
+        .en      (!cap_start && take[s] && count[s][1:0] == 2'(word)),
+        .test_en (test_en),
+        .gclk    (pack_clk)
+      );
+
+      always_ff @(posedge pack_clk) begin
+        value <= sample[s];
+      end
+
+      assign pack[s][32*word +: 32] = value;
     end
   end
 

@@ -3,6 +3,7 @@ module dpd_core_regs #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   input  logic        req_toggle,
   input  logic        req_write,
   input  logic [9:0]  req_addr,
@@ -326,6 +327,41 @@ module dpd_core_regs #(
 
   assign register_write = take && request_write;
 
+  // OBS_GAIN and LAMBDA
+  // Each gate is also open in reset, so that a reset reaches the register.
+  logic obs_gain_clk;
+  logic lambda_clk;
+
+  dpd_clock_gate u_obs_gain_gate (
+    .clk     (clk),
+    .en      (rst || (register_write && request_addr == ADDR_OBS_GAIN)),
+    .test_en (test_en),
+    .gclk    (obs_gain_clk)
+  );
+
+  dpd_clock_gate u_lambda_gate (
+    .clk     (clk),
+    .en      (rst || (register_write && request_addr == ADDR_LAMBDA)),
+    .test_en (test_en),
+    .gclk    (lambda_clk)
+  );
+
+  always_ff @(posedge obs_gain_clk) begin
+    if (rst) begin
+      obs_gain <= 32'h0000_4000;
+    end else begin
+      obs_gain <= written;
+    end
+  end
+
+  always_ff @(posedge lambda_clk) begin
+    if (rst) begin
+      lambda <= 32'd0;
+    end else begin
+      lambda <= written;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bypass         <= 1'b1;
@@ -334,10 +370,8 @@ module dpd_core_regs #(
       accum_count    <= 2'd0;
       irq_enable     <= 6'd0;
       obs_delay      <= 10'd0;
-      obs_gain       <= 32'h0000_4000;
       shift3         <= 3'd0;
       shift5         <= 3'd0;
-      lambda         <= 32'd0;
       table_index    <= 3'd0;
       table_entry    <= 6'd0;
       capture_select <= 1'b0;
@@ -355,15 +389,9 @@ module dpd_core_regs #(
       if (register_write && request_addr == ADDR_OBS_DELAY) begin
         obs_delay <= written[9:0];
       end
-      if (register_write && request_addr == ADDR_OBS_GAIN) begin
-        obs_gain <= written;
-      end
       if (register_write && request_addr == ADDR_SHIFT) begin
         shift3 <= written[2:0];
         shift5 <= written[6:4];
-      end
-      if (register_write && request_addr == ADDR_LAMBDA) begin
-        lambda <= written;
       end
 
       if (register_write && request_addr == ADDR_TABLE_ADDR) begin

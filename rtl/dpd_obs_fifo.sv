@@ -1,6 +1,7 @@
 module dpd_obs_fifo (
   input  logic        wclk,
   input  logic        wrst,
+  input  logic        test_en,
   input  logic [15:0] obs_in_i0,
   input  logic [15:0] obs_in_q0,
   input  logic [15:0] obs_in_i1,
@@ -79,10 +80,23 @@ module dpd_obs_fifo (
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (!write_clear) begin
-      entries[write_bin] <= obs_word;
+  // words, each on its own gate
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic        word_clk;
+    logic [64:0] word;
+
+    dpd_clock_gate u_word_gate (
+      .clk     (wclk),
+      .en      (!write_clear && write_bin == 3'(entry)),
+      .test_en (test_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= obs_word;
     end
+
+    assign entries[entry] = word;
   end
 
   // crossings

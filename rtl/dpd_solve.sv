@@ -1,6 +1,7 @@
 module dpd_solve (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_en,
   input  logic [31:0]      cfg_lambda,
   input  logic [2:0]       cfg_shift3,
   input  logic [2:0]       cfg_shift5,
@@ -487,10 +488,17 @@ module dpd_solve (
   end
 
   // macro output registered before any logic
-  always_ff @(posedge clk) begin
-    if (dest_3 != DEST_NONE) begin
-      read_data <= bank_3 ? gram_rdata[1] : gram_rdata[0];
-    end
+  logic read_data_clk;
+
+  dpd_clock_gate u_read_data_gate (
+    .clk     (clk),
+    .en      (dest_3 != DEST_NONE),
+    .test_en (test_en),
+    .gclk    (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= bank_3 ? gram_rdata[1] : gram_rdata[0];
   end
 
   // integer to float for Gram words and lambda
@@ -694,14 +702,33 @@ module dpd_solve (
   );
 
   // operand registers
+  logic x_operand_clk;
+  logic y_operand_clk;
+
+  dpd_clock_gate u_x_operand_gate (
+    .clk     (clk),
+    .en      (dest_4 == DEST_X),
+    .test_en (test_en),
+    .gclk    (x_operand_clk)
+  );
+
+  dpd_clock_gate u_y_operand_gate (
+    .clk     (clk),
+    .en      (dest_4 == DEST_Y),
+    .test_en (test_en),
+    .gclk    (y_operand_clk)
+  );
+
+  always_ff @(posedge x_operand_clk) begin
+    x_operand[31:0]  <= read_data[31:0];
+    x_operand[63:32] <= conj_4 ? negate(read_data[63:32]) : read_data[63:32];
+  end
+
+  always_ff @(posedge y_operand_clk) begin
+    y_operand <= read_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (dest_4 == DEST_X) begin
-      x_operand[31:0]  <= read_data[31:0];
-      x_operand[63:32] <= conj_4 ? negate(read_data[63:32]) : read_data[63:32];
-    end
-    if (dest_4 == DEST_Y) begin
-      y_operand <= read_data;
-    end
     if (dest_4 == DEST_RECIP) begin
       recip_value <= read_data[63:32];
     end else if ((state == ST_RECIP) && recip_done) begin
@@ -798,18 +825,32 @@ module dpd_solve (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      gram_wen   <= 2'b00;
-      gram_waddr <= '0;
-      gram_wdata <= '0;
+      gram_wen <= 2'b00;
     end else begin
       gram_wen[0] <= write_enable && !write_address[0];
       gram_wen[1] <= write_enable && write_address[0];
-      if (write_enable) begin
-        gram_waddr[0] <= {1'b1, write_address[6:1]};
-        gram_waddr[1] <= {1'b1, write_address[6:1]};
-        gram_wdata[0] <= write_data;
-        gram_wdata[1] <= write_data;
-      end
+    end
+  end
+
+  // write address and data, the gate open in reset too
+  logic gram_write_clk;
+
+  dpd_clock_gate u_gram_write_gate (
+    .clk     (clk),
+    .en      (rst || write_enable),
+    .test_en (test_en),
+    .gclk    (gram_write_clk)
+  );
+
+  always_ff @(posedge gram_write_clk) begin
+    if (rst) begin
+      gram_waddr <= '0;
+      gram_wdata <= '0;
+    end else begin
+      gram_waddr[0] <= {1'b1, write_address[6:1]};
+      gram_waddr[1] <= {1'b1, write_address[6:1]};
+      gram_wdata[0] <= write_data;
+      gram_wdata[1] <= write_data;
     end
   end
 

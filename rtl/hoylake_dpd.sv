@@ -206,6 +206,7 @@ module hoylake_dpd #(
   dpd_core_regs #(.LANES(LANES)) u_core_regs (
     .clk               (clk_core),
     .rst               (rst_core),
+    .test_en           (scan_en),
     .req_toggle        (reg_req_toggle),
     .req_write         (reg_req_write),
     .req_addr          (reg_req_addr),
@@ -261,6 +262,7 @@ module hoylake_dpd #(
   dpd_obs_fifo u_obs_fifo (
     .wclk          (clk_obs),
     .wrst          (rst_obs),
+    .test_en       (scan_en),
     .obs_in_i0     (obs_in_i0),
     .obs_in_q0     (obs_in_q0),
     .obs_in_i1     (obs_in_i1),
@@ -433,6 +435,7 @@ module hoylake_dpd #(
   dpd_solve u_solve (
     .clk              (clk_slv),
     .rst              (rst_core),
+    .test_en          (scan_en),
     .cfg_lambda       (cfg_lambda),
     .cfg_shift3       (cfg_shift3),
     .cfg_shift5       (cfg_shift5),
