@@ -18,8 +18,9 @@ module enable_duty #(
     end
   end
 
+  // a gate without a name is known by its place in the hierarchy
   final begin
-    $display("DUTY %s %s %0d %0d %0d", NAME, CLOCK, FLOPS, enable_edges, clock_edges);
+    $display("DUTY %s %s %0d %0d %0d", NAME == "" ? $sformatf("%m") : NAME, CLOCK, FLOPS, enable_edges, clock_edges);
   end
 
 endmodule
@@ -31,6 +32,9 @@ bind hoylake_dpd enable_duty #(.NAME("clk_cap"), .CLOCK("clk_core")) u_duty_clk_
 bind hoylake_dpd enable_duty #(.NAME("clk_acc"), .CLOCK("clk_core")) u_duty_clk_acc (.clk(clk_core), .enable(gate_en_acc));
 bind hoylake_dpd enable_duty #(.NAME("clk_slv"), .CLOCK("clk_core")) u_duty_clk_slv (.clk(clk_core), .enable(gate_en_slv));
 bind hoylake_dpd enable_duty #(.NAME("clk_obs"), .CLOCK("clk_obs")) u_duty_clk_obs (.clk(clk_obs), .enable(1'b1));
+
+// every clock gate, open on the edges where its enable or test enable is high
+bind dpd_clock_gate enable_duty #(.CLOCK("gate"), .FLOPS(-1)) u_duty (.clk(clk), .enable(en || test_en));
 
 // feed
 bind dpd_adapt_feed enable_duty #(.NAME("feed.staging0_low"), .CLOCK("clk_acc"), .FLOPS(256)) u_duty_staging0_low (.clk(clk), .enable(land_valid && land_word == 2'd0));
