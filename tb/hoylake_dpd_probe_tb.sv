@@ -350,16 +350,19 @@ module hoylake_dpd_probe_tb;
   endtask
 
   // macro clock pins against their regions' gated clocks
-  // Probes bound into every regional clock gate and every macro report their clock edges here. They are bound to
-  // the cells rather than reached by name, so the check also runs on a flattened netlist. Each macro clock pin must
-  // rise exactly when its region's clock rises. They are compared at the falling core edge, half a period after the
-  // last rising one, because a pin clocked on the falling edge would rise at that same instant.
+  // Probes bound into every clock gate cell and every macro report their clock edges here, and the macros' probes
+  // also the port's own enable. They are bound to the cells rather than reached by name, so the check also runs on a
+  // flattened netlist. A pin may rise only where its region's clock rises, and must rise exactly at those edges at
+  // which its enable or scan_en was high just before the edge. The enables are sampled at every rising core edge as
+  // they stood before that instant, and the pins are judged at the falling core edge, half a period later, because
+  // a pin clocked on the falling edge would rise at that same instant.
   localparam int REGIONS = 4;
   localparam int PINS = 18;
-  localparam int CLOCK_SLOTS = 32;
+  localparam int CLOCK_SLOTS = 128;
   localparam string REGION_NAME [REGIONS] = '{"actuator", "capture", "accumulate", "solve"};
-  localparam string GATE_NAME [REGIONS] = '{"u_cg_act", "u_cg_cap", "u_cg_acc", "u_cg_slv"};
+  localparam string GATE_NAME [REGIONS] = '{"u_cg_act.", "u_cg_cap.", "u_cg_acc.", "u_cg_slv."};
 
+  int      clock_slots = CLOCK_SLOTS;
   int      clocks_found = 0;
   string   clock_path [CLOCK_SLOTS];
   realtime clock_rise [CLOCK_SLOTS];
@@ -368,6 +371,23 @@ module hoylake_dpd_probe_tb;
   bit      clock_failed [CLOCK_SLOTS];
   int      gate_slot [REGIONS];
   bit      clocks_mapped = 0;
+  bit      clocks_checking = 0;
+
+  // each probe's enable, and the value that it had before its last change
+  logic    enable_now [CLOCK_SLOTS];
+  logic    enable_before [CLOCK_SLOTS];
+  realtime enable_change [CLOCK_SLOTS];
+  logic    enable_at_edge [CLOCK_SLOTS];
+  logic    scan_at_edge = 1'b0;
+
+  // rises already judged, and how often each arm of the rule was seen
+  longint  rises_judged [CLOCK_SLOTS];
+  longint  gate_rises_judged [REGIONS];
+  longint  enabled_rises [CLOCK_SLOTS];
+  longint  held_edges [CLOCK_SLOTS];
+  longint  forced_rises [CLOCK_SLOTS];
+  bit      gate_failed [REGIONS];
+  bit      forced_window = 0;
 
   function automatic bit contains(string text, string part);
     for (int k = 0; k + part.len() <= text.len(); k++)
@@ -388,16 +408,25 @@ module hoylake_dpd_probe_tb;
     return -1;
   endfunction
 
+  // Any other clock gate cell (a leaf gate) is probed too, but only the regional gates and the pins are judged.
   task automatic map_clocks();
     int pins;
+    if (clocks_found > CLOCK_SLOTS) begin
+      fail($sformatf("%0d clock probes bound, the probe table has %0d slots", clocks_found, CLOCK_SLOTS));
+      finish_run();
+    end
     for (int r = 0; r < REGIONS; r++)
       gate_slot[r] = -1;
     pins = 0;
     for (int k = 0; k < clocks_found; k++) begin
       clock_region[k] = -1;
       for (int r = 0; r < REGIONS; r++)
-        if (contains(clock_path[k], GATE_NAME[r]))
+        if (contains(clock_path[k], GATE_NAME[r])) begin
+          if (gate_slot[r] >= 0)
+            fail($sformatf("two probes on the %s region's clock gate: %s and %s", REGION_NAME[r],
+                           clock_path[gate_slot[r]], clock_path[k]));
           gate_slot[r] = k;
+        end
       if (contains(clock_path[k], "u_macro")) begin
         clock_region[k] = pin_region(clock_path[k]);
         if (clock_region[k] < 0)
@@ -413,23 +442,118 @@ module hoylake_dpd_probe_tb;
       end
     if (pins != PINS)
       fail($sformatf("%0d macro clock pins probed, the 11 macros have %0d", pins, PINS));
-    note($sformatf("%0d macro clock pins checked against the regional clocks", pins));
+    note($sformatf("%0d macro clock pins checked against the regional clocks and their enables, %0d clock probes",
+                   pins, clocks_found));
+  endtask
+
+  // enables as the ports sample them
+  always @(posedge clk_core) begin : enable_sampling
+    for (int k = 0; k < clocks_found && k < CLOCK_SLOTS; k++)
+      enable_at_edge[k] = (enable_change[k] == $realtime) ? enable_before[k] : enable_now[k];
+    scan_at_edge = scan_en;
+  end
+
+  task automatic judge_pin(int k);
+    int      region;
+    int      gate;
+    longint  rises;
+    bit      region_rose;
+    bit      known;
+    bit      expected;
+    string   reason;
+    string   error;
+
+    if (clock_failed[k])
+      return;
+
+    region = clock_region[k];
+    gate = gate_slot[region];
+    rises = clock_rises[k] - rises_judged[k];
+    region_rose = clock_rises[gate] != gate_rises_judged[region];
+    known = !$isunknown(enable_at_edge[k]) && !$isunknown(scan_at_edge);
+    expected = region_rose && (enable_at_edge[k] === 1'b1 || scan_at_edge === 1'b1);
+    reason = (scan_at_edge === 1'b1) ? "scan_en high" : "its enable high";
+
+    // the rule
+    error = "";
+    if (rises > 1)
+      error = $sformatf("macro clock pin %s rose %0d times in one core cycle", clock_path[k], rises);
+    else if (rises == 1 && (!region_rose || clock_rise[k] != clock_rise[gate]))
+      error = $sformatf("macro clock pin %s last rose at %0.3f ns, the %s region's clock at %0.3f ns", clock_path[k],
+                        clock_rise[k], REGION_NAME[region], clock_rise[gate]);
+    else if (!known && region_rose && rst_core_n === 1'b1)
+      error = $sformatf("macro clock pin %s has an unknown enable at %0.3f ns, after the core reset", clock_path[k],
+                        clock_rise[gate]);
+    else if (known && rises == 1 && !expected)
+      error = $sformatf("macro clock pin %s rose with its enable low at %0.3f ns", clock_path[k], clock_rise[k]);
+    else if (known && rises == 0 && expected)
+      error = $sformatf("macro clock pin %s held with %s at %0.3f ns, where the %s region's clock rose",
+                        clock_path[k], reason, clock_rise[gate], REGION_NAME[region]);
+    if (error != "") begin
+      clock_failed[k] = 1;
+      fail(error);
+      return;
+    end
+
+    // arms seen
+    if (rises == 1 && enable_at_edge[k] === 1'b1)
+      enabled_rises[k]++;
+    else if (rises == 1 && scan_at_edge === 1'b1)
+      forced_rises[k]++;
+    else if (region_rose && known)
+      held_edges[k]++;
   endtask
 
   always @(negedge clk_core)
-    if (clocks_mapped)
+    if (clocks_mapped) begin
       for (int k = 0; k < clocks_found; k++)
-        if (clock_region[k] >= 0 && !clock_failed[k]
-            && clock_rise[k] != clock_rise[gate_slot[clock_region[k]]]) begin
-          clock_failed[k] = 1;
-          fail($sformatf("macro clock pin %s last rose at %0.3f ns, the %s region's clock at %0.3f ns", clock_path[k],
-                         clock_rise[k], REGION_NAME[clock_region[k]], clock_rise[gate_slot[clock_region[k]]]));
+        if (clock_region[k] >= 0) begin
+          if (clocks_checking)
+            judge_pin(k);
+          rises_judged[k] = clock_rises[k];
         end
+      for (int r = 0; r < REGIONS; r++) begin
+        if (clocks_checking && !gate_failed[r] && clock_rises[gate_slot[r]] - gate_rises_judged[r] > 1) begin
+          gate_failed[r] = 1;
+          fail($sformatf("the %s region's clock rose %0d times in one core cycle", REGION_NAME[r],
+                         clock_rises[gate_slot[r]] - gate_rises_judged[r]));
+        end
+        gate_rises_judged[r] = clock_rises[gate_slot[r]];
+      end
+      clocks_checking = 1;
+    end
 
+  // In macro_clocks every pin must be seen both to rise on its enable and to be held with it low, or the rule went
+  // half unchecked. The other runs leave some ports idle throughout (no fill after a refused pass).
   task automatic check_pins_toggled();
+    longint enabled;
+    longint held;
+    longint forced;
+    if (!clocks_mapped)
+      return;
+    for (int r = 0; r < REGIONS; r++)
+      if (clock_rises[gate_slot[r]] == 0)
+        fail($sformatf("clock %s never rose, so its check saw nothing", clock_path[gate_slot[r]]));
     for (int k = 0; k < clocks_found; k++)
-      if (clock_rises[k] == 0)
-        fail($sformatf("clock %s never rose, so its check saw nothing", clock_path[k]));
+      if (clock_region[k] >= 0 && !clock_failed[k] && test_name == "macro_clocks") begin
+        if (enabled_rises[k] == 0)
+          fail($sformatf("clock %s never rose on its enable, so its check saw nothing", clock_path[k]));
+        if (held_edges[k] == 0)
+          fail($sformatf("clock %s never held at an edge of its region with its enable low", clock_path[k]));
+        if (forced_window && forced_rises[k] == 0)
+          fail($sformatf("clock %s never forced on by scan_en", clock_path[k]));
+      end
+    enabled = 0;
+    held = 0;
+    forced = 0;
+    for (int k = 0; k < clocks_found; k++)
+      if (clock_region[k] >= 0) begin
+        enabled += enabled_rises[k];
+        held += held_edges[k];
+        forced += forced_rises[k];
+      end
+    note($sformatf("macro clock pins: %0d rises on the enable, %0d edges held, %0d rises forced by scan_en", enabled,
+                   held, forced));
   endtask
 
   // sequencer and solve probes, bound into the RTL modules; a flattened netlist has neither
@@ -541,6 +665,18 @@ module hoylake_dpd_probe_tb;
     end while (status[0] && cyc < watchdog_limit);
     if ((status & ST_STICKY) != (ST_DONE | ST_SWAPPED))
       fail($sformatf("STATUS 0x%08h after one pass, expected DONE and SWAPPED", status));
+
+    // scan_en forces every gate on
+    // The stream is stopped first, so that every port is idle and each pin must rise on scan_en alone. This comes
+    // last, because on a scan-inserted netlist scan_en also turns the flops into shift registers.
+    tx_on = 0;
+    wait_core(24);
+    @(negedge clk_core);
+    scan_en = 1;
+    forced_window = 1;
+    wait_core(8);
+    @(negedge clk_core);
+    scan_en = 0;
   endtask
 
   // +test=fill_after_swap
@@ -705,22 +841,40 @@ module hoylake_dpd_probe_tb;
 endmodule
 
 module hoylake_dpd_clock_probe (
-  input logic clock
+  input logic clock,
+  input logic enable
 );
 
-  int slot;
+  int slot = -1;
 
   initial begin
-    slot = hoylake_dpd_probe_tb.clocks_found++;
-    hoylake_dpd_probe_tb.clock_path[slot] = $sformatf("%m");
-    hoylake_dpd_probe_tb.clock_rise[slot] = -1.0;
-    hoylake_dpd_probe_tb.clock_rises[slot] = 0;
+    if (hoylake_dpd_probe_tb.clocks_found < hoylake_dpd_probe_tb.clock_slots) begin
+      slot = hoylake_dpd_probe_tb.clocks_found;
+      hoylake_dpd_probe_tb.clock_path[slot] = $sformatf("%m");
+      hoylake_dpd_probe_tb.clock_rise[slot] = -1.0;
+      hoylake_dpd_probe_tb.clock_rises[slot] = 0;
+      hoylake_dpd_probe_tb.enable_now[slot] = enable;
+      hoylake_dpd_probe_tb.enable_before[slot] = enable;
+      hoylake_dpd_probe_tb.enable_change[slot] = -1.0;
+    end
+    hoylake_dpd_probe_tb.clocks_found++;
   end
 
-  always @(posedge clock) begin
-    hoylake_dpd_probe_tb.clock_rise[slot] = $realtime;
-    hoylake_dpd_probe_tb.clock_rises[slot]++;
-  end
+  always @(posedge clock)
+    if (slot >= 0) begin
+      hoylake_dpd_probe_tb.clock_rise[slot] = $realtime;
+      hoylake_dpd_probe_tb.clock_rises[slot]++;
+    end
+
+  // the value before the first change at each instant is the one that an edge at that instant samples
+  always @(enable)
+    if (slot >= 0) begin
+      if (hoylake_dpd_probe_tb.enable_change[slot] != $realtime) begin
+        hoylake_dpd_probe_tb.enable_before[slot] = hoylake_dpd_probe_tb.enable_now[slot];
+        hoylake_dpd_probe_tb.enable_change[slot] = $realtime;
+      end
+      hoylake_dpd_probe_tb.enable_now[slot] = enable;
+    end
 
 endmodule
 
@@ -767,12 +921,12 @@ module hoylake_dpd_solve_probe (
 
 endmodule
 
-// the macros' read and write clocks, and the output of each regional clock gate
-bind fakeregfile_128x64 hoylake_dpd_clock_probe u_read_probe (.clock(rclk));
-bind fakeregfile_128x64 hoylake_dpd_clock_probe u_write_probe (.clock(wclk));
-bind fakeram_256x128 hoylake_dpd_clock_probe u_clock_probe (.clock(clk));
-bind fakeram7_64x256 hoylake_dpd_clock_probe u_clock_probe (.clock(clk));
-bind ICGx1_ASAP7_75t_R hoylake_dpd_clock_probe u_clock_probe (.clock(GCLK));
+// the macros' clock pins with their ports' enables, and the output of every clock gate
+bind fakeregfile_128x64 hoylake_dpd_clock_probe u_read_probe (.clock(rclk), .enable(ren_in));
+bind fakeregfile_128x64 hoylake_dpd_clock_probe u_write_probe (.clock(wclk), .enable(wen_in));
+bind fakeram_256x128 hoylake_dpd_clock_probe u_clock_probe (.clock(clk), .enable(ce_in));
+bind fakeram7_64x256 hoylake_dpd_clock_probe u_clock_probe (.clock(clk), .enable(ce_in));
+bind ICGx1_ASAP7_75t_R hoylake_dpd_clock_probe u_clock_probe (.clock(GCLK), .enable(1'b1));
 
 bind dpd_sequencer hoylake_dpd_sequencer_probe u_probe (
   .rst               (rst),
