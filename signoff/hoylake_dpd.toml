@@ -149,6 +149,18 @@ command = "make probe"
 says = "u_cap_obs.u_macro.u_clock_probe last rose"
 
 [[fault]]
+name = "read_gate_open"
+patch = "tests/faults/read_gate_open.patch"
+command = "make probe"
+says = "u_gt0.u_macro.u_read_probe rose with its enable low"
+
+[[fault]]
+name = "basis_gate_misses_write"
+patch = "tests/faults/basis_gate_misses_write.patch"
+command = "make probe"
+says = "u_basis0.u_macro.u_clock_probe held with its enable high"
+
+[[fault]]
 name = "fill_close_to_swap"
 patch = "tests/faults/fill_close_to_swap.patch"
 command = "make probe"
