@@ -56,8 +56,10 @@ Probe testbench
 
 ``tb/hoylake_dpd_probe_tb.sv`` drives the block through its ports as the main testbench does, and adds checks that
 only the inside of the design can show. Its probes are bound to modules and cells instead of being reached by
-hierarchical name. One sits on the output of each regional clock gate and one on each of the 18 clock pins of the
-11 macros, and one each in ``dpd_sequencer`` and ``dpd_solve``.
+hierarchical name. One sits on the output of every clock gate cell and one on each of the 18 clock pins of the
+11 macros, where it also reads the port's own enable pin (``ren_in``, ``wen_in`` or ``ce_in``), and one each in
+``dpd_sequencer`` and ``dpd_solve``. The table of clock probes has 128 entries, and a run with more probes than that
+fails at its start.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +67,8 @@ hierarchical name. One sits on the output of each regional clock gate and one on
    * - Run
      - What it checks
    * - ``macro_clocks``
-     - one pass with AUTO_SWAP, from the ports alone, so that every regional clock runs
+     - one pass with AUTO_SWAP, from the ports alone, so that every regional clock runs, then the stream stopped and
+       eight core cycles with ``scan_en`` high
    * - ``fill_after_swap``
      - a SWAP timed from the solve's backward substitution, so that the page changes in one of the last two cycles
        before the fill phase. The fill must start exactly 3 cycles after the page change, the closest that the
@@ -75,15 +78,25 @@ hierarchical name. One sits on the output of each regional clock gate and one on
        be refused at its start, with the sequencer going from accumulate straight to idle with CAPTURE_ABORT and
        no second capture started, and must not be aborted inside a capture window
 
-Two checks run in every run. Each macro clock pin must rise at exactly the instants at which its region's gated
-clock rises: the gain tables' read ports on the actuator clock and their write ports on the solve clock, the capture
-RAMs on the capture clock, and the basis buffers and Gram banks on the accumulate clock. Every fill start and every
-fill write must come at least 3 cycles after the last page change, and a fill must write the shadow page only.
+Two checks run in every run. The first holds each macro clock pin to its region's gated clock and its port's
+enable. The gain tables' read ports belong to the actuator clock and their write ports to the solve clock, the
+capture RAMs to the capture clock, and the basis buffers and Gram banks to the accumulate clock. A pin may rise only
+at a rising edge of its region's clock, at most once in a core cycle, and must rise at exactly those edges at which
+its enable or ``scan_en`` was high. The enable is taken as it stood just before the edge, which is the value that
+the port samples. The pins are judged at every falling core edge, so a pin clocked on the falling edge is caught as
+well. In ``macro_clocks`` every pin must also be seen to rise on its enable, to be held at an edge of its region with
+its enable low, and to be forced on by ``scan_en``. The window with ``scan_en`` high comes last, because on a
+scan-inserted netlist it also shifts the scan chains. The second check requires every fill start and every fill
+write to come at least 3 cycles after the last page change, and a fill to write the shadow page only.
+
+Sign-off's fault check plants three faults on the memory clocks, each caught by the clock pin check in
+``make probe``: the observation capture RAM clocked on the falling edge, the register files' read gate held open,
+and the basis buffers' gate closed at every write. Release 2.0's ungated RTL fails the check at all 18 pins.
 
 Sign-off runs ``macro_clocks`` as an extra bench in its coverage and mutant checks. The mutants are simulated on a
 flattened netlist, in which only the macros and the clock gate cells keep their instances, so the sequencer and solve
 probes are absent there and the other two runs cannot be given to sign-off. Both fail at once when their probes are
-missing. ``make probe`` runs all three on the RTL in the simulator, in CI, in a few seconds. An extra bench does not
+missing. ``make probe`` runs all three on the RTL in the simulator, in CI, in about 11 s. An extra bench does not
 count at a release, where the main testbench alone binds.
 
 In the sign-off of release run s9, with the probe testbench as an extra bench, the mutant check caught 30 of 30
