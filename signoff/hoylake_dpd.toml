@@ -53,7 +53,7 @@ reason = "four-phase reset handshake: each side's request, and its acknowledge o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_obs_fifo.entries*"]
+from = ["u_obs_fifo.g_entry*"]
 reason = "a FIFO word is read only once the synchronized write pointer shows it written, four words behind the writer"
 
 # scan
