@@ -41,12 +41,18 @@ proc box_microns {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
 }
 
-proc find_one {pattern} {
-  set found [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
+# The memory wrappers hold a clock gate beside the macro, so a macro is looked for among the blocks alone.
+proc find_one {pattern {blocks_only 0}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && (!$blocks_only || [[$inst getMaster] isBlock])} {
+      lappend found $inst
+    }
+  }
   if {[llength $found] != 1} {
     error "cts: [llength $found] instances match $pattern"
   }
-  return [[ord::get_db_block] findInst [lindex $found 0]]
+  return [lindex $found 0]
 }
 
 proc port_centre {name} {
@@ -102,8 +108,8 @@ proc stations {corners step} {
 # root point
 # The core trunk ends in the accumulate channel between the basis buffers, at the height of the core's centre.
 # All four gates and the always-on branch split there.
-lassign [box_microns [[find_one {u_basis0[./]}] getBBox]] - - basis0_east -
-lassign [box_microns [[find_one {u_basis1[./]}] getBBox]] basis1_west - - -
+lassign [box_microns [[find_one {u_basis0[./]} 1] getBBox]] - - basis0_east -
+lassign [box_microns [[find_one {u_basis1[./]} 1] getBBox]] basis1_west - - -
 lassign [box_microns [$block getCoreArea]] - core_south - core_north
 set root_x [expr {($basis0_east + $basis1_west) / 2}]
 set root_y [expr {($core_south + $core_north) / 2}]
@@ -131,6 +137,41 @@ dict for {region offset} $gate_offsets {
   dict set gates $region $gate
   puts [format "cts: %s at %.2f %.2f, enable from %s" [$gate getName] $gate_x $gate_y [[$flop getInst] getName]]
 }
+
+# leaf gates
+# Every other clock gate is a leaf gate. One that clocks a macro is an ICGx8DC in SLVT in the row beside the
+# macro's clock pin, because the wrapper's RVT ICGx1 gives over 300 ps of slew into the 25 fF pin. One that clocks
+# registers drives a leaf tree of its own from where the placer put it.
+set macro_gate_cell ICGx8DC_ASAP7_75t_SL
+set bank_gate_cell ICGx4_ASAP7_75t_SL
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set macro_gates {}
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in [dict values $gates]} {
+    continue
+  }
+  set macro_pin ""
+  foreach load [[output_net $inst] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set macro_pin $load
+    }
+  }
+  if {$macro_pin eq ""} {
+    $inst swapMaster [[ord::get_db] findMaster $bank_gate_cell]
+    lappend bank_gates $inst
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+  lassign [box_microns [$macro_pin getBBox]] pin_west pin_south pin_east pin_north
+  lassign [box_microns [[$macro_pin getInst] getBBox]] macro_west - macro_east -
+  set gate_width [microns [[$inst getMaster] getWidth]]
+  set gate_x [expr {$pin_west - $macro_west < $macro_east - $pin_east ? $macro_west - $gate_width : $macro_east}]
+  set gate_y [expr {$core_south + $row_height * floor((($pin_south + $pin_north) / 2 - $core_south) / $row_height)}]
+  place_at $inst $gate_x $gate_y
+  lappend macro_gates $inst
+}
+puts "cts: [llength $macro_gates] leaf gates at macro clock pins, [llength $bank_gates] at register banks"
 
 # core trunk
 set trunk_cell BUFx16f_ASAP7_75t_L
@@ -168,8 +209,8 @@ $fabric_head rename clock_fabric_head
 
 # observation trunk
 # From the north pin along the north edge to above the channel between the capture RAMs, then down into it.
-lassign [box_microns [[find_one {u_cap_tx[./]}] getBBox]] - - cap_tx_east cap_tx_north
-lassign [box_microns [[find_one {u_cap_obs[./]}] getBBox]] cap_obs_west - - -
+lassign [box_microns [[find_one {u_cap_tx[./]} 1] getBBox]] - - cap_tx_east cap_tx_north
+lassign [box_microns [[find_one {u_cap_obs[./]} 1] getBBox]] cap_obs_west - - -
 set obs_x [expr {($cap_tx_east + $cap_obs_west) / 2}]
 lassign [port_centre clk_obs] obs_pin_x -
 set obs_path [list [list [expr {$obs_pin_x + 2}] $trunk_top] [list $obs_x $trunk_top] \
@@ -185,7 +226,7 @@ foreach inst [concat $core_trunk $fabric_trunk $obs_trunk [list $always_on_head 
 # legal places for the planned cells, which then stay
 detailed_placement
 set planned [concat $core_trunk $fabric_trunk $obs_trunk [list $always_on_head $fabric_head] [dict values $gates]]
-foreach inst $planned {
+foreach inst [concat $planned $macro_gates] {
   $inst setPlacementStatus FIRM
 }
 
@@ -194,6 +235,9 @@ set leaf_nets [list [[output_net $always_on_head] getName] [[output_net $fabric_
   [[output_net $obs_head] getName]]
 dict for {region gate} $gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+foreach gate $bank_gates {
+  lappend leaf_nets [[output_net $gate] getName]
 }
 clock_tree_synthesis -clk_nets $leaf_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
@@ -229,7 +273,8 @@ proc tree_sinks {net} {
       }
       set inst [$load getInst]
       set output [output_net $inst]
-      if {$output ne "NULL" && [[[sta::db_to_sta_inst $inst] liberty_cell] is_buffer]} {
+      set cell [[sta::db_to_sta_inst $inst] liberty_cell]
+      if {$output ne "NULL" && ([$cell is_buffer] || [string match ICG* [$cell name]])} {
         lappend pending $output
       } else {
         lappend sinks [sta::db_to_sta_pin $load]
@@ -272,6 +317,118 @@ proc delay_to {heads target} {
     }
   }
   error "cts: [join [dict keys $heads]] not balanced"
+}
+
+# leaf gates into the tree
+# A leaf gate's sinks lag its clock pin by the gate's delay and the gate's own tree. Each gate's clock pin is moved
+# up its region's tree to the net that reaches it nearest to the region's mean latency less that lag. Candidates
+# are the three nets nearest the gate whose driver switches up to 25 ps before the aim, each tried in turn.
+proc tree_nets {net} {
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      set output [output_net $inst]
+      if {![$load isOutputSignal] && $output ne "NULL" && [[[sta::db_to_sta_inst $inst] liberty_cell] is_buffer]} {
+        lappend nets $output
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+proc distance {inst iterm} {
+  lassign [$inst getLocation] x0 y0
+  lassign [[$iterm getInst] getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# A buffer left without loads is removed, and so is the one before it if it then has none.
+proc prune {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![[[sta::db_to_sta_inst $inst] liberty_cell] is_buffer]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set leaf_gates [concat $macro_gates $bank_gates]
+set region_heads [dict map {region gate} $gates {set gate}]
+dict set region_heads always_on $always_on_head
+estimate_parasitics -placement
+dict for {region head} $region_heads {
+  set nets [tree_nets [output_net $head]]
+  set direct {}
+  set members {}
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      if {[$load getInst] in $leaf_gates} {
+        lappend members [$load getInst]
+      } elseif {[[[sta::db_to_sta_inst [$load getInst]] liberty_cell] is_buffer] == 0} {
+        lappend direct [sta::db_to_sta_pin $load]
+      }
+    }
+  }
+  if {![llength $members] || ![llength $direct]} {
+    continue
+  }
+  set target [mean_latency $direct]
+  foreach gate $members {
+    set clock [$gate findITerm CLK]
+    set lag [expr {[mean_latency [tree_sinks [output_net $gate]]] - [arrival $clock]}]
+    set aim [expr {$target - $lag}]
+    set home [$clock getNet]
+    set candidates {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      set early [expr {$aim - [arrival $driver]}]
+      if {$net ne $home && $early >= 0 && $early <= 25.0} {
+        lappend candidates [list [distance $gate $driver] $net]
+      }
+    }
+    set best $home
+    set best_error [expr {abs([arrival $clock] - $aim)}]
+    set start [arrival $clock]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+      set net [lindex $candidate 1]
+      $clock disconnect
+      $clock connect $net
+      estimate_parasitics -placement
+      set error [expr {abs([arrival $clock] - $aim)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    $clock disconnect
+    $clock connect $best
+    if {$best ne $home} {
+      prune $home
+      set nets [tree_nets [output_net $head]]
+    }
+    estimate_parasitics -placement
+    puts [format "cts: %-36s lag %5.1f ps, clock pin aimed at %5.1f, from %5.1f to %5.1f ps on %s" [$gate getName] \
+      $lag $aim $start [arrival $clock] [$best getName]]
+  }
 }
 
 set heads [dict map {region gate} $gates {set gate}]
