@@ -67,7 +67,7 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(PNR_DIR)/place.sha256
 # clock tree
 cts: $(PNR_DIR)/3_cts.odb
 
-$(PNR_DIR)/cts.sha256: $(PNR_DIR)/2_place.odb $(SDC_FUNC) flow/setup.tcl flow/cts.tcl tools/tools.mk FORCE
+$(PNR_DIR)/cts.sha256: $(PNR_DIR)/2_place.odb $(SDC_FUNC) flow/setup.tcl flow/cts.tcl flow/hold_branches.tcl tools/tools.mk FORCE
 	$(record_inputs)
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
@@ -79,7 +79,7 @@ clock-report: $(PNR_DIR)/3_cts.odb
 # routing and the final database
 route: $(PNR_DIR)/4_route.odb
 
-$(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb $(SDC_FUNC) flow/route.tcl tools/tools.mk FORCE
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb $(SDC_FUNC) flow/route.tcl flow/hold_branches.tcl tools/tools.mk FORCE
 	$(record_inputs)
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256

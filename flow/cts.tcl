@@ -488,7 +488,10 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+set hold_margin 10
+set branch_stage cts
+source [file dirname [info script]]/hold_branches.tcl
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

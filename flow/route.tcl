@@ -129,7 +129,10 @@ check_overflow $report_dir/4_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+set hold_margin 10
+set branch_stage route
+source [file dirname [info script]]/hold_branches.tcl
+repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair can leave a small hold buffer driving a long net, such as one write-data bit into both basis
 # buffers, so slew and capacitance are repaired once more.

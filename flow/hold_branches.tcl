@@ -1,0 +1,68 @@
+# hold on side branches
+# An end that is close to failing setup can also be short of hold through a side branch that joins its late path
+# at some gate, such as a transmit input bit joining the uplink decode. Hold repair would put its delay after that
+# gate, on the late path. Here the delay goes on the side branch at the gate's input instead, one cell a pass, for
+# every end under hold_margin at FF whose setup slack at SS is under branch_setup_limit. A branch whose own setup
+# slack is under that limit is left to hold repair. The calling stage sets hold_margin and branch_stage.
+set branch_setup_limit 100.0
+set branch_cell HB1xp67_ASAP7_75t_R
+set late_ends {}
+foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $branch_setup_limit] {
+  dict set late_ends [get_full_name [get_property $end endpoint]] 1
+}
+
+set short_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max $hold_margin]
+puts "hold branches: [dict size $late_ends] ends under $branch_setup_limit ps of setup at ss,\
+  [llength $short_ends] under $hold_margin ps of hold at ff"
+
+set branch_cells 0
+set branch_pins {}
+set branch_skipped {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set inserted 0
+  foreach short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $hold_margin] {
+    set end_pin [get_property $short endpoint]
+    if {![dict exists $late_ends [get_full_name $end_pin]]} {
+      continue
+    }
+    set late [lindex [find_timing_paths -to $end_pin -path_delay max -scenes ss] 0]
+    set late_pins [lmap point [get_property $late points] {get_full_name [get_property $point pin]}]
+    set branch ""
+    foreach point [lreverse [get_property $short points]] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] ni $late_pins} {
+        set branch $pin
+        break
+      }
+    }
+    if {$branch eq "" || [$branch is_top_level_port] || ![$branch is_load]} {
+      dict set branch_skipped [get_full_name $end_pin] "no side branch"
+      continue
+    }
+    set through [lindex [find_timing_paths -through $branch -path_delay max -scenes ss] 0]
+    if {$through ne "" && [get_property $through slack] < $branch_setup_limit} {
+      dict set branch_skipped [get_full_name $end_pin] "[get_full_name $branch] is late too"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $branch] getAvgXY] - x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set name hold_branch_${branch_stage}_[incr branch_cells]
+    insert_buffer -load_pins [list $branch] -buffer_cell $branch_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+    dict set branch_pins [get_full_name $branch] [get_full_name $end_pin]
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+}
+puts "hold branches: $branch_cells delay cells on [dict size $branch_pins] side branches"
+dict for {pin end} $branch_pins {
+  puts "hold branches: $pin, for $end"
+}
+dict for {end reason} $branch_skipped {
+  puts "hold branches: $end left to hold repair, $reason"
+}
