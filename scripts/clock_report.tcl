@@ -1,6 +1,60 @@
 if {![info exists ::env(THREADS)]} {
   set ::env(THREADS) 4
 }
+
+# gate enables at one grade
+# The parent session runs this script again for each grade with ENABLE_GRADE set. Such a session loads the slow
+# and the fast corner, reads the constraints at that grade and prints each clock gate's enable slack.
+if {[info exists ::env(ENABLE_GRADE)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+  if {[info exists ::env(PLATFORM_DIR)]} {
+    set platform_dir $::env(PLATFORM_DIR)
+  }
+  set lib_dir $platform_dir/lib/NLDM
+  set_thread_count $::env(THREADS)
+  define_corners ss ff
+  foreach {corner tag} {ss SS ff FF} {
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach macro {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256} {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+  read_db $::env(ODB_FILE)
+  set ::env(SPEED_GRADE) $::env(ENABLE_GRADE)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if {[info exists ::env(SPEF_FILE)]} {
+    foreach corner {ss ff} {
+      read_spef -corner $corner $::env(SPEF_FILE)
+    }
+  } else {
+    estimate_parasitics -placement
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [sta::db_to_sta_pin [$inst findITerm ENA]]
+    foreach {check corner side} {setup ss max hold ff min} {
+      set path [lindex [find_timing_paths -to $enable -path_delay $side -scenes $corner] 0]
+      set slack [expr {$path eq "" ? "" : [get_property $path slack]}]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        set slack missing
+      }
+      puts "enable [$inst getName] $check $slack"
+    }
+  }
+  exit
+}
+
 source [file dirname [info script]]/../flow/setup.tcl
 
 read_db $::env(ODB_FILE)
@@ -122,6 +176,19 @@ foreach port {clk_core clk_fabric clk_obs} {
   }
 }
 
+# skew of the core clock at its registers alone, for the record beside the figure above, which has the macro pins
+set registers {}
+foreach sink [sinks_below [[$block findBTerm clk_core] getNet]] {
+  if {![[[$sink getInst] getMaster] isBlock]} {
+    lappend registers $sink
+  }
+}
+set range [spread $registers]
+if {[llength $range]} {
+  puts [format "     clk_core skew without macro pins %6.1f ps, from %6.1f to %6.1f ps" \
+    [expr {[lindex $range 1] - [lindex $range 0]}] {*}$range]
+}
+
 # regional gates
 foreach region {act cap acc slv} {
   set gate [$block findInst u_cg_${region}.u_icg]
@@ -142,6 +209,71 @@ foreach {region sinks} $regions {
   set range [spread $sinks]
   if {[llength $range]} {
     puts [format "     region %-9s %5d sinks from %6.1f to %6.1f ps" $region [llength $sinks] {*}$range]
+  }
+}
+
+# leaf gates
+# Every clock gate other than the regional ones is a leaf gate, found by its cell. Each gate's clock pin and delay
+# are given, and each pin that it clocks must stay within the insertion limit.
+set regional_gates [lmap region {act cap acc slv} {$block findInst u_cg_${region}.u_icg}]
+set leaf_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $regional_gates} {
+    continue
+  }
+  incr leaf_gates
+  set clock [latency [$inst findITerm CLK]]
+  set output [latency [$inst findITerm GCLK]]
+  if {$clock eq "" || $output eq ""} {
+    figure "[$inst getName] delay" "" ps 0 "clock pin and output timed"
+    continue
+  }
+  puts [format "     leaf gate %-38s %-20s clock pin %6.1f ps, delay %5.1f ps" [$inst getName] \
+    [[$inst getMaster] getName] $clock [expr {$output - $clock}]]
+  foreach sink [sinks_below [output_net $inst]] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set value [latency $sink]
+      figure "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $value ps \
+        [expr {$value ne "" && $value <= 350.0}] "at most 350 ps, macro clock pin"
+    }
+  }
+  set sinks [sinks_below [output_net $inst]]
+  set range [spread $sinks]
+  if {[llength $sinks] > 1 && [llength $range]} {
+    puts [format "     %5d sinks from %6.1f to %6.1f ps" [llength $sinks] {*}$range]
+  }
+}
+puts "     $leaf_gates leaf gates"
+
+# gate enables at both grades
+# Setup at SS and hold at FF of every clock gate's enable, each grade in a session of its own, because the
+# constraints take the grade when they are read.
+foreach grade {1228.8 1474.56} {
+  set ::env(ENABLE_GRADE) $grade
+  set status [catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads $::env(THREADS) \
+    [info script] 2>@1} output]
+  unset ::env(ENABLE_GRADE)
+  set enables [regexp -all -line -inline {^enable (\S+) (setup|hold) (\S+)$} $output]
+  if {$status || ![llength $enables]} {
+    puts [join [lrange [split $output \n] end-10 end] \n]
+    figure "gate enables at $grade MHz" "" ps 0 "timed in a session of their own"
+    continue
+  }
+  set worst {setup {} hold {}}
+  foreach {- gate check slack} $enables {
+    if {$slack eq "missing"} {
+      figure "$gate enable $check" "" ps 0 "at least 0 ps, $grade MHz"
+      continue
+    }
+    figure "$gate enable $check" $slack ps [expr {$slack >= 0.0}] \
+      "at least 0 ps at [expr {$check eq "setup" ? "SS" : "FF"}], $grade MHz"
+    if {[dict get $worst $check] eq "" || $slack < [lindex [dict get $worst $check] 1]} {
+      dict set worst $check [list $gate $slack]
+    }
+  }
+  dict for {check entry} $worst {
+    lassign $entry gate slack
+    puts [format "     worst enable %s at %s MHz %6.1f ps, %s" $check $grade $slack $gate]
   }
 }
 
