@@ -56,6 +56,74 @@ A gate's enable launches from an always-on leaf at about 291 ps and is captured 
 121 ps, so the enable path loses about 170 ps of the core period, which is 813.8 ps at 1228.8 MHz and 678.1 ps at
 1474.56 MHz.
 
+Leaf gates
+----------
+
+Every clock gate other than the four regional gates is a leaf gate, and the clock tree stage finds them by their
+cell. Each of the 18 macro clock pins has one in front of it, inside its memory wrapper. Synthesis gives the wrapper
+an RVT ICGx1, which the stage replaces with an ICGx8DC in SLVT, because the small gate cannot drive the 25 fF pin
+within the slew limit. The stage places the gate in the row beside the pin, on the pin's edge of the macro, and fixes
+it there once it is legalized, so that its output net is a few microns long. A gate that clocks registers rather than
+a macro becomes an ICGx4 in SLVT. It stays where the placer put it, near its registers, and its output net is given
+to the tree builder, which builds a leaf tree below it.
+
+The tree builder treats a leaf gate's clock pin as one more sink of its region's tree, so the pins behind the gate
+follow the gate's own delay and its tree. Once the trees are built, the stage moves each gate's clock pin to another
+net of the region's tree. The aim is the mean latency of the region's other sinks less the gate's lag, where the lag
+is the mean latency of the sinks behind the gate less the latency of its clock pin. Of the tree nets whose driver
+switches up to 25 ps before the aim, the three nearest the gate are tried, and the one that brings the clock pin
+closest to the aim is kept. A tree buffer that is left without loads is removed. Region balancing then counts the
+pins behind the gates among the region's sinks.
+
+In run c6 the gates' lag was 29.1 to 33.3 ps. The tree builder had put their clock pins 222.0 to 261.8 ps from the
+port, 9 to 29 ps before the aim for 16 of them. The move brought those 16 to 243.9 to 263.8 ps, before the regions
+were balanced, and found no better net for the write gates of ``u_gt0`` and ``u_gt1``. Measured by the clock report
+on the database of the clock tree stage, with wires estimated from the placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pins
+     - Gate clock pins (ps)
+     - Gate delay (ps)
+     - Macro pins (ps)
+     - Other sinks of the region (ps)
+   * - gain tables, read (``u_gt0`` to ``u_gt4``)
+     - 247.1 to 258.8
+     - 29.1 to 30.4
+     - 279.1 to 292.1
+     - actuator, 279.1 to 294.5
+   * - gain tables, write
+     - 247.7 to 263.8
+     - 26.1 to 27.8
+     - 279.2 to 296.9
+     - solve, 279.2 to 296.9
+   * - Gram banks, read and write
+     - 245.5 to 256.3
+     - 28.1 to 28.6
+     - 276.9 to 288.0
+     - accumulate, 269.1 to 295.8
+   * - basis buffers
+     - 250.0, 263.2
+     - 29.4, 29.7
+     - 282.3, 295.8
+     - accumulate
+   * - capture RAMs
+     - 272.6, 275.4
+     - 28.5, 28.9
+     - 303.9, 307.1
+     - capture, 298.2 to 309.0
+
+Every macro pin lies within its region's range of register latencies, so the core's skew of 39.9 ps is the same with
+and without the macro pins, and its insertion delay is 309.0 ps. The regional gates are reached at 122.5 to 122.7 ps.
+The capture region, macros included, lies latest, because the one delay buffer that balancing put after the capture
+gate added 31.3 ps, not the 25 ps that it is reckoned at. The move has no register-bank gate to work on yet, so its
+handling of a gate with its own tree has not been tried.
+
+A leaf gate's clock pin arrives near leaf latency, so its enable keeps most of a cycle. In run c6 the worst leaf gate
+enable had 108.7 ps of setup at SS at 1474.56 MHz and 244.4 ps at 1228.8 MHz (``u_adapt.u_cap_obs``), and the worst
+hold at FF was 68.4 ps (``u_gt2``, read), against 240.4 ps and 162.4 ps for the worst regional gate.
+
 Fabric and observation clocks
 -----------------------------
 
