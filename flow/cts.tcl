@@ -141,7 +141,7 @@ dict for {region offset} $gate_offsets {
 # leaf gates
 # Every other clock gate is a leaf gate. One that clocks a macro is an ICGx8DC in SLVT in the row beside the
 # macro's clock pin, because the wrapper's RVT ICGx1 gives over 300 ps of slew into the 25 fF pin. One that clocks
-# registers drives a leaf tree of its own from where the placer put it.
+# registers is an ICGx4 in SLVT beside them.
 set macro_gate_cell ICGx8DC_ASAP7_75t_SL
 set bank_gate_cell ICGx4_ASAP7_75t_SL
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -173,6 +173,71 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_gates] leaf gates at macro clock pins, [llength $bank_gates] at register banks"
 
+# bank gate clones
+# A gate over a bank is split by place into clones on the same clock, enable and test enable, each over at most
+# bank_cluster registers that it drives with no tree of its own. A clone then lags its clock pin by little more than
+# its own delay, like a memory's gate, and its clock pin can sit on the region's tree where the tree reaches that
+# much earlier. Gates over whole banks of up to 896 registers lagged by 70 to 120 ps, more than the region's root
+# could give back, and core skew reached 164 ps.
+set bank_cluster 32
+
+proc split_by_place {loads count} {
+  if {$count <= 1} {
+    return [list $loads]
+  }
+  set points [lmap load $loads {concat [[$load getInst] getLocation] [list $load]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set first [expr {$count / 2}]
+  set cut [expr {round([llength $sorted] * $first / double($count))}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_by_place [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set clones {}
+foreach gate $bank_gates {
+  set gated [output_net $gate]
+  set loads [lmap load [$gated getITerms] {expr {[$load isOutputSignal] ? [continue] : $load}}]
+  set count [expr {int(ceil([llength $loads] / double($bank_cluster)))}]
+  if {$count <= 1} {
+    continue
+  }
+  set groups [split_by_place $loads $count]
+  for {set index 0} {$index < $count} {incr index} {
+    set member $gate
+    if {$index > 0} {
+      set name "[$gate getName]_clone_$index"
+      set member [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$member findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      [$member findITerm GCLK] connect $net
+      foreach load [lindex $groups $index] {
+        $load disconnect
+        $load connect $net
+      }
+      lappend clones $member
+    }
+    set group [lindex $groups $index]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [[$load getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    place_at $member [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]
+  }
+  puts "cts: [$gate getName] over [llength $loads] registers split into $count gates"
+}
+set bank_gates [concat $bank_gates $clones]
+global_connect
+
 # core trunk
 set trunk_cell BUFx16f_ASAP7_75t_L
 set trunk_step 16.0
@@ -183,10 +248,11 @@ set core_trunk [trunk [[$block findBTerm clk_core] getNet] $trunk_cell clock_cor
 set root_net [output_net [lindex $core_trunk end]]
 
 # always-on branch
-# The branch head stands for a gate's delay, so that its leaves start even with the gated ones.
+# The branch head stands for a gate's delay, so that its leaves start even with the gated ones. Every load of the
+# root but the regional gates hangs below it, the leaf gates of always-on banks among them.
 set always_on_loads {}
 foreach iterm [$root_net getITerms] {
-  if {![$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  if {![$iterm isOutputSignal] && [$iterm getInst] ni [dict values $gates]} {
     lappend always_on_loads [sta::db_to_sta_pin $iterm]
   }
 }
@@ -235,9 +301,6 @@ set leaf_nets [list [[output_net $always_on_head] getName] [[output_net $fabric_
   [[output_net $obs_head] getName]]
 dict for {region gate} $gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
-}
-foreach gate $bank_gates {
-  lappend leaf_nets [[output_net $gate] getName]
 }
 clock_tree_synthesis -clk_nets $leaf_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
@@ -322,7 +385,8 @@ proc delay_to {heads target} {
 # leaf gates into the tree
 # A leaf gate's sinks lag its clock pin by the gate's delay and the gate's own tree. Each gate's clock pin is moved
 # up its region's tree to the net that reaches it nearest to the region's mean latency less that lag. Candidates
-# are the three nets nearest the gate whose driver switches up to 25 ps before the aim, each tried in turn.
+# are the three nets nearest the gate whose driver switches up to 25 ps before the aim, and the region's root net,
+# which a gate with a deep tree of its own may need even where it arrives after the aim. Each is tried in turn.
 proc tree_nets {net} {
   set nets [list $net]
   set pending [list $net]
@@ -371,63 +435,70 @@ proc prune {net} {
 set leaf_gates [concat $macro_gates $bank_gates]
 set region_heads [dict map {region gate} $gates {set gate}]
 dict set region_heads always_on $always_on_head
+dict set region_heads obs $obs_head
 estimate_parasitics -placement
-dict for {region head} $region_heads {
-  set nets [tree_nets [output_net $head]]
-  set direct {}
-  set members {}
-  foreach net $nets {
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      if {[$load getInst] in $leaf_gates} {
-        lappend members [$load getInst]
-      } elseif {[[[sta::db_to_sta_inst [$load getInst]] liberty_cell] is_buffer] == 0} {
-        lappend direct [sta::db_to_sta_pin $load]
-      }
-    }
-  }
-  if {![llength $members] || ![llength $direct]} {
-    continue
-  }
-  set target [mean_latency $direct]
-  foreach gate $members {
-    set clock [$gate findITerm CLK]
-    set lag [expr {[mean_latency [tree_sinks [output_net $gate]]] - [arrival $clock]}]
-    set aim [expr {$target - $lag}]
-    set home [$clock getNet]
-    set candidates {}
+foreach pass {1 2} {
+  dict for {region head} $region_heads {
+    set nets [tree_nets [output_net $head]]
+    set direct {}
+    set members {}
     foreach net $nets {
-      set driver [$net getFirstOutput]
-      set early [expr {$aim - [arrival $driver]}]
-      if {$net ne $home && $early >= 0 && $early <= 25.0} {
-        lappend candidates [list [distance $gate $driver] $net]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        if {[$load getInst] in $leaf_gates} {
+          lappend members [$load getInst]
+        } elseif {[[[sta::db_to_sta_inst [$load getInst]] liberty_cell] is_buffer] == 0} {
+          lappend direct [sta::db_to_sta_pin $load]
+        }
       }
     }
-    set best $home
-    set best_error [expr {abs([arrival $clock] - $aim)}]
-    set start [arrival $clock]
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
-      set net [lindex $candidate 1]
+    if {![llength $members] || ![llength $direct]} {
+      continue
+    }
+    set target [mean_latency $direct]
+    foreach gate $members {
+      set clock [$gate findITerm CLK]
+      set lag [expr {[mean_latency [tree_sinks [output_net $gate]]] - [arrival $clock]}]
+      set aim [expr {$target - $lag}]
+      set home [$clock getNet]
+      set candidates {}
+      foreach net $nets {
+        set driver [$net getFirstOutput]
+        set early [expr {$aim - [arrival $driver]}]
+        if {$net ne $home && $early >= 0 && $early <= 25.0} {
+          lappend candidates [list [distance $gate $driver] $net]
+        }
+      }
+      set best $home
+      set best_error [expr {abs([arrival $clock] - $aim)}]
+      set start [arrival $clock]
+      set tries [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 2] {lindex $candidate 1}]
+      set root [output_net $head]
+      if {$root ni $tries && $root ne $home} {
+        lappend tries $root
+      }
+      foreach net $tries {
+        $clock disconnect
+        $clock connect $net
+        estimate_parasitics -placement
+        set error [expr {abs([arrival $clock] - $aim)}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
       $clock disconnect
-      $clock connect $net
-      estimate_parasitics -placement
-      set error [expr {abs([arrival $clock] - $aim)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
+      $clock connect $best
+      if {$best ne $home} {
+        prune $home
+        set nets [tree_nets [output_net $head]]
       }
+      estimate_parasitics -placement
+      puts [format "cts: %-36s lag %5.1f ps, clock pin aimed at %5.1f, from %5.1f to %5.1f ps on %s" [$gate getName] \
+        $lag $aim $start [arrival $clock] [$best getName]]
     }
-    $clock disconnect
-    $clock connect $best
-    if {$best ne $home} {
-      prune $home
-      set nets [tree_nets [output_net $head]]
-    }
-    estimate_parasitics -placement
-    puts [format "cts: %-36s lag %5.1f ps, clock pin aimed at %5.1f, from %5.1f to %5.1f ps on %s" [$gate getName] \
-      $lag $aim $start [arrival $clock] [$best getName]]
   }
 }
 
