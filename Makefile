@@ -22,7 +22,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -207,6 +207,12 @@ timing-paths:
 	    SPEF_FILE=$(SIGNOFF_SPEF)/$$(echo $$corner | tr a-z A-Z).spef THREADS=$(THREADS) \
 	    $(PNR_RUN) -log $(TIMING_PATHS_DIR)/$${corner}_$$mode.log scripts/timing_paths.tcl > /dev/null; \
 	  grep -A100000 '^timing paths:' $(TIMING_PATHS_DIR)/$${corner}_$$mode.log > $(TIMING_PATHS_DIR)/$${corner}_$$mode.txt; \
+	done
+
+# workload power by group and by memory port under both grades, from the sign-off runs' per-instance tables
+power-table:
+	set -e; for name in $(TOP) $(TOP)_1474; do \
+	  python3 scripts/power_table.py build/signoff/$$name $(PNR_DIR)/5_final.def --config signoff/$$name.toml; \
 	done
 
 # The -only forms of the own checks run on the built files as they are and rebuild nothing, so that a fault
