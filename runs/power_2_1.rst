@@ -1,19 +1,21 @@
 Power recovery of release 2.1
 =============================
 
-Baseline: release 2.0 (run s12)
+Baseline: release 2.0 (run s13)
 -------------------------------
 
-Release 2.0's one layout was taken as the baseline, with the workload power at TT from run s12's sign-off under
-both configurations. The tables below were printed by ``scripts/power_table.py`` in run s12's checkout, from its sign-off folders and
-its routed DEF, as ``make power-table`` runs it. The script groups sign-off's per-instance table as
-sign-off does, with clock buffers and gates in the clock network and every flop, clock pin included, in the
-registers. The fixed macro power (3 mW for each gain table and Gram bank, 1.5 mW for each other memory at 1228.8 MHz,
-and 3.6 and 1.8 mW at 1474.56 MHz) appears in no sign-off table. It is taken from the configuration's
-``power.macro_mw``, and the groups then add up to sign-off's ``power_mw``. Every memory figure is an estimate,
-because the memories have typical views only. These charge 1.345 pJ on every edge of a clock pin, whether or not the
-port is enabled, and nothing for an access. Enable high is the static probability of the net at the port's enable
-over the run, and clock running is the toggle rate of the net at the clock pin against ``clk_core``'s.
+Release 2.0's one layout was taken as the baseline, with the workload power at TT from run s13's sign-off under both
+configurations. Run s13 built release 2.0 again from a clean clone. Its routed DEF, activity and per-instance power
+tables equal those of run s12 byte for byte, and the script printed the same tables from both runs. The tables below
+were printed by ``scripts/power_table.py`` from run s13's sign-off folders and routed DEF, as ``make power-table``
+runs it. The script groups sign-off's per-instance table as sign-off does, with clock buffers and gates in the clock
+network and every flop, clock pin included, in the registers. The fixed macro power (3 mW for each gain table and
+Gram bank, 1.5 mW for each other memory at 1228.8 MHz, and 3.6 and 1.8 mW at 1474.56 MHz) appears in no sign-off
+table. It is taken from the configuration's ``power.macro_mw``, and the groups then add up to sign-off's
+``power_mw``. Every memory figure is an estimate, because the memories have typical views only. These charge
+1.345 pJ on every edge of a clock pin, whether or not the port is enabled, and nothing for an access. Enable high is the
+static probability of the net at the port's enable over the run, and clock running is the toggle rate of the net at
+the clock pin against ``clk_core``'s.
 
 At 1228.8 MHz:
 
