@@ -1,5 +1,5 @@
-Release 2.0 (runs s12 and r2)
-=============================
+Release 2.0 (runs s12, r2 and s13)
+==================================
 
 Run s12 cloned commit e044ee6 into a fresh checkout beside the lock, with ``build/`` linked to an empty folder, and ran
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. That synthesized the RTL, built the one layout to GDS and its views,
@@ -101,3 +101,30 @@ What was not checked
 The analyses that the README lists under *Analyses not run* were not run. The memories have typical-only views, so
 every figure through a memory, the macro power and the static drop are estimates. No top-level route, flat timing or
 drop analysis with eight copies of either grade was run.
+
+The release commit (run s13)
+----------------------------
+
+Run s12's build, judged against the ``runs/signoff.csv`` of its own commit e044ee6, fails the record check under
+both configurations, because that file still held release 1.x's figures (for example ``power_mw`` 91.566 against
+97.154) and had no row for ``hoylake_dpd_1474``. The renewed file came one commit later, at dd5687f, whose other
+changes are documents and run records only (``git diff --stat e044ee6 dd5687f`` touches ``doc/`` and ``runs/``).
+Release 2.0 is therefore named by dd5687f, the first commit that holds both its inputs and its record.
+
+Run s13 cloned dd5687f into a fresh checkout beside the lock, with ``build/`` linked to an empty folder, and ran
+``make signoff THREADS=8`` as the README gives it. It took 44 minutes.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hoylake_dpd: 31 passed; not applicable: frozen, antenna, levels
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hoylake_dpd_1474: 30 passed; not applicable: frozen, antenna, levels, faults
+   clock report: every figure passes
+   scan: 16 passed, 0 failed
+   SCAN TABLE PASS: handoff/hoylake_dpd.scan.csv matches the netlist, 16 chains
+   XPROP PASS
+   floorplan check: 0 failed
+
+Every figure equalled run s12's. The routed DEF, the workload's activity and sign-off's per-instance power table of
+s13 are byte for byte those of s12.

@@ -233,7 +233,7 @@ Records
 - *Worst paths of run s12 at 1474.56 MHz* (``timing_paths_1474.rst``): setup, hold, gate enables and crossings of the
   release layout.
 - *Release 2.0* (``release_2_0.rst``): runs s12 and r2, from a clean clone to the release runs of sign-off under both
-  configurations.
+  configurations, and run s13, the clean clone of dd5687f, the commit that names the release.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -467,6 +467,19 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
    * - r2
      - s12's build at commit dd5687f (the renewed ``runs/signoff.csv``)
      - ``signoff run --release`` under both configurations, one after the other: SIGNOFF PASS, nothing open
+     - +7.4 (1474.56 MHz), +82.1 (1228.8 MHz)
+     - 0
+     - +9.2 func and shift (FF)
+     - 0
+     - 0
+     - 56,425
+     - 7,590
+     - 60.1%
+   * - s13
+     - release 2.0 as named in the release table: a fresh clone of commit dd5687f (the inputs of e044ee6 and the
+       record of run s12) with an empty build
+     - ``make signoff THREADS=8``: synthesis to GDS, views, sign-off under both configurations (SIGNOFF PASS, record
+       20 of 20 under each) and the project's own scripts
      - +7.4 (1474.56 MHz), +82.1 (1228.8 MHz)
      - 0
      - +9.2 func and shift (FF)
