@@ -302,14 +302,15 @@ set leaf_nets [list [[output_net $always_on_head] getName] [[output_net $fabric_
 dict for {region gate} $gates {
   lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
 }
+# The leaf trees take no wide-spacing rule. With it, the accumulate tree's upper nets that cross u_gram0 overflowed
+# the gcell edge at the bank's corner by a track, where both banks' read data cross the same bank on M6.
 clock_tree_synthesis -clk_nets $leaf_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -max_skew 30
+  -max_skew 30 -apply_ndr none
 
 # trunk wiring
 # Every clock net above the leaf trees gets double width and spacing, the delay buffers' nets too as they are
-# made. The rule goes on before the trees are measured, because the wider wires are faster. The leaf trees' upper
-# levels have the tree builder's own rule.
+# made. The rule goes on before the trees are measured, because the wider wires are faster.
 create_ndr -name clock_trunk -width *2 -spacing *2
 proc trunk_rule {inst} {
   foreach iterm [$inst getITerms] {

@@ -88,10 +88,11 @@ foreach inst [$block getInsts] {
 
 # margin under the Gram banks
 # The banks stand on the core's south edge, and the lane's nets west of u_gram0 took the 2.16 um die margin under it
-# to reach the bank multiplexer east of it, which overflowed M2 there. No cell has a pin in the margin, so M2 to M4
-# are closed under each bank and the nets cross over it on M6, which has room there. They stop 0.2 um short of the
-# core, so that wires from a bank's lowest pins keep their spacing to them. The obstructions go after routing, with
-# the pin blockages.
+# to reach the bank multiplexer east of it, which overflowed M2 there. No cell has a pin in the margin, so M2 and M3
+# are closed under each bank and the nets cross over it on M4 and M6. M4 stays open, because the banks' lowest read
+# data pins, which both banks' read registers west of u_gram0 need, leave on M4 and overflowed the margin's gcell
+# edge by a track with M6 alone. The obstructions stop 0.2 um short of the core, so that wires from a bank's lowest
+# pins keep their spacing to them, and go after routing, with the pin blockages.
 set core [$block getCoreArea]
 set margin_gap [expr {round(0.2 * $dbu)}]
 foreach inst [$block getInsts] {
@@ -99,7 +100,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  foreach layer_name {M2 M3 M4} {
+  foreach layer_name {M2 M3} {
     lappend pin_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
       [$box xMin] [[$block getDieArea] yMin] [$box xMax] [expr {[$core yMin] - $margin_gap}]]
   }
