@@ -277,3 +277,85 @@ this section are numbered apart from the cases of the first review. The plan and
      - The squares take SLVT first, and saturation merges into the output register only if that is not enough.
      - runs x1 and s12: after routing the squares keep +53.0 ps at SS at 1474.56 MHz (*Worst paths of run s12 at
        1474.56 MHz*), so saturation was not merged
+
+Power recovery (release 2.1)
+----------------------------
+
+The plan's section on power recovery was reviewed in the same way, in ordinary operation, at limits and mode changes,
+and against the budgets, with the built design's RTL, testbenches, clock-tree stage and release 2.0's timing records
+as facts. Cases P1 to P5 were found by that review and P6 to P8 while the release was built. The plan was changed as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The probe testbench required every memory clock pin to rise with its region's clock. With the Gram read port
+       gated on ``ren`` (high 20.3% of the workload against 86.4% of clock running), the pin misses most accumulate
+       edges and the check fails under both configurations. Its probe table of 32 slots also overflows with the new
+       gates.
+     - The check was rewritten before the RTL: a pin rises only at its region's rising edges, and exactly at those
+       where its port's enable was sampled high or ``scan_en`` was high. The table holds 128 probes and fails the
+       run when it overflows.
+     - ``make probe``; the planted faults ``read_gate_open`` and ``basis_gate_misses_write``, and release 2.0's RTL,
+       each seen to fail the check
+   * - P2
+     - serious
+     - The wrapper's RVT ``ICGx1`` drives a 25 fF macro pin in about 170 to 190 ps at SS with about 360 ps of slew:
+       over the slew limit, capture pins near 460 ps against the 350 ps insertion limit, and about 210 ps of skew.
+     - The clock-tree stage sizes each leaf gate by query to ``ICGx8DC_ASAP7_75t_SL``, places it beside its pin, and
+       moves its clock pin up the region's tree by the gate's own delay, so that the tree balances through it.
+     - the project's clock report (macro pins, gate latencies, skew with the pins) and sign-off's electrical and
+       slack checks at both grades
+   * - P3
+     - serious
+     - A register-bank gate enabled by the load alone stays closed during a synchronous reset, so OBS_GAIN written to
+       0x12345678 keeps that value through a core reset, where the main testbench expects 0x4000.
+     - A bank with a synchronous reset has its gate enabled by load or reset; every leaf gate is forced on by
+       ``scan_en``.
+     - the main testbench's ``resets`` and ``registers`` runs; the mutant of that gate's reset term, caught; the scan
+       shift simulation
+   * - P4
+     - minor
+     - The plan moved the hold buffer on the ``tx_uplink`` port's own segment, which serves the uplink's own hold. The
+       buffers that serve the short ``tx_in_q[13]`` branch are the two after the AND gate (72.1 ps).
+     - Hold repair of such a branch goes on the gate's branch input, found by query before the general hold repair;
+       the port's own buffer stays.
+     - the worst-path record of release 2.1 at 1474.56 MHz
+   * - P5
+     - minor
+     - The memories' 41.9 mW counted as clock-pin power included 1.4 mW of the views' leakage.
+     - Relabelled: clock pins 40.4 mW, leakage 1.4 mW, other pins 0.1 mW. The savings are unchanged.
+     - the baseline tables of *Power recovery of release 2.1*
+   * - P6
+     - moderate
+     - Measure 3 rested on the top bits of the actuator's partial sums taking the same next state. They do not: with
+       the product registers free, a bit-level model of the compression finds no two equal bits, and in the workload
+       every adjacent pair differs. The rtl check's exception had another cause: its reading maps the unpacked arrays
+       as memories and numbers each word from bit 0, while synthesis keeps the declared index (22:1, 22:2, 19:5), so
+       each flop was paired with its neighbour.
+     - The partial-sum registers are declared from bit 0 with the same bits. No flop is removed, and the rtl check's
+       ``[[retimed]]`` exception is dropped.
+     - sign-off's rtl check under both configurations, with no exception
+   * - P7
+     - serious
+     - A gate over a whole bank of up to 896 registers, with a tree of its own, lags its clock pin by 70 to 120 ps,
+       more than the region's tree can give back: the clock tree stage gave 372 ps of insertion and 164 ps of core
+       skew.
+     - The clock-tree stage splits each bank gate by place into clones of at most 32 registers on the same clock,
+       enable and test enable. Each drives its registers with no tree of its own and lags by about 25 to 35 ps, and
+       the always-on banks' gates hang below the always-on head.
+     - the project's clock report; sign-off's clocks, slack and electrical checks
+   * - P8
+     - minor
+     - The Gram banks' lowest read-data pins leave on M4 toward the read registers west of ``u_gram0``, and with M6
+       alone open in the die margin under the bank the gcell edge at its corner overflowed by one track.
+     - M2 and M3 stay closed under each Gram bank and M4 is open; the leaf trees take no wide-spacing rule.
+     - the routing stage's overflow check

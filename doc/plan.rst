@@ -514,95 +514,6 @@ The fabric tree is short, so a delay trunk brings its leaves to the core leaf la
 the north pin to the observation logic at the south edge. The trunk plan, with each gate's measured latency and the
 skew between regions, is *hoylake_dpd clock trunk*.
 
-Register-bank clock gates
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A register bank of at least 16 flops that loads on one condition, and whose condition is low for most of the
-edges on which its clock runs, is clocked through its own clock-gate wrapper under its regional clock. The gate's
-enable is exactly the condition that the bank's flops would otherwise sample, so the gate alone holds the value and
-the bank has no hold multiplexers. A bank with a synchronous reset is enabled by its load condition or its domain's
-reset, so that a reset still reaches it. The test enable is ``scan_en``.
-
-The banks were chosen by their duty on the workload run of the main testbench (``make enable-duty``, 133,874 core
-cycles). The duty is the fraction of the bank clock's running edges on which the load condition was high. The
-observation FIFO's words are written on ``clk_obs``, which runs on every edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bank
-     - Clock
-     - Flops
-     - Gates
-     - Duty
-   * - feed working pair (``working``)
-     - ``clk_acc``
-     - 896
-     - 1
-     - 0.44%
-   * - feed staging words (``staging``, four words of 256 or 192 bits)
-     - ``clk_acc``
-     - 896
-     - 4
-     - 0.44% each
-   * - observation FIFO words (``entries``, eight of 65 bits)
-     - ``clk_obs``
-     - 520
-     - 8
-     - 12.5% each
-   * - basis lags (``u_prev``, ``term1_prev``, ``term2_prev``)
-     - ``clk_acc``
-     - 192
-     - 1
-     - 0.89%
-   * - basis terms 1, 2 and 9 to 12
-     - ``clk_acc``
-     - 192
-     - 6
-     - 0.89% each
-   * - basis capture samples (``obs_sample``, ``target``)
-     - ``clk_acc``
-     - 64
-     - 1
-     - 0.89%
-   * - basis pass configuration
-     - ``clk_acc``
-     - 38
-     - 1
-     - one load
-   * - capture packing words (``pack``, three of 32 bits a stream)
-     - ``clk_cap``
-     - 192
-     - 6
-     - 0.70% each
-   * - solve Gram write port (``gram_waddr``, ``gram_wdata``), reset
-     - ``clk_slv``
-     - 142
-     - 1
-     - 1.9%
-   * - solve read data, X and Y operands
-     - ``clk_slv``
-     - 192
-     - 3
-     - 13.1%, 5.9%, 5.9%
-   * - OBS_GAIN and LAMBDA, reset
-     - ``clk_core``
-     - 64
-     - 2
-     - one write each
-
-The banks that qualify but are not gated in this release are the basis generator's 16-bit results (``u_value``
-halves, ``e2``, ``e4``), the capture read data, the table write data of the core registers and the remaining
-32-bit solve registers, 544 flops in all. The observation FIFO's second sample loads on half of the core edges
-and is not worth a gate. The lanes and the Gram logic have no bank with a load condition, because their
-registers load on every edge.
-
-Cost. The 34 gates add 34 ICGx1 cells of 0.262 um2 each (8.9 um2, 0.03% of the 25,965 um2 core) and no flops. They
-remove the hold multiplexer of each of the 3,388 gated flops, of which the reset banks keep the reset term. At
-about 0.13 um2 for each multiplexer (an AO22x1), synthesis is expected to lose up to about 440 um2, which would take
-the placed utilization from release 2.0's 60.1% to about 58.5%. The gates sit at leaf level, so the clock-tree
-stage sizes and balances them as it does the memory clock gates.
-
 Power grid
 ----------
 
@@ -1174,6 +1085,95 @@ The gates cost 18 cells and no flops. Sized in the clock-tree stage to ``ICGx8DC
 25 fF macro pin in about 170 to 190 ps at SS with about 360 ps of slew, over the 320 ps slew limit, so the clock-tree
 stage sizes each leaf gate by query, places it beside its pin and balances the tree through it: the gate's clock pin
 is reached earlier by the gate's own delay, so that the macro pin keeps the latency of its region's registers.
+
+Register-bank clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register bank of at least 16 flops that loads on one condition, and whose condition is low for most of the
+edges on which its clock runs, is clocked through its own clock-gate wrapper under its regional clock. The gate's
+enable is exactly the condition that the bank's flops would otherwise sample, so the gate alone holds the value and
+the bank has no hold multiplexers. A bank with a synchronous reset is enabled by its load condition or its domain's
+reset, so that a reset still reaches it. The test enable is ``scan_en``.
+
+The banks were chosen by their duty on the workload run of the main testbench (``make enable-duty``, 133,874 core
+cycles). The duty is the fraction of the bank clock's running edges on which the load condition was high. The
+observation FIFO's words are written on ``clk_obs``, which runs on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Clock
+     - Flops
+     - Gates
+     - Duty
+   * - feed working pair (``working``)
+     - ``clk_acc``
+     - 896
+     - 1
+     - 0.44%
+   * - feed staging words (``staging``, four words of 256 or 192 bits)
+     - ``clk_acc``
+     - 896
+     - 4
+     - 0.44% each
+   * - observation FIFO words (``entries``, eight of 65 bits)
+     - ``clk_obs``
+     - 520
+     - 8
+     - 12.5% each
+   * - basis lags (``u_prev``, ``term1_prev``, ``term2_prev``)
+     - ``clk_acc``
+     - 192
+     - 1
+     - 0.89%
+   * - basis terms 1, 2 and 9 to 12
+     - ``clk_acc``
+     - 192
+     - 6
+     - 0.89% each
+   * - basis capture samples (``obs_sample``, ``target``)
+     - ``clk_acc``
+     - 64
+     - 1
+     - 0.89%
+   * - basis pass configuration
+     - ``clk_acc``
+     - 38
+     - 1
+     - one load
+   * - capture packing words (``pack``, three of 32 bits a stream)
+     - ``clk_cap``
+     - 192
+     - 6
+     - 0.70% each
+   * - solve Gram write port (``gram_waddr``, ``gram_wdata``), reset
+     - ``clk_slv``
+     - 142
+     - 1
+     - 1.9%
+   * - solve read data, X and Y operands
+     - ``clk_slv``
+     - 192
+     - 3
+     - 13.1%, 5.9%, 5.9%
+   * - OBS_GAIN and LAMBDA, reset
+     - ``clk_core``
+     - 64
+     - 2
+     - one write each
+
+The banks that qualify but are not gated in this release are the basis generator's 16-bit results (``u_value``
+halves, ``e2``, ``e4``), the capture read data, the table write data of the core registers and the remaining
+32-bit solve registers, 544 flops in all. The observation FIFO's second sample loads on half of the core edges
+and is not worth a gate. The lanes and the Gram logic have no bank with a load condition, because their
+registers load on every edge.
+
+Cost. The 34 gates add 34 ICGx1 cells of 0.262 um2 each (8.9 um2, 0.03% of the 25,965 um2 core) and no flops. They
+remove the hold multiplexer of each of the 3,388 gated flops, of which the reset banks keep the reset term. At
+about 0.13 um2 for each multiplexer (an AO22x1), synthesis is expected to lose up to about 440 um2, which would take
+the placed utilization from release 2.0's 60.1% to about 58.5%. The gates sit at leaf level, so the clock-tree
+stage sizes and balances them as it does the memory clock gates.
 
 Actuator partial sums
 ~~~~~~~~~~~~~~~~~~~~~
