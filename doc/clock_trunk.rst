@@ -3,157 +3,227 @@ Clock trunk
 
 The core clock enters at the ``clk_core`` pin in the centre of the north edge and runs down a trunk of five placed
 buffers to a root point in the accumulate channel, between the two basis buffers. There the last trunk buffer drives the
-four regional clock gates and the head of the always-on branch. Below each gate and below the always-on head a leaf
-tree reaches the registers and macros of its region, and the regions are then balanced to each other by delay buffers
-at their heads. The fabric clock has a trunk of its own beside the core trunk, so that the crossing registers of both
-clocks see the same cells and wires at every corner. The observation clock runs along the north edge and down into the
-channel between the capture RAMs.
+four regional clock gates and the head of the always-on branch, and nothing else. Below each gate and below the
+always-on head a leaf tree reaches the registers, the leaf gates and the macros of its region, and the regions are then
+balanced to each other by delay buffers at their heads. The leaf gates sit on the leaf trees, in front of each macro
+clock pin and over each register bank. The fabric clock has a trunk of its own beside the core trunk, so that the
+crossing registers of both clocks see the same cells and wires at every corner. The observation clock runs along the
+north edge and down into the channel between the capture RAMs.
 
 The clock tree stage (``flow/cts.tcl``) builds all of this from the placed design. It finds every object by query, so
 the coordinates below follow the floorplan. Coordinates are in microns from the core's south-west corner, at the cell
-centre.
+centre. Every figure below is from run p18, the layout of release 2.1. The runs that led to the leaf gate method are
+described in *Layout of release 2.1 (runs c9 to c14 and p15 to p19)*.
 
 Core trunk and root
 -------------------
 
 The root point lies midway between the east edge of ``u_basis0`` and the west edge of ``u_basis1``, at half the core's
-height. The trunk buffers are BUFx16f in LVT, placed on a straight line from just inside the north edge to the root, at
-most 16 um apart. Each stage adds about 23 ps at the slow corner, so five stages and the port reach the gates' clock
-pins at about 121 ps, in the middle of the specification's window of 100 to 150 ps.
+height (108.05, 56.97 in run p18). The trunk buffers are BUFx16f in LVT, placed on a straight line from just inside the
+north edge to the root, at most 16 um apart. The first buffer's input is reached at 6.1 ps and each stage adds 22 to
+25 ps at the slow corner, so the gates' clock pins are reached at 121.7 to 122.3 ps, in the middle of the
+specification's window of 100 to 150 ps.
 
-The gates are ICGx4 in SLVT, each 3 um off the root towards its region: the actuator gate north, capture east,
-accumulate south and solve west. Each gate's enable flop (``gate_en_*`` of the sequencer) and the inverter behind its
-QN output are placed beside the gate, so the enable path is a short wire. Timing repair may move the flop a few microns
-to shorten its own input logic.
+The gates are ICGx4 in SLVT, each placed 3 um off the root towards its region: the actuator gate north, capture east,
+accumulate south and solve west. The stage places each gate's enable flop (``gate_en_*`` of the sequencer) and the
+inverter behind its QN output beside the gate. After legalization and timing repair in run p18 the inverters lie 0.7 to
+2.0 um west of their gates, and the flops 6.9 to 12.1 um west and 5.9 to 10.0 um north of them.
 
-The always-on head is a BUFx12 at the root. It stands in for a gate's delay, so that the always-on leaves start level
-with the gated ones.
+The enable flops sit on always-on leaves, whose clock arrives at 268.7 to 268.9 ps, and the enable is captured at the
+gate's clock pin at about 122 ps. The enable path therefore loses about 147 ps of the core period, which is 813.8 ps at
+1228.8 MHz and 678.1 ps at 1474.56 MHz. The worst regional enable has 287.0 ps of setup at SS at 1474.56 MHz and
+422.7 ps at 1228.8 MHz (``u_cg_act``), and the worst hold at FF is 132.9 ps (``u_cg_acc``).
+
+The always-on head is a BUFx12 in LVT, placed 3 um north and east of the root. It stands in for a gate's delay, so that
+the always-on leaves start level with the gated ones. Every load of the root net other than the four regional gates
+hangs below it, the gates of the always-on register banks among them.
 
 Leaf trees and balancing
 ------------------------
 
-The tree builder builds one tree under each gate, one under the always-on head, and one each under the fabric and
-observation heads, and nothing above them. It uses SLVT buffers (BUFx4 to BUFx16f) with a skew limit of 30 ps inside
-each tree. Macro clock pins are sinks of the tree of their region, like the registers.
+The tree builder builds one tree under each regional gate, one under the always-on head, and one each under the fabric
+and observation heads, and nothing above them. It uses SLVT buffers (BUFx4 to BUFx16f) with a skew limit of 30 ps inside
+each tree. The leaf gates' clock pins are sinks of the tree of their region, like the registers, and are then moved
+within it as described under Leaf gates.
 
-The trees differ in size. The accumulate tree spans the whole south half, while the capture tree holds 341 sinks. After
-the trees are built, the stage takes the mean latency of the latest region as its aim and puts one BUFx4 (LVT, reckoned
-at 25 ps) after the head of each region that is more than half a buffer early, until none is. The aim is not raised
-when a buffer overshoots it. In run s12 the stage printed, with wires estimated on M5:
+After the move, the stage takes the mean latency of the latest region as its aim and puts one BUFx4 (LVT, reckoned at
+25 ps) after the head of each region that is more than half a buffer early, until none is. The aim is not raised when a
+buffer overshoots it. The mean counts every sink of the region, the pins behind its leaf gates included. In run p18 the
+stage printed, with wires estimated on M5:
 
 .. code-block:: text
 
-    cts: aim 279.9 ps, act 279.9, cap 264.7, acc 278.5, slv 269.4, always_on 265.1
-    cts: aim 279.9 ps, act 279.9, cap 295.0, acc 278.5, slv 269.4, always_on 303.8
+    cts: aim 290.9 ps, act 271.6, cap 290.9, acc 281.3, slv 285.6, always_on 234.2
+    cts: aim 290.9 ps, act 300.0, cap 290.9, acc 281.3, slv 285.6, always_on 279.6
 
-A first buffer after a head drives the root buffer of its tree and added 30.3 ps (capture) and 38.7 ps (always-on)
-rather than 25, so the always-on region ended 23.9 ps after the aim while the solve region stayed 10.5 ps before it. The
-routed means of run s12 (the clock report's method, averaged over each region's sinks) are 262.7 ps for solve, 268.0 for
-accumulate, 272.1 for actuator, 281.9 for capture and 290.8 for always-on, so they span 28.1 ps, a little more than one
-delay buffer.
+The buffer after the actuator gate added 28.4 ps and the one after the always-on head 45.4 ps, rather than 25, so the
+actuator region ended 9.1 ps after the aim. A first buffer after a head drives the root buffer of its tree, which makes
+it slower than the reckoning. With the extracted wires of the final database the two buffers take 34.2 ps and
+46.0 ps.
 
-A gate's enable launches from an always-on leaf at about 291 ps and is captured at the gate's clock pin at about
-121 ps, so the enable path loses about 170 ps of the core period, which is 813.8 ps at 1228.8 MHz and 678.1 ps at
-1474.56 MHz.
+The routed means (the clock report's regions, averaged over each region's sinks) are 270.2 ps for always-on, 273.6 for
+solve, 275.7 for capture, 277.2 for accumulate and 288.6 for actuator, so they span 18.4 ps. The always-on mean leaves
+out the 64 registers behind its bank gates, and is 269.8 ps with them.
 
 Leaf gates
 ----------
 
-Every clock gate other than the four regional gates is a leaf gate, and the clock tree stage finds them by their
-cell. Each of the 18 macro clock pins has one in front of it, inside its memory wrapper. Synthesis gives the wrapper
-an RVT ICGx1, which the stage replaces with an ICGx8DC in SLVT, because the small gate cannot drive the 25 fF pin
-within the slew limit. The stage places the gate in the row beside the pin, on the pin's edge of the macro, and fixes
-it there once it is legalized, so that its output net is a few microns long. A gate that clocks registers rather than
-a macro becomes an ICGx4 in SLVT. It stays where the placer put it, near its registers, and its output net is given
-to the tree builder, which builds a leaf tree below it.
+Every clock gate other than the four regional gates is a leaf gate, and the clock tree stage finds them by their cell.
+There are two kinds. A memory gate clocks one macro pin, and a bank gate clocks a bank of registers. In run p18 there
+are 133 leaf gates: 18 memory gates and 115 bank gates.
 
-The tree builder treats a leaf gate's clock pin as one more sink of its region's tree, so the pins behind the gate
-follow the gate's own delay and its tree. Once the trees are built, the stage moves each gate's clock pin to another
-net of the region's tree. The aim is the mean latency of the region's other sinks less the gate's lag, where the lag
-is the mean latency of the sinks behind the gate less the latency of its clock pin. Of the tree nets whose driver
-switches up to 25 ps before the aim, the three nearest the gate are tried, and the one that brings the clock pin
-closest to the aim is kept. A tree buffer that is left without loads is removed. Region balancing then counts the
-pins behind the gates among the region's sinks.
+Each of the 18 macro clock pins has a memory gate in front of it, inside its memory wrapper. Synthesis gives the wrapper
+an RVT ICGx1, which the stage replaces with an ICGx8DC in SLVT, because the small gate gives over 300 ps of slew into
+the 25 fF pin. The stage places the gate in the row beside the pin, on the pin's edge of the macro, and sets it FIRM
+once it is legalized, so that its output net is a few microns long.
 
-In run c6 the gates' lag was 29.1 to 33.3 ps. The tree builder had put their clock pins 222.0 to 261.8 ps from the
-port, 9 to 29 ps before the aim for 16 of them. The move brought those 16 to 243.9 to 263.8 ps, before the regions
-were balanced, and found no better net for the write gates of ``u_gt0`` and ``u_gt1``. Measured by the clock report
-on the database of the clock tree stage, with wires estimated from the placement:
+The RTL has 34 bank gates. The stage splits each gate by place into clones on the same clock, enable and test enable,
+each over at most 32 registers, by cutting the bank recursively across its longer side into as many groups as that
+takes. The
+original gate keeps the first group. Each gate is placed at the centre of its group and drives its registers with no
+tree of its own, so that it lags its clock pin by little more than its own delay, like a memory gate. The 34 gates
+became 115 in run p18 (81 clones), over 3,388 registers. The stage places them as ICGx4 in SLVT, and the route stage's
+electrical repair resized every one of them to ICGx8DC. The gates of the always-on banks (``u_core_regs.u_lambda_gate``
+and ``u_core_regs.u_obs_gain_gate``) hang below the always-on head, and the observation FIFO's word gates
+(``u_obs_fifo.g_entry[*].u_word_gate``) below the observation head.
+
+Once the trees are built, the stage moves each leaf gate's clock pin up its region's tree. The lag of a gate is the
+mean latency of the pins behind it less the latency of its clock pin. The aim is the mean latency of the region's
+other sinks less the gate's lag. The candidates are the three nets nearest the gate whose driver switches up to 25 ps
+before the aim, and the region's root net, which a gate with a deep tree of its own may need even where it arrives after
+the aim. Each candidate is tried in turn, and the net that brings the clock pin closest to the aim is kept. A tree
+buffer that is left without loads is removed. The move runs twice over every region, because each moved pin changes the
+loads and latencies of the others. In run p18 the first pass moved 55 of the 133 clock pins and the second 29, and at
+the end 121 pins lay within 5 ps of their aim and none more than 9.2 ps from it. No clock pin ended on a region's root
+net. The routed lag is 23.4 to 36.0 ps for the bank gates and 29.2 to 32.2 ps for the memory gates.
+
+Measured by the clock report on the final database of run p18, with extracted wires:
 
 .. list-table::
    :header-rows: 1
 
-   * - Macro clock pins
+   * - Leaf gates
+     - Count
+     - Region
      - Gate clock pins (ps)
      - Gate delay (ps)
-     - Macro pins (ps)
-     - Other sinks of the region (ps)
+     - Clocked pins (ps)
    * - gain tables, read (``u_gt0`` to ``u_gt4``)
-     - 247.1 to 258.8
-     - 29.1 to 30.4
-     - 279.1 to 292.1
-     - actuator, 279.1 to 294.5
+     - 5
+     - actuator
+     - 256.8 to 262.1
+     - 30.0 to 30.4
+     - 288.3 to 294.0
    * - gain tables, write
-     - 247.7 to 263.8
-     - 26.1 to 27.8
-     - 279.2 to 296.9
-     - solve, 279.2 to 296.9
+     - 5
+     - solve
+     - 235.9 to 243.2
+     - 28.4 to 30.0
+     - 266.1 to 274.9
    * - Gram banks, read and write
-     - 245.5 to 256.3
-     - 28.1 to 28.6
-     - 276.9 to 288.0
-     - accumulate, 269.1 to 295.8
-   * - basis buffers
-     - 250.0, 263.2
-     - 29.4, 29.7
-     - 282.3, 295.8
+     - 4
      - accumulate
+     - 247.2 to 252.8
+     - 30.0 to 30.1
+     - 279.4 to 284.6
+   * - basis buffers
+     - 2
+     - accumulate
+     - 234.9, 251.1
+     - 27.6, 30.4
+     - 264.1, 283.1
    * - capture RAMs
-     - 272.6, 275.4
-     - 28.5, 28.9
-     - 303.9, 307.1
-     - capture, 298.2 to 309.0
+     - 2
+     - capture
+     - 244.0, 247.0
+     - 30.1
+     - 275.6, 278.7
+   * - feed banks (``u_adapt.u_feed``)
+     - 56
+     - accumulate
+     - 241.2 to 255.4
+     - 25.9 to 32.3
+     - 269.1 to 292.2
+   * - basis banks (``u_adapt.u_basis``)
+     - 16
+     - accumulate
+     - 234.5 to 252.7
+     - 23.9 to 30.1
+     - 261.3 to 284.4
+   * - capture packing (``u_adapt.u_capture``)
+     - 6
+     - capture
+     - 245.8 to 249.8
+     - 22.8 to 24.8
+     - 272.0 to 279.6
+   * - solve banks (``u_solve``)
+     - 11
+     - solve
+     - 245.5 to 249.2
+     - 23.8 to 26.8
+     - 270.7 to 278.2
+   * - always-on banks (``u_core_regs``)
+     - 2
+     - always-on
+     - 233.4, 233.6
+     - 26.7, 27.4
+     - 261.6 to 274.6
+   * - observation FIFO words (``u_obs_fifo``)
+     - 24
+     - observation
+     - 260.8 to 263.9
+     - 21.7 to 23.1
+     - 283.2 to 289.2
 
-Every macro pin lies within its region's range of register latencies, so the core's skew of 39.9 ps is the same with
-and without the macro pins, and its insertion delay is 309.0 ps. The regional gates are reached at 122.5 to 122.7 ps.
-The capture region, macros included, lies latest, because the one delay buffer that balancing put after the capture
-gate added 31.3 ps, not the 25 ps that it is reckoned at. The move has no register-bank gate to work on yet, so its
-handling of a gate with its own tree has not been tried.
+Over all 133 leaf gates the clock pins lie at 233.4 to 263.9 ps and the gate delays are 21.7 to 32.3 ps. The macro
+clock pins lie at 264.1 to 294.0 ps, within the range of the core's register latencies, so the core's skew is the same
+with and without them.
 
-A leaf gate's clock pin arrives near leaf latency, so its enable keeps most of a cycle. In run c6 the worst leaf gate
-enable had 108.7 ps of setup at SS at 1474.56 MHz and 244.4 ps at 1228.8 MHz (``u_adapt.u_cap_obs``), and the worst
-hold at FF was 68.4 ps (``u_gt2``, read), against 240.4 ps and 162.4 ps for the worst regional gate.
+A leaf gate's clock pin arrives near leaf latency, so its enable keeps most of a cycle. The worst leaf gate enable has
+108.8 ps of setup at SS at 1474.56 MHz and 244.5 ps at 1228.8 MHz (``u_adapt.u_basis0.u_clk_gate``). The worst hold at
+FF is 49.3 ps (``u_adapt.u_basis.u_term11_gate``) at both grades. The word gates of the observation FIFO have the most
+setup, at least 731.0 ps at 1474.56 MHz, because their enables are timed on the half-rate ``clk_obs``.
 
 Fabric and observation clocks
 -----------------------------
 
-The fabric trunk starts at the ``clk_fabric`` pin and runs 2 um west of the core trunk, with the same cells and spacing,
-to a BUFx12 head beside the root. Its leaf tree climbs back to the register interface in the north centre. Delay buffers
-after the head bring the fabric tree's mean latency up to that of the core crossing registers, which are the core
-registers at either end of a path between ``clk_fabric`` and ``clk_core``. These are all registers of ``dpd_core_regs``,
-which sit on always-on leaves, so the fabric tree follows the always-on region's latency. In run s12 the stage aimed at
-303.8 ps and reached 315.0 ps with four buffers, the first of which added 36.8 ps and each of the others 25.5 ps.
-Routed, the 95 fabric crossing registers average 311.3 ps and the 52 core ones 291.4 ps.
+The fabric trunk starts at the ``clk_fabric`` pin and runs about 2 um west of the core trunk, with the same cells and
+spacing, to a BUFx12 head beside the root. Its leaf tree climbs back to the register interface in the north centre.
+Delay buffers after the head bring the fabric tree's mean latency up to that of the core crossing registers, which are
+the core registers at either end of a path between ``clk_fabric`` and ``clk_core``. In run p18 the stage printed:
+
+.. code-block:: text
+
+    cts: 53 core and 95 fabric registers at the crossing
+    cts: aim 278.0 ps, fabric 202.7
+    cts: aim 278.0 ps, fabric 239.0
+    cts: aim 278.0 ps, fabric 264.6
+    cts: aim 278.0 ps, fabric 290.1
+
+The first of the three delay buffers added 36.3 ps and the others 25.6 and 25.5 ps, so the fabric tree ended 12.1 ps
+after the aim. Routed, the 95 fabric crossing registers average 286.5 ps and the 52 core ones that the clock report
+finds average 270.9 ps.
 
 The observation trunk runs east from the ``clk_obs`` pin along the north edge to the channel between the capture RAMs,
 and south to a point above them. The last trunk buffer is the head of the leaf tree that reaches the write side of the
-observation FIFO.
+observation FIFO, through its word gates.
 
 Wiring
 ------
 
-Every clock net above the leaf trees (the port nets, the trunks, the gate outputs and the delay buffers) has a
-non-default rule of twice the width and twice the spacing. The upper levels of the leaf trees take the tree builder's
-own rule. The trunks are meant for M5 and M6, and the stage estimates every clock wire with the resistance and
-capacitance of M5.
+Every clock net above the leaf trees (the port nets, the trunks, the heads, the regional gates' outputs and the delay
+buffers) has a non-default rule of twice the width and twice the spacing, 33 nets in run p18. The leaf trees take no
+non-default rule, because with the wide spacing the accumulate tree's upper nets overflowed the gcell edge under the
+south corner of ``u_gram0``. The router takes clock nets on M4 to M7, and the stage estimates every clock wire with the
+resistance and capacitance of M5.
 
-The tree cells are set don't-touch once the regions are balanced, so that timing repair keeps them. The trunk
-buffers, the heads and the gates are fixed in place.
+The tree cells are set don't-touch once the regions are balanced (446 cells in run p18). The trunk buffers, the heads,
+the regional gates and the memory gates are set FIRM. The bank gates and the delay buffers are left to legalization.
 
 Placed cells
 ------------
 
-Positions in the final database of run s12:
+Positions in the final database of run p18:
 
 .. list-table::
    :header-rows: 1
@@ -164,74 +234,100 @@ Positions in the final database of run s12:
      - y (um)
    * - ``clock_core_trunk_0``
      - BUFx16f_ASAP7_75t_L
-     - 114.59
-     - 112.73
+     - 114.16
+     - 112.45
    * - ``clock_core_trunk_1``
      - BUFx16f_ASAP7_75t_L
-     - 113.02
-     - 98.96
+     - 113.29
+     - 98.95
    * - ``clock_core_trunk_2``
      - BUFx16f_ASAP7_75t_L
-     - 112.21
-     - 85.19
+     - 111.73
+     - 85.73
    * - ``clock_core_trunk_3``
      - BUFx16f_ASAP7_75t_L
      - 110.11
      - 72.23
    * - ``clock_core_trunk_4`` (root)
      - BUFx16f_ASAP7_75t_L
-     - 108.65
-     - 58.73
+     - 108.11
+     - 58.72
    * - ``u_cg_act.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 108.51
-     - 60.08
+     - 108.30
+     - 59.81
    * - ``u_cg_cap.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 111.59
+     - 112.08
      - 57.11
    * - ``u_cg_acc.u_icg``
      - ICGx4_ASAP7_75t_SL
      - 108.51
-     - 54.14
+     - 54.67
    * - ``u_cg_slv.u_icg``
      - ICGx4_ASAP7_75t_SL
-     - 105.76
-     - 56.84
+     - 105.60
+     - 57.11
    * - ``clock_core_always_on``
      - BUFx12_ASAP7_75t_L
-     - 111.46
-     - 60.08
+     - 111.67
+     - 59.81
+   * - ``clock_act_delay_0``
+     - BUFx4_ASAP7_75t_L
+     - 107.92
+     - 59.53
+   * - ``clock_always_on_delay_0``
+     - BUFx4_ASAP7_75t_L
+     - 111.38
+     - 59.53
    * - ``clock_fabric_trunk_0`` to ``_4``
      - BUFx16f_ASAP7_75t_L
-     - 112.81 to 106.43
-     - 112.46 to 58.73
+     - 112.21 to 106.60
+     - 112.45 to 58.72
    * - ``clock_fabric_head``
      - BUFx12_ASAP7_75t_L
-     - 105.46
-     - 59.81
+     - 105.03
+     - 59.53
+   * - ``clock_fabric_delay_0`` to ``_2``
+     - BUFx4_ASAP7_75t_L
+     - 104.41 to 104.95
+     - 59.27 to 59.53
    * - ``clock_obs_trunk_0`` to ``_6``
      - BUFx16f_ASAP7_75t_L
-     - 115.99 to 198.07
-     - 112.46 to 113.00
+     - 115.88 to 198.23
+     - 112.45 to 112.73
    * - ``clock_obs_trunk_7``, ``_8``
      - BUFx16f_ASAP7_75t_L
-     - 198.61, 198.23
-     - 99.23, 86.27
+     - 198.18, 198.13
+     - 99.23, 86.00
+   * - gain table gates (``u_gt0`` to ``u_gt4``)
+     - ICGx8DC_ASAP7_75t_SL
+     - 35.96 to 101.41
+     - 111.38 to 111.92
+   * - Gram bank gates
+     - ICGx8DC_ASAP7_75t_SL
+     - 105.89, 114.21
+     - 31.18 to 31.72
+   * - basis buffer gates
+     - ICGx8DC_ASAP7_75t_SL
+     - 85.54, 130.57
+     - 74.66
+   * - capture RAM gates
+     - ICGx8DC_ASAP7_75t_SL
+     - 186.62, 208.66
+     - 83.56
 
-The enable flops lie 0.6 to 3.7 um west of their gates and 0.8 to 1.9 um north of them. The delay buffers that
-balancing added stand beside the heads: one after the capture gate, one after the always-on head and four after the
-fabric head.
+The bank gates stand at the centres of their register groups.
 
 Measured latencies
 ------------------
 
-Measured in run s12, the sign-off run of release 2.0's layout, by the clock report (``scripts/clock_report.tcl``, run
-by ``make clock-report-final`` among the project's own scripts at the end of ``make signoff``) on its final database
-with the extracted parasitics of ``build/pnr/5_final.spef``. The figures are late arrivals at the slow corner (0.63 V,
-100 C) with the 5% derate. The macros have typical timing only, so the figures at their clock pins are estimates. The
-tree is built once for the one layout and nothing in it depends on the speed grade, so the figures hold at 1228.8 MHz
-and at 1474.56 MHz alike.
+Measured by the clock report (``scripts/clock_report.tcl``, run by ``make clock-report-final`` among the project's own
+scripts at the end of ``make signoff``) on the final database of run p18, with the extracted parasitics of
+``build/pnr/5_final.spef``. The figures are late arrivals at the slow corner (0.63 V, 100 C) with the constraints'
+derates. The macros have typical timing only, so the figures at their clock pins are estimates. The tree is built once
+for the one layout and nothing in it depends on the speed grade, so the latencies hold at 1228.8 MHz and at
+1474.56 MHz alike. Only the enable slacks depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -240,26 +336,35 @@ and at 1474.56 MHz alike.
      - Gate clock pin (ps)
      - Sinks
      - Leaf latency (ps)
+     - Mean (ps)
    * - actuator
-     - 120.9
+     - 121.7
      - 2,374
-     - 262.1 to 276.7
+     - 281.0 to 295.4
+     - 288.6
    * - capture
-     - 120.8
+     - 122.3
      - 341
-     - 268.2 to 283.5
+     - 269.4 to 279.6
+     - 275.7
    * - accumulate
-     - 121.4
+     - 121.9
      - 3,457
-     - 257.5 to 272.5
+     - 259.5 to 292.2
+     - 277.2
    * - solve
-     - 121.3
+     - 121.9
      - 1,646
-     - 248.3 to 266.3
+     - 266.1 to 278.2
+     - 273.6
    * - always-on
      -
-     - 382
-     - 285.8 to 293.3
+     - 318
+     - 263.7 to 274.2
+     - 270.2
+
+The sinks of a gated region include its macro pins and the registers behind its leaf gates. The always-on row leaves out
+the 64 registers behind its two bank gates, which lie at 261.6 to 274.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -268,36 +373,57 @@ and at 1474.56 MHz alike.
      - Measured
      - Limit
    * - ``clk_core`` skew across all regions
-     - 45.0 ps
+     - 35.9 ps
      - 80 ps
+   * - ``clk_core`` skew without macro pins
+     - 35.9 ps
+     -
    * - ``clk_core`` insertion delay
-     - 293.3 ps
+     - 295.4 ps
+     - 350 ps
+   * - regional gate clock pins
+     - 121.7 to 122.3 ps
+     - 100 to 150 ps
+   * - macro clock pins
+     - 264.1 to 294.0 ps
      - 350 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
-     - 21.8 ps
+     - 23.5 ps
      - 80 ps
    * - ``clk_fabric`` insertion delay, skew
-     - 312.5 ps, 1.9 ps
+     - 287.3 ps, 2.1 ps
      - 350 ps, 80 ps
    * - ``clk_obs`` insertion delay, skew
-     - 268.0 ps, 3.0 ps
+     - 289.4 ps, 6.1 ps
      - 350 ps, 80 ps
+   * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 108.8 ps, 244.5 ps
+     - 0 ps
+   * - worst leaf gate enable hold at FF
+     - 49.3 ps
+     - 0 ps
+   * - worst regional gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 287.0 ps, 422.7 ps
+     - 0 ps
+   * - worst regional gate enable hold at FF
+     - 132.9 ps
+     - 0 ps
+   * - SLVT share of 52,924 instances
+     - 14.9 %
+     - 35 %
+   * - utilization
+     - 58.7 %
+     - 62 %
 
-The skew across regions is the spread of all leaf latencies. The earliest leaf is in the solve region at 248.3 ps and
-the latest in the always-on region at 293.3 ps, 45.0 ps later. Most of it is the spread of the region means described
-under Leaf trees and balancing, and the rest lies inside the regions (up to 18.0 ps in the solve tree). The fabric
-figure is the larger of the two offsets between the earliest and latest crossing registers of either clock, here the
-latest fabric register at 312.4 ps against the earliest core one at 290.5 ps.
+The skew across regions is the spread of all leaf latencies. The earliest leaf is in the accumulate region at 259.5 ps
+and the latest in the actuator region at 295.4 ps, 35.9 ps later. About half of it is the spread of the region means
+described under Leaf trees and balancing, and the rest lies inside the accumulate region, which spans 32.7 ps up to the
+feed's staging registers behind their bank gates. The fabric figure is the larger of the two offsets between the
+earliest and latest crossing registers of either clock, here the latest fabric register at 287.3 ps against the
+earliest core one at 263.8 ps.
 
-Release 1.0's layout (run s8) gave 121.2 to 122.1 ps at the gates, 24.2 ps of skew and 290.5 ps of insertion. Release
-2.0's layout reaches the gates 0.4 to 0.7 ps earlier, with 20.8 ps more skew and 2.8 ps more insertion. Run s11, on
-the layout before the scan enable leaves were regrouped, gave 25.5 ps of skew, 288.8 ps of insertion and 3.0 ps
-between the fabric and core crossing registers. Its balancing had put one delay buffer each after the capture gate,
-the solve gate and the always-on head, and three after the fabric head.
-
-Sign-off's own clock figures count registers only, and run s12 gave the same ones under both grades' configurations.
-The mean clock arrival at SS in func mode is 250.9 ps on ``clk_core``, 291.9 ps on ``clk_fabric`` and 248.5 ps on
-``clk_obs``, and the skew is 56.1 ps. The port registers lie within 21.5 ps of their clock's mean in func mode
-(``u_sequencer.evt_drop`` on ``clk_core``) and within 41.3 ps of the scan clock's in shift mode
-(``u_axi_regs.w_data[1]``, a fabric register, against the scan clock's mean over the registers of all three clocks).
-The worst clock-pin slew is 29.3 ps at TT.
+Sign-off's own clock figures count registers only. For run p18 under the configuration of the 1474.56 MHz grade, the
+mean clock arrival at SS in func mode is 258.5 ps on ``clk_core``, 267.5 ps on ``clk_fabric`` and 266.1 ps on
+``clk_obs``, and the clock skew is 34.0 ps. The port registers lie within 13.5 ps of their clock's mean in func mode
+(``u_actuator.g_branch[0].u_cmul.u_real_q_high.sum[6]`` on ``clk_core``) and within 13.0 ps of the scan clock's in
+shift mode. The worst clock-pin slew is 47.9 ps at TT, at ``u_core_regs.obs_gain[28]`` behind an always-on bank gate.
