@@ -350,8 +350,8 @@ stated.
        more than the region's tree can give back: the clock tree stage gave 372 ps of insertion and 164 ps of core
        skew.
      - The clock-tree stage splits each bank gate by place into clones of at most 32 registers on the same clock,
-       enable and test enable. Each drives its registers with no tree of its own and lags by about 25 to 35 ps, and
-       the always-on banks' gates hang below the always-on head.
+       enable and test enable. Each drives its registers with no tree of its own and lags by 23 to 36 ps (run p18),
+       and the always-on banks' gates hang below the always-on head.
      - the project's clock report; sign-off's clocks, slack and electrical checks
    * - P8
      - minor
