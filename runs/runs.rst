@@ -234,6 +234,10 @@ Records
   release layout.
 - *Release 2.0* (``release_2_0.rst``): runs s12 and r2, from a clean clone to the release runs of sign-off under both
   configurations, and run s13, the clean clone of dd5687f, the commit that names the release.
+- *Power recovery of release 2.1* (``power_2_1.rst``): release 2.0's power by group and by memory port (run s13), and
+  release 2.1's against it at both grades.
+- *Layout of release 2.1* (``layout_2_1.rst``): runs c9 to c14, the register-bank gates in the clock tree, and runs
+  p15 to p19, the overflow under ``u_gram0`` and the trials that were not kept.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -488,3 +492,146 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
      - 56,425
      - 7,590
      - 60.1%
+
+Release 2.1 (power recovery)
+----------------------------
+
+Slack is at 678.1 ps with ``SPEED_GRADE`` = 1474.56, as in release 2.0, unless noted. Runs c3 to c8 built the memory
+gates alone into the clock tree stage (*hoylake_dpd clock trunk*, section *Leaf gates*), on a branch of the flow that
+was folded into run c9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - c9
+     - release 2.1 RTL (memory and bank gates), 43,018 cells
+     - clock tree: bank gates with trees of their own, moved by lag; feed gates 102 to 116 ps late, accumulate mean 344.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - c10
+     - c9
+     - clock tree: the region root net also a candidate, observation gates moved; accumulate mean 319.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - c11
+     - c9
+     - clock tree: gates split into clones of at most 96 registers; insertion 372.1 ps, core skew 163.9 ps
+     - +0.0
+     - 0
+     - +10.0
+     -
+     -
+     -
+     -
+     -
+   * - c12
+     - c9
+     - clock tree: clones of at most 32 registers without trees; insertion 335.4 ps, core skew 160.2 ps
+     - -28.7
+     -
+     - +9.8
+     -
+     -
+     -
+     -
+     -
+   * - c13
+     - c9
+     - clock tree: each original gate at its group centre, two passes; skew 139.7 ps
+     - -33.4
+     - -437.0
+     - +10.0
+     -
+     -
+     -
+     -
+     -
+   * - c14
+     - c9
+     - clock tree: always-on bank gates below the always-on head; insertion 309.4 ps, core skew 49.8 ps
+     - +13.8
+     - 0
+     - +9.5
+     -
+     -
+     - 52,185
+     -
+     - 58.4%
+   * - p15
+     - c14
+     - global route: stopped on one overflowing edge at u_gram0's south-west corner
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+     -
+   * - p16
+     - p15 with the rows west of u_gram0's south corner at half density
+     - global route: the same edge
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+     -
+   * - p17
+     - p15 with routability-driven placement
+     - global route: the edge at u_gram0's east corner
+     - -39.3 (clock tree)
+     - -617.9
+     -
+     - 1
+     -
+     -
+     -
+     -
+   * - p18
+     - c14, leaf trees without the wide-spacing rule, M4 open under the Gram banks
+     - GDS; sign-off under hoylake_dpd_1474 passes all but rebuilt and record
+     - +17.0 (sign-off), +10.0 (ECO stage)
+     - 0
+     - +6.8 func, +3.5 shift (sign-off, FF)
+     - 0
+     - 0
+     - 52,924
+     - 7,234
+     - 58.7%
+   * - p19
+     - p18 with the bank gates placed as ICGx8DC
+     - ECO stage; not kept
+     - +6.0 (ECO stage)
+     - 0
+     - +4.5 shift before ECO repair
+     - 0
+     - 0
+     -
+     -
+     -
