@@ -496,9 +496,8 @@ From run t1 on, slack is at the grade's period of 678.1 ps unless noted, with ``
 Release 2.1 (power recovery)
 ----------------------------
 
-Slack is at 678.1 ps with ``SPEED_GRADE`` = 1474.56, as in release 2.0, unless noted. Runs c3 to c8 built the memory
-gates alone into the clock tree stage (*hoylake_dpd clock trunk*, section *Leaf gates*), on a branch of the flow that
-was folded into run c9.
+Slack is at 678.1 ps with ``SPEED_GRADE`` = 1474.56, as in release 2.0, unless noted. Runs c3 to c8 built the 18
+memory gates alone into the clock tree stage, before the register-bank gates were in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +513,61 @@ was folded into run c9.
      - Instances
      - Cell area (um2)
      - Utilization
+   * - c3
+     - memory gates only, 46,175 cells
+     - global route: memory gates sized, placed at the pins and moved up the tree; no side-branch delay with a 60 ps setup limit
+     - +9.1 (global route), +0.1 (clock tree)
+     - 0
+     -
+     - 0
+     -
+     -
+     -
+     -
+   * - c4, c5
+     - c3
+     - clock tree, with more logging: the uplink ends had over 60 ps of setup when the side-branch step ran, so its limit became 100 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - c6
+     - c3
+     - global route: 124 delay cells on 76 side branches; insertion 309.0 ps, core skew 39.9 ps
+     - +8.5 (global route)
+     - 0
+     - +10.0
+     - 0
+     -
+     - 55,566
+     -
+     - 59.8%
+   * - c7
+     - c6 with the side-branch step also before setup repair
+     - global route; not kept
+     - +14.3 (global route), -34.3 (clock tree)
+     -
+     -
+     - 0
+     -
+     -
+     -
+     -
+   * - c8
+     - c6
+     - clock tree; the clock report equalled c6's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - c9
      - release 2.1 RTL (memory and bank gates), 43,018 cells
      - clock tree: bank gates with trees of their own, moved by lag; feed gates 102 to 116 ps late, accumulate mean 344.7 ps
