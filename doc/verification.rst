@@ -242,6 +242,45 @@ Known limits of release 2.0's tests:
   ``dropped`` run's sweeps found the meeting of a drop with each clear at offset 3, one later than in release 1.1, for
   both clears alike.
 
+Release 2.1
+-----------
+
+The main testbench is release 2.0's, unchanged. In run s14, the sign-off of release 2.1's layout (run p18), it passed
+all ten runs under both configurations, on the RTL, the synthesized netlist and the final netlist, with a transmit
+latency of 11 cycles, one sample per cycle and 106,404 accumulate cycles, as before. The register-bank gates hold a
+bank's value by stopping its clock, so a gate that stayed open where it should close would load the bank on every
+edge and change the data, which the testbench's exact comparisons see. A reset bank's gate also opens for the reset,
+which the ``resets`` and ``registers`` runs check through OBS_GAIN and LAMBDA after a core reset.
+
+A memory's gate held open changes nothing at the ports, because the macro samples its own enable as well. The probe
+testbench's macro clock check covers it: a pin may rise only at its region's rising edge, and exactly where its port's
+enable was sampled high or ``scan_en`` was high. Sign-off's fault check plants a read gate held open
+(``read_gate_open``) and a basis buffer gate that misses its write edges (``basis_gate_misses_write``), and the check
+catches both, as it does release 2.0's RTL, whose pins rise on every edge of their region.
+
+Coverage was 99.3% of the lines (1,660 of 1,672) and 98.6% of the branches (639 of 648), against 98.7% (669 of 678)
+in release 2.0. The same nine branches are missed. The register-bank gates removed the banks' load conditions, which
+were covered branches, so the total fell by 30. The mutant check caught 30 of 30 mutants over all modules and 20 of
+20 in control logic with the probe testbench, and 29 of 30 by the main testbench alone. The one that only the probe
+testbench caught holds the write enable of ``u_gram1``'s macro high, which its gate and the macro then both see
+(``rtl/dpd_rf_128x64.sv`` line 33, caught by ``macro_clocks``).
+
+The sign-off rtl check now pairs every register of the final netlist with the RTL's, without an exception: the
+actuator's partial sums are declared from bit 0 (review case P6). 492 of 28,741 compare points rest on random cycles,
+all in the squares and wide products (run s14). The equivalence check proves the synthesized netlist, and sign-off's
+the final one, equal to the RTL at every output, with the leaf gates' clones in place.
+
+Known limits of release 2.1's tests:
+
+- The probe testbench binds its clock probes to the RVT ``ICGx1`` of the clock-gate wrapper, so its macro clock check
+  runs on the RTL and on synthesized netlists, but not on the final netlist, where the clock-tree stage has made every
+  gate an SLVT ``ICGx4`` or ``ICGx8DC`` and cloned the bank gates. Sign-off's netlist simulation runs only the main
+  testbench there.
+- The macro clock check compares a pin with the macro's own enable pin. A fault that changes both alike is left to
+  the main testbench.
+- The enable duties of the register banks come from the workload run of the main testbench (``make enable-duty``),
+  which counts the whole run, reset and register set-up included.
+
 Analyses not run
 ----------------
 
