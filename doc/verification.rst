@@ -262,8 +262,8 @@ Coverage was 99.3% of the lines (1,660 of 1,672) and 98.6% of the branches (639 
 in release 2.0. The same nine branches are missed. The register-bank gates removed the banks' load conditions, which
 were covered branches, so the total fell by 30. The mutant check caught 30 of 30 mutants over all modules and 20 of
 20 in control logic with the probe testbench, and 29 of 30 by the main testbench alone. The one that only the probe
-testbench caught holds the write enable of ``u_gram1``'s macro high, which its gate and the macro then both see
-(``rtl/dpd_rf_128x64.sv`` line 33, caught by ``macro_clocks``).
+testbench caught holds the write enable at ``u_gram1``'s macro pin high while its gate still follows the port's own
+enable, so the macro writes only where it did before (``rtl/dpd_rf_128x64.sv`` line 33, caught by ``macro_clocks``).
 
 The sign-off rtl check now pairs every register of the final netlist with the RTL's, without an exception: the
 actuator's partial sums are declared from bit 0 (review case P6). 492 of 28,741 compare points rest on random cycles,
