@@ -3,9 +3,9 @@ hoylake_dpd scan hand-off
 
 Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains. The block has no test compression, test
 points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input
-of every flop and opens the four regional clock gates. No chain leaves the clock tree of its clock port, so the chains
-need no lockup latches. The final database of run s12 holds 8,938 scan flops, one for every register of release
-2.0's synthesis:
+of every flop and opens every clock gate, the four regional gates and the 133 leaf gates alike. No chain leaves the
+clock tree of its clock port, so the chains need no lockup latches. The final database of run p18, which run s14
+signed off, holds 8,938 scan flops, one for every register of release 2.1's synthesis:
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +56,20 @@ the flops' ``SE`` pins. Timing-driven placement moves flops after the stitch, so
 anew from the flops' places (``flow/scan_enable_leaves.tcl``). It sorts the flops of each chain into bins of 20 by
 20 um, splits the flops of a bin, taken from south to north, into equal leaves of at most 24, and places each leaf
 buffer (BUFx4) at the centre of its flops. The chain's buffer becomes a BUFx12 at the centre of its leaves. Both kinds
-are kept from timing repair. The final netlist of run s12 holds 16 chain buffers (``BUFx12_ASAP7_75t_R``) and 485 leaf
-buffers (``BUFx4_ASAP7_75t_R``), whose leaves take 1 to 24 flops, 18.4 on average.
+are kept from timing repair. The final netlist of run p18 holds 16 chain buffers (``BUFx12_ASAP7_75t_R``) and 498 leaf
+buffers (``BUFx4_ASAP7_75t_R``), whose leaves take 1 to 24 flops, 17.9 on average.
 
-Timing repair may still buffer the nets around them. In run s12, 14 of the chain buffers take ``scan_en`` through one
-of two repair buffers and the other two straight from the port. On chains 0, 4 and 5, 49 leaves hang behind one or
-two repair buffers on the chain's net.
+Timing repair may still buffer the nets around them. In run p18, 11 of the chain buffers (chains 0 to 3, 5, 9 to 13
+and 15) take ``scan_en`` through one of two repair buffers (a BUFx2 and a BUFx3), and the other five (chains 4, 6, 7, 8
+and 14) straight from the port. On chains 1 and 3, 19 leaves (7 and 12) hang behind one repair buffer on the chain's
+net.
+
+The 137 clock gates take ``scan_en`` on their ``SE`` pin through a net of their own, which neither the chain buffers
+nor the leaves drive. In run p18 timing repair buffered it as a tree from the port: a BUFx5 at the port drives a BUFx2,
+and that drives three further buffers and their branches. Counted in the netlist, 10 gates hang behind one repair
+buffer, 10 behind two, 55 behind three, 18 behind four and 44 behind five. The accumulate, capture and solve gates sit
+behind three (BUFx5, BUFx2 and BUFx6f), and the actuator gate behind the BUFx5, the BUFx2 and a hold buffer
+(``HB1xp67``).
 
 Each ``scan_out[k]`` is driven by an AND of the chain's last ``QN`` with the chain's scan-enable net, followed by an
 output buffer. The stitch adds no inverter, so a chain inverts end to end exactly when its length is odd.
@@ -95,7 +103,8 @@ functional input at 0.
 
 That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
 and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
-traced netlist. On the final database of run s12 it measured all 16 chains at their traced lengths with no mismatch.
+traced netlist. On the final database of run p18 it measured all 16 chains at their traced lengths with no mismatch
+(``scan: 16 passed, 0 failed``).
 
 ATPG assumptions left to the top
 --------------------------------
@@ -118,14 +127,14 @@ Regional clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
 The four gates are integrated clock-gating cells (``ICGx4_ASAP7_75t_SL`` in the final netlist), whose enable is latched
-while the clock is low. Their test enable pin ``SE`` is not tied. In run s12 it hangs on the ``scan_en`` port net at the
-actuator and capture gates and behind one repair buffer at the accumulate and solve gates. The block has no separate
-test-mode input. In capture each gate passes the capture edge only if its functional enable is set. That enable is a
-flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must model the gating cell
+while the clock is low. Their test enable pin ``SE`` is not tied. It takes ``scan_en`` through the repair buffers given
+under Chain construction. The block has no separate test-mode input. In capture each gate passes the capture edge only
+if its functional enable is set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must model the gating cell
 and load the enable flop, or the reset synchronizer, to capture into a region. The scan flops behind each gate were
-counted in the netlist written from the final database of run s12 (``make scan-netlist``, which the scan table check
-runs at the end of ``make signoff``), by following the gate's output through the clock buffers to the flops' clock pins.
-Each count equals the clock report's sink count for the region less the macro clock pins listed:
+counted in the netlist written from the final database of run p18 (``make scan-netlist``, which the scan table check
+runs at the end of ``make signoff``), by following the gate's output through the clock buffers and the leaf gates to
+the flops' clock pins. Each count equals the clock report's sink count for the region less the macro clock pins
+listed:
 
 .. list-table::
    :header-rows: 1
@@ -155,14 +164,29 @@ Each count equals the clock report's sink count for the region less the macro cl
      - 382
      -
 
+The always-on count includes the 64 registers of OBS_GAIN and LAMBDA behind their own leaf gates, which the clock
+report lists apart from the region's 318 sinks.
+
+Leaf clock gates
+~~~~~~~~~~~~~~~~
+
+Release 2.1 adds 133 leaf gates, all ``ICGx8DC_ASAP7_75t_SL`` in the final netlist of run p18. Eighteen stand in front
+of the 18 memory clock pins, one each. The other 115 stand in front of register banks of up to 32 flops, 3,388 scan
+flops in all: 107 gates lie under the regional gates, 2 on the always-on branch and 24 in front of the observation
+FIFO's words on ``clk_obs``. Their ``SE`` pins take ``scan_en`` as the regional gates' do, so every leaf gate is open
+in shift and the chains shift through them. In capture a memory gate passes the edge only if the enable that its port
+samples (``ren``, ``wen`` or ``ce``) is set, and a bank gate only if the bank's load enable is set, or for OBS_GAIN
+and LAMBDA while the core reset is asserted. ATPG must model these gates like the regional ones, or the flops behind a
+closed gate keep their values through the capture.
+
 Memories
 ~~~~~~~~
 
 The 11 macros (seven ``fakeregfile_128x64``, two ``fakeram_256x128`` and two ``fakeram7_64x256``, each the ``u_macro``
 of a wrapper named in the table above) have no bypass and no scan collar. Their read data are unknown to ATPG unless the
 top supplies a model for each, and without one the logic between the read data and the next flops loses coverage. Every
-macro sits behind a regional gate, and the gates are open in shift, so the macros are clocked on every shift cycle with
-inputs that follow the chain contents. A macro can therefore be written during a load, and its contents are not kept
+macro clock pin sits behind its own leaf gate under a regional gate, and both are open in shift, so the macros are
+clocked on every shift cycle with inputs that follow the chain contents. A macro can therefore be written during a load, and its contents are not kept
 from one pattern to the next.
 
 Synchronizers
@@ -179,7 +203,8 @@ resets through the second stages.
 Observation FIFO
 ~~~~~~~~~~~~~~~~
 
-The FIFO's eight 65-bit words are 520 flops in ``clk_obs`` on chain 15, so they load and unload like any other flop. The
+The FIFO's eight 65-bit words are 520 flops in ``clk_obs`` on chain 15, behind the word gates that ``scan_en`` opens,
+so they load and unload like any other flop. The
 ``clk_core`` read side takes a word through the read-address multiplexer with no synchronizer on the data, once the
 synchronized write pointer shows it written. In capture these words reach ``clk_core`` flops directly across the
 asynchronous crossing described under capture mode.
