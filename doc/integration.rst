@@ -7,8 +7,10 @@ place, clock, power and program them. The ports and registers are specified in *
 chains in *hoylake_dpd scan hand-off*.
 
 One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain. Release
-2.0 is a new layout with the outline, ports and pin order of release 1.0. Figures of the layout come from run s12, which
-ran sign-off on release 2.0's layout under both grades' configurations, unless another run is named.
+2.0 is a new layout with the outline, ports and pin order of release 1.0, and release 2.1 keeps all of these and adds
+clock gates in front of the memories and the register banks. Figures of the layout come from run s14, which ran
+sign-off on release 2.1's layout (the final database of run p18) under both grades' configurations, unless another run
+is named.
 
 Speed grades
 ------------
@@ -60,8 +62,8 @@ arc. Models written from release 1.1's routed database under each grade's constr
 period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every corner. The top's own clock
 periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the model's minimum period of
 ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which meets 813.8 ps and fails 678.1 ps.
-Release 2.0's committed model at SS, which run s12 wrote again identically from its layout, gives 651.9 ps, and meets
-both.
+Release 2.1's committed model at SS, which run s14 wrote again from its layout with no entry changed, gives 668.1 ps,
+and meets both (release 2.0's gave 651.9 ps).
 
 Outline and pins
 ----------------
@@ -131,13 +133,13 @@ and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
      - 1228.8 MHz
      - 1474.56 MHz
    * - VDD
-     - 1.04% (7.28 mV)
-     - 1.24% (8.71 mV)
+     - 0.79% (5.53 mV)
+     - 0.95% (6.62 mV)
    * - VSS
-     - 1.01% (7.06 mV)
-     - 1.21% (8.46 mV)
+     - 0.75% (5.28 mV)
+     - 0.90% (6.31 mV)
 
-The figures are run s12's, and the worst point lies at ``u_adapt.u_gram1`` at both grades. They are estimates, because
+The figures are run s14's, and the worst point lies at ``u_gt0.u_macro`` at both grades. They are estimates, because
 the macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the copy's
 grade, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does
 not size the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more
@@ -161,35 +163,38 @@ tables:
      - 1474.56 MHz, one copy (mW)
      - 1474.56 MHz, eight copies (mW)
    * - memories (estimate)
-     - 68.9
-     - 551.0
-     - 82.4
-     - 659.0
+     - 46.2
+     - 369.6
+     - 55.2
+     - 441.3
    * - clock network
-     - 5.1
-     - 40.6
-     - 6.1
-     - 48.7
+     - 4.3
+     - 34.5
+     - 5.2
+     - 41.3
    * - registers
-     - 13.0
-     - 104.0
-     - 15.6
-     - 124.7
+     - 9.3
+     - 74.7
+     - 11.2
+     - 89.6
    * - combinational cells
-     - 10.2
-     - 81.7
-     - 12.2
-     - 97.9
+     - 9.4
+     - 75.0
+     - 11.2
+     - 89.9
    * - total
-     - 97.2
-     - 777.2
-     - 116.3
-     - 930.3
+     - 69.2
+     - 553.8
+     - 82.8
+     - 662.1
 
-The figures are run s12's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
-the total at TT at either grade. The memories' figures rest on their typical views and are estimates. A chain that
-adapts only now and then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF was
-not computed.
+The figures are run s14's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is
+1.5 mW of the total at TT at either grade. Release 2.1 gates the memory clocks and the register banks, and the
+memories' part of its saving against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and 82.4 mW in the memories)
+is an estimate on their typical views, which charge every clock edge whether or not the port is enabled (a memory that
+gates its own clock would save less). A chain that adapts only now
+and then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF was not
+computed.
 
 Clocks
 ------
@@ -200,8 +205,8 @@ observation FIFO tolerates about two words of accumulated drift between restarts
 realigns, and OBS_DELAY must then be calibrated again.
 
 The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``).
-They do not depend on the grade. The figures are those of release 2.0's layout (run s12), and sign-off gave the same
-mean arrivals under both grades' configurations:
+They do not depend on the grade. The figures are those of release 2.1's layout (run p18's database, signed off by run
+s14), and sign-off gave the same mean arrivals under both grades' configurations:
 
 .. list-table::
    :header-rows: 1
@@ -211,24 +216,25 @@ mean arrivals under both grades' configurations:
      - Skew used inside (ps)
      - Mean arrival at the registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 293.3
-     - 45.0
-     - 250.9, 191.0, 158.9
+     - 295.4
+     - 35.9
+     - 258.5, 196.6, 163.6
    * - ``clk_fabric``
-     - 312.5
-     - 1.9
-     - 291.9, 218.9, 178.1
+     - 287.3
+     - 2.1
+     - 267.5, 201.1, 164.2
    * - ``clk_obs``
-     - 268.0
-     - 3.0
-     - 248.5, 190.2, 158.7
+     - 289.4
+     - 6.1
+     - 266.1, 203.1, 169.0
 
-Insertion and skew come from the clock report, latest leaf against earliest across all regions and macros. The mean
-arrivals come from sign-off's clock check. The fabric registers are clocked about 41 ps after the core's on average,
-because the fabric tree is balanced to the core crossing registers, which sit on the latest core leaves, and in run s12
-ended about 20 ps after them (*Clock trunk*, section Fabric and observation clocks). The block's setup and hold already
-include the specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and
-``clk_fabric``, 10 ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included.
+Insertion and skew come from the clock report on run p18's final database, latest leaf against earliest across all
+regions, macros and leaf gates. The mean arrivals come from run s14's clock check. The fabric registers are clocked
+about 9 ps after the core's on average at SS, because the fabric tree is balanced to the core crossing registers, which
+sit on late core leaves. In run p18 the clock report put the fabric crossing registers within 23.5 ps of the core ones
+(*Clock trunk*, section Fabric and observation clocks). The block's setup and hold already include the specification's
+uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and ``clk_fabric``, 10 ps of hold), so
+the top must hold the clock edges at the pins within those figures, jitter included.
 The views were written from the routed block, one corner a session, so a top that balances to them sees the latencies
 that the block's sign-off saw.
 
@@ -272,10 +278,10 @@ rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the
      - the same, within one scan period
 
 Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at 1 in
-shift mode. The tightest ports of release 2.0's layout in run s12 are given below. Setup at both ends and hold at the
-outputs are sign-off's. Sign-off's worst hold ends lie inside the block, so hold at the inputs was read from a timing
-session on the final database with sign-off's FF parasitics, as given in *Worst paths of run s12 at 1474.56 MHz*. Hold
-does not depend on the grade.
+shift mode. The tightest ports of release 2.1's layout in run s14 are given below. All figures are sign-off's but the
+setup of ``tx_uplink`` at 1474.56 MHz, which sign-off does not report because another end is worse there. It comes
+from a timing session on the final database with sign-off's SS parasitics, as given in *Worst paths of release 2.1*.
+Hold does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -283,24 +289,25 @@ does not depend on the grade.
    * - Port and check
      - 1228.8 MHz (ps)
      - 1474.56 MHz (ps)
-   * - ``tx_uplink`` to ``u_actuator.sample_q[1][13]``, setup at SS
-     - +82.1
-     - +7.4
-   * - ``tx_out_i[13]`` from ``u_actuator.out_i[13]``, setup at SS
-     - +166.3
-     - +98.6
+   * - ``tx_uplink`` to ``u_actuator.sample_i[1][4]``, setup at SS
+     - +115.0
+     - +40.4
+   * - ``tx_out_q[11]`` from ``u_actuator.out_q[11]``, setup at SS
+     - +157.9
+     - +90.2
    * - ``scan_in[0]`` to ``u_actuator.sample_i[1][15]`` (SI), hold at FF, func mode
-     - +21.0
-     - +21.0
-   * - ``scan_in[0]`` to ``u_actuator.sample_i[1][15]`` (SI), hold at FF, shift mode
-     - +20.9
-     - +20.9
-   * - ``s_axi_rdata[4]`` from ``u_axi_regs.s_axi_rdata[4]``, hold at FF, func mode
-     - +46.5
-     - +46.5
+     - +6.8
+     - +6.8
+   * - ``obs_in_q1[0]`` to ``u_obs_fifo.obs_word[48]``, hold at FF, shift mode
+     - +3.5
+     - +3.5
+   * - ``s_axi_rdata[11]`` from ``u_axi_regs.s_axi_rdata[11]``, hold at FF, func mode
+     - +47.2
+     - +47.2
 
-``tx_uplink`` holds the worst setup end of the whole block at both grades. Its paths are given in *Worst paths of
-run s12 at 1474.56 MHz*, section Setup at SS, func.
+``tx_uplink`` holds the worst setup end of the whole block at 1228.8 MHz. At 1474.56 MHz the worst setup end lies
+inside the actuator (+17.0 ps), and the ports keep more. The worst hold ends of the block are the input ports above,
+in both modes. Their paths are given in *Worst paths of release 2.1*.
 
 Resets
 ------
