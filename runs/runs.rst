@@ -238,6 +238,9 @@ Records
   release 2.1's against it at both grades.
 - *Layout of release 2.1* (``layout_2_1.rst``): runs c9 to c14, the register-bank gates in the clock tree, and runs
   p15 to p19, the overflow under ``u_gram0`` and the trials that were not kept.
+- *Worst paths of release 2.1* (``timing_paths_2_1.rst``): setup, hold, gate enables and crossings of run s14 at both
+  grades.
+- *Release 2.1* (``release_2_1.rst``): run s14 with the record, run f2, and the release run s15 from a clean clone.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -686,6 +689,28 @@ memory gates alone into the clock tree stage, before the register-bank gates wer
      - +4.5 shift before ECO repair
      - 0
      - 0
+     -
+     -
+     -
+   * - s14
+     - p18, views committed (commit 5769020)
+     - ``make signoff`` with ``--record``: hoylake_dpd_1474 SIGNOFF PASS; hoylake_dpd 29 passed, the scan table fault no longer applied; own scripts pass
+     - +17.0 (1474.56 MHz), +115.0 (1228.8 MHz)
+     - 0
+     - +6.8 func, +3.5 shift (FF)
+     - 0
+     - 0
+     - 52,924
+     - 7,234
+     - 58.7%
+   * - f2
+     - s14's build with the scan table fault written again (commit 3abdf47)
+     - ``signoff run --only faults`` under hoylake_dpd: 10 of 10 caught
+     -
+     -
+     -
+     -
+     -
      -
      -
      -

@@ -364,7 +364,7 @@ def main():
 
     port_rows = [(instance, pin, net, gate, f"{running * 100:.1f}", enable, f"{duty * 100:.1f}", f"{energy:.3f}",
                   f"{power:.3f}") for instance, _, pin, net, gate, running, enable, duty, energy, power in ports]
-    print(table("Memory clock pins", ["Instance", "Pin", "Net", "Regional gate", "Clock running (%)", "Enable",
+    print(table("Memory clock pins", ["Instance", "Pin", "Net", "Nearest clock gate", "Clock running (%)", "Enable",
                                       "Enable high (%)", "pJ per edge", "mW"], port_rows))
 
 
