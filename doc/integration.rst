@@ -192,9 +192,8 @@ The figures are run s14's, over the workload's 108.9 us at 1228.8 MHz and 90.8 u
 1.5 mW of the total at TT at either grade. Release 2.1 gates the memory clocks and the register banks, and the
 memories' part of its saving against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and 82.4 mW in the memories)
 is an estimate on their typical views, which charge every clock edge whether or not the port is enabled (a memory that
-gates its own clock would save less). A chain that adapts only now
-and then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF was not
-computed.
+gates its own clock would save less). A chain that adapts only now and then spends less in the accumulate lanes and
+the memories than this run does. Power at SS and FF was not computed.
 
 Clocks
 ------

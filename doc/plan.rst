@@ -1176,11 +1176,11 @@ the placed utilization from release 2.0's 60.1% to about 58.5%. The gates sit at
 stage sizes and balances them as it does the memory clock gates.
 
 In the layout the clock-tree stage splits each bank gate by place into clones of at most 32 registers, because a gate
-over a whole bank lagged its registers by up to 120 ps, more than its region's tree could give back (run record
-*Layout of release 2.1 (runs c9 to c14 and p15 to p19)*). The 34 gates became 115 cells, and with the 18 memory gates
-the layout holds 133 leaf gates, each an ``ICGx8DC`` in SLVT of 0.70 um2: 93 um2 in all, 0.36% of the core. Sign-off counts
-43,018 synthesized cells against release 2.0's 46,781, and run p18 placed the design at 58.7% final utilization against
-60.1%, with 14.9% SLVT.
+over a whole bank lagged its registers by up to 120 ps, more than its region's tree could give back (run record *Layout
+of release 2.1 (runs c9 to c14 and p15 to p19)*). The 34 gates became 115 cells, and with the 18 memory gates the layout
+holds 133 leaf gates, each an ``ICGx8DC`` in SLVT of 0.70 um2: 93 um2 in all, 0.36% of the core. Sign-off counts 43,018
+synthesized cells against release 2.0's 46,781, and run p18 placed the design at 58.7% final utilization against 60.1%,
+with 14.9% SLVT.
 
 Actuator partial sums
 ~~~~~~~~~~~~~~~~~~~~~

@@ -172,11 +172,11 @@ Leaf clock gates
 
 Release 2.1 adds 133 leaf gates, all ``ICGx8DC_ASAP7_75t_SL`` in the final netlist of run p18. Eighteen stand in front
 of the 18 memory clock pins, one each. The other 115 stand in front of register banks of up to 32 flops, 3,388 scan
-flops in all: 107 gates lie under the regional gates, 2 on the always-on branch and 24 in front of the observation
-FIFO's words on ``clk_obs``. Their ``SE`` pins take ``scan_en`` as the regional gates' do, so every leaf gate is open
-in shift and the chains shift through them. In capture a memory gate passes the edge only if the enable that its port
-samples (``ren``, ``wen`` or ``ce``) is set, and a bank gate only if the bank's load enable is set, or for OBS_GAIN
-and LAMBDA while the core reset is asserted. ATPG must model these gates like the regional ones, or the flops behind a
+flops in all. Of the 133, 107 lie under the regional gates, 2 on the always-on branch and 24 in front of the observation
+FIFO's words on ``clk_obs``. Their ``SE`` pins take ``scan_en`` as the regional gates' do, so every leaf gate is open in
+shift and the chains shift through them. In capture a memory gate passes the edge only if the enable that its port
+samples (``ren``, ``wen`` or ``ce``) is set, and a bank gate only if the bank's load enable is set, or for OBS_GAIN and
+LAMBDA while the core reset is asserted. ATPG must model these gates like the regional ones, or the flops behind a
 closed gate keep their values through the capture.
 
 Memories
@@ -186,8 +186,8 @@ The 11 macros (seven ``fakeregfile_128x64``, two ``fakeram_256x128`` and two ``f
 of a wrapper named in the table above) have no bypass and no scan collar. Their read data are unknown to ATPG unless the
 top supplies a model for each, and without one the logic between the read data and the next flops loses coverage. Every
 macro clock pin sits behind its own leaf gate under a regional gate, and both are open in shift, so the macros are
-clocked on every shift cycle with inputs that follow the chain contents. A macro can therefore be written during a load, and its contents are not kept
-from one pattern to the next.
+clocked on every shift cycle with inputs that follow the chain contents. A macro can therefore be written during a
+load, and its contents are not kept from one pattern to the next.
 
 Synchronizers
 ~~~~~~~~~~~~~

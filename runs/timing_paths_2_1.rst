@@ -4,13 +4,13 @@ Worst paths of release 2.1
 Run s14 ran sign-off on release 2.1's layout, the final database of run p18, under both grades' configurations. Its
 timing checks passed under ``hoylake_dpd`` with +115.0 ps of setup slack at SS (func) and +6.8 ps of hold slack at FF
 (func), +3.5 ps in shift, and under ``hoylake_dpd_1474`` with +17.0 ps of setup at SS and the same hold. The excerpts below
-come from ``make timing-paths``, run in a separate worktree after sign-off on run p18's database, once for each grade
-with the parasitics that sign-off extracted under that grade's configuration:
+come from ``make timing-paths``, run after sign-off on run p18's database, once for each grade with the parasitics
+that sign-off extracted under that grade's configuration:
 
 .. code-block:: text
 
-   make timing-paths PNR_DIR=/work/main/build/pnr SIGNOFF_SPEF=.../signoff/hoylake_dpd_1474/parasitics
-   make timing-paths SPEED_GRADE=1228.8 PNR_DIR=/work/main/build/pnr SIGNOFF_SPEF=.../signoff/hoylake_dpd/parasitics
+   make timing-paths SIGNOFF_SPEF=build/signoff/hoylake_dpd_1474/parasitics
+   make timing-paths SPEED_GRADE=1228.8 SIGNOFF_SPEF=build/signoff/hoylake_dpd/parasitics
 
 Each runs ``scripts/timing_paths.tcl`` once for each corner and mode, with the project's constraints at the grade
 named and propagated clocks. Each section names the command that printed it and the grade. Paths that the script does
