@@ -72,3 +72,39 @@ the squares and the adaptation's wide products. The power goals passed: 69.22 mW
    * - mutants, all and control (main testbench alone: all)
      - 30 of 30, 20 of 20 (29 of 30)
      - 
+
+The release commit (run s15)
+----------------------------
+
+Commit bff9911 holds release 2.1's inputs and run s14's ``runs/signoff.csv``; the commits after it change documents
+and run records only. Run s15 cloned bff9911 into a fresh checkout beside the lock, with ``build/`` linked to an empty
+folder, and ran ``make signoff SIGNOFF_ARGS=--release THREADS=8``, which synthesized the RTL, built the layout to GDS
+and its views, ran sign-off with the release bars under both configurations, one after the other, and then the
+project's own scripts. It took 52 minutes. The routed DEF equalled run p18's byte for byte, and every recorded figure
+matched.
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 135 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hoylake_dpd: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hoylake_dpd_1474: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   clock report: every figure passes
+   scan: 16 passed, 0 failed
+   SCAN TABLE PASS: handoff/hoylake_dpd.scan.csv matches the netlist, 16 chains
+   XPROP PASS
+   floorplan check: 0 failed
+
+At the release only the main testbench counts for the mutant check, which caught 29 of 30. The survivor is the one
+that only the probe testbench catches (*hoylake_dpd verification*, Release 2.1):
+
+.. code-block:: text
+
+   note: survivor 21 (all): rtl/dpd_rf_128x64.sv:33: u_adapt.u_gram1.u_wclk_gate.en stuck at 1 at pin wen_in of
+         u_adapt.u_gram1.u_macro
+

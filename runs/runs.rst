@@ -714,3 +714,14 @@ memory gates alone into the clock tree stage, before the register-bank gates wer
      -
      -
      -
+   * - s15
+     - release 2.1: a fresh clone of commit bff9911 with an empty build
+     - ``make signoff SIGNOFF_ARGS=--release THREADS=8``: synthesis to GDS, views, sign-off with the release bars under both configurations (SIGNOFF PASS, nothing open, record matched) and the project's own scripts
+     - +17.0 (1474.56 MHz), +115.0 (1228.8 MHz)
+     - 0
+     - +6.8 func, +3.5 shift (FF)
+     - 0
+     - 0
+     - 52,924
+     - 7,234
+     - 58.7%
