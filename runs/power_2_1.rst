@@ -248,6 +248,7 @@ u_gt3.u_macro              wclk  _010178_  u_gt3.u_wclk_gate.u_icg              
 u_gt4.u_macro              rclk  _010177_  u_gt4.u_rclk_gate.u_icg                          89.7  ren_in             89.7        1.345  3.556
 u_gt4.u_macro              wclk  _010176_  u_gt4.u_wclk_gate.u_icg                           0.1  wen_in              0.1        1.345  0.004
 =========================  ====  ========  ==================================  =================  ======  ===============  ===========  =====
+
 Saving
 ------
 
