@@ -1191,3 +1191,194 @@ in the workload every adjacent pair differs. The rtl check's reading maps each u
 its words from bit 0, while synthesis names the flops by the declared index, so each flop was paired with its
 neighbour. The registers are now declared from bit 0 and hold the same bits, which costs no cell, flop or area and
 lets the rtl check compare them without an exception.
+
+Spare cells and metal-only ECO 2 (releases 2.2 and 2.3)
+-------------------------------------------------------
+
+A block that goes to silicon carries spare cells, so that a late functional fix can be made in the metal layers
+alone, with every cell and its place unchanged. Release 2.2 adds spare cells to release 2.1's layout and changes
+nothing else: the RTL, the testbench, the ports and pin order, the outline, the 11 macros and their places, the four
+regions and their gates, the 16 scan chains, ``LANES`` = 1, the memory and bank clock gates, every limit of both grades
+and the power goals of at most 80.0 and 96.0 mW. Release 2.3 is ECO 2, the sticky STATUS bit SATURATED, made in metal
+only on release 2.2's routed database. Both grades are signed off on each release.
+
+Spare cells
+~~~~~~~~~~~
+
+The placement stage inserts the spares as clusters of 16 cells in one row, abutted, named ``spare_NNN_KIND``. A
+cluster is 5.35 um wide and 1.44 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Use in an ECO
+   * - 2 NAND2xp5, 2 NOR2xp33, 1 NAND3xp33, 1 NOR3xp33, 1 AOI21xp5, 1 OAI21xp5, 1 AOI22xp5, 1 AO22x1
+     - any function of two to four inputs, a wide decode, a multiplexer
+   * - 2 INVx2, 1 BUFx4f
+     - polarity, a long wire, a hold delay
+   * - 1 XOR2xp5 in LVT
+     - a compare. The RVT XOR2xp5 has four arcs at SS and six at FF, which a session with both corners loaded
+       rejects, so a path through it would go untimed at FF in the layout scripts.
+   * - 1 DFFHQNx1
+     - a new register
+   * - 1 TIELOx1
+     - the low level on every input of the cluster's unused spares
+
+All cells but the XOR are RVT. The clusters stand on a regular grid of 15 um over the core, outside the macros, their
+1.08 um halos, the 8 um pin channel at each macro's pin edge and the half-density strips at the pins. Where a
+register-map or output change is most likely, the grid is twice as dense, with a cluster at the centre of each grid
+square as well: the control group around ``u_core_regs`` and ``u_axi_regs``, and the actuator's last stages (the
+carry-save sum, rounding, saturation and output registers). The stage finds both patches from the design's first
+placement, as the box that holds the middle 90% of the group's registers, widened by half a grid step for the
+actuator and by a whole step for the control group (the control group's data words, which spread along their loads,
+are left out of its box). A grid point takes the nearest row segment within five rows, and its cluster slides along
+the row by at most 3 um until it is clear of the keep-outs, the taps and the other clusters.
+
+The clusters go in after the first placement, which fixes the scan order, and before the timing-driven placement,
+which then places the logic around them. They are placed fixed and marked don't-touch, so that no repair, buffer
+removal or resizing moves, sizes or deletes them, and every run puts them in the same places. Every input is tied low
+by the cluster's own tie cell, about 34 pins on a 5 um net, and every output is left open. The flops are ordinary
+DFFHQNx1 cells, which the scan stitch does not take, so no spare is in a chain.
+
+Each spare flop's clock pin is connected after placement, before the clock tree is built, to a regional gate's output
+or to the core clock's root, whose loads the clock-tree stage hangs under the always-on head. The choice follows the
+clk_core registers within 10 um of the flop, each counted by the regional net above its leaf or bank gate, so that no
+spare is clocked by a leaf or bank gate. A bank gate's clone updates only when its bank loads, and the clock tree stage
+gives every load of a bank gate to its clones. In the control group, where ``clk_fabric`` registers stand beside
+always-on ``clk_core`` registers, the clusters alternate between the always-on branch and ``clk_fabric``, in order of
+their distance from the request registers of ``u_core_regs``, the nearest on the always-on branch. The placement
+stage fails unless at least two always-on flops lie within 15 um of those request registers and one actuator flop
+within 15 um of the saturation registers (``result_i``, ``result_q``). A flop becomes a sink of its tree when the tree
+is built, so an ECO that uses it leaves the clock tree as it is. The tree builder stops on a don't-touch sink, so the
+flops are marked don't-touch by the clock-tree stage once the trees are built.
+
+Spares are not in the RTL. Equivalence, the rtl check, structure, gate-level simulation and the crossing check take
+registers and gates that drive nothing without any configuration entry.
+
+ECO 2 mapped on release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before release 2.2's layout, ECO 2 was mapped onto release 2.1's final netlist, which has the same synthesis as
+release 2.2. The change is in two parts. The clip detect and the event register sit by the rounding registers of the
+actuator, whose saturation stage already computes each component's clip. The sticky bit, the enable bit, the read
+data and the interrupt term sit by the request and status registers of ``u_core_regs``. In release 2.1 (run p18) the
+two parts are about 25 um apart, so the event needs no buffer.
+
+.. list-table:: Released nets that ECO 2 taps
+   :header-rows: 1
+
+   * - Signal
+     - Where it is in release 2.1's netlist
+   * - no positive clip of I, negative clip of I
+     - the AO32 over ``rounded_re`` bits 15 to 21 and the OA33 beside it, the selects of the saturation multiplexers
+       of ``result_i``
+   * - no positive clip of Q, negative clip of Q
+     - the same two selects of ``result_q``
+   * - the saturation stage's valid
+     - the inverter after ``u_actuator.valid[9]``
+   * - core reset, both polarities
+     - the buffers and inverters after ``u_rst_core_sync.stage2``, in each part
+   * - STATUS write taken, IRQ_ENABLE write taken (with reset)
+     - the OR2 and OR3 that the sticky clears and the IRQ_ENABLE loads of bits 13:8 share
+   * - STATUS and IRQ_ENABLE decodes
+     - the address decodes of the read multiplexer
+   * - ``request_wdata[14]``, ``request_wstrb[1]``
+     - their flops' outputs
+   * - read value of bit 14
+     - the AO221 that selects bit 14 of the read data for ``ack_rdata[14]``, whose input of the AO32 before the flop
+       is moved to the new term
+   * - interrupt
+     - the second OA332 of ``core_irq``'s next state, whose input of the AO21 is moved to the new term
+
+.. list-table:: Cells that ECO 2 needs
+   :header-rows: 1
+
+   * - Part
+     - Function
+     - Cells
+   * - actuator (clk_act)
+     - a clip of either component, qualified by valid[9] and reset
+     - NOR2, 2 NAND3, INV
+   * -
+     - the event register
+     - DFFHQNx1 on the actuator's regional clock
+   * - control group (always-on clk_core)
+     - ``sticky[6]``: hold unless cleared, set by the event, cleared by reset
+     - NOR3, NOR2, INV, AOI21
+   * -
+     - ``irq_enable[6]``: load on an IRQ_ENABLE write with strobe 1, cleared by reset
+     - 2 NOR2, 2 INV, AO22
+   * -
+     - bit 14 of the read value: STATUS shows ``sticky[6]`` or the event, IRQ_ENABLE shows ``irq_enable[6]``
+     - 2 NAND2, 3 INV, AOI22
+   * -
+     - the interrupt term ``sticky[6]`` and ``irq_enable[6]``
+     - 2 NOR2, INV
+   * -
+     - the two registers
+     - 2 DFFHQNx1 on the always-on branch
+
+The change needs 4 gates and one actuator flop by the actuator part, and 18 gates (5 NOR2, 7 INV, 2 NAND2, one each of
+NOR3, AOI21, AO22 and AOI22) and two always-on flops by the control group. A spare is within reach of a part when it
+lies within 30 um of the centre of the registers that the part joins (for the actuator ``rounded_re`` and
+``rounded_im`` bits 15 to 21 and ``valid[9]``, for the control group ``sticky``, ``irq_enable``, ``ack_rdata[14]``,
+``core_irq``, ``request_wdata[14]`` and ``request_wstrb[1]``). At SS a wire of 30 um adds about 10 ps, against a
+period of 678.1 ps and paths of at most four gates. ``scripts/spare_report.tcl`` counts them on a layout; the spares
+within reach must hold at least twice the need of each kind. On release 2.2's final layout (run p21) it counted:
+
+.. list-table:: ECO 2's need and the spares within reach (run p21)
+   :header-rows: 1
+
+   * - Kind
+     - Actuator, need
+     - Actuator, within 30 um
+     - Control group, need
+     - Control group, within 30 um
+   * - NAND2
+     - 0
+     - 38
+     - 2
+     - 28
+   * - NOR2
+     - 1
+     - 40
+     - 5
+     - 28
+   * - NAND3
+     - 2
+     - 19
+     - 0
+     - 14
+   * - NOR3
+     - 0
+     - 19
+     - 1
+     - 14
+   * - AOI21, AOI22, AO22 (each)
+     - 0
+     - 19
+     - 1
+     - 14
+   * - INV
+     - 1
+     - 37
+     - 7
+     - 26
+   * - DFFHQNx1 on the actuator's clock
+     - 1
+     - 6
+     - 0
+     -
+   * - DFFHQNx1 on the always-on branch
+     - 0
+     -
+     - 2
+     - 6
+
+Every kind is within reach at least three times over. The always-on flops are the scarcest, because half of the
+control group's flops are on ``clk_fabric``. With the control group's box widened by half a grid step, as for the
+actuator, the first layout with spares (run p20) had 80 clusters and only three always-on flops within 30 um of the
+control group, short of twice the need, so the box is widened by a whole step. Run p21 has 83 clusters, 1,328 spare
+cells of 119.8 um2 (1.59% of the standard-cell and tap area), and 10 always-on, 37 actuator, 20 accumulate, 10 solve
+and 6 ``clk_fabric`` spare flops.
