@@ -13,7 +13,8 @@ SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
 PYTHON_EXE ?= python3
 FLOORPLAN_FILES := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_FILES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_leaves.tcl
+PLACE_FILES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_leaves.tcl flow/spare_cells.tcl \
+  flow/spare_clocks.tcl
 
 SYNTH_DIR := build/synth
 PNR_DIR := build/pnr
@@ -79,7 +80,7 @@ clock-report: $(PNR_DIR)/3_cts.odb
 # routing and the final database
 route: $(PNR_DIR)/4_route.odb
 
-$(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb $(SDC_FUNC) flow/route.tcl flow/hold_branches.tcl tools/tools.mk FORCE
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb $(SDC_FUNC) flow/route.tcl flow/route_rules.tcl flow/hold_branches.tcl tools/tools.mk FORCE
 	$(record_inputs)
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256

@@ -553,6 +553,16 @@ foreach port {clk_core clk_fabric clk_obs} {
 }
 puts "cts: $tree_cells clock cells kept"
 
+# The spare flops are sinks of the built trees now, and are kept as they are from here on like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_dff [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops kept"
+
 # timing repair
 # Port budgets follow the balanced tree, so the constraints are read again now.
 set ::clock_tree_built 1

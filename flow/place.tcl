@@ -8,6 +8,11 @@ source $platform_dir/setRC.tcl
 set place_density 0.62
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
+
+# spare cells
+# The clusters go in after the first placement, which shows where the control group and the actuator's last stages
+# lie, and before the timing-driven placement, which then places the logic around them.
+source [file dirname [info script]]/spare_cells.tcl
 write_db $::env(OUT_DIR)/2_1_scan.odb
 
 global_placement -timing_driven -skip_initial_place -density $place_density
@@ -35,6 +40,9 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+
+# spare flop clocks, on the placed design and before the clock tree
+source [file dirname [info script]]/spare_clocks.tcl
 
 # supply connections
 global_connect
