@@ -245,6 +245,104 @@ foreach inst [$block getInsts] {
 }
 puts "     $leaf_gates leaf gates"
 
+# spare flops
+# A spare flop's clock is traced up through the tree's buffers to the net above them, which must be a regional
+# gate's output, the always-on clk_core branch or clk_fabric. A leaf or bank gate's output fails, because a register
+# below it updates only when that bank loads.
+proc clock_source {iterm} {
+  global regional_gates
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return {fail "open"}
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      return [list fail "tied to [$net getName]"]
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        switch [$term getName] {
+          clk_core {return {pass always-on}}
+          clk_fabric {return {pass clk_fabric}}
+          default {return [list fail "clocked from [$term getName]"]}
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list fail "open, net [$net getName] has no driver"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      return [list fail "tied to [$net getName]"]
+    }
+    set kind [tree_cell $inst]
+    if {$kind eq "gate"} {
+      set index [lsearch -exact $regional_gates $inst]
+      if {$index < 0} {
+        return [list fail "below leaf or bank gate [$inst getName]"]
+      }
+      return [list pass [lindex {act cap acc slv} $index]]
+    }
+    if {$kind ne "buffer" || [$inst findITerm A] eq "NULL"} {
+      return [list fail "driven by [$inst getName] ($master)"]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {fail "no source within 64 cells"}
+}
+
+set spare_clocks {always-on act cap acc slv clk_fabric}
+foreach clock $spare_clocks {
+  set spare_sinks($clock) {}
+}
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares [list [$inst getName] $inst]
+  }
+}
+set spare_flops 0
+foreach entry [lsort -index 0 $spares] {
+  lassign $entry name inst
+  set master [[$inst getMaster] getName]
+  set flop_name [regexp {^spare_[0-9]{3}_dff$} $name]
+  if {!$flop_name && ![regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $master]} {
+    continue
+  }
+  incr spare_flops
+  if {!$flop_name || $master ne "DFFHQNx1_ASAP7_75t_R"} {
+    puts [format "FAIL %-32s %s, a spare flop is spare_NNN_dff of DFFHQNx1_ASAP7_75t_R" $name $master]
+    incr failures
+    continue
+  }
+  lassign [clock_source [$inst findITerm CLK]] verdict clock
+  if {$verdict ne "pass"} {
+    puts [format "FAIL %-32s clock pin %s" $name $clock]
+    incr failures
+    continue
+  }
+  set value [latency [$inst findITerm CLK]]
+  if {$value eq ""} {
+    puts [format "FAIL %-32s clock pin on %s, not timed" $name $clock]
+    incr failures
+    continue
+  }
+  puts [format "     spare flop %-20s %-10s clock pin %6.1f ps" $name $clock $value]
+  lappend spare_sinks($clock) [$inst findITerm CLK]
+}
+set counts {}
+foreach clock $spare_clocks {
+  set range [spread $spare_sinks($clock)]
+  if {[llength $range]} {
+    puts [format "     spare flops on %-10s %4d, clock pins from %6.1f to %6.1f ps" $clock \
+      [llength $spare_sinks($clock)] {*}$range]
+  }
+  lappend counts "$clock [llength $spare_sinks($clock)]"
+}
+puts "     $spare_flops spare flops, by clock: [join $counts {, }]"
+
 # gate enables at both grades
 # Setup at SS and hold at FF of every clock gate's enable, each grade in a session of its own, because the
 # constraints take the grade when they are read.
