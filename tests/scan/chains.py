@@ -12,6 +12,12 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
+# spare cells stand outside the chains, and their flops are the one kind of flop without scan
+SPARE = re.compile(r"^spare_\d{3}_")
+SPARE_FLOP = re.compile(r"^spare_\d{3}_dff$")
+SPARE_FLOP_CELL = "DFFHQNx1_ASAP7_75t_R"
+FLOP_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+
 
 def read_netlist(path):
     text = Path(path).read_text()
@@ -58,6 +64,9 @@ def trace(chain, instances, aliases, drivers):
                              % (chain, net))
         name, pin = drivers[net]
         cell, connections = instances[name]
+        if SPARE.match(plain_name(name)):
+            raise SystemExit("chains: chain %d passes through spare cell %s (%s), net %s"
+                             % (chain, plain_name(name), cell, net))
         if cell.startswith("SDFH") and pin == "QN":
             flops.append(name)
             inversions += 1
@@ -98,6 +107,28 @@ def escaped(name):
     return name + " " if name.startswith("\\") else name
 
 
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def spare_flops(instances):
+    """Names of the spare flops, each named spare_NNN_dff and of the spare flop cell."""
+    return sorted(name for name, (cell, _) in instances.items()
+                  if SPARE_FLOP.match(plain_name(name)) and cell == SPARE_FLOP_CELL)
+
+
+def spare_faults(instances):
+    """Spare names on scan flops, and spare flops of another cell."""
+    faults = []
+    for name, (cell, _) in sorted(instances.items()):
+        spare = SPARE.match(plain_name(name))
+        if spare and cell.startswith("SDF"):
+            faults.append("scan flop %s is named as a spare" % plain_name(name))
+        elif (SPARE_FLOP.match(plain_name(name)) or (spare and FLOP_CELL.match(cell))) and cell != SPARE_FLOP_CELL:
+            faults.append("spare flop %s is a %s, not a %s" % (plain_name(name), cell, SPARE_FLOP_CELL))
+    return faults
+
+
 def trace_netlist(path):
     instances, aliases = read_netlist(path)
     drivers = {}
@@ -106,11 +137,16 @@ def trace_netlist(path):
             if pin in OUTPUT_PINS:
                 drivers[net] = (name, pin)
 
+    faults = spare_faults(instances)
+    if faults:
+        raise SystemExit("chains: " + "; ".join(faults))
     chains = [trace(chain, instances, aliases, drivers) for chain in range(CHAINS)]
 
-    # every flop on exactly one chain
+    # every flop on exactly one chain, the spare flops excepted
     scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
-    plain_flops = sorted(name for name, (cell, _) in instances.items() if cell.startswith("DFF"))
+    spares = set(spare_flops(instances))
+    plain_flops = sorted(name for name, (cell, _) in instances.items()
+                         if cell.startswith("DFF") and name not in spares)
     stitched = [flop for flops, _ in chains for flop in flops]
     errors = []
     if plain_flops:
@@ -133,6 +169,7 @@ def main():
 
     instances, aliases, drivers, chains = trace_netlist(arguments.netlist)
     stitched = [flop for flops, _ in chains for flop in flops]
+    spares = spare_flops(instances)
 
     out_dir = Path(arguments.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -149,6 +186,7 @@ def main():
         "localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{%s};" % ", ".join(map(str, lengths)),
         "localparam bit CHAIN_INVERTED [CHAIN_COUNT] = '{%s};" % ", ".join(map(str, inverted)),
         "localparam int CHAIN_LENGTH_MAX = %d;" % max(lengths),
+        "localparam int SPARE_FLOPS = %d;" % len(spares),
         "",
         "task automatic break_chain(input int chain);",
         "  case (chain)",
@@ -166,9 +204,14 @@ def main():
     for chain, (flops, inversions) in enumerate(chains):
         report.append("%5d  %5d  %8s  %s  /  %s" % (chain, len(flops), "yes" if inversions % 2 else "no",
                                                       flops[0], flops[-1]))
-    report.append("%d scan flops in %d chains" % (len(stitched), CHAINS))
+    summary = ["%d scan flops in %d chains" % (len(stitched), CHAINS), spare_line(spares)]
+    report += summary + ["  %s" % plain_name(name) for name in spares]
     (out_dir / "chains.txt").write_text("\n".join(report) + "\n")
-    print(report[-1])
+    print("\n".join(summary))
+
+
+def spare_line(spares):
+    return "%d spare flops outside the chains (spare_NNN_dff, %s)" % (len(spares), SPARE_FLOP_CELL)
 
 
 if __name__ == "__main__":

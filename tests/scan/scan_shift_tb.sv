@@ -98,6 +98,8 @@ module scan_shift_tb;
       end
     end
 
+    $display("scan: %0d spare flops outside the chains", SPARE_FLOPS);
+
     if ($value$plusargs("break=%d", break_at)) begin
       $display("scan: chain %0d held at 0 in its middle", break_at);
       break_chain(break_at);
