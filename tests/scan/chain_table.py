@@ -76,15 +76,29 @@ def table_rows(netlist, sdc):
         port = ports.pop()
         rows.append([str(chain), "scan_in[%d]" % chain, "scan_out[%d]" % chain, port, names[port], str(len(flops)),
                      instance_name(flops[0]), instance_name(flops[-1]), "yes" if inversions % 2 else "no"])
-    return rows
+
+    # the spare flops, counted by clock port under the chains
+    spares = chains.spare_flops(instances)
+    counts = {}
+    for flop in spares:
+        clock = instances[flop][1].get("CLK", "")
+        try:
+            port = clock_port(clock, instances, aliases, drivers, names, known)
+        except SystemExit as error:
+            raise SystemExit("%s, at spare flop %s" % (error, instance_name(flop)))
+        counts[port] = counts.get(port, 0) + 1
+    spare = "# " + chains.spare_line(spares)
+    if counts:
+        spare += ": " + ", ".join("%s %d" % (port, counts[port]) for port in sorted(counts))
+    return rows, spare
 
 
-def table_text(rows):
+def table_text(rows, spare):
     buffer = io.StringIO()
     writer = csv.writer(buffer, lineterminator="\n")
     writer.writerow(COLUMNS)
     writer.writerows(rows)
-    return TITLE + "\n" + buffer.getvalue()
+    return TITLE + "\n" + buffer.getvalue() + spare + "\n"
 
 
 def read_table(path):
@@ -93,8 +107,11 @@ def read_table(path):
         lines.pop()
     errors = []
     rows = {}
+    spare = None
     if not lines or lines[0] != TITLE:
         errors.append("line 1 is not the generated title")
+    if len(lines) > 2 and lines[-1].startswith("# "):
+        spare = lines.pop()
     for number, line in enumerate(lines[1:], 2):
         fields = next(csv.reader([line])) if line else []
         if number == 2:
@@ -109,13 +126,17 @@ def read_table(path):
             errors.append("line %d repeats chain %s" % (number, fields[0]))
             continue
         rows[fields[0]] = fields
-    return rows, errors
+    return rows, spare, errors
 
 
-def compare(path, generated):
+def compare(path, generated, spare):
     if not Path(path).is_file():
         return ["%s is missing" % path]
-    committed, errors = read_table(path)
+    committed, committed_spare, errors = read_table(path)
+    if committed_spare is None:
+        errors.append("the table has no spare flop line")
+    elif committed_spare != spare:
+        errors.append("spare flops: table '%s', netlist '%s'" % (committed_spare[2:], spare[2:]))
     for row in generated:
         chain = row[0]
         if chain not in committed:
@@ -126,7 +147,7 @@ def compare(path, generated):
                 errors.append("chain %s %s: table %s, netlist %s" % (chain, column, table_value, netlist_value))
     for chain in sorted(committed, key=int):
         errors.append("chain %s is in the table but not in the netlist" % chain)
-    if not errors and Path(path).read_text() != table_text(generated):
+    if not errors and Path(path).read_text() != table_text(generated, spare):
         errors.append("the table's text differs from the generated one")
     return errors
 
@@ -140,16 +161,17 @@ def main():
     action.add_argument("--check", metavar="TABLE")
     arguments = parser.parse_args()
 
-    rows = table_rows(arguments.netlist, arguments.sdc)
+    rows, spare = table_rows(arguments.netlist, arguments.sdc)
+    print("scan table: " + spare[2:])
 
     if arguments.write:
         Path(arguments.write).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.write).write_text(table_text(rows))
+        Path(arguments.write).write_text(table_text(rows, spare))
         print("scan table: %d chains, %d flops written to %s" % (len(rows), sum(int(row[5]) for row in rows),
                                                                  arguments.write))
         return 0
 
-    errors = compare(arguments.check, rows)
+    errors = compare(arguments.check, rows, spare)
     for error in errors:
         print("scan table: " + error)
     if errors:
