@@ -306,7 +306,74 @@ if {$rank_in ne $rank_out} {
 result pins [expr {![llength $misplaced]}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] "; "] : "transmit west and east in one order, observation south, control and scan north"}]
 
+# spare cells
+# Each cluster holds one cell of every kind of the kit, named spare_NNN_kind. The cells are fixed inside the core and
+# clear of the macros and their halos.
+set spare_kit {
+  nand2_0 NAND2xp5_ASAP7_75t_R nand2_1 NAND2xp5_ASAP7_75t_R nor2_0 NOR2xp33_ASAP7_75t_R nor2_1 NOR2xp33_ASAP7_75t_R
+  nand3 NAND3xp33_ASAP7_75t_R nor3 NOR3xp33_ASAP7_75t_R aoi21 AOI21xp5_ASAP7_75t_R oai21 OAI21xp5_ASAP7_75t_R
+  aoi22 AOI22xp5_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R inv_0 INVx2_ASAP7_75t_R inv_1 INVx2_ASAP7_75t_R
+  buf BUFx4f_ASAP7_75t_R xor2 XOR2xp5_ASAP7_75t_L dff DFFHQNx1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R
+}
+set spares {}
+set spare_flops {}
+set spare_area 0.0
+set clusters {}
+set spare_faults {}
+set unfixed {}
+set outside {}
+set in_halo {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  lappend spares $inst
+  set master [[$inst getMaster] getName]
+  set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  if {![regexp {^spare_([0-9]{3})_(.+)$} $name -> cluster kind] || ![dict exists $spare_kit $kind]} {
+    lappend spare_faults "$name is no cell of the kit"
+  } elseif {$master ne [dict get $spare_kit $kind]} {
+    lappend spare_faults "$name is a $master"
+  } else {
+    dict lappend clusters $cluster $kind
+    if {$kind eq "dff"} {
+      lappend spare_flops $inst
+    }
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend unfixed $name
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside $name
+  }
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMin] < [$macro_box xMax] + $halo && [$box xMax] > [$macro_box xMin] - $halo
+        && [$box yMin] < [$macro_box yMax] + $halo && [$box yMax] > [$macro_box yMin] - $halo} {
+      lappend in_halo "$name at [$macro getName]"
+    }
+  }
+}
+dict for {cluster kinds} $clusters {
+  if {[llength $kinds] != [dict size $spare_kit]} {
+    lappend spare_faults "cluster $cluster holds [llength $kinds] of the kit's [dict size $spare_kit] cells"
+  }
+}
+foreach {list text} [list $unfixed "not FIXED" $outside "outside the core" $in_halo "within 1.08 um of a macro"] {
+  if {[llength $list]} {
+    lappend spare_faults "[llength $list] $text, first [lindex $list 0]"
+  }
+}
+set spare_share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+result spares [expr {![llength $spare_faults]}] \
+  [expr {[llength $spare_faults] ? [join [lrange $spare_faults 0 4] "; "] : ![llength $spares] ? "0 spare cells, 0 spare flops" :
+    [format "%d spare cells in %d clusters, %.1f um2 (%.2f%% of the cell area), %d spare flops, fixed inside the core and clear of the macro halos" \
+       [llength $spares] [dict size $clusters] $spare_area $spare_share [llength $spare_flops]]}]
+
 # scan chains, traced from each scan_in port through buffers, inverters and the output gate to scan_out
+# A spare buffer or inverter is never passed through, so that a chain through one is seen as broken.
 proc loads_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -314,7 +381,7 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    set through [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+    set through [expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
     # the gate in front of each scan output passes its A input while scan_en is high
     if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
       set through 1
@@ -407,13 +474,39 @@ for {set chain 0} {$chain < 16} {incr chain} {
   incr chained $length
   lappend domains $domain
 }
+
+# spare flops stand outside the chains, the one kind of flop without scan
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [loads_through_buffers [$iterm getNet]] {
+      lassign $load kind object
+      if {$kind eq "port" && [string match scan_out* $object]} {
+        lappend chain_faults "spare [$inst getName] drives $object"
+      } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+        lappend chain_faults "spare [$inst getName] drives the scan input of [[$object getInst] getName]"
+      }
+    }
+  }
+}
+foreach inst $spare_flops {
+  set spare_flop($inst) 1
+}
 set flops 0
 set plain 0
 set enable_faults 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst $cells {
   set name [[$inst getMaster] getName]
+  if {[info exists spare_flop($inst)]} {
+    continue
+  }
   if {[string match SDFH* $name]} {
+    if {[string match spare_* [$inst getName]]} {
+      lappend chain_faults "scan flop [$inst getName] has a spare name"
+    }
     incr flops
     set net [[$inst findITerm SE] getNet]
     while {$net ne "NULL" && $net ne $scan_enable} {
@@ -445,7 +538,8 @@ if {$counts ne {14 1 1}} {
   lappend chain_faults "chains a domain (core, fabric, observation): $counts"
 }
 result scan_chains [expr {![llength $chain_faults]}] \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "16 chains of $flops flops, 14 core, 1 fabric, 1 observation"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] :
+    "16 chains of $flops flops, 14 core, 1 fabric, 1 observation, [llength $spare_flops] spare flops outside them"}]
 
 # routing layers and supply pins
 set layer_faults {}
