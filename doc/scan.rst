@@ -35,6 +35,12 @@ difference from the committed table. Both read the database named by ``SCAN_INPU
 default. Instance names are those of the hand-off netlist, where they are escaped identifiers, without the leading
 backslash.
 
+The last line of the table counts the spare flops by clock port. A spare flop is named ``spare_NNN_dff`` and is a
+``DFFHQNx1_ASAP7_75t_R``, and it is the one flop that stands outside the chains. The chain tracer, the scan table check,
+the shift simulation and the floorplan check count the spare flops as that exception and fail when a chain passes
+through a spare cell, when a scan flop has a spare name or when a spare flop is of another cell. On release 2.1's final
+database the line reads ``0 spare flops``.
+
 Chain construction
 ------------------
 
