@@ -319,3 +319,28 @@ fault-gate-delay:
 	@mkdir -p build/faults/gate_delay
 	FAULT_INPUT=$(PNR_DIR)/5_final.odb FAULT_OUTPUT=build/faults/gate_delay/5_final.odb THREADS=$(THREADS) \
 	  $(PNR_RUN) tests/faults/delay_gate.tcl
+
+# ECO 2 on release 2.2: the SATURATED status bit
+# The released sources stay as they are. Their copy in ECO_SRC takes the patches in eco/, and the ECO's own design
+# files, one for each grade, point sign-off at that copy.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-src
+
+eco-src: $(ECO_DIR)/design.json $(ECO_DIR)/design_1474.json
+
+$(ECO_DIR)/src.sha256: $(ECO_PATCHES) eco/design_paths.py design.json design_1474.json $(RTL_FILES) \
+  $(wildcard tb/*.sv model/*.py doc/*.rst tests/xprop/* tests/cases/*) FORCE
+	$(record_inputs)
+
+$(ECO_DIR)/design.json $(ECO_DIR)/design_1474.json &: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r design.json design_1474.json rtl tb model doc $(ECO_SRC)/
+	cp -r tests/xprop tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
+	python3 eco/design_paths.py $(ECO_SRC)/design_1474.json $(ECO_SRC) > $(ECO_DIR)/design_1474.json
