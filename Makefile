@@ -328,7 +328,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
-.PHONY: eco-src
+.PHONY: eco-src eco-synth eco-model-test eco-bench eco-bench-1474 eco-probe eco-xprop
 
 eco-src: $(ECO_DIR)/design.json $(ECO_DIR)/design_1474.json
 
@@ -344,3 +344,40 @@ $(ECO_DIR)/design.json $(ECO_DIR)/design_1474.json &: $(ECO_DIR)/src.sha256
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
 	python3 eco/design_paths.py $(ECO_SRC)/design_1474.json $(ECO_SRC) > $(ECO_DIR)/design_1474.json
+
+# the patched copy's synthesis, with the release's script and constraints
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+eco-synth: $(ECO_NETLIST)
+
+# only the copy's RTL counts here, so that a change to the tests resynthesizes nothing
+$(ECO_DIR)/synth/inputs.sha256: $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE | $(ECO_DIR)/design.json
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
+	rm -rf $(ECO_DIR)/synth/stages
+	THREADS=$(THREADS) $(SYNTH_RUN) $(ECO_DIR)/synth $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(ECO_DIR)/synth/synth.log
+	@cat $(ECO_DIR)/synth/vt.txt
+
+# the model test and the testbench checks on the patched copy, at both grades
+ECO_CONFIG := signoff/$(TOP)_eco2.toml
+ECO_CONFIG_1474 := signoff/$(TOP)_eco2_1474.toml
+
+eco-model-test: eco-src
+	python3 $(ECO_SRC)/model/test_dpd_model.py
+
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-eco-bench
+
+eco-bench-1474: eco-src
+	signoff run $(ECO_CONFIG_1474) --only lock,design,bench --out build/signoff-eco-bench-1474
+
+eco-probe: eco-src
+	DESIGN_FILE=$(ECO_DIR)/design.json PROBE_BENCH=$(ECO_SRC)/tb/hoylake_dpd_probe_tb.sv \
+	  $(PROBE_SIM_RUN) $(ECO_DIR)/probe $(PROBE_TESTS)
+
+# the four-state simulation of the patched copy's synthesis
+eco-xprop: $(ECO_NETLIST)
+	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) $(ECO_DIR)/xprop $(ECO_NETLIST)
