@@ -210,6 +210,11 @@ timing-paths:
 	  grep -A100000 '^timing paths:' $(TIMING_PATHS_DIR)/$${corner}_$$mode.log > $(TIMING_PATHS_DIR)/$${corner}_$$mode.txt; \
 	done
 
+# spare cells by kind, by flop clock and within reach of ECO 2's parts, on a final database
+SPARE_INPUT ?= $(PNR_DIR)/5_final.odb
+spare-report:
+	ODB_FILE=$(SPARE_INPUT) THREADS=$(THREADS) $(PNR_RUN) scripts/spare_report.tcl
+
 # workload power by group and by memory port under both grades, from the sign-off runs' per-instance tables
 power-table:
 	set -e; for name in $(TOP) $(TOP)_1474; do \
@@ -279,7 +284,8 @@ bench-1474:
 ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff \
+	  build/eco build/signoff-eco-bench build/signoff-eco-bench-1474 build/scantest-eco
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
@@ -382,3 +388,97 @@ eco-probe: eco-src
 # the four-state simulation of the patched copy's synthesis
 eco-xprop: $(ECO_NETLIST)
 	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) $(ECO_DIR)/xprop $(ECO_NETLIST)
+
+# the ECO's layout: eco/layout.tcl connects spare cells on release 2.2's final database and routes the changed nets,
+# and writes the final database, netlists and parasitics itself, since no other stage may run on it
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_LAYOUT_ENV = OUT_DIR=$(ECO_PNR) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
+
+.PHONY: eco-layout eco-views eco-handoff eco-signoff-scripts eco-clock-report eco-picture eco-paths spare-report
+
+eco-layout: $(ECO_PNR)/5_final.def
+
+$(ECO_PNR)/layout.sha256: $(PNR_DIR)/5_final.odb $(SDC_FUNC) eco/layout.tcl flow/route_rules.tcl tools/tools.mk FORCE
+	$(record_inputs)
+
+$(ECO_PNR)/5_final.odb $(ECO_PNR)/5_final.def $(ECO_PNR)/5_final.spef &: $(ECO_PNR)/layout.sha256
+	$(ECO_LAYOUT_ENV) ECO_START=$(PNR_DIR)/5_final.odb \
+	  $(PNR_RUN) -log $(ECO_PNR)/5_final.log eco/layout.tcl > /dev/null || { tail -30 $(ECO_PNR)/5_final.log; exit 1; }
+
+$(ECO_PNR)/gds.sha256: $(ECO_PNR)/5_final.def scripts/merge_gds.py FORCE
+	$(record_inputs)
+
+$(ECO_PNR)/5_final.gds: $(ECO_PNR)/gds.sha256
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_PNR)/5_final.def $@ > $(ECO_PNR)/5_final_gds.log 2>&1 || { tail -20 $(ECO_PNR)/5_final_gds.log; exit 1; }
+
+# the ECO's hand-off views, made as the release's are
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_VIEW_ENV = $(ECO_LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(ECO_HANDOFF_DIR)
+eco_view_session = $(ECO_VIEW_ENV) SPEED_GRADE=$1 VIEW_CORNER=$2 VIEW_SHARED=$3 \
+  $(PNR_RUN) -log $(ECO_HANDOFF_DIR)/views_$1_$2.log flow/views.tcl > /dev/null || { tail -30 $(ECO_HANDOFF_DIR)/views_$1_$2.log; exit 1; }
+
+eco-views: $(addprefix $(ECO_HANDOFF_DIR)/,$(BUILT_VIEWS) $(TOP).gds $(TOP).v.sha256)
+
+$(ECO_HANDOFF_DIR)/inputs.sha256: $(ECO_PNR)/5_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl tools/tools.mk FORCE
+	$(record_inputs)
+
+$(addprefix $(ECO_HANDOFF_DIR)/$(TOP),_ss.lib _ss.spef .lef .v .shift.sdc .1474.func.sdc) &: $(ECO_HANDOFF_DIR)/inputs.sha256
+	$(call eco_view_session,1474.56,ss,1)
+
+$(ECO_HANDOFF_DIR)/$(TOP).1228.func.sdc: $(ECO_HANDOFF_DIR)/inputs.sha256
+	$(call eco_view_session,1228.8,ss,0)
+
+$(ECO_HANDOFF_DIR)/$(TOP)_%.lib $(ECO_HANDOFF_DIR)/$(TOP)_%.spef &: $(ECO_HANDOFF_DIR)/inputs.sha256
+	$(call eco_view_session,1474.56,$*,1)
+
+$(ECO_HANDOFF_DIR)/$(TOP).gds: $(ECO_PNR)/5_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_DIR)/$(TOP).v.sha256: $(ECO_HANDOFF_DIR)/$(TOP).v
+	cd $(@D) && sha256sum $(TOP).v > $(@F)
+
+# The ECO changes the netlist and the timing views, and leaves the abstract, the constraints and the scan chains
+# as release 2.2's, so only its netlist digest and Liberty are committed, to handoff/eco2/.
+ECO_COMMITTED_VIEWS := $(LIBERTY_VIEWS) $(TOP).v.sha256
+
+eco-handoff: $(addprefix $(ECO_HANDOFF_DIR)/,$(ECO_COMMITTED_VIEWS))
+	@mkdir -p handoff/eco2
+	rm -f handoff/eco2/*
+	cp $^ handoff/eco2/
+
+# the project's own scripts on the ECO's layout: the clock report, the scan shift simulation and the scan table,
+# whose chains and spare flops are release 2.2's, and the four-state simulation of the patched bench
+eco-signoff-scripts:
+	@mkdir -p build/signoff && rm -f $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory eco-clock-report || echo "clock report" >> $(SCRIPTS_FAILED)
+	$(SCAN_SIM_RUN) build/scantest-eco $(ECO_PNR)/5_final.odb || echo "scan shift simulation" >> $(SCRIPTS_FAILED)
+	$(MAKE) --no-print-directory scan-table-check SCAN_INPUT=$(ECO_PNR)/5_final.odb \
+	  SCAN_NETLIST=$(ECO_DIR)/scan/netlist.v || echo "scan table check" >> $(SCRIPTS_FAILED)
+	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) $(ECO_DIR)/xprop-final $(ECO_PNR)/5_final.odb \
+	  || echo "four-state simulation" >> $(SCRIPTS_FAILED)
+	@if [ -s $(SCRIPTS_FAILED) ]; then echo "failed:"; cat $(SCRIPTS_FAILED); exit 1; fi
+
+eco-clock-report:
+	ODB_FILE=$(ECO_PNR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(ECO_PNR)/5_final.spef THREADS=$(THREADS) \
+	  $(PNR_RUN) scripts/clock_report.tcl
+
+# the ECO's region for its run record
+eco-picture: $(ECO_PNR)/5_final.def
+	LAYOUT_DEF=$(ECO_PNR)/5_final.def LAYOUT_IMAGE=$(ECO_DIR)/region.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash eco/region_image.tcl > $(ECO_DIR)/region_image.log 2>&1 || { tail -20 $(ECO_DIR)/region_image.log; exit 1; }
+	convert $(ECO_DIR)/region.png -resize 800x -colors 256 PNG8:runs/eco2_region.png
+
+# the ECO's paths at SS and FF under both grades, with the parasitics that sign-off extracted from its layout
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	set -e; for grade in 1228.8:$(TOP)_eco2 1474.56:$(TOP)_eco2_1474; do \
+	  rate=$${grade%%:*}; name=$${grade#*:}; \
+	  for corner in ss ff; do \
+	    SPEED_GRADE=$$rate PATHS_CORNER=$$corner SDC_FILE=$(SDC_FUNC) ODB_FILE=$(ECO_PNR)/5_final.odb \
+	      SPEF_FILE=build/signoff/$$name/parasitics/$$(echo $$corner | tr a-z A-Z).spef THREADS=$(THREADS) \
+	      $(PNR_RUN) -log $(ECO_PATHS_DIR)/$${rate}_$$corner.log eco/paths.tcl > /dev/null; \
+	    grep -A100000 '^eco paths:' $(ECO_PATHS_DIR)/$${rate}_$$corner.log > $(ECO_PATHS_DIR)/$${rate}_$$corner.txt; \
+	  done; \
+	done

@@ -25,7 +25,13 @@ foreach inst [$block getInsts] {
   incr placed
   if {[regexp {^spare_\d+_(\w+)$} [$inst getName] - kind]} {
     regsub {_\d$} $kind {} kind
-    lappend spares [list $inst $kind]
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $kind ne "tie"} {
+        set used 1
+      }
+    }
+    lappend spares [list $inst $kind $used]
     dict incr kinds $kind
     set spare_area [expr {$spare_area + $area}]
   }
@@ -75,7 +81,11 @@ foreach entry $spares {
 }
 puts "spare report: flops by clock [join [lmap {clock count} $flop_clocks {format "%s %d" $clock $count}] {, }]"
 
-# spares within reach of each part of ECO 2, measured from the centre of the registers that the part joins
+set used_count [llength [lsearch -all -index 2 $spares 1]]
+puts "spare report: $used_count spares connected, whose outputs drive a net"
+
+# spares within reach of each part of ECO 2, measured from the centre of the registers that the part joins, free
+# ones counted by kind and connected ones apart
 set parts {
   actuator {^u_actuator\.(rounded_(re|im)\\\[(1[5-9]|2[01])\\\]|valid\\\[9\\\])}
   core_regs {^u_core_regs\.(sticky|irq_enable|ack_rdata\\\[14\\\]|core_irq|request_wdata\\\[14\\\]|request_wstrb\\\[1\\\])}
@@ -98,16 +108,21 @@ foreach {part pattern} $parts {
   set part_x [expr {$xs / $count}]
   set part_y [expr {$ys / $count}]
   set near {}
+  set connected 0
   foreach entry $spares {
-    lassign $entry inst kind
+    lassign $entry inst kind used
     lassign [centre $inst] x y
     if {hypot($x - $part_x, $y - $part_y) <= $reach} {
+      if {$used} {
+        incr connected
+        continue
+      }
       if {$kind eq "dff"} {
         set kind "dff [clock_root [[$inst findITerm CLK] getNet]]"
       }
       dict incr near $kind
     }
   }
-  puts [format "spare report: %s part at %.1f %.1f (%d registers), within %.0f um: %s" $part $part_x $part_y $count \
-    $reach [join [lmap {kind number} $near {format "%s %d" $kind $number}] {, }]]
+  puts [format "spare report: %s part at %.1f %.1f (%d registers), within %.0f um: %d connected, free %s" $part \
+    $part_x $part_y $count $reach $connected [join [lmap {kind number} $near {format "%s %d" $kind $number}] {, }]]
 }
