@@ -359,3 +359,62 @@ stated.
        alone open in the die margin under the bank the gcell edge at its corner overflowed by one track.
      - M2 and M3 stay closed under each Gram bank and M4 is open; the leaf trees take no wide-spacing rule.
      - the routing stage's overflow check
+
+Spare cells and metal-only ECO 2 (releases 2.2 and 2.3)
+-------------------------------------------------------
+
+The plan's section on spare cells and ECO 2 was reviewed against the requirements and the whole plan, in ordinary
+operation, at limits and mode changes, and against the budgets, with release 2.1's RTL, flow scripts, constraints and
+ECO 1's records as facts. The plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - A spare flop that takes the clock of most registers near it after placement, when the bank gates still drive
+       whole banks, lands on a bank gate among the feed, basis or lane registers, and the clock-tree stage then moves
+       it to one of the gate's clones, so a register made from it updates only when that bank loads. In the control
+       group it can land on ``clk_fabric`` or on the gain and lambda gates of ``u_core_regs``. ECO 2's sticky bit on
+       ``clk_fabric`` is an unlisted crossing, and on a bank clone it fails equivalence. Moving the clock pin in metal
+       would change the frozen clock tree.
+     - Spare flops connect only to a regional gate's output or the always-on ``clk_core`` branch, chosen by the
+       regional net above each nearby register's leaf gate. Control-group clusters alternate between the always-on
+       branch and ``clk_fabric``. The placement stage fails without two always-on flops near the request registers
+       and one actuator flop beside the saturation registers.
+     - the placement stage's query; the clock report's spare flops by clock; ECO 2's crossings and equiv checks
+   * - M2
+     - serious
+     - ECO 2 was costed at 15 to 25 gates. ECO 1's STATUS read term alone took seven wide cells, about 13 to 20 gates
+       of the kit, and a plain 15 um grid gives the control group three clusters with 21 logic gates, a shortfall that
+       would show only after the base layers are fixed.
+     - ECO 2 is mapped on release 2.1's netlist before release 2.2's layout: the released nets it taps, and its
+       gates and flops by kind, clock and place. The grid is twice as dense in the control group and the actuator's
+       last stages, the kit gains NAND3, NOR3 and AO22, and the spares within reach of each part hold at least twice
+       the need.
+     - the mapping and counts in the plan (``make spare-report``); ECO 2's frozen check with no cell added
+   * - M3
+     - minor
+     - The kit's RVT XOR2xp5 has four timing arcs at SS and six at FF. A session with both corners loaded rejects the
+       mismatch, so a path through it would go untimed at FF in the layout scripts.
+     - The kit's XOR is the LVT XOR2xp5.
+     - ECO 2's worst-path record at FF
+   * - M4
+     - minor
+     - The plan put ECO 2's patches in a folder of their own, where the requirements keep an ECO's RTL and test
+       changes as patches in ``eco/``.
+     - ``eco/``.
+     - none needed
+
+Checked and found to close: the event register holds 0 while the actuator's clock is stopped, since the 16-edge
+uplink drain empties the 11-stage pipeline first, also across a swap during uplink. Bypass cannot clip. The reset
+order and a set with a same-cycle clear follow the other sticky bits. Bit 14 is free in STATUS and IRQ_ENABLE, and
+``request_wdata[14]`` and ``ack_rdata[14]`` are in the released netlist. The clusters' area and utilization stay
+within the floorplan check's 62%, the event path within 678.1 ps, and the spare flops outside the chains, since the
+stitch takes scan flops only. The tie nets have no fanout limit.
