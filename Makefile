@@ -164,10 +164,11 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	cp $^ handoff/
 
 # sign-off
-# The layout is judged under each grade's configuration in turn, never both at once, because two runs side by side
-# run out of memory. Every run and script goes on after a failure, and the target fails at the end if any failed.
-# SIGNOFF_ARGS (--record, --release) goes to both runs. A recipe line that names $(MAKE) runs even under make -n,
-# so the runs and scripts stand on lines of their own and make -n only prints them.
+# Release 2.2's layout is judged under each grade's configuration in turn, and then ECO 2's layout under its two,
+# never two at once, because two runs side by side run out of memory. Every run and script goes on after a failure,
+# and the target fails at the end if any failed. SIGNOFF_ARGS (--record, --release) goes to all four runs. A recipe
+# line that names $(MAKE) runs even under make -n, so the runs and scripts stand on lines of their own and make -n
+# only prints them.
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS := $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb $(PNR_DIR)/2_place.def views
 SIGNOFF_FAILED := build/signoff/failed.txt
@@ -179,6 +180,9 @@ signoff: $(SIGNOFF_INPUTS)
 	$(call signoff_run,$(TOP)) || echo "sign-off under $(TOP)" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_1474) || echo "sign-off under $(TOP)_1474" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory signoff-scripts || echo "the project's own scripts" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_eco2) || echo "sign-off under $(TOP)_eco2" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_eco2_1474) || echo "sign-off under $(TOP)_eco2_1474" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-signoff-scripts || echo "the ECO's own scripts" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-1228: $(SIGNOFF_INPUTS)
@@ -281,7 +285,8 @@ bench:
 bench-1474:
 	signoff run $(CONFIG_1474) --only lock,design,bench --out build/signoff-bench-1474
 
-ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop
+ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop eco-model-test eco-bench \
+  eco-bench-1474 eco-probe eco-xprop
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff \
@@ -446,6 +451,9 @@ eco-handoff: $(addprefix $(ECO_HANDOFF_DIR)/,$(ECO_COMMITTED_VIEWS))
 	@mkdir -p handoff/eco2
 	rm -f handoff/eco2/*
 	cp $^ handoff/eco2/
+
+# the ECO's part of make signoff, named here because its folders are defined above
+signoff: $(ECO_NETLIST) $(ECO_PNR)/5_final.gds $(ECO_PNR)/5_final.odb eco-views
 
 # the project's own scripts on the ECO's layout: the clock report, the scan shift simulation and the scan table,
 # whose chains and spare flops are release 2.2's, and the four-state simulation of the patched bench

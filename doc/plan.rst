@@ -1382,3 +1382,26 @@ actuator, the first layout with spares (run p20) had 80 clusters and only three 
 control group, short of twice the need, so the box is widened by a whole step. Run p21 has 83 clusters, 1,328 spare
 cells of 119.8 um2 (1.59% of the standard-cell and tap area), and 10 always-on, 37 actuator, 20 accumulate, 10 solve
 and 6 ``clk_fabric`` spare flops.
+
+ECO 2: the SATURATED status bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 gives STATUS bit 14 the meaning SATURATED and IRQ_ENABLE bit 14 its enable, as *hoylake_dpd interface*
+specifies them. In the RTL, the actuator registers the clip condition of its saturation stage, qualified by the
+stage's valid (``valid[9]``), once, in ``evt_saturated``, which is high in the cycle in which ``result_i`` and
+``result_q`` hold the clipped sample, one cycle before the sample is at ``tx_out``. ``dpd_core_regs`` takes it as
+``sticky[6]`` with its enable ``irq_enable[6]``, and STATUS shows ``sticky[6]`` or the event of the cycle in which it
+is read, as for the other sticky bits. The uplink drain empties the pipeline before the actuator's clock stops, so
+the event register holds 0 while the actuator region is stopped.
+
+The RTL, model, interface and testbench changes are patches in ``eco/``, which make applies to a copy of the sources
+in ``build/eco/src``. Release 2.2's sources and scripts stay as they are, so make rebuilds release 2.2's database
+first. ``eco/layout.tcl`` then makes the change on that database in metal only. It finds the released nets of the
+mapping above by the registers and synthesized cells that carry them, and the spares by kind and clock, each the free
+one nearest to the cells that drive its inputs. It moves spare pins from their tie nets to the ECO's nets and two
+released pins to the new terms, takes out the wires of every net whose pins changed and routes them again under the
+route stage's rules. It creates, removes, moves, resizes and swaps no cell, runs no fill insertion, repair or hold
+repair, and fails if any cell differs from the start. A path that missed setup or hold would be mended only with other
+spares (a stronger spare, a spare buffer or inverter pair, or another route).
+
+The ECO's three registers are spare DFFHQNx1 flops, outside the scan chains, so they are not tested by scan.

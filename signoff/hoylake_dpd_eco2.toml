@@ -87,3 +87,51 @@ reason = "registers are 32-bit words, so the byte offset within a word is ignore
 top = "hoylake_dpd_probe_tb"
 files = ["build/eco/src/tb/hoylake_dpd_probe_tb.sv"]
 plusargs = ["+test=macro_clocks"]
+
+# ECO 2 is made in metal only on release 2.2's final layout: every cell keeps its master and place, fill included,
+# and the clock tree, ports, pins and outline are release 2.2's
+[frozen]
+start = "build/pnr/5_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# hand-off views: the ECO's Liberty and netlist digest are its own, and its abstract, constraints and scan chains
+# are release 2.2's
+[[rebuilt]]
+committed = "handoff/eco2/hoylake_dpd_*.lib"
+built = "build/eco/handoff/hoylake_dpd_*.lib"
+
+[[rebuilt]]
+committed = "handoff/eco2/hoylake_dpd.v.sha256"
+built = "build/eco/handoff/hoylake_dpd.v.sha256"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.lef"
+built = "build/eco/handoff/hoylake_dpd.lef"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.1228.func.sdc"
+built = "build/eco/handoff/hoylake_dpd.1228.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.1474.func.sdc"
+built = "build/eco/handoff/hoylake_dpd.1474.func.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_dpd.shift.sdc"
+built = "build/eco/handoff/hoylake_dpd.shift.sdc"
