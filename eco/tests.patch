@@ -166,16 +166,16 @@
      repeat (cycles) @(posedge clk_fabric);
    endtask
  
-+  // clip counts at the hand-over and at the response of the last clear_sticky
-+  longint clips_at_clear [2];
-+  longint unknown_at_clear [2];
++  // clip counts before the hand-over and at the response of the last clear_sticky
++  longint clips_before_clear;
++  longint clips_after_clear;
++  longint unknown_before_clear;
 +
    task automatic clear_sticky();
      reg_write(REG_STATUS, ST_STICKY);
-+    clips_at_clear[0] = clip_count_h[slot(axi_issue_edge - 1)];
-+    clips_at_clear[1] = clip_count_h[slot(axi_done_edge)];
-+    unknown_at_clear[0] = unknown_count_h[slot(axi_issue_edge - 1)];
-+    unknown_at_clear[1] = unknown_count_h[slot(axi_done_edge)];
++    clips_before_clear = clip_count_h[slot(axi_issue_edge - 1)];
++    clips_after_clear = clip_count_h[slot(axi_done_edge)];
++    unknown_before_clear = unknown_count_h[slot(axi_issue_edge - 1)];
    endtask
  
    // bench copy of the state that decides the expected output
@@ -196,10 +196,10 @@
 +  task automatic check_saturated(input string label, input logic [31:0] status);
 +    longint between;
 +    longint overlapping;
-+    if (unknown_count_h[slot(axi_done_edge - 1)] != unknown_at_clear[0])
++    if (unknown_count_h[slot(axi_done_edge - 1)] != unknown_before_clear)
 +      return;
-+    between = clip_count_h[slot(axi_issue_edge)] - clips_at_clear[1];
-+    overlapping = clip_count_h[slot(axi_done_edge - 1)] - clips_at_clear[0];
++    between = clip_count_h[slot(axi_issue_edge)] - clips_after_clear;
++    overlapping = clip_count_h[slot(axi_done_edge - 1)] - clips_before_clear;
 +    if (between > 0 || overlapping == 0)
 +      expect_status(label, status, (between > 0) ? ST_SATURATED : 0, ST_SATURATED);
 +  endtask
@@ -289,14 +289,15 @@
      check_rw(REG_TABLE_ADDR, 32'h0000_073F, 0);
      check_rw(REG_CAPTURE_ADDR, 32'h0000_13FF, 0);
      reg_write(REG_CONTROL, 32'hFFFF_FFFF, OKAY, 4'b1110);
-@@ -3355,6 +3442,531 @@
+@@ -3355,6 +3442,539 @@
      wait_core(200);
    endtask
  
 +  // +test=saturated
-+  // A register access handed over at fabric edge A (AR, or AW with W, accepted there with the slave idle) is issued
-+  // to the core at the next fabric edge, A + 2, and the core reads or writes the register two core edges after the
-+  // issue (specification, section Fabric-to-core requests). The exact-cycle checks below count from that edge.
++  // The exact-cycle checks count from the core edge that takes a register access. An access accepted at fabric edge
++  // A with the slave idle (AR, or AW with W) is issued at the next fabric edge, and the core reads or writes the
++  // register two core edges after the issue (hoylake_dpd specification, section Fabric-to-core requests), at A + 4.
++  // The interface fixes no access latency, so these checks rest on that table and on the issue at the next edge.
 +  localparam int ACCESS_EDGES = 4;
 +  localparam int READ_RACE_FIRST = -4;
 +  localparam int READ_RACE_SPAN = 9;
@@ -746,6 +747,8 @@
 +    read_status(status);
 +    expect_status("clips before the slot, clock stopped", status, ST_SATURATED, ST_SATURATED);
 +    expect_irq(1, "clips before the slot");
++    wait_core(100);
++    reg_expect(REG_STATUS, ST_SATURATED, ST_SATURATED);
 +    reg_write(REG_STATUS, ST_SATURATED);
 +    expect_irq(0, "SATURATED cleared in the slot");
 +    irq_high_seen = 0;
@@ -773,7 +776,9 @@
 +      fail("irq rose in or after the slot with SATURATED cleared and no clip");
 +    note("clips before an uplink slot set SATURATED, nothing set it while the actuator clock was stopped");
 +
-+    // core reset alone, every sample clipping, then a STATUS read presented at the first fabric edge after it
++    // core reset alone, every sample clipping, then a STATUS read presented at the first fabric edge after it. The
++    // reset is held for four core cycles, the shortest that the interface allows, so that the saturation stage still
++    // holds clipped sums of samples that the reset cut off when it ends.
 +    tx_seq[0] = iq(30000, -30000);
 +    tx_seq[1] = iq(-32768, 32767);
 +    tx_seq[2] = iq(20000, 25000);
@@ -809,9 +814,12 @@
 +    wait_core(300);
 +    reg_expect(REG_STATUS, 0, ST_SATURATED);
 +    expect_irq(0, "bypass after the core reset");
++    first = cyc;
 +    set_control(0);
 +    wait_core(100);
 +    reg_expect(REG_STATUS, ST_SATURATED, ST_SATURATED);
++    if (clips_between(first, cyc - 1) <= 0)
++      fail("bench: no clipped output through the tables after the core reset");
 +    expect_irq(1, "clip after the core reset");
 +    tx_mode = TX_IDLE;
 +    note("core reset: SATURATED cleared, set again by the next clip");
@@ -821,7 +829,7 @@
    // each run is its own process, which keeps every compiled process small
    bit go = 0;
  
-@@ -3373,7 +3985,7 @@
+@@ -3373,7 +3993,7 @@
      check_reference();
      note($sformatf("+test=%s, core period %0.4f ns, observation phase %0.3f ns", test_name, period_ns, obs_phase_ns));
      if (!(test_name inside {"workload", "fullscale", "conflicts", "solve_fail", "resets", "uplink", "obs_drift",
@@ -830,7 +838,7 @@
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -3464,5 +4076,13 @@
+@@ -3464,5 +4084,13 @@
        end_of_run();
      end
    end
