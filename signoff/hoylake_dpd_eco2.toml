@@ -110,8 +110,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# hand-off views: the ECO's Liberty and netlist digest are its own, and its abstract, constraints and scan chains
-# are release 2.2's
+# hand-off views: the ECO's Liberty, netlist digest and functional constraints are its own, and its abstract and
+# shift constraints are release 2.2's
 [[rebuilt]]
 committed = "handoff/eco2/hoylake_dpd_*.lib"
 built = "build/eco/handoff/hoylake_dpd_*.lib"
@@ -125,13 +125,20 @@ committed = "handoff/hoylake_dpd.lef"
 built = "build/eco/handoff/hoylake_dpd.lef"
 
 [[rebuilt]]
-committed = "handoff/hoylake_dpd.1228.func.sdc"
+committed = "handoff/eco2/hoylake_dpd.1228.func.sdc"
 built = "build/eco/handoff/hoylake_dpd.1228.func.sdc"
 
 [[rebuilt]]
-committed = "handoff/hoylake_dpd.1474.func.sdc"
+committed = "handoff/eco2/hoylake_dpd.1474.func.sdc"
 built = "build/eco/handoff/hoylake_dpd.1474.func.sdc"
 
 [[rebuilt]]
 committed = "handoff/hoylake_dpd.shift.sdc"
 built = "build/eco/handoff/hoylake_dpd.shift.sdc"
+
+# planted fault: a wrong ECO change caught by the patched testbench
+[[fault]]
+name = "eco2_clip_without_valid"
+patch = "tests/faults/eco2_clip_without_valid.patch"
+build = "make eco-src"
+fails = "bench"
