@@ -12,8 +12,9 @@ north edge and down into the channel between the capture RAMs.
 
 The clock tree stage (``flow/cts.tcl``) builds all of this from the placed design. It finds every object by query, so
 the coordinates below follow the floorplan. Coordinates are in microns from the core's south-west corner, at the cell
-centre. Every figure below is from run p18, the layout of release 2.1. The runs that led to the leaf gate method are
-described in *Layout of release 2.1 (runs c9 to c14 and p15 to p19)*.
+centre. Every figure below is from run p18, the layout of release 2.1, except under Spare flops, which gives release
+2.2's layout (run p21). The runs that led to the leaf gate method are described in *Layout of release 2.1 (runs c9 to
+c14 and p15 to p19)*.
 
 Core trunk and root
 -------------------
@@ -427,3 +428,122 @@ mean clock arrival at SS in func mode is 258.5 ps on ``clk_core``, 267.5 ps on `
 ``clk_obs``, and the clock skew is 34.0 ps. The port registers lie within 13.5 ps of their clock's mean in func mode
 (``u_actuator.g_branch[0].u_cmul.u_real_q_high.sum[6]`` on ``clk_core``) and within 13.0 ps of the scan clock's in
 shift mode. The worst clock-pin slew is 47.9 ps at TT, at ``u_core_regs.obs_gain[28]`` behind an always-on bank gate.
+
+Spare flops
+-----------
+
+Release 2.2 places 83 spare cell clusters, each with one spare flop (``spare_NNN_dff``, ``DFFHQNx1_ASAP7_75t_R``). The
+placement stage connects each flop's clock pin after placement, before the clock tree is built. A flop takes the
+regional net that most ``clk_core`` registers within 10 um of it are counted by, which is a regional gate's output or
+the core clock's root, whose loads hang under the always-on head. Each register is counted by the regional net above its
+leaf or bank gate. Where no register is that near, or the count ties, the flop takes the root. No spare flop is
+therefore clocked by a leaf or bank gate, whose clones update only when their bank loads. In the control group's dense
+patch, where ``clk_fabric`` registers stand beside always-on ``clk_core`` registers, the clusters alternate between the
+always-on branch and ``clk_fabric`` in order of their distance from the request registers of ``u_core_regs``, the
+nearest on the always-on branch. The rules and their reasons are given in *hoylake_dpd specification*, section Spare
+cells.
+
+The tree builder then takes each spare flop as a sink like any register, so it hangs on a leaf of its region's tree,
+of the always-on tree or of the fabric tree. The clock tree stage marks the flops don't-touch only once the trees are
+built, because the tree builder stops at a don't-touch sink. The clock report lists every spare flop with its clock
+and clock pin latency, and fails on one whose clock pin is open, tied or below a leaf or bank gate. The region sink
+counts of the report include the spare flops.
+
+Measured by the clock report on the final database of run p21 with its extracted parasitics, as under Measured
+latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Spare flops
+     - Spare flop clock pins (ps)
+     - All sinks of that tree (ps)
+   * - actuator
+     - 37
+     - 288.7 to 302.8
+     - 282.7 to 304.4
+   * - capture
+     - 0
+     -
+     - 286.1 to 299.8
+   * - accumulate
+     - 20
+     - 269.2 to 285.4
+     - 268.9 to 293.6
+   * - solve
+     - 10
+     - 276.6 to 285.8
+     - 274.2 to 291.5
+   * - always-on ``clk_core``
+     - 10
+     - 274.1 to 289.2
+     - 274.1 to 290.8
+   * - ``clk_fabric``
+     - 6
+     - 284.2 to 285.2
+     - 284.2 to 287.0
+
+By clock port, 77 spare flops are on ``clk_core`` and 6 on ``clk_fabric``. No spare flop is at either end of the
+``clk_core`` skew (268.9 and 304.4 ps), and the always-on and ``clk_fabric`` spare flops reach down to the earliest
+sinks of their trees. The fabric range is the report's insertion delay less its skew. Release 2.2's trees were built
+anew with the spare flops among the sinks, and its figures differ a little from release 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run p18 (release 2.1)
+     - Run p21 (release 2.2)
+   * - regional gate clock pins
+     - 121.7 to 122.3 ps
+     - 122.7 to 123.1 ps
+   * - ``clk_core`` insertion delay, skew across all regions
+     - 295.4 ps, 35.9 ps
+     - 304.4 ps, 35.5 ps
+   * - ``clk_fabric`` against ``clk_core`` at the crossing registers
+     - 23.5 ps
+     - 6.1 ps
+   * - ``clk_fabric`` insertion delay, skew
+     - 287.3 ps, 2.1 ps
+     - 287.0 ps, 2.8 ps
+   * - ``clk_obs`` insertion delay, skew
+     - 289.4 ps, 6.1 ps
+     - 297.0 ps, 18.2 ps
+   * - worst regional gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 287.0 ps, 422.7 ps
+     - 259.1 ps, 394.8 ps (``u_cg_cap``)
+   * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 108.8 ps, 244.5 ps
+     - 105.7 ps, 241.4 ps (``u_adapt.u_basis.u_lags_gate``)
+   * - worst regional and leaf gate enable hold at FF
+     - 132.9 ps, 49.3 ps
+     - 131.8 ps, 55.9 ps
+
+ECO 2 (release 2.3) turns three spare flops into registers and connects only their data and output pins. Each clock
+pin stays on the leaf net that it had in run p21, and the clock report on ECO 2's final database, with its own
+parasitics, gives every latency of run p21 to within 0.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flop
+     - Clock
+     - Clock pin, release 2.2 (ps)
+     - Clock pin, release 2.3 (ps)
+   * - ``u_actuator.evt_saturated``
+     - ``spare_049_dff``
+     - actuator
+     - 300.6
+     - 300.6
+   * - ``u_core_regs.sticky[6]``
+     - ``spare_034_dff``
+     - always-on ``clk_core``
+     - 287.4
+     - 287.7
+   * - ``u_core_regs.irq_enable[6]``
+     - ``spare_036_dff``
+     - always-on ``clk_core``
+     - 289.2
+     - 289.3
