@@ -1,11 +1,16 @@
 hoylake_dpd scan hand-off
 =========================
 
-Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains. The block has no test compression, test
-points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input
-of every flop and opens every clock gate, the four regional gates and the 133 leaf gates alike. No chain leaves the
-clock tree of its clock port, so the chains need no lockup latches. The final database of run p18, which run s14
-signed off, holds 8,938 scan flops, one for every register of release 2.1's synthesis:
+Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains, except the spare flops that release 2.2
+adds for metal-only changes. Those stand outside the chains, and the scan table's last line and the project's scan
+checks count them. ECO 2 (release 2.3) makes three spare flops into registers, which scan therefore does not test:
+``u_actuator.evt_saturated`` (``spare_049_dff``) on the actuator's regional clock, and ``u_core_regs.sticky[6]``
+(``spare_034_dff``) and ``u_core_regs.irq_enable[6]`` (``spare_036_dff``) on the always-on ``clk_core`` branch. The
+block has no test compression, test points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
+and ``scan_en`` selects the scan input of every flop and opens every clock gate, the four regional gates and the 133
+leaf gates alike. No chain leaves the clock tree of its clock port, so the chains need no lockup latches. The final
+database of run p18, which run s14 signed off, holds 8,938 scan flops, one for every register of release 2.1's
+synthesis, and release 2.2's layout (run p21) has the same chains, with the same ends and lengths:
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +44,9 @@ The last line of the table counts the spare flops by clock port. A spare flop is
 ``DFFHQNx1_ASAP7_75t_R``, and it is the one flop that stands outside the chains. The chain tracer, the scan table check,
 the shift simulation and the floorplan check count the spare flops as that exception and fail when a chain passes
 through a spare cell, when a scan flop has a spare name or when a spare flop is of another cell. On release 2.1's final
-database the line reads ``0 spare flops``.
+database the line reads ``0 spare flops``. On release 2.2's (run p21) it reads ``83 spare flops outside the chains``
+with ``clk_core 77, clk_fabric 6``, and ECO 2's layout leaves it so, because its three registers keep their spare
+names.
 
 Chain construction
 ------------------
