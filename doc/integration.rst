@@ -8,9 +8,10 @@ chains in *hoylake_dpd scan hand-off*.
 
 One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain. Release
 2.0 is a new layout with the outline, ports and pin order of release 1.0, and release 2.1 keeps all of these and adds
-clock gates in front of the memories and the register banks. Figures of the layout come from run s14, which ran
-sign-off on release 2.1's layout (the final database of run p18) under both grades' configurations, unless another run
-is named.
+clock gates in front of the memories and the register banks. Release 2.2 keeps release 2.1's RTL and adds spare cells
+to the layout (run p21). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only.
+Figures of the layout come from run s14, which ran sign-off on release 2.1's layout (the final database of run p18)
+under both grades' configurations, unless another run is named.
 
 Speed grades
 ------------
@@ -346,6 +347,23 @@ After reset the actuator is in bypass and both table pages are unwritten. A typi
 SOLVE_FAIL means a pivot was not positive: raise LAMBDA or the signal level. After OBS_LOST, clear it and calibrate
 OBS_DELAY again before the next START.
 
+Release 2.3: the SATURATED bit
+------------------------------
+
+Release 2.3 gives STATUS bit 14 the meaning SATURATED and IRQ_ENABLE bit 14 its enable onto ``irq``, as release 2.3's
+*hoylake_dpd interface* specifies them (sections Transmit stream and Registers). SATURATED is a sticky bit, cleared
+by writing 1 and by a core reset. It is set by every output sample with ``tx_out_valid`` high whose I or Q part was
+clipped. A rounded value of exactly full scale is not a clip, and bypass never clips. Every other register and bit is
+as in release 2.2.
+
+IRQ_ENABLE has seven enable bits in release 2.3 and reads 0x7F00 after a write of all ones. A driver written for
+release 2.2 that enabled every sticky bit by writing all ones will therefore see ``irq`` rise when an output sample
+clips.
+
+The outline, the pins, the abstract and every cell and its place are release 2.2's. The new logic is made of 25 spare
+cells (section Spare cells), connected and routed in the metal layers. Its three registers are spare flops, outside
+the scan chains and not tested by scan (*hoylake_dpd scan hand-off*).
+
 What the block assumes and does not check
 -----------------------------------------
 
@@ -432,6 +450,109 @@ that passes through a memory are estimates. They are empty cells in the GDS, bec
 only. The kit has one set of extraction rules, so the three SPEF files differ only by the corner of the cells around
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
+
+The views in ``handoff/`` are release 2.2's. Release 2.3 changes the netlist and the timing models, but not the
+abstract, the shift constraints or the scan chains. ``make eco-views`` writes its views from ECO 2's final database
+into ``build/eco/handoff/`` in the same sessions, and ``make eco-handoff`` commits those that differ to
+``handoff/eco2/``. Sign-off under each of ECO 2's two configurations compares the committed views that release 2.3
+uses with the ones just built, and the scan table check runs on ECO 2's database as well. A top takes release 2.3's
+views as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.3
+   * - ``hoylake_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``handoff/eco2/``
+   * - ``hoylake_dpd.1228.func.sdc``, ``hoylake_dpd.1474.func.sdc``
+     - ``handoff/eco2/``. They differ from release 2.2's only in the ``clk_core`` register that the port budgets
+       are referenced to, which the constraints take at the mean clock arrival: ``high[164]`` of
+       ``u_adapt.u_feed.g_staging[0]`` in place of ``high[78]``.
+   * - ``hoylake_dpd.v.sha256``
+     - ``handoff/eco2/``
+   * - ``hoylake_dpd.lef``, ``hoylake_dpd.shift.sdc``, ``hoylake_dpd.scan.csv``
+     - ``handoff/``, release 2.2's
+   * - ``hoylake_dpd.v``, ``hoylake_dpd.gds``, the SPEF files
+     - built only, in ``build/eco/handoff/``
+
+Spare cells
+-----------
+
+Release 2.2 places 83 clusters of 16 spare cells, so that a later functional fix can be made in the metal layers
+alone. A cluster stands in one row, is 5.35 um wide and covers 1.44 um\ :sup:`2`. The 1,328 spare cells cover
+119.8 um\ :sup:`2`, 1.59% of the standard-cell and tap area. The kit of a cluster is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name suffix
+     - Cell
+     - Per cluster
+     - In the block
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - 166
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - 166
+   * - ``nand3``, ``nor3``
+     - ``NAND3xp33_ASAP7_75t_R``, ``NOR3xp33_ASAP7_75t_R``
+     - 1 each
+     - 83 each
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``ao22``
+     - ``AOI21xp5_ASAP7_75t_R``, ``OAI21xp5_ASAP7_75t_R``, ``AOI22xp5_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+     - 1 each
+     - 83 each
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 166
+   * - ``buf``
+     - ``BUFx4f_ASAP7_75t_R``
+     - 1
+     - 83
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_L``
+     - 1
+     - 83
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - 83
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 83
+
+The clusters stand on a regular grid of 15 um over the core, clear of the macros, their halos, the pin channels at the
+macros' pin edges and the half-density strips. The grid is twice as dense in two patches where a register-map or
+output change is most likely, which the placement stage finds from the first placement: the control group around
+``u_core_regs`` and ``u_axi_regs``, and the actuator's last stages (the carry-save sum, rounding, saturation and
+output registers). In run p21 the control group's patch spans x 74.8 to 131.3 um and y 55.8 um to the core's north
+edge, and the actuator's spans x 105.2 to 220.3 um and y 70.4 to 107.8 um, both from the die's south-west corner.
+The plan and its reasons are in *hoylake_dpd specification*, section Spare cells.
+
+A later metal-only change needs the following:
+
+- A spare cell is named ``spare_NNN_KIND``, where NNN numbers the cluster from 000 to 082 and KIND is the suffix
+  above. Spares are not in the RTL, and the checks of the netlist accept them unconnected.
+- Every input of a cluster is tied low on the net ``spare_NNN_tie_lo``, driven by its ``spare_NNN_tie``, and every
+  output is open. A change moves the pins it uses from the tie net to its own nets.
+- Every spare is placed fixed and is don't-touch, so no repair, resizing or buffer removal changes it.
+- Each spare flop's clock pin is already a sink of a clock tree. A new register must use a free spare flop on the
+  clock it needs, because moving a clock pin would change the frozen tree. The clock report lists every spare flop
+  with its clock (*Clock trunk*, section Spare flops). By clock the 83 spare flops are 10 on the always-on
+  ``clk_core`` branch, 37 on the actuator's regional clock, 20 on the accumulate clock, 10 on the solve clock, none on
+  the capture clock, and 6 on ``clk_fabric``.
+- Spare flops are outside the scan chains, so a register made from one is not tested by scan.
+- ``make spare-report`` counts the spares by kind and clock on a final database, with those already connected.
+
+Release 2.3 connects 25 spares (six NOR2, eight INV, two NAND2, two NAND3, one each of NOR3, AOI21, AO22 and AOI22,
+and three flops). Its flops are ``spare_049_dff`` on the actuator's clock and ``spare_034_dff`` and
+``spare_036_dff`` on the always-on branch, which leaves 80 spare flops free.
 
 Earlier releases
 ----------------
