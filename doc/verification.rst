@@ -142,6 +142,10 @@ Known limits
   points, mostly the actuator's partial products, on 20,000 random cycles, as its note says.
 - Most of the lines left uncovered in release run s9 are the float adder's and multiplier's overflow branches, which no
   adaptation reaches; one is the basis generator waiting for a write grant that the vector feed never withholds.
+- The ``uplink`` run fails under the project's own simulator (``tools/bench_sim.sh``) with ``bench: the transmit
+  source presented samples in the slot over the second pass``, on the release RTL and on ECO 2's patched copy alike,
+  while sign-off's simulator passes it on both. The message comes from a check of the testbench's own stimulus, not of
+  the design. The difference has not been traced, so that run is judged under sign-off's simulator only.
 
 Dropped samples
 ---------------
@@ -280,6 +284,82 @@ Known limits of release 2.1's tests:
   the main testbench.
 - The enable duties of the register banks come from the workload run of the main testbench (``make enable-duty``),
   which counts the whole run, reset and register set-up included.
+
+Release 2.3: ECO 2
+------------------
+
+Release 2.2 changes the layout only, so its RTL and testbench are release 2.1's. ECO 2 (release 2.3) adds the sticky
+STATUS bit SATURATED, and its testbench change is a patch that make applies with the RTL patch to a copy of the
+sources (``make eco-src``). The patched testbench names bit 14 SATURATED, as the patched model does, and adds the run
+``saturated``. The checks of the other runs that masked bit 14 now judge SATURATED against the clips that the
+testbench has seen at ``tx_out`` since the last clear, except when a clip falls inside the read or the clear itself.
+The ``saturated`` run checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - enable read-back
+     - IRQ_ENABLE bit 14 reads back, and a write of all ones reads 0x7F00
+   * - bypass
+     - corner values alone and back to back, then 2,000 cycles of full-scale random samples, leave SATURATED clear,
+       and ``irq`` never rises with bit 14 enabled
+   * - clipping tables
+     - random full-scale samples through a table of twice unity set SATURATED and ``irq``. At least 50 outputs in
+       400 cycles must clip (264 under sign-off's simulator, 271 under the project's). BYPASS set in mid-stream and a
+       clear then leave it clear
+   * - single samples
+     - 11 samples on a table of gain 1025/1024: rounded values of 32768 and -32769 set SATURATED on I, on Q and on
+       both, while exactly 32767 and -32768 do not. Each sample's rounded value is checked against the model and its
+       ``tx_out`` word against the expected one
+   * - clear
+     - a write of 1 to every other sticky bit leaves SATURATED set, and its own write-1-to-clear clears it and leaves
+       SWAPPED set
+   * - interrupt
+     - ``irq`` stays low with every enable but bit 14, rises when bit 14 is enabled, stays high while the other bits
+       are cleared, and falls on the clear and when the enable is cleared
+   * - first read that shows a clip
+     - the clipped sample loaded into ``tx_out`` at each offset from -4 to +4 core edges from the edge at which the
+       core performs a STATUS read. The read at the loading edge shows SATURATED, and one performed an edge earlier
+       does not
+   * - clip against its clear
+     - a clip at each offset from -4 to +6 core edges from the clear. SATURATED is cleared before offset 0 and kept
+       from offset 0 on. ``irq`` must fall for a clip before the clear, must not fall at offset 0, and must fall from
+       offset 3 on
+   * - random bursts
+     - 40 bursts of random samples through the tables of the ``fullscale`` case, each judged against the clips of the
+       model, at least 8 with a clip and 8 without
+   * - uplink
+     - clipped samples in the last three accepted edges before ``tx_uplink`` set SATURATED, which stays set for 100
+       cycles with the actuator clock stopped. A clear during the slot holds through a SWAP and dropped samples
+   * - core reset
+     - a core reset of four cycles in mid-traffic, with every sample clipping, clears SATURATED for a STATUS read
+       presented at the first fabric edge after it, ``irq`` falls and IRQ_ENABLE reads 0. A later clip sets it again
+
+The exact-cycle cases assume that the core performs a read accepted at a fabric edge, with the slave idle, at the
+fourth core edge after that edge. *hoylake_dpd specification*, section Fabric-to-core requests, gives the steps, and
+the interface does not fix the latency.
+
+Sign-off's fault check under ECO 2's 1228.8 MHz configuration plants ``eco2_clip_without_valid``, in which the event
+register takes the clip of the saturation stage without its valid. Only ``saturated`` catches it, at the first STATUS
+read after the four-cycle core reset, because a reset that short ends while the saturation stage still holds clipped
+sums of samples that it cut off. Under the project's simulator the other runs pass with the fault, except ``uplink``,
+which fails there without it as well (section Known limits).
+
+In ``make eco-bench`` (sign-off's bench, coverage and mutant checks on the patched copy) all eleven runs passed.
+Coverage was 99.3% of the lines (1,662 of 1,674) and 98.6% of the branches (639 of 648). The mutant check caught 30
+of 30 mutants over all modules and 20 of 20 in control logic with the probe testbench, and 29 of 30 and 20 of 20 by
+the main testbench alone, as in release 2.1.
+
+Known limits of ECO 2's tests:
+
+- The exact-cycle cases rest on the read latency above. A design whose register accesses take another number of core
+  edges would fail them while it still met the interface.
+- The planted fault shows only when a core reset ends while the saturation stage still holds a clipped sum, which the
+  run arranges with a reset of the interface's shortest four cycles. No other case detects it.
+- ECO 2's three registers (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and ``u_core_regs.irq_enable[6]``)
+  are spare flops outside the scan chains, so scan does not test them (*hoylake_dpd scan hand-off*).
 
 Analyses not run
 ----------------
