@@ -115,8 +115,8 @@ Setup ends by class at SS
 -------------------------
 
 ``scripts/failing_ends.tcl`` on the final database with the SS parasitics of each configuration, in a session of the
-layout tool with ``ODB_FILE=/work/main/build/pnr/5_final.odb SDC_FILE=constraints/hoylake_dpd.func.sdc THREADS=4``,
-then ``python3 scripts/end_classes.py``. At 1474.56 MHz with ``END_THRESHOLD=60``:
+layout tool with ``ODB_FILE=build/pnr/5_final.odb SDC_FILE=constraints/hoylake_dpd.func.sdc THREADS=4``, then
+``python3 scripts/end_classes.py``. At 1474.56 MHz with ``END_THRESHOLD=60``:
 
 .. code-block:: text
 
