@@ -40,9 +40,61 @@ The script's figures and sign-off's (``report.json`` of run s14) agree on setup 
 
 Both hold differences lie on input ports. The session reports ``scan_in[0]`` to ``u_actuator.sample_i[1][15]`` at
 +8.6 ps in func mode against sign-off's +6.8 ps, and ``obs_in_q1[0]`` at +1.7 ps in shift against +3.5 ps, so the two
-do not differ by one offset. The difference was not traced. The session resolves each port's reference to one register
-of the constraints (in shift mode ``u_adapt.u_feed.working[239]``, clocked at 149.5 ps at FF behind a bank gate clone),
-and sign-off's own figures are the ones that bind.
+do not differ by one offset.
+
+Both come from the register that the constraints take as the mean clock arrival. ``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``, which the constraints source, picks the register whose latency (midway between early and
+late) lies nearest the mean of the clock's registers, and an input's hold then counts from that register's early
+arrival. The script and sign-off pick different registers. Data path and capture clock agree to 0.1 ps in both paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and clock
+     - Script's register, early arrival at FF
+     - Sign-off's register, early arrival at FF
+     - Hold, script and sign-off (ps)
+   * - func, ``clk_core``
+     - ``u_solve.u_mul.row_2[74]``, 151.2 ps
+     - ``u_adapt.u_feed.working[479]``, 149.4 ps
+     - +8.6 and +6.8 (``scan_in[0]``)
+   * - shift, ``clk_scan``
+     - ``u_adapt.u_feed.working[239]``, 149.5 ps
+     - ``u_solve.last_at[1]``, 151.3 ps
+     - +1.7 and +3.5 (``obs_in_q1[0]``)
+
+The 1.8 ps between the two early arrivals is the whole difference, with opposite signs in the two modes. ``clk_obs``
+and ``clk_fabric`` resolve to the same registers in both, and in func mode the observation and fabric inputs agree
+within 0.4 ps. The inputs timed against ``clk_core`` read 1.8 to 1.9 ps higher in the script, and in shift mode the
+inputs read 1.7 to 2.2 ps lower. Two ``tx_uplink`` ends (``u_sequencer.gate_en_act`` and ``uplink_count[4]``) differ by
+more in both modes and were not traced.
+
+The pick is a near tie. Of sign-off's 8,182 ``clk_core`` registers, 300 lie within 0.1 ps of the mean, and their early
+arrivals span 149.0 to 151.6 ps. Two differences between the sessions decide it. In the router's session ``sdc.tcl``
+builds ``at_mean_arrival`` from public commands, because the router's timer lacks OpenSTA's inner commands, and that
+form leaves out an instance only when the timer's ``is_macro`` property is set. It is not set on the memories, whose
+Liberty files carry no macro attribute, and the read clocks of the 11 memories count as registers (8,193 against
+8,182, with a mean of 163.603 ps against 163.597 ps). The router's timer also puts each register's latency up to
+0.065 ps (0.024 ps on average) away from that of OpenROAD, which sign-off runs, on the same libraries, layout and
+parasitics. Without the memories the router's latencies still pick another register (``u_solve.y_operand[46]`` in func
+mode).
+
+This was found in one-off sessions at 1474.56 MHz at FF on run s14's files. A session of the layout tool loaded the
+design as the script does and printed ``::clock_arrival::sinks``, ``at_mean_arrival``, ``report_arrival`` on the
+registers and ``find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1``. These were
+compared with the register latencies and resolved constraints that sign-off wrote (``sta.tsv`` and ``effective.sdc``
+in ``build/signoff/hoylake_dpd_1474/timing/MODE/FF``). An OpenROAD session with the script's libraries, parasitics,
+constraints and steps, on ``build/pnr/5_final.def`` with the platform's LEF files, picked sign-off's registers and
+printed +6.797 ps (func) and +3.497 ps (shift), with every register latency equal to sign-off's. In shift mode it
+needs sign-off's own copy of the sequential Liberty files (``build/signoff/hoylake_dpd_1474/liberty``), which drops
+the ``when`` condition on the clock gates' CLK to GCLK arc. With the stock files OpenROAD carries no rising edge of
+``clk_scan`` through a clock gate. Reading the parasitics again after the constraints, as sign-off does, changed no
+figure in either session, and in the router's session sign-off's sequential Liberty files changed no register latency
+in shift mode.
+
+The difference therefore lies in the two timers and not in how the script loads the design. The script could match
+sign-off only by running sign-off's timer or by taking sign-off's choice of register. It is left as it is, and
+sign-off's own figures are the ones that bind.
 
 Setup at SS, func
 -----------------
@@ -146,8 +198,12 @@ At 1228.8 MHz with ``END_THRESHOLD=150`` and ``SPEED_GRADE=1228.8``:
     total                                49
 
 At the slower grade only the transmit ports lie below +150 ps. The output figure is the script's. Sign-off gives
-``tx_out_q[11]`` +157.9 ps (the difference between the two at output ports was already seen in run s12 and is not
-traced).
+``tx_out_q[11]`` +157.9 ps. The 29.5 ps between the two, already seen in run s12, comes from the timers as well.
+``report_checks -path_delay max -to [get_ports {tx_out_q[11]}]`` at SS, 1474.56 MHz, gave +60.7 ps in the router's
+session and +90.2 ps in the OpenROAD session described above (sign-off +90.2 ps), again 29.5 ps apart. The router
+counts the output delay from the early arrival of its reference register (``u_adapt.u_feed.g_staging[0].low[185]``,
+235.4 ps) and removes 16.9 ps of clock pessimism. OpenROAD counts it from the late arrival of its own
+(``u_adapt.u_feed.working[218]``, 281.8 ps) and removes none.
 
 Hold at FF
 ----------
@@ -389,6 +445,8 @@ planted scan table fault was still written for release 2.0's table and its patch
 The fault was rewritten for release 2.1's table after run s14, and sign-off's fault check was not run again in this
 record. Every timing, electrical, power and IR check passed under both configurations.
 
-Capture mode was not timed. The difference between the script's and sign-off's hold figures at input ports (up to
-1.8 ps) and setup figures at output ports (29.5 ps at ``tx_out_q[11]``) was not traced. The leaf gate enables were
-timed with the route stage's parasitics only, not with sign-off's.
+Capture mode was not timed. The differences between the script's and sign-off's hold figures at input ports and
+setup figures at output ports lie in the two timers and were not removed. The script's hold figures at output ports
+read 3.1 to 16.5 ps lower than sign-off's in func mode and 16.8 to 27.1 ps lower in shift, and about 2,250
+register-to-register hold ends in each mode read 0.8 to 14.4 ps lower, none of them below +19.2 ps in sign-off. These
+were not traced. The leaf gate enables were timed with the route stage's parasitics only, not with sign-off's.
