@@ -571,6 +571,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 set hold_margin 10
+set branch_margin $hold_margin
 set branch_stage cts
 source [file dirname [info script]]/hold_branches.tcl
 repair_timing -hold -hold_margin $hold_margin

@@ -2,8 +2,9 @@
 # An end that is close to failing setup can also be short of hold through a side branch that joins its late path
 # at some gate, such as a transmit input bit joining the uplink decode. Hold repair would put its delay after that
 # gate, on the late path. Here the delay goes on the side branch at the gate's input instead, one cell a pass, for
-# every end under hold_margin at FF whose setup slack at SS is under branch_setup_limit. A branch whose own setup
-# slack is under that limit is left to hold repair. The calling stage sets hold_margin and branch_stage.
+# every end under branch_margin at FF whose setup slack at SS is under branch_setup_limit. A branch is left to hold
+# repair only where the delay would make it later than the end's late path. The calling stage sets hold_margin,
+# branch_margin and branch_stage.
 set branch_setup_limit 100.0
 set branch_cell HB1xp67_ASAP7_75t_R
 set late_ends {}
@@ -13,17 +14,17 @@ foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000
 }
 
 set short_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
-  -slack_max $hold_margin]
+  -slack_max $branch_margin]
 puts "hold branches: [dict size $late_ends] ends under $branch_setup_limit ps of setup at ss,\
-  [llength $short_ends] under $hold_margin ps of hold at ff"
+  [llength $short_ends] under $branch_margin ps of hold at ff"
 
 set branch_cells 0
 set branch_pins {}
 set branch_skipped {}
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   set inserted 0
   foreach short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
-      -slack_max $hold_margin] {
+      -slack_max $branch_margin] {
     set end_pin [get_property $short endpoint]
     if {![dict exists $late_ends [get_full_name $end_pin]]} {
       continue
@@ -43,7 +44,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       continue
     }
     set through [lindex [find_timing_paths -through $branch -path_delay max -scenes ss] 0]
-    if {$through ne "" && [get_property $through slack] < $branch_setup_limit} {
+    if {$through ne "" && [get_property $through slack] < [get_property $late slack] + 25.0} {
       dict set branch_skipped [get_full_name $end_pin] "[get_full_name $branch] is late too"
       continue
     }

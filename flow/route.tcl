@@ -60,6 +60,10 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
 set hold_margin 10
+# The route stage's hold repair keeps more than its margin in hand where it takes the wires a little worse, and in
+# run p21 it put delay after the uplink gate on ends up to about 20 ps over its margin, so the side branches take
+# every late end up to 15 ps over it first.
+set branch_margin [expr {$hold_margin + 15.0}]
 set branch_stage route
 source [file dirname [info script]]/hold_branches.tcl
 repair_timing -hold -hold_margin $hold_margin
