@@ -443,11 +443,11 @@ $(ECO_HANDOFF_DIR)/$(TOP).gds: $(ECO_PNR)/5_final.gds
 $(ECO_HANDOFF_DIR)/$(TOP).v.sha256: $(ECO_HANDOFF_DIR)/$(TOP).v
 	cd $(@D) && sha256sum $(TOP).v > $(@F)
 
-# The ECO changes the netlist and the timing views, and leaves the abstract, the shift constraints and the scan
-# chains as release 2.2's. Its functional constraints take another register, whose clock arrives within a fraction
-# of a picosecond of the first, as the reference of the port budgets. Its netlist digest, Liberty and functional
-# constraints are committed to handoff/eco2/.
-ECO_COMMITTED_VIEWS := $(LIBERTY_VIEWS) $(TOP).v.sha256 $(TOP).1228.func.sdc $(TOP).1474.func.sdc
+# The ECO changes the netlist and the timing views, and leaves the abstract and the scan chains as release 2.2's.
+# Its constraints can take another register as the reference of the port budgets, one of the many whose clock
+# arrives within a fraction of a picosecond of the mean. Its netlist digest, Liberty and constraints are committed
+# to handoff/eco2/.
+ECO_COMMITTED_VIEWS := $(LIBERTY_VIEWS) $(TOP).v.sha256 $(SDC_VIEWS)
 
 eco-handoff: $(addprefix $(ECO_HANDOFF_DIR)/,$(ECO_COMMITTED_VIEWS))
 	@mkdir -p handoff/eco2

@@ -110,8 +110,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# hand-off views: the ECO's Liberty, netlist digest and functional constraints are its own, and its abstract and
-# shift constraints are release 2.2's
+# hand-off views: the ECO's Liberty, netlist digest and constraints are its own, and its abstract is release 2.2's
 [[rebuilt]]
 committed = "handoff/eco2/hoylake_dpd_*.lib"
 built = "build/eco/handoff/hoylake_dpd_*.lib"
@@ -133,7 +132,7 @@ committed = "handoff/eco2/hoylake_dpd.1474.func.sdc"
 built = "build/eco/handoff/hoylake_dpd.1474.func.sdc"
 
 [[rebuilt]]
-committed = "handoff/hoylake_dpd.shift.sdc"
+committed = "handoff/eco2/hoylake_dpd.shift.sdc"
 built = "build/eco/handoff/hoylake_dpd.shift.sdc"
 
 # planted fault: a wrong ECO change caught by the patched testbench
