@@ -399,7 +399,7 @@ eco-xprop: $(ECO_NETLIST)
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_LAYOUT_ENV = OUT_DIR=$(ECO_PNR) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
 
-.PHONY: eco-layout eco-views eco-handoff eco-signoff-scripts eco-clock-report eco-picture eco-paths spare-report
+.PHONY: eco-layout eco-views eco-handoff eco-signoff-scripts eco-clock-report eco-picture eco-paths eco-layers spare-report
 
 eco-layout: $(ECO_PNR)/5_final.def
 
@@ -492,3 +492,7 @@ eco-paths:
 	    grep -A100000 '^eco paths:' $(ECO_PATHS_DIR)/$${rate}_$$corner.log > $(ECO_PATHS_DIR)/$${rate}_$$corner.txt; \
 	  done; \
 	done
+
+# the routing layers that the ECO changed, from release 2.2's final DEF and the ECO's
+eco-layers: $(ECO_PNR)/5_final.def
+	python3 eco/changed_layers.py $(PNR_DIR)/5_final.def $(ECO_PNR)/5_final.def
