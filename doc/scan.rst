@@ -8,9 +8,9 @@ checks count them. ECO 2 (release 2.3) makes three spare flops into registers, w
 (``spare_034_dff``) and ``u_core_regs.irq_enable[6]`` (``spare_036_dff``) on the always-on ``clk_core`` branch. The
 block has no test compression, test points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
 and ``scan_en`` selects the scan input of every flop and opens every clock gate, the four regional gates and the 133
-leaf gates alike. No chain leaves the clock tree of its clock port, so the chains need no lockup latches. The final
-database of run p18, which run s14 signed off, holds 8,938 scan flops, one for every register of release 2.1's
-synthesis, and release 2.2's layout (run p21) has the same chains, with the same ends and lengths:
+leaf gates alike. No chain leaves the clock tree of its clock port, so the chains need no lockup latches. Release 2.2
+keeps release 2.1's synthesis and chains. Its final database (run p23, on which run s18 ran sign-off) holds 8,938 scan
+flops, one for every register, on chains with release 2.1's ends and lengths:
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,9 @@ The last line of the table counts the spare flops by clock port. A spare flop is
 ``DFFHQNx1_ASAP7_75t_R``, and it is the one flop that stands outside the chains. The chain tracer, the scan table check,
 the shift simulation and the floorplan check count the spare flops as that exception and fail when a chain passes
 through a spare cell, when a scan flop has a spare name or when a spare flop is of another cell. On release 2.1's final
-database the line reads ``0 spare flops``. On release 2.2's (run p21) it reads ``83 spare flops outside the chains``
-with ``clk_core 77, clk_fabric 6``, and ECO 2's layout leaves it so, because its three registers keep their spare
-names.
+database the line reads ``0 spare flops``. On release 2.2's (runs p21 and p23) it reads
+``83 spare flops outside the chains`` with ``clk_core 77, clk_fabric 6``, and ECO 2's layout leaves it so, because its
+three registers keep their spare names.
 
 Chain construction
 ------------------
@@ -69,20 +69,20 @@ the flops' ``SE`` pins. Timing-driven placement moves flops after the stitch, so
 anew from the flops' places (``flow/scan_enable_leaves.tcl``). It sorts the flops of each chain into bins of 20 by
 20 um, splits the flops of a bin, taken from south to north, into equal leaves of at most 24, and places each leaf
 buffer (BUFx4) at the centre of its flops. The chain's buffer becomes a BUFx12 at the centre of its leaves. Both kinds
-are kept from timing repair. The final netlist of run p18 holds 16 chain buffers (``BUFx12_ASAP7_75t_R``) and 498 leaf
-buffers (``BUFx4_ASAP7_75t_R``), whose leaves take 1 to 24 flops, 17.9 on average.
+are kept from timing repair. Release 2.2's final netlist (run p23) holds 16 chain buffers (``BUFx12_ASAP7_75t_R``)
+and 500 leaf buffers (``BUFx4_ASAP7_75t_R``), whose leaves take 1 to 24 flops, 17.9 on average.
 
-Timing repair may still buffer the nets around them. In run p18, 11 of the chain buffers (chains 0 to 3, 5, 9 to 13
-and 15) take ``scan_en`` through one of two repair buffers (a BUFx2 and a BUFx3), and the other five (chains 4, 6, 7, 8
-and 14) straight from the port. On chains 1 and 3, 19 leaves (7 and 12) hang behind one repair buffer on the chain's
-net.
+Timing repair may still buffer the nets around them. In run p23, 13 of the chain buffers take ``scan_en`` through one of
+two repair buffers, a BUFx2 for chains 0 to 3 and 5 to 7 and a BUFx3 for chains 9 to 13 and 15, and the other three
+(chains 4, 8 and 14) straight from the port. On chain 3, 12 leaves hang behind a repair buffer on the chain's net, 5
+behind a BUFx2 and 7 behind a BUFx3.
 
 The 137 clock gates take ``scan_en`` on their ``SE`` pin through a net of their own, which neither the chain buffers
-nor the leaves drive. In run p18 timing repair buffered it as a tree from the port: a BUFx5 at the port drives a BUFx2,
-and that drives three further buffers and their branches. Counted in the netlist, 10 gates hang behind one repair
-buffer, 10 behind two, 55 behind three, 18 behind four and 44 behind five. The accumulate, capture and solve gates sit
-behind three (BUFx5, BUFx2 and BUFx6f), and the actuator gate behind the BUFx5, the BUFx2 and a hold buffer
-(``HB1xp67``).
+nor the leaves drive. In run p23 timing repair buffered it as a tree from the port: a BUFx5 at the port drives the ten
+gain table gates and a BUFx2, and the BUFx2 drives three BUFx3, a hold buffer and their branches. Counted in the
+netlist, 10 gates hang behind one repair buffer, 17 behind two, 54 behind three, 12 behind four and 44 behind five. The
+accumulate, capture and solve gates sit behind three (BUFx5, BUFx2 and BUFx3), and the actuator gate behind the BUFx5,
+the BUFx2 and the hold buffer (``HB1xp67``).
 
 Each ``scan_out[k]`` is driven by an AND of the chain's last ``QN`` with the chain's scan-enable net, followed by an
 output buffer. The stitch adds no inverter, so a chain inverts end to end exactly when its length is odd.
@@ -116,8 +116,8 @@ functional input at 0.
 
 That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
 and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
-traced netlist. On the final database of run p18 it measured all 16 chains at their traced lengths with no mismatch
-(``scan: 16 passed, 0 failed``).
+traced netlist. On release 2.2's final database (run p23) it measured all 16 chains at their traced lengths with no
+mismatch (``scan: 16 passed, 0 failed``).
 
 ATPG assumptions left to the top
 --------------------------------
@@ -143,54 +143,68 @@ The four gates are integrated clock-gating cells (``ICGx4_ASAP7_75t_SL`` in the 
 while the clock is low. Their test enable pin ``SE`` is not tied. It takes ``scan_en`` through the repair buffers given
 under Chain construction. The block has no separate test-mode input. In capture each gate passes the capture edge only
 if its functional enable is set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must model the gating cell
-and load the enable flop, or the reset synchronizer, to capture into a region. The scan flops behind each gate were
-counted in the netlist written from the final database of run p18 (``make scan-netlist``, which the scan table check
-runs at the end of ``make signoff``), by following the gate's output through the clock buffers and the leaf gates to
-the flops' clock pins. Each count equals the clock report's sink count for the region less the macro clock pins
-listed:
+and load the enable flop, or the reset synchronizer, to capture into a region. The flops behind each gate were counted
+in the netlist written from release 2.2's final database (run p23) by ``make scan-netlist``, which the scan table check
+runs at the end of ``make signoff``, by following the gate's output through the clock buffers and the leaf gates to
+the flops' clock pins. The spare flops are sinks of the regional trees as well, so the scan flop count of each
+regional gate equals the clock report's sink count for the region (``make clock-report-final`` on the same database)
+less the macro clock pins and the spare flops:
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Region
+     - Clock report sinks
      - Scan flops
+     - Spare flops
      - Macro clock pins behind it
    * - ``u_cg_act.u_icg``
      - actuator
+     - 2,411
      - 2,369
+     - 37
      - read clocks of ``u_gt0`` to ``u_gt4``
    * - ``u_cg_cap.u_icg``
      - capture
+     - 341
      - 339
+     - 0
      - ``u_adapt.u_cap_tx``, ``u_adapt.u_cap_obs``
    * - ``u_cg_acc.u_icg``
      - accumulate
+     - 3,477
      - 3,451
-     - ``u_adapt.u_basis0``, ``u_adapt.u_basis1``, ``u_adapt.u_gram0``, ``u_adapt.u_gram1``
+     - 20
+     - ``u_adapt.u_basis0``, ``u_adapt.u_basis1``, ``u_adapt.u_gram0`` and ``u_adapt.u_gram1`` (six pins)
    * - ``u_cg_slv.u_icg``
      - solve
+     - 1,656
      - 1,641
+     - 10
      - write clocks of ``u_gt0`` to ``u_gt4``
    * - none
      - always-on ``clk_core``
+     - 328
      - 382
+     - 10
      -
 
-The always-on count includes the 64 registers of OBS_GAIN and LAMBDA behind their own leaf gates, which the clock
-report lists apart from the region's 318 sinks.
+The always-on scan count includes the 64 registers of OBS_GAIN and LAMBDA behind their own leaf gates, which the clock
+report lists apart from the region's 328 sinks (318 scan flops and 10 spare flops). The scan flop counts are release
+2.1's, and only the spare flops were added.
 
 Leaf clock gates
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 adds 133 leaf gates, all ``ICGx8DC_ASAP7_75t_SL`` in the final netlist of run p18. Eighteen stand in front
-of the 18 memory clock pins, one each. The other 115 stand in front of register banks of up to 32 flops, 3,388 scan
-flops in all. Of the 133, 107 lie under the regional gates, 2 on the always-on branch and 24 in front of the observation
-FIFO's words on ``clk_obs``. Their ``SE`` pins take ``scan_en`` as the regional gates' do, so every leaf gate is open in
-shift and the chains shift through them. In capture a memory gate passes the edge only if the enable that its port
-samples (``ren``, ``wen`` or ``ce``) is set, and a bank gate only if the bank's load enable is set, or for OBS_GAIN and
-LAMBDA while the core reset is asserted. ATPG must model these gates like the regional ones, or the flops behind a
-closed gate keep their values through the capture.
+Release 2.1 adds 133 leaf gates, all ``ICGx8DC_ASAP7_75t_SL`` in release 2.2's final netlist (run p23). Eighteen
+stand in front of the 18 memory clock pins, one each. The other 115 stand in front of register banks of up to 32 flops,
+3,388 scan flops in all, and no spare flop. Of the 133, 107 lie under the regional gates, 2 on the always-on branch and
+24 in front of the observation FIFO's words on ``clk_obs``. Their ``SE`` pins take ``scan_en`` as the regional gates'
+do, so every leaf gate is open in shift and the chains shift through them. In capture a memory gate passes the edge only
+if the enable that its port samples (``ren``, ``wen`` or ``ce``) is set, and a bank gate only if the bank's load enable
+is set, or for OBS_GAIN and LAMBDA while the core reset is asserted. ATPG must model these gates like the regional
+ones, or the flops behind a closed gate keep their values through the capture.
 
 Memories
 ~~~~~~~~
