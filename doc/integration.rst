@@ -8,10 +8,11 @@ chains in *hoylake_dpd scan hand-off*.
 
 One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain. Release
 2.0 is a new layout with the outline, ports and pin order of release 1.0, and release 2.1 keeps all of these and adds
-clock gates in front of the memories and the register banks. Release 2.2 keeps release 2.1's RTL and adds spare cells
-to the layout (run p21). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only.
-Figures of the layout come from run s14, which ran sign-off on release 2.1's layout (the final database of run p18)
-under both grades' configurations, unless another run is named.
+clock gates in front of the memories and the register banks. Release 2.2 keeps release 2.1's RTL and adds spare cells to
+the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only. Figures
+of the layout come from run s18, which ran sign-off on release 2.2's layout (the final database of run p23) under both
+grades' configurations, unless another run or release is named. The section on release 2.3 gives how far its timing
+models differ from release 2.2's.
 
 Speed grades
 ------------
@@ -63,8 +64,8 @@ arc. Models written from release 1.1's routed database under each grade's constr
 period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every corner. The top's own clock
 periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the model's minimum period of
 ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which meets 813.8 ps and fails 678.1 ps.
-Release 2.1's committed model at SS, which run s14 wrote again from its layout with no entry changed, gives 668.1 ps,
-and meets both (release 2.0's gave 651.9 ps).
+Release 2.2's committed model at SS, written from run p23's layout and built again unchanged by run s18, gives 667.0 ps
+and meets both (release 2.1's gave 668.1 ps and release 2.0's 651.9 ps).
 
 Outline and pins
 ----------------
@@ -140,12 +141,12 @@ and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
      - 0.75% (5.28 mV)
      - 0.90% (6.31 mV)
 
-The figures are run s14's, and the worst point lies at ``u_gt0.u_macro`` at both grades. They are estimates, because
-the macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the copy's
-grade, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does
-not size the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more
-than 21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that
-every M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
+The figures are run s18's, and the worst point lies at ``u_gt0.u_macro`` at both grades. They are estimates, because the
+macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the copy's grade,
+and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does not size
+the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more than
+21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that every
+M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
 
 Power
 -----
@@ -169,32 +170,33 @@ tables:
      - 55.2
      - 441.3
    * - clock network
-     - 4.3
-     - 34.5
-     - 5.2
-     - 41.3
+     - 4.4
+     - 35.4
+     - 5.3
+     - 42.5
    * - registers
-     - 9.3
-     - 74.7
-     - 11.2
-     - 89.6
+     - 9.5
+     - 76.2
+     - 11.4
+     - 91.4
    * - combinational cells
-     - 9.4
-     - 75.0
-     - 11.2
-     - 89.9
+     - 9.5
+     - 76.0
+     - 11.4
+     - 91.1
    * - total
-     - 69.2
-     - 553.8
-     - 82.8
-     - 662.1
+     - 69.7
+     - 557.3
+     - 83.3
+     - 666.4
 
-The figures are run s14's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is
-1.5 mW of the total at TT at either grade. Release 2.1 gates the memory clocks and the register banks, and the
-memories' part of its saving against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and 82.4 mW in the memories)
-is an estimate on their typical views, which charge every clock edge whether or not the port is enabled (a memory that
-gates its own clock would save less). A chain that adapts only now and then spends less in the accumulate lanes and
-the memories than this run does. Power at SS and FF was not computed.
+The figures are run s18's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
+the total at TT at either grade. Release 2.1 (run s14) gave 69.2 and 82.8 mW in all, so release 2.2 spends about 0.5 mW
+more at each grade. Release 2.1 gated the memory clocks and the register banks, and the memories' part of its saving
+against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and 82.4 mW in the memories) is an estimate on their
+typical views, which charge every clock edge whether or not the port is enabled (a memory that gates its own clock would
+save less). A chain that adapts only now and then spends less in the accumulate lanes and the memories than this run
+does. Power at SS and FF was not computed.
 
 Clocks
 ------
@@ -204,9 +206,9 @@ times every path between the two as synchronous. ``clk_obs`` may have any phase 
 observation FIFO tolerates about two words of accumulated drift between restarts. Beyond that it raises OBS_LOST and
 realigns, and OBS_DELAY must then be calibrated again.
 
-The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``).
-They do not depend on the grade. The figures are those of release 2.1's layout (run p18's database, signed off by run
-s14), and sign-off gave the same mean arrivals under both grades' configurations:
+The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``). They
+do not depend on the grade. The figures are those of release 2.2's layout (run p23's database), and run s18 gave the
+same register latencies under both grades' configurations (the spare flops are among the registers):
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +218,27 @@ s14), and sign-off gave the same mean arrivals under both grades' configurations
      - Skew used inside (ps)
      - Mean arrival at the registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 295.4
-     - 35.9
-     - 258.5, 196.6, 163.6
+     - 303.3
+     - 34.6
+     - 264.8, 200.1, 165.3
    * - ``clk_fabric``
-     - 287.3
-     - 2.1
-     - 267.5, 201.1, 164.2
+     - 286.9
+     - 2.9
+     - 266.7, 200.0, 162.7
    * - ``clk_obs``
-     - 289.4
-     - 6.1
-     - 266.1, 203.1, 169.0
+     - 297.2
+     - 18.4
+     - 270.7, 206.5, 171.8
 
-Insertion and skew come from the clock report on run p18's final database, latest leaf against earliest across all
-regions, macros and leaf gates. The mean arrivals come from run s14's clock check. The fabric registers are clocked
-about 9 ps after the core's on average at SS, because the fabric tree is balanced to the core crossing registers, which
-sit on late core leaves. In run p18 the clock report put the fabric crossing registers within 23.5 ps of the core ones
-(*Clock trunk*, section Fabric and observation clocks). The block's setup and hold already include the specification's
-uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and ``clk_fabric``, 10 ps of hold), so
-the top must hold the clock edges at the pins within those figures, jitter included.
-The views were written from the routed block, one corner a session, so a top that balances to them sees the latencies
-that the block's sign-off saw.
+Insertion and skew come from the clock report on run p23's final database (``make clock-report-final``), latest leaf
+against earliest across all regions, macros, leaf gates and spare flops. The mean arrivals come from run s18's clock
+check. On average the fabric registers are clocked within 2.6 ps of the core's at every corner, 1.9 ps after them at SS.
+The clock report put the fabric crossing registers within 5.5 ps of the core ones, and *Clock trunk*, section Fabric and
+observation clocks, gives how the fabric tree is balanced to them. The block's setup and hold already include the
+specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and ``clk_fabric``, 10
+ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included. The views were
+written from the routed block, one corner a session, so a top that balances to them sees the latencies that the block's
+sign-off saw.
 
 Port budgets
 ------------
@@ -278,10 +280,8 @@ rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the
      - the same, within one scan period
 
 Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at 1 in
-shift mode. The tightest ports of release 2.1's layout in run s14 are given below. All figures are sign-off's but the
-setup of ``tx_uplink`` at 1474.56 MHz, which sign-off does not report because another end is worse there. It comes
-from a timing session on the final database with sign-off's SS parasitics, as given in *Worst paths of release 2.1*.
-Hold does not depend on the grade.
+shift mode. The tightest ports of release 2.2's layout in run s18 are given below, all from sign-off's timing reports
+(``sta.tsv``) under each grade's configuration. Every hold figure is the same under both configurations.
 
 .. list-table::
    :header-rows: 1
@@ -289,25 +289,28 @@ Hold does not depend on the grade.
    * - Port and check
      - 1228.8 MHz (ps)
      - 1474.56 MHz (ps)
-   * - ``tx_uplink`` to ``u_actuator.sample_i[1][4]``, setup at SS
-     - +115.0
-     - +40.4
+   * - ``tx_uplink`` to ``u_actuator.sample_q[1][9]``, setup at SS
+     - +89.3
+     - +14.6
    * - ``tx_out_q[11]`` from ``u_actuator.out_q[11]``, setup at SS
-     - +157.9
-     - +90.2
-   * - ``scan_in[0]`` to ``u_actuator.sample_i[1][15]`` (SI), hold at FF, func mode
-     - +6.8
-     - +6.8
-   * - ``obs_in_q1[0]`` to ``u_obs_fifo.obs_word[48]``, hold at FF, shift mode
-     - +3.5
-     - +3.5
-   * - ``s_axi_rdata[11]`` from ``u_axi_regs.s_axi_rdata[11]``, hold at FF, func mode
-     - +47.2
-     - +47.2
+     - +176.6
+     - +108.9
+   * - ``scan_in[7]`` to ``u_core_regs.core_irq`` (SI), hold at FF, func mode
+     - +25.3
+     - +25.3
+   * - ``scan_in[7]`` to ``u_core_regs.core_irq`` (SI), hold at FF, shift mode
+     - +25.9
+     - +25.9
+   * - ``tx_uplink`` to ``u_sequencer.uplink_count[0]``, hold at FF, func mode
+     - +26.8
+     - +26.8
+   * - ``s_axi_bresp[1]`` from ``u_axi_regs.s_axi_bresp[1]``, hold at FF, shift mode
+     - +52.0
+     - +52.0
 
-``tx_uplink`` holds the worst setup end of the whole block at 1228.8 MHz. At 1474.56 MHz the worst setup end lies
-inside the actuator (+17.0 ps), and the ports keep more. The worst hold ends of the block are the input ports above,
-in both modes. Their paths are given in *Worst paths of release 2.1*.
+``tx_uplink`` holds the worst setup end of the whole block at both grades. The worst hold ends of the block are scan
+hops between registers (+9.6 ps in both modes), and every port keeps at least +25.3 ps of hold. The paths are given in
+*Worst paths of release 2.2*.
 
 Resets
 ------
@@ -363,6 +366,42 @@ clips.
 The outline, the pins, the abstract and every cell and its place are release 2.2's. The new logic is made of 25 spare
 cells (section Spare cells), connected and routed in the metal layers. Its three registers are spare flops, outside
 the scan chains and not tested by scan (*hoylake_dpd scan hand-off*).
+
+The ECO's rerouted wires change the parasitics of the nets around them, so release 2.3's timing models are not release
+2.2's exactly. The committed models (``handoff/eco2/`` against ``handoff/``) were compared arc by arc at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release 2.3 against release 2.2
+     - SS
+     - TT
+     - FF
+   * - largest difference of any arc
+     - 0.97 ps (``scan_in[6]``)
+     - 0.66 ps (``scan_in[6]``)
+     - 0.50 ps (``scan_in[6]``)
+   * - pins with an arc that differs by more than 0.1 ps
+     - 8
+     - 8
+     - 8
+   * - ``irq`` and ``s_axi_rdata[14]``, which the ECO drives
+     - 0.07 ps
+     - 0.05 ps
+     - 0.05 ps
+   * - clock insertion delay of any clock
+     - 0.07 ps
+     - 0.05 ps
+     - 0.34 ps
+   * - minimum period of any clock
+     - under 0.002 ps
+     - under 0.001 ps
+     - under 0.002 ps
+
+Of the 257 pins with arcs, 191 differ at all. The eight with more than 0.1 ps are ``scan_in[5]`` to ``scan_in[8]``,
+``rst_core_n``, ``tx_uplink``, ``tx_in_valid`` and, at SS and TT, ``scan_in[15]`` (at FF, ``clk_core``). The port
+figures of release 2.2 in this document therefore hold for release 2.3 within 1 ps, and the clock figures within 0.4 ps.
+Release 2.3's sign-off figures are those of its own configurations.
 
 What the block assumes and does not check
 -----------------------------------------
@@ -451,12 +490,11 @@ only. The kit has one set of extraction rules, so the three SPEF files differ on
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
 
-The views in ``handoff/`` are release 2.2's. Release 2.3 changes the netlist and the timing models, but not the
-abstract, the shift constraints or the scan chains. ``make eco-views`` writes its views from ECO 2's final database
-into ``build/eco/handoff/`` in the same sessions, and ``make eco-handoff`` commits those that differ to
-``handoff/eco2/``. Sign-off under each of ECO 2's two configurations compares the committed views that release 2.3
-uses with the ones just built, and the scan table check runs on ECO 2's database as well. A top takes release 2.3's
-views as follows:
+The views in ``handoff/`` are release 2.2's. Release 2.3 changes the netlist, the timing models and the constraints, but
+not the abstract or the scan chains. ``make eco-views`` writes its views from ECO 2's final database into
+``build/eco/handoff/`` in the same sessions, and ``make eco-handoff`` commits those that differ to ``handoff/eco2/``.
+Sign-off under each of ECO 2's two configurations compares the committed views that release 2.3 uses with the ones just
+built, and the scan table check runs on ECO 2's database as well. A top takes release 2.3's views as follows:
 
 .. list-table::
    :header-rows: 1
@@ -467,11 +505,14 @@ views as follows:
      - ``handoff/eco2/``
    * - ``hoylake_dpd.1228.func.sdc``, ``hoylake_dpd.1474.func.sdc``
      - ``handoff/eco2/``. They differ from release 2.2's only in the ``clk_core`` register that the port budgets
-       are referenced to, which the constraints take at the mean clock arrival: ``high[164]`` of
-       ``u_adapt.u_feed.g_staging[0]`` in place of ``high[78]``.
+       are referenced to, which the constraints take at the mean clock arrival:
+       ``u_adapt.u_feed.g_staging[1].low[140]`` in place of ``u_core_regs.obs_gain[14]``.
+   * - ``hoylake_dpd.shift.sdc``
+     - ``handoff/eco2/``. It differs from release 2.2's only in the reference register of ``clk_scan``:
+       ``u_adapt.u_feed.g_staging[1].low[89]`` in place of ``u_solve.u_add.pass_value_2[25]``.
    * - ``hoylake_dpd.v.sha256``
      - ``handoff/eco2/``
-   * - ``hoylake_dpd.lef``, ``hoylake_dpd.shift.sdc``, ``hoylake_dpd.scan.csv``
+   * - ``hoylake_dpd.lef``, ``hoylake_dpd.scan.csv``
      - ``handoff/``, release 2.2's
    * - ``hoylake_dpd.v``, ``hoylake_dpd.gds``, the SPEF files
      - built only, in ``build/eco/handoff/``
@@ -528,12 +569,12 @@ alone. A cluster stands in one row, is 5.35 um wide and covers 1.44 um\ :sup:`2`
      - 83
 
 The clusters stand on a regular grid of 15 um over the core, clear of the macros, their halos, the pin channels at the
-macros' pin edges and the half-density strips. The grid is twice as dense in two patches where a register-map or
-output change is most likely, which the placement stage finds from the first placement: the control group around
-``u_core_regs`` and ``u_axi_regs``, and the actuator's last stages (the carry-save sum, rounding, saturation and
-output registers). In run p21 the control group's patch spans x 74.8 to 131.3 um and y 55.8 um to the core's north
-edge, and the actuator's spans x 105.2 to 220.3 um and y 70.4 to 107.8 um, both from the die's south-west corner.
-The plan and its reasons are in *hoylake_dpd specification*, section Spare cells.
+macros' pin edges and the half-density strips. The grid is twice as dense in two patches where a register-map or output
+change is most likely, which the placement stage finds from the first placement: the control group around
+``u_core_regs`` and ``u_axi_regs``, and the actuator's last stages (the carry-save sum, rounding, saturation and output
+registers). In run p23, whose placement is run p21's, the control group's patch spans x 74.8 to 131.3 um and y 55.8 um
+to the core's north edge, and the actuator's spans x 105.2 to 220.3 um and y 70.4 to 107.8 um, both from the die's
+south-west corner. The plan and its reasons are in *hoylake_dpd specification*, section Spare cells.
 
 A later metal-only change needs the following:
 
