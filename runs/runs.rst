@@ -241,6 +241,16 @@ Records
 - *Worst paths of release 2.1* (``timing_paths_2_1.rst``): setup, hold, gate enables and crossings of run s14 at both
   grades.
 - *Release 2.1* (``release_2_1.rst``): run s14 with the record, run f2, and the release run s15 from a clean clone.
+- *Layout of release 2.2* (``layout_2_2.rst``): runs p20 to p23, the first placed database with spares and its
+  checks, the control group's wider patch, and the side-branch change for case P4, with run s16 on run p21.
+- *Worst paths of release 2.2* (``timing_paths_2_2.rst``): setup, hold, gate enables and crossings of run s18 at both
+  grades, the transmit input class against runs s16 and s14.
+- *Release 2.2* (``release_2_2.rst``): run s18 with the record, its routing check run again (s18b), run s22 from a
+  clean clone, and release 2.2 against release 2.1.
+- *ECO 2: the sticky SATURATED status bit* (``eco2.rst``): runs e4, e5 and s19, the spares used and left, the layers
+  changed, the frozen check and the ECO's paths.
+- *Release 2.3* (``release_2_3.rst``): run s21, the clean clone of bf44487 with the release bars under all four
+  configurations.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -725,3 +735,144 @@ memory gates alone into the clock tree stage, before the register-bank gates wer
      - 52,924
      - 7,234
      - 58.7%
+
+Releases 2.2 and 2.3
+--------------------
+
+Slack is at SS in sign-off unless the flow is named, whose final timing is at 1474.56 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - p20
+     - release 2.1's synthesis, 80 spare clusters, both patches widened by half a grid step
+     - GDS; ``signoff run --only equiv,rtl,structure,crossings,gatesim,placement`` under hoylake_dpd_1474: 6 passed; 3 always-on spare flops near the control group, short of twice ECO 2's need
+     - +20.7 (flow)
+     - 0
+     - +9.1 (flow, FF)
+     - 0
+     - 0
+     -
+     -
+     -
+   * - p21
+     - p20 with the control group's patch widened by a whole step: 83 clusters, 1,328 spare cells
+     - GDS, rebuilt by make byte for byte
+     - +11.3 (flow)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - 0
+     - 54,951
+     - 7,395
+     - 59.3%
+   * - s16
+     - p21, views committed (commit c551898)
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS under both configurations, own scripts pass; the tx_uplink class binds
+     - +8.9 (1474.56 MHz), +83.6 (1228.8 MHz)
+     - 0
+     - +9.6 func, +9.6 shift (FF)
+     - 0
+     - 0
+     - 54,951
+     - 7,395
+     - 59.3%
+   * - p22
+     - p21 with the side-branch change and 15 ps more branch margin in the clock-tree and route stages
+     - global route: one M2 edge in the accumulate channel; not kept
+     -
+     -
+     -
+     - 1
+     -
+     -
+     -
+     -
+   * - p23
+     - p21 with the side-branch change, the extra margin in the route stage only
+     - GDS, rebuilt by make byte for byte; release 2.2
+     - +11.1 (flow)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - 0
+     - 54,973
+     - 7,397
+     - 59.4%
+   * - s18
+     - p23, views committed (commit 99566a1)
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: hoylake_dpd SIGNOFF PASS; hoylake_dpd_1474 all but the routing check, whose session was killed for memory while run s19 ran beside it; own scripts pass
+     - +14.6 (1474.56 MHz), +89.3 (1228.8 MHz)
+     - 0
+     - +9.6 func, +9.6 shift (FF)
+     - 0
+     - 0
+     - 54,973
+     - 7,397
+     - 59.4%
+   * - e4
+     - ECO 2 on p21's final database (trial)
+     - GDS; ``signoff run --only equiv,rtl,frozen,structure,crossings`` on a trial configuration: 5 passed, 0 cells changed, 48 nets rerouted
+     - +11.3 (flow)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - 0
+     -
+     -
+     -
+   * - e5
+     - ECO 2 on p23's final database (``make eco-layout``)
+     - GDS and views; release 2.3
+     - +11.1 (flow)
+     - 0
+     - +9.9 (flow, FF)
+     - 0
+     - 0
+     - 54,973
+     - 7,397
+     - 59.4%
+   * - s19
+     - e5, views committed (commit 630571e and after)
+     - ``signoff run --record`` under hoylake_dpd_eco2 and hoylake_dpd_eco2_1474: SIGNOFF PASS (31 and 30 passed), frozen figures 0, 0, 0, 0 and 48 nets
+     - +14.1 (1474.56 MHz), +88.8 (1228.8 MHz)
+     - 0
+     - +9.6 func, +9.6 shift (FF)
+     - 0
+     - 0
+     - 54,973
+     - 7,397
+     - 59.4%
+   * - s18b
+     - s18's build
+     - ``signoff run signoff/hoylake_dpd_1474.toml --only routing``: PASS (5 of 5 items)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - s21
+     - release 2.3: a fresh clone of commit bf44487 with an empty build
+     - ``make signoff SIGNOFF_ARGS=--release THREADS=8``: release 2.2 and ECO 2 built, sign-off with the release bars under all four configurations (SIGNOFF PASS, nothing open, record matched), own scripts pass; both DEFs equal runs p23 and e5
+     - +14.1 (1474.56 MHz), +88.8 (1228.8 MHz)
+     - 0
+     - +9.6 func, +9.6 shift (FF)
+     - 0
+     - 0
+     - 54,973
+     - 7,397
+     - 59.4%
