@@ -13,7 +13,7 @@ north edge and down into the channel between the capture RAMs.
 The clock tree stage (``flow/cts.tcl``) builds all of this from the placed design. It finds every object by query, so
 the coordinates below follow the floorplan. Coordinates are in microns from the core's south-west corner, at the cell
 centre. Every figure below is from run p18, the layout of release 2.1, except under Spare flops, which gives release
-2.2's layout (run p21). The runs that led to the leaf gate method are described in *Layout of release 2.1 (runs c9 to
+2.2's layout (run p23). The runs that led to the leaf gate method are described in *Layout of release 2.1 (runs c9 to
 c14 and p15 to p19)*.
 
 Core trunk and root
@@ -449,8 +449,8 @@ built, because the tree builder stops at a don't-touch sink. The clock report li
 and clock pin latency, and fails on one whose clock pin is open, tied or below a leaf or bank gate. The region sink
 counts of the report include the spare flops.
 
-Measured by the clock report on the final database of run p21 with its extracted parasitics, as under Measured
-latencies:
+Measured by the clock report on the final database of run p23, release 2.2's layout, with its extracted parasitics
+(run s18), as under Measured latencies:
 
 .. list-table::
    :header-rows: 1
@@ -461,31 +461,31 @@ latencies:
      - All sinks of that tree (ps)
    * - actuator
      - 37
-     - 288.7 to 302.8
-     - 282.7 to 304.4
+     - 287.4 to 301.7
+     - 281.6 to 303.3
    * - capture
      - 0
      -
-     - 286.1 to 299.8
+     - 285.3 to 299.0
    * - accumulate
      - 20
-     - 269.2 to 285.4
-     - 268.9 to 293.6
+     - 269.1 to 285.0
+     - 268.8 to 293.1
    * - solve
      - 10
-     - 276.6 to 285.8
-     - 274.2 to 291.5
+     - 276.0 to 285.1
+     - 273.6 to 289.9
    * - always-on ``clk_core``
      - 10
-     - 274.1 to 289.2
-     - 274.1 to 290.8
+     - 273.3 to 288.4
+     - 273.3 to 290.1
    * - ``clk_fabric``
      - 6
-     - 284.2 to 285.2
-     - 284.2 to 287.0
+     - 284.0 to 285.1
+     - 284.0 to 286.9
 
 By clock port, 77 spare flops are on ``clk_core`` and 6 on ``clk_fabric``. No spare flop is at either end of the
-``clk_core`` skew (268.9 and 304.4 ps), and the always-on and ``clk_fabric`` spare flops reach down to the earliest
+``clk_core`` skew (268.8 and 303.3 ps), and the always-on and ``clk_fabric`` spare flops reach down to the earliest
 sinks of their trees. The fabric range is the report's insertion delay less its skew. Release 2.2's trees were built
 anew with the spare flops among the sinks, and its figures differ a little from release 2.1's:
 
@@ -494,35 +494,35 @@ anew with the spare flops among the sinks, and its figures differ a little from 
 
    * - Figure
      - Run p18 (release 2.1)
-     - Run p21 (release 2.2)
+     - Run p23 (release 2.2)
    * - regional gate clock pins
      - 121.7 to 122.3 ps
-     - 122.7 to 123.1 ps
+     - 122.2 to 122.6 ps
    * - ``clk_core`` insertion delay, skew across all regions
      - 295.4 ps, 35.9 ps
-     - 304.4 ps, 35.5 ps
+     - 303.3 ps, 34.6 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
      - 23.5 ps
-     - 6.1 ps
+     - 5.5 ps
    * - ``clk_fabric`` insertion delay, skew
      - 287.3 ps, 2.1 ps
-     - 287.0 ps, 2.8 ps
+     - 286.9 ps, 2.9 ps
    * - ``clk_obs`` insertion delay, skew
      - 289.4 ps, 6.1 ps
-     - 297.0 ps, 18.2 ps
+     - 297.2 ps, 18.4 ps
    * - worst regional gate enable setup at SS, 1474.56 and 1228.8 MHz
      - 287.0 ps, 422.7 ps
-     - 259.1 ps, 394.8 ps (``u_cg_cap``)
+     - 259.8 ps, 395.5 ps (``u_cg_cap``)
    * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
      - 108.8 ps, 244.5 ps
-     - 105.7 ps, 241.4 ps (``u_adapt.u_basis.u_lags_gate``)
+     - 109.2 ps, 244.9 ps (``u_adapt.u_basis.u_lags_gate``)
    * - worst regional and leaf gate enable hold at FF
      - 132.9 ps, 49.3 ps
-     - 131.8 ps, 55.9 ps
+     - 132.3 ps, 55.9 ps
 
 ECO 2 (release 2.3) turns three spare flops into registers and connects only their data and output pins. Each clock
-pin stays on the leaf net that it had in run p21, and the clock report on ECO 2's final database, with its own
-parasitics, gives every latency of run p21 to within 0.3 ps:
+pin stays on the leaf net that it had in run p23, and the clock report on ECO 2's final database of run e5, with its
+own parasitics, gives the three latencies of run p23 to within 0.8 ps:
 
 .. list-table::
    :header-rows: 1
@@ -535,15 +535,15 @@ parasitics, gives every latency of run p21 to within 0.3 ps:
    * - ``u_actuator.evt_saturated``
      - ``spare_049_dff``
      - actuator
-     - 300.6
-     - 300.6
+     - 299.8
+     - 299.8
    * - ``u_core_regs.sticky[6]``
      - ``spare_034_dff``
      - always-on ``clk_core``
-     - 287.4
-     - 287.7
+     - 286.7
+     - 287.1
    * - ``u_core_regs.irq_enable[6]``
      - ``spare_036_dff``
      - always-on ``clk_core``
+     - 288.4
      - 289.2
-     - 289.3

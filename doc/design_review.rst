@@ -327,8 +327,10 @@ stated.
      - The plan moved the hold buffer on the ``tx_uplink`` port's own segment, which serves the uplink's own hold. The
        buffers that serve the short ``tx_in_q[13]`` branch are the two after the AND gate (72.1 ps).
      - Hold repair of such a branch goes on the gate's branch input, found by query before the general hold repair;
-       the port's own buffer stays.
-     - the worst-path record of release 2.1 at 1474.56 MHz
+       the port's own buffer stays. Release 2.2 also takes branches that are late, unless the delay would make them
+       later than the end's late path, and ends up to 15 ps over the margin in the route stage. One buffer after the
+       gate remains from the clock-tree stage, so the case is not closed.
+     - the worst-path records of releases 2.1 and 2.2 at 1474.56 MHz
    * - P5
      - minor
      - The memories' 41.9 mW counted as clock-pin power included 1.4 mW of the views' leakage.
@@ -388,7 +390,8 @@ ECO 1's records as facts. The plan was changed as stated.
        regional net above each nearby register's leaf gate. Control-group clusters alternate between the always-on
        branch and ``clk_fabric``. The placement stage fails without two always-on flops near the request registers
        and one actuator flop beside the saturation registers.
-     - the placement stage's query; the clock report's spare flops by clock; ECO 2's crossings and equiv checks
+     - the placement stage's query; the clock report's spare flops by clock (run s18); ECO 2's crossings and equiv
+       checks (run s19)
    * - M2
      - serious
      - ECO 2 was costed at 15 to 25 gates. ECO 1's STATUS read term alone took seven wide cells, about 13 to 20 gates
@@ -398,13 +401,15 @@ ECO 1's records as facts. The plan was changed as stated.
        gates and flops by kind, clock and place. The grid is twice as dense in the control group and the actuator's
        last stages, the kit gains NAND3, NOR3 and AO22, and the spares within reach of each part hold at least twice
        the need.
-     - the mapping and counts in the plan (``make spare-report``); ECO 2's frozen check with no cell added
+     - the mapping and counts in the plan (``make spare-report``, runs p21 and p23); ECO 2's frozen check with no
+       cell added (run s19)
    * - M3
      - minor
      - The kit's RVT XOR2xp5 has four timing arcs at SS and six at FF. A session with both corners loaded rejects the
        mismatch, so a path through it would go untimed at FF in the layout scripts.
      - The kit's XOR is the LVT XOR2xp5.
-     - ECO 2's worst-path record at FF
+     - the kit's Liberty: the LVT XOR2xp5 has four timing arcs at both SS and FF, the RVT one four and six. ECO 2
+       uses no XOR, so no ECO path through it was timed
    * - M4
      - minor
      - The plan put ECO 2's patches in a folder of their own, where the requirements keep an ECO's RTL and test

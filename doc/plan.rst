@@ -1325,9 +1325,10 @@ lies within 30 um of the centre of the registers that the part joins (for the ac
 ``rounded_im`` bits 15 to 21 and ``valid[9]``, for the control group ``sticky``, ``irq_enable``, ``ack_rdata[14]``,
 ``core_irq``, ``request_wdata[14]`` and ``request_wstrb[1]``). At SS a wire of 30 um adds about 10 ps, against a
 period of 678.1 ps and paths of at most four gates. ``scripts/spare_report.tcl`` counts them on a layout; the spares
-within reach must hold at least twice the need of each kind. On release 2.2's final layout (run p21) it counted:
+within reach must hold at least twice the need of each kind. On release 2.2's layout (runs p21 and p23, which share
+the placement) it counted:
 
-.. list-table:: ECO 2's need and the spares within reach (run p21)
+.. list-table:: ECO 2's need and the spares within reach (runs p21 and p23)
    :header-rows: 1
 
    * - Kind
@@ -1379,9 +1380,9 @@ within reach must hold at least twice the need of each kind. On release 2.2's fi
 Every kind is within reach at least three times over. The always-on flops are the scarcest, because half of the
 control group's flops are on ``clk_fabric``. With the control group's box widened by half a grid step, as for the
 actuator, the first layout with spares (run p20) had 80 clusters and only three always-on flops within 30 um of the
-control group, short of twice the need, so the box is widened by a whole step. Run p21 has 83 clusters, 1,328 spare
-cells of 119.8 um2 (1.59% of the standard-cell and tap area), and 10 always-on, 37 actuator, 20 accumulate, 10 solve
-and 6 ``clk_fabric`` spare flops.
+control group, short of twice the need, so the box is widened by a whole step. Runs p21 and p23 have 83 clusters,
+1,328 spare cells of 119.8 um2 (1.59% of the standard-cell and tap area), and 10 always-on, 37 actuator, 20
+accumulate, 10 solve and 6 ``clk_fabric`` spare flops.
 
 ECO 2: the SATURATED status bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
