@@ -55,6 +55,13 @@ input A2 of the AO21 before ``core_irq``. The script ran in 52 seconds.
 The two parts lie about 25 um apart, so some spares count in both. Both parts keep at least twice ECO 2's need of
 every kind free for a later change.
 
+.. image:: eco2_region.png
+   :alt: the spares that ECO 2 connected (highlighted) and its nets, between the actuator's rounding registers and
+         u_core_regs, run e5
+
+``make eco-picture`` draws the window around the 25 connected spares, from x 84 to 161 um and y 56 to 91 um: the
+actuator part in the east and the control group in the west, about 25 um apart.
+
 Metal only
 ----------
 
