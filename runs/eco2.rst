@@ -28,7 +28,7 @@ free one of its kind nearest to the cells that drive its inputs. Run e5 (``make 
 
 The 25 spares are 3 flops, 6 NOR2, 8 INV, 2 NAND2, 2 NAND3 and one each of NOR3, AOI21, AO22 and AOI22, the mapping
 of the plan gate for gate. Two released pins moved to new terms: input A3 of the AO32 before ``ack_rdata[14]`` and
-input A2 of the AO21 before ``core_irq``. The script ran in 52 seconds.
+input A2 of the AO21 before ``core_irq``.
 
 .. list-table::
    :header-rows: 1

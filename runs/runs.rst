@@ -876,3 +876,14 @@ Slack is at SS in sign-off unless the flow is named, whose final timing is at 14
      - 54,973
      - 7,397
      - 59.4%
+   * - s22
+     - release 2.2: a fresh clone of commit afb1aa6 with an empty build
+     - ``make signoff SIGNOFF_ARGS=--release THREADS=8``: sign-off with the release bars under both configurations (SIGNOFF PASS, nothing open, record matched), own scripts pass; the DEF equals run p23's
+     - +14.6 (1474.56 MHz), +89.3 (1228.8 MHz)
+     - 0
+     - +9.6 func, +9.6 shift (FF)
+     - 0
+     - 0
+     - 54,973
+     - 7,397
+     - 59.4%
