@@ -23,7 +23,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -164,11 +164,10 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	cp $^ handoff/
 
 # sign-off
-# Release 2.2's layout is judged under each grade's configuration in turn, and then ECO 2's layout under its two,
-# never two at once, because two runs side by side run out of memory. Every run and script goes on after a failure,
-# and the target fails at the end if any failed. SIGNOFF_ARGS (--record, --release) goes to all four runs. A recipe
-# line that names $(MAKE) runs even under make -n, so the runs and scripts stand on lines of their own and make -n
-# only prints them.
+# The layout is judged under each grade's configuration in turn, never two at once, because two runs side by side
+# run out of memory. Every run and script goes on after a failure, and the target fails at the end if any failed.
+# SIGNOFF_ARGS (--record, --release) goes to both runs. A recipe line that names $(MAKE) runs even under make -n, so
+# the runs and scripts stand on lines of their own and make -n only prints them.
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS := $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb $(PNR_DIR)/2_place.def views
 SIGNOFF_FAILED := build/signoff/failed.txt
@@ -180,9 +179,6 @@ signoff: $(SIGNOFF_INPUTS)
 	$(call signoff_run,$(TOP)) || echo "sign-off under $(TOP)" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_1474) || echo "sign-off under $(TOP)_1474" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory signoff-scripts || echo "the project's own scripts" >> $(SIGNOFF_FAILED)
-	$(call signoff_run,$(TOP)_eco2) || echo "sign-off under $(TOP)_eco2" >> $(SIGNOFF_FAILED)
-	$(call signoff_run,$(TOP)_eco2_1474) || echo "sign-off under $(TOP)_eco2_1474" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-signoff-scripts || echo "the ECO's own scripts" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-1228: $(SIGNOFF_INPUTS)
@@ -285,12 +281,10 @@ bench:
 bench-1474:
 	signoff run $(CONFIG_1474) --only lock,design,bench --out build/signoff-bench-1474
 
-ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop eco-model-test eco-bench \
-  eco-bench-1474 eco-probe eco-xprop
+ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff \
-	  build/eco build/signoff-eco-bench build/signoff-eco-bench-1474 build/scantest-eco
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
@@ -331,168 +325,3 @@ fault-gate-delay:
 	@mkdir -p build/faults/gate_delay
 	FAULT_INPUT=$(PNR_DIR)/5_final.odb FAULT_OUTPUT=build/faults/gate_delay/5_final.odb THREADS=$(THREADS) \
 	  $(PNR_RUN) tests/faults/delay_gate.tcl
-
-# ECO 2 on release 2.2: the SATURATED status bit
-# The released sources stay as they are. Their copy in ECO_SRC takes the patches in eco/, and the ECO's own design
-# files, one for each grade, point sign-off at that copy.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-.PHONY: eco-src eco-synth eco-model-test eco-bench eco-bench-1474 eco-probe eco-xprop
-
-eco-src: $(ECO_DIR)/design.json $(ECO_DIR)/design_1474.json
-
-$(ECO_DIR)/src.sha256: $(ECO_PATCHES) eco/design_paths.py design.json design_1474.json $(RTL_FILES) \
-  $(wildcard tb/*.sv model/*.py doc/*.rst tests/xprop/* tests/cases/*) FORCE
-	$(record_inputs)
-
-$(ECO_DIR)/design.json $(ECO_DIR)/design_1474.json &: $(ECO_DIR)/src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r design.json design_1474.json rtl tb model doc $(ECO_SRC)/
-	cp -r tests/xprop tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json
-	python3 eco/design_paths.py $(ECO_SRC)/design_1474.json $(ECO_SRC) > $(ECO_DIR)/design_1474.json
-
-# the patched copy's synthesis, with the release's script and constraints
-ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
-eco-synth: $(ECO_NETLIST)
-
-# only the copy's RTL counts here, so that a change to the tests resynthesizes nothing
-$(ECO_DIR)/synth/inputs.sha256: $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE | $(ECO_DIR)/design.json
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_RTL_FILES) $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha256
-	rm -rf $(ECO_DIR)/synth/stages
-	THREADS=$(THREADS) $(SYNTH_RUN) $(ECO_DIR)/synth $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(ECO_DIR)/synth/synth.log
-	@cat $(ECO_DIR)/synth/vt.txt
-
-# the model test and the testbench checks on the patched copy, at both grades
-ECO_CONFIG := signoff/$(TOP)_eco2.toml
-ECO_CONFIG_1474 := signoff/$(TOP)_eco2_1474.toml
-
-eco-model-test: eco-src
-	python3 $(ECO_SRC)/model/test_dpd_model.py
-
-eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-eco-bench
-
-eco-bench-1474: eco-src
-	signoff run $(ECO_CONFIG_1474) --only lock,design,bench --out build/signoff-eco-bench-1474
-
-eco-probe: eco-src
-	DESIGN_FILE=$(ECO_DIR)/design.json PROBE_BENCH=$(ECO_SRC)/tb/hoylake_dpd_probe_tb.sv \
-	  $(PROBE_SIM_RUN) $(ECO_DIR)/probe $(PROBE_TESTS)
-
-# the four-state simulation of the patched copy's synthesis
-eco-xprop: $(ECO_NETLIST)
-	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) $(ECO_DIR)/xprop $(ECO_NETLIST)
-
-# the ECO's layout: eco/layout.tcl connects spare cells on release 2.2's final database and routes the changed nets,
-# and writes the final database, netlists and parasitics itself, since no other stage may run on it
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_LAYOUT_ENV = OUT_DIR=$(ECO_PNR) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
-
-.PHONY: eco-layout eco-views eco-handoff eco-signoff-scripts eco-clock-report eco-picture eco-paths eco-layers spare-report
-
-eco-layout: $(ECO_PNR)/5_final.def
-
-$(ECO_PNR)/layout.sha256: $(PNR_DIR)/5_final.odb $(SDC_FUNC) eco/layout.tcl flow/route_rules.tcl tools/tools.mk FORCE
-	$(record_inputs)
-
-$(ECO_PNR)/5_final.odb $(ECO_PNR)/5_final.def $(ECO_PNR)/5_final.spef &: $(ECO_PNR)/layout.sha256
-	$(ECO_LAYOUT_ENV) ECO_START=$(PNR_DIR)/5_final.odb \
-	  $(PNR_RUN) -log $(ECO_PNR)/5_final.log eco/layout.tcl > /dev/null || { tail -30 $(ECO_PNR)/5_final.log; exit 1; }
-
-$(ECO_PNR)/gds.sha256: $(ECO_PNR)/5_final.def scripts/merge_gds.py FORCE
-	$(record_inputs)
-
-$(ECO_PNR)/5_final.gds: $(ECO_PNR)/gds.sha256
-	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_PNR)/5_final.def $@ > $(ECO_PNR)/5_final_gds.log 2>&1 || { tail -20 $(ECO_PNR)/5_final_gds.log; exit 1; }
-
-# the ECO's hand-off views, made as the release's are
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_VIEW_ENV = $(ECO_LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(ECO_HANDOFF_DIR)
-eco_view_session = $(ECO_VIEW_ENV) SPEED_GRADE=$1 VIEW_CORNER=$2 VIEW_SHARED=$3 \
-  $(PNR_RUN) -log $(ECO_HANDOFF_DIR)/views_$1_$2.log flow/views.tcl > /dev/null || { tail -30 $(ECO_HANDOFF_DIR)/views_$1_$2.log; exit 1; }
-
-eco-views: $(addprefix $(ECO_HANDOFF_DIR)/,$(BUILT_VIEWS) $(TOP).gds $(TOP).v.sha256)
-
-$(ECO_HANDOFF_DIR)/inputs.sha256: $(ECO_PNR)/5_final.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl tools/tools.mk FORCE
-	$(record_inputs)
-
-$(addprefix $(ECO_HANDOFF_DIR)/$(TOP),_ss.lib _ss.spef .lef .v .shift.sdc .1474.func.sdc) &: $(ECO_HANDOFF_DIR)/inputs.sha256
-	$(call eco_view_session,1474.56,ss,1)
-
-$(ECO_HANDOFF_DIR)/$(TOP).1228.func.sdc: $(ECO_HANDOFF_DIR)/inputs.sha256
-	$(call eco_view_session,1228.8,ss,0)
-
-$(ECO_HANDOFF_DIR)/$(TOP)_%.lib $(ECO_HANDOFF_DIR)/$(TOP)_%.spef &: $(ECO_HANDOFF_DIR)/inputs.sha256
-	$(call eco_view_session,1474.56,$*,1)
-
-$(ECO_HANDOFF_DIR)/$(TOP).gds: $(ECO_PNR)/5_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_HANDOFF_DIR)/$(TOP).v.sha256: $(ECO_HANDOFF_DIR)/$(TOP).v
-	cd $(@D) && sha256sum $(TOP).v > $(@F)
-
-# The ECO changes the netlist and the timing views, and leaves the abstract and the scan chains as release 2.2's.
-# Its constraints can take another register as the reference of the port budgets, one of the many whose clock
-# arrives within a fraction of a picosecond of the mean. Its netlist digest, Liberty and constraints are committed
-# to handoff/eco2/.
-ECO_COMMITTED_VIEWS := $(LIBERTY_VIEWS) $(TOP).v.sha256 $(SDC_VIEWS)
-
-eco-handoff: $(addprefix $(ECO_HANDOFF_DIR)/,$(ECO_COMMITTED_VIEWS))
-	@mkdir -p handoff/eco2
-	rm -f handoff/eco2/*
-	cp $^ handoff/eco2/
-
-# the ECO's part of make signoff, named here because its folders are defined above
-signoff: $(ECO_NETLIST) $(ECO_PNR)/5_final.gds $(ECO_PNR)/5_final.odb eco-views
-
-# the project's own scripts on the ECO's layout: the clock report, the scan shift simulation and the scan table,
-# whose chains and spare flops are release 2.2's, and the four-state simulation of the patched bench
-eco-signoff-scripts:
-	@mkdir -p build/signoff && rm -f $(SCRIPTS_FAILED)
-	$(MAKE) --no-print-directory eco-clock-report || echo "clock report" >> $(SCRIPTS_FAILED)
-	$(SCAN_SIM_RUN) build/scantest-eco $(ECO_PNR)/5_final.odb || echo "scan shift simulation" >> $(SCRIPTS_FAILED)
-	$(MAKE) --no-print-directory scan-table-check SCAN_INPUT=$(ECO_PNR)/5_final.odb \
-	  SCAN_NETLIST=$(ECO_DIR)/scan/netlist.v || echo "scan table check" >> $(SCRIPTS_FAILED)
-	XPROP_BENCH=$(ECO_SRC)/tests/xprop/xprop_tb.sv $(XPROP_SIM_RUN) $(ECO_DIR)/xprop-final $(ECO_PNR)/5_final.odb \
-	  || echo "four-state simulation" >> $(SCRIPTS_FAILED)
-	@if [ -s $(SCRIPTS_FAILED) ]; then echo "failed:"; cat $(SCRIPTS_FAILED); exit 1; fi
-
-eco-clock-report:
-	ODB_FILE=$(ECO_PNR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(ECO_PNR)/5_final.spef THREADS=$(THREADS) \
-	  $(PNR_RUN) scripts/clock_report.tcl
-
-# the ECO's region for its run record
-eco-picture: $(ECO_PNR)/5_final.def
-	LAYOUT_DEF=$(ECO_PNR)/5_final.def LAYOUT_IMAGE=$(ECO_DIR)/region.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash eco/region_image.tcl > $(ECO_DIR)/region_image.log 2>&1 || { tail -20 $(ECO_DIR)/region_image.log; exit 1; }
-	convert $(ECO_DIR)/region.png -resize 800x -colors 256 PNG8:runs/eco2_region.png
-
-# the ECO's paths at SS and FF under both grades, with the parasitics that sign-off extracted from its layout
-ECO_PATHS_DIR := $(ECO_DIR)/paths
-eco-paths:
-	@mkdir -p $(ECO_PATHS_DIR)
-	set -e; for grade in 1228.8:$(TOP)_eco2 1474.56:$(TOP)_eco2_1474; do \
-	  rate=$${grade%%:*}; name=$${grade#*:}; \
-	  for corner in ss ff; do \
-	    SPEED_GRADE=$$rate PATHS_CORNER=$$corner SDC_FILE=$(SDC_FUNC) ODB_FILE=$(ECO_PNR)/5_final.odb \
-	      SPEF_FILE=build/signoff/$$name/parasitics/$$(echo $$corner | tr a-z A-Z).spef THREADS=$(THREADS) \
-	      $(PNR_RUN) -log $(ECO_PATHS_DIR)/$${rate}_$$corner.log eco/paths.tcl > /dev/null; \
-	    grep -A100000 '^eco paths:' $(ECO_PATHS_DIR)/$${rate}_$$corner.log > $(ECO_PATHS_DIR)/$${rate}_$$corner.txt; \
-	  done; \
-	done
-
-# the routing layers that the ECO changed, from release 2.2's final DEF and the ECO's
-eco-layers: $(ECO_PNR)/5_final.def
-	python3 eco/changed_layers.py $(PNR_DIR)/5_final.def $(ECO_PNR)/5_final.def

@@ -84,7 +84,8 @@
       "+test=obs_drift",
       "+test=registers",
       "+test=narrowband",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=saturated"
     ]
   },
   "spec": "doc/plan.rst",

@@ -151,6 +151,24 @@ def test_actuator_rounding_and_saturation():
     assert dpd.table_index((4096, 0)) == 1
 
 
+def test_actuator_saturated_flag():
+    tables = [[dpd.gain_word(1025, 0)] * 64 + [dpd.gain_word(1024, 0)] * 64] + [[0] * 128 for _ in range(4)]
+    samples = [(32767, 0), (0, -32768), (32735, -32736), (32767, -32768, False)]
+    clipped = []
+    outputs = dpd.actuator(samples, tables, clipped=clipped)
+    assert [output[:2] for output in outputs] == [(32767, 0), (0, -32768), (32767, -32768), (0, 0)]
+    assert clipped == [True, True, False, False]
+
+    # unity gain and bypass reproduce full scale without a clip
+    clipped = []
+    outputs = dpd.actuator(samples, tables, pages=1, clipped=clipped)
+    assert [output[:2] for output in outputs[:2]] == [(32767, 0), (0, -32768)]
+    assert clipped == [False, False, False, False]
+    clipped = []
+    dpd.actuator(samples, tables, bypass=True, clipped=clipped)
+    assert clipped == [False] * 4
+
+
 def test_uplink_drops():
     uplink = [0, 1, 0, 0, 0, 0, 0, 0]
     accept = dpd.uplink_accept(uplink)

@@ -12,7 +12,8 @@ module dpd_actuator (
   input  logic [4:0][63:0] gt_rdata,
   output logic [15:0]      out_i,
   output logic [15:0]      out_q,
-  output logic             out_valid
+  output logic             out_valid,
+  output logic             evt_saturated
 );
 
   localparam int BRANCHES = 5;
@@ -22,6 +23,8 @@ module dpd_actuator (
   logic [4:1]  bypassed;
   logic [4:0]  table_read;
   logic [4:0]  gain_load;
+  logic        clip_re;
+  logic        clip_im;
 
   // sample data, indexed by stage
   logic [15:0] sample_i [1:7];
@@ -35,16 +38,18 @@ module dpd_actuator (
   // control pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid      <= '0;
-      bypassed   <= '0;
-      table_read <= '0;
-      gain_load  <= '0;
-      out_valid  <= 1'b0;
+      valid         <= '0;
+      bypassed      <= '0;
+      table_read    <= '0;
+      gain_load     <= '0;
+      out_valid     <= 1'b0;
+      evt_saturated <= 1'b0;
     end else begin
-      valid     <= {valid[9:1], accept};
-      bypassed  <= {bypassed[3:1], bypass};
-      gain_load <= table_read;
-      out_valid <= valid[10];
+      valid         <= {valid[9:1], accept};
+      bypassed      <= {bypassed[3:1], bypass};
+      gain_load     <= table_read;
+      out_valid     <= valid[10];
+      evt_saturated <= valid[9] && (clip_re || clip_im);
 
       // a lag table is read only when its own sample was valid, so a gap leaves
       // that gain at zero instead of multiplying an unused word by zero.
@@ -264,6 +269,9 @@ module dpd_actuator (
   // saturate
   logic [15:0] result_i;
   logic [15:0] result_q;
+
+  assign clip_re = rounded_re > 22'sd32767 || rounded_re < -22'sd32768;
+  assign clip_im = rounded_im > 22'sd32767 || rounded_im < -22'sd32768;
 
   always_ff @(posedge clk) begin
     if (rounded_re > 22'sd32767) begin

@@ -47,7 +47,8 @@ module dpd_core_regs #(
   input  logic        evt_solve_fail,
   input  logic        evt_obs_lost,
   input  logic        evt_swapped,
-  input  logic        evt_drop
+  input  logic        evt_drop,
+  input  logic        evt_saturated
 );
 
   // register word addresses
@@ -104,9 +105,9 @@ module dpd_core_regs #(
   logic        auto_swap;
   logic        capture_only;
   logic [1:0]  accum_count;
-  logic [5:0]  sticky;
-  logic [5:0]  sticky_set;
-  logic [5:0]  irq_enable;
+  logic [6:0]  sticky;
+  logic [6:0]  sticky_set;
+  logic [6:0]  irq_enable;
   logic [9:0]  obs_delay;
   logic [31:0] obs_gain;
   logic [2:0]  shift3;
@@ -144,8 +145,8 @@ module dpd_core_regs #(
 
   assign control_view      = {26'd0, accum_count, 1'b0, capture_only, auto_swap, bypass};
   // events of this cycle show at once, so BUSY never reads low before the event that ended the sequence
-  assign status_view       = {18'd0, sticky | sticky_set, 2'd0, obs_running, seq_phase, active_page, seq_busy};
-  assign irq_enable_view   = {18'd0, irq_enable, 8'd0};
+  assign status_view       = {17'd0, sticky | sticky_set, 2'd0, obs_running, seq_phase, active_page, seq_busy};
+  assign irq_enable_view   = {17'd0, irq_enable, 8'd0};
   assign obs_delay_view    = {22'd0, obs_delay};
   assign shift_view        = {25'd0, shift5, 1'b0, shift3};
   assign table_addr_view   = {21'd0, table_index, 2'd0, table_entry};
@@ -368,7 +369,7 @@ module dpd_core_regs #(
       auto_swap      <= 1'b0;
       capture_only   <= 1'b0;
       accum_count    <= 2'd0;
-      irq_enable     <= 6'd0;
+      irq_enable     <= 7'd0;
       obs_delay      <= 10'd0;
       shift3         <= 3'd0;
       shift5         <= 3'd0;
@@ -384,7 +385,7 @@ module dpd_core_regs #(
         accum_count  <= written[5:4];
       end
       if (register_write && request_addr == ADDR_IRQ_ENABLE) begin
-        irq_enable <= written[13:8];
+        irq_enable <= written[14:8];
       end
       if (register_write && request_addr == ADDR_OBS_DELAY) begin
         obs_delay <= written[9:0];
@@ -411,14 +412,14 @@ module dpd_core_regs #(
   end
 
   // sticky status, drop count and interrupt
-  logic [5:0] sticky_clear;
+  logic [6:0] sticky_clear;
 
-  assign sticky_set   = {evt_swapped, evt_obs_lost, evt_drop, evt_solve_fail, evt_capture_abort || start_lost, evt_done};
-  assign sticky_clear = register_write && request_addr == ADDR_STATUS ? written[13:8] : 6'd0;
+  assign sticky_set   = {evt_saturated, evt_swapped, evt_obs_lost, evt_drop, evt_solve_fail, evt_capture_abort || start_lost, evt_done};
+  assign sticky_clear = register_write && request_addr == ADDR_STATUS ? written[14:8] : 7'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sticky     <= 6'd0;
+      sticky     <= 7'd0;
       drop_count <= 16'd0;
       core_irq   <= 1'b0;
     end else begin

@@ -201,6 +201,7 @@ module hoylake_dpd #(
   logic        evt_obs_lost;
   logic        evt_swapped;
   logic        evt_drop;
+  logic        evt_saturated;
   logic        obs_running;
 
   dpd_core_regs #(.LANES(LANES)) u_core_regs (
@@ -250,7 +251,8 @@ module hoylake_dpd #(
     .evt_solve_fail    (evt_solve_fail),
     .evt_obs_lost      (evt_obs_lost),
     .evt_swapped       (evt_swapped),
-    .evt_drop          (evt_drop)
+    .evt_drop          (evt_drop),
+    .evt_saturated     (evt_saturated)
   );
 
   // observation crossing
@@ -374,20 +376,21 @@ module hoylake_dpd #(
 
   // actuator
   dpd_actuator u_actuator (
-    .clk        (clk_act),
-    .rst        (rst_core),
-    .in_i       (tx_in_i),
-    .in_q       (tx_in_q),
-    .in_valid   (tx_in_valid),
-    .in_accept  (tx_accept),
-    .bypass     (cfg_bypass),
-    .page       (active_page),
-    .gt_ren     (gt_ren),
-    .gt_raddr   (gt_raddr),
-    .gt_rdata   (gt_rdata),
-    .out_i      (tx_out_i),
-    .out_q      (tx_out_q),
-    .out_valid  (tx_out_valid)
+    .clk            (clk_act),
+    .rst            (rst_core),
+    .in_i           (tx_in_i),
+    .in_q           (tx_in_q),
+    .in_valid       (tx_in_valid),
+    .in_accept      (tx_accept),
+    .bypass         (cfg_bypass),
+    .page           (active_page),
+    .gt_ren         (gt_ren),
+    .gt_raddr       (gt_raddr),
+    .gt_rdata       (gt_rdata),
+    .out_i          (tx_out_i),
+    .out_q          (tx_out_q),
+    .out_valid      (tx_out_valid),
+    .evt_saturated  (evt_saturated)
   );
 
   // capture, basis generator, lanes and Gram banks

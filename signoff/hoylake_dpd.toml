@@ -171,3 +171,8 @@ says = "second pass entered its capture window"
 [[fault]]
 patch = "tests/faults/basis_e4_early.patch"
 fails = "bench"
+
+# the saturation event without its valid: a clipped value left in the stage must not set SATURATED
+[[fault]]
+patch = "tests/faults/clip_without_valid.patch"
+fails = "bench"
