@@ -1,0 +1,289 @@
+hoylake_dpd release notes
+=========================
+
+A release of hoylake_dpd is named by the commit that holds its inputs and its sign-off record, and it is rebuilt and
+judged from a clean clone of that commit with ``make signoff`` (*hoylake-dpd*, section Releases). Figures are at SS,
+0.63 V, 100 C with 5% OCV unless noted, and each names the run that made it. Every figure that passes through a memory
+rests on the memories' typical-only views and is an estimate.
+
+Release 3.0
+-----------
+
+Release 3.0 is the next full-layer revision. Its plan is the section *Release 3.0: the next full-layer revision* of
+*hoylake_dpd specification*, and its review the cases F1 to F4 of *hoylake_dpd design review* (section Release 3.0:
+the next full-layer revision). The function is release 2.3's.
+
+ECO 2 is part of the sources. The RTL, the reference model, the interface, the four-state testbench and the main
+testbench carry the SATURATED bit and its interrupt as ordinary source changes, and ``saturated`` is a run of the main
+testbench. The planted fault of the missing valid is now named ``clip_without_valid`` and is listed in
+``hoylake_dpd``'s configuration. ECO 2's patches, layout script, make targets, sign-off configurations and hand-off
+views are no longer in the head, and release 2.3 is rebuilt from its own commit, bf44487.
+
+The three SATURATED registers (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and
+``u_core_regs.irq_enable[6]``) are synthesized, placed and stitched like every other register, so they are scan
+flops on the chains and in the scan table. The layout is built anew with release 2.2's spare kit, grid and flop clock
+rules, and the spares that ECO 2 used in release 2.3 are free again.
+
+The layout of release 3.0 has not been built at this commit, so the release has no figures or sign-off run yet.
+
+Release 2.3
+-----------
+
+The plan is the section *Spare cells and metal-only ECO 2 (releases 2.2 and 2.3)* of *hoylake_dpd specification*,
+and its review the cases M1 to M4 of *hoylake_dpd design review*. ECO 2 gives STATUS bit 14 the meaning SATURATED:
+sticky, write 1 to clear, cleared by a core reset, and set by every output sample with ``tx_out_valid`` high whose I
+or Q was clipped by the saturation stage. IRQ_ENABLE bit 14 enables it onto ``irq``. *hoylake_dpd interface* gives
+the rule and the first STATUS read that shows a clip.
+
+At its commit, bf44487, the RTL, model, interface and testbench changes are patches in ``eco/``, which make applies
+to a copy of the sources in ``build/eco/src``, so that release 2.2's sources and scripts stay as they are and make
+rebuilds release 2.2 first. ``eco/layout.tcl`` then makes the change on release 2.2's final database in metal only
+(run e5, run record *ECO 2: the sticky SATURATED status bit*):
+
+- It connects 25 spares by query: the actuator's event register and the control group's ``sticky[6]`` and
+  ``irq_enable[6]`` on three spare flops, and 22 spare gates (6 NOR2, 8 INV, 2 NAND2, 2 NAND3, and one each of NOR3,
+  AOI21, AO22 and AOI22). It taps the saturation stage's clip selects, ``valid[9]``, the reset tree, the STATUS and
+  IRQ_ENABLE decodes, ``request_wdata[14]`` and ``request_wstrb[1]``, and moves one pin each of the gates before
+  ``ack_rdata[14]`` and ``core_irq`` to the new terms.
+- It creates, removes, moves, resizes and swaps no cell and runs no fill insertion or repair. Sign-off's frozen check
+  keeps release 2.2's base layers, placement, clock tree, ports, pins, pin order and outline: 0 cells added, removed,
+  resized or moved, and 48 nets rerouted (run s19). The wiring changed on M2 to M7 and the vias V1 to V6 in run e5
+  (``make eco-layers`` at bf44487).
+- The ECO's paths meet setup by +87.1 ps at SS at 1474.56 MHz and +222.8 ps at 1228.8 MHz, and hold by +18.7 ps at
+  FF, with the parasitics that sign-off extracted in run s19 (``make eco-paths`` at bf44487). No path needed a spare
+  buffer.
+- Equivalence and the rtl check compare the ECO's netlist with the patched RTL and its synthesis.
+- The ECO's registers (``spare_049_dff`` as ``evt_saturated`` on the actuator's clock, ``spare_034_dff`` as
+  ``sticky[6]`` and ``spare_036_dff`` as ``irq_enable[6]`` on the always-on branch) are outside the scan chains, so
+  scan does not test them.
+
+The patched testbench adds the run ``saturated``: clips on I only, Q only and both, full scale without a clip, the
+write-1-to-clear and a clip in the same cycle as it, the interrupt on and off, a core reset in mid-traffic, clips just
+before an uplink stop, no set in bypass, and the exact first STATUS read that shows a clip. It passes at both grades
+(run s21). On the patched sources ``make eco-bench`` caught 30 of 30 mutants, 20 of 20 in control logic, and covered
+99.3% of lines and 98.6% of branches, as for release 2.1 (run record *ECO 2: the sticky SATURATED status bit*). The
+planted fault ``eco2_clip_without_valid`` (the clip without its valid) is in the ECO's configuration and was caught in
+run s21. *hoylake_dpd verification* (Release 2.3) lists the cases.
+
+Sign-off judges release 2.3 under ``hoylake_dpd_eco2`` at 1228.8 MHz and ``hoylake_dpd_eco2_1474`` at 1474.56 MHz,
+with the specification's limits of each grade and release 2.1's power goals. Run s21 built bf44487 from a clean clone
+and ran ``make signoff SIGNOFF_ARGS=--release``. It gave SIGNOFF PASS under all four configurations, release 2.2's and
+ECO 2's, with nothing open and the record matched. The ECO's frozen check found no cell added, removed, resized or
+moved, both power goals were met, and the project's own scripts passed on both layouts (run record *Release 2.3 (run
+s21)*).
+
+Still open or estimated:
+
+- The exact-cycle cases rest on a read accepted at a fabric edge being performed by the core at the fourth core edge
+  after it, which the interface does not fix; the testbench says so.
+- The planted fault of the missing valid is caught only by the four-cycle core reset case.
+- The ECO's three registers are not tested by scan.
+
+Release 2.2
+-----------
+
+Release 2.2 adds 83 clusters of 16 spare cells to release 2.1's layout (run record *Layout of release 2.2*): 2
+NAND2xp5, 2 NOR2xp33, NAND3xp33, NOR3xp33, AOI21xp5, OAI21xp5, AOI22xp5, AO22x1, 2 INVx2 and BUFx4f in RVT, XOR2xp5 in
+LVT, DFFHQNx1 and the tie cell TIELOx1 whose output ties every input of the cluster. The clusters stand on a 15 um grid
+outside the macros, halos and pin channels, twice as dense in the control group and the actuator's last stages, and
+are fixed and don't-touch. The spare flops are clocked by the regional net of their neighbours, never by a leaf or
+bank gate: 10 on the always-on ``clk_core`` branch, 37 in the actuator region, 20 in accumulate, 10 in solve and 6 on
+``clk_fabric``. None is in a scan chain; the scan table, the scan shift simulation, the floorplan check and the clock
+report count them. ``make spare-report`` counts the spares by kind, by clock and within reach of ECO 2's parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run s14)
+     - Release 2.2 (run s18)
+   * - spare cells
+     - none
+     - 1,328, 119.8 um2, 1.59% of the standard-cell area
+   * - placed instances (``placed_cells``)
+     - 52,924 (48,554)
+     - 54,973 (50,603, of them 1,328 spares)
+   * - cell area, utilization
+     - 7,233.8 um2, 58.7%
+     - 7,396.7 um2, 59.4%
+   * - setup slack at SS, 1228.8 / 1474.56 MHz
+     - +115.0 / +17.0 ps
+     - +89.3 / +14.6 ps
+   * - hold slack at FF, func / shift
+     - +6.8 / +3.5 ps
+     - +9.6 / +9.6 ps
+   * - power at TT, 1228.8 / 1474.56 MHz (estimate)
+     - 69.2 / 82.8 mW
+     - 69.7 / 83.3 mW
+
+The 721 placed cells beyond the spares are mostly shift-mode hold buffers of the route ECO stage (568 in run p23). The
+worst setup ends at both grades are the ``tx_uplink`` class of case P4 (*hoylake_dpd design review*). Run p23's
+side-branch step put the route stage's delay on the transmit input branches and lifted the class from +8.9 ps (run s16
+on run p21) to +14.6 ps at 1474.56 MHz (run s18), but two hold buffers on its paths remain, one after the uplink decode
+for the ports' own hold and one after the AND gate of ``sample_q[1][3]`` from the clock-tree stage, against +40.3 ps in
+release 2.1's run s14 (run record *Worst paths of release 2.2*).
+
+Run s18 recorded release 2.2's figures (commit afb1aa6). Its routing check under ``hoylake_dpd_1474`` was killed for
+memory while ECO 2's sign-off ran beside it, and passed when run again alone (run s18b). Run s21 judged release 2.2's
+inputs, unchanged at bf44487, under both configurations with the release bars, and run s22 built release 2.2's own
+commit, afb1aa6, from a clean clone with ``make signoff SIGNOFF_ARGS=--release``: SIGNOFF PASS under both configurations
+with nothing open and the record matched, and the project's own scripts passed.
+
+Still open or estimated:
+
+- Case P4 is improved but not closed, as above.
+- The clock-to-fabric crossing paths lost about 72 ps to shift-mode hold buffers (+123.4 ps at 1474.56 MHz in run s18),
+  and the input ports' hold rose by about 20 ps; both meet their limits.
+- The memories' power and timing views are typical only, so the power figures and the IR drop are estimates.
+
+Release 2.1
+-----------
+
+The plan is the section *Power recovery (release 2.1)* of *hoylake_dpd specification*, and its review the cases P1 to
+P8 of *hoylake_dpd design review*. Release 2.0's power was measured first, by group and by memory port (run record
+*Power recovery of release 2.1*, run s13): 71% of it lay in the memories' estimate, and 40.4 mW at 1228.8 MHz on
+memory clock pins, most of it at edges where the port was idle. The changes, each costed in the plan before it was
+written:
+
+- Memory clock gates. Each of the 18 memory clock pins has a clock gate in its memory's wrapper, under its regional
+  clock, enabled by the enable that the port samples at that edge and forced on by ``scan_en``.
+- Register-bank gates. 34 banks, 3,388 flops in all, chosen by the measured duty of their load enables on the workload
+  (``make enable-duty``), are clocked through gates enabled by their load conditions, and by their domain's reset where
+  they have one. Their hold multiplexers are gone, and sign-off counts 43,018 synthesized cells in run s14 against
+  release 2.0's 46,781.
+- Actuator partial sums. Their top bits turned out not to be copies (review case P6); the registers are declared from
+  bit 0, and the rtl check's exception for them is gone.
+- The probe testbench's macro clock check was rewritten for gated pins before the RTL changed, and catches a gate held
+  open and a gate that misses an enabled edge.
+
+The layout keeps the outline, pins, macros, regions and chains (run record *Layout of release 2.1*). The clock-tree
+stage makes every memory gate an ``ICGx8DC`` in SLVT beside its pin, splits each bank gate by place into clones of at
+most 32 registers, and moves each leaf gate's clock pin up its region's tree by the gate's lag, so that the tree
+balances through the gates. The leaf trees lost the wide-spacing rule and M4 is open again in the margin under the
+Gram banks, which cleared a one-track overflow at ``u_gram0``'s corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload power at TT (mW, estimate)
+     - 2.0 at 1228.8 MHz (run s13)
+     - 2.1 at 1228.8 MHz (run s14)
+     - 2.0 at 1474.56 MHz (run s13)
+     - 2.1 at 1474.56 MHz (run s14)
+   * - memories, the specification's fixed figure
+     - 27.0
+     - 27.0
+     - 32.4
+     - 32.4
+   * - memories, their views
+     - 41.9
+     - 19.2
+     - 50.0
+     - 22.8
+   * - clock network
+     - 5.1
+     - 4.3
+     - 6.1
+     - 5.2
+   * - registers
+     - 13.0
+     - 9.3
+     - 15.6
+     - 11.2
+   * - combinational cells
+     - 10.2
+     - 9.4
+     - 12.2
+     - 11.2
+   * - total
+     - 97.2
+     - 69.2
+     - 116.3
+     - 82.8
+
+The saving by measure is in *Power recovery of release 2.1*. The memories' share rests on their typical views, which
+charge every clock edge whether or not the port is enabled; a memory that gates its own clock on its enable would
+save less in silicon than these figures show.
+
+Closed, at both grades: both power goals, every target of the specification in both modes and at all three corners,
+the clock targets with the memory pins behind their gates, every gate's enable without exceptions, the hand-off views
+rebuilt and compared, and the planted faults of the project's own checks. Nothing is on the pending list.
+
+Still open or estimated:
+
+- The memories' power and timing views are typical only, so the power figures, the saving and the IR drop are
+  estimates.
+- Case P4 is met by the clock-tree stage only: the ``tx_in_q[13]`` branch's delay sits on the AND gate's input, but
+  the route stage's hold repair still puts one 28 ps buffer after that gate. The ``tx_uplink`` class keeps +40.4 ps at
+  1474.56 MHz in run s14 (+7.4 ps in release 2.0's run s12).
+- The probe testbench's macro clock check runs on the RTL and on synthesized netlists, not on the final netlist,
+  whose gates are resized and cloned (*hoylake_dpd verification*, Release 2.1).
+- Hold in shift mode is +3.5 ps at FF in run s14, against +9.2 ps in release 2.0's run s12.
+- At a release only the main testbench counts for mutants, and the one mutant that only the probe testbench catches
+  survives there: it holds the write enable at ``u_gram1``'s macro pin high while the gate follows the port's enable,
+  which changes nothing at the ports (29 of 30 caught, run s15).
+- The analyses of *hoylake_dpd verification* (section Analyses not run) were not run, and no top-level run with
+  eight copies of either grade was made.
+
+Release 2.0
+-----------
+
+The plan for the grade is the section *Speed grade 1474.56 MHz* of *hoylake_dpd specification*, and its review the
+cases S1 to S7 of *hoylake_dpd design review*. The constraints take each grade's periods and port budgets from
+``SPEED_GRADE``, which each configuration sets, and ``hoylake_dpd_1474`` has its own design file
+(``design_1474.json``, written by
+``scripts/grade_design.py``), so its testbench, power and figures come from runs at its own clocks. Synthesis and the
+layout work against the faster grade.
+
+Release 1.1's routed database, timed at 678.1 ps, failed on 1,422 ends by up to 122 ps (run t1,
+run record *Baseline at 678.1 ps*). The RTL changes, each costed and reasoned in the plan, and their figures
+(run record *RTL changes for 678.1 ps*):
+
+- The actuator merges its index and table address stages and splits each complex multiply, with the products
+  registered in carry-save form. It keeps exactly 11 cycles.
+- The core registers each fabric request before decoding it, so every fabric-to-core path is one flop-to-flop hop,
+  with no exception. An access takes one core and one fabric cycle more.
+- The accumulate lane, the basis generator and the solve multiplier each take one more stage. The basis generator's
+  steps follow from its multiplier latency, checked by two assertions and the planted fault ``basis_e4_early``.
+- The observation FIFO's synchronizers are cleared by their own side's reset, which the four-state simulation of the
+  new netlist called for.
+
+The layout keeps the outline, pins, macros and scan chains. Three changes of the flow came from its runs (run record
+*Layout of release 2.0 at 678.1 ps*): the rows under each basis buffer's body below its pin corner are held to a tenth
+of density, the gap between ``u_basis0`` and ``u_gram0`` is 4 um wider and the die margin under the Gram banks is
+closed to M2 to M4, and the scan enable leaves are made anew from the flops' places after timing-driven placement.
+
+Closed, at both grades: every target of the specification, in both modes and at all three corners, with the hand-off
+views rebuilt and compared, the planted faults of the project's own checks caught, and nothing on the pending list. The
+binding path at 1474.56 MHz is the transmit input ``tx_uplink`` into the input register (+7.4 ps at SS in run s12),
+within its port budget of 309 ps.
+
+Still open or estimated:
+
+- The memories have typical-only timing and power views, so the minimum period, every path through a memory, the
+  macro power (68.9 mW of 97.2 at 1228.8 MHz, 82.4 of 116.3 at 1474.56 MHz, run s12) and the IR drop are estimates.
+- The analyses of *hoylake_dpd verification* (section Analyses not run) were not run.
+- The test limits in *hoylake_dpd verification* stand, those of release 2.0 among them: at a release only the main
+  testbench counts, so the falling-edge capture RAM that the probe testbench catches survives there (29 of 30 mutants
+  caught in run r2); the testbench builds one lane only; the swap-to-fill spacing and the later-pass uplink refusal are
+  checked only on the RTL by ``make probe``.
+- No top-level route, flat timing or drop analysis with eight copies of either grade was run (*hoylake_dpd
+  integration notes*).
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the sticky STATUS bit DROPPED and its interrupt (run record *ECO 1: the sticky
+DROPPED status bit*), made by a script on 1.0's routed database, with the RTL and test changes as patches applied to a
+copy of the sources. Its run s10 built a clean checkout of a4c2d56 and passed sign-off and
+``signoff run --release`` on both configurations with nothing open (run record *Release 1.1 (run s10)*). From
+release 2.0 on the change is part of the RTL and testbench, and the ECO's scripts, configuration and views are no
+longer in the head.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 798fc09. Its release run, s9, passed ``make signoff`` and ``signoff run --release`` from a fresh
+clone with 31 checks passed and nothing open (run record *Release 1.0 (run s9)*). Its figures at 1228.8 MHz were
++21.3 ps of setup at SS, +6.4 ps of hold at FF (func) and +5.1 ps (shift), 91.6 mW on the workload at TT, 1.09%
+static drop, 52,820 placed instances and 9.1% SLVT.
