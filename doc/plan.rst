@@ -1406,3 +1406,83 @@ repair, and fails if any cell differs from the start. A path that missed setup o
 spares (a stronger spare, a spare buffer or inverter pair, or another route).
 
 The ECO's three registers are spare DFFHQNx1 flops, outside the scan chains, so they are not tested by scan.
+
+Release 3.0: the next full-layer revision
+-----------------------------------------
+
+Release 2.3 carries ECO 2 in the metal layers on release 2.2's base layers. Release 3.0 is the next full-layer
+revision. It folds ECO 2 into the sources, builds the layout anew, and takes the chance to remove the costs that
+releases 2.1 and 2.2 left in the layout. The function is release 2.3's. The outline, the ports and pin order, the 11
+macros and their places, the four regions and their gates, the trunk plan, ``LANES`` = 1, the memory and bank clock
+gates, the transmit latency of exactly 11 core cycles, the spare kit, grid and flop clock rules of release 2.2, the
+specification's limits of both grades and release 2.1's power goals of at most 80.0 and 96.0 mW all stay. Both
+grades must give SIGNOFF PASS. The section was reviewed as cases F1 to F4 of *hoylake_dpd design review* (section
+Release 3.0: the next full-layer revision).
+
+During this release the sign-off lock holds the two limits files, unchanged since release 2.0, and no testbench. The
+main testbench becomes release 2.3's, which is release 2.2's with ECO 2's cases, and may only gain cases and checks
+against it. Its difference from release 2.3's testbench is read at the release review, and the lock takes release
+3.0's testbench after that. Releases 2.0 to 2.3, each of which holds release 2.2's main testbench, therefore still
+pass the lock comparison from their own commits (case F3).
+
+ECO 2 in the sources
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the reference model, the interface and the four-state testbench take ECO 2's changes as ordinary source
+changes, and the main testbench takes the run ``saturated``. The three SATURATED registers (``evt_saturated``,
+``sticky[6]`` and ``irq_enable[6]``) are then ordinary registers. They are synthesized, placed by the placer,
+swapped to scan flops and stitched into the chains, whose lengths stay balanced to within one flop, and they are in
+the scan table.
+
+ECO 2's patches, layout script, make targets and two sign-off configurations leave the head. Release 2.3 is rebuilt
+from its own commit, bf44487, as release 1.1 is from a4c2d56, and ECO 2's run records stay.
+
+The layout is new, so the spares that ECO 2 used are free again. The spare report must show every kind within reach
+of the control group and of the actuator's output at least twice ECO 2's mapped need (section ECO 2 mapped on
+release 2.1), as in release 2.2.
+
+The exact-cycle cases of ``saturated`` rest on the register access latency, which *hoylake_dpd interface* must state
+for both core phases of a fabric cycle: the core edge, counted from the fabric edge that accepts a request, at which
+the request is captured and performed, and the fabric edge at which its response leaves. The latency is measured on
+release 2.3's RTL. It dates from release 2.0, whose core request registers stand in front of the decode (section
+Fabric-to-core requests). A request is therefore performed one core edge later than in release 1.0, and its
+response leaves one fabric cycle later (case F1). If release 2.3's testbench clips at an exact cycle on one core phase
+only, the testbench gains the case on the other.
+
+Layout costs removed
+~~~~~~~~~~~~~~~~~~~~
+
+Shift-mode hold repair. The route ECO stage of release 2.2 (run p23) added 568 cells for 28 shift-mode ends under its
+5 ps margin, where release 2.1 (run p18) needed none. They took about 72 ps from the core-to-fabric crossing paths
+and added about 20 ps to the input ports' hold. Twenty cells an end is not a hold repair working as intended. A
+sink's clock arrives at the same time in both modes, because ``scan_en`` forces the gate enables and does not change
+a gate's delay, so the 28 ends lie on arcs that only shift mode checks: the scan-in stitches, and any crossing that
+shift mode times as one clock (case F2).
+
+The cause is found before any fix. The 28 ends are sorted by pin (scan input or data) and by the clock branch of
+launch and capture, the nets that took the cells are listed, and run p18's chain order is compared with run p23's,
+whose stitch by location followed the shift that the spares gave the first placement. A crossing register's output
+stem shared with its successor's scan input would explain the 72 ps. The fix goes at the cause, either in the
+stitch (a hop within one clock branch, with the segments ordered by latency) or in where the repair puts its cells
+(on the scan-input branch, not on a shared stem), and not in a larger margin. The aims are a shift-mode hold repair
+of well under 60 cells, the core-to-fabric paths back within 10 ps of release 2.1's +195.5 ps at 1474.56 MHz, and
+shift hold met at FF with the specification's 10 ps of hold uncertainty.
+
+Case P4, third attempt. The ``tx_uplink`` class is the worst setup class at both grades (+14.1 ps at SS at 1474.56
+MHz in release 2.3, run s19). Its paths carry a hold buffer after the uplink decode for the ports' own hold and one
+after the AND gate of ``sample_q[1][3]`` from the clock-tree stage. Release 2.1 moved the margin and release 2.2 the
+side-branch rule. This attempt fixes a cause that neither touched, found from the class's paths at the clock-tree
+stage. If the class still holds hold buffers that cost its setup after this attempt, P4 is listed with its best
+figure and what limits it, and no further attempt is made.
+
+Margins. The setup slack at SS at 1474.56 MHz should come back to release 2.1's +17.0 ps or better, and the README
+gives both grades' figures against releases 2.1 and 2.3.
+
+Costs to report
+~~~~~~~~~~~~~~~
+
+The release reports the SATURATED logic as synthesized (registers and cells), the chain lengths, the shift-mode hold
+cells, the placed instances as a total with the spares within it, the cell area and utilization, and the power at
+both grades against release 2.3's 69.7 and 83.3 mW (run s19). Placed instances are compared as totals. Release 2.2's
+54,973 (run p23) include its 1,328 spares and 568 shift-mode hold cells, so a count of release 3.0 without its spares
+would show a saving that does not exist (case F4).
