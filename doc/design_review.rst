@@ -423,3 +423,59 @@ order and a set with a same-cycle clear follow the other sticky bits. Bit 14 is 
 ``request_wdata[14]`` and ``ack_rdata[14]`` are in the released netlist. The clusters' area and utilization stay
 within the floorplan check's 62%, the event path within 678.1 ps, and the spare flops outside the chains, since the
 stitch takes scan flops only. The tie nets have no fanout limit.
+
+Release 3.0: the next full-layer revision
+-----------------------------------------
+
+The plan's section on release 3.0 was reviewed against the requirements and the whole plan. One serious and three
+minor faults were found, and the plan was changed as stated. The cases F1 to F4 of this section are numbered apart
+from those of the review of later changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The plan held the register access latency unchanged since release 1.0. Release 2.0 put core request registers
+       in front of the decode, so a request held at fabric edge F (core edge C) is performed at C+2, not C+1, and its
+       response leaves a fabric cycle later. An interface written to release 1.0's latency names the wrong first
+       STATUS read that shows a clip and contradicts release 2.3's exact-cycle case.
+     - The latency is measured on release 2.3's RTL for both core phases of a fabric cycle and stated in the
+       interface as introduced in release 2.0, with the fabric edge of the response. The testbench gains an
+       exact-cycle clip on each core phase where it has one phase only.
+     - the interface's register access latency table, measured on the RTL; the exact-cycle clip cases of
+       ``saturated`` on both core phases
+   * - F2
+     - minor
+     - The plan named leaf, bank and memory gate branches and spare flop loads as causes of the 28 shift-only hold
+       ends. A sink's clock arrives at the same time in both modes, so any of these would fail func hold as well,
+       which needed no repair, and a memory gate drives only a macro pin, which is no scan end.
+     - The ends are sorted by pin (scan input or data) and by launch and capture branch, the nets that took cells
+       are listed, and run p18's chain order is compared with run p23's. The fix goes in the stitch or in where the
+       repair puts its cells.
+     - the shift-mode hold repair's cell count and the core-to-fabric slack before and after, in run record
+       *Shift-mode hold repair of release 3.0*
+   * - F3
+     - minor
+     - Locking release 2.3's testbench for this release would make releases 2.0 to 2.3, built from their own
+       commits, fail the lock comparison, since each holds release 2.2's main testbench.
+     - The lock keeps the two limits files alone during release 3.0. The main testbench becomes release 2.3's and
+       may only gain cases, its difference is read at the release review, and the lock then takes release 3.0's
+       testbench.
+     - the testbench's difference from release 2.3's, read at the release review
+   * - F4
+     - minor
+     - The plan gave release 2.2's 54,973 placed instances as if they held no spares. They include the 1,328 spares
+       and 568 shift-mode hold cells, so a count of release 3.0 without spares would show a saving that does not
+       exist.
+     - Placed instances are compared as totals, with the spares given within them.
+     - the README's cost table
+
+Checked and found consistent: the grade periods and port budgets, the memory clock-pin power and release 2.1's
+saving, the power goals against release 2.3's 69.7 and 83.3 mW, and the core-to-fabric aim.
