@@ -9,10 +9,11 @@ chains in *hoylake_dpd scan hand-off*.
 One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain. Release
 2.0 is a new layout with the outline, ports and pin order of release 1.0, and release 2.1 keeps all of these and adds
 clock gates in front of the memories and the register banks. Release 2.2 keeps release 2.1's RTL and adds spare cells to
-the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only. Figures
-of the layout come from run s18, which ran sign-off on release 2.2's layout (the final database of run p23) under both
-grades' configurations, unless another run or release is named. The section on release 2.3 gives how far its timing
-models differ from release 2.2's.
+the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only.
+Release 3.0 takes that bit into the RTL and builds the layout anew with the same outline, ports, pin order, macros and
+regions. Figures of the layout come from run s18, which ran sign-off on release 2.2's layout (the final database of
+run p23) under both grades' configurations, unless another run or release is named. The section on release 2.3 gives
+how far its timing models differ from release 2.2's.
 
 Speed grades
 ------------
@@ -363,12 +364,16 @@ IRQ_ENABLE has seven enable bits in release 2.3 and reads 0x7F00 after a write o
 release 2.2 that enabled every sticky bit by writing all ones will therefore see ``irq`` rise when an output sample
 clips.
 
-The outline, the pins, the abstract and every cell and its place are release 2.2's. The new logic is made of 25 spare
-cells (section Spare cells), connected and routed in the metal layers. Its three registers are spare flops, outside
-the scan chains and not tested by scan (*hoylake_dpd scan hand-off*).
+In release 2.3 the outline, the pins, the abstract and every cell and its place are release 2.2's. The new logic is
+made of 25 spare cells (section Spare cells), connected and routed in the metal layers. Its three registers are spare
+flops, outside the scan chains and not tested by scan (*hoylake_dpd scan hand-off*). From release 3.0 the bit is part
+of the RTL. Its three registers are synthesized and placed like every other register, so they are scan flops on the
+chains and in the scan table, and no spare cell carries them. The register map and the behaviour at the ports are
+those of release 2.3.
 
 The ECO's rerouted wires change the parasitics of the nets around them, so release 2.3's timing models are not release
-2.2's exactly. The committed models (``handoff/eco2/`` against ``handoff/``) were compared arc by arc at each corner:
+2.2's exactly. Release 2.3's committed models (``handoff/eco2/`` at its commit, bf44487) were compared with release
+2.2's in ``handoff/`` arc by arc at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -490,17 +495,18 @@ only. The kit has one set of extraction rules, so the three SPEF files differ on
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
 
-The views in ``handoff/`` are release 2.2's. Release 2.3 changes the netlist, the timing models and the constraints, but
-not the abstract or the scan chains. ``make eco-views`` writes its views from ECO 2's final database into
-``build/eco/handoff/`` in the same sessions, and ``make eco-handoff`` commits those that differ to ``handoff/eco2/``.
-Sign-off under each of ECO 2's two configurations compares the committed views that release 2.3 uses with the ones just
-built, and the scan table check runs on ECO 2's database as well. A top takes release 2.3's views as follows:
+The views in ``handoff/`` are release 2.2's, and release 3.0's layout replaces them. Release 2.3 changes the netlist,
+the timing models and the constraints, but not the abstract or the scan chains. Its views are kept at its own commit,
+bf44487, where ``make eco-views`` writes them from ECO 2's final database into ``build/eco/handoff/`` in the same
+sessions and ``handoff/eco2/`` holds those that differ from release 2.2's. There, sign-off under each of ECO 2's two
+configurations compares the committed views that release 2.3 uses with the ones just built, and the scan table check
+runs on ECO 2's database as well. A top takes release 2.3's views from bf44487 as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 2.3
+     - Release 2.3, at bf44487
    * - ``hoylake_dpd_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``handoff/eco2/``
    * - ``hoylake_dpd.1228.func.sdc``, ``hoylake_dpd.1474.func.sdc``
@@ -593,7 +599,8 @@ A later metal-only change needs the following:
 
 Release 2.3 connects 25 spares (six NOR2, eight INV, two NAND2, two NAND3, one each of NOR3, AOI21, AO22 and AOI22,
 and three flops). Its flops are ``spare_049_dff`` on the actuator's clock and ``spare_034_dff`` and
-``spare_036_dff`` on the always-on branch, which leaves 80 spare flops free.
+``spare_036_dff`` on the always-on branch, which leaves 80 spare flops free. From release 3.0 the SATURATED logic is
+synthesized with the rest of the RTL, so every spare is free again.
 
 Earlier releases
 ----------------
