@@ -3,14 +3,16 @@ hoylake_dpd scan hand-off
 
 Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains, except the spare flops that release 2.2
 adds for metal-only changes. Those stand outside the chains, and the scan table's last line and the project's scan
-checks count them. ECO 2 (release 2.3) makes three spare flops into registers, which scan therefore does not test:
+checks count them. In release 2.3, ECO 2 makes three spare flops into registers, which scan therefore does not test:
 ``u_actuator.evt_saturated`` (``spare_049_dff``) on the actuator's regional clock, and ``u_core_regs.sticky[6]``
-(``spare_034_dff``) and ``u_core_regs.irq_enable[6]`` (``spare_036_dff``) on the always-on ``clk_core`` branch. The
-block has no test compression, test points or memory test logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
-and ``scan_en`` selects the scan input of every flop and opens every clock gate, the four regional gates and the 133
-leaf gates alike. No chain leaves the clock tree of its clock port, so the chains need no lockup latches. Release 2.2
-keeps release 2.1's synthesis and chains. Its final database (run p23, on which run s18 ran sign-off) holds 8,938 scan
-flops, one for every register, on chains with release 2.1's ends and lengths:
+(``spare_034_dff``) and ``u_core_regs.irq_enable[6]`` (``spare_036_dff``) on the always-on ``clk_core`` branch. From
+release 3.0 these three are in the RTL and are ordinary scan flops on the chains, stitched and counted like every other
+register, and the spare flops stay outside the chains. The block has no test compression, test points or memory test
+logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input of every flop and
+opens every clock gate, the four regional gates and the 133 leaf gates alike. No chain leaves the clock tree of its
+clock port, so the chains need no lockup latches. Release 2.2 keeps release 2.1's synthesis and chains. Its final
+database (run p23, on which run s18 ran sign-off) holds 8,938 scan flops, one for every register, on chains with release
+2.1's ends and lengths:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,8 @@ the shift simulation and the floorplan check count the spare flops as that excep
 through a spare cell, when a scan flop has a spare name or when a spare flop is of another cell. On release 2.1's final
 database the line reads ``0 spare flops``. On release 2.2's (runs p21 and p23) it reads
 ``83 spare flops outside the chains`` with ``clk_core 77, clk_fabric 6``, and ECO 2's layout leaves it so, because its
-three registers keep their spare names.
+three registers keep their spare names. From release 3.0 the SATURATED registers carry their RTL names as scan flops,
+and the line counts the spare flops alone again.
 
 Chain construction
 ------------------
