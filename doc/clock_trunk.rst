@@ -547,3 +547,6 @@ own parasitics, gives the three latencies of run p23 to within 0.8 ps:
      - always-on ``clk_core``
      - 288.4
      - 289.2
+
+From release 3.0 the SATURATED logic is part of the RTL. Its three registers are sinks of the trees like any other
+register, and the three spare flops that ECO 2 used no longer carry logic.
