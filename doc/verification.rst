@@ -289,11 +289,11 @@ Release 2.3: ECO 2
 ------------------
 
 Release 2.2 changes the layout only, so its RTL and testbench are release 2.1's. ECO 2 (release 2.3) adds the sticky
-STATUS bit SATURATED, and its testbench change is a patch that make applies with the RTL patch to a copy of the
-sources (``make eco-src``). The patched testbench names bit 14 SATURATED, as the patched model does, and adds the run
-``saturated``. The checks of the other runs that masked bit 14 now judge SATURATED against the clips that the
-testbench has seen at ``tx_out`` since the last clear, except when a clip falls inside the read or the clear itself.
-The ``saturated`` run checks:
+STATUS bit SATURATED. In release 2.3 its testbench change is a patch that make applies with the RTL patch to a copy of
+the sources (``make eco-src`` at bf44487), and from release 3.0 it is part of the main testbench. The testbench names
+bit 14 SATURATED, as the model does, and has the run ``saturated``. The checks of the other runs that masked bit 14 now
+judge SATURATED against the clips that the testbench has seen at ``tx_out`` since the last clear, except when a clip
+falls inside the read or the clear itself. The ``saturated`` run checks:
 
 .. list-table::
    :header-rows: 1
@@ -341,15 +341,16 @@ The exact-cycle cases assume that the core performs a read accepted at a fabric 
 fourth core edge after that edge. *hoylake_dpd specification*, section Fabric-to-core requests, gives the steps, and
 the interface does not fix the latency.
 
-Sign-off's fault check under ECO 2's 1228.8 MHz configuration plants ``eco2_clip_without_valid``, in which the event
-register takes the clip of the saturation stage without its valid. Only ``saturated`` catches it, at the first STATUS
+Sign-off's fault check plants ``clip_without_valid``, in which the event register takes the clip of the saturation
+stage without its valid. From release 3.0 it is listed in ``hoylake_dpd``'s configuration. In release 2.3 it was
+``eco2_clip_without_valid`` in ECO 2's 1228.8 MHz configuration, and only ``saturated`` caught it, at the first STATUS
 read after the four-cycle core reset, because a reset that short ends while the saturation stage still holds clipped
 sums of samples that it cut off. Under the project's simulator the other runs pass with the fault, except ``uplink``,
 which fails there without it as well (section Known limits).
 
-In ``make eco-bench`` (sign-off's bench, coverage and mutant checks on the patched copy) all eleven runs passed.
-Coverage was 99.3% of the lines (1,662 of 1,674) and 98.6% of the branches (639 of 648). The mutant check caught 30
-of 30 mutants over all modules and 20 of 20 in control logic with the probe testbench, and 29 of 30 and 20 of 20 by
+In release 2.3's ``make eco-bench`` (sign-off's bench, coverage and mutant checks on the patched copy) all eleven runs
+passed. Coverage was 99.3% of the lines (1,662 of 1,674) and 98.6% of the branches (639 of 648). The mutant check caught
+30 of 30 mutants over all modules and 20 of 20 in control logic with the probe testbench, and 29 of 30 and 20 of 20 by
 the main testbench alone, as in release 2.1.
 
 Known limits of ECO 2's tests:
@@ -358,8 +359,9 @@ Known limits of ECO 2's tests:
   edges would fail them while it still met the interface.
 - The planted fault shows only when a core reset ends while the saturation stage still holds a clipped sum, which the
   run arranges with a reset of the interface's shortest four cycles. No other case detects it.
-- ECO 2's three registers (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and ``u_core_regs.irq_enable[6]``)
-  are spare flops outside the scan chains, so scan does not test them (*hoylake_dpd scan hand-off*).
+- In release 2.3 the three SATURATED registers (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and
+  ``u_core_regs.irq_enable[6]``) are spare flops outside the scan chains, so scan does not test them. From release 3.0
+  they are scan flops on the chains (*hoylake_dpd scan hand-off*).
 
 Analyses not run
 ----------------
