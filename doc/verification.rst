@@ -43,6 +43,9 @@ Testbench runs
        to 19 bits in a subtraction
    * - ``dropped``
      - the sticky STATUS bit DROPPED and its interrupt (section *Dropped samples* below)
+   * - ``saturated``
+     - the sticky STATUS bit SATURATED and its interrupt, from release 3.0 a run of the main testbench (section
+       *Release 2.3: ECO 2* below)
 
 Sign-off runs every run at the clock periods of its configuration's design file, so the testbench runs at 813.8 ps
 under ``hoylake_dpd`` and at 678.1 ps under ``hoylake_dpd_1474``. Release 1.0's nine runs took about 10 s together in
