@@ -42,9 +42,9 @@ rebuilds release 2.2 first. ``eco/layout.tcl`` then makes the change on release 
 
 - It connects 25 spares by query: the actuator's event register and the control group's ``sticky[6]`` and
   ``irq_enable[6]`` on three spare flops, and 22 spare gates (6 NOR2, 8 INV, 2 NAND2, 2 NAND3, and one each of NOR3,
-  AOI21, AO22 and AOI22). It taps the saturation stage's clip selects, ``valid[9]``, the reset tree, the STATUS and
-  IRQ_ENABLE decodes, ``request_wdata[14]`` and ``request_wstrb[1]``, and moves one pin each of the gates before
-  ``ack_rdata[14]`` and ``core_irq`` to the new terms.
+  AOI21, AO22 and AOI22), which leaves 1,303 of the 1,328 spares free. It taps the saturation stage's clip selects,
+  ``valid[9]``, the reset tree, the STATUS and IRQ_ENABLE decodes, ``request_wdata[14]`` and ``request_wstrb[1]``, and
+  moves one pin each of the gates before ``ack_rdata[14]`` and ``core_irq`` to the new terms.
 - It creates, removes, moves, resizes and swaps no cell and runs no fill insertion or repair. Sign-off's frozen check
   keeps release 2.2's base layers, placement, clock tree, ports, pins, pin order and outline: 0 cells added, removed,
   resized or moved, and 48 nets rerouted (run s19). The wiring changed on M2 to M7 and the vias V1 to V6 in run e5
@@ -82,14 +82,15 @@ Still open or estimated:
 Release 2.2
 -----------
 
-Release 2.2 adds 83 clusters of 16 spare cells to release 2.1's layout (run record *Layout of release 2.2*): 2
-NAND2xp5, 2 NOR2xp33, NAND3xp33, NOR3xp33, AOI21xp5, OAI21xp5, AOI22xp5, AO22x1, 2 INVx2 and BUFx4f in RVT, XOR2xp5 in
-LVT, DFFHQNx1 and the tie cell TIELOx1 whose output ties every input of the cluster. The clusters stand on a 15 um grid
-outside the macros, halos and pin channels, twice as dense in the control group and the actuator's last stages, and
-are fixed and don't-touch. The spare flops are clocked by the regional net of their neighbours, never by a leaf or
-bank gate: 10 on the always-on ``clk_core`` branch, 37 in the actuator region, 20 in accumulate, 10 in solve and 6 on
+Release 2.2 adds 83 clusters of 16 spare cells to release 2.1's layout (run record *Layout of release 2.2*): 2 NAND2xp5,
+2 NOR2xp33, NAND3xp33, NOR3xp33, AOI21xp5, OAI21xp5, AOI22xp5, AO22x1, 2 INVx2 and BUFx4f in RVT, XOR2xp5 in LVT,
+DFFHQNx1 and the tie cell TIELOx1 whose output ties every input of the cluster. The clusters stand on a 15 um grid
+outside the macros, halos and pin channels, twice as dense in the control group and the actuator's last stages, and are
+fixed and don't-touch. The spare flops are clocked by the regional net of their neighbours, never by a leaf or bank
+gate: 10 on the always-on ``clk_core`` branch, 37 in the actuator region, 20 in accumulate, 10 in solve and 6 on
 ``clk_fabric``. None is in a scan chain; the scan table, the scan shift simulation, the floorplan check and the clock
-report count them. ``make spare-report`` counts the spares by kind, by clock and within reach of ECO 2's parts.
+report count them. ``make spare-report`` counts the spares by kind, by clock and within reach of ECO 2's parts. The RTL
+is release 2.1's, frozen at commit 88d4042.
 
 .. list-table::
    :header-rows: 1
