@@ -1405,7 +1405,9 @@ route stage's rules. It creates, removes, moves, resizes and swaps no cell, runs
 repair, and fails if any cell differs from the start. A path that missed setup or hold would be mended only with other
 spares (a stronger spare, a spare buffer or inverter pair, or another route).
 
-The ECO's three registers are spare DFFHQNx1 flops, outside the scan chains, so they are not tested by scan.
+The ECO's three registers are spare DFFHQNx1 flops, outside the scan chains, so they are not tested by scan. From
+release 3.0 the change is part of the sources, and its registers are scan flops (section Release 3.0: the next
+full-layer revision).
 
 Release 3.0: the next full-layer revision
 -----------------------------------------
