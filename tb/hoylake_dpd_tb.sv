@@ -2564,6 +2564,7 @@ module hoylake_dpd_tb;
     int          pass_cycles;
     longint      through_tables;
     longint      drops_before;
+    longint      last_high;
 
     watchdog_limit = 160000;
     init_common();
@@ -2714,11 +2715,20 @@ module hoylake_dpd_tb;
       if (status[0])
         fail($sformatf("phase %0d after the second pass aborted", phase_of(status)));
     end
+
+    // End the slot and restart the source at falling edges. The read returns at a rising edge, where the transmit
+    // driver can run before or after this process, so a write made there reaches the port at that edge or the next.
+    @(negedge clk_core);
     uplink_level = 0;
+    last_high = cyc;
     wait_core(4);
+    @(negedge clk_core);
     tx_mode = TX_RANDOM;
     through_tables = samples_through_tables;
     wait_core(300);
+    if (!uplink_h[slot(last_high)] || uplink_h[slot(last_high + 1)] || in_valid_h[slot(last_high + 4)]
+        || !in_valid_h[slot(last_high + 5)])
+      fail($sformatf("bench: the source did not restart 5 edges after the slot that ended at edge %0d", last_high));
     if (samples_through_tables - through_tables < 200)
       fail("too few table outputs compared after the slot");
     if (drops_expected != drops_before)
