@@ -23,7 +23,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty bench bench-sim bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -277,14 +277,22 @@ enable-duty:
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
+# every run of the main testbench in the project's simulator too, since sign-off runs it in another; the runs go one
+# after another because they share the work folder's cell list
+BENCH_SIM_DIR ?= build/bench-sim
+BENCH_RUNS := $(shell python3 -c 'import json; \
+  print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+bench-sim:
+	@status=0; for run in $(BENCH_RUNS); do $(BENCH_SIM_RUN) $(BENCH_SIM_DIR) $$run || status=1; done; exit $$status
+
 # the testbench at the faster grade's clocks, from its own design file
 bench-1474:
 	signoff run $(CONFIG_1474) --only lock,design,bench --out build/signoff-bench-1474
 
-ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop
+ci: model-test bench bench-1474 bench-sim probe synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 $(BENCH_SIM_DIR) build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
