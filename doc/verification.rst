@@ -51,6 +51,67 @@ netlist from three random starts and from all ones, and measured 99.2% of the RT
 (limits 90%). By the main testbench alone its mutant check caught 29 of 30 mutants drawn over all modules and every
 one of the 20 drawn in control logic. Release 2.0's figures are in the section *Release 2.0*.
 
+Simulators
+----------
+
+Sign-off runs the main testbench in Verilator. ``make bench-sim`` runs every run of it in the project's own
+simulator as well (``tools/bench_sim.sh``), one after another, and fails if any run fails. It is part of
+``make ci``. The eleven runs took 80 s together with the simulator set to two threads.
+
+The processes of the testbench that wait on the same clock edge all run in the active region of that edge, and
+their order is left free (IEEE 1800-2017, section 4.7 *Nondeterminism*). The transmit driver reads ``uplink_level``
+and ``tx_mode`` at each rising core edge, so a change that the main process makes at a rising edge can reach the
+ports at that edge or at the next one, depending on the simulator. Where stimulus has to land at an exact edge, the
+testbench changes it at a falling core edge, as in the ``dropped`` run's timed slots, the ``saturated`` run's
+planned slot and now the end of the ``uplink`` run's second-pass slot.
+
+The ``uplink`` run used to fail under the project's simulator with ``bench: the transmit source presented samples
+in the slot over the second pass``, while Verilator passed it. That case ended the slot right after a STATUS read.
+The read engine hands a read back at a falling fabric edge, which is a rising core edge (edge 113649 in this run),
+and the main process then cleared ``uplink_level``. Verilator ran the main process before the transmit driver at
+that edge, and the project's simulator ran the driver first, so ``tx_uplink`` stayed high one cycle longer there.
+Four edges later both simulators resumed the main process from ``wait_core`` ahead of the driver and restarted the
+source at the same edge. Its first sample therefore reached the port 4 edges after the slot under the project's
+simulator, inside the window in which the design drops samples, and the design dropped and counted it. The testbench
+had a race, and neither simulator was wrong by the standard. The design behaved as specified in both.
+
+The case now clears ``uplink_level`` and restarts the source at falling core edges. A new check requires the first
+sample 5 edges after the last edge with ``tx_uplink`` high, the earliest that the design must keep, and it was seen
+to fail with the restart moved one edge earlier or later. Traces of the driver and the monitor around the slot's end
+gave these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Simulator
+     - Last edge with ``tx_uplink`` high
+     - First valid sample
+     - Edges between
+   * - before the fix
+     - Verilator
+     - 113649
+     - 113654
+     - 5
+   * - before the fix
+     - project's
+     - 113650
+     - 113654
+     - 4 (dropped)
+   * - after the fix
+     - Verilator
+     - 113650
+     - 113655
+     - 5
+   * - after the fix
+     - project's
+     - 113650
+     - 113655
+     - 5
+
+All eleven runs now pass under both simulators, in ``make bench-sim`` and in
+``signoff run signoff/hoylake_dpd.toml --only lock,design,bench``.
+
 Probe testbench
 ---------------
 
@@ -142,10 +203,9 @@ Known limits
   points, mostly the actuator's partial products, on 20,000 random cycles, as its note says.
 - Most of the lines left uncovered in release run s9 are the float adder's and multiplier's overflow branches, which no
   adaptation reaches; one is the basis generator waiting for a write grant that the vector feed never withholds.
-- The ``uplink`` run fails under the project's own simulator (``tools/bench_sim.sh``) with ``bench: the transmit
-  source presented samples in the slot over the second pass``, on the release RTL and on ECO 2's patched copy alike,
-  while sign-off's simulator passes it on both. The message comes from a check of the testbench's own stimulus, not of
-  the design. The difference has not been traced, so that run is judged under sign-off's simulator only.
+- Other cases still change stimulus at a rising edge, after a wait on a core edge or a register access. Both
+  simulators order those writes alike and every run passes in both, but the language does not fix that order, so
+  another simulator or version could move such a change by one edge.
 
 Dropped samples
 ---------------
@@ -344,8 +404,9 @@ the interface does not fix the latency.
 Sign-off's fault check under ECO 2's 1228.8 MHz configuration plants ``eco2_clip_without_valid``, in which the event
 register takes the clip of the saturation stage without its valid. Only ``saturated`` catches it, at the first STATUS
 read after the four-cycle core reset, because a reset that short ends while the saturation stage still holds clipped
-sums of samples that it cut off. Under the project's simulator the other runs pass with the fault, except ``uplink``,
-which fails there without it as well (section Known limits).
+sums of samples that it cut off. Under the project's simulator the other runs pass with the fault. ``uplink`` failed
+there with and without it until the testbench race of the section *Simulators* was fixed, and it now passes with the
+fault while ``saturated`` fails.
 
 In ``make eco-bench`` (sign-off's bench, coverage and mutant checks on the patched copy) all eleven runs passed.
 Coverage was 99.3% of the lines (1,662 of 1,674) and 98.6% of the branches (639 of 648). The mutant check caught 30
