@@ -29,9 +29,15 @@ if {![info exists ::env(ECO_MODE)]} {
     set name $work_dir/[incr session_count]_$mode
     array set ::env [list ECO_MODE $mode ECO_INPUT $database ECO_NAME $name ECO_REPAIR $repair \
       ECO_HOLD_MARGIN $::hold_margin]
+    if {$mode eq "shift"} {
+      set ::env(ECO_LATE_ENDS) $::late_ends
+    }
     set status [catch {exec [info nameofexecutable] -exit -no_init -no_splash $script > $name.log 2>@1}]
-    foreach variable {ECO_MODE ECO_INPUT ECO_NAME ECO_REPAIR} {
-      unset ::env($variable)
+    if {$mode eq "func"} {
+      set ::late_ends $name.late
+    }
+    foreach variable {ECO_MODE ECO_INPUT ECO_NAME ECO_REPAIR ECO_LATE_ENDS} {
+      unset -nocomplain ::env($variable)
     }
     set log [open $name.log]
     set lines [split [read $log] \n]
@@ -216,11 +222,22 @@ proc report_figures {when figures} {
   }
 }
 
+# The shift sessions time a 10 ns clock and cannot see the functional setup slack of the pins where they put
+# delay cells, so every func session writes the ends under 100 ps of setup at ss for the next shift session.
+set late_limit 100.0
 proc write_result {result} {
-  global name
+  global name mode late_limit
   set file [open $name.result w]
   puts $file $result
   close $file
+  if {$mode eq "func"} {
+    set file [open $name.late w]
+    foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000000 -endpoint_path_count 1 \
+                   -slack_max $late_limit] {
+      puts $file [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    close $file
+  }
 }
 
 set before [slack_figures]
@@ -271,15 +288,25 @@ global_route -start_incremental
 if {$repair_setup} {
   repair_timing -setup
 }
-if {$repair_hold} {
+# Shift ends get delay cells on their own pins alone. The repair also pads ends that already meet the margin, and in
+# shift mode it does so on stems that functional paths share, whose setup this session cannot see.
+if {$repair_hold && $mode eq "func"} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
 # ends that hold repair leaves
 # Each gets a delay cell right before its pin, up to three in a row, as long as the pin keeps 50 ps of setup slack
-# at the session's slowest corner for the cell's delay.
+# for the cell's delay: at the session's slowest corner in func mode, and in func mode at ss for a shift end.
 set delay_cell HB1xp67_ASAP7_75t_R
 set setup_corner [lindex $corners 0]
+set func_late {}
+if {$mode eq "shift"} {
+  set file [open $::env(ECO_LATE_ENDS)]
+  foreach line [split [string trim [read $file]] \n] {
+    dict set func_late {*}$line
+  }
+  close $file
+}
 set delay_index 0
 set skipped {}
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -294,8 +321,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
       dict set skipped [get_full_name $pin] port
       continue
     }
-    set late [lindex [find_timing_paths -to $pin -path_delay max -scenes $setup_corner] 0]
-    if {$late ne "" && [get_property $late slack] < 50.0} {
+    if {$mode eq "shift"} {
+      set pin_name [get_full_name $pin]
+      set late_slack [expr {[dict exists $func_late $pin_name] ? [dict get $func_late $pin_name] : $late_limit}]
+    } else {
+      set late [lindex [find_timing_paths -to $pin -path_delay max -scenes $setup_corner] 0]
+      set late_slack [expr {$late eq "" ? $late_limit : [get_property $late slack]}]
+    }
+    if {$late_slack < 50.0} {
       dict set skipped [get_full_name $pin] setup
       continue
     }
@@ -306,9 +339,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
       -buffer_name $buffer_name -net_name $buffer_name
   }
 }
-puts "eco: $mode, $delay_index delay cells inserted after hold repair"
+puts "eco: $mode, $delay_index delay cells inserted at end pins"
 dict for {pin reason} $skipped {
-  puts "eco: $mode, $pin left to hold repair alone ($reason)"
+  puts "eco: $mode, $pin left without a delay cell ($reason)"
 }
 
 # legal places for new and resized cells
