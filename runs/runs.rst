@@ -251,6 +251,9 @@ Records
   changed, the frozen check and the ECO's paths.
 - *Release 2.3* (``release_2_3.rst``): run s21, the clean clone of bf44487 with the release bars under all four
   configurations.
+- *Shift-mode hold repair* (``shift_hold_3_0.rst``): runs h1 to h5, the 28 shift-mode ends and 568 cells of run
+  p23 by class, the chain order against run p18, and the ECO stage's end-by-end shift repair on run p23's routing and
+  on the folded design of release 3.0.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -887,3 +890,78 @@ Slack is at SS in sign-off unless the flow is named, whose final timing is at 14
      - 54,973
      - 7,397
      - 59.4%
+
+Release 3.0
+-----------
+
+Slack is from the flow at 1474.56 MHz, with the parasitics that the run's own stages extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - h1
+     - the folded design of release 3.0 (commit c2bd9f9's sources), with the ECO stage's end-by-end shift repair
+     - final database at 4 threads; placed and final DEFs equal the 8-thread build's; ECO stage repaired nothing
+     - +11.1 (flow)
+     - 0
+     - +7.5 func, +7.5 shift (flow, FF)
+     - 0
+     - 0
+     - 53,439
+     - 7,290
+     - 58.9%
+   * - h2
+     - h1's routed database, with the ECO stage as it was before h1
+     - ECO stage at 4 threads: nothing repaired, so its final database is h1's
+     - +11.1 (flow)
+     - 0
+     - +7.5 func, +7.5 shift (flow, FF)
+     -
+     -
+     - 53,439
+     - 7,290
+     - 58.9%
+   * - h3
+     - p23's routed database, with the ECO stage as it was before h1
+     - ECO stage at 4 threads: 568 cells for 28 shift-mode ends; the database equals p23's byte for byte
+     - +11.1 (flow)
+     - 0
+     - +9.9 func, +9.9 shift (flow, FF)
+     - 0
+     - 0
+     - 54,973
+     - 7,397
+     - 59.4%
+   * - h4
+     - p23's routed database, with the ECO stage's end-by-end shift repair
+     - ECO and final stages at 4 threads: 28 cells for the 28 ends
+     - +11.1 (flow)
+     - 0
+     - +7.9 func, +5.7 shift (flow, FF)
+     - 0
+     - 0
+     - 54,433
+     - 7,366
+     - 59.2%
+   * - h5
+     - h1's final database
+     - ``signoff run signoff/hoylake_dpd_1474.toml --only slack``: PASS (36 of 36 items)
+     - +18.2
+     - 0
+     - +7.5 func, +7.5 shift (FF)
+     -
+     -
+     - 53,439
+     - 7,290
+     - 58.9%
