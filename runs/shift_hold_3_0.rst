@@ -125,6 +125,14 @@ byte. Run h4 ran the new one on the same database, followed by the final stage:
 Every one of the 28 cells sits on an ``obs_word`` data pin. The following func session found hold at +7.7 ps and setup
 unchanged at +11.1 ps.
 
+A shift session run alone on the same database, with a func list that gave ``obs_word[41]`` 10 ps of setup, put cells
+on the other 27 ends and left that one under the margin:
+
+.. code-block:: text
+
+   eco: shift, u_obs_fifo.obs_word[41]$_DFF_P_/D left without a delay cell (setup)
+   eco: shift, left under the margin: u_obs_fifo.obs_word[41]$_DFF_P_/D 0.1 ps
+
 The folded design of release 3.0
 --------------------------------
 
