@@ -23,7 +23,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty access-latency bench bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -274,6 +274,16 @@ enable-duty:
 	$(BENCH_SIM_RUN) $(DUTY_DIR) workload tests/power/enable_duty.sv
 	python3 tests/power/enable_duty.py $(DUTY_DIR)/workload.log
 
+# register access latency (review case F1): every access of the runs below followed from its acceptance to its response
+# by a module bound into the design, and held to the table in doc/interface.rst
+LATENCY_DIR ?= build/access-latency
+LATENCY_TESTS := saturated registers
+access-latency:
+	set -e; for test in $(LATENCY_TESTS); do \
+	  $(BENCH_SIM_RUN) $(LATENCY_DIR) $$test tests/latency/access_latency.sv; \
+	  grep -h '^LATENCY' $(LATENCY_DIR)/$$test.log; \
+	done
+
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
@@ -281,10 +291,10 @@ bench:
 bench-1474:
 	signoff run $(CONFIG_1474) --only lock,design,bench --out build/signoff-bench-1474
 
-ci: model-test bench bench-1474 probe synth place equiv early floorplan-check scantest xprop
+ci: model-test bench bench-1474 probe access-latency synth place equiv early floorplan-check scantest xprop
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(LATENCY_DIR) $(HANDOFF_DIR) build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final

@@ -120,9 +120,23 @@ later with ``tx_out_valid`` high, whatever the gaps in the input. Input data is 
 Each output part is the actuator's sum rounded to Q1.15 and clipped to 0x7FFF or 0x8000 when the rounded value lies
 above 32767 or below -32768. Every sample with ``tx_out_valid`` high that has its I or Q part clipped sets the sticky
 STATUS bit SATURATED, which can raise ``irq``. A rounded value of exactly 32767 or -32768 is at full scale and is not a
-clip. In bypass the gain is unity and no sample is clipped. A STATUS read that the core performs at the ``clk_core``
-edge that loads the clipped sample into ``tx_out_i`` and ``tx_out_q`` is the first to show SATURATED, and a read
-performed one edge earlier does not show it.
+clip. In bypass the gain is unity and no sample is clipped. A STATUS read shows SATURATED when the core performs it
+at or after the ``clk_core`` edge E that loads the clipped sample into ``tx_out_i`` and ``tx_out_q``, and not when it
+performs it earlier. The core performs reads only at the core edges that coincide with a fabric edge (section
+AXI4-Lite), so the first read to show a clip depends on the phase of E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge E that loads the clipped sample
+     - First read to show SATURATED
+     - Last read that does not
+   * - coincides with a fabric edge (phase 0)
+     - performed at E, accepted with the slave idle at the fabric edge 4 core edges before E
+     - performed at E - 2, accepted at E - 6
+   * - lies between two fabric edges (phase 1)
+     - performed at E + 1, accepted with the slave idle at the fabric edge 3 core edges before E
+     - performed at E - 1, accepted at E - 5
 
 A sample is dropped, and never appears at the output, if it is presented at an edge where ``tx_uplink`` is high or was
 high at any of the four edges before. Each dropped sample with ``tx_in_valid`` high increments DROP_COUNT and sets
@@ -148,6 +162,34 @@ The slave serves one access at a time. A write needs both AW and W, and both are
 complete write and a read are both waiting at the same edge, the write is served first. The B or R response is sent
 only after the core has performed or refused the request, so a response can take from a few cycles up to the rest of a
 fill (a SWAP during a fill). ``BRESP``/``RRESP`` are OKAY (0) or SLVERR (2). A read answered SLVERR returns 0.
+
+``clk_fabric`` is ``clk_core`` divided by two, so each fabric cycle holds two core edges: one that coincides with a
+fabric edge (phase 0) and one between two fabric edges (phase 1). The slave issues an access to the core at a fabric
+edge F, which is the fabric edge after the one that accepts it (AR, or AW with W) when the slave is idle. From release
+2.0 on the core registers the request before it decodes it, which adds a core edge in the core and a fabric edge at
+the port to the latency of releases 1.0 and 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, counted from F
+     - From release 2.0
+     - Releases 1.0 and 1.1
+   * - the core's request registers take the access
+     - core edge 1 (phase 1)
+     - none, the core decodes the fabric's flops
+   * - the core performs it: writes the register, applies the write-1-to-clear, starts the action, or takes the
+       read's value
+     - core edge 2 (phase 0, with fabric edge F + 1)
+     - core edge 1 (phase 1)
+   * - the response leaves (BVALID or RVALID high)
+     - fabric edge F + 2
+     - fabric edge F + 1
+
+An access accepted at a fabric edge A with the slave idle is therefore performed at the core edge of fabric edge A + 2
+and answered at fabric edge A + 3. Every access is performed at a core edge of phase 0. A SWAP, a TABLE_DATA write or
+a CAPTURE_DATA read is taken at the same edge and answered when the core has done it, at the first fabric edge after
+the core edge that answers.
 
 Address bits 1:0 are ignored and bits 11:2 are decoded in full. An unmapped address gives SLVERR. A write to a
 read-only register is ignored with OKAY, and a read of a write-only register returns 0 with OKAY. Read-write registers
@@ -277,7 +319,7 @@ Requests that meet
      - the bit stays set
    * - a drop in the same cycle as the write-1-to-clear of DROPPED
      - DROPPED stays set
-   * - a clip in the same cycle as the write-1-to-clear of SATURATED
+   * - a clip loaded into ``tx_out`` at the core edge that performs the write-1-to-clear of SATURATED
      - SATURATED stays set
    * - a drop in the same cycle as the DROP_COUNT clear
      - the count is 1 and DROPPED is set

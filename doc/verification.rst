@@ -43,6 +43,8 @@ Testbench runs
        to 19 bits in a subtraction
    * - ``dropped``
      - the sticky STATUS bit DROPPED and its interrupt (section *Dropped samples* below)
+   * - ``saturated``
+     - the sticky STATUS bit SATURATED and its interrupt (sections *Release 2.3: ECO 2* and *Release 3.0* below)
 
 Sign-off runs every run at the clock periods of its configuration's design file, so the testbench runs at 813.8 ps
 under ``hoylake_dpd`` and at 678.1 ps under ``hoylake_dpd_1474``. Release 1.0's nine runs took about 10 s together in
@@ -360,6 +362,134 @@ Known limits of ECO 2's tests:
   run arranges with a reset of the interface's shortest four cycles. No other case detects it.
 - ECO 2's three registers (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and ``u_core_regs.irq_enable[6]``)
   are spare flops outside the scan chains, so scan does not test them (*hoylake_dpd scan hand-off*).
+
+Release 3.0
+-----------
+
+Release 3.0 folds ECO 2 into the sources. The main testbench is release 2.3's (release 2.2's with ECO 2's run
+``saturated``), and against it it only gains cases and checks (review case F3). Release 3.0 adds one case to
+``saturated`` and a measurement of the register access latency (review case F1).
+
+Register access latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make access-latency`` binds ``tests/latency/access_latency.sv`` into the design and runs ``saturated`` and
+``registers`` under the project's simulator (``tools/bench_sim.sh``). The module follows every access from the fabric
+edge that accepts it through the fabric edge F that issues it to the core, the core edge at which the core's request
+registers take it, the core edge at which the core performs it (``take``), to the fabric edge at which BVALID or RVALID
+rises. It reads the phase of each core edge at the falling core edge, where ``clk_fabric`` is high only after a fabric
+edge: phase 0 for a core edge that coincides with a fabric edge, phase 1 for one between two. Every access that the
+core answers at once must meet the table of *hoylake_dpd interface*, section AXI4-Lite, or the run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Request registers take it
+     - Performed
+     - Response
+     - Accesses answered at once
+   * - release 3.0 (2.3's RTL), ``saturated``
+     - core edge F + 1 (phase 1)
+     - core edge F + 2 (phase 0)
+     - fabric edge F + 2
+     - 166 reads and 117 writes, all alike
+   * - release 3.0, ``registers``
+     - core edge F + 1 (phase 1)
+     - core edge F + 2 (phase 0)
+     - fabric edge F + 2
+     - 187 reads and 107 writes, all alike
+   * - release 2.0 (dd5687f), ``registers``
+     - core edge F + 1 (phase 1)
+     - core edge F + 2 (phase 0)
+     - fabric edge F + 2
+     - 294, all alike
+   * - release 1.0 (798fc09), ``registers``
+     - none (the core decodes the fabric's flops)
+     - core edge F + 1 (phase 1)
+     - fabric edge F + 1
+     - 316, all alike
+
+With the slave idle, F is the fabric edge after the one that accepts the access, so a read accepted at fabric edge A is
+performed at core edge A + 4 and answered at fabric edge A + 3. No access was performed at a core edge of phase 1.
+Table writes, SWAPs and CAPTURE_DATA reads are taken at F + 2 as well and answered when done. For release 1.0 the
+module followed the core's taken toggle in place of the request registers, which that RTL does not have. On a copy of
+release 3.0's RTL whose core decodes the fabric's flops directly, the module failed the run on every access. The
+latency is therefore release 2.0's, not release 1.0's, and *hoylake_dpd interface* now states it.
+
+Exact-cycle cases
+~~~~~~~~~~~~~~~~~
+
+The first-read and clear sweeps of ``saturated`` count from the core edge that performs the access, A + 4 for an
+access accepted at fabric edge A with the slave idle, which is the latency above. Each trial asserts that its access
+was accepted at the planned fabric edge, and ``make access-latency`` holds the rest of the count to the interface.
+
+The core performs every access at a core edge of phase 0, so the clipped sample's edge carries the phase. The read
+sweep loads the clipped sample into ``tx_out`` at offsets -4 to +4 from the read's edge: even offsets put it at a
+phase 0 edge and odd ones at a phase 1 edge, and every offset is checked. For a clip at a phase 0 edge E the first read
+to show it is the one performed at E (offset 0) and the last that does not is performed at E - 2 (offset +2); for a
+clip at a phase 1 edge they are performed at E + 1 (offset -1) and E - 1 (offset +1). Both phases were therefore
+already checked exactly in release 2.3's run, and no case was added for them. The reads showed SATURATED as 111110000
+over the nine offsets, under both simulators and at both grades, and the clear sweep (offsets -4 to +6, both phases)
+kept SATURATED as 00001111111.
+
+The planted fault and the five-cycle reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The planted fault ``clip_without_valid`` (``tests/faults/clip_without_valid.patch``, in ``hoylake_dpd``'s
+configuration) lets the saturation event register take the clip of the saturation stage without the stage's valid.
+It differs from the RTL only at an edge where that stage holds a clipped sum while its valid is low.
+``tests/saturation/stale_sum.sv``, bound with ``tools/bench_sim.sh WORK RUN tests/saturation/stale_sum.sv``, counts
+those edges. Over the eleven runs, about 1.17 million actuator edges with 2,855 valid clipped sums, there were three,
+all in ``saturated``: the first two edges after its four-cycle core reset and the first edge after the five-cycle one
+below. Ordinary traffic cannot make one. A refused or absent sample enters the pipeline as zero and every gain of its
+slot is zero, because each table read is qualified by the sample's valid, so a gap's sum is exactly 0; the 40 bursts of
+``saturated``, with 30% gaps through clipping tables, pass with the fault. The actuator's clock stops only after the
+uplink drain has emptied the pipeline. A core reset clears the valids but not the data, and a one-off sweep of core
+resets of 4 to 9 cycles, begun at both fabric phases in clipping traffic, left a clipped sum after resets of 4 and 5
+cycles only. A gap in ordinary traffic therefore cannot catch the fault, and the second case is a core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives and checks
+   * - core reset of five cycles
+     - a stream in which every sample clips on a table of twice unity, SATURATED read set, then a core reset of five
+       cycles begun at a rising fabric edge (the four-cycle case begins at a falling one). Five cycles is the longest
+       reset that ends while the saturation stage still holds a clipped sum of a sample that it cut off. The reset
+       leaves the actuator in bypass, so 31 core edges after it STATUS must read SATURATED clear, and the testbench
+       checks that no clipped output came out since the reset
+
+Sign-off's fault check (``signoff run signoff/hoylake_dpd.toml --only faults --out build/signoff-faults``) catches
+``clip_without_valid`` in ``saturated`` with four errors: the three of the four-cycle case and the new case's
+``core reset of five cycles in clipping traffic: STATUS 0x00004020, SATURATED set by a clipped sum left in the
+saturation stage without its valid``. The other ten runs pass with the fault. On a scratch copy with the fault and the
+four-cycle case removed from the testbench, ``saturated`` fails with the new case's error alone, under sign-off's
+simulator and under the project's. ``basis_e4_early`` and the five probe faults are caught as before. The four faults
+of the layout checks need a built layout, which this run's build folder did not have, so they did not run.
+
+Figures
+~~~~~~~
+
+``signoff run signoff/hoylake_dpd.toml --only lock,design,bench,mutants,coverage --out build/signoff-bench`` passed all
+eleven runs, with ``saturated`` at about 0.45 s and 20.1 s for all runs together in Verilator (sign-off's
+``rtl_simulation_s``), against the bound of 40 s. Coverage was 99.3% of the lines (1,662 of 1,674) and 98.6% of the
+branches (639 of 648), as in release 2.3. The mutant check caught 30 of 30 mutants over all modules and 20 of 20 in
+control logic with the probe testbench (one more proved equivalent, one set aside by rule), and 29 of 30 and 20 of 20
+by the main testbench alone. The one that only the probe testbench catches holds ``u_gram1``'s write enable high at
+the macro pin while its gate still follows the port's enable (``rtl/dpd_rf_128x64.sv`` line 33), as in release 2.1.
+``signoff run signoff/hoylake_dpd_1474.toml --only lock,design,bench --out build/signoff-bench-1474`` passed all eleven
+runs, 19.3 s together. Under the project's simulator every run passes but ``uplink``, which fails as before (section
+*Known limits*). ``make access-latency`` takes about 6 s.
+
+Known limits of release 3.0's tests:
+
+- The planted fault shows only after a core reset of four or five cycles, and two cases, both core resets, catch it.
+  No traffic without a reset can, because the RTL never holds a clipped sum in the saturation stage with its valid
+  low otherwise.
+- ``make access-latency`` runs under the project's simulator only, since sign-off takes no bind files; the exact-cycle
+  cases under sign-off rest on it and on their own acceptance asserts.
 
 Analyses not run
 ----------------

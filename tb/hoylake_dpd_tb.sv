@@ -3973,6 +3973,33 @@ module hoylake_dpd_tb;
     tx_mode = TX_IDLE;
     note("core reset: SATURATED cleared, set again by the next clip");
     wait_core(100);
+
+    // A core reset of five cycles, begun at a rising fabric edge in traffic where every sample clips. It is the
+    // longest that ends while the saturation stage still holds a clipped sum of a sample that it cut off, which has no
+    // valid, and the actuator leaves it in bypass, so SATURATED must read clear after it.
+    tx_seq[0] = iq(30000, -30000);
+    tx_seq[1] = iq(-32768, 32767);
+    tx_seq[2] = iq(20000, 25000);
+    tx_seq[3] = iq(-25000, -20000);
+    tx_period = 4;
+    set_control(0);
+    tx_base = cyc;
+    tx_mode = TX_SEQ;
+    wait_core(60);
+    reg_expect(REG_STATUS, ST_SATURATED, ST_SATURATED);
+    @(posedge clk_fabric);
+    core_reset_pulse(5);
+    first = cyc;
+    wait_core(LATENCY + 20);
+    read_status(status);
+    if ((status & ST_SATURATED) != 0)
+      fail($sformatf("core reset of five cycles in clipping traffic: STATUS 0x%08h, SATURATED set by a clipped %s",
+                     status, "sum left in the saturation stage without its valid"));
+    if (clips_between(first, cyc - 1) > 0)
+      fail("bench: clipped outputs after the core reset of five cycles, in bypass");
+    tx_mode = TX_IDLE;
+    note("core reset of five cycles in clipping traffic: SATURATED clear after it");
+    wait_core(100);
   endtask
 
   // each run is its own process, which keeps every compiled process small
