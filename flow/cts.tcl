@@ -575,6 +575,9 @@ set branch_margin $hold_margin
 set branch_stage cts
 source [file dirname [info script]]/hold_branches.tcl
 repair_timing -hold -hold_margin $hold_margin
+foreach net $branch_stems {
+  unset_dont_touch [get_nets $net]
+}
 detailed_placement
 check_placement
 

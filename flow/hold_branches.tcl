@@ -18,6 +18,35 @@ set short_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1
 puts "hold branches: [dict size $late_ends] ends under $branch_setup_limit ps of setup at ss,\
   [llength $short_ends] under $branch_margin ps of hold at ff"
 
+# shared stems
+# Where the late paths of several such ends run through one net, as behind the uplink decode, hold repair can put
+# one cell there for all of them and delay every late path at once, although each end met its margin. Those nets
+# are kept from the repair that follows, so that its cells go on branches or at single ends, and an end that is
+# not late itself but hangs on such a net (the decode's own valid register) takes its delay at its own pin here.
+# Ends up to 15 ps over branch_margin count, because the repair was seen to pad ends that far over its margin.
+# The calling stage releases the nets after the repair.
+set stem_ends {}
+foreach short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max [expr {$branch_margin + 15.0}]] {
+  set end_pin [get_property $short endpoint]
+  if {![dict exists $late_ends [get_full_name $end_pin]]} {
+    continue
+  }
+  set late [lindex [find_timing_paths -to $end_pin -path_delay max -scenes ss] 0]
+  foreach point [get_property $late points] {
+    set pin [get_property $point pin]
+    if {[$pin is_driver]} {
+      dict lappend stem_ends [get_full_name [get_nets -of_objects $pin]] [get_full_name $end_pin]
+    }
+  }
+}
+set branch_stems {}
+dict for {net ends} $stem_ends {
+  if {[llength [lsort -unique $ends]] > 1} {
+    lappend branch_stems $net
+  }
+}
+
 set branch_cells 0
 set branch_pins {}
 set branch_skipped {}
@@ -27,26 +56,31 @@ for {set pass 0} {$pass < 6} {incr pass} {
       -slack_max $branch_margin] {
     set end_pin [get_property $short endpoint]
     if {![dict exists $late_ends [get_full_name $end_pin]]} {
-      continue
-    }
-    set late [lindex [find_timing_paths -to $end_pin -path_delay max -scenes ss] 0]
-    set late_pins [lmap point [get_property $late points] {get_full_name [get_property $point pin]}]
-    set branch ""
-    foreach point [lreverse [get_property $short points]] {
-      set pin [get_property $point pin]
-      if {[get_full_name $pin] ni $late_pins} {
-        set branch $pin
-        break
+      if {[get_property $short slack] >= $hold_margin ||
+          [get_full_name [get_nets -of_objects $end_pin]] ni $branch_stems} {
+        continue
       }
-    }
-    if {$branch eq "" || [$branch is_top_level_port] || ![$branch is_load]} {
-      dict set branch_skipped [get_full_name $end_pin] "no side branch"
-      continue
-    }
-    set through [lindex [find_timing_paths -through $branch -path_delay max -scenes ss] 0]
-    if {$through ne "" && [get_property $through slack] < [get_property $late slack] + 25.0} {
-      dict set branch_skipped [get_full_name $end_pin] "[get_full_name $branch] is late too"
-      continue
+      set branch $end_pin
+    } else {
+      set late [lindex [find_timing_paths -to $end_pin -path_delay max -scenes ss] 0]
+      set late_pins [lmap point [get_property $late points] {get_full_name [get_property $point pin]}]
+      set branch ""
+      foreach point [lreverse [get_property $short points]] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] ni $late_pins} {
+          set branch $pin
+          break
+        }
+      }
+      if {$branch eq "" || [$branch is_top_level_port] || ![$branch is_load]} {
+        dict set branch_skipped [get_full_name $end_pin] "no side branch"
+        continue
+      }
+      set through [lindex [find_timing_paths -through $branch -path_delay max -scenes ss] 0]
+      if {$through ne "" && [get_property $through slack] < [get_property $late slack] + 25.0} {
+        dict set branch_skipped [get_full_name $end_pin] "[get_full_name $branch] is late too"
+        continue
+      }
     }
     lassign [[sta::sta_to_db_pin $branch] getAvgXY] - x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -67,3 +101,8 @@ dict for {pin end} $branch_pins {
 dict for {end reason} $branch_skipped {
   puts "hold branches: $end left to hold repair, $reason"
 }
+
+foreach net $branch_stems {
+  set_dont_touch [get_nets $net]
+}
+puts "hold branches: [llength $branch_stems] nets shared by the late paths of several ends kept from hold repair"

@@ -67,6 +67,9 @@ set branch_margin [expr {$hold_margin + 15.0}]
 set branch_stage route
 source [file dirname [info script]]/hold_branches.tcl
 repair_timing -hold -hold_margin $hold_margin
+foreach net $branch_stems {
+  unset_dont_touch [get_nets $net]
+}
 
 # Hold repair can leave a small hold buffer driving a long net, such as one write-data bit into both basis
 # buffers, so slew and capacitance are repaired once more.
