@@ -573,6 +573,7 @@ repair_timing -setup
 set hold_margin 10
 set branch_margin $hold_margin
 set branch_stage cts
+set branch_parasitics -placement
 source [file dirname [info script]]/hold_branches.tcl
 repair_timing -hold -hold_margin $hold_margin
 foreach net $branch_stems {

@@ -4,7 +4,7 @@
 # gate, on the late path. Here the delay goes on the side branch at the gate's input instead, one cell a pass, for
 # every end under branch_margin at FF whose setup slack at SS is under branch_setup_limit. A branch is left to hold
 # repair only where the delay would make it later than the end's late path. The calling stage sets hold_margin,
-# branch_margin and branch_stage.
+# branch_margin, branch_stage and branch_parasitics (the estimate_parasitics option of its stage).
 set branch_setup_limit 100.0
 set branch_cell HB1xp67_ASAP7_75t_R
 set late_ends {}
@@ -20,23 +20,27 @@ puts "hold branches: [dict size $late_ends] ends under $branch_setup_limit ps of
 
 # shared stems
 # Where the late paths of several such ends run through one net, as behind the uplink decode, hold repair can put
-# one cell there for all of them and delay every late path at once, although each end met its margin. Those nets
-# are kept from the repair that follows, so that its cells go on branches or at single ends, and an end that is
-# not late itself but hangs on such a net (the decode's own valid register) takes its delay at its own pin here.
-# Ends up to 15 ps over branch_margin count, because the repair was seen to pad ends that far over its margin.
-# The calling stage releases the nets after the repair.
-set stem_ends {}
-foreach short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max [expr {$branch_margin + 15.0}]] {
-  set end_pin [get_property $short endpoint]
-  if {![dict exists $late_ends [get_full_name $end_pin]]} {
-    continue
-  }
-  set late [lindex [find_timing_paths -to $end_pin -path_delay max -scenes ss] 0]
-  foreach point [get_property $late points] {
+# one cell there for all of them and delay every late path at once. An end that is not late itself but hangs on
+# such a net (the decode's own valid register) takes its delay at its own pin in the passes below. Ends up to 15 ps
+# over branch_margin count, because the repair was seen to pad ends that far over its margin.
+set window_margin [expr {$branch_margin + 15.0}]
+proc late_nets {end_pin} {
+  set nets {}
+  foreach point [get_property [lindex [find_timing_paths -to $end_pin -path_delay max -scenes ss] 0] points] {
     set pin [get_property $point pin]
     if {[$pin is_driver]} {
-      dict lappend stem_ends [get_full_name [get_nets -of_objects $pin]] [get_full_name $end_pin]
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return $nets
+}
+set stem_ends {}
+foreach short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $window_margin] {
+  set end_pin [get_property $short endpoint]
+  if {[dict exists $late_ends [get_full_name $end_pin]]} {
+    foreach net [late_nets $end_pin] {
+      dict lappend stem_ends $net [get_full_name $end_pin]
     }
   }
 }
@@ -93,6 +97,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   if {!$inserted} {
     break
   }
+  estimate_parasitics $branch_parasitics
 }
 puts "hold branches: $branch_cells delay cells on [dict size $branch_pins] side branches"
 dict for {pin end} $branch_pins {
@@ -102,7 +107,20 @@ dict for {end reason} $branch_skipped {
   puts "hold branches: $end left to hold repair, $reason"
 }
 
+# late paths kept from hold repair
+# The repair also pads ends that meet its margin, and on a late end it does so on the late path. The stems, and
+# every net on the late path of a late end that now meets the margin, are kept from the repair that follows, so
+# that its cells go on branches or at ends that miss. The calling stage releases them after the repair.
+set kept_nets $branch_stems
+foreach short [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $window_margin] {
+  set end_pin [get_property $short endpoint]
+  if {[dict exists $late_ends [get_full_name $end_pin]] && [get_property $short slack] >= $hold_margin} {
+    lappend kept_nets {*}[late_nets $end_pin]
+  }
+}
+set branch_stems [lsort -unique $kept_nets]
 foreach net $branch_stems {
   set_dont_touch [get_nets $net]
 }
-puts "hold branches: [llength $branch_stems] nets shared by the late paths of several ends kept from hold repair"
+puts "hold branches: [llength $branch_stems] nets on late paths kept from hold repair"

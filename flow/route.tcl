@@ -65,6 +65,7 @@ set hold_margin 10
 # every late end up to 15 ps over it first.
 set branch_margin [expr {$hold_margin + 15.0}]
 set branch_stage route
+set branch_parasitics -global_routing
 source [file dirname [info script]]/hold_branches.tcl
 repair_timing -hold -hold_margin $hold_margin
 foreach net $branch_stems {
