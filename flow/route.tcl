@@ -58,7 +58,9 @@ check_overflow $report_dir/4_congestion.rpt
 # timing repair on the global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+# The repair aims at the grade's goal of +17.0 ps rather than at zero. With no margin it stopped at +9.8 ps on the
+# global routes in run p4e, and the solve unit's address and multiplier ends kept +14.9 ps after extraction.
+repair_timing -setup -setup_margin 17.0
 set hold_margin 10
 # The route stage's hold repair keeps more than its margin in hand where it takes the wires a little worse, and in
 # run p21 it put delay after the uplink gate on ends up to about 20 ps over its margin, so the side branches take
