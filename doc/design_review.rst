@@ -328,9 +328,11 @@ stated.
        buffers that serve the short ``tx_in_q[13]`` branch are the two after the AND gate (72.1 ps).
      - Hold repair of such a branch goes on the gate's branch input, found by query before the general hold repair;
        the port's own buffer stays. Release 2.2 also takes branches that are late, unless the delay would make them
-       later than the end's late path, and ends up to 15 ps over the margin in the route stage. One buffer after the
-       gate remains from the clock-tree stage, so the case is not closed.
-     - the worst-path records of releases 2.1 and 2.2 at 1474.56 MHz
+       later than the end's late path, and ends up to 15 ps over the margin in the route stage. Release 3.0 keeps hold
+       repair off every net on the late path of a late end that meets the margin and off nets that several late ends
+       share, because the repair padded ends that met it on the uplink decode's stem. No repair cell stands on the
+       class.
+     - the worst-path records of releases 2.1 and 2.2 at 1474.56 MHz, and the record of case P4 in release 3.0
    * - P5
      - minor
      - The memories' 41.9 mW counted as clock-pin power included 1.4 mW of the views' leakage.

@@ -251,6 +251,8 @@ Records
   changed, the frozen check and the ECO's paths.
 - *Release 2.3* (``release_2_3.rst``): run s21, the clean clone of bf44487 with the release bars under all four
   configurations.
+- *Hold repair on the late paths of the transmit input class* (``p4_3_0.rst``): runs p4a to p4f and s-p4, case P4
+  in release 3.0, the late paths kept from hold repair and the route stage's setup margin.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -887,3 +889,101 @@ Slack is at SS in sign-off unless the flow is named, whose final timing is at 14
      - 54,973
      - 7,397
      - 59.4%
+
+Release 3.0
+-----------
+
+Slack is at SS at 1474.56 MHz, from the ECO stage's extraction (flow) or sign-off. The release 3.0 build's synthesis
+and placement stand under every run, and its layout stages ran at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - p4a
+     - release 3.0 build, flow unchanged
+     - clock tree; the ``tx_uplink`` class at +7.2 (placement wires)
+     - +7.2 (flow, placement wires)
+     - 0
+     - +10.0 (flow, FF, placement wires)
+     -
+     -
+     -
+     -
+     -
+   * - p4b
+     - p4a with the transmit input registers on a clock buffer of their own, 15 ps before the mean; not kept
+     - clock tree
+     - +5.5 (flow, placement wires)
+     - 0
+     - +10.0 (flow, FF, placement wires)
+     -
+     -
+     -
+     -
+     -
+   * - p4c
+     - p4a with the nets shared by several late ends kept from hold repair
+     - final
+     - +10.7 (flow)
+     - 0
+     - +7.4 func, +7.4 shift (flow, FF)
+     - 0
+     - 0
+     - 53,452
+     -
+     - 59.1%
+   * - p4d
+     - p4c's clock tree, the route stage's kept nets released; not kept
+     - route, same hold cells and slacks as p4c
+     - +8.5 (flow, global routes)
+     - 0
+     - +10.0 (flow, FF, global routes)
+     - 0
+     -
+     -
+     -
+     -
+   * - p4e
+     - p4a with every late path that meets the hold margin kept from hold repair
+     - final
+     - +14.9 (flow)
+     - 0
+     - +7.6 func, +7.6 shift (flow, FF)
+     - 0
+     - 0
+     - 53,423
+     -
+     - 59.1%
+   * - p4f
+     - p4e with the route stage's setup repair aimed at +17.0 ps
+     - final, rebuilt by make byte for byte
+     - +24.7 (flow)
+     - 0
+     - +7.4 func, +7.4 shift (flow, FF)
+     - 0
+     - 0
+     - 53,430
+     -
+     - 59.1%
+   * - s-p4
+     - p4f
+     - ``signoff run signoff/hoylake_dpd_1474.toml --only slack``: PASS
+     - +30.8
+     - 0
+     - +7.3 func, +7.3 shift (FF)
+     -
+     -
+     -
+     -
+     -
