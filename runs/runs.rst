@@ -254,6 +254,8 @@ Records
 - *Shift-mode hold repair* (``shift_hold_3_0.rst``): runs h1 to h5, the 28 shift-mode ends and 568 cells of run
   p23 by class, the chain order against run p18, and the ECO stage's end-by-end shift repair on run p23's routing and
   on the folded design of release 3.0.
+- *Hold repair on the late paths of the transmit input class* (``p4_3_0.rst``): runs p4a to p4f and s-p4, case P4
+  in release 3.0, the late paths kept from hold repair and the route stage's setup margin.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -894,7 +896,8 @@ Slack is at SS in sign-off unless the flow is named, whose final timing is at 14
 Release 3.0
 -----------
 
-Slack is from the flow at 1474.56 MHz, with the parasitics that the run's own stages extracted.
+Slack is at SS at 1474.56 MHz, from the flow's own extraction (flow) or from sign-off. Every run of the table
+stands on the synthesis and placement of run p30.
 
 .. list-table::
    :header-rows: 1
@@ -910,6 +913,17 @@ Slack is from the flow at 1474.56 MHz, with the parasitics that the run's own st
      - Instances
      - Cell area (um2)
      - Utilization
+   * - p30
+     - ECO 2 folded into the sources (commit c2bd9f9), 42,149 cells, flow as in release 2.2
+     - GDS at 8 threads; ``signoff run signoff/hoylake_dpd_1474.toml --only equiv,rtl,structure,crossings,gatesim,placement``: 6 passed; the ECO stage repaired nothing
+     - +11.1 (flow)
+     - 0
+     - +7.5 func, +7.5 shift (flow, FF)
+     - 0
+     - 0
+     - 53,439
+     - 7,290
+     - 58.9%
    * - h1
      - the folded design of release 3.0 (commit c2bd9f9's sources), with the ECO stage's end-by-end shift repair
      - final database at 4 threads; placed and final DEFs equal the 8-thread build's; ECO stage repaired nothing
@@ -965,3 +979,80 @@ Slack is from the flow at 1474.56 MHz, with the parasitics that the run's own st
      - 53,439
      - 7,290
      - 58.9%
+   * - p4a
+     - release 3.0 build, flow unchanged
+     - clock tree; the ``tx_uplink`` class at +7.2 (placement wires)
+     - +7.2 (flow, placement wires)
+     - 0
+     - +10.0 (flow, FF, placement wires)
+     -
+     -
+     -
+     -
+     -
+   * - p4b
+     - p4a with the transmit input registers on a clock buffer of their own, 15 ps before the mean; not kept
+     - clock tree
+     - +5.5 (flow, placement wires)
+     - 0
+     - +10.0 (flow, FF, placement wires)
+     -
+     -
+     -
+     -
+     -
+   * - p4c
+     - p4a with the nets shared by several late ends kept from hold repair
+     - final
+     - +10.7 (flow)
+     - 0
+     - +7.4 func, +7.4 shift (flow, FF)
+     - 0
+     - 0
+     - 53,452
+     -
+     - 59.1%
+   * - p4d
+     - p4c's clock tree, the route stage's kept nets released; not kept
+     - route, same hold cells and slacks as p4c
+     - +8.5 (flow, global routes)
+     - 0
+     - +10.0 (flow, FF, global routes)
+     - 0
+     -
+     -
+     -
+     -
+   * - p4e
+     - p4a with every late path that meets the hold margin kept from hold repair
+     - final
+     - +14.9 (flow)
+     - 0
+     - +7.6 func, +7.6 shift (flow, FF)
+     - 0
+     - 0
+     - 53,423
+     -
+     - 59.1%
+   * - p4f
+     - p4e with the route stage's setup repair aimed at +17.0 ps
+     - final, rebuilt by make byte for byte
+     - +24.7 (flow)
+     - 0
+     - +7.4 func, +7.4 shift (flow, FF)
+     - 0
+     - 0
+     - 53,430
+     -
+     - 59.1%
+   * - s-p4
+     - p4f
+     - ``signoff run signoff/hoylake_dpd_1474.toml --only slack``: PASS
+     - +30.8
+     - 0
+     - +7.3 func, +7.3 shift (FF)
+     -
+     -
+     -
+     -
+     -
