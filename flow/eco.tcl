@@ -243,7 +243,7 @@ proc write_result {result} {
 set before [slack_figures]
 report_figures before $before
 set repair_setup [expr {$mode eq "func" && [dict get $before setup_wns] < 0}]
-set repair_hold [expr {[dict get $before hold_wns] < $hold_margin}]
+set repair_hold [expr {[dict get $before hold_under] > 0}]
 if {!$::env(ECO_REPAIR) || !($repair_setup || $repair_hold)} {
   puts "eco: $mode, nothing repaired"
   write_result [dict create changed 0 before $before after $before]
