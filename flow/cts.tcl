@@ -569,7 +569,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Setup repair sizes every cell at once, and left to itself it takes the hold delay cells as small buffers: one on
+# the core reset's stem cost the fabric crossings 30 ps. Those cells are kept for hold repair alone.
+set delay_cells [get_lib_cells */HB*]
+set_dont_use $delay_cells
 repair_timing -setup
+unset_dont_use $delay_cells
 set hold_margin 10
 set branch_margin $hold_margin
 set branch_stage cts

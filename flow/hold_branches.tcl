@@ -13,6 +13,13 @@ foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000
   dict set late_ends [get_full_name [get_property $end endpoint]] 1
 }
 
+# The fabric registers behind the core-to-fabric crossings count as late ends too, whatever their slack. Their
+# D pins also take the short paths of the AXI inputs, and a hold cell at such a pin delays the crossing.
+foreach end [find_timing_paths -path_delay max -scenes ss -from [get_clocks clk_core] -to [get_clocks clk_fabric] \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+  dict set late_ends [get_full_name [get_property $end endpoint]] 1
+}
+
 set short_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 1000000 -endpoint_path_count 1 \
   -slack_max $branch_margin]
 puts "hold branches: [dict size $late_ends] ends under $branch_setup_limit ps of setup at ss,\
