@@ -35,39 +35,3 @@ hoylake_dpd_1474,setup_slack_ns,0.014632
 hoylake_dpd_1474,synth_cells,43018
 hoylake_dpd_1474,timed_endpoints,38512
 hoylake_dpd_1474,wire_length_um,320570
-hoylake_dpd_eco2,bench_accumulate_cycles,106404
-hoylake_dpd_eco2,bench_lanes,1
-hoylake_dpd_eco2,bench_tx_latency_cycles,11
-hoylake_dpd_eco2,bench_tx_samples_per_cycle,1
-hoylake_dpd_eco2,cell_area_um2,7396.73
-hoylake_dpd_eco2,core_area_um2,25964.6
-hoylake_dpd_eco2,die_area_um2,27460
-hoylake_dpd_eco2,excepted_endpoints,156
-hoylake_dpd_eco2,exceptions,14
-hoylake_dpd_eco2,hold_slack_ns,0.009624
-hoylake_dpd_eco2,lane_cycles_per_vector,104.114
-hoylake_dpd_eco2,max_delays_ns,12.4414
-hoylake_dpd_eco2,period_ns,0.8138
-hoylake_dpd_eco2,power_mw,69.6641
-hoylake_dpd_eco2,setup_slack_ns,0.088792
-hoylake_dpd_eco2,synth_cells,42138
-hoylake_dpd_eco2,timed_endpoints,38518
-hoylake_dpd_eco2,wire_length_um,321024
-hoylake_dpd_eco2_1474,bench_accumulate_cycles,106404
-hoylake_dpd_eco2_1474,bench_lanes,1
-hoylake_dpd_eco2_1474,bench_tx_latency_cycles,11
-hoylake_dpd_eco2_1474,bench_tx_samples_per_cycle,1
-hoylake_dpd_eco2_1474,cell_area_um2,7396.73
-hoylake_dpd_eco2_1474,core_area_um2,25964.6
-hoylake_dpd_eco2_1474,die_area_um2,27460
-hoylake_dpd_eco2_1474,excepted_endpoints,156
-hoylake_dpd_eco2_1474,exceptions,14
-hoylake_dpd_eco2_1474,hold_slack_ns,0.009624
-hoylake_dpd_eco2_1474,lane_cycles_per_vector,104.114
-hoylake_dpd_eco2_1474,max_delays_ns,12.0343
-hoylake_dpd_eco2_1474,period_ns,0.6781
-hoylake_dpd_eco2_1474,power_mw,83.2953
-hoylake_dpd_eco2_1474,setup_slack_ns,0.014092
-hoylake_dpd_eco2_1474,synth_cells,42138
-hoylake_dpd_eco2_1474,timed_endpoints,38518
-hoylake_dpd_eco2_1474,wire_length_um,321024
