@@ -251,7 +251,7 @@ Records
   changed, the frozen check and the ECO's paths.
 - *Release 2.3* (``release_2_3.rst``): run s21, the clean clone of bf44487 with the release bars under all four
   configurations.
-- *Shift-mode hold repair* (``shift_hold_3_0.rst``): runs h1 to h5, the 28 shift-mode ends and 568 cells of run
+- *Shift-mode hold repair of release 3.0* (``shift_hold_3_0.rst``): runs h1 to h5, the 28 shift-mode ends and 568 cells of run
   p23 by class, the chain order against run p18, and the ECO stage's end-by-end shift repair on run p23's routing and
   on the folded design of release 3.0.
 - *Hold repair on the late paths of the transmit input class* (``p4_3_0.rst``): runs p4a to p4f and s-p4, case P4

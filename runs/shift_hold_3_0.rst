@@ -1,5 +1,5 @@
-Shift-mode hold repair (runs h1 to h5)
-======================================
+Shift-mode hold repair of release 3.0 (runs h1 to h5)
+=====================================================
 
 The route ECO stage (``flow/eco.tcl``) times each mode in a session of its own and repairs hold when an end lies
 under its 5 ps margin at FF. In release 2.2 (run p23) the shift session added 568 cells for 28 ends, where release
