@@ -3,35 +3,35 @@ hoylake_dpd,bench_accumulate_cycles,106404
 hoylake_dpd,bench_lanes,1
 hoylake_dpd,bench_tx_latency_cycles,11
 hoylake_dpd,bench_tx_samples_per_cycle,1
-hoylake_dpd,cell_area_um2,7396.73
+hoylake_dpd,cell_area_um2,7288.43
 hoylake_dpd,core_area_um2,25964.6
 hoylake_dpd,die_area_um2,27460
 hoylake_dpd,excepted_endpoints,156
 hoylake_dpd,exceptions,14
-hoylake_dpd,hold_slack_ns,0.009624
+hoylake_dpd,hold_slack_ns,0.00676
 hoylake_dpd,lane_cycles_per_vector,104.114
 hoylake_dpd,max_delays_ns,12.4414
 hoylake_dpd,period_ns,0.8138
-hoylake_dpd,power_mw,69.6634
-hoylake_dpd,setup_slack_ns,0.089332
-hoylake_dpd,synth_cells,43018
-hoylake_dpd,timed_endpoints,38512
-hoylake_dpd,wire_length_um,320570
+hoylake_dpd,power_mw,69.208
+hoylake_dpd,setup_slack_ns,0.101948
+hoylake_dpd,synth_cells,42138
+hoylake_dpd,timed_endpoints,38524
+hoylake_dpd,wire_length_um,322616
 hoylake_dpd_1474,bench_accumulate_cycles,106404
 hoylake_dpd_1474,bench_lanes,1
 hoylake_dpd_1474,bench_tx_latency_cycles,11
 hoylake_dpd_1474,bench_tx_samples_per_cycle,1
-hoylake_dpd_1474,cell_area_um2,7396.73
+hoylake_dpd_1474,cell_area_um2,7288.43
 hoylake_dpd_1474,core_area_um2,25964.6
 hoylake_dpd_1474,die_area_um2,27460
 hoylake_dpd_1474,excepted_endpoints,156
 hoylake_dpd_1474,exceptions,14
-hoylake_dpd_1474,hold_slack_ns,0.009624
+hoylake_dpd_1474,hold_slack_ns,0.00676
 hoylake_dpd_1474,lane_cycles_per_vector,104.114
 hoylake_dpd_1474,max_delays_ns,12.0343
 hoylake_dpd_1474,period_ns,0.6781
-hoylake_dpd_1474,power_mw,83.2945
-hoylake_dpd_1474,setup_slack_ns,0.014632
-hoylake_dpd_1474,synth_cells,43018
-hoylake_dpd_1474,timed_endpoints,38512
-hoylake_dpd_1474,wire_length_um,320570
+hoylake_dpd_1474,power_mw,82.7529
+hoylake_dpd_1474,setup_slack_ns,0.027248
+hoylake_dpd_1474,synth_cells,42138
+hoylake_dpd_1474,timed_endpoints,38524
+hoylake_dpd_1474,wire_length_um,322616
