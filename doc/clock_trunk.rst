@@ -12,28 +12,30 @@ north edge and down into the channel between the capture RAMs.
 
 The clock tree stage (``flow/cts.tcl``) builds all of this from the placed design. It finds every object by query, so
 the coordinates below follow the floorplan. Coordinates are in microns from the core's south-west corner, at the cell
-centre. Every figure below is from run p18, the layout of release 2.1, except under Spare flops, which gives release
-2.2's layout (run p23). The runs that led to the leaf gate method are described in *Layout of release 2.1 (runs c9 to
-c14 and p15 to p19)*.
+centre. The measured latencies, skews, gate clock pins, enable slacks and spare flops are those of release 3.0's layout
+(run p32), from the clock report that run s31 ran on its final database. Most figures that show how the stage builds
+the tree (its prints, the placed positions and the cell counts) are from run p18, the layout of release 2.1, and name
+that run. The same stage built release 3.0's tree on the same floorplan. The runs that led to the leaf gate method are
+described in *Layout of release 2.1 (runs c9 to c14 and p15 to p19)*.
 
 Core trunk and root
 -------------------
 
 The root point lies midway between the east edge of ``u_basis0`` and the west edge of ``u_basis1``, at half the core's
 height (108.05, 56.97 in run p18). The trunk buffers are BUFx16f in LVT, placed on a straight line from just inside the
-north edge to the root, at most 16 um apart. The first buffer's input is reached at 6.1 ps and each stage adds 22 to
-25 ps at the slow corner, so the gates' clock pins are reached at 121.7 to 122.3 ps, in the middle of the
-specification's window of 100 to 150 ps.
+north edge to the root, at most 16 um apart. In run p18 the first buffer's input is reached at 6.1 ps and each stage
+adds 22 to 25 ps at the slow corner, so the gates' clock pins are reached at about 122 ps, in the middle of the
+specification's window of 100 to 150 ps. In run p32 they are reached at 121.6 to 122.3 ps.
 
 The gates are ICGx4 in SLVT, each placed 3 um off the root towards its region: the actuator gate north, capture east,
 accumulate south and solve west. The stage places each gate's enable flop (``gate_en_*`` of the sequencer) and the
 inverter behind its QN output beside the gate. After legalization and timing repair in run p18 the inverters lie 0.7 to
 2.0 um west of their gates, and the flops 6.9 to 12.1 um west and 5.9 to 10.0 um north of them.
 
-The enable flops sit on always-on leaves, whose clock arrives at 268.7 to 268.9 ps, and the enable is captured at the
-gate's clock pin at about 122 ps. The enable path therefore loses about 147 ps of the core period, which is 813.8 ps at
-1228.8 MHz and 678.1 ps at 1474.56 MHz. The worst regional enable has 287.0 ps of setup at SS at 1474.56 MHz and
-422.7 ps at 1228.8 MHz (``u_cg_act``), and the worst hold at FF is 132.9 ps (``u_cg_acc``).
+The enable flops sit on always-on leaves, whose clock arrived at 268.7 to 268.9 ps in run p18, and the enable is
+captured at the gate's clock pin at about 122 ps. The enable path therefore loses about 147 ps of the core period, which
+is 813.8 ps at 1228.8 MHz and 678.1 ps at 1474.56 MHz. In run p32 the worst regional enable has 256.6 ps of setup at SS
+at 1474.56 MHz and 392.3 ps at 1228.8 MHz (``u_cg_act``), and the worst hold at FF is 151.6 ps (``u_cg_acc``).
 
 The always-on head is a BUFx12 in LVT, placed 3 um north and east of the root. It stands in for a gate's delay, so that
 the always-on leaves start level with the gated ones. Every load of the root net other than the four regional gates
@@ -62,16 +64,24 @@ actuator region ended 9.1 ps after the aim. A first buffer after a head drives t
 it slower than the reckoning. With the extracted wires of the final database the two buffers take 34.2 ps and
 46.0 ps.
 
-The routed means (the clock report's regions, averaged over each region's sinks) are 270.2 ps for always-on, 273.6 for
-solve, 275.7 for capture, 277.2 for accumulate and 288.6 for actuator, so they span 18.4 ps. The always-on mean leaves
-out the 64 registers behind its bank gates, and is 269.8 ps with them.
+In run p32 the accumulate region came out latest, and each of the other four regions took one buffer after its head:
+
+.. code-block:: text
+
+    cts: aim 293.4 ps, act 272.4, cap 270.5, acc 293.4, slv 270.8, always_on 260.4
+    cts: aim 293.4 ps, act 300.1, cap 300.9, acc 293.4, slv 297.8, always_on 298.4
+
+In run p18 the routed means (the clock report's regions, averaged over each region's sinks) were 270.2 ps for
+always-on, 273.6 for solve, 275.7 for capture, 277.2 for accumulate and 288.6 for actuator, so they spanned 18.4 ps. The
+always-on mean leaves out the 64 registers behind its bank gates, and was 269.8 ps with them. The clock report of run
+p32 gives each region's range rather than its mean (section Measured latencies).
 
 Leaf gates
 ----------
 
 Every clock gate other than the four regional gates is a leaf gate, and the clock tree stage finds them by their cell.
-There are two kinds. A memory gate clocks one macro pin, and a bank gate clocks a bank of registers. In run p18 there
-are 133 leaf gates: 18 memory gates and 115 bank gates.
+There are two kinds. A memory gate clocks one macro pin, and a bank gate clocks a bank of registers. In runs p18 and
+p32 there are 133 leaf gates: 18 memory gates and 115 bank gates.
 
 Each of the 18 macro clock pins has a memory gate in front of it, inside its memory wrapper. Synthesis gives the wrapper
 an RVT ICGx1, which the stage replaces with an ICGx8DC in SLVT, because the small gate gives over 300 ps of slew into
@@ -96,9 +106,9 @@ the aim. Each candidate is tried in turn, and the net that brings the clock pin 
 buffer that is left without loads is removed. The move runs twice over every region, because each moved pin changes the
 loads and latencies of the others. In run p18 the first pass moved 55 of the 133 clock pins and the second 29, and at
 the end 121 pins lay within 5 ps of their aim and none more than 9.2 ps from it. No clock pin ended on a region's root
-net. The routed lag is 23.4 to 36.0 ps for the bank gates and 29.2 to 32.2 ps for the memory gates.
+net. The routed lag was 23.4 to 36.0 ps for the bank gates and 29.2 to 32.2 ps for the memory gates.
 
-Measured by the clock report on the final database of run p18, with extracted wires:
+Measured by the clock report on the final database of run p32, with extracted wires:
 
 .. list-table::
    :header-rows: 1
@@ -112,78 +122,78 @@ Measured by the clock report on the final database of run p18, with extracted wi
    * - gain tables, read (``u_gt0`` to ``u_gt4``)
      - 5
      - actuator
-     - 256.8 to 262.1
-     - 30.0 to 30.4
-     - 288.3 to 294.0
+     - 249.7 to 256.6
+     - 29.6 to 30.5
+     - 281.0 to 288.7
    * - gain tables, write
      - 5
      - solve
-     - 235.9 to 243.2
-     - 28.4 to 30.0
-     - 266.1 to 274.9
+     - 251.6 to 255.2
+     - 31.4 to 32.0
+     - 285.0 to 289.0
    * - Gram banks, read and write
      - 4
      - accumulate
-     - 247.2 to 252.8
-     - 30.0 to 30.1
-     - 279.4 to 284.6
+     - 258.5 to 265.3
+     - 28.5 to 30.2
+     - 288.8 to 297.0
    * - basis buffers
      - 2
      - accumulate
-     - 234.9, 251.1
-     - 27.6, 30.4
-     - 264.1, 283.1
+     - 256.4, 258.9
+     - 28.7, 28.4
+     - 286.7, 288.9
    * - capture RAMs
      - 2
      - capture
-     - 244.0, 247.0
-     - 30.1
-     - 275.6, 278.7
+     - 254.2, 255.7
+     - 29.9, 30.1
+     - 285.7, 287.3
    * - feed banks (``u_adapt.u_feed``)
      - 56
      - accumulate
-     - 241.2 to 255.4
-     - 25.9 to 32.3
-     - 269.1 to 292.2
+     - 256.7 to 265.1
+     - 24.8 to 29.2
+     - 284.6 to 296.1
    * - basis banks (``u_adapt.u_basis``)
      - 16
      - accumulate
-     - 234.5 to 252.7
-     - 23.9 to 30.1
-     - 261.3 to 284.4
+     - 257.3 to 272.2
+     - 21.2 to 27.7
+     - 283.1 to 300.9
    * - capture packing (``u_adapt.u_capture``)
      - 6
      - capture
-     - 245.8 to 249.8
-     - 22.8 to 24.8
-     - 272.0 to 279.6
+     - 253.8 to 268.2
+     - 21.2 to 24.5
+     - 282.6 to 296.2
    * - solve banks (``u_solve``)
      - 11
      - solve
-     - 245.5 to 249.2
-     - 23.8 to 26.8
-     - 270.7 to 278.2
+     - 260.7 to 267.2
+     - 25.0 to 28.9
+     - 289.3 to 298.1
    * - always-on banks (``u_core_regs``)
      - 2
      - always-on
-     - 233.4, 233.6
-     - 26.7, 27.4
-     - 261.6 to 274.6
+     - 254.2, 254.5
+     - 26.8, 27.1
+     - 281.5 to 286.6
    * - observation FIFO words (``u_obs_fifo``)
      - 24
      - observation
-     - 260.8 to 263.9
-     - 21.7 to 23.1
-     - 283.2 to 289.2
+     - 248.0 to 250.9
+     - 22.9 to 24.2
+     - 272.6 to 277.7
 
-Over all 133 leaf gates the clock pins lie at 233.4 to 263.9 ps and the gate delays are 21.7 to 32.3 ps. The macro
-clock pins lie at 264.1 to 294.0 ps, within the range of the core's register latencies, so the core's skew is the same
-with and without them.
+Over all 133 leaf gates the clock pins lie at 248.0 to 272.2 ps and the gate delays are 21.2 to 32.0 ps. The macro
+clock pins lie at 281.0 to 297.0 ps, within the range of the core's register latencies (277.9 to 300.9 ps), so the
+core's skew is the same with and without them.
 
-A leaf gate's clock pin arrives near leaf latency, so its enable keeps most of a cycle. The worst leaf gate enable has
-108.8 ps of setup at SS at 1474.56 MHz and 244.5 ps at 1228.8 MHz (``u_adapt.u_basis0.u_clk_gate``). The worst hold at
-FF is 49.3 ps (``u_adapt.u_basis.u_term11_gate``) at both grades. The word gates of the observation FIFO have the most
-setup, at least 731.0 ps at 1474.56 MHz, because their enables are timed on the half-rate ``clk_obs``.
+A leaf gate's clock pin arrives near leaf latency, so its enable keeps most of a cycle. In run p32 the worst leaf gate
+enable has 99.2 ps of setup at SS at 1474.56 MHz and 234.9 ps at 1228.8 MHz (``u_adapt.u_basis0.u_clk_gate``). The
+worst hold at FF is 51.6 ps (``u_adapt.u_basis.u_term11_gate``) at both grades. The word gates of the observation FIFO
+have the most setup, at least 765.1 ps at 1474.56 MHz, because their enables are timed on the half-rate ``clk_obs``.
 
 Fabric and observation clocks
 -----------------------------
@@ -202,8 +212,10 @@ the core registers at either end of a path between ``clk_fabric`` and ``clk_core
     cts: aim 278.0 ps, fabric 290.1
 
 The first of the three delay buffers added 36.3 ps and the others 25.6 and 25.5 ps, so the fabric tree ended 12.1 ps
-after the aim. Routed, the 95 fabric crossing registers average 286.5 ps and the 52 core ones that the clock report
-finds average 270.9 ps.
+after the aim. Routed, the 95 fabric crossing registers averaged 286.5 ps and the 52 core ones that the clock report
+found averaged 270.9 ps. In run p32 the stage found 51 core and 95 fabric crossing registers, aimed at 298.2 ps and
+ended at 290.8 ps with three delay buffers again. There the clock report puts the routed crossing registers of the two
+clocks within 5.9 ps of each other.
 
 The observation trunk runs east from the ``clk_obs`` pin along the north edge to the channel between the capture RAMs,
 and south to a point above them. The last trunk buffer is the head of the leaf tree that reaches the write side of the
@@ -318,13 +330,14 @@ Positions in the final database of run p18:
      - 186.62, 208.66
      - 83.56
 
-The bank gates stand at the centres of their register groups.
+The bank gates stand at the centres of their register groups. Run p32 has a delay buffer after the capture and solve
+gates as well (``clock_cap_delay_0`` and ``clock_slv_delay_0``), as described under Leaf trees and balancing.
 
 Measured latencies
 ------------------
 
 Measured by the clock report (``scripts/clock_report.tcl``, run by ``make clock-report-final`` among the project's own
-scripts at the end of ``make signoff``) on the final database of run p18, with the extracted parasitics of
+scripts at the end of ``make signoff``) on the final database of run p32 in run s31, with the extracted parasitics of
 ``build/pnr/5_final.spef``. The figures are late arrivals at the slow corner (0.63 V, 100 C) with the constraints'
 derates. The macros have typical timing only, so the figures at their clock pins are estimates. The tree is built once
 for the one layout and nothing in it depends on the speed grade, so the latencies hold at 1228.8 MHz and at
@@ -337,35 +350,30 @@ for the one layout and nothing in it depends on the speed grade, so the latencie
      - Gate clock pin (ps)
      - Sinks
      - Leaf latency (ps)
-     - Mean (ps)
    * - actuator
-     - 121.7
-     - 2,374
-     - 281.0 to 295.4
-     - 288.6
+     - 121.6
+     - 2,409
+     - 278.7 to 300.4
    * - capture
-     - 122.3
+     - 122.2
      - 341
-     - 269.4 to 279.6
-     - 275.7
+     - 282.6 to 296.5
    * - accumulate
-     - 121.9
-     - 3,457
-     - 259.5 to 292.2
-     - 277.2
+     - 122.3
+     - 3,481
+     - 278.4 to 300.9
    * - solve
-     - 121.9
-     - 1,646
-     - 266.1 to 278.2
-     - 273.6
+     - 122.3
+     - 1,653
+     - 285.0 to 299.2
    * - always-on
      -
-     - 318
-     - 263.7 to 274.2
-     - 270.2
+     - 330
+     - 277.9 to 287.8
 
-The sinks of a gated region include its macro pins and the registers behind its leaf gates. The always-on row leaves out
-the 64 registers behind its two bank gates, which lie at 261.6 to 274.6 ps.
+The sinks of a gated region include its macro pins, the registers behind its leaf gates and its spare flops. The
+always-on row counts its spare flops and leaves out the 64 registers behind its two bank gates, which lie at 281.5 to
+286.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -374,74 +382,75 @@ the 64 registers behind its two bank gates, which lie at 261.6 to 274.6 ps.
      - Measured
      - Limit
    * - ``clk_core`` skew across all regions
-     - 35.9 ps
+     - 23.0 ps
      - 80 ps
    * - ``clk_core`` skew without macro pins
-     - 35.9 ps
+     - 23.0 ps
      -
    * - ``clk_core`` insertion delay
-     - 295.4 ps
+     - 300.9 ps
      - 350 ps
    * - regional gate clock pins
-     - 121.7 to 122.3 ps
+     - 121.6 to 122.3 ps
      - 100 to 150 ps
    * - macro clock pins
-     - 264.1 to 294.0 ps
+     - 281.0 to 297.0 ps
      - 350 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
-     - 23.5 ps
+     - 5.9 ps
      - 80 ps
    * - ``clk_fabric`` insertion delay, skew
-     - 287.3 ps, 2.1 ps
+     - 289.2 ps, 3.0 ps
      - 350 ps, 80 ps
    * - ``clk_obs`` insertion delay, skew
-     - 289.4 ps, 6.1 ps
+     - 277.7 ps, 5.0 ps
      - 350 ps, 80 ps
    * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
-     - 108.8 ps, 244.5 ps
+     - 99.2 ps, 234.9 ps
      - 0 ps
    * - worst leaf gate enable hold at FF
-     - 49.3 ps
+     - 51.6 ps
      - 0 ps
    * - worst regional gate enable setup at SS, 1474.56 and 1228.8 MHz
-     - 287.0 ps, 422.7 ps
+     - 256.6 ps, 392.3 ps
      - 0 ps
    * - worst regional gate enable hold at FF
-     - 132.9 ps
+     - 151.6 ps
      - 0 ps
-   * - SLVT share of 52,924 instances
-     - 14.9 %
+   * - SLVT share of 53,397 instances
+     - 10.6 %
      - 35 %
    * - utilization
-     - 58.7 %
+     - 58.9 %
      - 62 %
 
-The skew across regions is the spread of all leaf latencies. The earliest leaf is in the accumulate region at 259.5 ps
-and the latest in the actuator region at 295.4 ps, 35.9 ps later. About half of it is the spread of the region means
-described under Leaf trees and balancing, and the rest lies inside the accumulate region, which spans 32.7 ps up to the
-feed's staging registers behind their bank gates. The fabric figure is the larger of the two offsets between the
-earliest and latest crossing registers of either clock, here the latest fabric register at 287.3 ps against the
-earliest core one at 263.8 ps.
+The skew across regions is the spread of all leaf latencies. The earliest leaf is in the always-on region at 277.9 ps
+and the latest in the accumulate region at 300.9 ps, 23.0 ps later. Most of it lies inside the accumulate region, which
+spans 22.5 ps up to the basis generator's lag registers behind a clone of ``u_adapt.u_basis.u_lags_gate`` (299.6 to
+300.9 ps). Between regions, the earliest leaves lie within 7.1 ps of each other (277.9 to 285.0 ps) and the latest
+within 13.1 ps (287.8 to 300.9 ps). The fabric figure is the larger of the two offsets between the earliest and latest
+crossing registers of either clock.
 
-Sign-off's own clock figures count registers only. For run p18 under the configuration of the 1474.56 MHz grade, the
-mean clock arrival at SS in func mode is 258.5 ps on ``clk_core``, 267.5 ps on ``clk_fabric`` and 266.1 ps on
-``clk_obs``, and the clock skew is 34.0 ps. The port registers lie within 13.5 ps of their clock's mean in func mode
-(``u_actuator.g_branch[0].u_cmul.u_real_q_high.sum[6]`` on ``clk_core``) and within 13.0 ps of the scan clock's in
-shift mode. The worst clock-pin slew is 47.9 ps at TT, at ``u_core_regs.obs_gain[28]`` behind an always-on bank gate.
+Sign-off's own clock figures count registers only. For run s31, under the configurations of both grades alike, the
+mean clock arrival at SS in func mode is 268.5 ps on ``clk_core``, 270.1 ps on ``clk_fabric`` and 254.6 ps on
+``clk_obs``, and the clock skew is 25.6 ps. The port registers lie within 9.6 ps of their clock's mean in func mode
+(``u_actuator.g_branch[0].u_cmul.u_real_i_high.sum[16]`` on ``clk_core``) and within 13.3 ps of the scan clock's in
+shift mode (``u_rst_obs_sync.stage2``). The worst clock-pin slew is 32.2 ps at TT, at
+``u_adapt.u_basis.term9[22]``.
 
 Spare flops
 -----------
 
-Release 2.2 places 83 spare cell clusters, each with one spare flop (``spare_NNN_dff``, ``DFFHQNx1_ASAP7_75t_R``). The
-placement stage connects each flop's clock pin after placement, before the clock tree is built. A flop takes the
-regional net that most ``clk_core`` registers within 10 um of it are counted by, which is a regional gate's output or
-the core clock's root, whose loads hang under the always-on head. Each register is counted by the regional net above its
-leaf or bank gate. Where no register is that near, or the count ties, the flop takes the root. No spare flop is
-therefore clocked by a leaf or bank gate, whose clones update only when their bank loads. In the control group's dense
-patch, where ``clk_fabric`` registers stand beside always-on ``clk_core`` registers, the clusters alternate between the
-always-on branch and ``clk_fabric`` in order of their distance from the request registers of ``u_core_regs``, the
-nearest on the always-on branch. The rules and their reasons are given in *hoylake_dpd specification*, section Spare
-cells.
+Each spare cell cluster holds one spare flop (``spare_NNN_dff``, ``DFFHQNx1_ASAP7_75t_R``), 82 in run p32 and 83 in
+release 2.2's run p23. The placement stage connects each flop's clock pin after placement, before the clock tree is
+built. A flop takes the regional net that most ``clk_core`` registers within 10 um of it are counted by, which is a
+regional gate's output or the core clock's root, whose loads hang under the always-on head. Each register is counted by
+the regional net above its leaf or bank gate. Where no register is that near, or the count ties, the flop takes the
+root. No spare flop is therefore clocked by a leaf or bank gate, whose clones update only when their bank loads. In the
+control group's dense patch, where ``clk_fabric`` registers stand beside always-on ``clk_core`` registers, the clusters
+alternate between the always-on branch and ``clk_fabric`` in order of their distance from the request registers of
+``u_core_regs``, the nearest on the always-on branch. The rules and their reasons are given in
+*hoylake_dpd specification*, section Spare cells.
 
 The tree builder then takes each spare flop as a sink like any register, so it hangs on a leaf of its region's tree,
 of the always-on tree or of the fabric tree. The clock tree stage marks the flops don't-touch only once the trees are
@@ -449,8 +458,7 @@ built, because the tree builder stops at a don't-touch sink. The clock report li
 and clock pin latency, and fails on one whose clock pin is open, tied or below a leaf or bank gate. The region sink
 counts of the report include the spare flops.
 
-Measured by the clock report on the final database of run p23, release 2.2's layout, with its extracted parasitics
-(run s18), as under Measured latencies:
+Measured by the clock report on the final database of run p32 in run s31, as under Measured latencies:
 
 .. list-table::
    :header-rows: 1
@@ -460,34 +468,34 @@ Measured by the clock report on the final database of run p23, release 2.2's lay
      - Spare flop clock pins (ps)
      - All sinks of that tree (ps)
    * - actuator
-     - 37
-     - 287.4 to 301.7
-     - 281.6 to 303.3
+     - 34
+     - 285.8 to 296.1
+     - 278.7 to 300.4
    * - capture
      - 0
      -
-     - 285.3 to 299.0
+     - 282.6 to 296.5
    * - accumulate
-     - 20
-     - 269.1 to 285.0
-     - 268.8 to 293.1
+     - 24
+     - 279.3 to 298.2
+     - 278.4 to 300.9
    * - solve
-     - 10
-     - 276.0 to 285.1
-     - 273.6 to 289.9
+     - 7
+     - 288.9 to 298.1
+     - 285.0 to 299.2
    * - always-on ``clk_core``
      - 10
-     - 273.3 to 288.4
-     - 273.3 to 290.1
+     - 278.3 to 286.4
+     - 277.9 to 287.8
    * - ``clk_fabric``
-     - 6
-     - 284.0 to 285.1
-     - 284.0 to 286.9
+     - 7
+     - 286.2 to 288.3
+     - 286.2 to 289.2
 
-By clock port, 77 spare flops are on ``clk_core`` and 6 on ``clk_fabric``. No spare flop is at either end of the
-``clk_core`` skew (268.8 and 303.3 ps), and the always-on and ``clk_fabric`` spare flops reach down to the earliest
-sinks of their trees. The fabric range is the report's insertion delay less its skew. Release 2.2's trees were built
-anew with the spare flops among the sinks, and its figures differ a little from release 2.1's:
+By clock port, 75 spare flops are on ``clk_core`` and 7 on ``clk_fabric``. No spare flop is at either end of the
+``clk_core`` skew (277.9 and 300.9 ps), and the ``clk_fabric`` spare flops reach down to the earliest sinks of their
+tree. The fabric range is the report's insertion delay less its skew. The trees of releases 2.2 and 3.0 were built with
+the spare flops among the sinks, and compare with release 2.1's as follows:
 
 .. list-table::
    :header-rows: 1
@@ -495,58 +503,43 @@ anew with the spare flops among the sinks, and its figures differ a little from 
    * - Figure
      - Run p18 (release 2.1)
      - Run p23 (release 2.2)
+     - Run p32 (release 3.0)
    * - regional gate clock pins
      - 121.7 to 122.3 ps
      - 122.2 to 122.6 ps
+     - 121.6 to 122.3 ps
    * - ``clk_core`` insertion delay, skew across all regions
      - 295.4 ps, 35.9 ps
      - 303.3 ps, 34.6 ps
+     - 300.9 ps, 23.0 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
      - 23.5 ps
      - 5.5 ps
+     - 5.9 ps
    * - ``clk_fabric`` insertion delay, skew
      - 287.3 ps, 2.1 ps
      - 286.9 ps, 2.9 ps
+     - 289.2 ps, 3.0 ps
    * - ``clk_obs`` insertion delay, skew
      - 289.4 ps, 6.1 ps
      - 297.2 ps, 18.4 ps
+     - 277.7 ps, 5.0 ps
    * - worst regional gate enable setup at SS, 1474.56 and 1228.8 MHz
      - 287.0 ps, 422.7 ps
      - 259.8 ps, 395.5 ps (``u_cg_cap``)
+     - 256.6 ps, 392.3 ps (``u_cg_act``)
    * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
      - 108.8 ps, 244.5 ps
      - 109.2 ps, 244.9 ps (``u_adapt.u_basis.u_lags_gate``)
+     - 99.2 ps, 234.9 ps (``u_adapt.u_basis0.u_clk_gate``)
    * - worst regional and leaf gate enable hold at FF
      - 132.9 ps, 49.3 ps
      - 132.3 ps, 55.9 ps
+     - 151.6 ps, 51.6 ps
 
-ECO 2 (release 2.3) turns three spare flops into registers and connects only their data and output pins. Each clock
-pin stays on the leaf net that it had in run p23, and the clock report on ECO 2's final database of run e5, with its
-own parasitics, gives the three latencies of run p23 to within 0.8 ps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Spare flop
-     - Clock
-     - Clock pin, release 2.2 (ps)
-     - Clock pin, release 2.3 (ps)
-   * - ``u_actuator.evt_saturated``
-     - ``spare_049_dff``
-     - actuator
-     - 299.8
-     - 299.8
-   * - ``u_core_regs.sticky[6]``
-     - ``spare_034_dff``
-     - always-on ``clk_core``
-     - 286.7
-     - 287.1
-   * - ``u_core_regs.irq_enable[6]``
-     - ``spare_036_dff``
-     - always-on ``clk_core``
-     - 288.4
-     - 289.2
-
-From release 3.0 the SATURATED logic is part of the RTL. Its three registers are sinks of the trees like any other
-register, and the three spare flops that ECO 2 used no longer carry logic.
+In release 3.0 the three SATURATED registers are ordinary synthesized registers and sinks of the trees like any
+other: ``u_actuator.evt_saturated`` on the actuator's tree, and ``u_core_regs.sticky[6]`` and
+``u_core_regs.irq_enable[6]`` on the always-on tree. No spare flop carries logic. In release 2.3, ECO 2 had made them
+from the spare flops ``spare_049_dff``, ``spare_034_dff`` and ``spare_036_dff`` of release 2.2's layout, connecting
+only their data and output pins, and the clock report on ECO 2's database (run e5) gave their clock pins within 0.8 ps
+of run p23's.

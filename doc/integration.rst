@@ -10,10 +10,10 @@ One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy ru
 2.0 is a new layout with the outline, ports and pin order of release 1.0, and release 2.1 keeps all of these and adds
 clock gates in front of the memories and the register banks. Release 2.2 keeps release 2.1's RTL and adds spare cells to
 the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only.
-Release 3.0 takes that bit into the RTL and builds the layout anew with the same outline, ports, pin order, macros and
-regions. Figures of the layout come from run s18, which ran sign-off on release 2.2's layout (the final database of
-run p23) under both grades' configurations, unless another run or release is named. The section on release 2.3 gives
-how far its timing models differ from release 2.2's.
+Release 3.0 takes that bit into the RTL and builds the layout anew (run p32) with the same outline, ports, pin order,
+macros and regions. Figures of the layout come from run s31, which ran sign-off on release 3.0's layout (the final
+database of run p32) under both grades' configurations, or from the project's own scripts on that database, unless
+another run or release is named.
 
 Speed grades
 ------------
@@ -65,8 +65,8 @@ arc. Models written from release 1.1's routed database under each grade's constr
 period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every corner. The top's own clock
 periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the model's minimum period of
 ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which meets 813.8 ps and fails 678.1 ps.
-Release 2.2's committed model at SS, written from run p23's layout and built again unchanged by run s18, gives 667.0 ps
-and meets both (release 2.1's gave 668.1 ps and release 2.0's 651.9 ps).
+Release 3.0's committed model at SS, written from run p32's layout and built again unchanged by run s31, gives 651.6 ps
+and meets both (release 2.2's gave 667.0 ps, release 2.1's 668.1 ps and release 2.0's 651.9 ps).
 
 Outline and pins
 ----------------
@@ -139,15 +139,16 @@ and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
      - 0.79% (5.53 mV)
      - 0.95% (6.62 mV)
    * - VSS
-     - 0.75% (5.28 mV)
-     - 0.90% (6.31 mV)
+     - 0.78% (5.46 mV)
+     - 0.94% (6.55 mV)
 
-The figures are run s18's, and the worst point lies at ``u_gt0.u_macro`` at both grades. They are estimates, because the
-macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the copy's grade,
-and both must stay within the specification's 3% together. The block's analysis starts at its own pins and does not size
-the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more than
-21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that every
-M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
+The figures are run s31's. At both grades the worst VDD point lies at ``u_gt0.u_macro`` and the worst VSS point at a
+leaf buffer of the capture tree (``clkbuf_leaf_0__10160_``). They are estimates, because the macros' power comes from
+typical-only views. The drop of the top's grid adds to the block's drop at the copy's grade, and both must stay within
+the specification's 3% together. The block's analysis starts at its own pins and does not size the top's grid. The block
+requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more than 21.504 um (two M7 pitches)
+apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that every M7 strap is fed at five
+points or more along its 114 um. The top's own drop analysis must confirm them.
 
 Power
 -----
@@ -171,33 +172,33 @@ tables:
      - 55.2
      - 441.3
    * - clock network
-     - 4.4
-     - 35.4
+     - 4.5
+     - 35.7
      - 5.3
-     - 42.5
+     - 42.8
    * - registers
-     - 9.5
-     - 76.2
-     - 11.4
-     - 91.4
+     - 9.6
+     - 76.4
+     - 11.5
+     - 91.7
    * - combinational cells
-     - 9.5
-     - 76.0
-     - 11.4
-     - 91.1
+     - 9.0
+     - 72.0
+     - 10.8
+     - 86.3
    * - total
-     - 69.7
-     - 557.3
-     - 83.3
-     - 666.4
+     - 69.2
+     - 553.7
+     - 82.8
+     - 662.0
 
-The figures are run s18's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
-the total at TT at either grade. Release 2.1 (run s14) gave 69.2 and 82.8 mW in all, so release 2.2 spends about 0.5 mW
-more at each grade. Release 2.1 gated the memory clocks and the register banks, and the memories' part of its saving
-against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and 82.4 mW in the memories) is an estimate on their
-typical views, which charge every clock edge whether or not the port is enabled (a memory that gates its own clock would
-save less). A chain that adapts only now and then spends less in the accumulate lanes and the memories than this run
-does. Power at SS and FF was not computed.
+The figures are run s31's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
+the total at TT at either grade. Release 2.2 (run s18) gave 69.7 and 83.3 mW in all, so release 3.0 spends about 0.5 mW
+less at each grade, close to release 2.1 (run s14: 69.2 and 82.8 mW). Release 2.1 gated the memory clocks and the
+register banks, and the memories' part of its saving against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and
+82.4 mW in the memories) is an estimate on their typical views, which charge every clock edge whether or not the port is
+enabled (a memory that gates its own clock would save less). A chain that adapts only now and then spends less in the
+accumulate lanes and the memories than this run does. Power at SS and FF was not computed.
 
 Clocks
 ------
@@ -208,8 +209,8 @@ observation FIFO tolerates about two words of accumulated drift between restarts
 realigns, and OBS_DELAY must then be calibrated again.
 
 The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``). They
-do not depend on the grade. The figures are those of release 2.2's layout (run p23's database), and run s18 gave the
-same register latencies under both grades' configurations (the spare flops are among the registers):
+do not depend on the grade. The figures are those of release 3.0's layout (run p32's final database), and run s31 gave
+the same register latencies under both grades' configurations:
 
 .. list-table::
    :header-rows: 1
@@ -219,27 +220,27 @@ same register latencies under both grades' configurations (the spare flops are a
      - Skew used inside (ps)
      - Mean arrival at the registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 303.3
-     - 34.6
-     - 264.8, 200.1, 165.3
+     - 300.9
+     - 23.0
+     - 268.5, 203.8, 169.0
    * - ``clk_fabric``
-     - 286.9
-     - 2.9
-     - 266.7, 200.0, 162.7
+     - 289.2
+     - 3.0
+     - 270.1, 203.1, 165.9
    * - ``clk_obs``
-     - 297.2
-     - 18.4
-     - 270.7, 206.5, 171.8
+     - 277.7
+     - 5.0
+     - 254.6, 195.6, 163.7
 
-Insertion and skew come from the clock report on run p23's final database (``make clock-report-final``), latest leaf
-against earliest across all regions, macros, leaf gates and spare flops. The mean arrivals come from run s18's clock
-check. On average the fabric registers are clocked within 2.6 ps of the core's at every corner, 1.9 ps after them at SS.
-The clock report put the fabric crossing registers within 5.5 ps of the core ones, and *Clock trunk*, section Fabric and
-observation clocks, gives how the fabric tree is balanced to them. The block's setup and hold already include the
-specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and ``clk_fabric``, 10
-ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included. The views were
-written from the routed block, one corner a session, so a top that balances to them sees the latencies that the block's
-sign-off saw.
+Insertion and skew come from the clock report on run p32's final database (``make clock-report-final`` in run s31),
+latest leaf against earliest across all regions, macros, leaf gates and spare flops. The mean arrivals come from run
+s31's clock check. On average the fabric registers are clocked within 3.1 ps of the core's at every corner, 1.7 ps after
+them at SS. The clock report put the fabric crossing registers within 5.9 ps of the core ones, and *Clock trunk*,
+section Fabric and observation clocks, gives how the fabric tree is balanced to them. The block's setup and hold already
+include the specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and
+``clk_fabric``, 10 ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included.
+The views were written from the routed block, one corner a session, so a top that balances to them sees the latencies
+that the block's sign-off saw.
 
 Port budgets
 ------------
@@ -281,7 +282,7 @@ rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the
      - the same, within one scan period
 
 Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at 1 in
-shift mode. The tightest ports of release 2.2's layout in run s18 are given below, all from sign-off's timing reports
+shift mode. The tightest ports of release 3.0's layout in run s31 are given below, all from sign-off's timing reports
 (``sta.tsv``) under each grade's configuration. Every hold figure is the same under both configurations.
 
 .. list-table::
@@ -290,28 +291,37 @@ shift mode. The tightest ports of release 2.2's layout in run s18 are given belo
    * - Port and check
      - 1228.8 MHz (ps)
      - 1474.56 MHz (ps)
-   * - ``tx_uplink`` to ``u_actuator.sample_q[1][9]``, setup at SS
-     - +89.3
-     - +14.6
-   * - ``tx_out_q[11]`` from ``u_actuator.out_q[11]``, setup at SS
-     - +176.6
-     - +108.9
-   * - ``scan_in[7]`` to ``u_core_regs.core_irq`` (SI), hold at FF, func mode
-     - +25.3
-     - +25.3
-   * - ``scan_in[7]`` to ``u_core_regs.core_irq`` (SI), hold at FF, shift mode
-     - +25.9
-     - +25.9
-   * - ``tx_uplink`` to ``u_sequencer.uplink_count[0]``, hold at FF, func mode
-     - +26.8
-     - +26.8
-   * - ``s_axi_bresp[1]`` from ``u_axi_regs.s_axi_bresp[1]``, hold at FF, shift mode
-     - +52.0
-     - +52.0
+   * - ``tx_uplink`` to ``u_actuator.sample_q[1][6]``, setup at SS
+     - +101.9
+     - +27.2
+   * - ``tx_out_i[5]`` from ``u_actuator.out_i[5]``, setup at SS
+     - +169.6
+     - +101.9
+   * - ``obs_in_i1[12]`` to ``u_obs_fifo.obs_word[44]``, hold at FF, func mode
+     - +6.8
+     - +6.8
+   * - ``s_axi_araddr[4]`` to ``u_axi_regs.ar_addr[2]``, hold at FF, func mode
+     - +8.7
+     - +8.7
+   * - ``s_axi_araddr[4]`` to ``u_axi_regs.ar_addr[2]``, hold at FF, shift mode
+     - +10.2
+     - +10.2
+   * - ``scan_in[10]`` to ``u_actuator.g_branch[0].u_cmul.u_real_i_high.carry[10]`` (SI), hold at FF, shift mode
+     - +10.4
+     - +10.4
+   * - ``tx_uplink`` to ``u_sequencer.uplink_count[1]``, hold at FF, func mode
+     - +23.2
+     - +23.2
+   * - ``s_axi_rdata[22]`` from ``u_axi_regs.s_axi_rdata[22]``, hold at FF, shift mode
+     - +46.0
+     - +46.0
 
-``tx_uplink`` holds the worst setup end of the whole block at both grades. The worst hold ends of the block are scan
-hops between registers (+9.6 ps in both modes), and every port keeps at least +25.3 ps of hold. The paths are given in
-*Worst paths of release 2.2*.
+``tx_uplink`` holds the worst setup end of the whole block at both grades. The worst hold end of the block in func
+mode is the observation input ``obs_in_i1[12]``, and the worst between registers are scan hops inside the observation
+FIFO (+8.1 ps in both modes). In release 2.2 every port kept at least +25.3 ps of hold, and the route ECO stage's
+shift-mode hold cells sat on many of the observation and AXI input paths (*Shift-mode hold repair of release 3.0*).
+Release 3.0 has none of those cells, and those inputs are now the tightest ports in hold. The paths are given in
+*Worst paths of release 3.0*.
 
 Resets
 ------
@@ -351,62 +361,24 @@ After reset the actuator is in bypass and both table pages are unwritten. A typi
 SOLVE_FAIL means a pivot was not positive: raise LAMBDA or the signal level. After OBS_LOST, clear it and calibrate
 OBS_DELAY again before the next START.
 
-Release 2.3: the SATURATED bit
-------------------------------
+The SATURATED bit
+-----------------
 
-Release 2.3 gives STATUS bit 14 the meaning SATURATED and IRQ_ENABLE bit 14 its enable onto ``irq``, as release 2.3's
-*hoylake_dpd interface* specifies them (sections Transmit stream and Registers). SATURATED is a sticky bit, cleared
-by writing 1 and by a core reset. It is set by every output sample with ``tx_out_valid`` high whose I or Q part was
-clipped. A rounded value of exactly full scale is not a clip, and bypass never clips. Every other register and bit is
-as in release 2.2.
+STATUS bit 14 is SATURATED, and IRQ_ENABLE bit 14 enables it onto ``irq``, as *hoylake_dpd interface* specifies them
+(sections Transmit stream and Registers). SATURATED is a sticky bit, cleared by writing 1 and by a core reset. It is
+set by every output sample with ``tx_out_valid`` high whose I or Q part was clipped. A rounded value of exactly full
+scale is not a clip, and bypass never clips.
 
-IRQ_ENABLE has seven enable bits in release 2.3 and reads 0x7F00 after a write of all ones. A driver written for
-release 2.2 that enabled every sticky bit by writing all ones will therefore see ``irq`` rise when an output sample
-clips.
+IRQ_ENABLE has seven enable bits and reads 0x7F00 after a write of all ones. A driver written for release 2.2 that
+enabled every sticky bit by writing all ones will therefore see ``irq`` rise when an output sample clips.
 
-In release 2.3 the outline, the pins, the abstract and every cell and its place are release 2.2's. The new logic is
-made of 25 spare cells (section Spare cells), connected and routed in the metal layers. Its three registers are spare
-flops, outside the scan chains and not tested by scan (*hoylake_dpd scan hand-off*). From release 3.0 the bit is part
-of the RTL. Its three registers are synthesized and placed like every other register, so they are scan flops on the
-chains and in the scan table, and no spare cell carries them. The register map and the behaviour at the ports are
-those of release 2.3.
-
-The ECO's rerouted wires change the parasitics of the nets around them, so release 2.3's timing models are not release
-2.2's exactly. Release 2.3's committed models (``handoff/eco2/`` at its commit, bf44487) were compared with release
-2.2's in ``handoff/`` arc by arc at each corner:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure, release 2.3 against release 2.2
-     - SS
-     - TT
-     - FF
-   * - largest difference of any arc
-     - 0.97 ps (``scan_in[6]``)
-     - 0.66 ps (``scan_in[6]``)
-     - 0.50 ps (``scan_in[6]``)
-   * - pins with an arc that differs by more than 0.1 ps
-     - 8
-     - 8
-     - 8
-   * - ``irq`` and ``s_axi_rdata[14]``, which the ECO drives
-     - 0.07 ps
-     - 0.05 ps
-     - 0.05 ps
-   * - clock insertion delay of any clock
-     - 0.07 ps
-     - 0.05 ps
-     - 0.34 ps
-   * - minimum period of any clock
-     - under 0.002 ps
-     - under 0.001 ps
-     - under 0.002 ps
-
-Of the 257 pins with arcs, 191 differ at all. The eight with more than 0.1 ps are ``scan_in[5]`` to ``scan_in[8]``,
-``rst_core_n``, ``tx_uplink``, ``tx_in_valid`` and, at SS and TT, ``scan_in[15]`` (at FF, ``clk_core``). The port
-figures of release 2.2 in this document therefore hold for release 2.3 within 1 ps, and the clock figures within 0.4 ps.
-Release 2.3's sign-off figures are those of its own configurations.
+In release 3.0 the bit is ordinary logic in the RTL. Its three registers (``u_actuator.evt_saturated``,
+``u_core_regs.sticky[6]`` and ``u_core_regs.irq_enable[6]``) are synthesized and placed like every other register, so
+they are scan flops on the chains and in the scan table, and every spare cell is free again. Release 2.3 had added the
+bit to release 2.2's layout as ECO 2, in the metal layers only, from 25 spare cells whose three spare flops served as
+its registers outside the scan chains. Its register map and its behaviour at the ports are those of release 3.0. Its
+rerouted wires moved its timing models from release 2.2's by at most 0.97 ps on any arc (``scan_in[6]`` at SS) and by
+at most 0.34 ps in the insertion delay of any clock.
 
 What the block assumes and does not check
 -----------------------------------------
@@ -495,12 +467,13 @@ only. The kit has one set of extraction rules, so the three SPEF files differ on
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
 
-The views in ``handoff/`` are release 2.2's, and release 3.0's layout replaces them. Release 2.3 changes the netlist,
-the timing models and the constraints, but not the abstract or the scan chains. Its views are kept at its own commit,
-bf44487, where ``make eco-views`` writes them from ECO 2's final database into ``build/eco/handoff/`` in the same
-sessions and ``handoff/eco2/`` holds those that differ from release 2.2's. There, sign-off under each of ECO 2's two
-configurations compares the committed views that release 2.3 uses with the ones just built, and the scan table check
-runs on ECO 2's database as well. A top takes release 2.3's views from bf44487 as follows:
+The views in ``handoff/`` are release 3.0's, written from run p32's final database, and run s31's rebuilt check found
+them equal to the views it built under each grade's configuration. Release 2.3 changed release 2.2's netlist, timing
+models and constraints, but not the abstract or the scan chains. Its views are kept at its own commit, bf44487, where
+``make eco-views`` writes them from ECO 2's final database into ``build/eco/handoff/`` in the same sessions and
+``handoff/eco2/`` holds those that differ from release 2.2's. There, sign-off under each of ECO 2's two configurations
+compares the committed views that release 2.3 uses with the ones just built, and the scan table check runs on ECO 2's
+database as well. A top that stays on release 2.3 takes its views from bf44487 as follows:
 
 .. list-table::
    :header-rows: 1
@@ -519,16 +492,17 @@ runs on ECO 2's database as well. A top takes release 2.3's views from bf44487 a
    * - ``hoylake_dpd.v.sha256``
      - ``handoff/eco2/``
    * - ``hoylake_dpd.lef``, ``hoylake_dpd.scan.csv``
-     - ``handoff/``, release 2.2's
+     - ``handoff/`` at bf44487, release 2.2's
    * - ``hoylake_dpd.v``, ``hoylake_dpd.gds``, the SPEF files
      - built only, in ``build/eco/handoff/``
 
 Spare cells
 -----------
 
-Release 2.2 places 83 clusters of 16 spare cells, so that a later functional fix can be made in the metal layers
-alone. A cluster stands in one row, is 5.35 um wide and covers 1.44 um\ :sup:`2`. The 1,328 spare cells cover
-119.8 um\ :sup:`2`, 1.59% of the standard-cell and tap area. The kit of a cluster is:
+The layout carries clusters of 16 spare cells, so that a later functional fix can be made in the metal layers alone.
+A cluster stands in one row, is 5.35 um wide and covers 1.44 um\ :sup:`2`. Run p32 places 82 clusters, whose 1,312
+spare cells cover 118.4 um\ :sup:`2`, 1.60% of the 7,415.5 um\ :sup:`2` of standard cells and taps (release 2.2's
+run p23 placed 83 clusters, 1,328 cells). The kit of a cluster is:
 
 .. list-table::
    :header-rows: 1
@@ -540,67 +514,69 @@ alone. A cluster stands in one row, is 5.35 um wide and covers 1.44 um\ :sup:`2`
    * - ``nand2_0``, ``nand2_1``
      - ``NAND2xp5_ASAP7_75t_R``
      - 2
-     - 166
+     - 164
    * - ``nor2_0``, ``nor2_1``
      - ``NOR2xp33_ASAP7_75t_R``
      - 2
-     - 166
+     - 164
    * - ``nand3``, ``nor3``
      - ``NAND3xp33_ASAP7_75t_R``, ``NOR3xp33_ASAP7_75t_R``
      - 1 each
-     - 83 each
+     - 82 each
    * - ``aoi21``, ``oai21``, ``aoi22``, ``ao22``
      - ``AOI21xp5_ASAP7_75t_R``, ``OAI21xp5_ASAP7_75t_R``, ``AOI22xp5_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
      - 1 each
-     - 83 each
+     - 82 each
    * - ``inv_0``, ``inv_1``
      - ``INVx2_ASAP7_75t_R``
      - 2
-     - 166
+     - 164
    * - ``buf``
      - ``BUFx4f_ASAP7_75t_R``
      - 1
-     - 83
+     - 82
    * - ``xor2``
      - ``XOR2xp5_ASAP7_75t_L``
      - 1
-     - 83
+     - 82
    * - ``dff``
      - ``DFFHQNx1_ASAP7_75t_R``
      - 1
-     - 83
+     - 82
    * - ``tie``
      - ``TIELOx1_ASAP7_75t_R``
      - 1
-     - 83
+     - 82
 
 The clusters stand on a regular grid of 15 um over the core, clear of the macros, their halos, the pin channels at the
 macros' pin edges and the half-density strips. The grid is twice as dense in two patches where a register-map or output
 change is most likely, which the placement stage finds from the first placement: the control group around
 ``u_core_regs`` and ``u_axi_regs``, and the actuator's last stages (the carry-save sum, rounding, saturation and output
-registers). In run p23, whose placement is run p21's, the control group's patch spans x 74.8 to 131.3 um and y 55.8 um
-to the core's north edge, and the actuator's spans x 105.2 to 220.3 um and y 70.4 to 107.8 um, both from the die's
-south-west corner. The plan and its reasons are in *hoylake_dpd specification*, section Spare cells.
+registers). In run p32 the control group's patch spans x 88.1 to 136.8 um and y 55.4 um to the core's north edge,
+and the actuator's spans x 104.0 to 220.9 um and y 71.8 to 110.6 um, both from the die's south-west corner. The
+control patch came out narrower than release 2.2's (x 74.8 to 131.3 um), so 68 grid points are kept out and the
+layout has one cluster fewer. The plan and its reasons are in *hoylake_dpd specification*, section Spare cells.
 
 A later metal-only change needs the following:
 
-- A spare cell is named ``spare_NNN_KIND``, where NNN numbers the cluster from 000 to 082 and KIND is the suffix
+- A spare cell is named ``spare_NNN_KIND``, where NNN numbers the cluster from 000 to 081 and KIND is the suffix
   above. Spares are not in the RTL, and the checks of the netlist accept them unconnected.
 - Every input of a cluster is tied low on the net ``spare_NNN_tie_lo``, driven by its ``spare_NNN_tie``, and every
   output is open. A change moves the pins it uses from the tie net to its own nets.
 - Every spare is placed fixed and is don't-touch, so no repair, resizing or buffer removal changes it.
 - Each spare flop's clock pin is already a sink of a clock tree. A new register must use a free spare flop on the
   clock it needs, because moving a clock pin would change the frozen tree. The clock report lists every spare flop
-  with its clock (*Clock trunk*, section Spare flops). By clock the 83 spare flops are 10 on the always-on
-  ``clk_core`` branch, 37 on the actuator's regional clock, 20 on the accumulate clock, 10 on the solve clock, none on
-  the capture clock, and 6 on ``clk_fabric``.
+  with its clock (*Clock trunk*, section Spare flops). By clock the 82 spare flops of run p32 are 10 on the always-on
+  ``clk_core`` branch, 34 on the actuator's regional clock, 24 on the accumulate clock, 7 on the solve clock, none on
+  the capture clock, and 7 on ``clk_fabric``.
 - Spare flops are outside the scan chains, so a register made from one is not tested by scan.
 - ``make spare-report`` counts the spares by kind and clock on a final database, with those already connected.
 
-Release 2.3 connects 25 spares (six NOR2, eight INV, two NAND2, two NAND3, one each of NOR3, AOI21, AO22 and AOI22,
-and three flops). Its flops are ``spare_049_dff`` on the actuator's clock and ``spare_034_dff`` and
-``spare_036_dff`` on the always-on branch, which leaves 80 spare flops free. From release 3.0 the SATURATED logic is
-synthesized with the rest of the RTL, so every spare is free again.
+In release 3.0 no spare is connected (``make spare-report`` on run p32 finds none). Within 30 um of the two places
+that ECO 2 changed, in the actuator and in ``u_core_regs``, the report finds 18 and 16 free spare flops, each with
+about as many clusters' worth of free gates. Near the actuator these are 6 always-on, 5 actuator, 1 accumulate and 6
+``clk_fabric`` flops, and near ``u_core_regs`` 6 always-on, 2 actuator, 1 accumulate, 1 solve and 6 ``clk_fabric``
+flops. Release 2.3 had connected 25 spares of release 2.2's layout for the SATURATED bit, three of them flops.
 
 Earlier releases
 ----------------
@@ -609,7 +585,8 @@ The specification (*hoylake_dpd specification*, section Speed grade 1474.56 MHz)
 the outline and the 16 scan chains of release 1.0 for release 2.0. The netlist, the clock tree and the flops of each
 chain come from a new synthesis and layout, so a top built on the views of release 1.0 or 1.1 takes release 2.0 by
 replacing every view, the scan chain table included. The views of releases 1.0 and 1.1 are rebuilt from their own
-commits (see the README's release table).
+commits (*hoylake-dpd*, section Releases). A top built on the views of release 2.2 or 2.3 takes release 3.0 the same
+way, by replacing every view, because synthesis, the chains and the clock tree are new.
 
 For software, STATUS bit 11 is DROPPED and IRQ_ENABLE bit 11 enables it onto ``irq``, as in release 1.1. A driver
 written for release 1.0 that enabled every sticky bit will see ``irq`` rise for dropped transmit samples.

@@ -1,18 +1,16 @@
 hoylake_dpd scan hand-off
 =========================
 
-Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains, except the spare flops that release 2.2
-adds for metal-only changes. Those stand outside the chains, and the scan table's last line and the project's scan
-checks count them. In release 2.3, ECO 2 makes three spare flops into registers, which scan therefore does not test:
-``u_actuator.evt_saturated`` (``spare_049_dff``) on the actuator's regional clock, and ``u_core_regs.sticky[6]``
-(``spare_034_dff``) and ``u_core_regs.irq_enable[6]`` (``spare_036_dff``) on the always-on ``clk_core`` branch. From
-release 3.0 these three are in the RTL and are ordinary scan flops on the chains, stitched and counted like every other
-register, and the spare flops stay outside the chains. The block has no test compression, test points or memory test
-logic. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input of every flop and
-opens every clock gate, the four regional gates and the 133 leaf gates alike. No chain leaves the clock tree of its
-clock port, so the chains need no lockup latches. Release 2.2 keeps release 2.1's synthesis and chains. Its final
-database (run p23, on which run s18 ran sign-off) holds 8,938 scan flops, one for every register, on chains with release
-2.1's ends and lengths:
+Every flop of hoylake_dpd is a mux-scan flop (``SDFHx*``) on one of 16 chains, except the spare flops kept for
+metal-only changes. Those stand outside the chains, and the scan table's last line and the project's scan checks count
+them. The three registers of the SATURATED bit (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and
+``u_core_regs.irq_enable[6]``) are ordinary synthesized registers in release 3.0, stitched, tested and counted like
+every other. In release 2.3 ECO 2 had made them from spare flops in the metal layers, outside the chains, so scan did
+not test them there. The block has no test compression, test points or memory test logic. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input of every flop and opens every clock gate, the
+four regional gates and the 133 leaf gates alike. No chain leaves the clock tree of its clock port, so the chains need
+no lockup latches. Release 3.0 comes from a new synthesis (42,149 cells, 8,941 registers) and a new stitch. Its final
+database (run p32, on which run s31 ran sign-off) holds 8,941 scan flops, one for every register:
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +22,7 @@ database (run p23, on which run s18 ran sign-off) holds 8,938 scan flops, one fo
    * - 0 to 13
      - ``clk_core``
      - 584 or 585
-     - 2, 4, 6, 9, 11 and 13
+     - 1, 3, 4, 6, 7, 9, 10, 12 and 13
    * - 14
      - ``clk_fabric``
      - 157
@@ -48,8 +46,8 @@ the shift simulation and the floorplan check count the spare flops as that excep
 through a spare cell, when a scan flop has a spare name or when a spare flop is of another cell. On release 2.1's final
 database the line reads ``0 spare flops``. On release 2.2's (runs p21 and p23) it reads
 ``83 spare flops outside the chains`` with ``clk_core 77, clk_fabric 6``, and ECO 2's layout leaves it so, because its
-three registers keep their spare names. From release 3.0 the SATURATED registers carry their RTL names as scan flops,
-and the line counts the spare flops alone again.
+three registers keep their spare names. On release 3.0's (run p32) it reads ``82 spare flops outside the chains`` with
+``clk_core 75, clk_fabric 7``, none of them connected, and the SATURATED registers carry their RTL names as scan flops.
 
 Chain construction
 ------------------
@@ -72,20 +70,22 @@ the flops' ``SE`` pins. Timing-driven placement moves flops after the stitch, so
 anew from the flops' places (``flow/scan_enable_leaves.tcl``). It sorts the flops of each chain into bins of 20 by
 20 um, splits the flops of a bin, taken from south to north, into equal leaves of at most 24, and places each leaf
 buffer (BUFx4) at the centre of its flops. The chain's buffer becomes a BUFx12 at the centre of its leaves. Both kinds
-are kept from timing repair. Release 2.2's final netlist (run p23) holds 16 chain buffers (``BUFx12_ASAP7_75t_R``)
-and 500 leaf buffers (``BUFx4_ASAP7_75t_R``), whose leaves take 1 to 24 flops, 17.9 on average.
+are kept from timing repair. In run p32 the place stage regrouped the stitch's 382 leaves into 496, so the final
+netlist holds 16 chain buffers (``BUFx12_ASAP7_75t_R``) and 496 leaf buffers (``BUFx4_ASAP7_75t_R``), whose leaves take
+at most 24 flops, 18.0 on average.
 
-Timing repair may still buffer the nets around them. In run p23, 13 of the chain buffers take ``scan_en`` through one of
-two repair buffers, a BUFx2 for chains 0 to 3 and 5 to 7 and a BUFx3 for chains 9 to 13 and 15, and the other three
-(chains 4, 8 and 14) straight from the port. On chain 3, 12 leaves hang behind a repair buffer on the chain's net, 5
-behind a BUFx2 and 7 behind a BUFx3.
+Timing repair may still buffer the nets around them. In run p32, 12 of the chain buffers take ``scan_en`` through one
+of two repair buffers, a BUFx2 for chains 0 to 5 and a BUFx3 for chains 9 to 13 and 15, and the other four (chains 6,
+7, 8 and 14) straight from the port. On three chains some leaves hang behind repair buffers on the chain's net: 5
+leaves of chain 3 behind a BUFx2, 14 of chain 4 behind one or two BUFx3, and 10 of chain 5 behind a BUFx5.
 
 The 137 clock gates take ``scan_en`` on their ``SE`` pin through a net of their own, which neither the chain buffers
-nor the leaves drive. In run p23 timing repair buffered it as a tree from the port: a BUFx5 at the port drives the ten
-gain table gates and a BUFx2, and the BUFx2 drives three BUFx3, a hold buffer and their branches. Counted in the
-netlist, 10 gates hang behind one repair buffer, 17 behind two, 54 behind three, 12 behind four and 44 behind five. The
-accumulate, capture and solve gates sit behind three (BUFx5, BUFx2 and BUFx3), and the actuator gate behind the BUFx5,
-the BUFx2 and the hold buffer (``HB1xp67``).
+nor the leaves drive. In run p32 timing repair buffered it as a tree from the port: a BUFx5 at the port drives the ten
+gain table gates and a BUFx2, and the BUFx2 drives 16 gates, a BUFx2, a BUFx5 and a BUFx3 with three more BUFx3 below
+it. Counted in the hand-off netlist, 10 gates hang behind one repair buffer, 16 behind two, 56 behind three, 27
+behind four and 28 behind five. The accumulate, capture and solve gates sit behind three (BUFx5, BUFx2 and BUFx3), and
+the actuator gate behind two (the BUFx5 and the BUFx2). No hold buffer lies on the net, where release 2.2 had an
+``HB1xp67`` in front of the actuator gate.
 
 Each ``scan_out[k]`` is driven by an AND of the chain's last ``QN`` with the chain's scan-enable net, followed by an
 output buffer. The stitch adds no inverter, so a chain inverts end to end exactly when its length is odd.
@@ -119,8 +119,8 @@ functional input at 0.
 
 That simulation (``tests/scan``) loads a flush, a marker and a random word into all chains at once, changing ``scan_in``
 and sampling ``scan_out`` at each falling clock edge, and checks each chain's measured length and inversion against the
-traced netlist. On release 2.2's final database (run p23) it measured all 16 chains at their traced lengths with no
-mismatch (``scan: 16 passed, 0 failed``).
+traced netlist. On release 3.0's final database (run p32, in run s31) it measured all 16 chains at their traced
+lengths with no mismatch (``scan: 16 passed, 0 failed``).
 
 ATPG assumptions left to the top
 --------------------------------
@@ -145,13 +145,15 @@ Regional clock gates
 The four gates are integrated clock-gating cells (``ICGx4_ASAP7_75t_SL`` in the final netlist), whose enable is latched
 while the clock is low. Their test enable pin ``SE`` is not tied. It takes ``scan_en`` through the repair buffers given
 under Chain construction. The block has no separate test-mode input. In capture each gate passes the capture edge only
-if its functional enable is set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds every gate open. ATPG must model the gating cell
-and load the enable flop, or the reset synchronizer, to capture into a region. The flops behind each gate were counted
-in the netlist written from release 2.2's final database (run p23) by ``make scan-netlist``, which the scan table check
-runs at the end of ``make signoff``, by following the gate's output through the clock buffers and the leaf gates to
-the flops' clock pins. The spare flops are sinks of the regional trees as well, so the scan flop count of each
-regional gate equals the clock report's sink count for the region (``make clock-report-final`` on the same database)
-less the macro clock pins and the spare flops:
+if its functional enable is set. That enable is a flop of ``dpd_sequencer``, and the synchronized core reset also holds
+every gate open. ATPG must model the gating cell and load the enable flop, or the reset synchronizer, to capture into a
+region. The flops behind each gate can be counted in the netlist that ``make scan-netlist`` writes from the final
+database (the scan table check runs it at the end of ``make signoff``), by following the gate's output through the
+clock buffers and the leaf gates to the flops' clock pins. The spare flops are sinks of the regional trees as well, so
+the scan flop count of each regional gate equals the clock report's sink count for the region
+(``make clock-report-final``) less the macro clock pins and the spare flops. The counts below are run p32's, taken that
+way from the clock report in run s31, and with the fabric and observation chains they add up to the 8,941 flops of the
+scan table:
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +166,9 @@ less the macro clock pins and the spare flops:
      - Macro clock pins behind it
    * - ``u_cg_act.u_icg``
      - actuator
-     - 2,411
-     - 2,369
-     - 37
+     - 2,409
+     - 2,370
+     - 34
      - read clocks of ``u_gt0`` to ``u_gt4``
    * - ``u_cg_cap.u_icg``
      - capture
@@ -176,31 +178,32 @@ less the macro clock pins and the spare flops:
      - ``u_adapt.u_cap_tx``, ``u_adapt.u_cap_obs``
    * - ``u_cg_acc.u_icg``
      - accumulate
-     - 3,477
+     - 3,481
      - 3,451
-     - 20
+     - 24
      - ``u_adapt.u_basis0``, ``u_adapt.u_basis1``, ``u_adapt.u_gram0`` and ``u_adapt.u_gram1`` (six pins)
    * - ``u_cg_slv.u_icg``
      - solve
-     - 1,656
+     - 1,653
      - 1,641
-     - 10
+     - 7
      - write clocks of ``u_gt0`` to ``u_gt4``
    * - none
      - always-on ``clk_core``
-     - 328
-     - 382
+     - 330
+     - 384
      - 10
      -
 
 The always-on scan count includes the 64 registers of OBS_GAIN and LAMBDA behind their own leaf gates, which the clock
-report lists apart from the region's 328 sinks (318 scan flops and 10 spare flops). The scan flop counts are release
-2.1's, and only the spare flops were added.
+report lists apart from the region's 330 sinks (320 scan flops and 10 spare flops). Against release 2.2 the actuator
+gate has one scan flop more (``u_actuator.evt_saturated``) and the always-on branch two (``u_core_regs.sticky[6]`` and
+``u_core_regs.irq_enable[6]``).
 
 Leaf clock gates
 ~~~~~~~~~~~~~~~~
 
-Release 2.1 adds 133 leaf gates, all ``ICGx8DC_ASAP7_75t_SL`` in release 2.2's final netlist (run p23). Eighteen
+Release 2.1 adds 133 leaf gates, all ``ICGx8DC_ASAP7_75t_SL`` in release 3.0's final netlist (run p32). Eighteen
 stand in front of the 18 memory clock pins, one each. The other 115 stand in front of register banks of up to 32 flops,
 3,388 scan flops in all, and no spare flop. Of the 133, 107 lie under the regional gates, 2 on the always-on branch and
 24 in front of the observation FIFO's words on ``clk_obs``. Their ``SE`` pins take ``scan_en`` as the regional gates'
@@ -242,10 +245,10 @@ asynchronous crossing described under capture mode.
 Inverted chains
 ~~~~~~~~~~~~~~~
 
-Chains 2, 4, 6, 9, 11, 13, 14 and 15 invert from ``scan_in`` to ``scan_out``, because each has an odd number of flops
-and each flop inverts. The table's inversion column gives this for every chain. Successive flops of a chain hold the
-shifted bit in alternating polarity, so the top's patterns must take each flop's polarity from the netlist and each
-chain's inversion from the table.
+Chains 1, 3, 4, 6, 7, 9, 10, 12, 13, 14 and 15 invert from ``scan_in`` to ``scan_out``, because each has an odd number
+of flops and each flop inverts. The table's inversion column gives this for every chain. Successive flops of a chain
+hold the shifted bit in alternating polarity, so the top's patterns must take each flop's polarity from the netlist and
+each chain's inversion from the table.
 
 Scan output gating
 ~~~~~~~~~~~~~~~~~~
