@@ -330,9 +330,10 @@ stated.
        the port's own buffer stays. Release 2.2 also takes branches that are late, unless the delay would make them
        later than the end's late path, and ends up to 15 ps over the margin in the route stage. Release 3.0 keeps hold
        repair off every net on the late path of a late end that meets the margin and off nets that several late ends
-       share, because the repair padded ends that met it on the uplink decode's stem. No repair cell stands on the
-       class.
-     - the worst-path records of releases 2.1 and 2.2 at 1474.56 MHz, and the record of case P4 in release 3.0
+       share, because the repair padded ends that met it on the uplink decode's stem. In release 3.0's layout one
+       route-stage hold cell still stands after the AND2 of ``sample_q[1][6]``, whose own short branch got too little
+       side-branch delay, and the case is listed with its best figure, +27.2 ps at SS at 1474.56 MHz (run s31).
+     - the worst-path records of releases 2.1, 2.2 and 3.0 at 1474.56 MHz, and the record of case P4 in release 3.0
    * - P5
      - minor
      - The memories' 41.9 mW counted as clock-pin power included 1.4 mW of the views' leakage.
@@ -451,8 +452,9 @@ from those of the review of later changes.
      - The latency is measured on release 2.3's RTL for both core phases of a fabric cycle and stated in the
        interface as introduced in release 2.0, with the fabric edge of the response. The testbench gains an
        exact-cycle clip on each core phase where it has one phase only.
-     - the interface's register access latency table, measured on the RTL; the exact-cycle clip cases of
-       ``saturated`` on both core phases
+     - the interface's register access latency table, measured on the RTL and held by ``make access-latency`` in
+       CI; the exact-cycle sweeps of ``saturated``, which already cover clips at both core phases (*hoylake_dpd
+       verification*, section Release 3.0)
    * - F2
      - minor
      - The plan named leaf, bank and memory gate branches and spare flop loads as causes of the 28 shift-only hold
@@ -461,8 +463,8 @@ from those of the review of later changes.
      - The ends are sorted by pin (scan input or data) and by launch and capture branch, the nets that took cells
        are listed, and run p18's chain order is compared with run p23's. The fix goes in the stitch or in where the
        repair puts its cells.
-     - the shift-mode hold repair's cell count and the core-to-fabric slack before and after, in run record
-       *Shift-mode hold repair of release 3.0*
+     - run record *Shift-mode hold repair of release 3.0*; run p32's route ECO stage added no shift-mode cell, and
+       the crossings keep +188.5 ps at 1474.56 MHz (*Worst paths of release 3.0*)
    * - F3
      - minor
      - Locking release 2.3's testbench for this release would make releases 2.0 to 2.3, built from their own
@@ -470,14 +472,15 @@ from those of the review of later changes.
      - The lock keeps the two limits files alone during release 3.0. The main testbench becomes release 2.3's and
        may only gain cases, its difference is read at the release review, and the lock then takes release 3.0's
        testbench.
-     - the testbench's difference from release 2.3's, read at the release review
+     - the testbench's difference from release 2.3's, 37 lines added and none removed (*hoylake_dpd release
+       notes*, section Release 3.0), read at the release review
    * - F4
      - minor
      - The plan gave release 2.2's 54,973 placed instances as if they held no spares. They include the 1,328 spares
        and 568 shift-mode hold cells, so a count of release 3.0 without spares would show a saving that does not
        exist.
      - Placed instances are compared as totals, with the spares given within them.
-     - the README's cost table
+     - the cost table of *hoylake_dpd release notes*, section Release 3.0
 
 Checked and found consistent: the grade periods and port budgets, the memory clock-pin power and release 2.1's
 saving, the power goals against release 2.3's 69.7 and 83.3 mW, and the core-to-fabric aim.

@@ -9,22 +9,125 @@ rests on the memories' typical-only views and is an estimate.
 Release 3.0
 -----------
 
-Release 3.0 is the next full-layer revision. Its plan is the section *Release 3.0: the next full-layer revision* of
-*hoylake_dpd specification*, and its review the cases F1 to F4 of *hoylake_dpd design review* (section Release 3.0:
-the next full-layer revision). The function is release 2.3's.
+Release 3.0 is the next full-layer revision, at commit b49526e. Its plan is the section *Release 3.0: the next
+full-layer revision* of *hoylake_dpd specification*, and its review the cases F1 to F4 of *hoylake_dpd design review*
+(section Release 3.0: the next full-layer revision). The function is release 2.3's, and the outline, ports, pin order,
+macros, regions, trunk plan, memory and bank clock gates, ``LANES`` = 1, the transmit latency of 11 core cycles, the
+16 chains and release 2.2's spare kit, grid and flop clock rules are kept.
 
-ECO 2 is part of the sources. The RTL, the reference model, the interface, the four-state testbench and the main
-testbench carry the SATURATED bit and its interrupt as ordinary source changes, and ``saturated`` is a run of the main
-testbench. The planted fault of the missing valid is now named ``clip_without_valid`` and is listed in
-``hoylake_dpd``'s configuration. ECO 2's patches, layout script, make targets, sign-off configurations and hand-off
-views are no longer in the head, and release 2.3 is rebuilt from its own commit, bf44487.
+Changes
+~~~~~~~
 
-The three SATURATED registers (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and
-``u_core_regs.irq_enable[6]``) are synthesized, placed and stitched like every other register, so they are scan
-flops on the chains and in the scan table. The layout is built anew with release 2.2's spare kit, grid and flop clock
-rules, and the spares that ECO 2 used in release 2.3 are free again.
+- ECO 2 is part of the sources. The RTL, the reference model, the interface, the four-state testbench and the main
+  testbench carry the SATURATED bit and its interrupt as ordinary source changes, applied in one commit. ECO 2's
+  patches, layout script, make targets, sign-off configurations and hand-off views are no longer in the head, and
+  release 2.3 is rebuilt from its own commit. The planted fault of the missing valid is now ``clip_without_valid``, in
+  ``hoylake_dpd``'s configuration.
+- The three SATURATED registers (``u_actuator.evt_saturated``, ``u_core_regs.sticky[6]`` and
+  ``u_core_regs.irq_enable[6]``) are synthesized, placed and stitched like every other register. They are scan flops
+  on the chains and in the scan table, and every spare is free again.
+- The route ECO stage puts shift-mode hold cells on the failing pins alone, each guarded by its func-mode setup. The
+  568 cells of release 2.2 came from the general hold repair padding 470 nets for 28 observation input ends, and the
+  new layout needed none (run record *Shift-mode hold repair of release 3.0*, review case F2).
+- The clock-tree stage's hold repair leaves alone the late paths of late ends that already meet the margin, and the
+  route stage's setup repair aims at +17.0 ps (run record *Hold repair on the late paths of the transmit input class*,
+  case P4).
+- The clock-tree stage's setup repair no longer sizes buffers into hold delay cells, and the side-branch step counts
+  the fabric registers behind the core-to-fabric crossings as late ends (run record *Layout of release 3.0*).
+- The register access latency was measured on the RTL for both core phases and is stated in *hoylake_dpd interface*
+  as introduced in release 2.0, and ``make access-latency`` holds every access to it in CI (review case F1).
+- The ``uplink`` run failed under the project's simulator because of an evaluation-order race in the testbench, not a
+  simulator difference or a design fault. The case now restarts its source at falling core edges and checks the
+  spacing, and ``make bench-sim`` runs every run under that simulator in CI (*hoylake_dpd verification*, section
+  Simulators).
+- ``saturated`` gains a five-cycle core reset in clipping traffic, a second case that catches the planted fault.
 
-The layout of release 3.0 has not been built at this commit, so the release has no figures or sign-off run yet.
+The main testbench is release 2.3's with cases and checks added. Against release 2.3's ``tb/hoylake_dpd_tb.sv`` with
+``eco/tests.patch`` applied (both from bf44487), release 3.0's differs by 37 added lines and none removed (review case
+F3). ``diff`` gives the added blocks at lines 2567, 2718 to 2731 and 3985 to 4011 of the new file.
+
+Costs
+~~~~~
+
+Placed instances are totals with the spares within them (review case F4). The setup, hold and power figures are
+sign-off's, the core-to-fabric figure comes from the worst-path script with sign-off's parasitics, and power is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Release 2.1
+     - Release 2.3
+     - Release 3.0
+   * - SATURATED logic
+     - none
+     - 25 spares, 22 gates and 3 flops (run e5)
+     - 3 registers and 5 cells that feed only them, on a fan-in cone of 64 cells shared with other logic (synthesis
+       of run p30)
+   * - synthesized cells (sign-off), registers
+     - 43,018, 8,938 (run s14)
+     - 43,018, 8,938 (run s18)
+     - 42,138, 8,941 (run s31)
+   * - chain lengths, 0 to 13, 14 and 15
+     - 584 or 585, 157, 599 (run p18)
+     - the same (run p23)
+     - 584 or 585, 157, 599 (run p32)
+   * - shift-mode hold cells
+     - none (run p18)
+     - 568 (run p23)
+     - none (run p32)
+   * - placed instances, spares within
+     - 52,924, none (run s14)
+     - 54,973, 1,328 spares (run s18)
+     - 53,397, 1,312 spares (run s31)
+   * - cell area, utilization
+     - 7,233.8 um2, 58.7% (run s14)
+     - 7,396.7 um2, 59.4% (run s18)
+     - 7,288.4 um2, 58.9% (run s31)
+   * - setup at SS, 1228.8 / 1474.56 MHz
+     - +115.0 / +17.0 ps (run s14)
+     - +88.8 / +14.1 ps (run s19)
+     - +101.9 / +27.2 ps (run s31)
+   * - hold at FF, func / shift, both grades
+     - +6.8 / +3.5 ps (run s14)
+     - +9.6 / +9.6 ps (run s19)
+     - +6.8 / +8.1 ps (run s31)
+   * - core to fabric at SS, 1474.56 MHz
+     - +195.5 ps (run s14)
+     - +123.4 ps (run s18)
+     - +188.5 ps (run s31)
+   * - power at TT, 1228.8 / 1474.56 MHz
+     - 69.2 / 82.8 mW (run s14)
+     - 69.7 / 83.3 mW (run s19)
+     - 69.2 / 82.8 mW (run s31)
+
+The spare kit, grid and flop clock rules are release 2.2's. The dense patches follow the first placement of the
+control group and the actuator's last stages, and the control patch came out narrower than in release 2.2 (88.1 to
+136.8 um against 74.8 to 131.3 um in x), so the grid holds 82 clusters of 16 cells (1,312 spares, 118.4 um2) against
+83 (1,328). Within 30 um of ECO 2's actuator and control parts, ``make spare-report`` still finds at least twice the
+kinds and counts that ECO 2 used. The worst func hold ends are now observation input ports into
+``u_obs_fifo.obs_word`` (+6.8 ps at FF), and the worst shift hold end is a register to register hop (+8.1 ps).
+
+Sign-off
+~~~~~~~~
+
+Run s31 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on run p32's layout, rebuilt by make byte for byte.
+``hoylake_dpd_1474`` gave SIGNOFF PASS. ``hoylake_dpd`` passed every check but the faults, because the planted fault
+``scan_table_length`` still named chain 5's row of release 2.2's scan table and its patch no longer applied. The patch
+was renewed on release 3.0's row, and ``signoff run signoff/hoylake_dpd.toml --only faults`` then caught all 11 planted
+faults (run s31f). The project's own scripts passed. Run s32 built commit b49526e from a clean clone with an empty
+``build/`` and ran ``make signoff SIGNOFF_ARGS=--release THREADS=8`` (run record *Release 3.0 (run s32)*).
+
+Still open or estimated:
+
+- Case P4 is listed with its best figure, +27.2 ps at SS at 1474.56 MHz (run s31), above release 2.1's +17.0 ps. The
+  class's worst end still carries a hold cell after the AND2 of its uplink decode, which its hold at FF needs because
+  its own short branch got only one side-branch cell (run record *Worst paths of release 3.0*). No further attempt is
+  made.
+- The planted fault ``clip_without_valid`` is caught only after a core reset of four or five cycles. No traffic
+  without a reset can catch it, because a refused or absent sample leaves a sum of exactly 0 in the saturation stage.
+- The memories' power and timing views are typical only, so the power figures and the IR drop are estimates.
 
 Release 2.3
 -----------

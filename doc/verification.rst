@@ -530,7 +530,9 @@ Sign-off's fault check (``signoff run signoff/hoylake_dpd.toml --only faults --o
 saturation stage without its valid``. The other ten runs pass with the fault. On a scratch copy with the fault and the
 four-cycle case removed from the testbench, ``saturated`` fails with the new case's error alone, under sign-off's
 simulator and under the project's. ``basis_e4_early`` and the five probe faults are caught as before. The four faults
-of the layout checks need a built layout, which this run's build folder did not have, so they did not run.
+of the layout checks need a built layout, which this run's build folder did not have, so they did not run. On
+release 3.0's layout, run s31f (``signoff run signoff/hoylake_dpd.toml --only faults``) caught all eleven planted
+faults, the four of the layout checks among them, once ``scan_table_length`` had been renewed for the new chains.
 
 Figures
 ~~~~~~~
@@ -543,8 +545,8 @@ control logic with the probe testbench (one more proved equivalent, one set asid
 by the main testbench alone. The one that only the probe testbench catches holds ``u_gram1``'s write enable high at
 the macro pin while its gate still follows the port's enable (``rtl/dpd_rf_128x64.sv`` line 33), as in release 2.1.
 ``signoff run signoff/hoylake_dpd_1474.toml --only lock,design,bench --out build/signoff-bench-1474`` passed all eleven
-runs, 19.3 s together. Under the project's simulator every run passes but ``uplink``, which fails as before (section
-*Known limits*). ``make access-latency`` takes about 6 s.
+runs, 19.3 s together. Under the project's simulator all eleven runs pass in ``make bench-sim`` (section
+Simulators). ``make access-latency`` takes about 6 s.
 
 Known limits of release 3.0's tests:
 

@@ -143,3 +143,7 @@ flow's parasitics.
 
 Not run: sign-off on runs p31, p31a and p31b. The flow's extraction reads the crossings about 3 ps below sign-off's
 (+162.7 against +165.6 ps for the same database in run h5).
+
+Run s31 signed off run p32 under both grades. With sign-off's parasitics the worst-path script reads the crossings at
++188.5 ps and the ``tx_uplink`` class at +28.2 ps, where the flow's own extraction read +184.3 and +25.3 ps (run record
+*Worst paths of release 3.0*).

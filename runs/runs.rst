@@ -1056,3 +1056,80 @@ stands on the synthesis and placement of run p30.
      -
      -
      -
+   * - s30
+     - p30
+     - ``signoff run signoff/hoylake_dpd_1474.toml``: every check passed but the record (synthesized cells 42,138 against release 2.2's 43,018)
+     - +18.2
+     - 0
+     - +7.5 func, +7.5 shift (FF)
+     - 0
+     - 0
+     - 53,439
+     - 7,290
+     - 58.9%
+   * - p31
+     - the merged flows: the ECO stage's end-by-end shift repair and case P4's side-branch step; equals p4f
+     - final at 8 threads
+     - +24.7 (flow)
+     - 0
+     - +7.4 func, +7.4 shift (flow, FF)
+     - 0
+     - 0
+     - 53,430
+     -
+     - 59.1%
+   * - p31a
+     - p31 with the hold cells kept from the clock-tree stage's setup repair; the ECO stage's rounding fault found
+     - final at 8 threads; crossings +181.1 (flow)
+     - +23.7 (flow)
+     - 0
+     - +8.4 func, +5.0 shift (flow, FF)
+     - 0
+     - 0
+     -
+     -
+     -
+   * - p31b
+     - p31a with the side-branch step's setup limit at 200 ps; not kept
+     - final at 8 threads; 331 side-branch cells at the clock-tree stage, one end at -16.8 ps of hold after it
+     - +22.3 (flow)
+     - 0
+     - +7.5 func, +7.5 shift (flow, FF)
+     - 0
+     - 0
+     -
+     -
+     -
+   * - p32
+     - p31a with the ECO stage repairing every end under its margin and the crossings' fabric registers as late ends; release 3.0's layout
+     - GDS and views at 8 threads, rebuilt by make byte for byte; crossings +184.3 (flow); ECO stage added nothing
+     - +26.5 (flow)
+     - 0
+     - +8.4 func, +5.0 shift (flow, FF)
+     - 0
+     - 0
+     - 53,397
+     - 7,288
+     - 58.9%
+   * - s31
+     - p32, rebuilt at commit b6f6cd1
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS under ``hoylake_dpd_1474``; under ``hoylake_dpd`` every check but the faults (a stale planted fault patch); own scripts passed; 43 minutes
+     - +27.2 (+101.9 at 1228.8 MHz)
+     - 0
+     - +6.8 func, +8.1 shift (FF)
+     - 0
+     - 0
+     - 53,397
+     - 7,288
+     - 58.9%
+   * - s31f
+     - p32, with the scan table fault renewed (commit b15d1d8)
+     - ``signoff run signoff/hoylake_dpd.toml --only faults``: 11 of 11 faults caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
