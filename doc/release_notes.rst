@@ -117,7 +117,9 @@ Run s31 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on run p32's layout
 ``scan_table_length`` still named chain 5's row of release 2.2's scan table and its patch no longer applied. The patch
 was renewed on release 3.0's row, and ``signoff run signoff/hoylake_dpd.toml --only faults`` then caught all 11 planted
 faults (run s31f). The project's own scripts passed. Run s32 built commit b49526e from a clean clone with an empty
-``build/`` and ran ``make signoff SIGNOFF_ARGS=--release THREADS=8`` (run record *Release 3.0 (run s32)*).
+``build/`` and ran ``make signoff SIGNOFF_ARGS=--release THREADS=8``. It gave SIGNOFF PASS under both configurations
+with nothing open and the record matched, its final DEF equalled run p32's, and the project's own scripts passed (run
+record *Release 3.0 (run s32)*).
 
 Still open or estimated:
 

@@ -256,6 +256,12 @@ Records
   on the folded design of release 3.0.
 - *Hold repair on the late paths of the transmit input class* (``p4_3_0.rst``): runs p4a to p4f and s-p4, case P4
   in release 3.0, the late paths kept from hold repair and the route stage's setup margin.
+- *Layout of release 3.0 (runs p30 to p32)* (``layout_3_0.rst``): the first checks on the folded sources, the merged
+  flows and the core-to-fabric crossings freed of hold cells.
+- *Worst paths of release 3.0* (``timing_paths_3_0.rst``): setup, hold, gate enables and crossings of run s31 at both
+  grades, and the hold cell that limits case P4.
+- *Release 3.0 (run s32)* (``release_3_0.rst``): the clean clone of b49526e with the release bars under both
+  configurations.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -1133,3 +1139,14 @@ stands on the synthesis and placement of run p30.
      -
      -
      -
+   * - s32
+     - release 3.0, commit b49526e, in a clean clone with an empty ``build/``
+     - ``make signoff SIGNOFF_ARGS=--release THREADS=8``: SIGNOFF PASS under both configurations, record matched, own scripts passed; final DEF equal to p32's; 46 minutes
+     - +27.2 (+101.9 at 1228.8 MHz)
+     - 0
+     - +6.8 func, +8.1 shift (FF)
+     - 0
+     - 0
+     - 53,397
+     - 7,288
+     - 58.9%
