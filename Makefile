@@ -288,12 +288,17 @@ bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
 # every run of the main testbench in the project's simulator too, since sign-off runs it in another; the runs go one
-# after another because they share the work folder's cell list
+# after another because they share the work folder's cell list. Each run carries the stale-sum monitor, and the
+# check fails a run in which the saturation stage holds a clipped sum with its valid low other than just after a
+# core reset: the reason why only the core-reset cases can catch the planted fault clip_without_valid.
 BENCH_SIM_DIR ?= build/bench-sim
 BENCH_RUNS := $(shell python3 -c 'import json; \
   print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 bench-sim:
-	@status=0; for run in $(BENCH_RUNS); do $(BENCH_SIM_RUN) $(BENCH_SIM_DIR) $$run || status=1; done; exit $$status
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_SIM_RUN) $(BENCH_SIM_DIR) $$run tests/saturation/stale_sum.sv || status=1; \
+	  python3 tests/saturation/stale_check.py $(BENCH_SIM_DIR)/$$run.log || status=1; \
+	done; exit $$status
 
 # the testbench at the faster grade's clocks, from its own design file
 bench-1474:

@@ -129,6 +129,7 @@ Still open or estimated:
   made.
 - The planted fault ``clip_without_valid`` is caught only after a core reset of four or five cycles. No traffic
   without a reset can catch it, because a refused or absent sample leaves a sum of exactly 0 in the saturation stage.
+  ``make bench-sim`` holds this over the testbench's eleven runs (*hoylake_dpd verification*, section Release 3.0).
 - The memories' power and timing views are typical only, so the power figures and the IR drop are estimates.
 
 Release 2.3

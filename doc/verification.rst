@@ -58,7 +58,8 @@ Simulators
 
 Sign-off runs the main testbench in Verilator. ``make bench-sim`` runs every run of it in the project's own
 simulator as well (``tools/bench_sim.sh``), one after another, and fails if any run fails. It is part of
-``make ci``. The eleven runs took 80 s together with the simulator set to two threads.
+``make ci``. The eleven runs took 80 s together with the simulator set to two threads. Each run carries the
+stale-sum monitor of section *The planted fault and the five-cycle reset*, which does not drive the design.
 
 The processes of the testbench that wait on the same clock edge all run in the active region of that edge, and
 their order is left free (IEEE 1800-2017, section 4.7 *Nondeterminism*). The transmit driver reads ``uplink_level``
@@ -510,7 +511,35 @@ slot is zero, because each table read is qualified by the sample's valid, so a g
 ``saturated``, with 30% gaps through clipping tables, pass with the fault. The actuator's clock stops only after the
 uplink drain has emptied the pipeline. A core reset clears the valids but not the data, and a one-off sweep of core
 resets of 4 to 9 cycles, begun at both fabric phases in clipping traffic, left a clipped sum after resets of 4 and 5
-cycles only. A gap in ordinary traffic therefore cannot catch the fault, and the second case is a core reset:
+cycles only. A gap in ordinary traffic therefore cannot catch the fault, and the second case is a core reset.
+
+``make bench-sim`` now binds the monitor into all eleven runs, and ``tests/saturation/stale_check.py`` fails a run in
+which the saturation stage holds a clipped sum with its valid low that is not within 8 actuator edges after the end of a
+core reset (the stages from the input register to the saturation stage), or a run whose monitor lines are missing,
+unparsed or do not add up. The claim that ordinary traffic cannot catch the fault is so held in ``make ci`` on every
+change. The check was seen to fail on a scratch copy of the actuator whose input register takes refused samples and
+whose first table read is not qualified by the sample's valid: ``saturated`` still passed the testbench, and the check
+failed it with 56 clipped sums in gaps, the first of them 11,496 edges after the last core reset. It also failed on a
+run without the monitor (no summary line), on an unparsed monitor line and on a clipped sum before any core reset. On
+the RTL, ``make bench-sim`` gave the counts below, 1,174,362 actuator edges and 2,855 valid clipped sums in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Clipped sums with valid low
+     - Valid clipped sums
+   * - ``workload``, ``conflicts``, ``fullscale``, ``registers``
+     - 0
+     - 41, 462, 354, 1,189
+   * - ``resets``, ``uplink``, ``solve_fail``, ``obs_drift``, ``narrowband``, ``dropped``
+     - 0
+     - 0
+   * - ``saturated``
+     - 3, at 1 and 2 edges after the four-cycle reset and 1 edge after the five-cycle one
+     - 809
+
+The new case of ``saturated``:
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +581,7 @@ Known limits of release 3.0's tests:
 
 - The planted fault shows only after a core reset of four or five cycles, and two cases, both core resets, catch it.
   No traffic without a reset can, because the RTL never holds a clipped sum in the saturation stage with its valid
-  low otherwise.
+  low otherwise; ``make bench-sim`` checks this over all eleven runs, and not beyond them.
 - ``make access-latency`` runs under the project's simulator only, since sign-off takes no bind files; the exact-cycle
   cases under sign-off rest on it and on their own acceptance asserts.
 
