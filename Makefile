@@ -2,8 +2,28 @@ include tools/tools.mk
 
 TOP := hoylake_dpd
 THREADS ?= 8
-CONFIG := signoff/$(TOP).toml
-CONFIG_1474 := signoff/$(TOP)_1474.toml
+
+# Two outlines are laid out from one synthesized netlist, each in build folders of its own: main, release 3.0's
+# outline and the block's main layout, and compact, the derivative for the eight-chain front end, whose figures
+# stand in flow/compact.tcl. OUTLINE picks the one that the layout, view and check targets below work on.
+OUTLINE ?= main
+ifeq ($(OUTLINE),main)
+OUTLINE_SUFFIX :=
+OUTLINE_FILES :=
+CONFIG_NAME := $(TOP)
+HANDOFF_COMMITTED := handoff
+LAYOUT_PICTURE := doc/layout.png
+else ifeq ($(OUTLINE),compact)
+OUTLINE_SUFFIX := -compact
+OUTLINE_FILES := flow/compact.tcl
+CONFIG_NAME := $(TOP)_compact
+HANDOFF_COMMITTED := handoff/compact
+LAYOUT_PICTURE := handoff/compact/layout.png
+else
+$(error OUTLINE is main or compact, not $(OUTLINE))
+endif
+CONFIG := signoff/$(CONFIG_NAME).toml
+CONFIG_1474 := signoff/$(CONFIG_NAME)_1474.toml
 
 # One layout serves both speed grades. It is synthesized and laid out against the faster grade's constraints, and
 # sign-off judges it under each grade's configuration.
@@ -12,18 +32,18 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
 PYTHON_EXE ?= python3
-FLOORPLAN_FILES := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_FILES := flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(OUTLINE_FILES)
 PLACE_FILES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_leaves.tcl flow/spare_cells.tcl \
-  flow/spare_clocks.tcl
+  flow/spare_clocks.tcl $(OUTLINE_FILES)
 
 SYNTH_DIR := build/synth
-PNR_DIR := build/pnr
+PNR_DIR := build/pnr$(OUTLINE_SUFFIX)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty access-latency bench bench-sim bench-1474 ci clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture layout signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty access-latency bench bench-sim bench-1474 ci ci-compact clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -47,7 +67,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/vt.txt
 
 # floorplan and placement
-LAYOUT_ENV = NETLIST=$(NETLIST) OUT_DIR=$(PNR_DIR) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC)
+LAYOUT_ENV = NETLIST=$(NETLIST) OUT_DIR=$(PNR_DIR) THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) OUTLINE=$(OUTLINE) \
+  $(if $(OUTLINE_FILES),OUTLINE_FIGURES=$(OUTLINE_FILES))
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
@@ -75,7 +96,7 @@ $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(PNR_DIR)/3_cts.log flow/cts.tcl > /dev/null || { tail -30 $(PNR_DIR)/3_cts.log; exit 1; }
 
 clock-report: $(PNR_DIR)/3_cts.odb
-	ODB_FILE=$(PNR_DIR)/3_cts.odb SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) $(PNR_RUN) scripts/clock_report.tcl
+	ODB_FILE=$(PNR_DIR)/3_cts.odb SDC_FUNC=$(SDC_FUNC) THREADS=$(THREADS) OUTLINE=$(OUTLINE) $(PNR_RUN) scripts/clock_report.tcl
 
 # routing and the final database
 route: $(PNR_DIR)/4_route.odb
@@ -121,7 +142,7 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/gds.sha256
 # corner's clock-to-output. The timing models, the parasitics, the abstract, the netlist and the shift constraints
 # have no grade, and the sessions of the layout's own grade write them (VIEW_SHARED=1). The functional constraints
 # are written once for each grade, by a slow-corner session.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := build/handoff$(OUTLINE_SUFFIX)
 CORNERS := ss tt ff
 VIEW_ENV = $(LAYOUT_ENV) SDC_SHIFT=$(SDC_SHIFT) VIEW_DIR=$(HANDOFF_DIR)
 LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib)
@@ -159,47 +180,56 @@ $(HANDOFF_DIR)/$(TOP).v.sha256: $(HANDOFF_DIR)/$(TOP).v
 COMMITTED_VIEWS := $(TOP).lef $(LIBERTY_VIEWS) $(SDC_VIEWS) $(TOP).v.sha256
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
-	@mkdir -p handoff
-	rm -f $(filter-out handoff/$(TOP).scan.csv,$(wildcard handoff/*))
-	cp $^ handoff/
+	@mkdir -p $(HANDOFF_COMMITTED)
+	rm -f $(filter-out $(HANDOFF_COMMITTED)/$(TOP).scan.csv $(LAYOUT_PICTURE),$(wildcard $(HANDOFF_COMMITTED)/*.*))
+	cp $^ $(HANDOFF_COMMITTED)/
 
 # sign-off
-# The layout is judged under each grade's configuration in turn, never two at once, because two runs side by side
-# run out of memory. Every run and script goes on after a failure, and the target fails at the end if any failed.
-# SIGNOFF_ARGS (--record, --release) goes to both runs. A recipe line that names $(MAKE) runs even under make -n, so
-# the runs and scripts stand on lines of their own and make -n only prints them.
+# Both outlines are built first, and then judged under each grade's configuration in turn, never two runs at once,
+# because two side by side run out of memory. Every run and script goes on after a failure, and the target fails at
+# the end if any failed. SIGNOFF_ARGS (--record, --release) goes to all four runs. A recipe line that names $(MAKE)
+# runs even under make -n, so the runs and scripts stand on lines of their own and make -n only prints them.
 SIGNOFF_ARGS ?=
 SIGNOFF_INPUTS := $(PNR_DIR)/5_final.gds $(PNR_DIR)/5_final.odb $(PNR_DIR)/2_place.def views
 SIGNOFF_FAILED := build/signoff/failed.txt
-SCRIPTS_FAILED := build/signoff/scripts_failed.txt
+SCRIPTS_FAILED := build/signoff/scripts_failed$(OUTLINE_SUFFIX).txt
 signoff_run = signoff run signoff/$1.toml --out build/signoff/$1 $(SIGNOFF_ARGS)
 
-signoff: $(SIGNOFF_INPUTS)
+# the layout of the outline that OUTLINE names, with its GDS and views
+layout: $(SIGNOFF_INPUTS)
+
+signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory OUTLINE=main layout
+	$(MAKE) --no-print-directory OUTLINE=compact layout
 	$(call signoff_run,$(TOP)) || echo "sign-off under $(TOP)" >> $(SIGNOFF_FAILED)
 	$(call signoff_run,$(TOP)_1474) || echo "sign-off under $(TOP)_1474" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory signoff-scripts || echo "the project's own scripts" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_compact) || echo "sign-off under $(TOP)_compact" >> $(SIGNOFF_FAILED)
+	$(call signoff_run,$(TOP)_compact_1474) || echo "sign-off under $(TOP)_compact_1474" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory OUTLINE=main signoff-scripts || echo "the project's own scripts, main outline" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory OUTLINE=compact signoff-scripts || echo "the project's own scripts, compact outline" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
+# one outline under one grade
 signoff-1228: $(SIGNOFF_INPUTS)
-	$(call signoff_run,$(TOP))
+	$(call signoff_run,$(CONFIG_NAME))
 
 signoff-1474: $(SIGNOFF_INPUTS)
-	$(call signoff_run,$(TOP)_1474)
+	$(call signoff_run,$(CONFIG_NAME)_1474)
 
-# the project's own scripts on the built layout as it stands, once for both grades
+# the project's own scripts on the built layout of one outline as it stands, once for both grades
 signoff-scripts:
 	@mkdir -p build/signoff && rm -f $(SCRIPTS_FAILED)
 	$(MAKE) --no-print-directory clock-report-final || echo "clock report" >> $(SCRIPTS_FAILED)
-	$(SCAN_SIM_RUN) build/scantest-final $(PNR_DIR)/5_final.odb || echo "scan shift simulation" >> $(SCRIPTS_FAILED)
+	$(SCAN_SIM_RUN) build/scantest-final$(OUTLINE_SUFFIX) $(PNR_DIR)/5_final.odb || echo "scan shift simulation" >> $(SCRIPTS_FAILED)
 	$(MAKE) --no-print-directory scan-table-check || echo "scan table check" >> $(SCRIPTS_FAILED)
-	$(XPROP_SIM_RUN) build/xprop/final $(PNR_DIR)/5_final.odb || echo "four-state simulation" >> $(SCRIPTS_FAILED)
+	$(XPROP_SIM_RUN) build/xprop/final$(OUTLINE_SUFFIX) $(PNR_DIR)/5_final.odb || echo "four-state simulation" >> $(SCRIPTS_FAILED)
 	$(MAKE) --no-print-directory floorplan-check-only || echo "floorplan check" >> $(SCRIPTS_FAILED)
-	@if [ -s $(SCRIPTS_FAILED) ]; then echo "failed:"; cat $(SCRIPTS_FAILED); exit 1; fi
+	@if [ -s $(SCRIPTS_FAILED) ]; then echo "failed ($(OUTLINE) outline):"; cat $(SCRIPTS_FAILED); exit 1; fi
 
 # worst paths for the run record, from the final database with the parasitics that sign-off extracted
-TIMING_PATHS_DIR := build/timing_paths
-SIGNOFF_SPEF := build/signoff/$(TOP)/parasitics
+TIMING_PATHS_DIR := build/timing_paths$(OUTLINE_SUFFIX)
+SIGNOFF_SPEF := build/signoff/$(CONFIG_NAME)/parasitics
 timing-paths:
 	@mkdir -p $(TIMING_PATHS_DIR)
 	set -e; for run in ss:func:$(SDC_FUNC) ff:func:$(SDC_FUNC) ff:shift:$(SDC_SHIFT); do \
@@ -217,7 +247,7 @@ spare-report:
 
 # workload power by group and by memory port under both grades, from the sign-off runs' per-instance tables
 power-table:
-	set -e; for name in $(TOP) $(TOP)_1474; do \
+	set -e; for name in $(CONFIG_NAME) $(CONFIG_NAME)_1474; do \
 	  python3 scripts/power_table.py build/signoff/$$name $(PNR_DIR)/5_final.def --config signoff/$$name.toml; \
 	done
 
@@ -225,23 +255,24 @@ power-table:
 # planted in a built file is checked as planted.
 clock-report-final:
 	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
-	  $(PNR_RUN) scripts/clock_report.tcl
+	  OUTLINE=$(OUTLINE) $(PNR_RUN) scripts/clock_report.tcl
 
-# layout picture for the README, from the final DEF, drawn by OpenROAD's viewer without a display and reduced
-# to 800 pixels wide
+# layout picture, from the final DEF, drawn by OpenROAD's viewer without a display and reduced to 800 pixels wide:
+# the README's for the main outline, the hand-off's for the compact one
 picture: $(PNR_DIR)/5_final.def
-	LAYOUT_DEF=$(PNR_DIR)/5_final.def LAYOUT_IMAGE=build/layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image.log 2>&1 || { tail -20 build/layout_image.log; exit 1; }
-	convert build/layout.png -resize 800x -colors 256 PNG8:doc/layout.png
+	LAYOUT_DEF=$(PNR_DIR)/5_final.def LAYOUT_IMAGE=build/layout$(OUTLINE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image$(OUTLINE_SUFFIX).log 2>&1 || { tail -20 build/layout_image$(OUTLINE_SUFFIX).log; exit 1; }
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	convert build/layout$(OUTLINE_SUFFIX).png -resize 800x -colors 256 PNG8:$(LAYOUT_PICTURE)
 
 # checks
 early: early-1228 early-1474
 
 early-1228: $(PNR_DIR)/2_place.def
-	signoff run $(CONFIG) --early $< --out build/signoff-early/$(TOP)
+	signoff run $(CONFIG) --early $< --out build/signoff-early/$(CONFIG_NAME)
 
 early-1474: $(PNR_DIR)/2_place.def
-	signoff run $(CONFIG_1474) --early $< --out build/signoff-early/$(TOP)_1474
+	signoff run $(CONFIG_1474) --early $< --out build/signoff-early/$(CONFIG_NAME)_1474
 
 equiv: $(PNR_DIR)/2_place.odb $(NETLIST)
 	$(EQUIV_RUN) build/equiv $(PNR_DIR)/2_place.odb $(SYNTH_DIR)/stages $(RTL_FILES)
@@ -250,13 +281,13 @@ floorplan-check: $(PNR_DIR)/2_place.def
 	$(MAKE) --no-print-directory floorplan-check-only
 
 floorplan-check-only:
-	CHECK_DEF=$(PNR_DIR)/2_place.def $(PNR_RUN) scripts/check_floorplan.tcl
+	CHECK_DEF=$(PNR_DIR)/2_place.def OUTLINE=$(OUTLINE) $(PNR_RUN) scripts/check_floorplan.tcl
 
 model-test:
 	python3 model/test_dpd_model.py
 
 scantest: $(PNR_DIR)/2_place.odb
-	$(SCAN_SIM_RUN) build/scantest $(PNR_DIR)/2_place.odb
+	$(SCAN_SIM_RUN) build/scantest$(OUTLINE_SUFFIX) $(PNR_DIR)/2_place.odb
 
 xprop: $(NETLIST)
 	$(XPROP_SIM_RUN) build/xprop/synth $(NETLIST)
@@ -304,17 +335,21 @@ bench-sim:
 bench-1474:
 	signoff run $(CONFIG_1474) --only lock,design,bench --out build/signoff-bench-1474
 
-ci: model-test bench bench-1474 bench-sim probe access-latency synth place equiv early floorplan-check scantest xprop
+ci: model-test bench bench-1474 bench-sim probe access-latency synth place equiv early floorplan-check scantest xprop ci-compact
+
+# the compact outline's placement, floorplan check and early sign-off, on the netlist that this make has built
+ci-compact: $(NETLIST)
+	$(MAKE) --no-print-directory OUTLINE=compact place floorplan-check early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 $(BENCH_SIM_DIR) build/scantest build/scantest-final build/xprop $(PROBE_DIR) $(LATENCY_DIR) $(HANDOFF_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) build/pnr build/pnr-compact build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 $(BENCH_SIM_DIR) build/scantest* build/xprop $(PROBE_DIR) $(LATENCY_DIR) build/handoff build/handoff-compact build/signoff
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
 # database unless given, and trace the netlist written from it to SCAN_NETLIST.
 SCAN_INPUT ?= $(PNR_DIR)/5_final.odb
-SCAN_NETLIST ?= build/scan-handoff/netlist.v
-SCAN_TABLE := handoff/$(TOP).scan.csv
+SCAN_NETLIST ?= build/scan-handoff$(OUTLINE_SUFFIX)/netlist.v
+SCAN_TABLE := $(HANDOFF_COMMITTED)/$(TOP).scan.csv
 
 # the database is copied first, because the layout stages rewrite theirs in place
 define write_scan_netlist

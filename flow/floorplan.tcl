@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 set core_margin 2.16
-set rows 422
+outline_figure rows 422
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {2.0 * $core_height}]
 set core_area [expr {$core_width * $core_height}]
@@ -84,19 +84,19 @@ set table_x [expr {$core_width / 2 - $control_half_width - 5 * $table_pitch + $p
 set table_y [snap [expr {$core_height - $table_height}] $macro_row_step]
 
 # capture RAMs on the south-east corner with the capture logic between them
-set capture_channel 27.0
+outline_figure capture_channel 27.0
 set capture_obs_x [snap [expr {$core_width - $capture_width}] $site_width]
 set capture_tx_x [snap [expr {$capture_obs_x - $capture_channel - $capture_width}] $site_width]
 
 # Basis buffers either side of the accumulate channel, Gram banks at its south end. The banks stand a pin channel
 # off the buffers, whose lowest pins would else face a bank's back.
-set accumulate_channel 50.0
+outline_figure accumulate_channel 50.0
 # The backs of u_basis1 and u_cap_tx face each other across one keep-out width, since their obstructions abutting
 # within a few nanometres broke metal spacing at routing.
 set back_gap 1.08
 set basis1_x [snap [expr {$capture_tx_x - $back_gap - $basis_width}] $site_width]
 set basis0_x [snap [expr {$basis1_x - $accumulate_channel - $basis_width}] $site_width]
-set basis_y [snap [expr {0.25 * $core_height}] $macro_row_step]
+outline_figure basis_y [snap [expr {0.25 * $core_height}] $macro_row_step]
 # u_basis0's read bus turns down through the gap between its pin edge and u_gram0's back to the vector feed below
 # and west of the macro, so that gap is 4 um wider than a pin channel.
 set basis0_gap [expr {$pin_channel + 4.0}]
@@ -218,8 +218,9 @@ proc ports {args} {
 }
 
 # transmit ports in the same bit order on both sides, over the actuator band
-set transmit_low [expr {$core_margin + 0.75 * $core_height}]
-set transmit_high [expr {$core_margin + 0.97 * $core_height}]
+outline_figure transmit_band {0.75 0.97}
+set transmit_low [expr {$core_margin + [lindex $transmit_band 0] * $core_height}]
+set transmit_high [expr {$core_margin + [lindex $transmit_band 1] * $core_height}]
 place_column [ports tx_in_i* tx_in_q* tx_in_valid tx_uplink] west $transmit_low $transmit_high
 place_column [ports tx_out_i* tx_out_q* tx_out_valid] east $transmit_low $transmit_high
 

@@ -5,7 +5,7 @@ read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 
 # first placement, for the order of the scan chains
-set place_density 0.62
+outline_figure place_density 0.62
 global_placement -density $place_density
 source [file dirname [info script]]/scan_stitch.tcl
 

@@ -8,6 +8,19 @@ set macro_masters {fakeregfile_128x64 fakeram_256x128 fakeram7_64x256}
 
 set_thread_count $::env(THREADS)
 
+# outline figures
+# The main outline's figures stand in the stages that use them, each set through outline_figure. A derivative
+# outline sets its own first, in the file that OUTLINE_FIGURES names, and outline_figure then leaves them alone.
+proc outline_figure {name value} {
+  upvar #0 $name variable
+  if {![info exists variable]} {
+    set variable $value
+  }
+}
+if {[info exists ::env(OUTLINE_FIGURES)]} {
+  source $::env(OUTLINE_FIGURES)
+}
+
 # technology, cells and macros
 if {[[ord::get_db] getTech] eq "NULL"} {
   read_lef $lef_dir/asap7_tech_1x_201209.lef

@@ -70,9 +70,24 @@ foreach inst [$block getInsts] {
 }
 
 # outline and utilization
-# The outline is fixed: a die of 232.20 x 118.26 um around a core of 227.88 x 113.94 um (422 rows), which held the
-# frozen netlist's cells and the macros at 54%. Scan flops, taps and repair add a few points by placement. Below
-# 53.5% the netlist has shrunk well below the one the outline was drawn for, above 62% it has outgrown it.
+# Each outline is fixed, and its utilization bounds are those of its own plan. The main outline's die of 232.20 x
+# 118.26 um around a core of 227.88 x 113.94 um (422 rows) held the frozen netlist's cells and the macros at 54%.
+# Scan flops, taps and repair add a few points by placement. Below 53.5% the netlist has shrunk well below the one
+# the outline was drawn for, above 62% it has outgrown it. The compact outline (384 rows) starts at 64.9%, and
+# release 3.0's placed area comes to 69.7% of its core; 72% leaves 2.3 points for repair and hold cells.
+set outlines {
+  main    {die {232.20 118.26} core {227.88 113.94} low 53.5 high 62.0}
+  compact {die {211.68 108.00} core {207.36 103.68} low 64.5 high 72.0}
+}
+if {![info exists ::env(OUTLINE)] || ![dict exists $outlines $::env(OUTLINE)]} {
+  puts "FAIL outline             OUTLINE names no outline of the check"
+  exit 1
+}
+set outline $::env(OUTLINE)
+lassign [dict get $outlines $outline die] fixed_die_width fixed_die_height
+lassign [dict get $outlines $outline core] fixed_core_width fixed_core_height
+set low [dict get $outlines $outline low]
+set high [dict get $outlines $outline high]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set cell_area 0.0
@@ -86,12 +101,13 @@ foreach inst $macros {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-result outline [expr {abs($die_width - 232.20) < 0.001 && abs($die_height - 118.26) < 0.001 &&
-                      abs($core_width - 227.88) < 0.001 && abs($core_height - 113.94) < 0.001}] \
-  [format "die %.2f x %.2f um, core %.2f x %.2f um, fixed at 232.20 x 118.26 and 227.88 x 113.94" \
-     $die_width $die_height $core_width $core_height]
-result utilization [expr {$utilization >= 53.5 && $utilization <= 62.0}] \
-  [format "%.1f%% of the core in %d cells and taps and %d macros, 53.5 to 62 allowed" $utilization [llength $cells] [llength $macros]]
+result outline [expr {abs($die_width - $fixed_die_width) < 0.001 && abs($die_height - $fixed_die_height) < 0.001 &&
+                      abs($core_width - $fixed_core_width) < 0.001 && abs($core_height - $fixed_core_height) < 0.001}] \
+  [format "%s outline: die %.2f x %.2f um, core %.2f x %.2f um, fixed at %.2f x %.2f and %.2f x %.2f" $outline \
+     $die_width $die_height $core_width $core_height $fixed_die_width $fixed_die_height $fixed_core_width $fixed_core_height]
+result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+  [format "%.1f%% of the core in %d cells and taps and %d macros, %.1f to %.1f allowed" $utilization [llength $cells] \
+     [llength $macros] $low $high]
 
 # macro count, grid, orientation and keep-outs
 set site_width [expr {round(0.054 * $dbu)}]

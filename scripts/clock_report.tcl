@@ -420,10 +420,17 @@ foreach inst [$block getInsts] {
 }
 set share [expr {100.0 * $slvt / $instances}]
 figure "SLVT share of $instances instances" $share % [expr {$share <= 35.0}] "at most 35%"
-# The floorplan's own check allows 62% after placement, and the tree and its repairs must stay inside that.
+# The floorplan's own check allows 62% after placement on the main outline and 72% on the compact one, and the
+# tree and its repairs must stay inside that.
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]) / ($dbu * $dbu))}]
-figure "utilization" $utilization % [expr {$utilization <= 62.0}] "at most 62%, from 54% at the floorplan"
+set utilization_bounds {main {62 54} compact {72 64.9}}
+if {![info exists ::env(OUTLINE)] || ![dict exists $utilization_bounds $::env(OUTLINE)]} {
+  figure "utilization" $utilization % 0 "OUTLINE names no outline"
+} else {
+  lassign [dict get $utilization_bounds $::env(OUTLINE)] bound start
+  figure "utilization" $utilization % [expr {$utilization <= $bound}] "at most $bound%, from $start% at the floorplan"
+}
 
 if {$failures} {
   puts "clock report: $failures figures fail or are missing"
