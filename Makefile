@@ -265,6 +265,12 @@ picture: $(PNR_DIR)/5_final.def
 	@mkdir -p $(dir $(LAYOUT_PICTURE))
 	convert build/layout$(OUTLINE_SUFFIX).png -resize 800x -colors 256 PNG8:$(LAYOUT_PICTURE)
 
+# congestion map of the placement, the viewer's estimate of wire demand from the placed pins, for the run records
+congestion-picture: $(PNR_DIR)/2_place.def
+	LAYOUT_DEF=$(PNR_DIR)/2_place.def CONGESTION_IMAGE=build/congestion$(OUTLINE_SUFFIX).png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/congestion_image.tcl > build/congestion$(OUTLINE_SUFFIX).log 2>&1 || { tail -20 build/congestion$(OUTLINE_SUFFIX).log; exit 1; }
+	convert build/congestion$(OUTLINE_SUFFIX).png -resize 800x -colors 256 PNG8:build/congestion$(OUTLINE_SUFFIX)_small.png
+
 # checks
 early: early-1228 early-1474
 
