@@ -5,7 +5,7 @@
 set rows 384
 
 # south band, west to east: solve, u_basis0, accumulate channel, u_basis1, u_cap_tx, capture channel, u_cap_obs
-# The macros take 100.94 um of the 207.36 um, and the solve band keeps what the two channels leave.
+# The macros take 101.02 um of the 207.36 um, and the solve band keeps what the two channels leave.
 set accumulate_channel 46.0
 set capture_channel 18.42
 
