@@ -484,3 +484,70 @@ from those of the review of later changes.
 
 Checked and found consistent: the grade periods and port budgets, the memory clock-pin power and release 2.1's
 saving, the power goals against release 2.3's 69.7 and 83.3 mW, and the core-to-fabric aim.
+
+Compact derivative (release 3.1)
+--------------------------------
+
+The plan's section on the compact derivative was reviewed against the requirements and the whole plan, and its
+sizes and densities were recomputed. Two serious and two minor faults were found, and the plan was changed as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - The specification's starting utilization is 54%. At 54%, release 3.0's 13,950 um2 of cells and macros need a
+       core of 421 rows twice as wide as tall and a die of 27,334 um2, 19% over the compact die goal of 22,900 um2.
+       The plan kept every target, so the compact outline would show 64.9% against 54% and could not be called
+       signed off.
+     - A starting utilization of 65% replaces 54% for the compact outline alone, and the main outline keeps 54%. The
+       plan, the floorplan check and the README say so wherever the compact figures stand. Utilization stays out of
+       the locked limits, as for the main outline, and the die goal is locked.
+     - the floorplan check on the compact outline (its outline and utilization items), and the README's targets
+       table, which marks the compact outline's starting utilization and die as the derivative's
+   * - C2
+     - serious
+     - The floorplan check bounds placed utilization at 62%. The compact outline starts at 64.9%, and release 3.0's
+       placed area (57.7% of 25,965 um2) is 69.7% of the compact core, so every compact placement would fail the
+       check, or the outline would go without a placed bound while it ends near 71%.
+     - The compact outline gets a separate placed bound of 72%, derived in the plan (section Compact derivative for
+       the eight-chain front end) from release 3.0's placed area on the compact core and a stated headroom for
+       repair and hold cells. The check and the clock report read their bounds by outline.
+     - the floorplan check in CI on the compact placement, and the planted fault ``compact_placement_over_bound``
+       of ``hoylake_dpd_compact``, a placement over the bound that the check fails
+   * - C3
+     - minor
+     - Only 384 rows meet both the 2:1 core and the die goal, since 385 rows give a die of 22,977 um2. An attempt
+       that meets congestion with a larger outline misses the goal, and the plan's fallback of the best outline
+       could only describe a die over it.
+     - The outline is fixed at 384 rows of 3,840 sites. Attempts work inside it, through the band split, strip and
+       gap widths, channel widths and placement density, and misses are listed as routing, timing or clock items.
+     - sign-off's die goal under ``hoylake_dpd_compact`` and ``hoylake_dpd_compact_1474``, and the floorplan
+       check's outline item
+   * - C4
+     - minor
+     - The plan's standard-cell density of 55% against 41% ignored the keep-outs (about 1,280 um2 inside the core)
+       and the gain-table channels (about 980 um2). Net of them it is about 65% against 47%. The height over the
+       capture RAMs in release 3.0 is 28.9 um, not 27, so the east band loses 36% of its height.
+     - The plan states net densities, and its band table uses them.
+     - the band table of the plan's compact section, with each band's free rows and placed logic in release 3.0
+       and in the trial placement (run record *Compact outline of release 3.1*)
+
+Checked and found consistent: the core and die sizes, the final utilization near 71%, the height stack (18.6 um over
+the capture RAMs, 20 um under the table row), the clock trunk (about 5 um shorter, so insertion, skew and the
+enables' loss do not worsen), static IR drop (about 1.4% against 3%), the spare count (about 60 to 65 clusters), the
+transmit span at 1474.56 MHz, the ``tx_out`` and observation pins along their shorter edges, and the compact limits,
+which differ from the main ones only in the die goal. Routing had no failing case on paper, and the trial placement
+was to decide it.
+
+Measured on the compact layout (run p33) against these checks: the core skew rose from 23.0 to 47.2 ps and the worst
+leaf gate enable setup at 1474.56 MHz fell from 99.2 to 70.5 ps, both within their limits (*Clock trunk*, section
+Compact outline), the strip and gap under the table-over-basis stack hold about 19 um of rows, the placement holds 56
+spare clusters, and the final utilization is 70.9%.

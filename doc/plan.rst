@@ -1416,7 +1416,7 @@ Release 2.3 carries ECO 2 in the metal layers on release 2.2's base layers. Rele
 revision. It folds ECO 2 into the sources, builds the layout anew, and takes the chance to remove the costs that
 releases 2.1 and 2.2 left in the layout. The function is release 2.3's. The outline, the ports and pin order, the 11
 macros and their places, the four regions and their gates, the trunk plan, ``LANES`` = 1, the memory and bank clock
-gates, the transmit latency of exactly 11 core cycles, the spare kit, grid and flop clock rules of release 2.2, the
+gates, the transmit latency of 11 core cycles, the spare kit, grid and flop clock rules of release 2.2, the
 specification's limits of both grades and release 2.1's power goals of at most 80.0 and 96.0 mW all stay. Both
 grades must give SIGNOFF PASS. The section was reviewed as cases F1 to F4 of *hoylake_dpd design review* (section
 Release 3.0: the next full-layer revision).
@@ -1488,3 +1488,238 @@ cells, the placed instances as a total with the spares within it, the cell area 
 both grades against release 2.3's 69.7 and 83.3 mW (run s19). Placed instances are compared as totals. Release 2.2's
 54,973 (run p23) include its 1,328 spares and 568 shift-mode hold cells, so a count of release 3.0 without its spares
 would show a saving that does not exist (case F4).
+
+Compact derivative for the eight-chain front end (release 3.1)
+--------------------------------------------------------------
+
+The front-end ASIC carries eight copies of the block, one per transmit chain, and every um\ :sup:`2` of the block's die
+costs eight on the chip. Release 3.0's outline was sized for a starting utilization of 54% and ends at 58.9%. Release
+3.1 adds a derivative, the compact outline, which lays out release 3.0's synthesized netlist on a smaller die for the
+ASIC. Release 3.0's outline stays the block's main layout, and its final DEF must stay equal to run p32's. The RTL,
+the synthesis, the constraints of both grades and modes, the testbenches and every function are release 3.0's, and
+``make`` lays out both outlines from one synthesized netlist. The section was reviewed as cases C1 to C4 of
+*hoylake_dpd design review* (section Compact derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Main outline
+     - Compact outline
+   * - sign-off configuration, 1228.8 MHz
+     - ``hoylake_dpd``
+     - ``hoylake_dpd_compact``
+   * - sign-off configuration, 1474.56 MHz
+     - ``hoylake_dpd_1474``
+     - ``hoylake_dpd_compact_1474``
+   * - the specification's limits
+     - ``hoylake_dpd*.limits.toml``
+     - ``hoylake_dpd_compact*.limits.toml``: the same limits, with the die at most 22,900 um\ :sup:`2`
+   * - outline figures
+     - the layout stages themselves
+     - ``flow/compact.tcl``
+   * - build folders
+     - ``build/pnr``, ``build/handoff``
+     - ``build/pnr-compact``, ``build/handoff-compact``
+   * - hand-off views
+     - ``handoff/``
+     - ``handoff/compact/``
+
+The top module, the clocks, modes, ports and pin order, the four regions and their gates, the memory and bank gates,
+the 16 scan chains, ``LANES`` = 1, the transmit latency of 11 core cycles, the spare kit and its flop clock
+rules (cases M1 and M3), the clock targets, the SLVT share, the routing layers, the IR drop limit and release 2.1's
+power goals (at most 80.0 and 96.0 mW) are the same on both outlines.
+
+Outline
+~~~~~~~
+
+The compact outline departs from the specification in one figure: it starts at 65% utilization, cells and macros over
+the core, in place of the specification's 54%, which the main outline keeps (case C1). The core stays twice as
+wide as it is tall. Release 3.0's synthesis gives 13,950 um\ :sup:`2` of cells and macros, so the core is about
+21,460 um\ :sup:`2`: 384 rows of 0.27 um by 3,840 sites of 0.054 um, 207.36 x 103.68 um (21,499 um\ :sup:`2`,
+64.9%). The floorplan stage counts the cells by their LEF outlines, 14,124 um\ :sup:`2` with the macros, and prints
+65.7% (54.4% on the main outline). Inside the margin of 2.16 um the die is 211.68 x 108.00 um (22,861 um\ :sup:`2`), 16.7% less than release
+3.0's 27,460 um\ :sup:`2` and under the die goal of 22,900 um\ :sup:`2`. The outline is fixed at that, because 385
+rows give a die of 22,977 um\ :sup:`2` (case C3). Congestion and timing are dealt with inside it, by the band widths,
+the strip and gap heights, the channel widths and the placement density.
+
+Height binds before area. The capture RAMs are 84.0 um tall, and above them 18.6 um of rows remain for the east part
+of the transmit band, against 28.9 um in release 3.0. The gain-table row (33.6 um) stands over ``u_basis0`` (46.8 um)
+in x, and with the keep-outs that stack leaves about 19 um of rows for the bus strip under the basis buffers and the
+gap under the tables, against 27 um for the strip alone in release 3.0. The macros keep their pins on one vertical M4
+edge and cannot turn. The floorplan is therefore derived again from the data flow rather than scaled. The transmit band
+runs west to east in the north with the five gain tables along it, the adaptation runs east to west in the south, and
+every edge carries the same pins as before.
+
+Macro places
+~~~~~~~~~~~~
+
+The south band holds, west to east, the solve unit, ``u_basis0``, the accumulate channel with the Gram banks,
+``u_basis1``, ``u_cap_tx``, the capture channel and ``u_cap_obs``. Its macros take 101.02 um of the 207.36 um (two
+basis buffers, two capture RAMs and the 1.08 um between the backs of ``u_basis1`` and ``u_cap_tx``), and the three
+logic bands share the rest. The widths follow from what each band must hold:
+
+- The accumulate channel must hold ``u_basis0``'s pin channel with the 4 um that its read bus needs to turn down
+  (12 um), both Gram banks (8.36 um each), the 8 um pin channel between the facing banks, and the 8 um between
+  ``u_gram1``'s back and ``u_basis1``'s pins, 44.7 um at least. It is 46.0 um (50.0 um in release 3.0), which leaves
+  9.3 um between the banks.
+- The capture channel holds the capture logic and the observation FIFO, which placed 533 um\ :sup:`2` below the
+  basis buffers' tops in release 3.0 at 29%. At 18.42 um (27.0 um) its rows hold them at about 50%.
+- The solve band keeps the remaining 41.85 um (49.79 um).
+
+The gain tables stay at the top of the core, each with its pins east on an 8 um channel, and the row ends 15 um west
+of the core's centre as before. The basis buffers stand as high under them as two keep-outs and 0.72 um of rows
+allow, at y = 19.44 um (28.08 um), so that the bus strip under them keeps 18.36 um of rows. Every macro's y is a
+multiple of 2.16 um, which keeps its pins on the M4 tracks.
+
+.. list-table:: Macro places, south-west corner in the core (um)
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Main outline (x, y)
+     - Compact outline (x, y)
+   * - ``u_gt0`` to ``u_gt4``
+     - MY
+     - 25.11 to 90.56 at a pitch of 16.36, 79.92
+     - 14.85 to 80.30 at a pitch of 16.36, 69.12
+   * - ``u_basis0``, ``u_basis1``
+     - MY, R0
+     - 49.79 and 133.06, 28.08
+     - 41.85 and 121.12, 19.44
+   * - ``u_gram0``, ``u_gram1``
+     - MY, R0
+     - 95.04 and 116.69, 0
+     - 87.10 and 104.76, 0
+   * - ``u_cap_tx``, ``u_cap_obs``
+     - MY, R0
+     - 167.40 and 211.14, 0
+     - 155.47 and 190.62, 0
+
+The ``tx_in`` and ``tx_out`` pins move to 83% to 97% of the core's height (86.1 to 100.6 um), over the capture RAMs'
+keep-out, in the same bit order on both edges. The observation pins stay on the south edge between the capture RAMs,
+now over 14.4 um. The control group and the scan pins stay at the centre of the north edge.
+
+Band densities
+~~~~~~~~~~~~~~
+
+Each band's free rows are its area less the macros and their 1.08 um keep-outs. The placed logic is the standard-cell
+area without taps at the placement stage: release 3.0's run p32 and the compact outline's trial placement, run p33.
+
+.. list-table:: Bands, core coordinates (um), free rows and placed logic (um2)
+   :header-rows: 1
+
+   * - Band
+     - Main outline
+     - Free, logic (p32)
+     - Compact outline
+     - Free, logic (p33)
+   * - north-west: input register, squares, index
+     - x 0 to 25.1, y 79.9 to 113.9
+     - 818, 152 (19%)
+     - x 0 to 14.9, y 69.1 to 103.7
+     - 476, 150 (32%)
+   * - gain tables and their channels
+     - x 25.1 to 106.9, y 79.9 to 113.9
+     - 1,030, 211 (20%)
+     - x 14.9 to 96.7, y 69.1 to 103.7
+     - 1,047, 346 (33%)
+   * - north centre: AXI, registers, trunk top
+     - x 106.9 to 133.1, y 74.9 to 113.9
+     - 1,020, 624 (61%)
+     - x 96.7 to 121.1, y 66.2 to 103.7
+     - 915, 620 (68%)
+   * - north-east: multipliers, sum, saturation, output
+     - x 133.1 to 227.9, y 74.9 to 113.9
+     - 3,292, 1,644 (50%)
+     - x 121.1 to 207.4, y 66.2 to 103.7
+     - 2,500, 1,623 (65%)
+   * - south-west: solve unit
+     - x 0 to 49.8, y 0 to 79.9
+     - 3,905, 1,525 (39%)
+     - x 0 to 41.9, y 0 to 69.1
+     - 2,817, 1,707 (61%)
+   * - strip under ``u_basis0``
+     - x 49.8 to 83.0, y 0 to 28.1
+     - 898, 385 (43%)
+     - x 41.9 to 75.1, y 0 to 19.4
+     - 610, 320 (52%)
+   * - gap under the tables
+     - x 49.8 to 106.9, y 74.9 to 79.9
+     - 216, 95 (44%)
+     - x 41.9 to 96.7, y 66.2 to 69.1
+     - 87, 35 (40%)
+   * - accumulate channel
+     - x 83.0 to 133.1, y 0 to 74.9
+     - 2,912, 1,437 (49%)
+     - x 75.1 to 121.1, y 0 to 66.2
+     - 2,215, 1,265 (57%)
+   * - strip under ``u_basis1``
+     - x 133.1 to 167.4, y 0 to 28.1
+     - 897, 360 (40%)
+     - x 121.1 to 155.5, y 0 to 19.4
+     - 610, 349 (57%)
+   * - capture channel
+     - x 167.4 to 227.9, y 0 to 74.9
+     - 1,862, 533 (29%)
+     - x 155.5 to 207.4, y 0 to 66.2
+     - 1,078, 507 (47%)
+   * - whole core
+     -
+     - 16,849, 6,965 (41.3%)
+     -
+     - 12,355, 6,922 (56.0%)
+
+Net of the five table channels as well (about 980 um\ :sup:`2`, held at half density), the standard-cell density is
+60.9% against 43.9% in release 3.0 (case C4). The review had estimated about 65% against 47% on the final cell area. The
+east band loses most: it takes its logic over ``u_basis1``, where the rows run up from the buffer's keep-out at 67.3 um,
+and over the capture RAMs, where 18.6 um remain. The trial placement put 65% of that band's rows to use without
+overflow.
+
+Placement
+~~~~~~~~~
+
+The placer's target density is 0.72 on the compact outline (0.62 on the main one), above the 62% of the free rows
+that the cells fill. A trial placement is judged before routing by its congestion map, its layout picture and its
+worst paths at 1474.56 MHz at SS, and each trial that decided something has a run record.
+
+Utilization bounds
+~~~~~~~~~~~~~~~~~~
+
+The floorplan check has separate bounds for each outline. Its placed-utilization bound of 62% belongs to the main
+outline. On the compact outline, release 3.0's placed area (7,092 um\ :sup:`2` of cells and taps and 7,887
+um\ :sup:`2` of macros, run p32) is 69.7% of the core. Release 3.0 added 312 um\ :sup:`2` of tree, repair and hold
+cells between placement and its final database (57.7% to 58.9%), which is 1.45 points of the compact core, and the
+denser placement is allowed 0.85 points (183 um\ :sup:`2`) more of repair. The compact bound is therefore 72%, for
+repair and hold cells only, since the netlist does not change. Below 64.5% the netlist would have shrunk below the one
+that the outline was drawn for. The clock report holds the final utilization to the same upper bound of 72%.
+
+Clock trunk and grid
+~~~~~~~~~~~~~~~~~~~~
+
+The trunk plan is unchanged. The root stands in the accumulate channel at the core's mid-height, and the four gates
+and the always-on branch split there. The trunk from the north pin is about 5 um shorter, and each regional gate must
+still be reached at 100 to 150 ps. *Clock trunk* records the measured gate latencies and the skew between regions. The power grid
+keeps its pitches and offsets, which are counted from the die's origin. The straps cover the new core with fewer of
+them, and the static IR drop is measured at both grades.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spare grid keeps release 2.2's pitch of 15 um over the smaller core, with the same double density over the
+control group and the actuator's last stages, and it holds fewer clusters. The always-on ``clk_core`` flops near
+``u_core_regs``' request registers and beside the saturation registers are found by the same queries (case M1). The 16
+chains are stitched again by location on the new placement and balanced within one flop. The scan shift simulation,
+the scan table and the four-state simulation run on the compact layout as on the main one.
+
+Aims and costs
+~~~~~~~~~~~~~~
+
+Both compact configurations must give SIGNOFF PASS. Setup at SS at 1474.56 MHz should keep release 2.1's aim of
++17.0 ps or better, and hold at FF 5 ps or more in both modes. The costs against release 3.0 are reported as totals:
+die and core area, placed and final utilization, placed instances with the spares within them, cell area, total
+wirelength, repair and hold buffers, worst setup and hold at both grades, the clock figures, the IR drop and the power
+at both grades. If the compact outline cannot be closed (routing, a timing class or a clock target) after three
+different, well-founded attempts inside the fixed outline, each at a cause that a report showed, each miss stays in
+``signoff/pending`` with its best figure and what limits it, and the README says that the compact outline is not
+signed off. Release 3.0's outline is unaffected either way.
