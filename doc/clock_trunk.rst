@@ -543,3 +543,71 @@ other: ``u_actuator.evt_saturated`` on the actuator's tree, and ``u_core_regs.st
 from the spare flops ``spare_049_dff``, ``spare_034_dff`` and ``spare_036_dff`` of release 2.2's layout, connecting
 only their data and output pins, and the clock report on ECO 2's database (run e5) gave their clock pins within 0.8 ps
 of run p23's.
+
+Compact outline (release 3.1)
+-----------------------------
+
+The compact outline is built by the same clock tree stage, which finds the basis buffers, the capture RAMs and the
+ports by query. The trunk plan is the same, and only the positions change (*hoylake_dpd specification*, section
+Compact derivative for the eight-chain front end). The root point lies midway between ``u_basis0`` and ``u_basis1`` at half
+the core's height, at 98.11, 51.84 in the core (run p33). The core trunk keeps five BUFx16f buffers, from 103.69,
+102.18 down to the root, and is about 5 um shorter than the main outline's. The fabric trunk runs 2 um west of it with
+five buffers, and the observation trunk takes eight buffers along the north edge and down into the capture channel.
+
+The stage balanced the regions as follows. The capture region's first buffer overshot the aim by 16.1 ps, and the
+always-on region stayed 12.0 ps early, which is less than half a buffer:
+
+.. code-block:: text
+
+    cts: aim 289.0 ps, act 266.6, cap 274.0, acc 289.0, slv 269.9, always_on 244.4
+    cts: aim 289.0 ps, act 294.2, cap 305.1, acc 289.0, slv 297.3, always_on 277.0
+    cts: crossing registers, core 277.0 ps, fabric 264.8 ps
+
+Measured by the clock report on the final database of run p33, with extracted wires, against release 3.0's run p32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - Main outline, run p32
+     - Compact outline, run p33
+   * - regional gate clock pins (``u_cg_act``, ``u_cg_cap``, ``u_cg_acc``, ``u_cg_slv``)
+     - 121.6, 122.2, 122.3, 122.3 ps
+     - 120.5, 120.7, 121.2, 121.1 ps
+   * - ``clk_core`` insertion delay, skew
+     - 300.9 ps, 23.0 ps
+     - 305.7 ps, 47.2 ps
+   * - register latency by region: always-on, actuator, capture, accumulate, solve
+     - within 277.9 to 300.9 ps
+     - 264.4 to 271.1, 275.5 to 303.6, 290.1 to 300.9, 258.5 to 292.6, 285.0 to 305.7 ps
+   * - leaf gate clock pins, gate delays (133 gates)
+     - 248.0 to 272.2 ps, 21.2 to 32.0 ps
+     - 241.0 to 274.8 ps, 21.1 to 31.3 ps
+   * - macro clock pins
+     - 281.0 to 297.0 ps
+     - 275.7 to 300.9 ps
+   * - ``clk_fabric`` against ``clk_core`` at the crossing registers
+     - 5.9 ps
+     - 10.5 ps
+   * - ``clk_fabric`` insertion delay, skew
+     - 289.2 ps, 3.0 ps
+     - 261.6 ps, 2.8 ps
+   * - ``clk_obs`` insertion delay, skew
+     - 277.7 ps, 5.0 ps
+     - 273.7 ps, 8.2 ps
+   * - worst regional gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 256.6 ps, 392.3 ps (``u_cg_act``)
+     - 272.8 ps, 408.5 ps (``u_cg_act``)
+   * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 99.2 ps, 234.9 ps (``u_adapt.u_basis0.u_clk_gate``)
+     - 70.5 ps, 206.2 ps (``u_adapt.u_basis1.u_clk_gate``)
+   * - worst regional and leaf gate enable hold at FF
+     - 151.6 ps, 51.6 ps
+     - 134.9 ps (``u_cg_slv``), 54.6 ps
+
+Each regional gate is reached within the specification's 100 to 150 ps, and every skew is within 80 ps. The core skew
+is twice release 3.0's. It comes from the spread between the regions' latencies, about 28 ps after balancing, and
+from the accumulate region's early sinks, which start at 258.5 ps, 6 ps before the always-on region and 17 ps
+before the actuator region. The 56 spare flops
+hang on always-on ``clk_core`` (8), the actuator (19), accumulate (13) and solve (8) regions and on ``clk_fabric``
+(8), with clock pins at 258.9 to 302.1 ps.

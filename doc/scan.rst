@@ -256,3 +256,14 @@ Scan output gating
 While ``scan_en`` is low every ``scan_out`` is 0, which keeps the outputs known after reset in functional mode. The
 value that a capture leaves in a chain's last flop therefore appears at ``scan_out`` only once ``scan_en`` is high
 again, and a tester that strobes ``scan_out`` in the capture cycle reads 0.
+
+Compact outline (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline's layout (run p33) takes the same netlist through the same swap and stitch. It has the same 8,941
+scan flops in 16 chains of the same lengths and inversions: 584 or 585 flops on chains 0 to 13, 157 on chain 14
+and 599 on chain 15. The stitch by location follows the new placement, and the order of the flops within each chain
+differs from the main outline's. The chain table of the compact outline is ``handoff/compact/hoylake_dpd.scan.csv``,
+and a top takes the table of the outline that it places. The compact outline holds 56 spare flops outside the chains (48
+on ``clk_core``, 8 on ``clk_fabric``). The scan shift simulation, the scan table check and the four-state simulation
+run on the compact outline's final database in ``make signoff``, as on the main outline's.

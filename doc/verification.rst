@@ -176,7 +176,10 @@ Netlist checks of the project's own
 ``scan_en`` high and the 100 MHz scan clock on every clock port. ``tests/xprop`` starts the netlist from unknown
 values, applies each reset, and checks that no control output is unknown in any cycle after reset, with the plan
 review's uplink case among its traffic. Both run on the placed netlist in CI and on the final netlist in
-``make signoff``. Each was seen to fail on a broken chain and on an unknown input respectively.
+``make signoff``. Each was seen to fail on a broken chain and on an unknown input respectively. From release 3.1,
+``make signoff`` runs both, with the scan table check, on the final netlist of each outline, main and compact. The
+compact outline's netlist is release 3.0's with another placement, stitch and clock tree, and sign-off's testbench,
+equivalence and gate-level checks run under each compact configuration as under the main ones.
 
 Known limits
 ------------

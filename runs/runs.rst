@@ -262,6 +262,9 @@ Records
   grades, and the hold cell that limits case P4.
 - *Release 3.0 (run s32)* (``release_3_0.rst``): the clean clone of b49526e with the release bars under both
   configurations.
+- *Compact outline of release 3.1 (runs p33 and s33)* (``layout_3_1.rst``): the trial placement of the derived
+  floorplan with its congestion map and worst paths, its routing against run p32's, and the first sign-off of the
+  compact outline.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -1150,3 +1153,57 @@ stands on the synthesis and placement of run p30.
      - 53,397
      - 7,288
      - 58.9%
+
+Release 3.1 (compact outline)
+-----------------------------
+
+Slack is at SS at 1474.56 MHz, from the flow's extraction (flow) or from sign-off. The compact runs stand on release
+3.0's synthesis, and run p33 lays it out on the compact outline with ``OUTLINE=compact``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - p33
+     - release 3.0's synthesis on the compact outline (384 rows, floorplan of the plan, density 0.72)
+     - placement -28.9 ps (2 ends); clock tree +10.2; GDS and views at 8 threads; the ECO stage repaired nothing
+     - +25.7 (flow)
+     - 0
+     - +8.6 func, +7.4 shift (flow, FF)
+     - 0
+     - 0
+     - 52,838
+     - 7,243
+     - 70.9%
+   * - s33f
+     - p33's placement
+     - ``signoff run signoff/hoylake_dpd_compact.toml --only faults``: the planted fault ``compact_placement_over_bound`` caught (74.1% against the bound of 72%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - s33
+     - p33
+     - ``signoff run signoff/hoylake_dpd_compact_1474.toml``: every check passed but the record, which had no row for the configuration yet; 26 minutes
+     - +28.0
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 52,838
+     - 7,243
+     - 70.9%
