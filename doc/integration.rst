@@ -13,7 +13,9 @@ the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's l
 Release 3.0 takes that bit into the RTL and builds the layout anew (run p32) with the same outline, ports, pin order,
 macros and regions. Figures of the layout come from run s31, which ran sign-off on release 3.0's layout (the final
 database of run p32) under both grades' configurations, or from the project's own scripts on that database, unless
-another run or release is named.
+another run or release is named. Release 3.1 adds a second layout of the same netlist on a smaller die, the compact
+outline, for a front end that must save area. The other sections describe the main outline, and the section
+Compact outline (release 3.1) gives what differs on the compact one.
 
 Speed grades
 ------------
@@ -577,6 +579,99 @@ that ECO 2 changed, in the actuator and in ``u_core_regs``, the report finds 18 
 about as many clusters' worth of free gates. Near the actuator these are 6 always-on, 5 actuator, 1 accumulate and 6
 ``clk_fabric`` flops, and near ``u_core_regs`` 6 always-on, 2 actuator, 1 accumulate, 1 solve and 6 ``clk_fabric``
 flops. Release 2.3 had connected 25 spares of release 2.2's layout for the SATURATED bit, three of them flops.
+
+Compact outline (release 3.1)
+-----------------------------
+
+Release 3.1 adds a second layout of release 3.0's netlist, the compact outline, for a front end that counts every
+um\ :sup:`2` eight times. It has the same function, ports, pin order, clocks, resets, registers and speed grades as
+the main outline, whose views stay those of release 3.0. Its die is 211.68 x 108.00 um (22,861 um\ :sup:`2`), with
+the core 2.16 um inside each edge. Eight copies take 182,892 um\ :sup:`2` of blocks against 219,680 um\ :sup:`2`
+on the main outline, 36,788 um\ :sup:`2` less. One row of eight compact copies is 1,693.4 um of blocks against
+1,857.6 um. The orientation rules, the keep-clear margin and the channels between copies given above apply to both
+outlines.
+
+The pins keep their edges, layers and order, at other positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Main outline (um)
+     - Compact outline (um)
+   * - west and east
+     - ``tx_in_*``, ``tx_uplink`` and ``tx_out_*`` (34 and 33 pins)
+     - y 87.61 to 112.67
+     - y 88.24 to 102.73
+   * - south
+     - ``obs_in_*`` (65 pins)
+     - x 188.27 to 211.31
+     - x 176.36 to 190.76
+   * - north
+     - AXI, ``irq``, clocks, resets and scan (152 pins)
+     - x 91.84 to 137.96, ``clk_core`` at 116.12
+     - x 81.56 to 127.74, ``clk_core`` at 105.85
+
+VDD and VSS are 20 M7 straps each, 0.544 um wide, from y 2.151 to y 105.849, at the main outline's pitch and offsets
+(VSS at x 2.944 and VDD at x 3.584, plus multiples of 10.752 um). The M8 straps that the top adds over a copy follow the
+rule given under Supply, over the 104 um of the compact straps. The static drop and the workload power of a compact
+copy, from sign-off under the compact configurations (run s34), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1228.8 MHz
+     - 1474.56 MHz
+   * - static IR drop, VDD and VSS
+     - 0.93% and 0.92%, at ``u_adapt.u_gram0.u_macro``
+     - 1.12% and 1.10%, at ``u_adapt.u_gram0.u_macro``
+   * - workload power at TT
+     - 68.8 mW
+     - 82.2 mW
+
+The drop is higher than on the main outline, because about the same power is fed through 20 M7 straps of each rail
+against 22. Both figures rest on the memories' typical-only views and are estimates.
+
+A top takes every view of a copy from the folder of its outline and the file of its grade. The netlists of the two
+outlines differ in their clock trees, repair and hold buffers, spares and chain order, and no view of one outline
+serves the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Main outline, 1228.8 MHz
+     - Main outline, 1474.56 MHz
+     - Compact outline, 1228.8 MHz
+     - Compact outline, 1474.56 MHz
+   * - abstract, timing models, shift constraints, scan table, netlist digest
+     - ``handoff/``
+     - ``handoff/``
+     - ``handoff/compact/``
+     - ``handoff/compact/``
+   * - functional constraints
+     - ``handoff/hoylake_dpd.1228.func.sdc``
+     - ``handoff/hoylake_dpd.1474.func.sdc``
+     - ``handoff/compact/hoylake_dpd.1228.func.sdc``
+     - ``handoff/compact/hoylake_dpd.1474.func.sdc``
+   * - netlist, GDS and parasitics (built only)
+     - ``build/handoff/``
+     - ``build/handoff/``
+     - ``build/handoff-compact/``
+     - ``build/handoff-compact/``
+   * - sign-off configuration
+     - ``hoylake_dpd``
+     - ``hoylake_dpd_1474``
+     - ``hoylake_dpd_compact``
+     - ``hoylake_dpd_compact_1474``
+
+``make views`` and ``make handoff`` work on the main outline, and with ``OUTLINE=compact`` on the compact one. The
+compact outline's layout picture is ``handoff/compact/layout.png``. Its clock figures, which a top balances to, are in
+*Clock trunk* (section Compact outline), and its chains in *hoylake_dpd scan hand-off* (section Compact outline).
+The compact layout holds 56 spare clusters of the same kit (896 spare cells, 80.8 um\ :sup:`2`), and no spare is
+connected.
 
 Earlier releases
 ----------------

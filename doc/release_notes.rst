@@ -6,6 +6,105 @@ judged from a clean clone of that commit with ``make signoff`` (*hoylake-dpd*, s
 0.63 V, 100 C with 5% OCV unless noted, and each names the run that made it. Every figure that passes through a memory
 rests on the memories' typical-only views and is an estimate.
 
+Release 3.1
+-----------
+
+Release 3.1 adds the compact outline, a second layout of release 3.0's synthesized netlist for the eight-chain front
+end. Its plan is the section *Compact derivative for the eight-chain front end (release 3.1)* of
+*hoylake_dpd specification*, and its review the cases C1 to C4 of *hoylake_dpd design review* (section Compact
+derivative). The RTL, the synthesis, the constraints of both grades and modes, the testbenches and every function are
+release 3.0's. Release 3.0's outline stays the block's main layout and is rebuilt unchanged: its final DEF equals run
+p32's.
+
+Changes
+~~~~~~~
+
+- ``make`` lays out the one synthesized netlist on two outlines, each in build folders of its own. ``OUTLINE=compact``
+  takes the compact outline's figures from ``flow/compact.tcl``, and the main outline's figures stay in the layout
+  stages. ``make signoff`` builds both and runs the four sign-off configurations one after another.
+- The compact outline has 384 rows, a core of 207.36 x 103.68 um and a die of 211.68 x 108.00 um, and starts at 65%
+  utilization, the derivative's figure in place of the specification's 54% (review case C1). Its floorplan was
+  derived again from the data flow (review cases C3 and C4).
+- The floorplan check and the clock report read their bounds by outline: 53.5% to 62% on the main outline and 64.5%
+  to 72% on the compact one (case C2). The planted fault ``compact_placement_over_bound`` of ``hoylake_dpd_compact``
+  adds 1,000 um2 of cells to the compact placement, and the check fails it.
+- CI also places the compact outline and runs its floorplan check and its early sign-off under both grades.
+- ``make congestion-picture`` draws the viewer's wire-demand estimate over a placed DEF, for the run records.
+- The compact outline's hand-off views are in ``handoff/compact/``, with its layout picture.
+
+Costs
+~~~~~
+
+Against release 3.0, as totals. The setup, hold, IR drop and power figures are sign-off's, and power and IR drop are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Release 3.0, main outline
+     - Release 3.1, compact outline
+   * - die, core
+     - 27,460 um2, 25,965 um2
+     - 22,861 um2 (-16.7%), 21,499 um2
+   * - eight copies, blocks alone
+     - 219,680 um2
+     - 182,892 um2
+   * - utilization, placed and final
+     - 57.7%, 58.9% (run p32)
+     - 69.4%, 70.9% (run p33)
+   * - placed instances, spares within
+     - 53,397, 1,312 spares in 82 clusters (run s31)
+     - 52,838, 896 spares in 56 clusters (run p33)
+   * - cell area, total wirelength
+     - 7,288.4 um2, 322,616 um (run s31)
+     - 7,243.1 um2, 319,420 um (run s34)
+   * - repair buffers, hold cells
+     - 1,704, 2,467 (run p32)
+     - 1,478, 2,866 (run p33)
+   * - setup at SS, 1228.8 / 1474.56 MHz
+     - +101.9 / +27.2 ps (run s31)
+     - +102.7 / +28.0 ps (run s34)
+   * - hold at FF, func / shift
+     - +6.8 / +8.1 ps (run s31)
+     - +8.3 / +8.3 ps (run s34)
+   * - ``clk_core`` insertion, skew
+     - 300.9 ps, 23.0 ps (run p32)
+     - 305.7 ps, 47.2 ps (run p33)
+   * - regional gate clock pins, fabric against core
+     - 121.6 to 122.3 ps, 5.9 ps (run p32)
+     - 120.5 to 121.2 ps, 10.5 ps (run p33)
+   * - static IR drop, VDD, 1228.8 / 1474.56 MHz
+     - 0.79% / 0.95% (run s31)
+     - 0.93% / 1.12% (run s34)
+   * - power at TT, 1228.8 / 1474.56 MHz
+     - 69.2 / 82.8 mW (run s31)
+     - 68.8 / 82.2 mW (run s34)
+
+Repair buffers are the cells that the timing and electrical repairs insert (``rebuffer*`` and ``load_slew*``), and
+hold cells those of the hold repairs and the side-branch step (``hold*``), counted by name in the final DEF. The
+placed instances and cell area are nearly those of release 3.0, because the netlist is the same. The compact layout
+has 26 fewer spare clusters, because the same grid covers a smaller core. Its clock skew doubles within the limit
+of 80 ps, and its hold repair adds 399 cells (run record *Compact outline of release 3.1*).
+
+Sign-off
+~~~~~~~~
+
+Run s34 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on both layouts: the main outline rebuilt by make as run
+p32's and the compact outline of run p33. It gave SIGNOFF PASS under ``hoylake_dpd``, ``hoylake_dpd_1474``,
+``hoylake_dpd_compact`` and ``hoylake_dpd_compact_1474``, with the record written for each, and the project's own
+scripts passed on both layouts. The main outline's figures equal run s31's. Under ``hoylake_dpd`` the 11 planted faults
+were caught, and under ``hoylake_dpd_compact`` the planted fault ``compact_placement_over_bound``.
+
+Still open or estimated:
+
+- The compact outline's core skew is 47.2 ps against 23.0 ps on the main outline, and its hold repair adds 399 cells
+  more. Both are within every limit, and neither was traced further (run record *Compact outline of release 3.1*).
+- Release 3.0's open items stand for both outlines: case P4 and the core-to-fabric crossings on the main outline,
+  and the planted fault ``clip_without_valid``, which only the core-reset cases catch.
+- The memories' power and timing views are typical only, so the power figures and the IR drop are estimates.
+- No top-level run with eight copies of either outline was made.
+
 Release 3.0
 -----------
 

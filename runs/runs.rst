@@ -1207,3 +1207,14 @@ Slack is at SS at 1474.56 MHz, from the flow's extraction (flow) or from sign-of
      - 52,838
      - 7,243
      - 70.9%
+   * - s34
+     - p32 rebuilt by make, and p33
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS under all four configurations, own scripts passed on both layouts; the planted faults caught under ``hoylake_dpd`` (11) and ``hoylake_dpd_compact`` (1)
+     - +28.0 (+102.7 at 1228.8 MHz); main +27.2 (+101.9)
+     - 0
+     - +8.3 func, +8.3 shift (FF); main +6.8, +8.1
+     - 0
+     - 0
+     - 52,838
+     - 7,243
+     - 70.9%
