@@ -266,4 +266,5 @@ and 599 on chain 15. The stitch by location follows the new placement, and the o
 differs from the main outline's. The chain table of the compact outline is ``handoff/compact/hoylake_dpd.scan.csv``,
 and a top takes the table of the outline that it places. The compact outline holds 56 spare flops outside the chains (48
 on ``clk_core``, 8 on ``clk_fabric``). The scan shift simulation, the scan table check and the four-state simulation
-run on the compact outline's final database in ``make signoff``, as on the main outline's.
+run on the compact outline's final database in ``make signoff``, as on the main outline's, and all three passed on
+both outlines in run s34.

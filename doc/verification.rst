@@ -179,7 +179,8 @@ review's uplink case among its traffic. Both run on the placed netlist in CI and
 ``make signoff``. Each was seen to fail on a broken chain and on an unknown input respectively. From release 3.1,
 ``make signoff`` runs both, with the scan table check, on the final netlist of each outline, main and compact. The
 compact outline's netlist is release 3.0's with another placement, stitch and clock tree, and sign-off's testbench,
-equivalence and gate-level checks run under each compact configuration as under the main ones.
+equivalence and gate-level checks run under each compact configuration as under the main ones. In run s34 every one
+of them passed on both outlines.
 
 Known limits
 ------------

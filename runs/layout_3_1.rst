@@ -22,8 +22,8 @@ wider.
 .. image:: congestion_3_1.png
    :alt: estimated congestion of the compact outline's placement, run p33
 
-The placement's picture, like the final one in ``handoff/compact/layout.png``, shows the east part of the transmit
-band filling the rows over ``u_basis1`` and over the capture RAMs, the solve unit filling the west band and the strip under
+The placement's picture, like the final one in ``handoff/compact/layout.png``, shows the east part of the transmit band
+filling the rows over ``u_basis1`` and over the capture RAMs, the solve unit filling the west band and the strip under
 ``u_basis0``, and no band empty. Each band's free rows and placed logic stand in the plan's band table. Placement gave
 69.4% utilization (49,893 instances, 7,042.2 um\ :sup:`2` of cells and taps), inside the floorplan check's bounds of
 64.5% to 72%. With ideal clocks two ends failed, the worst on the core reset's fan-out before the tree:
@@ -123,6 +123,42 @@ no row for the new configuration yet (26 minutes, beside other work):
      - 82.8 mW
      - 82.2 mW
 
-Routing, the flow's timing and sign-off at 1474.56 MHz were met by the first trial inside the fixed outline. Sign-off
-under ``hoylake_dpd_compact`` and the project's own scripts on the compact layout first ran in run s34, with the
-four configurations one after another (run record *Release 3.1*).
+Routing, the flow's timing and sign-off at 1474.56 MHz were met by the first trial inside the fixed outline.
+
+Sign-off of all four configurations (run s34)
+---------------------------------------------
+
+Run s34 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8``, which found both layouts built and ran the four
+configurations one after another, then the project's own scripts on each layout. It took 128 minutes, with CI and
+other runs beside it for part of the time:
+
+.. code-block:: text
+
+   SIGNOFF PASS hoylake_dpd: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS hoylake_dpd_1474: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS hoylake_dpd_compact: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS hoylake_dpd_compact_1474: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SCAN TABLE PASS: handoff/compact/hoylake_dpd.scan.csv matches the netlist, 16 chains
+
+The clock report, the scan shift simulation, the scan table check, the four-state simulation and the floorplan check
+passed on both layouts. The main outline's recorded figures did not change. Under ``hoylake_dpd_compact`` the compact
+outline gives +102.7 ps of setup at SS, +8.3 ps of hold at FF in both modes, 68.8 mW on the workload and a static drop
+of 0.93% (VDD) and 0.92% (VSS), and the planted fault ``compact_placement_over_bound`` was caught.
+
+``make OUTLINE=compact timing-paths`` on the final database, with the parasitics of run s34, gives the worst ends at
+1474.56 MHz. As on the main outline, the transmit input class of case P4 comes first in setup, and the worst hold ends
+are scan stitches and the AXI read data outputs in shift mode:
+
+.. code-block:: text
+
+    slack ps  path group  launch      start -> end
+        27.9  clk_core    clk_core    tx_uplink -> u_actuator.sample_q[1][6]$_SDFF_PP0_/D
+        31.8  clk_core    clk_core    u_adapt.u_basis.operand_b1[9]$_DFF_P_/QN -> ...product1_middle[20]$_DFF_P_/D
+        34.9  clk_core    clk_core    u_solve.u_mul.b_0[20]$_DFF_P_/QN -> u_solve.u_mul.piece_1[47]$_DFF_P_/D
+   (FF, func)
+         8.3  clk_core    clk_core    u_adapt.u_feed.g_staging[1].high[34]$_DFF_P_/QN -> ...low[42]$_DFF_P_/SI
+   (FF, shift)
+         7.6  clk_scan    clk_scan    u_axi_regs.s_axi_rdata[22]$_DFFE_PP_/QN -> s_axi_rdata[22]
+
+The core-to-fabric crossings keep +202.3 ps (release 3.0: +188.5 ps), and the regional gate enables +276.6 ps or
+more.
