@@ -549,10 +549,11 @@ Compact outline (release 3.1)
 
 The compact outline is built by the same clock tree stage, which finds the basis buffers, the capture RAMs and the
 ports by query. The trunk plan is the same, and only the positions change (*hoylake_dpd specification*, section
-Compact derivative for the eight-chain front end). The root point lies midway between ``u_basis0`` and ``u_basis1`` at half
-the core's height, at 98.11, 51.84 in the core (run p33). The core trunk keeps five BUFx16f buffers, from 103.69,
-102.18 down to the root, and is about 5 um shorter than the main outline's. The fabric trunk runs 2 um west of it with
-five buffers, and the observation trunk takes eight buffers along the north edge and down into the capture channel.
+Compact derivative for the eight-chain front end (release 3.1)). The root point lies midway between ``u_basis0`` and
+``u_basis1`` at half the core's height, at 98.11, 51.84 in the core (run p33). The core trunk keeps five BUFx16f
+buffers, from 103.69, 102.18 down to the root, and is about 5 um shorter than the main outline's. The fabric trunk
+runs 2 um west of it with five buffers, and the observation trunk takes eight buffers along the north edge and down
+into the capture channel.
 
 The stage balanced the regions as follows. The capture region's first buffer overshot the aim by 16.1 ps, and the
 always-on region stayed 12.0 ps early, which is less than half a buffer:

@@ -549,5 +549,5 @@ was to decide it.
 
 Measured on the compact layout (run p33) against these checks: the core skew rose from 23.0 to 47.2 ps and the worst
 leaf gate enable setup at 1474.56 MHz fell from 99.2 to 70.5 ps, both within their limits (*Clock trunk*, section
-Compact outline), the strip and gap under the table-over-basis stack hold about 19 um of rows, the placement holds 56
-spare clusters, and the final utilization is 70.9%.
+Compact outline (release 3.1)), the strip and gap under the table-over-basis stack hold about 19 um of rows, the
+placement holds 56 spare clusters, and the final utilization is 70.9%.

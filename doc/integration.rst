@@ -669,9 +669,9 @@ serves the other:
 
 ``make views`` and ``make handoff`` work on the main outline, and with ``OUTLINE=compact`` on the compact one. The
 compact outline's layout picture is ``handoff/compact/layout.png``. Its clock figures, which a top balances to, are in
-*Clock trunk* (section Compact outline), and its chains in *hoylake_dpd scan hand-off* (section Compact outline).
-The compact layout holds 56 spare clusters of the same kit (896 spare cells, 80.8 um\ :sup:`2`), and no spare is
-connected.
+*Clock trunk* (section Compact outline (release 3.1)), and its chains in *hoylake_dpd scan hand-off* (section Compact
+outline (release 3.1)). The compact layout holds 56 spare clusters of the same kit (896 spare cells, 80.8 um\ :sup:`2`),
+and no spare is connected.
 
 Earlier releases
 ----------------

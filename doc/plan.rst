@@ -1498,7 +1498,7 @@ costs eight on the chip. Release 3.0's outline was sized for a starting utilizat
 ASIC. Release 3.0's outline stays the block's main layout, and its final DEF must stay equal to run p32's. The RTL,
 the synthesis, the constraints of both grades and modes, the testbenches and every function are release 3.0's, and
 ``make`` lays out both outlines from one synthesized netlist. The section was reviewed as cases C1 to C4 of
-*hoylake_dpd design review* (section Compact derivative).
+*hoylake_dpd design review* (section Compact derivative (release 3.1)).
 
 .. list-table::
    :header-rows: 1
@@ -1534,14 +1534,14 @@ Outline
 ~~~~~~~
 
 The compact outline departs from the specification in one figure: it starts at 65% utilization, cells and macros over
-the core, in place of the specification's 54%, which the main outline keeps (case C1). The core stays twice as
-wide as it is tall. Release 3.0's synthesis gives 13,950 um\ :sup:`2` of cells and macros, so the core is about
-21,460 um\ :sup:`2`: 384 rows of 0.27 um by 3,840 sites of 0.054 um, 207.36 x 103.68 um (21,499 um\ :sup:`2`,
-64.9%). The floorplan stage counts the cells by their LEF outlines, 14,124 um\ :sup:`2` with the macros, and prints
-65.7% (54.4% on the main outline). Inside the margin of 2.16 um the die is 211.68 x 108.00 um (22,861 um\ :sup:`2`), 16.7% less than release
-3.0's 27,460 um\ :sup:`2` and under the die goal of 22,900 um\ :sup:`2`. The outline is fixed at that, because 385
-rows give a die of 22,977 um\ :sup:`2` (case C3). Congestion and timing are dealt with inside it, by the band widths,
-the strip and gap heights, the channel widths and the placement density.
+the core, in place of the specification's 54%, which the main outline keeps (case C1). The core stays twice as wide
+as it is tall. Release 3.0's synthesis gives 13,950 um\ :sup:`2` of cells and macros, so the core is about 21,460
+um\ :sup:`2`: 384 rows of 0.27 um by 3,840 sites of 0.054 um, 207.36 x 103.68 um (21,499 um\ :sup:`2`, 64.9%). The
+floorplan stage counts the cells by their LEF outlines, 14,124 um\ :sup:`2` with the macros, and prints 65.7% (54.4%
+on the main outline). Inside the margin of 2.16 um the die is 211.68 x 108.00 um (22,861 um\ :sup:`2`), 16.7% less
+than release 3.0's 27,460 um\ :sup:`2` and under the die goal of 22,900 um\ :sup:`2`. The outline is fixed at that,
+because 385 rows give a die of 22,977 um\ :sup:`2` (case C3). Congestion and timing are dealt with inside it, by the
+band widths, the strip and gap heights, the channel widths and the placement density.
 
 Height binds before area. The capture RAMs are 84.0 um tall, and above them 18.6 um of rows remain for the east part
 of the transmit band, against 28.9 um in release 3.0. The gain-table row (33.6 um) stands over ``u_basis0`` (46.8 um)
@@ -1697,10 +1697,10 @@ that the outline was drawn for. The clock report holds the final utilization to 
 Clock trunk and grid
 ~~~~~~~~~~~~~~~~~~~~
 
-The trunk plan is unchanged. The root stands in the accumulate channel at the core's mid-height, and the four gates
-and the always-on branch split there. The trunk from the north pin is about 5 um shorter, and each regional gate must
-still be reached at 100 to 150 ps. *Clock trunk* records the measured gate latencies and the skew between regions. The power grid
-keeps its pitches and offsets, which are counted from the die's origin. The straps cover the new core with fewer of
+The trunk plan is unchanged. The root stands in the accumulate channel at the core's mid-height, and the four gates and
+the always-on branch split there. The trunk from the north pin is about 5 um shorter, and each regional gate must still
+be reached at 100 to 150 ps. *Clock trunk* records the measured gate latencies and the skew between regions. The power
+grid keeps its pitches and offsets, which are counted from the die's origin. The straps cover the new core with fewer of
 them, and the static IR drop is measured at both grades.
 
 Spares and scan

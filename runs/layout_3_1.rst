@@ -79,12 +79,12 @@ wrote the routed database unchanged:
    eco: hold WNS at ff, shift (ps)                7.4        7.4
    eco: 0 cells added, 0 resized, 0 removed, 0 nets rerouted, 0 router violations, 0 overflowing gcell edges
 
-The clock report on the final database reaches every regional gate at 120.5 to 121.2 ps and gives a core skew of 47.2
-ps against 23.0 ps in run p32 (*Clock trunk*, section Compact outline). The region balancing left the capture region
-16.1 ps after its aim and the always-on region 12.0 ps before it, and the accumulate region's earliest sinks lie at
-258.5 ps. The skew is within the specification's 80 ps, and no further attempt was made on it. The hold repair put
-2,866 cells in the compact layout against 2,467 in run p32. The wider skew may explain part of that, but the cells
-were not traced end by end.
+The clock report on the final database reaches every regional gate at 120.5 to 121.2 ps and gives a core skew of 47.2 ps
+against 23.0 ps in run p32 (*Clock trunk*, section Compact outline (release 3.1)). The region balancing left the capture
+region 16.1 ps after its aim and the always-on region 12.0 ps before it, and the accumulate region's earliest sinks lie
+at 258.5 ps. The skew is within the specification's 80 ps, and no further attempt was made on it. The hold repair put
+2,866 cells in the compact layout against 2,467 in run p32. The wider skew may explain part of that, but the cells were
+not traced end by end.
 
 First sign-off of the compact outline (run s33)
 -----------------------------------------------
