@@ -538,7 +538,7 @@ stated.
        capture RAMs in release 3.0 is 28.9 um, not 27, so the east band loses 36% of its height.
      - The plan states net densities, and its band table uses them.
      - the band table of the plan's compact section, with each band's free rows and placed logic in release 3.0
-       and in the trial placement (run record *Compact outline of release 3.1*)
+       and in the trial placement (run record *Compact outline of release 3.1 (runs p33, s33 and s34)*)
 
 Checked and found consistent: the core and die sizes, the final utilization near 71%, the height stack (18.6 um over
 the capture RAMs, 20 um under the table row), the clock trunk (about 5 um shorter, so insertion, skew and the

@@ -6,7 +6,7 @@ clocks, resets and register slave, and the copies share nothing inside. This doc
 place, clock, power and program them. The ports and registers are specified in *hoylake_dpd interface*, and the scan
 chains in *hoylake_dpd scan hand-off*.
 
-One layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain. Release
+Each layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy runs at the grade of its chain. Release
 2.0 is a new layout with the outline, ports and pin order of release 1.0, and release 2.1 keeps all of these and adds
 clock gates in front of the memories and the register banks. Release 2.2 keeps release 2.1's RTL and adds spare cells to
 the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only.
@@ -583,8 +583,8 @@ flops. Release 2.3 had connected 25 spares of release 2.2's layout for the SATUR
 Compact outline (release 3.1)
 -----------------------------
 
-Release 3.1 adds a second layout of release 3.0's netlist, the compact outline, for a front end that counts every
-um\ :sup:`2` eight times. It has the same function, ports, pin order, clocks, resets, registers and speed grades as
+Release 3.1 adds a second layout of release 3.0's netlist, the compact outline, for a front end that places eight
+copies. It has the same function, ports, pin order, clocks, resets, registers and speed grades as
 the main outline, whose views stay those of release 3.0. Its die is 211.68 x 108.00 um (22,861 um\ :sup:`2`), with
 the core 2.16 um inside each edge. Eight copies take 182,892 um\ :sup:`2` of blocks against 219,680 um\ :sup:`2`
 on the main outline, 36,788 um\ :sup:`2` less. One row of eight compact copies is 1,693.4 um of blocks against
@@ -631,8 +631,13 @@ copy, from sign-off under the compact configurations (run s34), are:
      - 68.8 mW
      - 82.2 mW
 
-The drop is higher than on the main outline, because about the same power is fed through 20 M7 straps of each rail
-against 22. Both figures rest on the memories' typical-only views and are estimates.
+The drop is higher than on the main outline, and its worst point moves to ``u_adapt.u_gram0.u_macro``. About the same
+power is fed through 20 M7 straps of each rail against 22, which was not analysed further. Both figures rest on the
+memories' typical-only views and are estimates.
+
+The compact timing model at SS gives a minimum period of 649.8 ps for ``clk_core``, which meets both grades. The mean
+clock arrivals at the registers, from which the port budgets count, are 265.3 ps on ``clk_core``, 243.6 ps on
+``clk_fabric`` and 251.5 ps on ``clk_obs`` at SS (run s34).
 
 A top takes every view of a copy from the folder of its outline and the file of its grade. The netlists of the two
 outlines differ in their clock trees, repair and hold buffers, spares and chain order, and no view of one outline
@@ -668,10 +673,11 @@ serves the other:
      - ``hoylake_dpd_compact_1474``
 
 ``make views`` and ``make handoff`` work on the main outline, and with ``OUTLINE=compact`` on the compact one. The
-compact outline's layout picture is ``handoff/compact/layout.png``. Its clock figures, which a top balances to, are in
-*Clock trunk* (section Compact outline (release 3.1)), and its chains in *hoylake_dpd scan hand-off* (section Compact
-outline (release 3.1)). The compact layout holds 56 spare clusters of the same kit (896 spare cells, 80.8 um\ :sup:`2`),
-and no spare is connected.
+compact outline's layout picture is ``handoff/compact/layout.png``. Its clock figures, which a top balances to, are
+in *Clock trunk* (section Compact outline (release 3.1)), and its chains in *hoylake_dpd scan hand-off* (section
+Compact outline (release 3.1)). The compact layout holds 56 spare clusters of the same kit, ``spare_000`` to
+``spare_055`` (896 spare cells, 80.8 um\ :sup:`2`, with 48 spare flops on ``clk_core`` and 8 on ``clk_fabric``), and
+``make OUTLINE=compact spare-report`` on run p33 finds none connected.
 
 Earlier releases
 ----------------

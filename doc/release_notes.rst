@@ -12,9 +12,9 @@ Release 3.1
 Release 3.1 adds the compact outline, a second layout of release 3.0's synthesized netlist for the eight-chain front
 end. Its plan is the section *Compact derivative for the eight-chain front end (release 3.1)* of
 *hoylake_dpd specification*, and its review the cases C1 to C4 of *hoylake_dpd design review* (section Compact
-derivative). The RTL, the synthesis, the constraints of both grades and modes, the testbenches and every function are
-release 3.0's. Release 3.0's outline stays the block's main layout and is rebuilt unchanged: its final DEF equals run
-p32's.
+derivative (release 3.1)). The RTL, the synthesis, the constraints of both grades and modes, the testbenches and the
+function are release 3.0's. Release 3.0's outline stays the block's main layout, and its views and netlist digest equal
+release 3.0's (rebuilt check of run s34).
 
 Changes
 ~~~~~~~
@@ -25,7 +25,7 @@ Changes
 - The compact outline has 384 rows, a core of 207.36 x 103.68 um and a die of 211.68 x 108.00 um, and starts at 65%
   utilization, the derivative's figure in place of the specification's 54% (review case C1). Its floorplan was
   derived again from the data flow (review cases C3 and C4).
-- The floorplan check and the clock report read their bounds by outline: 53.5% to 62% on the main outline and 64.5%
+- The floorplan check and the clock report read their bounds by outline, 53.5% to 62% on the main outline and 64.5%
   to 72% on the compact one (case C2). The planted fault ``compact_placement_over_bound`` of ``hoylake_dpd_compact``
   adds 1,000 um2 of cells to the compact placement, and the check fails it.
 - CI also places the compact outline and runs its floorplan check and its early sign-off under both grades.
@@ -35,8 +35,8 @@ Changes
 Costs
 ~~~~~
 
-Against release 3.0, as totals. The setup, hold, IR drop and power figures are sign-off's, and power and IR drop are
-estimates.
+The costs are totals against release 3.0. The setup, hold, IR drop and power figures are sign-off's, and power and IR
+drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ estimates.
    * - die, core
      - 27,460 um2, 25,965 um2
      - 22,861 um2 (-16.7%), 21,499 um2
-   * - eight copies, blocks alone
+   * - eight copies, without channels
      - 219,680 um2
      - 182,892 um2
    * - utilization, placed and final
@@ -84,22 +84,23 @@ estimates.
 Repair buffers are the cells that the timing and electrical repairs insert (``rebuffer*`` and ``load_slew*``), and
 hold cells those of the hold repairs and the side-branch step (``hold*``), counted by name in the final DEF. The
 placed instances and cell area are nearly those of release 3.0, because the netlist is the same. The compact layout
-has 26 fewer spare clusters, because the same grid covers a smaller core. Its clock skew doubles within the limit
-of 80 ps, and its hold repair adds 399 cells (run record *Compact outline of release 3.1*).
+has 56 spare clusters against 82. Its clock skew doubles within the limit of 80 ps, and its hold repair adds 399
+cells (run record *Compact outline of release 3.1 (runs p33, s33 and s34)*).
 
 Sign-off
 ~~~~~~~~
 
-Run s34 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on both layouts: the main outline rebuilt by make as run
-p32's and the compact outline of run p33. It gave SIGNOFF PASS under ``hoylake_dpd``, ``hoylake_dpd_1474``,
-``hoylake_dpd_compact`` and ``hoylake_dpd_compact_1474``, with the record written for each, and the project's own
-scripts passed on both layouts. The main outline's figures equal run s31's. Under ``hoylake_dpd`` the 11 planted faults
+Run s34 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on both layouts as make found them built, run p32's on
+the main outline and run p33's on the compact one. It gave SIGNOFF PASS under ``hoylake_dpd``, ``hoylake_dpd_1474``,
+``hoylake_dpd_compact`` and ``hoylake_dpd_compact_1474``, with the record written for each, and the project's scripts
+passed on both layouts. The main outline's figures equal run s31's. Under ``hoylake_dpd`` the 11 planted faults
 were caught, and under ``hoylake_dpd_compact`` the planted fault ``compact_placement_over_bound``.
 
 Still open or estimated:
 
 - The compact outline's core skew is 47.2 ps against 23.0 ps on the main outline, and its hold repair adds 399 cells
-  more. Both are within every limit, and neither was traced further (run record *Compact outline of release 3.1*).
+  more. Both are within their limits, and neither was traced further (run record *Compact outline of release 3.1
+  (runs p33, s33 and s34)*).
 - Release 3.0's open items stand for both outlines: case P4 and the core-to-fabric crossings on the main outline,
   and the planted fault ``clip_without_valid``, which only the core-reset cases catch.
 - The memories' power and timing views are typical only, so the power figures and the IR drop are estimates.

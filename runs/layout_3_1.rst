@@ -1,12 +1,12 @@
-Compact outline of release 3.1 (runs p33 and s33)
-=================================================
+Compact outline of release 3.1 (runs p33, s33 and s34)
+======================================================
 
 Release 3.1 lays release 3.0's synthesized netlist (42,138 cells and 11 macros, 8,941 registers) out on the compact
-outline of 384
-rows, 207.36 x 103.68 um of core in a die of 211.68 x 108.00 um. The floorplan is the one derived in *hoylake_dpd
-specification* (section Compact derivative for the eight-chain front end), with its figures in ``flow/compact.tcl``.
-Every stage ran at 8 threads with the constraints of the 1474.56 MHz grade, and the main outline's stages are
-unchanged. Slack comes from the flow's extraction, at SS at 1474.56 MHz, unless sign-off is named.
+outline of 384 rows, 207.36 x 103.68 um of core in a die of 211.68 x 108.00 um. The floorplan is the one derived in
+*hoylake_dpd specification* (section Compact derivative for the eight-chain front end (release 3.1)), with its
+figures in ``flow/compact.tcl``. Every stage ran at 8 threads with the constraints of the 1474.56 MHz grade, and the
+main outline's stages are unchanged. Slack comes from the flow's extraction, at SS at 1474.56 MHz, unless sign-off is
+named.
 
 Trial placement (run p33)
 -------------------------
@@ -15,9 +15,9 @@ The first placement of the derived floorplan was judged before routing by its la
 DEF, and by its worst paths. Its congestion map below was drawn from the same placed DEF only after routing, when
 ``make congestion-picture`` was added, so the global route's figures further down stood in for it at that point. The
 map is the viewer's estimate of wire demand from the placed pins (``make OUTLINE=compact congestion-picture``). The
-logic bands read mostly 20% to 60% on its scale, and the warmest area is the accumulate channel between the Gram banks
-and up to the root. ``make congestion-picture`` on run p32's placement shows the same warm area, in a channel 4 um
-wider.
+logic bands read mostly 20% to 60% on its scale, and the most congested area is the accumulate channel between the
+Gram banks and up to the root. ``make congestion-picture`` on run p32's placement shows the same congested area, in a
+channel 4 um wider.
 
 .. image:: congestion_3_1.png
    :alt: estimated congestion of the compact outline's placement, run p33
@@ -39,10 +39,10 @@ filling the rows over ``u_basis1`` and over the capture RAMs, the solve unit fil
    Endpoint: u_solve.u_add.y[28]$_DFF_P_
                                  -0.19   slack (VIOLATED)
 
-Run p32 on the main outline had one failing end at -20.8 ps (a lane product) at the same stage. The reset stem's
-weak inverter is the kind of cell that the clock-tree stage's repair resizes, and the solve end missed by 0.2 ps, so the
-placement went on to the tree. The clock-tree stage then met setup with +10.2 ps and hold with +10.0 ps at FF (run
-p32: +11.9 and +10.0 ps), and found 79 late-path nets to keep from hold repair (113 in run p32).
+Run p32 on the main outline had one failing end at -20.8 ps (a lane product) at the same stage. The weak inverter on
+the core reset's fan-out is the kind of cell that the clock-tree stage's repair resizes, and the solve end missed by
+0.2 ps, so the placement went on to the tree. The clock-tree stage then met setup with +10.2 ps and hold with +10.0
+ps at FF (run p32: +11.9 and +10.0 ps), and found 79 late-path nets to keep from hold repair (113 in run p32).
 
 Routing (run p33)
 -----------------
@@ -123,7 +123,8 @@ no row for the new configuration yet (26 minutes, beside other work):
      - 82.8 mW
      - 82.2 mW
 
-Routing, the flow's timing and sign-off at 1474.56 MHz were met by the first trial inside the fixed outline.
+Routing and the flow's timing were met by the first trial inside the fixed outline, and sign-off at 1474.56 MHz
+passed every check but the record.
 
 Sign-off of all four configurations (run s34)
 ---------------------------------------------
@@ -141,9 +142,10 @@ other runs beside it for part of the time:
    SCAN TABLE PASS: handoff/compact/hoylake_dpd.scan.csv matches the netlist, 16 chains
 
 The clock report, the scan shift simulation, the scan table check, the four-state simulation and the floorplan check
-passed on both layouts. The main outline's recorded figures did not change. Under ``hoylake_dpd_compact`` the compact
-outline gives +102.7 ps of setup at SS, +8.3 ps of hold at FF in both modes, 68.8 mW on the workload and a static drop
-of 0.93% (VDD) and 0.92% (VSS), and the planted fault ``compact_placement_over_bound`` was caught.
+passed on both layouts. The main outline's recorded figures did not change, and its committed views and netlist
+digest equal the built ones. Under ``hoylake_dpd_compact`` the compact outline gives +102.7 ps of setup at SS, +8.3
+ps of hold at FF in both modes, 68.8 mW on the workload and a static drop of 0.93% (VDD) and 0.92% (VSS), and the
+planted fault ``compact_placement_over_bound`` was caught.
 
 ``make OUTLINE=compact timing-paths`` on the final database, with the parasitics of run s34, gives the worst ends at
 1474.56 MHz. As on the main outline, the transmit input class of case P4 comes first in setup, and the worst hold ends
@@ -161,4 +163,13 @@ are scan stitches and the AXI read data outputs in shift mode:
          7.6  clk_scan    clk_scan    u_axi_regs.s_axi_rdata[22]$_DFFE_PP_/QN -> s_axi_rdata[22]
 
 The core-to-fabric crossings keep +202.3 ps (release 3.0: +188.5 ps), and the regional gate enables +276.6 ps or
-more.
+more. The worst-path script reports the AXI read data port ``s_axi_rdata[22]`` at +7.6 ps in shift mode, where
+sign-off's hold figure is +8.3 ps. The two differ on that output port, and the difference was not traced.
+
+Floorplan check by outline
+--------------------------
+
+The first run of the compact outline's planted fault (``signoff run signoff/hoylake_dpd_compact.toml --only faults``)
+failed without the fault. The check read its bounds with ``dict with``, which set a variable ``core`` over the core's
+box, and stopped on ``invalid command name "207.36 103.68"``. The check now reads each bound by name. Run s33f then
+caught the fault, with the padded placement at 74.1% against the bound of 72%, and run s34 caught it again.

@@ -262,9 +262,9 @@ Records
   grades, and the hold cell that limits case P4.
 - *Release 3.0 (run s32)* (``release_3_0.rst``): the clean clone of b49526e with the release bars under both
   configurations.
-- *Compact outline of release 3.1 (runs p33 and s33)* (``layout_3_1.rst``): the trial placement of the derived
-  floorplan with its congestion map and worst paths, its routing against run p32's, and the first sign-off of the
-  compact outline.
+- *Compact outline of release 3.1 (runs p33, s33 and s34)* (``layout_3_1.rst``): the trial placement of the derived
+  floorplan with its congestion map and worst paths, its routing against run p32's, the first sign-off of the compact
+  outline, the sign-off of all four configurations, and the floorplan check's fault by outline.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -1209,7 +1209,7 @@ Slack is at SS at 1474.56 MHz, from the flow's extraction (flow) or from sign-of
      - 70.9%
    * - s34
      - p32 rebuilt by make, and p33
-     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS under all four configurations, own scripts passed on both layouts; the planted faults caught under ``hoylake_dpd`` (11) and ``hoylake_dpd_compact`` (1)
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on the built layouts: SIGNOFF PASS under all four configurations, the project's scripts passed on both layouts, 11 planted faults caught under ``hoylake_dpd`` and 1 under ``hoylake_dpd_compact``; 128 minutes
      - +28.0 (+102.7 at 1228.8 MHz); main +27.2 (+101.9)
      - 0
      - +8.3 func, +8.3 shift (FF); main +6.8, +8.1
