@@ -10,7 +10,7 @@ Release 3.1
 -----------
 
 Release 3.1 adds the compact outline, a second layout of release 3.0's synthesized netlist for the eight-chain front
-end. Its plan is the section *Compact derivative for the eight-chain front end (release 3.1)* of
+end, at commit 3f3c6c4. Its plan is the section *Compact derivative for the eight-chain front end (release 3.1)* of
 *hoylake_dpd specification*, and its review the cases C1 to C4 of *hoylake_dpd design review* (section Compact
 derivative (release 3.1)). The RTL, the synthesis, the constraints of both grades and modes, the testbenches and the
 function are release 3.0's. Release 3.0's outline stays the block's main layout, and its views and netlist digest equal
@@ -94,7 +94,11 @@ Run s34 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on both layouts as 
 the main outline and run p33's on the compact one. It gave SIGNOFF PASS under ``hoylake_dpd``, ``hoylake_dpd_1474``,
 ``hoylake_dpd_compact`` and ``hoylake_dpd_compact_1474``, with the record written for each, and the project's scripts
 passed on both layouts. The main outline's figures equal run s31's. Under ``hoylake_dpd`` the 11 planted faults
-were caught, and under ``hoylake_dpd_compact`` the planted fault ``compact_placement_over_bound``.
+were caught, and under ``hoylake_dpd_compact`` the planted fault ``compact_placement_over_bound``. Run s35 built
+commit 3f3c6c4 from a clean clone with an empty ``build/`` and ran ``make signoff SIGNOFF_ARGS=--release THREADS=8``.
+It gave SIGNOFF PASS under all four configurations with nothing open and the record matched, its final DEFs equalled
+runs p32's and p33's byte for byte, and the project's scripts passed on both layouts (run record *Release 3.1 (run
+s35)*).
 
 Still open or estimated:
 

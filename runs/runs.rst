@@ -265,6 +265,8 @@ Records
 - *Compact outline of release 3.1 (runs p33, s33 and s34)* (``layout_3_1.rst``): the trial placement of the derived
   floorplan with its congestion map and worst paths, its routing against run p32's, the first sign-off of the compact
   outline, the sign-off of all four configurations, and the floorplan check's fault by outline.
+- *Release 3.1 (run s35)* (``release_3_1.rst``): the clean clone of 3f3c6c4 with the release bars under all four
+  configurations.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -1210,6 +1212,17 @@ Slack is at SS at 1474.56 MHz, from the flow's extraction (flow) or from sign-of
    * - s34
      - p32 rebuilt by make, and p33
      - ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on the built layouts: SIGNOFF PASS under all four configurations, the project's scripts passed on both layouts, 11 planted faults caught under ``hoylake_dpd`` and 1 under ``hoylake_dpd_compact``; 128 minutes
+     - +28.0 (+102.7 at 1228.8 MHz); main +27.2 (+101.9)
+     - 0
+     - +8.3 func, +8.3 shift (FF); main +6.8, +8.1
+     - 0
+     - 0
+     - 52,838
+     - 7,243
+     - 70.9%
+   * - s35
+     - release 3.1, commit 3f3c6c4, in a clean clone with an empty ``build/``
+     - ``make signoff SIGNOFF_ARGS=--release THREADS=8``: SIGNOFF PASS under all four configurations, record matched, the project's scripts passed on both layouts; final DEFs equal to p32's and p33's; 114 minutes
      - +28.0 (+102.7 at 1228.8 MHz); main +27.2 (+101.9)
      - 0
      - +8.3 func, +8.3 shift (FF); main +6.8, +8.1
