@@ -43,7 +43,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 # sign-off checks on the RTL alone, coverage included from the RTL freeze on
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture layout signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty access-latency bench bench-sim bench-1474 ci ci-compact clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report FORCE
+.PHONY: synth floorplan place cts clock-report clock-report-final floorplan-check-only timing-paths power-table route eco final gds views handoff picture layout signoff signoff-1228 signoff-1474 signoff-scripts early early-1228 early-1474 equiv floorplan-check model-test scantest xprop probe enable-duty access-latency bench bench-sim bench-1474 ci ci-compact clean scan-netlist scan-table scan-table-check scan-trace fault-gate-delay spare-report hold-cells leaf-gate-trace FORCE
 .DELETE_ON_ERROR:
 
 # a stage reruns when the content of its inputs changes, not their dates: each stage keeps a list of its inputs'
@@ -244,6 +244,21 @@ timing-paths:
 SPARE_INPUT ?= $(PNR_DIR)/5_final.odb
 spare-report:
 	ODB_FILE=$(SPARE_INPUT) THREADS=$(THREADS) $(PNR_RUN) scripts/spare_report.tcl
+
+# hold cells of a final database by the ends that they pad: register pins by clock region, memories, ports, gates
+hold-cells:
+	ODB_FILE=$(PNR_DIR)/5_final.odb THREADS=$(THREADS) $(PNR_RUN) scripts/hold_cells.tcl
+
+# the clock-tree stage run again on the placed database in a folder of its own, up to its final trees, with each
+# leaf gate's clock pin arrival followed while the gates move into the trees, and the registers that TRACE_REGISTERS
+# matches (a pattern of clock pin names) if it is set; the layout's databases stay as they are
+TRACE_DIR := build/leaf-gate-trace$(OUTLINE_SUFFIX)
+leaf-gate-trace: $(PNR_DIR)/2_place.odb
+	rm -rf $(TRACE_DIR) && mkdir -p $(TRACE_DIR) && cp $(PNR_DIR)/2_place.odb $(TRACE_DIR)/
+	$(LAYOUT_ENV) OUT_DIR=$(TRACE_DIR) $(if $(TRACE_REGISTERS),TRACE_REGISTERS='$(TRACE_REGISTERS)') \
+	  $(PNR_RUN) -log $(TRACE_DIR)/trace.log scripts/leaf_gate_trace.tcl > /dev/null \
+	  || { tail -5 $(TRACE_DIR)/trace.log; exit 1; }
+	grep -E '^(trace:|leaf gate trace:|register )' $(TRACE_DIR)/trace.log
 
 # workload power by group and by memory port under both grades, from the sign-off runs' per-instance tables
 power-table:
