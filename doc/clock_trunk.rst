@@ -609,6 +609,13 @@ Measured by the clock report on the final database of run p33, with extracted wi
 Each regional gate is reached within the specification's 100 to 150 ps, and every skew is within 80 ps. The core skew
 is twice release 3.0's. It comes from the spread between the regions' latencies, about 28 ps after balancing, and
 from the accumulate region's early sinks, which start at 258.5 ps, 6 ps before the always-on region and 17 ps
-before the actuator region. The 56 spare flops
-hang on always-on ``clk_core`` (8), the actuator (19), accumulate (13) and solve (8) regions and on ``clk_fabric``
-(8), with clock pins at 258.9 to 302.1 ps.
+before the actuator region. The 56 spare flops hang on always-on ``clk_core`` (8), the actuator (19), accumulate
+(13) and solve (8) regions and on ``clk_fabric`` (8), with clock pins at 258.9 to 302.1 ps.
+
+Both causes were traced after the release (run record *Compact outline of release 3.1 (runs p33, s33 and s34)*,
+section Clock skew, hold cells and a port's hold traced (runs k1 and k2)). The early sinks are the basis unit's and
+the feed's control registers, which the leaf-gate step made about 29 ps earlier as it moved the clock gates of the
+Gram banks, ``u_basis1`` and three basis bank gates between the nets of their branch; the step measures each gate
+that it moves, but not the gates and registers left on the nets that the move unloads. The late end is the solve region,
+whose one balancing buffer of about 25 ps set its mean 8.3 ps after the aim. Neither step was changed in release 3.1,
+since the main outline's tree had to stay as release 3.0 built it.

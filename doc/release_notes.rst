@@ -103,8 +103,11 @@ s35)*).
 Still open or estimated:
 
 - The compact outline's core skew is 47.2 ps against 23.0 ps on the main outline, and its hold repair adds 399 cells
-  more. Both are within their limits, and neither was traced further (run record *Compact outline of release 3.1
-  (runs p33, s33 and s34)*).
+  more, both within their limits. Traced after the release (run record *Compact outline of release 3.1 (runs p33, s33
+  and s34)*, runs k1 and k2): the clock-tree stage's leaf-gate moves made the basis unit's and the feed's control
+  registers about 29 ps earlier, and one balancing buffer set the solve region 8.3 ps late; most added hold cells
+  are on the accumulate region's scan stitches (+315). The two fixes to the clock-tree stage that follow would change
+  the main outline's tree too, and are left to a revision that signs off both outlines again.
 - Release 3.0's open items stand for both outlines: case P4 and the core-to-fabric crossings on the main outline,
   and the planted fault ``clip_without_valid``, which only the core-reset cases catch.
 - The memories' power and timing views are typical only, so the power figures and the IR drop are estimates.

@@ -83,8 +83,8 @@ The clock report on the final database reaches every regional gate at 120.5 to 1
 against 23.0 ps in run p32 (*Clock trunk*, section Compact outline (release 3.1)). The region balancing left the capture
 region 16.1 ps after its aim and the always-on region 12.0 ps before it, and the accumulate region's earliest sinks lie
 at 258.5 ps. The skew is within the specification's 80 ps, and no further attempt was made on it. The hold repair put
-2,866 cells in the compact layout against 2,467 in run p32. The wider skew may explain part of that, but the cells were
-not traced end by end.
+2,866 cells in the compact layout against 2,467 in run p32. Both were traced after the release, in section Clock skew,
+hold cells and a port's hold traced (runs k1 and k2) below.
 
 First sign-off of the compact outline (run s33)
 -----------------------------------------------
@@ -163,8 +163,8 @@ are scan stitches and the AXI read data outputs in shift mode:
          7.6  clk_scan    clk_scan    u_axi_regs.s_axi_rdata[22]$_DFFE_PP_/QN -> s_axi_rdata[22]
 
 The core-to-fabric crossings keep +202.3 ps (release 3.0: +188.5 ps), and the regional gate enables +276.6 ps or
-more. The worst-path script reports the AXI read data port ``s_axi_rdata[22]`` at +7.6 ps in shift mode, where
-sign-off's hold figure is +8.3 ps. The two differ on that output port, and the difference was not traced.
+more. The worst-path script reports the AXI read data port ``s_axi_rdata[22]`` at +7.6 ps in shift mode, below
+sign-off's worst hold of +8.3 ps. Sign-off times that port at +34.0 ps; the difference is traced below.
 
 Floorplan check by outline
 --------------------------
@@ -173,3 +173,119 @@ The first run of the compact outline's planted fault (``signoff run signoff/hoyl
 failed without the fault. The check read its bounds with ``dict with``, which set a variable ``core`` over the core's
 box, and stopped on ``invalid command name "207.36 103.68"``. The check now reads each bound by name. Run s33f then
 caught the fault, with the padded placement at 74.1% against the bound of 72%, and run s34 caught it again.
+
+Clock skew, hold cells and a port's hold traced (runs k1 and k2)
+-----------------------------------------------------------------
+
+After release 3.1, the compact outline's wider skew, its 399 additional hold cells and the shift-mode port
+difference above were traced on run p33's databases against run p32's. The layouts were not changed.
+
+``make leaf-gate-trace`` runs the clock-tree stage again on a placed database, in a folder of its own, up to its final
+trees. It follows each leaf gate's clock pin while the stage moves the leaf gates into the region trees, and it
+measures the registers of ``clk_core`` when the stage first estimates its wires and again when the regions'
+balancing starts. Arrivals are the stage's own, late rising arrivals at SS with wires estimated from the placement.
+Run k1 is ``make OUTLINE=compact leaf-gate-trace THREADS=8 TRACE_REGISTERS='u_adapt.u_basis.step?4?*'`` on run
+p33's placement, and run k2 is ``make leaf-gate-trace THREADS=8`` on run p32's. Each logged the stage's lines as
+runs p33 and p32 had logged them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf-gate step, at the start of the balancing
+     - Run k2, main outline
+     - Run k1, compact outline
+   * - leaf gates kept more than 5 ps before, after their aim (133 gates)
+     - 1 (worst -5.9 ps), 20 (worst +13.5 ps)
+     - 5 (worst -15.1 ps), 19 (worst +9.1 ps)
+   * - registers of ``clk_core`` made more than 5 ps earlier, later by the moves
+     - 1,022, 679 of 8,260
+     - 709, 889 of 8,233
+   * - largest move of a register
+     - -13.5 ps, the feed's ``pairs_taken`` and ``clear``
+     - -29.4 ps, the basis unit's ``step``, ``operand_code``, ``sample_index`` and ``running`` and the feed's
+       ``reading`` and ``staging_busy``, from about 291 to 262 ps
+
+Skew. The step moves each leaf gate's clock pin to the net of its region's tree that brings it nearest its aim, and
+prunes buffers that the move leaves without loads. A move off a net unloads that net and the buffers above it, so
+whatever stays below them becomes earlier, and a move onto a net does the reverse. The step measures the gate that it
+moves, but not the gates moved before it in the same pass or the registers that stay on the nets. In the compact
+layout the basis unit's and the feed's control registers hang on one branch of the accumulate tree, under
+``clkbuf_leaf_0`` and ``clkbuf_leaf_23``, and the moves of the clock gates of ``u_gram0``, ``u_gram1`` and
+``u_basis1`` and of three of the basis unit's bank gates made them earlier step by step. Run k1 followed one of
+them:
+
+.. code-block:: text
+
+   trace: register u_adapt.u_basis.step[4]$_SDFFE_PP0P_/CLK 290.9 -> 288.3 ps after u_adapt.u_gram0.u_wclk_gate.u_icg moved to clknet_2_3__f__10163_
+   trace: register u_adapt.u_basis.step[4]$_SDFFE_PP0P_/CLK 288.3 -> 284.7 ps after u_adapt.u_gram0.u_rclk_gate.u_icg moved to clknet_leaf_22__10163_
+   trace: register u_adapt.u_basis.step[4]$_SDFFE_PP0P_/CLK 284.7 -> 279.4 ps after u_adapt.u_gram1.u_rclk_gate.u_icg moved to clknet_leaf_22__10163_
+   trace: register u_adapt.u_basis.step[4]$_SDFFE_PP0P_/CLK 279.4 -> 272.0 ps after u_adapt.u_basis1.u_clk_gate.u_icg moved to clknet_leaf_22__10163_
+   ...
+   trace: register u_adapt.u_basis.step[4]$_SDFFE_PP0P_/CLK 266.2 -> 261.5 ps after u_adapt.u_gram1.u_wclk_gate.u_icg moved to clknet_leaf_22__10163_
+
+These registers are the early end of the compact outline's skew: the clock report on the final database puts the
+accumulate region's earliest sinks at 258.5 ps. The late end is the solve region, whose sinks reach 305.7 ps
+(``u_solve.read_data``). The balancing step delays a region by one buffer of about 25 ps while it is more than half
+of that early, and in the compact layout that buffer set the solve region's mean 8.3 ps and the capture region's
+16.1 ps after the aim and left the always-on region 12.0 ps before it (*Clock trunk*, section Compact outline
+(release 3.1)); on the main outline the regions ended within 7.5 ps of each other. The same moves made three of the
+feed's working-bank gates 8.9 to 15.1 ps earlier than their aim, after they had been aimed: ``u_working_gate``'s
+clones 13, 7 and 25, as feed gates aimed after them moved between the nets under ``clkbuf_1_1__f``; three staging
+gates leaving clone 13's net took it from 260.8 to 245.3 ps. The feed's 56 bank gates end between
+241.0 and 260.4 ps in the compact layout and between 256.7 and 265.1 ps on the main outline.
+
+Hold cells. ``make hold-cells`` follows each hold cell of a final database (``hold*``, and the route ECO stage's
+cells, of which neither layout has any) to the pins that it reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends that the cells reach
+     - Run p32, main outline
+     - Run p33, compact outline
+   * - scan inputs of registers: accumulate, actuator, solve, observation, capture, always-on, fabric
+     - 1,126: 487, 232, 240, 87, 40, 39, 1
+     - 1,240: 802, 187, 160, 21, 65, 4, 1
+   * - data inputs of registers: observation, fabric, always-on, accumulate, actuator, capture, solve
+     - 185: 65, 44, 36, 32, 8, 0, 0
+     - 299: 65, 56, 77, 47, 16, 28, 10
+   * - memory inputs
+     - 841
+     - 1,005
+   * - other gates
+     - 315
+     - 321, and 1 cell that reaches both a gate and an accumulate scan input
+   * - total
+     - 2,467
+     - 2,866
+
+Most of the increase is on the scan inputs of the accumulate region (+315), the stitches of the 16 chains, which hold
+at FF in both modes and depend only on the clock skew between neighbouring registers. The chains are restitched by
+location on each placement, so the two layouts' stitches differ. The accumulate region's registers spread over 34.1 ps
+in the compact layout (258.5 to 292.6 ps) against 22.5 ps (278.4 to 300.9 ps) on the main outline, and the two
+leaf-gate effects above widen it. That the wider spread made the added stitch cells is inferred from these figures and
+not shown stitch by stitch. The 164 more cells on memory inputs and the 114 more on data inputs were not traced
+further.
+
+Output port hold in shift mode. The worst-path script gives ``s_axi_rdata[22]`` +7.6 ps at FF in shift mode, and
+sign-off's timing facts (run s34, ``hoylake_dpd_compact_1474``, shift mode at FF) give it 0.033985 ns, +34.0 ps. Both
+time the same path, with the data arriving at 196.6 ps. The port's budget counts from a reference register's clock
+pin, and the two timers differ in two ways:
+
+- They pick different reference registers, since the constraints pick the register nearest the mean clock arrival in
+  each session: the layout tool's session takes ``u_actuator.g_branch[1].u_cmul.u_real_q_low.carry[16]``, and
+  sign-off's effective constraints name ``u_adapt.u_feed.working[871]``.
+- In a hold check at an output port, the layout tool takes the reference register's late arrival, as for a capture
+  clock, and sign-off its early one. In a session of the layout tool on the same database and sign-off's FF
+  parasitics, ``working[871]`` has an early arrival of 152.6 ps and a late one of 180.9 ps. Its early arrival plus the
+  10 ps hold uncertainty gives sign-off's required time, 162.6 ps, and with that register as the reference the layout
+  tool gives +5.8 ps.
+
+The design meets both. The layout tool's figure is the more pessimistic one by the clock's early-to-late spread at
+the reference register, 28.2 ps here, and the route ECO stage's shift-mode hold repair, which works in the layout
+tool, keeps that pessimism for the output ports.
+
+Not done in release 3.1. Two changes to the clock-tree stage follow from this trace: measuring every leaf gate and the
+registers left on the nets after the passes and moving again those that the later moves put off their aim, and
+balancing the regions with delay cells of more than one size. Either would change the main outline's tree as well,
+which release 3.1 keeps as release 3.0 built it, so they are left to a revision that signs off both outlines again.

@@ -264,7 +264,8 @@ Records
   configurations.
 - *Compact outline of release 3.1 (runs p33, s33 and s34)* (``layout_3_1.rst``): the trial placement of the derived
   floorplan with its congestion map and worst paths, its routing against run p32's, the first sign-off of the compact
-  outline, the sign-off of all four configurations, and the floorplan check's fault by outline.
+  outline, the sign-off of all four configurations, the floorplan check's fault by outline, and the trace of the
+  compact outline's skew, hold cells and a shift-mode port hold (runs k1 and k2).
 - *Release 3.1 (run s35)* (``release_3_1.rst``): the clean clone of 3f3c6c4 with the release bars under all four
   configurations.
 
@@ -1231,3 +1232,25 @@ Slack is at SS at 1474.56 MHz, from the flow's extraction (flow) or from sign-of
      - 52,838
      - 7,243
      - 70.9%
+   * - k1
+     - p33's placement
+     - ``make OUTLINE=compact leaf-gate-trace THREADS=8 TRACE_REGISTERS='u_adapt.u_basis.step?4?*'``: the clock-tree stage again up to its final trees, logging as p33 did; 5 of 133 leaf gates kept more than 5 ps before their aim, the basis unit's and the feed's control registers made 29.4 ps earlier by the leaf-gate moves (run record *Compact outline of release 3.1 (runs p33, s33 and s34)*, section Clock skew, hold cells and a port's hold traced (runs k1 and k2))
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k2
+     - p32's placement
+     - ``make leaf-gate-trace THREADS=8``, the same on the main outline, logging as p32 did; 1 leaf gate kept more than 5 ps before its aim, the largest register move -13.5 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
