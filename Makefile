@@ -363,7 +363,8 @@ ci-compact: $(NETLIST)
 	$(MAKE) --no-print-directory OUTLINE=compact place floorplan-check early
 
 clean:
-	rm -rf $(SYNTH_DIR) build/pnr build/pnr-compact build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 $(BENCH_SIM_DIR) build/scantest* build/xprop $(PROBE_DIR) $(LATENCY_DIR) build/handoff build/handoff-compact build/signoff
+	rm -rf $(SYNTH_DIR) build/pnr build/pnr-compact build/equiv build/signoff-early build/signoff-bench build/signoff-bench-1474 $(BENCH_SIM_DIR) build/scantest* build/xprop $(PROBE_DIR) $(LATENCY_DIR) build/handoff build/handoff-compact build/signoff \
+	  build/leaf-gate-trace build/leaf-gate-trace-compact
 
 # scan chain table for the hand-off
 # These targets depend on no layout stage, so that they never start a rebuild. They read SCAN_INPUT, the final
