@@ -141,9 +141,10 @@ dict for {region offset} $gate_offsets {
 # leaf gates
 # Every other clock gate is a leaf gate. One that clocks a macro is an ICGx8DC in SLVT in the row beside the
 # macro's clock pin, because the wrapper's RVT ICGx1 gives over 300 ps of slew into the 25 fF pin. One that clocks
-# registers is an ICGx4 in SLVT beside them.
+# registers is the same cell beside them. Placed as an ICGx4, it was sized up to this cell after its lag had been
+# aimed.
 set macro_gate_cell ICGx8DC_ASAP7_75t_SL
-set bank_gate_cell ICGx4_ASAP7_75t_SL
+set bank_gate_cell ICGx8DC_ASAP7_75t_SL
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set macro_gates {}
 set bank_gates {}
@@ -296,11 +297,29 @@ foreach inst [concat $planned $macro_gates] {
   $inst setPlacementStatus FIRM
 }
 
+# regions and their leaf gates
+set leaf_gates [concat $macro_gates $bank_gates]
+set region_heads [dict map {region gate} $gates {set gate}]
+dict set region_heads always_on $always_on_head
+dict set region_heads fabric $fabric_head
+dict set region_heads obs $obs_head
+set head_region {}
+dict for {region head} $region_heads {
+  dict set head_region [output_net $head] $region
+}
+set gate_region {}
+foreach gate $leaf_gates {
+  set net [[$gate findITerm CLK] getNet]
+  if {![dict exists $head_region $net]} {
+    error "cts: leaf gate [$gate getName] hangs on [$net getName], below no region's head"
+  }
+  dict set gate_region $gate [dict get $head_region $net]
+}
+
 # leaf trees
-set leaf_nets [list [[output_net $always_on_head] getName] [[output_net $fabric_head] getName] \
-  [[output_net $obs_head] getName]]
-dict for {region gate} $gates {
-  lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+set leaf_nets {}
+dict for {region head} $region_heads {
+  lappend leaf_nets [[output_net $head] getName]
 }
 # The leaf trees take no wide-spacing rule. With it, the accumulate tree's upper nets that cross u_gram0 overflowed
 # the gcell edge at the bank's corner by a track, where both banks' read data cross the same bank on M6.
@@ -323,9 +342,12 @@ foreach inst $planned {
   trunk_rule $inst
 }
 
-# balance
-# The gated trees differ in size, and the always-on and fabric trees are small, so the early ones are delayed at
-# their head, one buffer at a time, until every region's mean latency is within half a buffer of the latest one.
+# tree queries
+proc is_buffer {inst} {
+  [[sta::db_to_sta_inst $inst] liberty_cell] is_buffer
+}
+
+# the clock pins below a net, through buffers and gates
 proc tree_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -337,10 +359,39 @@ proc tree_sinks {net} {
       }
       set inst [$load getInst]
       set output [output_net $inst]
-      set cell [[sta::db_to_sta_inst $inst] liberty_cell]
-      if {$output ne "NULL" && ([$cell is_buffer] || [string match ICG* [$cell name]])} {
+      if {$output ne "NULL" && ([is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]])} {
         lappend pending $output
       } else {
+        lappend sinks [sta::db_to_sta_pin $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+# a region's buffered nets, and the clock pins on them that are neither buffers nor leaf gates
+proc tree_nets {net} {
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isOutputSignal] && [output_net $inst] ne "NULL" && [is_buffer $inst]} {
+        lappend nets [output_net $inst]
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  return $nets
+}
+
+proc direct_sinks {nets} {
+  set sinks {}
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isOutputSignal] && ![is_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
         lappend sinks [sta::db_to_sta_pin $load]
       }
     }
@@ -356,53 +407,9 @@ proc mean_latency {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# A group gets one more buffer of about 25 ps while it is more than half of that early.
-proc delay_to {heads target} {
-  set cell BUFx4_ASAP7_75t_L
-  set delay 25.0
-  set steps [dict map {group head} $heads {expr 0}]
-  for {set round 0} {$round < 20} {incr round} {
-    estimate_parasitics -placement
-    set means [dict map {group head} $heads {mean_latency [tree_sinks [output_net $head]]}]
-    puts [format "cts: aim %.1f ps, %s" $target [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] {, }]]
-    set early [dict keys [dict filter $means script {group mean} {expr {$target - $mean > $delay / 2}}]]
-    if {![llength $early]} {
-      return
-    }
-    foreach group $early {
-      set head [dict get $heads $group]
-      set location [lmap value [$head getLocation] {microns $value}]
-      set step [sta::sta_to_db_inst [insert_buffer -net [[output_net $head] getName] -buffer_cell $cell \
-        -location $location -buffer_name clock_${group}_delay -net_name clock_${group}_delay]]
-      $step rename clock_${group}_delay_[dict get $steps $group]
-      dict incr steps $group
-      trunk_rule $step
-      dict set heads $group $step
-    }
-  }
-  error "cts: [join [dict keys $heads]] not balanced"
-}
-
-# leaf gates into the tree
-# A leaf gate's sinks lag its clock pin by the gate's delay and the gate's own tree. Each gate's clock pin is moved
-# up its region's tree to the net that reaches it nearest to the region's mean latency less that lag. Candidates
-# are the three nets nearest the gate whose driver switches up to 25 ps before the aim, and the region's root net,
-# which a gate with a deep tree of its own may need even where it arrives after the aim. Each is tried in turn.
-proc tree_nets {net} {
-  set nets [list $net]
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      set output [output_net $inst]
-      if {![$load isOutputSignal] && $output ne "NULL" && [[[sta::db_to_sta_inst $inst] liberty_cell] is_buffer]} {
-        lappend nets $output
-        lappend pending $output
-      }
-    }
-  }
-  return $nets
+proc spread {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
 proc arrival {iterm} {
@@ -415,17 +422,89 @@ proc distance {inst iterm} {
   return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
-# A buffer left without loads is removed, and so is the one before it if it then has none.
+# A gate's error is the mean of its sinks against its region's aim, the mean of the registers that hang on the
+# region's tree directly.
+proc region_aims {} {
+  global region_heads
+  set aims {}
+  dict for {region head} $region_heads {
+    set direct [direct_sinks [tree_nets [output_net $head]]]
+    if {[llength $direct]} {
+      dict set aims $region [mean_latency $direct]
+    }
+  }
+  return $aims
+}
+
+proc gate_error {gate aims} {
+  global gate_region
+  return [expr {[mean_latency [tree_sinks [output_net $gate]]] - [dict get $aims [dict get $gate_region $gate]]}]
+}
+
+# worst gate errors and each region's spread, as the pass log gives them
+proc pass_figures {} {
+  global leaf_gates region_heads
+  set aims [region_aims]
+  set early 0.0
+  set late 0.0
+  set off 0
+  foreach gate $leaf_gates {
+    set error [gate_error $gate $aims]
+    set early [expr {min($early, $error)}]
+    set late [expr {max($late, $error)}]
+    if {abs($error) > 5.0} {
+      incr off
+    }
+  }
+  set spreads [dict map {region head} $region_heads {format %.1f [spread [tree_sinks [output_net $head]]]}]
+  return [list [expr {max(-$early, $late)}] $early $late $off $spreads]
+}
+
+# delay cells
+set delay_count 0
+proc add_delay {group after cell} {
+  global delay_count
+  set net [output_net $after]
+  set location [lmap value [$after getLocation] {microns $value}]
+  set name clock_${group}_delay_$delay_count
+  incr delay_count
+  set inst [sta::sta_to_db_inst [insert_buffer -net [$net getName] -buffer_cell $cell -location $location \
+    -buffer_name $name -net_name $name]]
+  $inst rename $name
+  return $inst
+}
+
+proc remove_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach load [$output getITerms] {
+    if {![$load isOutputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# leaf gates into the trees
+# The builder takes the leaf gates as sinks, so its levels reach deep enough for them and their registers alike. Each
+# gate's clock pin then goes to the net that brings the mean of its sinks nearest its region's aim, the mean of the
+# registers on the region's tree. Candidates are the six nets nearest the gate whose driver switches up to 20 ps
+# before the gate's pin should, and the region's root net, which a gate with a large lag may need even where it
+# arrives late. A move is taken only where it shifts the mean of the registers below the net that it leaves and
+# the net that it joins by 2 ps at most, since a gate's pin and wire made a leaf's registers up to 20 ps later than
+# their neighbours. A pass moves every gate more than 2 ps off its aim, and is then measured again as a whole, because
+# each move loads or unloads other gates' nets. Branches that a move leaves without loads stay until the pass to keep
+# is chosen, so that each pass's connections can be restored, and are pruned after it. Pruned one move at a time,
+# they made the registers that stayed above them earlier by up to 29 ps on the compact outline.
 proc prune {net} {
   while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
       return
     }
     set inst [$driver getInst]
-    if {![[[sta::db_to_sta_inst $inst] liberty_cell] is_buffer]} {
-      return
-    }
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
@@ -433,80 +512,262 @@ proc prune {net} {
   }
 }
 
-set leaf_gates [concat $macro_gates $bank_gates]
-set region_heads [dict map {region gate} $gates {set gate}]
-dict set region_heads always_on $always_on_head
-dict set region_heads obs $obs_head
-estimate_parasitics -placement
-foreach pass {1 2} {
+proc prune_trees {} {
+  global region_heads block
+  set before [llength [$block getInsts]]
   dict for {region head} $region_heads {
-    set nets [tree_nets [output_net $head]]
-    set direct {}
-    set members {}
-    foreach net $nets {
-      foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
-          continue
-        }
-        if {[$load getInst] in $leaf_gates} {
-          lappend members [$load getInst]
-        } elseif {[[[sta::db_to_sta_inst [$load getInst]] liberty_cell] is_buffer] == 0} {
-          lappend direct [sta::db_to_sta_pin $load]
-        }
+    foreach net [tree_nets [output_net $head]] {
+      if {[llength [$net getITerms]] == 1} {
+        prune $net
       }
     }
-    if {![llength $members] || ![llength $direct]} {
+  }
+  return [expr {$before - [llength [$block getInsts]]}]
+}
+
+# A pass is scored by its worst gate error or by the most that it widened a region's spread, whichever is larger.
+proc log_figures {label {spreads_before {}}} {
+  lassign [pass_figures] worst early late off spreads
+  puts [format "cts: %s, worst error %.1f ps early, %.1f ps late, %d gates more than 5 ps off, spread %s" $label \
+    [expr {-$early}] $late $off $spreads]
+  set score $worst
+  dict for {region before} $spreads_before {
+    set score [expr {max($score, [dict get $spreads $region] - $before)}]
+  }
+  return [list $score $spreads]
+}
+
+proc move_gate {gate region aims} {
+  global region_heads
+  set head [dict get $region_heads $region]
+  set clock [$gate findITerm CLK]
+  set start [arrival $clock]
+  set error [gate_error $gate $aims]
+  set aim [expr {$start - $error}]
+  set home [$clock getNet]
+  set candidates {}
+  foreach net [tree_nets [output_net $head]] {
+    set early [expr {$aim - [arrival [$net getFirstOutput]]}]
+    if {$net ne $home && $early >= 0 && $early <= 20.0} {
+      lappend candidates [list [distance $gate [$net getFirstOutput]] $net]
+    }
+  }
+  set tries [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 5] {lindex $candidate 1}]
+  set root [output_net $head]
+  if {$root ni $tries && $root ne $home} {
+    lappend tries $root
+  }
+  set best $home
+  set best_error [expr {abs($error)}]
+  set own [tree_sinks [output_net $gate]]
+  set home_sinks [lmap pin [tree_sinks $home] {expr {$pin in $own ? [continue] : $pin}}]
+  set home_mean [expr {[llength $home_sinks] ? [mean_latency $home_sinks] : 0.0}]
+  foreach net $tries {
+    set others [tree_sinks $net]
+    set before [mean_latency $others]
+    $clock disconnect
+    $clock connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([gate_error $gate $aims])}]
+    set shift [expr {abs([mean_latency $others] - $before)}]
+    if {[llength $home_sinks]} {
+      set shift [expr {max($shift, abs([mean_latency $home_sinks] - $home_mean))}]
+    }
+    if {$error < $best_error && $shift <= 2.0} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $clock disconnect
+  $clock connect $best
+  estimate_parasitics -placement
+  if {$best eq $home} {
+    return 0
+  }
+  puts [format "cts: %-36s lag %5.1f ps, clock pin aimed at %5.1f, from %5.1f to %5.1f ps on %s" [$gate getName] \
+    [expr {[mean_latency [tree_sinks [output_net $gate]]] - [arrival $clock]}] $aim $start [arrival $clock] \
+    [$best getName]]
+  return 1
+}
+
+# Runs passes until none moves a gate or count have run, and restores the one with the smallest worst error.
+proc leaf_passes {round count} {
+  global gate_region
+  estimate_parasitics -placement
+  lassign [log_figures "leaf gates round $round pass 0"] score spreads
+  set passes [list [list $score [dict map {gate region} $gate_region {[$gate findITerm CLK] getNet}]]]
+  for {set pass 1} {$pass <= $count} {incr pass} {
+    set aims [region_aims]
+    set moved 0
+    dict for {gate region} $gate_region {
+      if {abs([gate_error $gate $aims]) > 2.0} {
+        incr moved [move_gate $gate $region $aims]
+      }
+    }
+    set score [lindex [log_figures "leaf gates round $round pass $pass, $moved gates moved" $spreads] 0]
+    lappend passes [list $score [dict map {gate region} $gate_region {[$gate findITerm CLK] getNet}]]
+    if {$moved == 0} {
+      break
+    }
+  }
+  set kept 0
+  for {set pass 1} {$pass < [llength $passes]} {incr pass} {
+    if {[lindex $passes $pass 0] < [lindex $passes $kept 0]} {
+      set kept $pass
+    }
+  }
+  dict for {gate net} [lindex $passes $kept 1] {
+    set clock [$gate findITerm CLK]
+    if {[$clock getNet] ne $net} {
+      $clock disconnect
+      $clock connect $net
+    }
+  }
+  puts [format "cts: leaf gates round %d, pass %d kept, score %.1f ps" $round $kept [lindex $passes $kept 0]]
+}
+
+# gate sizes
+# A gate more than 3 ps off its aim where no net suits it, such as a memory's gate with its short lag, is tried at
+# each size of its cell, and one still more than 5 ps early then gets a small buffer before its clock pin where that
+# brings it within 5 ps. Its size is final, since the tree's cells are kept from here on.
+set gate_sizes {ICGx8DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL}
+set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+proc size_gates {with_delay} {
+  global gate_region gate_sizes gate_delay_cells
+  estimate_parasitics -placement
+  set aims [region_aims]
+  dict for {gate region} $gate_region {
+    set error [gate_error $gate $aims]
+    if {abs($error) <= 3.0} {
       continue
     }
-    set target [mean_latency $direct]
-    foreach gate $members {
-      set clock [$gate findITerm CLK]
-      set lag [expr {[mean_latency [tree_sinks [output_net $gate]]] - [arrival $clock]}]
-      set aim [expr {$target - $lag}]
-      set home [$clock getNet]
-      set candidates {}
-      foreach net $nets {
-        set driver [$net getFirstOutput]
-        set early [expr {$aim - [arrival $driver]}]
-        if {$net ne $home && $early >= 0 && $early <= 25.0} {
-          lappend candidates [list [distance $gate $driver] $net]
-        }
-      }
-      set best $home
-      set best_error [expr {abs([arrival $clock] - $aim)}]
-      set start [arrival $clock]
-      set tries [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 2] {lindex $candidate 1}]
-      set root [output_net $head]
-      if {$root ni $tries && $root ne $home} {
-        lappend tries $root
-      }
-      foreach net $tries {
-        $clock disconnect
-        $clock connect $net
-        estimate_parasitics -placement
-        set error [expr {abs([arrival $clock] - $aim)}]
-        if {$error < $best_error} {
-          set best $net
-          set best_error $error
-        }
-      }
-      $clock disconnect
-      $clock connect $best
-      if {$best ne $home} {
-        prune $home
-        set nets [tree_nets [output_net $head]]
-      }
+    set size [[$gate getMaster] getName]
+    set best_size $size
+    set best_error [expr {abs($error)}]
+    foreach cell $gate_sizes {
+      $gate swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
-      puts [format "cts: %-36s lag %5.1f ps, clock pin aimed at %5.1f, from %5.1f to %5.1f ps on %s" [$gate getName] \
-        $lag $aim $start [arrival $clock] [$best getName]]
+      set trial [expr {abs([gate_error $gate $aims])}]
+      if {$trial < $best_error} {
+        set best_size $cell
+        set best_error $trial
+      }
+    }
+    $gate swapMaster [[ord::get_db] findMaster $best_size]
+    estimate_parasitics -placement
+    set clock [$gate findITerm CLK]
+    set location [lmap value [$gate getLocation] {microns $value}]
+    set name "[$gate getName]_clock_delay"
+    set best_cell ""
+    foreach cell [expr {$with_delay && [gate_error $gate $aims] < -5.0 ? $gate_delay_cells : {}}] {
+      set inst [sta::sta_to_db_inst [insert_buffer -load_pins [list [sta::db_to_sta_pin $clock]] -buffer_cell $cell \
+        -location $location -buffer_name $name -net_name $name]]
+      estimate_parasitics -placement
+      set trial [expr {abs([gate_error $gate $aims])}]
+      if {$trial < $best_error && $trial <= 5.0} {
+        set best_cell $cell
+        set best_error $trial
+      }
+      remove_delay $inst
+    }
+    if {$best_cell ne ""} {
+      set inst [sta::sta_to_db_inst [insert_buffer -load_pins [list [sta::db_to_sta_pin $clock]] \
+        -buffer_cell $best_cell -location $location -buffer_name $name -net_name $name]]
+      $inst rename $name
+    }
+    estimate_parasitics -placement
+    if {$best_size ne $size || $best_cell ne ""} {
+      puts [format "cts: %-36s %+.1f ps, as %s%s %+.1f ps" [$gate getName] $error $best_size \
+        [expr {$best_cell ne "" ? " after $best_cell" : ""}] [gate_error $gate $aims]]
     }
   }
 }
 
-set heads [dict map {region gate} $gates {set gate}]
-dict set heads always_on $always_on_head
+size_gates 0
+leaf_passes 1 6
+set pruned [prune_trees]
+puts "cts: $pruned buffers without loads pruned"
+if {$pruned} {
+  leaf_passes 2 3
+  puts "cts: [prune_trees] buffers without loads pruned"
+}
+size_gates 1
+
 estimate_parasitics -placement
-delay_to $heads [tcl::mathfunc::max {*}[lmap head [dict values $heads] {mean_latency [tree_sinks [output_net $head]]}]]
+log_figures "leaf gates placed"
+
+# balance
+# The gated trees differ in size, and the always-on and fabric trees are small, so the early ones are delayed at
+# their head. The aim is fixed first, at the latest region's mean. A group's delay is a chain of coarse cells of
+# about 25 ps and a tail of none, one or two fine cells of 6 to 20 ps. Every tail is tried after each count of
+# coarse cells, with the cells at their place and the wires estimated again, until the coarse cells alone pass the
+# aim, and the chain that brings the group's mean nearest the aim is built.
+set coarse_cell BUFx4_ASAP7_75t_L
+set fine_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_L}
+set tails {{}}
+foreach first $fine_cells {
+  lappend tails [list $first]
+}
+foreach first $fine_cells {
+  foreach second [lrange $fine_cells [lsearch $fine_cells $first] end] {
+    lappend tails [list $first $second]
+  }
+}
+
+proc balance {group head pins aim} {
+  global coarse_cell tails
+  set chain {}
+  set best {}
+  while {[llength $chain] <= 8} {
+    set last [expr {[llength $chain] ? [lindex $chain end] : $head}]
+    foreach tail $tails {
+      set added {}
+      foreach cell $tail {
+        lappend added [add_delay $group [expr {[llength $added] ? [lindex $added end] : $last}] $cell]
+      }
+      estimate_parasitics -placement
+      set mean [mean_latency $pins]
+      if {![llength $best] || abs($mean - $aim) < abs([lindex $best 0] - $aim)} {
+        set best [list $mean [llength $chain] $tail]
+      }
+      foreach inst [lreverse $added] {
+        remove_delay $inst
+      }
+    }
+    estimate_parasitics -placement
+    if {[mean_latency $pins] > $aim} {
+      break
+    }
+    lappend chain [add_delay $group $last $coarse_cell]
+  }
+  lassign $best mean coarse tail
+  foreach inst [lreverse [lrange $chain $coarse end]] {
+    remove_delay $inst
+  }
+  set chain [lrange $chain 0 [expr {$coarse - 1}]]
+  foreach cell $tail {
+    lappend chain [add_delay $group [expr {[llength $chain] ? [lindex $chain end] : $head}] $cell]
+  }
+  foreach inst $chain {
+    trunk_rule $inst
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s delayed by %d x %s%s, mean %.1f ps against %.1f" $group $coarse $coarse_cell \
+    [join [lmap cell $tail {string cat " + " $cell}] ""] [mean_latency $pins] $aim]
+  return [mean_latency $pins]
+}
+
+estimate_parasitics -placement
+set core_regions {act cap acc slv always_on}
+set region_pins [dict map {region head} [dict filter $region_heads key {*}$core_regions] {tree_sinks [output_net $head]}]
+set means [dict map {region pins} $region_pins {mean_latency $pins}]
+set aim [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "cts: aim %.1f ps, %s" $aim [join [lmap {region mean} $means {format "%s %.1f" $region $mean}] {, }]]
+dict for {region pins} $region_pins {
+  dict set means $region [balance $region [dict get $region_heads $region] $pins $aim]
+}
+puts [format "cts: balanced, %s" [join [lmap {region mean} $means {format "%s %.1f" $region $mean}] {, }]]
 
 # fabric against the core at the crossing registers
 proc clock_pins {ends side} {
@@ -524,9 +785,19 @@ set to_fabric [find_timing_paths -from [get_clocks clk_core] -to [get_clocks clk
 set core_crossing [lsort -unique [concat [clock_pins $to_core endpoint] [clock_pins $to_fabric startpoint]]]
 set fabric_crossing [lsort -unique [concat [clock_pins $to_core startpoint] [clock_pins $to_fabric endpoint]]]
 puts "cts: [llength $core_crossing] core and [llength $fabric_crossing] fabric registers at the crossing"
-delay_to [dict create fabric $fabric_head] [mean_latency $core_crossing]
+balance fabric $fabric_head $fabric_crossing [mean_latency $core_crossing]
 puts [format "cts: crossing registers, core %.1f ps, fabric %.1f ps" [mean_latency $core_crossing] \
   [mean_latency $fabric_crossing]]
+
+# final trees
+set figures [pass_figures]
+puts [format "cts: final trees, leaf gate error %.1f ps early, %.1f ps late, %d gates more than 5 ps off, spread %s" \
+  [expr {-[lindex $figures 1]}] [lindex $figures 2] [lindex $figures 3] [lindex $figures 4]]
+set aims [region_aims]
+foreach gate $leaf_gates {
+  puts [format "cts: leaf gate %-44s %-10s %+5.1f ps against its region's registers" [$gate getName] \
+    [dict get $gate_region $gate] [gate_error $gate $aims]]
+}
 
 detailed_placement
 
