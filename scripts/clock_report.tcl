@@ -198,24 +198,62 @@ foreach region {act cap acc slv} {
 }
 
 # regions, for the record
-set regions [list always-on [sinks_below [[$block findBTerm clk_core] getNet] 0]]
-foreach region {act cap acc slv} {
-  set gate [$block findInst u_cg_${region}.u_icg]
-  if {$gate ne "NULL"} {
-    lappend regions $region [sinks_below [[$gate findITerm GCLK] getNet]]
+# A region's sinks are those below its regional gate, through its leaf gates. The always-on region is what clk_core
+# reaches past the four regional gates.
+set regional_gates [lmap region {act cap acc slv} {$block findInst u_cg_${region}.u_icg}]
+proc region_walk {net} {
+  global regional_gates gate_region region
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isOutputSignal] || $inst in $regional_gates} {
+        continue
+      }
+      set kind [tree_cell $inst]
+      if {$kind eq "gate"} {
+        dict set gate_region $inst $region
+      }
+      if {$kind ne "sink"} {
+        lappend pending [output_net $inst]
+      } else {
+        lappend sinks $load
+      }
+    }
   }
+  return $sinks
 }
-foreach {region sinks} $regions {
+
+proc mean {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [latency $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+set gate_region {}
+set region_means {}
+foreach region {always-on act cap acc slv} {
+  if {$region eq "always-on"} {
+    set sinks [region_walk [[$block findBTerm clk_core] getNet]]
+  } else {
+    set sinks [region_walk [[[$block findInst u_cg_${region}.u_icg] findITerm GCLK] getNet]]
+  }
   set range [spread $sinks]
   if {[llength $range]} {
-    puts [format "     region %-9s %5d sinks from %6.1f to %6.1f ps" $region [llength $sinks] {*}$range]
+    dict set region_means $region [mean $sinks]
+    puts [format "     region %-9s %5d sinks from %6.1f to %6.1f ps, spread %5.1f ps, mean %6.1f ps" $region \
+      [llength $sinks] {*}$range [expr {[lindex $range 1] - [lindex $range 0]}] [dict get $region_means $region]]
   }
 }
 
 # leaf gates
 # Every clock gate other than the regional ones is a leaf gate, found by its cell. Each gate's clock pin and delay
-# are given, and each pin that it clocks must stay within the insertion limit.
-set regional_gates [lmap region {act cap acc slv} {$block findInst u_cg_${region}.u_icg}]
+# are given with the mean of its sinks against its region's, and each pin that it clocks must stay within the
+# insertion limit.
 set leaf_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || $inst in $regional_gates} {
@@ -239,8 +277,12 @@ foreach inst [$block getInsts] {
   }
   set sinks [sinks_below [output_net $inst]]
   set range [spread $sinks]
-  if {[llength $sinks] > 1 && [llength $range]} {
-    puts [format "     %5d sinks from %6.1f to %6.1f ps" [llength $sinks] {*}$range]
+  if {[llength $range] && [dict exists $gate_region $inst] && [dict exists $region_means [dict get $gate_region $inst]]} {
+    set region [dict get $gate_region $inst]
+    puts [format "     %5d sinks from %6.1f to %6.1f ps, mean %+5.1f ps against region %s" [llength $sinks] {*}$range \
+      [expr {[mean $sinks] - [dict get $region_means $region]}] $region]
+  } elseif {[llength $range]} {
+    puts [format "     %5d sinks from %6.1f to %6.1f ps, in no clk_core region" [llength $sinks] {*}$range]
   }
 }
 puts "     $leaf_gates leaf gates"

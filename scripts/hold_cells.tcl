@@ -1,9 +1,11 @@
-# Hold cells of a database by the end that each one pads.
+# Hold cells of a database by the end that each one pads and the driver that launches it.
 # A hold cell is an instance that the hold repair of the clock-tree and route stages made (hold*), or a delay cell
 # of the route ECO stage (eco_*_hold_*). Each is followed through the hold cells after it to the pins that it
 # reaches, and counted once by the kind of those pins: a register's data or scan input, by the clock region of its
-# clock pin, a memory, an output port or another gate. The report fails on a database without hold cells, on a
-# register whose clock pin it cannot trace to a region's head, and on a hold cell that reaches nothing.
+# clock pin, a memory, an output port or another gate. It is also followed back through the hold cells before it
+# to the driver of its chain: a register's output, by clock region and by whether it shares the capturing registers'
+# clock net, an input port or another gate. The report fails on a database without hold cells, on a register whose
+# clock pin it cannot trace to a region's head, on a hold cell that reaches nothing and on a chain without a driver.
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 
@@ -53,15 +55,29 @@ proc output_net {inst} {
   return NULL
 }
 
+proc register_clock {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    return NULL
+  }
+  return [$inst findITerm CLK]
+}
+
 set kinds {}
+set pairs {}
+set stitch_cells {}
+set stitch_kind {}
 set total 0
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
     continue
   }
   incr total
+
+  # capture side
   set pending [list $inst]
   set reached {}
+  set capture_nets {}
   while {[llength $pending]} {
     set pending [lassign $pending current]
     set net [output_net $current]
@@ -77,13 +93,18 @@ foreach inst [$block getInsts] {
         lappend pending $end
         continue
       }
-      set master [$end getMaster]
-      set clock [$end findITerm CLK]
-      if {[$master isBlock]} {
+      set clock [register_clock $end]
+      if {[[$end getMaster] isBlock]} {
         lappend reached memory
-      } elseif {$clock ne "NULL" && $clock ne $load && ![string match ICG* [$master getName]]} {
+      } elseif {$clock ne "NULL" && $clock ne $load} {
         set pin [[$load getMTerm] getName]
-        lappend reached "[region_of $clock] [expr {$pin in {D SI} ? $pin : {other pin}}]"
+        set kind "[region_of $clock] [expr {$pin in {D SI} ? $pin : {other pin}}]"
+        lappend reached $kind
+        lappend capture_nets [$clock getNet]
+        if {$pin eq "SI"} {
+          dict incr stitch_cells [$end getName]
+          dict set stitch_kind [$end getName] $kind
+        }
       } else {
         lappend reached gate
       }
@@ -95,7 +116,61 @@ foreach inst [$block getInsts] {
   if {![llength $reached]} {
     error "hold cells: [$inst getName] reaches no pin"
   }
-  dict incr kinds [join [lsort -unique $reached] " and "]
+  set capture [join [lsort -unique $reached] " and "]
+  dict incr kinds $capture
+
+  # launch side
+  # Plain buffers before the chain are passed as well, so that a port behind its port buffer, or a register behind a
+  # rebuffer, is named rather than the buffer.
+  set source $inst
+  while 1 {
+    set net NULL
+    foreach pin [$source getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {![is_hold [$driver getInst]] && ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set source [$driver getInst]
+  }
+  set inputs {}
+  if {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] in {INPUT INOUT}} {
+        lappend inputs $port
+      }
+    }
+  }
+  if {$driver ne "NULL"} {
+    set clock [register_clock [$driver getInst]]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set launch memory
+    } elseif {$clock ne "NULL"} {
+      set launch "[region_of $clock] Q"
+      set leaf [$clock getNet]
+      set nets [lsort -unique $capture_nets]
+      if {$nets eq [list $leaf]} {
+        append launch ", same leaf net"
+      } elseif {[llength $nets] && $leaf ni $nets} {
+        append launch ", other leaf net"
+      } elseif {[llength $nets]} {
+        append launch ", same and other leaf nets"
+      }
+    } else {
+      set launch logic
+    }
+  } elseif {[llength $inputs]} {
+    set launch "input port"
+  } else {
+    error "hold cells: the chain of [$inst getName] has no driver"
+  }
+  dict incr pairs "$capture <- $launch"
 }
 if {$total == 0} {
   error "hold cells: no hold cell in $::env(ODB_FILE)"
@@ -106,3 +181,22 @@ foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
   puts [format "  %-40s %5d" $kind $count]
 }
 puts [format "  %-40s %5d" total $total]
+
+puts ""
+puts "hold cells by capture <- launch"
+foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
+  puts [format "  %-60s %5d" $pair $count]
+}
+
+# padded scan stitches
+set stitches {}
+dict for {register cells} $stitch_cells {
+  dict lappend stitches [dict get $stitch_kind $register] $cells
+}
+puts ""
+puts [format "  %-14s %8s %6s %4s" "scan input" stitches mean max]
+foreach kind [lsort [dict keys $stitches]] {
+  set counts [dict get $stitches $kind]
+  set mean [expr {[tcl::mathop::+ {*}$counts] / double([llength $counts])}]
+  puts [format "  %-14s %8d %6.2f %4d" $kind [llength $counts] $mean [tcl::mathfunc::max {*}$counts]]
+}

@@ -1,13 +1,12 @@
 # Leaf gate trace: runs the clock-tree stage on a placed database in a folder of its own, up to the point where
-# the trees are final and kept, and follows each leaf gate's clock pin arrival while the stage moves the leaf gates
-# into the trees. After each move it prints the gates already aimed in that pass whose arrival the move changed by
-# more than 1 ps, and then each gate's aim against the arrival that it keeps when the regions' balancing starts,
-# which delays whole regions after that. The registers of clk_core are measured too, when the stage first estimates
-# its wires, just before the leaf gates move, and again when the balancing starts, and those that the moves made
-# more than 5 ps earlier or later are counted, the earliest listed. It writes no database, and fails if the stage
-# stops anywhere else, logs no leaf gate or does not balance. TRACE_REGISTERS, a pattern of register clock pin
-# names, names registers to follow after each move like the gates, at most 20 of them, and the trace fails if it
-# matches none.
+# the trees are final and kept, and reports each leaf gate's sinks against its region's registers there, with each
+# region's mean and spread. It also follows the leaf gates that the stage moves within a pass, printing the gates
+# already moved in that pass whose clock pin arrival a later move changed by more than 1 ps. The registers of
+# clk_core are measured when the stage first estimates its wires and again when the regions' balancing starts, and
+# those that the leaf-gate step made more than 5 ps earlier or later are counted, the earliest listed. It writes no
+# database, and fails if the stage stops anywhere else, does not balance or has no leaf gate. TRACE_REGISTERS, a
+# pattern of register clock pin names, names registers to follow after each move like the gates, at most 20 of
+# them, and the trace fails if it matches none.
 # Arrivals are the stage's own: late rising arrivals at SS with wires estimated from the placement.
 set trace_stop "leaf gate trace: the trees are final"
 set trace_aims {}
@@ -49,6 +48,9 @@ proc puts {args} {
   if {[regexp {^cts: (\S+)\s+lag\s+\S+ ps, clock pin aimed at\s+(\S+), from\s+\S+ to\s+(\S+) ps on (\S+)$} $line - \
       gate aim reached net]} {
     trace_move $gate $aim $reached $net
+  } elseif {[string match {cts: leaf gates round * pass *} $line]} {
+    set ::trace_seen {}
+    set ::trace_pass_members {}
   } elseif {[string match {cts: aim *} $line] && ![dict size $::trace_kept]} {
     trace_keep
   } elseif {[string match {cts: * clock cells kept} $line]} {
@@ -56,13 +58,8 @@ proc puts {args} {
   }
 }
 
-# A gate logged a second time starts the second pass.
 proc trace_move {gate aim reached net} {
   global trace_aims trace_seen trace_pass_members trace_arrivals
-  if {[dict exists $trace_seen $gate]} {
-    set trace_seen {}
-    set trace_pass_members {}
-  }
   dict set trace_seen $gate 1
   dict set trace_aims $gate [list $aim $reached $net]
   dict set trace_arrivals $gate $reached
@@ -99,6 +96,7 @@ proc trace_follow_registers {event} {
 }
 
 proc trace_keep {} {
+  set ::trace_balanced 1
   set ::trace_registers_kept [trace_registers]
   set block [ord::get_db_block]
   foreach gate [dict keys $::trace_aims] {
@@ -109,32 +107,37 @@ proc trace_keep {} {
 if {[catch {source flow/cts.tcl} message] && $message ne $trace_stop} {
   error "leaf gate trace: the clock-tree stage stopped before its trees were final: $message"
 }
-if {![dict size $trace_aims]} {
-  error "leaf gate trace: the stage logged no leaf gate"
+if {![dict size $gate_region]} {
+  error "leaf gate trace: the stage has no leaf gate"
 }
-if {![dict size $trace_kept]} {
+if {![info exists trace_balanced]} {
   error "leaf gate trace: the stage did not balance its regions"
 }
 
-# each gate's aim of the last pass against what it keeps
+# each gate's sinks against its region's registers, on the final trees
+set aims [region_aims]
 set early 0
 set late 0
-trace_puts "leaf gate trace: aim, logged arrival and kept arrival of each leaf gate (ps)"
-foreach gate [lsort [dict keys $trace_aims]] {
-  lassign [dict get $trace_aims $gate] aim reached net
-  set kept [dict get $trace_kept $gate]
-  set off [expr {$kept - $aim}]
+trace_puts "leaf gate trace: each leaf gate's sinks against the mean of its region's registers on the final trees (ps)"
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict keys $gate_region]] {
+  set off [gate_error $gate $aims]
   if {$off < -5.0} {
     incr early
   } elseif {$off > 5.0} {
     incr late
   }
-  trace_puts [format "gate %-60s aim %6.1f logged %6.1f kept %6.1f off %+6.1f on %s" $gate $aim $reached $kept $off $net]
+  trace_puts [format "gate %-60s %-9s %-24s off %+6.1f on %s" [$gate getName] [dict get $gate_region $gate] \
+    [[$gate getMaster] getName] $off [[[$gate findITerm CLK] getNet] getName]]
 }
-trace_puts "leaf gate trace: [dict size $trace_aims] gates, $early kept more than 5 ps before their aim and $late more\
-  than 5 ps after it"
+trace_puts "leaf gate trace: [dict size $gate_region] gates, $early more than 5 ps before their region's registers and\
+  $late more than 5 ps after them"
+dict for {region head} $region_heads {
+  set sinks [tree_sinks [output_net $head]]
+  trace_puts [format "leaf gate trace: region %-9s %5d sinks, mean %6.1f ps, spread %5.1f ps" $region [llength $sinks] \
+    [mean_latency $sinks] [spread $sinks]]
+}
 
-# the registers that the moves made earlier or later
+# the registers that the leaf-gate step made earlier or later
 set moved {}
 set earlier 0
 set later 0
@@ -152,7 +155,7 @@ dict for {pin kept} $trace_registers_kept {
   lappend moved [list $shift $pin $before $kept]
 }
 trace_puts "leaf gate trace: [dict size $trace_registers_kept] registers of clk_core, $earlier made more than 5 ps\
-  earlier by the moves and $later more than 5 ps later; the earliest of them:"
+  earlier by the leaf-gate step and $later more than 5 ps later; the earliest of them:"
 foreach row [lrange [lsort -real -index 0 $moved] 0 11] {
   lassign $row shift pin before kept
   trace_puts [format "register %-56s %6.1f -> %6.1f ps (%+.1f)" $pin $before $kept $shift]
