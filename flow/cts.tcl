@@ -834,6 +834,129 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $spare_flops spare flops kept"
 
+# scan stitch order by leaf net
+# The chains were stitched by location at placement, before the leaf nets existed, and half of their stitches crossed
+# from one leaf net to another. Those took 893 of the 953 padded stitches in run p34, against 38 on stitches within a
+# leaf net. Each chain keeps its flops, its ends and its length, and its flops are reordered so that those on one
+# leaf net follow each other, the leaf nets in the order of their flops' mean place in the old chain.
+proc scan_driver {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set successor {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr scan_flops
+  set from [scan_driver [[$inst findITerm SI] getNet]]
+  if {$from eq "NULL"} {
+    error "cts: the scan input of [$inst getName] traces to no flop or port"
+  }
+  dict set successor $from $inst
+}
+set crossings_before 0
+set crossings 0
+set stitched 0
+set released {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set from [[[$block findBTerm "scan_in\[$chain\]"] getNet] getName]
+  set flops {}
+  set key [$block findNet $from]
+  while {[dict exists $successor $key]} {
+    set key [dict get $successor $key]
+    lappend flops $key
+  }
+  if {![llength $flops]} {
+    error "cts: scan chain $chain has no flops"
+  }
+  set head_net [[[lindex $flops 0] findITerm SI] getNet]
+  set closing [lindex $flops end]
+  set index 0
+  set groups {}
+  foreach flop [lrange $flops 0 end-1] {
+    dict lappend groups [[$flop findITerm CLK] getNet] [list $index $flop]
+    incr index
+  }
+  set keyed [dict values [dict map {net members} $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}] $members
+  }]]
+  set order {}
+  foreach group [lsort -real -index 0 $keyed] {
+    lappend order {*}[lmap member [lindex $group 1] {lindex $member 1}]
+  }
+  lappend order $closing
+  set previous_leaf ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr crossings_before
+    }
+    set previous_leaf $leaf
+  }
+  set net $head_net
+  set previous_leaf ""
+  foreach flop $order {
+    set input [$flop findITerm SI]
+    set old [$input getNet]
+    if {$old ne $net} {
+      $input disconnect
+      $input connect $net
+      lappend released $old
+    }
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr crossings
+    }
+    set previous_leaf $leaf
+    set net [[$flop findITerm QN] getNet]
+    incr stitched
+  }
+}
+if {$stitched != $scan_flops} {
+  error "cts: $stitched of $scan_flops scan flops found in the 16 chains"
+}
+
+# buffers left without loads on the old stitches
+set removed 0
+foreach net [lsort -unique $released] {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+}
+puts "cts: $scan_flops scan flops restitched by leaf net, $crossings stitches between leaf nets against\
+  $crossings_before, $removed stitch buffers removed"
+
 # timing repair
 # Port budgets follow the balanced tree, so the constraints are read again now.
 set ::clock_tree_built 1
