@@ -247,7 +247,8 @@ spare-report:
 
 # hold cells of a final database by the ends that they pad: register pins by clock region, memories, ports, gates
 hold-cells:
-	ODB_FILE=$(PNR_DIR)/5_final.odb THREADS=$(THREADS) $(PNR_RUN) scripts/hold_cells.tcl
+	ODB_FILE=$(PNR_DIR)/5_final.odb SDC_FUNC=$(SDC_FUNC) SPEF_FILE=$(PNR_DIR)/5_final.spef THREADS=$(THREADS) \
+	  $(PNR_RUN) scripts/hold_cells.tcl
 
 # the clock-tree stage run again on the placed database in a folder of its own, up to its final trees, with each
 # leaf gate's clock pin arrival followed while the gates move into the trees, and the registers that TRACE_REGISTERS

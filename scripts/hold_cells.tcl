@@ -4,9 +4,21 @@
 # reaches, and counted once by the kind of those pins: a register's data or scan input, by the clock region of its
 # clock pin, a memory, an output port or another gate. It is also followed back through the hold cells before it
 # to the driver of its chain: a register's output, by clock region and by whether it shares the capturing registers'
-# clock net, an input port or another gate. The report fails on a database without hold cells, on a register whose
-# clock pin it cannot trace to a region's head, on a hold cell that reaches nothing and on a chain without a driver.
+# clock net, an input port or another gate. Every scan stitch is counted by whether it stays on one leaf net, and
+# each hold cell in front of another gate by the end of the worst hold path through it. The report fails on a
+# database without hold cells, on a register whose clock pin it cannot trace to a region's head, on a hold cell that
+# reaches nothing, on a chain without a driver and on a hold cell in front of a gate with no hold path through it.
+source [file dirname [info script]]/../flow/setup.tcl
 read_db $::env(ODB_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 proc is_hold {inst} {
@@ -64,6 +76,7 @@ proc register_clock {inst} {
 }
 
 set kinds {}
+set gate_cells {}
 set pairs {}
 set stitch_cells {}
 set stitch_kind {}
@@ -118,6 +131,9 @@ foreach inst [$block getInsts] {
   }
   set capture [join [lsort -unique $reached] " and "]
   dict incr kinds $capture
+  if {"gate" in $reached} {
+    lappend gate_cells $inst
+  }
 
   # launch side
   # Plain buffers before the chain are passed as well, so that a port behind its port buffer, or a register behind a
@@ -199,4 +215,72 @@ foreach kind [lsort [dict keys $stitches]] {
   set counts [dict get $stitches $kind]
   set mean [expr {[tcl::mathop::+ {*}$counts] / double([llength $counts])}]
   puts [format "  %-14s %8d %6.2f %4d" $kind [llength $counts] $mean [tcl::mathfunc::max {*}$counts]]
+}
+
+# scan stitches, padded or not
+# A stitch runs from the register that drives a scan input, through buffers and hold cells, to that input.
+set stitch_counts {}
+foreach inst [$block getInsts] {
+  set input [$inst findITerm SI]
+  set clock [register_clock $inst]
+  if {$input eq "NULL" || $clock eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set padded 0
+  set driver [[$input getNet] getFirstOutput]
+  while {$driver ne "NULL" && ([is_hold [$driver getInst]] || \
+      [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]])} {
+    if {[is_hold [$driver getInst]]} {
+      set padded 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  }
+  set launch [expr {$driver eq "NULL" ? "NULL" : [register_clock [$driver getInst]]}]
+  if {$launch eq "NULL"} {
+    set kind "from a port or gate"
+  } elseif {[$launch getNet] eq [$clock getNet]} {
+    set kind "within a leaf net"
+  } else {
+    set kind "between leaf nets"
+  }
+  dict incr stitch_counts "$kind $padded"
+}
+puts ""
+puts [format "  %-22s %8s %8s" "scan stitches" all padded]
+foreach kind {"within a leaf net" "between leaf nets" "from a port or gate"} {
+  set padded [expr {[dict exists $stitch_counts "$kind 1"] ? [dict get $stitch_counts "$kind 1"] : 0}]
+  set plain [expr {[dict exists $stitch_counts "$kind 0"] ? [dict get $stitch_counts "$kind 0"] : 0}]
+  puts [format "  %-22s %8d %8d" $kind [expr {$padded + $plain}] $padded]
+}
+
+# hold cells in front of other gates, by the end of the worst hold path through each
+set gate_ends {}
+foreach inst $gate_cells {
+  set output [sta::db_to_sta_pin [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]]
+  set paths [find_timing_paths -through $output -path_delay min -group_path_count 1]
+  if {![llength $paths]} {
+    error "hold cells: no hold path runs through [$inst getName]"
+  }
+  set end [get_property [lindex $paths 0] endpoint]
+  set end_inst [$end instance]
+  if {$end_inst eq "NULL" || $end_inst eq ""} {
+    set kind "output port"
+  } else {
+    set master [[sta::sta_to_db_inst $end_inst] getMaster]
+    set pin [regsub {\[[0-9]+\]$} [regsub {.*/} [get_full_name $end] {}] {}]
+    if {[$master isBlock]} {
+      set kind "memory $pin"
+    } elseif {[string match ICG* [$master getName]]} {
+      set kind "clock gate $pin"
+    } else {
+      set kind "register $pin"
+    }
+  }
+  dict incr gate_ends $kind
+}
+puts ""
+puts "hold cells in front of other gates, by the end of their worst hold path"
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $gate_ends] {
+  puts [format "  %-40s %5d" $kind $count]
 }
