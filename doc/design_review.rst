@@ -551,3 +551,83 @@ Measured on the compact layout (run p33) against these checks: the core skew ros
 leaf gate enable setup at 1474.56 MHz fell from 99.2 to 70.5 ps, both within their limits (*Clock trunk*, section
 Compact outline (release 3.1)), the strip and gap under the table-over-basis stack hold about 19 um of rows, the
 placement holds 56 spare clusters, and the final utilization is 70.9%.
+
+Clock-tree revision (release 3.2)
+---------------------------------
+
+The plan's section on the clock-tree revision was reviewed against the requirements, the whole plan, the compact
+outline's run record, the trunk plan and the clock-tree, route and scan stages, and the macro views' hold tables were
+read. Five serious and five minor faults were found, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - serious
+     - The plan judged every aim at the end of the clock-tree stage, against release 3.1's figures from later
+       stages. That stage gave +11.9 and +10.2 ps of setup at 1474.56 MHz (runs p32 and p33), and release 3.1 passed
+       +17.0 ps only after the route stage's repair, so a tree as good as release 3.1's would never be routed. The
+       stage does not time shift mode or count the route stage's hold cells, and in run p18 its estimated region
+       means moved by up to 11.1 ps against each other after extraction.
+     - Each figure has its stage, its means and a baseline from the same stage (the table of the plan's section
+       Clock-tree revision on both outlines). The clock-tree stage is screened against runs p32 and p33 at that
+       stage. Skew, register spreads, hold cells and hold in both modes are judged on the final database by the
+       clock report, ``make hold-cells`` and sign-off.
+     - the stage log and ``make leaf-gate-trace`` on both outlines before routing, the clock report and ``make
+       hold-cells`` on both final databases
+   * - K2
+     - serious
+     - Measuring the registers again without acting on them does not stop their drift. In run k1
+       ``u_adapt.u_basis.step[4]`` went from 290.9 to 261.5 ps through moves that each brought their own gate nearer
+       its aim. Keeping the best pass fails while pruning removes the buffers of the earlier passes. The bank gates
+       are placed as ``ICGx4`` and end as ``ICGx8DC``, so their lag is not the one that was aimed.
+     - The tree builder keeps the leaf gates as sinks. Gates off their aim are tried at each size of their cell,
+       and then on nearby nets in passes, a move taken only where it shifts the registers below the nets that it
+       leaves and joins by 2 ps at most. Every pass measures the gates and each region's register spread again and
+       saves its connections, the best pass is restored, and branches without loads are pruned only after that.
+       The bank gates are placed as ``ICGx8DC`` in SLVT, and every size chosen in the stage is final.
+     - the stage's log of each pass and ``make leaf-gate-trace``, and the final netlist's leaf gate cells against
+       those that the stage placed
+   * - K3
+     - serious
+     - The memory-input class (841 and 1,005 cells) comes from the macro views' flat hold requirement of 50 ps on
+       every input. Clocking the 18 memory gates 40 to 50 ps earlier would widen the core skew to about 60 ps and
+       take as much from the memories' write and address setup and from the memory gates' enables (the gate of
+       ``u_basis1`` from +70.5 ps to about +25 ps at 1474.56 MHz).
+     - The class is recorded as the macro model's and left out of the tree's fixes. The hold-cell aim applies to
+       register inputs and other gates.
+     - ``make hold-cells`` on both final databases, with the memory class reported with its cause
+   * - K4
+     - serious
+     - A balancing buffer reckoned at 25 ps gave 27.4 to 32.6 ps on the compact outline, and 34.2 and 46.0 ps after
+       extraction in run p18. A fine cell inserted the same way carries the same excess. Balancing that only adds
+       delay keeps the capture region's overshoot of 16.1 ps, and raising the aim to it lifts the insertion delay,
+       already 305.7 ps against 350 ps.
+     - The aim is fixed first. Each region's delay is a chain of coarse cells of about 25 ps and a tail of one or
+       two fine cells of 6 to 20 ps, every tail tried after each count of coarse cells with the cells at their place
+       and the wires estimated again, and the chain nearest the aim is built, so an overshoot is avoided by a
+       shorter chain. The fabric tree follows the core's crossing registers by the same means.
+     - the stage log of region means on both outlines, and the clock report's region means and fabric against core
+   * - K5
+     - serious
+     - A compact skew aim of at most 25 ps lies below the compact actuator region's own spread of 28.1 ps, which
+       balancing between regions cannot change. An aim of fewer than 2,467 hold cells on each outline asks the
+       compact outline to lose about 400, while only 315 are traced to the tree and the rest include the memory
+       class.
+     - Skew at most 30 ps on the compact outline and 23.0 ps on the main one. A lower figure needs a change to the
+       region's own tree. Hold cells on register inputs are fewer on each outline, and on the compact outline at
+       most the main outline's 1,311.
+     - the clock report and ``make hold-cells`` on both final databases
+
+The minor faults were taken into the plan as well. The hold repair margins are named by stage (10 ps at the
+clock-tree and route stages, 5 ps at the route ECO stage), so that none is lowered by mistake. ``make hold-cells``
+recorded the capturing register's region alone, and a diagnosis of the stitches needs the launch side as well. A
+stitch order by leaf net means restitching inside the clock-tree stage, with the scan table, the shift simulation and
+the chain balance done again. The cost aim on area and power has a tolerance of 1%, with the cause stated. The fabric
+tree follows the always-on region when that region is delayed.

@@ -1723,3 +1723,203 @@ at both grades. If the compact outline cannot be closed (routing, a timing class
 different, well-founded attempts inside the fixed outline, each at a cause that a report showed, each miss stays in
 ``signoff/pending`` with its best figure and what limits it, and the README says that the compact outline is not
 signed off. Release 3.0's outline is unaffected either way.
+
+Clock-tree revision on both outlines (release 3.2)
+--------------------------------------------------
+
+Release 3.1 passes sign-off on both outlines. A trace of its clock-tree stage after the release found two faults in
+the stage, which on the compact outline cost skew and hold cells (run record *Compact outline of release 3.1 (runs
+p33, s33 and s34)*, section Clock skew, hold cells and a port's hold traced (runs k1 and k2)). Release 3.2 corrects
+the stage in ``flow/cts.tcl`` and lays out both outlines again. It is a layout revision. The RTL, the synthesis and its
+netlist, the constraints, the testbenches and the function are those of release 3.1, and the limits files of the four
+sign-off configurations are unchanged. The section was reviewed as cases K1 to K5 of *hoylake_dpd design review*
+(section Clock-tree revision (release 3.2)).
+
+Faults of the clock-tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leaf-gate step. The step moves the clock pin of each leaf gate to the net of its region's tree that reaches it
+nearest its aim, and it prunes the buffers that a move leaves without loads. Only the gate just moved is measured.
+A move unloads one net and loads another, which makes the sinks below them earlier or later, and neither the gates
+moved before in the pass nor the registers on those nets are measured again. They drift. At the start of the
+balancing, 5 of the 133 leaf gates were more than 5 ps before their aim and 19 more than 5 ps after it on the compact
+outline (run k1), against 1 and 20 on the main outline (run k2). The moves made registers up to 29.4 ps earlier on the
+compact outline, among them the basis unit's and the feed's control registers, and up to 13.5 ps earlier on the main
+outline.
+
+Region balancing. An early region is delayed by one buffer, reckoned at 25 ps, for as long as it is more than half of
+that before the aim. Delay is never taken out. What a buffer gives depends on the load that it drives, and the four
+buffers of the compact outline gave 27.4 to 32.6 ps. The capture region ended 16.1 ps after the aim, the solve region
+8.3 ps after it and the always-on region 12.0 ps before it. On the main outline the region means ended within 7.5 ps
+of each other.
+
+.. list-table:: Final databases of release 3.1, clock report and ``make hold-cells``
+   :header-rows: 1
+
+   * - Figure
+     - Main outline, run p32
+     - Compact outline, run p33
+   * - ``clk_core`` skew
+     - 23.0 ps
+     - 47.2 ps
+   * - accumulate region's register spread
+     - 22.5 ps (278.4 to 300.9 ps)
+     - 34.1 ps (258.5 to 292.6 ps)
+   * - hold cells
+     - 2,467
+     - 2,866
+   * - hold cells on register inputs, scan and data
+     - 1,311
+     - 1,539
+   * - hold cells on scan inputs of the accumulate region
+     - 487
+     - 802
+   * - hold cells on memory inputs
+     - 841
+     - 1,005
+
+The early control registers are the early end of the compact skew and the solve region (305.7 ps) is its late end.
+Of the 399 added hold cells, 315 pad the accumulate region's scan stitches. That the wider spread of that region made
+them is inferred from the figures above and was not shown stitch by stitch. The actuator region of the compact
+outline spreads over 28.1 ps on its own (275.5 to 303.6 ps).
+
+Memory-input hold cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest class of hold cells on both layouts pads memory inputs. Its cause is the macro model. The three
+typical-only macro views give every input a flat hold requirement of 50 ps, which is also used at FF with the
+memories' 10% derate, and a register clocked at the macro's own arrival must be padded to meet it. The tree is not
+the cause, because the macro clock pins already lie within the registers' range (281.0 to 297.0 ps against 277.9 to
+300.9 ps in run p32). To remove the class from the tree the memory clocks would have to be advanced by 40 to 50 ps.
+That would widen the core skew to about 60 ps and take as much from the setup of every write and address path and of
+the memory gates' enables. Release 3.2 therefore leaves the class to the macro model and reports it with that cause.
+Like every figure that rests on those views, it is an estimate.
+
+Changes
+~~~~~~~
+
+Leaf gates. The tree builder takes the leaf gates as sinks, as before, because it then builds its levels deep enough
+for the gates and the registers alike and puts each gate's clock pin ahead of the registers by about the gate's lag.
+Each gate's error is the mean of its sinks against the mean of the registers on its region's tree. A gate more than
+3 ps off its aim is first tried at each size of its cell (``ICGx8DC``, ``ICGx6p67DC``, ``ICGx5p33DC`` and
+``ICGx4DC``), which moves a memory gate with its short lag by 3 to 13 ps. The gates then move in passes. A gate more
+than 2 ps off its aim is tried on the six nearest nets of its region's tree whose driver switches up to 20 ps before
+its pin should, and on the region's root net, and a move is taken only where it brings the gate nearer its aim and
+shifts the mean of the registers below the net that it leaves and the net that it joins by 2 ps at most. After each
+pass every gate and each region's register spread are measured again, the gates' connections are saved, and the log
+gives the gates moved, the worst gate error early and late, the gates more than 5 ps off and each region's spread.
+The passes stop when no gate moves or after six. The pass kept is the one whose worst gate error, or the most that it
+widened a region's spread, is smallest. Branches left without loads are pruned only after that choice, and if any
+are, a second round of passes follows. A gate still more than 5 ps early then gets one small buffer before its clock
+pin, where one brings it within 5 ps.
+
+Leaf-gate cells. In the final netlists of runs p18 and p32 every leaf gate is an ``ICGx8DC``, and so it is already in
+the clock-tree stage's own database of run p32, although the stage placed the bank gates as ``ICGx4``. In release
+3.2 the stage places the bank gates as ``ICGx8DC_ASAP7_75t_SL``, the cell of the memory gates, and the size that a
+gate ends at in the leaf-gate step is its final one, since every cell of the trees is kept from the repairs after it.
+The setup at the end of the stage is compared with runs p32 and p33, and the final netlist's leaf gate cells with
+those that the stage logs.
+
+Balancing. The aim, the mean of the latest region, is fixed before any delay is inserted. A region's delay is a chain
+of coarse cells (``BUFx4_ASAP7_75t_L``, about 25 ps) followed by a tail of none, one or two fine cells, larger buffers
+that add 6 to 20 ps at a region's head. After each count of coarse cells every tail is tried with the cells at their
+place and the wires estimated again, until the coarse cells alone pass the aim, and the chain whose region mean lies
+nearest the aim is built. A region that one more coarse cell would put past the aim takes a shorter chain and a
+tail, so delay is taken out as readily as it is put in. The fabric tree is balanced by the same means against the
+mean of the core's crossing registers, which includes the always-on ones.
+
+Hold cells. ``make hold-cells`` gives the launch side of each padded end as well as its capture side, counts every
+scan stitch by whether it stays on one leaf net, and gives each hold cell in front of another gate the end of the
+worst hold path through it. Every class of more than 200 hold cells is traced to its cause on both layouts, and a
+cause in the tree is fixed in the tree. On the new trees the padded scan stitches were those between leaf nets (893
+of 953 on the main outline), because the chains are stitched by location at the first global placement, before the
+leaf nets exist. The clock-tree stage therefore restitches every chain by leaf net before its hold repair. A chain
+keeps its flops, its length and its closing flop, and its flops on one leaf net follow each other, the leaf nets in
+the order of their flops' mean place in the old chain, so that the chain balance within one flop stays and the scan
+table, the scan shift simulation of the 16 chains and the table check are done again. The memory-input class is
+reported with the macro model as its cause. The hold repair margins stay at 10 ps in the clock-tree and route stages
+and 5 ps in the route ECO stage, with 10 ps of hold uncertainty. No class is removed by a lower margin or by a timing
+exception.
+
+Where each figure is judged
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure is judged at one stage, by one means, against release 3.1's figure from the same stage (case K1). The
+clock-tree stage estimates its wires, times func mode only and does not see the hold cells of the route stage. In
+run p18 its estimated region means moved by up to 11.1 ps against each other after extraction. Skew, register
+spreads, hold cells and hold in both modes are therefore judged on the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage and means
+     - Release 3.1, main / compact
+     - Aim of release 3.2, each outline
+   * - leaf gates more than 5 ps before or after their aim
+     - end of the clock-tree stage, on its estimated wires, ``make leaf-gate-trace``
+     - 21 / 24 of 133
+     - none
+   * - latest region mean against the earliest
+     - end of the clock-tree stage, its log
+     - 7.5 / 28.1 ps
+     - 5 ps at most
+   * - setup at SS at 1474.56 MHz, hold at FF in func mode, before routing
+     - end of the clock-tree stage, its own figures
+     - +11.9 / +10.2 ps, +10.0 / +10.0 ps (runs p32, p33)
+     - no worse than release 3.1 at that stage
+   * - ``clk_core`` skew with the memory clock pins, region means, each region's register spread
+     - final database, clock report on extracted wires at SS
+     - 23.0 / 47.2 ps of skew
+     - main 23.0 ps at most, compact 30 ps at most
+   * - mean of each leaf gate's sinks against its region's mean
+     - final database, clock report on extracted wires at SS
+     - not reported
+     - reported for every leaf gate
+   * - hold cells on register inputs, and on other gates
+     - final database, ``make hold-cells``
+     - 1,311 and 315 / 1,539 and 321
+     - fewer on each outline, and at most 1,311 on register inputs on the compact outline (the main outline's count
+       in release 3.1)
+   * - hold cells on memory inputs
+     - final database, ``make hold-cells``
+     - 841 / 1,005
+     - reported, with the macro views' 50 ps hold requirement as cause
+   * - setup at SS at 1474.56 MHz, hold at FF in both modes
+     - sign-off
+     - +27.2 / +28.0 ps, +6.8 / +8.3 ps
+     - +17.0 ps or better, 5 ps or more
+   * - cell area, workload power at 1228.8 and 1474.56 MHz
+     - sign-off (run s34 for release 3.1)
+     - 7,288.4 / 7,243.1 um\ :sup:`2`, 69.2 and 82.8 / 68.8 and 82.2 mW
+     - at most 1% above release 3.1, with the cause stated
+
+Routing starts once the figures at the end of the clock-tree stage meet their aims. The compact skew aim of 30 ps
+follows from the actuator region's own spread of 28.1 ps, which lies inside the tree builder's skew limit of 30 ps
+and which balancing between regions cannot reduce. A lower aim would need a change to that region's tree, at a cause
+read from the clock report. The specification's clock targets are unchanged: insertion delay at most 350 ps, each
+regional gate reached at 100 to 150 ps, and the fabric clock within 80 ps of the core clock at the crossing
+registers.
+
+What stays and what moves
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of both grades and both outlines stay, and so do the four regions with their gates near the root, the
+memory and bank gates and their clones, the fabric trunk beside the core trunk, the outlines and floorplans of
+release 3.1, the spare grid and its flop clock rules (cases M1 and M3), the 16 chains balanced within one flop,
+signal routing on M1 to M7 and release 2.1's power goals.
+
+The leaf gates' clock pins and cells move, as do the balancing cells, the hold cells and the order of the flops within
+each chain, which the clock-tree stage sets by leaf net, and with them the routing of both outlines. The new head no
+longer reproduces releases 3.0 and 3.1, which stay buildable from their own commits.
+
+Costs and misses
+~~~~~~~~~~~~~~~~
+
+The release notes give the costs against release 3.1 for each outline as totals: placed instances with the spares
+and hold cells within them, cell area, wirelength, repair buffers, worst setup and hold at both grades, the clock
+figures, the IR drop and the power at both grades. *Clock trunk* takes both outlines' measured gate latencies,
+region means, register spreads and skew. If an aim is missed after three different, well-founded attempts, each at
+a cause that a report showed, the layout with the best figures that passes sign-off is released. The miss is then
+written in the README and the release notes with its best figure and cause. The specification's limits, which
+release 3.1 meets on both outlines, are not relaxed.
