@@ -16,7 +16,10 @@ centre. The measured latencies, skews, gate clock pins, enable slacks and spare 
 (run p32), from the clock report that run s31 ran on its final database. Most figures that show how the stage builds
 the tree (its prints, the placed positions and the cell counts) are from run p18, the layout of release 2.1, and name
 that run. The same stage built release 3.0's tree on the same floorplan. The runs that led to the leaf gate method are
-described in *Layout of release 2.1 (runs c9 to c14 and p15 to p19)*.
+described in *Layout of release 2.1 (runs c9 to c14 and p15 to p19)*. Release 3.2 changes the stage's leaf-gate step,
+its balancing and the scan stitch order. The section Clock-tree revision (release 3.2) at the end gives the changes and
+both outlines' measured figures, which are those of the current layouts. The sections before it describe the stage
+and the figures of releases 3.0 and 3.1.
 
 Core trunk and root
 -------------------
@@ -619,3 +622,103 @@ Gram banks, ``u_basis1`` and three basis bank gates between the nets of their br
 that it moves, but not the gates and registers left on the nets that the move unloads. The late end is the solve region,
 whose one balancing buffer of about 25 ps set its mean 8.3 ps after the aim. Neither step was changed in release 3.1,
 since the main outline's tree had to stay as release 3.0 built it.
+
+Clock-tree revision (release 3.2)
+---------------------------------
+
+Release 3.2 keeps the trunks, the root, the regional gates, the heads and the tree builder's settings, and changes
+three steps below them (*hoylake_dpd specification*, section Clock-tree revision on both outlines (release 3.2)).
+
+The tree builder still takes the leaf gates as sinks and puts each gate's clock pin ahead of the registers by about
+the gate's lag. The bank gates are now placed as ``ICGx8DC`` in SLVT, the cell that they used to end at. A gate more
+than 3 ps off its aim, the mean of the registers on its region's tree, is tried at every size of its cell
+(``ICGx8DC``, ``ICGx6p67DC``, ``ICGx5p33DC``, ``ICGx4DC``), which moves a memory gate with its short lag by up to 13
+ps. Moves between nets are then tried in passes, each judged as a whole, and one is taken only where it shifts the
+registers of the nets that it leaves and joins by 2 ps at most. On both outlines no move met that. Every size that the
+stage chooses is final, and the final netlists hold the stage's cells gate for gate: on the main outline 109
+``ICGx8DC``, 3 ``ICGx6p67DC``, 10 ``ICGx5p33DC`` and 11 ``ICGx4DC``, on the compact one 114, 2, 10 and 7.
+
+The balancing fixes its aim at the latest region's mean and gives each other region the chain of delay cells that
+brings its mean nearest the aim, tried with the cells at their place: coarse ``BUFx4_ASAP7_75t_L`` cells of about 25
+ps and a tail of one or two larger buffers of 6 to 20 ps. The fabric head is balanced the same way to the core's
+crossing registers. The stage's log:
+
+.. code-block:: text
+
+   main outline (run p36)
+   cts: aim 286.6 ps, act 271.1, cap 261.7, acc 286.6, slv 273.2, always_on 262.7
+   cts: balanced, act 285.1, cap 286.1, acc 286.6, slv 284.7, always_on 289.3
+   cts: crossing registers, core 288.7 ps, fabric 289.7 ps
+   compact outline (run p37)
+   cts: aim 284.4 ps, act 264.9, cap 275.6, acc 284.4, slv 272.7, always_on 244.5
+   cts: balanced, act 283.6, cap 283.1, acc 284.4, slv 284.6, always_on 284.8
+   cts: crossing registers, core 284.2 ps, fabric 283.5 ps
+
+The stage then restitches every scan chain by leaf net before its hold repair, so that a chain's flops on one leaf net
+follow each other (*hoylake_dpd scan hand-off*, section Release 3.2). Stitches between leaf nets fall from 4,415 to
+647 on the main outline and from 4,391 to 625 on the compact one.
+
+Measured by the clock report on the final databases, with extracted wires, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main outline (run p36)
+     - Compact outline (run p37)
+   * - regional gate clock pins (``u_cg_act``, ``u_cg_cap``, ``u_cg_acc``, ``u_cg_slv``)
+     - 122.0, 122.6, 122.8, 122.7 ps
+     - 120.2, 120.7, 120.7, 120.7 ps
+   * - ``clk_core`` insertion delay, skew with the memory clock pins
+     - 287.7 ps, 19.0 ps
+     - 292.5 ps, 24.2 ps
+   * - region mean and spread: always-on
+     - 277.8 ps, 11.8 ps
+     - 276.0 ps, 6.7 ps
+   * - actuator
+     - 276.0 ps, 12.3 ps
+     - 276.5 ps, 9.0 ps
+   * - capture
+     - 278.7 ps, 9.2 ps
+     - 273.9 ps, 7.8 ps
+   * - accumulate
+     - 280.7 ps, 13.5 ps
+     - 277.5 ps, 24.2 ps
+   * - solve
+     - 278.8 ps, 11.2 ps
+     - 282.2 ps, 11.2 ps
+   * - leaf gates' sinks against their region's mean, 109 gates of ``clk_core``
+     - -7.2 to +5.4 ps
+     - -6.4 to +4.9 ps
+   * - leaf gate clock pins, gate delays (133 gates)
+     - 227.2 to 261.1 ps, 21.8 to 42.8 ps
+     - 235.4 to 256.3 ps, 21.2 to 40.3 ps
+   * - macro clock pins
+     - 271.3 to 283.1 ps
+     - 270.7 to 283.7 ps
+   * - ``clk_fabric`` against ``clk_core`` at the crossing registers
+     - 12.4 ps
+     - 6.7 ps
+   * - ``clk_fabric`` insertion delay, skew
+     - 289.1 ps, 2.7 ps
+     - 280.5 ps, 3.0 ps
+   * - ``clk_obs`` insertion delay, skew
+     - 286.8 ps, 4.5 ps
+     - 273.2 ps, 8.0 ps
+   * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 75.9 ps, 211.6 ps (``u_adapt.u_basis0.u_clk_gate``)
+     - 82.9 ps, 218.6 ps (``u_adapt.u_basis1.u_clk_gate``)
+   * - worst leaf gate enable hold at FF
+     - 48.7 ps
+     - 70.7 ps
+   * - spare flops' clock pins
+     - 272.0 to 288.4 ps (82 flops)
+     - 273.6 to 285.5 ps (56 flops)
+
+Each regional gate is reached within the specification's 100 to 150 ps, and every skew is within 80 ps. The region
+means lie within 4.7 ps of each other on the main outline and 8.3 ps on the compact one. The compact skew comes from
+the accumulate region alone, between the basis unit's sample gate, whose registers lie 6.4 ps before the region's
+mean, and a register of the region's own tree at 292.5 ps. The smaller memory gates lag their clock pins by up to 42.8
+ps, against 32.0 ps for an ``ICGx8DC``, and the main outline's worst leaf gate enable at 1474.56 MHz falls from 99.2
+to 75.9 ps. The run record *Clock-tree revision of release 3.2 (runs k3 to k10, p34 to p37)* compares these figures
+with release 3.1's.

@@ -63,7 +63,8 @@ Each strip forms one chain, and so do the ``clk_fabric`` flops and the ``clk_obs
 west half of its strip and back north through the east half, in bands of 2.16 um crossed in alternate directions, so
 that both ends lie near the scan ports on the north edge. A synchronizer flop never closes a chain, so that no
 synchronizer stage drives a scan output. The ``clk_core`` chains cross the regional gates freely, since all of them are
-open in shift.
+open in shift. From release 3.2 the clock-tree stage reorders the flops of each chain by leaf net before its hold
+repair (section Release 3.2).
 
 ``scan_en`` reaches each chain through a buffer of its own, and that buffer drives the chain's leaf buffers, which drive
 the flops' ``SE`` pins. Timing-driven placement moves flops after the stitch, so the place stage then makes the leaves
@@ -268,3 +269,35 @@ and a top takes the table of the outline that it places. The compact outline hol
 on ``clk_core``, 8 on ``clk_fabric``). The scan shift simulation, the scan table check and the four-state simulation
 run on the compact outline's final database in ``make signoff``, as on the main outline's, and all three passed on
 both outlines in run s34.
+
+Release 3.2
+~~~~~~~~~~~
+
+The stitch by location is made at the first global placement, before the clock trees exist, and about half of its
+stitches ran between registers on different leaf nets of a tree. Such a stitch needs a hold cell whenever its
+capturing register is clocked later than its launching one, and on the trees of release 3.2 without a new stitch those
+stitches took 893 of the 953 padded ones (run p34). The clock-tree stage therefore restitches every chain once the
+trees are final and before its hold repair. A chain keeps its flops, its length and its closing flop. Its other flops
+are grouped by the leaf net of their clock pin, and the groups follow each other in the order of their flops' mean
+place in the stitch by location, so that the chain still runs through its strip. The stitch buffers that timing repair
+had put on the old stitches are removed with them (89 and 92). The ``scan_en`` leaves are not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main outline (run p36)
+     - Compact outline (run p37)
+   * - stitches between leaf nets, before and after the restitch
+     - 4,415, 647
+     - 4,391, 625
+   * - padded stitches within a leaf net, between leaf nets (``make hold-cells``)
+     - 88 of 8,278, 106 of 646
+     - 91 of 8,300, 127 of 625
+   * - hold cells on scan inputs (release 3.1)
+     - 231 (1,126)
+     - 252 (1,240)
+
+The chains' lengths and inversions are those of the tables above, and the first flop of 9 chains on the main outline
+and 8 on the compact one changed, so both scan tables were written again (``make scan-table``). The scan shift
+simulation passed all 16 chains on both final databases.
