@@ -837,8 +837,10 @@ puts "cts: $spare_flops spare flops kept"
 # scan stitch order by leaf net
 # The chains were stitched by location at placement, before the leaf nets existed, and half of their stitches crossed
 # from one leaf net to another. Those took 893 of the 953 padded stitches in run p34, against 38 on stitches within a
-# leaf net. Each chain keeps its flops, its ends and its length, and its flops are reordered so that those on one
-# leaf net follow each other, the leaf nets in the order of their flops' mean place in the old chain.
+# leaf net. Each chain keeps its flops, its closing flop and its length, and its flops are reordered so that those on
+# one leaf net follow each other. The leaf nets follow the order of their flops' mean place in the old chain, so that
+# the chain still runs through its strip, and each net's flops go from the one nearest the last flop to the nearest
+# left. Kept in the old order within each net, the stitches were 29% longer from cell to cell (run p36).
 proc scan_driver {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
@@ -858,6 +860,12 @@ proc scan_driver {net} {
     set net [[$inst findITerm A] getNet]
   }
   return NULL
+}
+
+proc place_gap {point flop} {
+  lassign $point x0 y0
+  lassign [$flop getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
 set successor {}
@@ -890,18 +898,37 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set head_net [[[lindex $flops 0] findITerm SI] getNet]
   set closing [lindex $flops end]
-  set index 0
   set groups {}
+  set index 0
   foreach flop [lrange $flops 0 end-1] {
     dict lappend groups [[$flop findITerm CLK] getNet] [list $index $flop]
     incr index
   }
   set keyed [dict values [dict map {net members} $groups {
-    list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}] $members
+    list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}] \
+      [lmap member $members {lindex $member 1}]
   }]]
+  set here [[lindex $flops 0] getLocation]
   set order {}
   foreach group [lsort -real -index 0 $keyed] {
-    lappend order {*}[lmap member [lindex $group 1] {lindex $member 1}]
+    set left [lindex $group 1]
+    while {[llength $left]} {
+      set next 0
+      set best Inf
+      set index 0
+      foreach flop $left {
+        set gap [place_gap $here $flop]
+        if {$gap < $best} {
+          set best $gap
+          set next $index
+        }
+        incr index
+      }
+      set flop [lindex $left $next]
+      set left [lreplace $left $next $next]
+      lappend order $flop
+      set here [$flop getLocation]
+    }
   }
   lappend order $closing
   set previous_leaf ""
