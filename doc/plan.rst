@@ -1834,9 +1834,11 @@ worst hold path through it. Every class of more than 200 hold cells is traced to
 cause in the tree is fixed in the tree. On the new trees the padded scan stitches were those between leaf nets (893
 of 953 on the main outline), because the chains are stitched by location at the first global placement, before the
 leaf nets exist. The clock-tree stage therefore restitches every chain by leaf net before its hold repair. A chain
-keeps its flops, its length and its closing flop, and its flops on one leaf net follow each other, the leaf nets in
-the order of their flops' mean place in the old chain, so that the chain balance within one flop stays and the scan
-table, the scan shift simulation of the 16 chains and the table check are done again. The memory-input class is
+keeps its flops, its length and its closing flop, and its flops on one leaf net follow each other. The leaf nets
+follow the order of their flops' mean place in the old chain, so that the chain still runs through its strip, and
+each net's flops go from the one nearest the last flop to the nearest left, so that the stitches stay short. The
+chain balance within one flop stays, and the scan table, the scan shift simulation of the 16 chains and the table
+check are done again. The memory-input class is
 reported with the macro model as its cause. The hold repair margins stay at 10 ps in the clock-tree and route stages
 and 5 ps in the route ECO stage, with 10 ps of hold uncertainty. No class is removed by a lower margin or by a timing
 exception.

@@ -279,8 +279,10 @@ capturing register is clocked later than its launching one, and on the trees of 
 stitches took 893 of the 953 padded ones (run p34). The clock-tree stage therefore restitches every chain once the
 trees are final and before its hold repair. A chain keeps its flops, its length and its closing flop. Its other flops
 are grouped by the leaf net of their clock pin, and the groups follow each other in the order of their flops' mean
-place in the stitch by location, so that the chain still runs through its strip. The stitch buffers that timing repair
-had put on the old stitches are removed with them (89 and 92). The ``scan_en`` leaves are not changed.
+place in the stitch by location, so that the chain still runs through its strip. Within a group the chain goes from
+the flop nearest the last one to the nearest left. A first version kept the old order within each group, and its
+stitches were 29% longer from cell to cell (run p36), which cost wire and power. The stitch buffers that timing repair
+had put on the old stitches are removed with them. The ``scan_en`` leaves are not changed.
 
 .. list-table::
    :header-rows: 1
