@@ -59,8 +59,10 @@ check_overflow $report_dir/4_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 # The repair aims at the grade's goal of +17.0 ps rather than at zero. With no margin it stopped at +9.8 ps on the
-# global routes in run p4e, and the solve unit's address and multiplier ends kept +14.9 ps after extraction.
-repair_timing -setup -setup_margin 17.0
+# global routes in run p4e, and the solve unit's address and multiplier ends kept +14.9 ps after extraction. It swaps
+# no threshold voltage: in run p40 it sized 12,047 cells at once, 9,016 of them to a faster threshold, which took the
+# SLVT share from 10.6% to 24.6% and the workload power 1.5% above release 3.1's for slack far past the margin.
+repair_timing -setup -setup_margin 17.0 -skip_vt_swap
 set hold_margin 10
 # The route stage's hold repair keeps more than its margin in hand where it takes the wires a little worse, and in
 # run p21 it put delay after the uplink gate on ends up to about 20 ps over its margin, so the side branches take
