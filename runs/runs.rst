@@ -268,6 +268,9 @@ Records
   compact outline's skew, hold cells and a shift-mode port hold (runs k1 and k2).
 - *Release 3.1 (run s35)* (``release_3_1.rst``): the clean clone of 3f3c6c4 with the release bars under all four
   configurations.
+- *Clock-tree revision of release 3.2 (runs k3 to k10, p34 to p41)* (``layout_3_2.rst``): the six versions of the
+  clock-tree stage's leaf-gate step, the balancing by trial, the hold cells traced by class with their launch side,
+  the three restitch orders, both outlines' clock figures and sign-off against release 3.1's.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -1254,3 +1257,300 @@ Slack is at SS at 1474.56 MHz, from the flow's extraction (flow) or from sign-of
      -
      -
      -
+
+Release 3.2 (clock-tree revision)
+---------------------------------
+
+The runs stand on release 3.1's synthesis and placements. Slack is at SS at 1474.56 MHz, from the clock-tree stage's
+estimated wires, the flow's extraction (flow) or sign-off. The trials k3 to k8 ran on both outlines each, and their
+figures are main / compact (run record *Clock-tree revision of release 3.2 (runs k3 to k10, p34 to p41)*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - k3
+     - p32's and p33's placements
+     - the clock-tree stage alone, in a scratch folder, on p32's and p33's placements: leaf gates taken off the region nets before the tree builder and attached after it; 112 and 96 of 133 gates more than 5 ps off, worst +86.3 and +56.0 ps; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k4
+     - p32's and p33's placements
+     - the clock-tree stage alone, in a scratch folder, on p32's and p33's placements: gates taken off after the builder, emptied branches pruned, gates attached again by their lag; 60 and 42 gates off, worst +39.4 ps; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k5
+     - p32's and p33's placements
+     - the clock-tree stage alone, in a scratch folder, on p32's and p33's placements: builder's gate places kept, passes of moves judged as a whole, pruning after the kept pass; 29 and 4 gates off, compact actuator spread 13.4 to 35.3 ps; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k6
+     - p32's and p33's placements
+     - the clock-tree stage alone, in a scratch folder, on p32's and p33's placements: k5 with passes judged by spread as well and early gates sized down; 14 and 9 gates off; the main outline's setup repair ended at -39.6 ps (90 ends); dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k7
+     - p32's and p33's placements
+     - the clock-tree stage alone, in a scratch folder, on p32's and p33's placements: gates sized first, moves onto nets without registers; every pass widened the accumulate spread, first pass kept, 14 and 7 gates off; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k8
+     - p32's and p33's placements
+     - the clock-tree stage alone, in a scratch folder, on p32's and p33's placements: gates sized first, moves only where the registers of both nets shift by 2 ps at most; no move taken, 14 and 7 gates off, worst +7.6 ps; kept
+     - +13.1 / +12.4 (clock tree)
+     - 0
+     - +10.0 (clock tree, FF)
+     -
+     -
+     -
+     -
+     -
+   * - k9
+     - p32's placement
+     - ``make leaf-gate-trace THREADS=4`` with the stage of k8: 1 gate more than 5 ps before its region's registers and 13 after, region means 284.8 to 289.4 ps, spreads 1.7 to 12.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k10
+     - p33's placement
+     - ``make OUTLINE=compact leaf-gate-trace THREADS=4``: 0 before and 7 after, region means 283.2 to 284.9 ps in ``clk_core``, spreads 3.0 to 14.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - p34
+     - release 3.1's synthesis and placement, main outline
+     - clock tree of k8 (+13.1), routed, ECO stage added 33 shift-mode hold cells; 2,341 hold cells
+     - +24.5 (flow)
+     - 0
+     - +8.8 func (flow, FF)
+     - 0
+     - 0
+     - 53,184
+     -
+     - 59.1%
+   * - p35
+     - release 3.1's synthesis and placement, compact outline
+     - clock tree of k8 (+12.4), routed, the ECO stage repaired nothing; 2,268 hold cells
+     - +25.4 (flow)
+     - 0
+     - +8.0 func (flow, FF)
+     - 0
+     - 0
+     - 52,403
+     -
+     - 70.8%
+   * - p36
+     - as p34
+     - clock tree of k8 with the chains restitched by leaf net, nets in the order of their flops' mean place, flops in the old order (+12.0), routed, ECO stage added 35 shift-mode hold cells; 1,520 hold cells; built at 7 threads and again at 8 with the same final DEF; dropped for its wire
+     - +42.0 (flow)
+     - 0
+     - +8.7 func (flow, FF)
+     - 0
+     - 0
+     - 52,239
+     -
+     - 58.9%
+   * - p37
+     - as p35
+     - the same on the compact outline (+13.0), the ECO stage repaired nothing; 1,447 hold cells
+     - +22.2 (flow)
+     - 0
+     - +9.3 func (flow, FF)
+     - 0
+     - 0
+     - 51,476
+     -
+     - 70.6%
+   * - s36
+     - p36 and p37
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``, stopped after ``hoylake_dpd``: every check passed but the planted fault ``scan_table_length``, whose patch named chain 5's old row; 336,019 um and 69.93 mW (+1.04%) led to a shorter restitch
+     - +160.0 (1228.8 MHz)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     -
+     - 7,273.8
+     -
+   * - p38
+     - as p34
+     - restitch taking the nearest leaf net next and the nearest flop within it (+11.8), routed, ECO stage added 33 shift-mode hold cells; 324,471 um of wire
+     - +44.6 (flow)
+     - 0
+     - +7.7 func (flow, FF)
+     - 0
+     - 0
+     -
+     -
+     -
+   * - p39
+     - as p35
+     - the same on the compact outline (+12.0): global route left one gcell edge over at u_gram0's west corner; stopped, and the order dropped
+     -
+     -
+     -
+     - 1 edge
+     -
+     -
+     -
+     -
+   * - p40
+     - as p34
+     - restitch with the nets in the order of their flops' mean place and the nearest flop next within each (+13.1), routed, ECO stage added 35 shift-mode hold cells; 1,454 hold cells
+     - +44.2 (flow)
+     - 0
+     - +8.9 func (flow, FF)
+     - 0
+     - 0
+     - 52,188
+     -
+     - 58.9%
+   * - p41
+     - as p35
+     - the same on the compact outline (+12.4), the ECO stage repaired nothing; 1,532 hold cells
+     - +28.5 (flow)
+     - 0
+     - +9.0 func (flow, FF)
+     - 0
+     - 0
+     - 51,517
+     -
+     - 70.6%
+   * - s37
+     - p40 and p41
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``, stopped after ``hoylake_dpd``: SIGNOFF PASS, but 70.26 mW at 1228.8 MHz (+1.52%) and 332,810 um; the route stage's repair had swapped 9,016 cells to a faster threshold
+     - +168.8 (1228.8 MHz)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     -
+     - 7,290.5
+     -
+   * - q1
+     - p40's clock tree
+     - the route stage alone in a scratch folder on p40's clock tree, up to the global routes after repair, with power estimated at SS with an input activity of 0.1: as p40, 12,820 SLVT cells, 134 mW
+     - +36.3 (global routes)
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     -
+     -
+   * - q2
+     - p40's clock tree
+     - the route stage alone in a scratch folder on p40's clock tree, up to the global routes after repair, with power estimated at SS with an input activity of 0.1: power recovery after the setup repair, 11,068 SLVT cells, 129 mW
+     - +26.9 (global routes)
+     - 0
+     - +10.1 (FF)
+     - 0
+     -
+     -
+     -
+     -
+   * - q3
+     - p40's clock tree
+     - the route stage alone in a scratch folder on p40's clock tree, up to the global routes after repair, with power estimated at SS with an input activity of 0.1: setup repair without threshold swaps, 4,681 SLVT cells, 4,548 cells sized up, 120 mW; kept
+     - +25.7 (global routes)
+     - 0
+     - +10.1 (FF)
+     - 0
+     -
+     -
+     -
+     -
+   * - q4
+     - p40's clock tree
+     - the route stage alone in a scratch folder on p40's clock tree, up to the global routes after repair, with power estimated at SS with an input activity of 0.1: q3 with power recovery after it, which changed nothing
+     - +25.7 (global routes)
+     - 0
+     - +10.1 (FF)
+     - 0
+     -
+     -
+     -
+     -
+   * - p42
+     - as p34
+     - clock tree of p40, route stage repairing setup without threshold swaps, routed, ECO stage added 33 shift-mode hold cells; 1,435 hold cells, SLVT 9.0%
+     - +25.7 (flow)
+     - 0
+     - +8.0 func (flow, FF)
+     - 0
+     - 0
+     - 52,172
+     - 7,241.4 (s38)
+     - 58.8%
+   * - p43
+     - as p35
+     - the same on the compact outline, the ECO stage repaired nothing; 1,497 hold cells, SLVT 9.1%
+     - +29.2 (flow)
+     - 0
+     - +9.1 func (flow, FF)
+     - 0
+     - 0
+     - 51,655
+     - 7,211.3 (s38)
+     - 70.8%
+   * - s38
+     - p42 and p43
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS under all four configurations, the project's scripts passed on both layouts; 11 planted faults caught under ``hoylake_dpd`` and 1 under ``hoylake_dpd_compact``; 103 minutes
+     - +39.2 (+149.6 at 1228.8 MHz); compact +30.4 (+105.1)
+     - 0
+     - +8.6 func, +8.4 shift (FF); compact +7.3, +8.3
+     - 0
+     - 0
+     - 52,172; 51,655
+     - 7,241.4; 7,211.3
+     - 58.8%; 70.8%
