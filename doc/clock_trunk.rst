@@ -645,11 +645,11 @@ crossing registers. The stage's log:
 
 .. code-block:: text
 
-   main outline (run p36)
+   main outline (runs p40 and p42)
    cts: aim 286.6 ps, act 271.1, cap 261.7, acc 286.6, slv 273.2, always_on 262.7
    cts: balanced, act 285.1, cap 286.1, acc 286.6, slv 284.7, always_on 289.3
    cts: crossing registers, core 288.7 ps, fabric 289.7 ps
-   compact outline (run p37)
+   compact outline (runs p41 and p43)
    cts: aim 284.4 ps, act 264.9, cap 275.6, acc 284.4, slv 272.7, always_on 244.5
    cts: balanced, act 283.6, cap 283.1, acc 284.4, slv 284.6, always_on 284.8
    cts: crossing registers, core 284.2 ps, fabric 283.5 ps
@@ -664,61 +664,60 @@ Measured by the clock report on the final databases, with extracted wires, at SS
    :header-rows: 1
 
    * - Figure
-     - Main outline (run p36)
-     - Compact outline (run p37)
+     - Main outline (run p42)
+     - Compact outline (run p43)
    * - regional gate clock pins (``u_cg_act``, ``u_cg_cap``, ``u_cg_acc``, ``u_cg_slv``)
-     - 122.0, 122.6, 122.8, 122.7 ps
-     - 120.2, 120.7, 120.7, 120.7 ps
+     - 122.5, 123.0, 123.2, 123.2 ps
+     - 120.4, 120.9, 120.9, 120.9 ps
    * - ``clk_core`` insertion delay, skew with the memory clock pins
-     - 287.7 ps, 19.0 ps
-     - 292.5 ps, 24.2 ps
+     - 287.7 ps, 18.8 ps
+     - 295.4 ps, 25.8 ps
    * - region mean and spread: always-on
-     - 277.8 ps, 11.8 ps
-     - 276.0 ps, 6.7 ps
+     - 278.1 ps, 11.0 ps
+     - 276.2 ps, 7.1 ps
    * - actuator
-     - 276.0 ps, 12.3 ps
-     - 276.5 ps, 9.0 ps
+     - 276.3 ps, 11.4 ps
+     - 277.8 ps, 8.7 ps
    * - capture
-     - 278.7 ps, 9.2 ps
-     - 273.9 ps, 7.8 ps
+     - 279.1 ps, 9.4 ps
+     - 274.6 ps, 8.9 ps
    * - accumulate
-     - 280.7 ps, 13.5 ps
-     - 277.5 ps, 24.2 ps
+     - 280.3 ps, 13.8 ps
+     - 278.7 ps, 24.3 ps
    * - solve
-     - 278.8 ps, 11.2 ps
-     - 282.2 ps, 11.2 ps
+     - 279.8 ps, 11.3 ps
+     - 281.2 ps, 10.9 ps
    * - leaf gates' sinks against their region's mean, 109 gates of ``clk_core``
-     - -7.2 to +5.4 ps
-     - -6.4 to +4.9 ps
+     - -7.3 to +4.9 ps
+     - -6.2 to +7.1 ps
    * - leaf gate clock pins, gate delays (133 gates)
-     - 227.2 to 261.1 ps, 21.8 to 42.8 ps
-     - 235.4 to 256.3 ps, 21.2 to 40.3 ps
+     - 227.5 to 261.8 ps, 21.9 to 42.8 ps
+     - 236.3 to 255.2 ps, 21.2 to 40.4 ps
    * - macro clock pins
-     - 271.3 to 283.1 ps
-     - 270.7 to 283.7 ps
+     - 271.5 to 282.5 ps
+     - 271.3 to 282.7 ps
    * - ``clk_fabric`` against ``clk_core`` at the crossing registers
      - 12.4 ps
-     - 6.7 ps
+     - 7.7 ps
    * - ``clk_fabric`` insertion delay, skew
-     - 289.1 ps, 2.7 ps
-     - 280.5 ps, 3.0 ps
+     - 289.3 ps, 2.8 ps
+     - 281.6 ps, 2.9 ps
    * - ``clk_obs`` insertion delay, skew
-     - 286.8 ps, 4.5 ps
-     - 273.2 ps, 8.0 ps
+     - 287.6 ps, 5.0 ps
+     - 274.5 ps, 7.9 ps
    * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
-     - 75.9 ps, 211.6 ps (``u_adapt.u_basis0.u_clk_gate``)
-     - 82.9 ps, 218.6 ps (``u_adapt.u_basis1.u_clk_gate``)
+     - 67.8 ps, 203.5 ps (``u_adapt.u_basis1.u_clk_gate``)
+     - 104.7 ps, 240.4 ps (``u_adapt.u_basis0.u_clk_gate``)
    * - worst leaf gate enable hold at FF
-     - 48.7 ps
-     - 70.7 ps
+     - 47.2 ps
+     - 66.8 ps
    * - spare flops' clock pins
-     - 272.0 to 288.4 ps (82 flops)
-     - 273.6 to 285.5 ps (56 flops)
+     - 272.1 to 288.6 ps (82 flops)
+     - 274.4 to 284.1 ps (56 flops)
 
 Each regional gate is reached within the specification's 100 to 150 ps, and every skew is within 80 ps. The region
-means lie within 4.7 ps of each other on the main outline and 8.3 ps on the compact one. The compact skew comes from
-the accumulate region alone, between the basis unit's sample gate, whose registers lie 6.4 ps before the region's
-mean, and a register of the region's own tree at 292.5 ps. The smaller memory gates lag their clock pins by up to 42.8
-ps, against 32.0 ps for an ``ICGx8DC``, and the main outline's worst leaf gate enable at 1474.56 MHz falls from 99.2
-to 75.9 ps. The run record *Clock-tree revision of release 3.2 (runs k3 to k10, p34 to p37)* compares these figures
-with release 3.1's.
+means lie within 4.0 ps of each other on the main outline and 6.6 ps on the compact one. The compact skew comes from
+the accumulate region alone, between the basis unit's sample gate, whose registers lie 5.1 ps before the region's
+mean, and a register of the region's own tree at 295.4 ps. The smaller memory gates lag their clock pins by up to 42.8
+ps, against 32.0 ps for an ``ICGx8DC``. The run record *Clock-tree revision of release 3.2 (runs k3 to k10, p34 to
+p43)* compares these figures with release 3.1's.

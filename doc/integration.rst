@@ -10,12 +10,13 @@ Each layout serves two speed grades, 1228.8 MHz and 1474.56 MHz, and each copy r
 2.0 is a new layout with the outline, ports and pin order of release 1.0, and release 2.1 keeps all of these and adds
 clock gates in front of the memories and the register banks. Release 2.2 keeps release 2.1's RTL and adds spare cells to
 the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only.
-Release 3.0 takes that bit into the RTL and builds the layout anew (run p32) with the same outline, ports, pin order,
-macros and regions. Figures of the layout come from run s31, which ran sign-off on release 3.0's layout (the final
-database of run p32) under both grades' configurations, or from the project's own scripts on that database, unless
-another run or release is named. Release 3.1 adds a second layout of the same netlist on a smaller die, the compact
-outline, for a front end that must save area. The other sections describe the main outline, and the section
-Compact outline (release 3.1) gives what differs on the compact one.
+Release 3.0 takes that bit into the RTL and builds the layout anew with the same outline, ports, pin order, macros
+and regions. Release 3.1 adds a second layout of the same netlist on a smaller die, the compact outline, for a front
+end that must save area. Release 3.2 keeps the netlist, the outlines and the placements and builds both layouts
+again with a revised clock tree and scan stitch order (runs p42 and p43). Figures of the layout come from run s38,
+which ran sign-off on release 3.2's layouts under all four configurations, or from the project's own scripts on their
+final databases, unless another run or release is named. The other sections describe the main outline, and the
+section Compact outline (release 3.1) gives what differs on the compact one.
 
 Speed grades
 ------------
@@ -67,8 +68,8 @@ arc. Models written from release 1.1's routed database under each grade's constr
 period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every corner. The top's own clock
 periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the model's minimum period of
 ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which meets 813.8 ps and fails 678.1 ps.
-Release 3.0's committed model at SS, written from run p32's layout and built again unchanged by run s31, gives 651.6 ps
-and meets both (release 2.2's gave 667.0 ps, release 2.1's 668.1 ps and release 2.0's 651.9 ps).
+Release 3.2's committed model at SS, written from run p42's layout, gives 652.4 ps and meets both (release 3.0's gave
+651.6 ps, release 2.2's 667.0 ps, release 2.1's 668.1 ps and release 2.0's 651.9 ps).
 
 Outline and pins
 ----------------
@@ -141,16 +142,15 @@ and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
      - 0.79% (5.53 mV)
      - 0.95% (6.62 mV)
    * - VSS
-     - 0.78% (5.46 mV)
-     - 0.94% (6.55 mV)
+     - 0.75% (5.27 mV)
+     - 0.90% (6.31 mV)
 
-The figures are run s31's. At both grades the worst VDD point lies at ``u_gt0.u_macro`` and the worst VSS point at a
-leaf buffer of the capture tree (``clkbuf_leaf_0__10160_``). They are estimates, because the macros' power comes from
-typical-only views. The drop of the top's grid adds to the block's drop at the copy's grade, and both must stay within
-the specification's 3% together. The block's analysis starts at its own pins and does not size the top's grid. The block
-requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no more than 21.504 um (two M7 pitches)
-apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so that every M7 strap is fed at five
-points or more along its 114 um. The top's own drop analysis must confirm them.
+The figures are run s38's. At both grades the worst VDD and VSS points lie at ``u_gt0.u_macro``. They are estimates,
+because the macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the
+copy's grade, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and
+does not size the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no
+more than 21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so
+that every M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
 
 Power
 -----
@@ -172,31 +172,31 @@ tables:
      - 46.2
      - 369.6
      - 55.2
-     - 441.3
+     - 441.2
    * - clock network
      - 4.5
-     - 35.7
-     - 5.3
-     - 42.8
+     - 36.3
+     - 5.4
+     - 43.6
    * - registers
-     - 9.6
-     - 76.4
-     - 11.5
-     - 91.7
+     - 9.4
+     - 75.4
+     - 11.3
+     - 90.5
    * - combinational cells
-     - 9.0
-     - 72.0
-     - 10.8
-     - 86.3
+     - 8.9
+     - 71.5
+     - 10.7
+     - 85.8
    * - total
-     - 69.2
-     - 553.7
-     - 82.8
-     - 662.0
+     - 69.1
+     - 552.9
+     - 82.6
+     - 661.1
 
-The figures are run s31's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
-the total at TT at either grade. Release 2.2 (run s18) gave 69.7 and 83.3 mW in all, so release 3.0 spends about 0.5 mW
-less at each grade, close to release 2.1 (run s14: 69.2 and 82.8 mW). Release 2.1 gated the memory clocks and the
+The figures are run s38's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
+the total at TT at either grade. Release 3.0 (run s31) gave 69.2 and 82.8 mW in all, and release 2.2 (run s18) 69.7
+and 83.3 mW, close to release 2.1 (run s14: 69.2 and 82.8 mW). Release 2.1 gated the memory clocks and the
 register banks, and the memories' part of its saving against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and
 82.4 mW in the memories) is an estimate on their typical views, which charge every clock edge whether or not the port is
 enabled (a memory that gates its own clock would save less). A chain that adapts only now and then spends less in the
@@ -211,7 +211,7 @@ observation FIFO tolerates about two words of accumulated drift between restarts
 realigns, and OBS_DELAY must then be calibrated again.
 
 The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``). They
-do not depend on the grade. The figures are those of release 3.0's layout (run p32's final database), and run s31 gave
+do not depend on the grade. The figures are those of release 3.2's layout (run p42's final database), and run s38 gave
 the same register latencies under both grades' configurations:
 
 .. list-table::
@@ -222,22 +222,22 @@ the same register latencies under both grades' configurations:
      - Skew used inside (ps)
      - Mean arrival at the registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 300.9
-     - 23.0
-     - 268.5, 203.8, 169.0
+     - 287.7
+     - 18.8
+     - 258.1, 196.4, 163.7
    * - ``clk_fabric``
-     - 289.2
-     - 3.0
-     - 270.1, 203.1, 165.9
+     - 289.3
+     - 2.8
+     - 269.3, 205.0, 169.9
    * - ``clk_obs``
-     - 277.7
+     - 287.6
      - 5.0
-     - 254.6, 195.6, 163.7
+     - 264.3, 201.6, 167.5
 
-Insertion and skew come from the clock report on run p32's final database (``make clock-report-final`` in run s31),
+Insertion and skew come from the clock report on run p42's final database (``make clock-report-final`` in run s38),
 latest leaf against earliest across all regions, macros, leaf gates and spare flops. The mean arrivals come from run
-s31's clock check. On average the fabric registers are clocked within 3.1 ps of the core's at every corner, 1.7 ps after
-them at SS. The clock report put the fabric crossing registers within 5.9 ps of the core ones, and *Clock trunk*,
+s38's clock check. On average the fabric registers are clocked within 11.2 ps of the core's at every corner, 11.2 ps
+after them at SS. The clock report put the fabric crossing registers within 12.4 ps of the core ones, and *Clock trunk*,
 section Fabric and observation clocks, gives how the fabric tree is balanced to them. The block's setup and hold already
 include the specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and
 ``clk_fabric``, 10 ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included.
@@ -284,7 +284,7 @@ rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the
      - the same, within one scan period
 
 Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at 1 in
-shift mode. The tightest ports of release 3.0's layout in run s31 are given below, all from sign-off's timing reports
+shift mode. The tightest ports of release 3.2's layout in run s38 are given below, all from sign-off's timing reports
 (``sta.tsv``) under each grade's configuration. Every hold figure is the same under both configurations.
 
 .. list-table::
@@ -293,37 +293,38 @@ shift mode. The tightest ports of release 3.0's layout in run s31 are given belo
    * - Port and check
      - 1228.8 MHz (ps)
      - 1474.56 MHz (ps)
-   * - ``tx_uplink`` to ``u_actuator.sample_q[1][6]``, setup at SS
-     - +101.9
-     - +27.2
-   * - ``tx_out_i[5]`` from ``u_actuator.out_i[5]``, setup at SS
-     - +169.6
-     - +101.9
-   * - ``obs_in_i1[12]`` to ``u_obs_fifo.obs_word[44]``, hold at FF, func mode
-     - +6.8
-     - +6.8
-   * - ``s_axi_araddr[4]`` to ``u_axi_regs.ar_addr[2]``, hold at FF, func mode
-     - +8.7
-     - +8.7
-   * - ``s_axi_araddr[4]`` to ``u_axi_regs.ar_addr[2]``, hold at FF, shift mode
-     - +10.2
-     - +10.2
-   * - ``scan_in[10]`` to ``u_actuator.g_branch[0].u_cmul.u_real_i_high.carry[10]`` (SI), hold at FF, shift mode
-     - +10.4
-     - +10.4
-   * - ``tx_uplink`` to ``u_sequencer.uplink_count[1]``, hold at FF, func mode
-     - +23.2
-     - +23.2
+   * - ``tx_uplink`` to ``u_actuator.valid[1]``, setup at SS
+     - +149.6
+     - +74.9
+   * - ``tx_out_i[11]`` from ``u_actuator.out_i[11]``, setup at SS
+     - +163.1
+     - +95.4
+   * - ``obs_in_q1[14]`` to ``u_obs_fifo.obs_word[62]``, hold at FF, func mode
+     - +11.0
+     - +11.0
+   * - ``obs_in_q1[14]`` to ``u_obs_fifo.obs_word[62]``, hold at FF, shift mode
+     - +8.4
+     - +8.4
+   * - ``s_axi_wdata[26]`` to ``u_axi_regs.w_data[26]``, hold at FF, shift mode
+     - +8.4
+     - +8.4
+   * - ``s_axi_araddr[2]`` to ``u_axi_regs.ar_addr[0]``, hold at FF, func and shift mode
+     - +18.2, +11.8
+     - +18.2, +11.8
+   * - ``scan_in[6]`` to ``u_solve.table_data[6]`` (SI), hold at FF, shift mode
+     - +16.7
+     - +16.7
+   * - ``tx_uplink`` to ``u_sequencer.uplink_history[0]``, hold at FF, func mode
+     - +19.2
+     - +19.2
    * - ``s_axi_rdata[22]`` from ``u_axi_regs.s_axi_rdata[22]``, hold at FF, shift mode
-     - +46.0
-     - +46.0
+     - +54.1
+     - +54.1
 
-``tx_uplink`` holds the worst setup end of the whole block at both grades. The worst hold end of the block in func
-mode is the observation input ``obs_in_i1[12]``, and the worst between registers are scan hops inside the observation
-FIFO (+8.1 ps in both modes). In release 2.2 every port kept at least +25.3 ps of hold, and the route ECO stage's
-shift-mode hold cells sat on many of the observation and AXI input paths (*Shift-mode hold repair of release 3.0*).
-Release 3.0 has none of those cells, and those inputs are now the tightest ports in hold. The paths are given in
-*Worst paths of release 3.0*.
+The worst setup end of the block at both grades is now inside the actuator (``u_actuator.square_q[24]``, +39.2 ps at
+1474.56 MHz), and ``tx_uplink`` keeps +74.9 ps, where release 3.0 had +27.2 ps behind a hold cell on its worst end.
+The worst hold ends of the block are scan stitches (+8.6 ps in func mode) and, in shift mode, the observation and AXI
+write-data inputs (+8.4 ps). The paths are given by ``make timing-paths`` after sign-off.
 
 Resets
 ------
@@ -469,10 +470,13 @@ only. The kit has one set of extraction rules, so the three SPEF files differ on
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
 
-The views in ``handoff/`` are release 3.0's, written from run p32's final database, and run s31's rebuilt check found
-them equal to the views it built under each grade's configuration. Release 2.3 changed release 2.2's netlist, timing
-models and constraints, but not the abstract or the scan chains. Its views are kept at its own commit, bf44487, where
-``make eco-views`` writes them from ECO 2's final database into ``build/eco/handoff/`` in the same sessions and
+The views in ``handoff/`` are release 3.2's, written from run p42's final database, and run s38's rebuilt check found
+them equal to the views it built under each grade's configuration. Release 3.2 changed every view of release 3.1 but the
+abstract: the timing models, the constraints (whose port budgets follow the clock arrivals), the netlist and its digest,
+and the scan table, whose first flop moved on 9 chains while every chain's length, inversion and last flop stayed. A top
+that stays on release 3.0 or 3.1 takes its views from that release's commit. Release 2.3 changed release 2.2's netlist,
+timing models and constraints, but not the abstract or the scan chains. Its views are kept at its own commit, bf44487,
+where ``make eco-views`` writes them from ECO 2's final database into ``build/eco/handoff/`` in the same sessions and
 ``handoff/eco2/`` holds those that differ from release 2.2's. There, sign-off under each of ECO 2's two configurations
 compares the committed views that release 2.3 uses with the ones just built, and the scan table check runs on ECO 2's
 database as well. A top that stays on release 2.3 takes its views from bf44487 as follows:
@@ -574,7 +578,8 @@ A later metal-only change needs the following:
 - Spare flops are outside the scan chains, so a register made from one is not tested by scan.
 - ``make spare-report`` counts the spares by kind and clock on a final database, with those already connected.
 
-In release 3.0 no spare is connected (``make spare-report`` on run p32 finds none). Within 30 um of the two places
+In release 3.0 no spare is connected (``make spare-report`` on run p32 finds none), and release 3.2 keeps the same
+placement of the clusters, with none connected on run p42 either. Within 30 um of the two places
 that ECO 2 changed, in the actuator and in ``u_core_regs``, the report finds 18 and 16 free spare flops, each with
 about as many clusters' worth of free gates. Near the actuator these are 6 always-on, 5 actuator, 1 accumulate and 6
 ``clk_fabric`` flops, and near ``u_core_regs`` 6 always-on, 2 actuator, 1 accumulate, 1 solve and 6 ``clk_fabric``
@@ -584,10 +589,10 @@ Compact outline (release 3.1)
 -----------------------------
 
 Release 3.1 adds a second layout of release 3.0's netlist, the compact outline, for a front end that places eight
-copies. It has the same function, ports, pin order, clocks, resets, registers and speed grades as
-the main outline, whose views stay those of release 3.0. Its die is 211.68 x 108.00 um (22,861 um\ :sup:`2`), with
-the core 2.16 um inside each edge. Eight copies take 182,892 um\ :sup:`2` of blocks against 219,680 um\ :sup:`2`
-on the main outline, 36,788 um\ :sup:`2` less. One row of eight compact copies is 1,693.4 um of blocks against
+copies. It has the same function, ports, pin order, clocks, resets, registers and speed grades as the main outline.
+Release 3.2 lays it out again with the revised clock tree (run p43). Its die is 211.68 x 108.00 um (22,861 um\
+:sup:`2`), with the core 2.16 um inside each edge. Eight copies take 182,892 um\ :sup:`2` of blocks against 219,680 um\
+:sup:`2` on the main outline, 36,788 um\ :sup:`2` less. One row of eight compact copies is 1,693.4 um of blocks against
 1,857.6 um. The orientation rules, the keep-clear margin and the channels between copies given above apply to both
 outlines.
 
@@ -616,7 +621,7 @@ The pins keep their edges, layers and order, at other positions:
 VDD and VSS are 20 M7 straps each, 0.544 um wide, from y 2.151 to y 105.849, at the main outline's pitch and offsets
 (VSS at x 2.944 and VDD at x 3.584, plus multiples of 10.752 um). The M8 straps that the top adds over a copy follow the
 rule given under Supply, over the 104 um of the compact straps. The static drop and the workload power of a compact
-copy, from sign-off under the compact configurations (run s34), are:
+copy, from sign-off under the compact configurations (run s38), are:
 
 .. list-table::
    :header-rows: 1
@@ -625,19 +630,19 @@ copy, from sign-off under the compact configurations (run s34), are:
      - 1228.8 MHz
      - 1474.56 MHz
    * - static IR drop, VDD and VSS
-     - 0.93% and 0.92%, at ``u_adapt.u_gram0.u_macro``
+     - 0.94% and 0.92%, at ``u_adapt.u_gram0.u_macro``
      - 1.12% and 1.10%, at ``u_adapt.u_gram0.u_macro``
    * - workload power at TT
-     - 68.8 mW
-     - 82.2 mW
+     - 69.2 mW
+     - 82.7 mW
 
 The drop is higher than on the main outline, and its worst point moves to ``u_adapt.u_gram0.u_macro``. About the same
 power is fed through 20 M7 straps of each rail against 22, which was not analysed further. Both figures rest on the
 memories' typical-only views and are estimates.
 
-The compact timing model at SS gives a minimum period of 649.8 ps for ``clk_core``, which meets both grades. The mean
-clock arrivals at the registers, from which the port budgets count, are 265.3 ps on ``clk_core``, 243.6 ps on
-``clk_fabric`` and 251.5 ps on ``clk_obs`` at SS (run s34).
+The compact timing model at SS gives a minimum period of 648.9 ps for ``clk_core``, which meets both grades. The mean
+clock arrivals at the registers, from which the port budgets count, are 258.0 ps on ``clk_core``, 263.1 ps on
+``clk_fabric`` and 252.3 ps on ``clk_obs`` at SS (run s38).
 
 A top takes every view of a copy from the folder of its outline and the file of its grade. The netlists of the two
 outlines differ in their clock trees, repair and hold buffers, spares and chain order, and no view of one outline
@@ -673,11 +678,12 @@ serves the other:
      - ``hoylake_dpd_compact_1474``
 
 ``make views`` and ``make handoff`` work on the main outline, and with ``OUTLINE=compact`` on the compact one. The
-compact outline's layout picture is ``handoff/compact/layout.png``. Its clock figures, which a top balances to, are
-in *Clock trunk* (section Compact outline (release 3.1)), and its chains in *hoylake_dpd scan hand-off* (section
-Compact outline (release 3.1)). The compact layout holds 56 spare clusters of the same kit, ``spare_000`` to
-``spare_055`` (896 spare cells, 80.8 um\ :sup:`2`, with 48 spare flops on ``clk_core`` and 8 on ``clk_fabric``), and
-``make OUTLINE=compact spare-report`` on run p33 finds none connected.
+compact outline's layout picture is ``handoff/compact/layout.png``. Its clock figures, which a top balances to, are in
+*Clock trunk* (section Clock-tree revision (release 3.2)), and its chains in *hoylake_dpd scan hand-off* (sections
+Compact outline (release 3.1) and Release 3.2). The compact layout holds 56 spare clusters of the same kit,
+``spare_000`` to ``spare_055`` (896 spare cells, 80.8 um\ :sup:`2`, with 48 spare flops on ``clk_core`` and 8 on
+``clk_fabric``), and ``make OUTLINE=compact spare-report`` on run p33 finds none connected. Release 3.2 keeps that
+placement.
 
 Earlier releases
 ----------------

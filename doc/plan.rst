@@ -1828,6 +1828,11 @@ nearest the aim is built. A region that one more coarse cell would put past the 
 tail, so delay is taken out as readily as it is put in. The fabric tree is balanced by the same means against the
 mean of the core's crossing registers, which includes the always-on ones.
 
+Route stage. Its setup repair, which aims at +17.0 ps at the route stage, swaps no threshold voltage. On the new
+trees it sized the main outline's cells all at once, 9,016 of them to a faster threshold, for slack far past its
+margin, and the SLVT share rose from 10.6% to 24.6% and the workload power 1.5% above release 3.1's at 1228.8 MHz
+(runs p40 and s37). Without the swaps it sizes cells up instead and still meets the margin on the global routes.
+
 Hold cells. ``make hold-cells`` gives the launch side of each padded end as well as its capture side, counts every
 scan stitch by whether it stays on one leaf net, and gives each hold cell in front of another gate the end of the
 worst hold path through it. Every class of more than 200 hold cells is traced to its cause on both layouts, and a

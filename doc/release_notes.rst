@@ -6,6 +6,176 @@ judged from a clean clone of that commit with ``make signoff`` (*hoylake-dpd*, s
 0.63 V, 100 C with 5% OCV unless noted, and each names the run that made it. Every figure that passes through a memory
 rests on the memories' typical-only views and is an estimate.
 
+Release 3.2
+-----------
+
+Release 3.2 corrects the clock-tree stage and lays out both outlines again. Its plan is the section *Clock-tree revision
+on both outlines (release 3.2)* of *hoylake_dpd specification*, and its review the cases K1 to K5 of *hoylake_dpd design
+review* (section Clock-tree revision (release 3.2)). The RTL, the synthesis and its netlist, the constraints, the
+testbenches, the function, the outlines, the floorplans and the placements are release 3.1's, and so are the sign-off
+limits of all four configurations.
+
+Changes
+~~~~~~~
+
+- The clock-tree stage keeps the tree builder's places for the leaf gates, tries each gate more than 3 ps off its aim
+  at every size of its cell, and moves gates between nets in passes that are judged as a whole, a move taken only
+  where it shifts the registers of both nets by 2 ps at most. Branches are pruned only after the pass to keep is
+  chosen. The bank gates are placed as ``ICGx8DC``, and every gate cell that the stage chooses is final.
+- The balancing fixes its aim first and gives each region, and the fabric tree, the chain of delay cells that brings
+  its mean nearest the aim, tried with the cells at their place from a coarse cell of about 25 ps and tails of fine
+  cells of 6 to 20 ps.
+- The clock-tree stage restitches every scan chain by leaf net before its hold repair. Each chain keeps its flops,
+  length, inversion and closing flop, and the scan tables of both outlines were written again.
+- The route stage's setup repair swaps no threshold voltage.
+- The clock report gives each region's spread and mean and each leaf gate's sinks against its region's. ``make
+  hold-cells`` gives the launch side of every hold cell, the padded scan stitches by leaf net and the ends of the cells
+  in front of other gates, and ``make leaf-gate-trace`` reports every leaf gate on the final trees.
+- The planted scan-table fault of ``hoylake_dpd`` names chain 5's new row.
+
+Costs
+~~~~~
+
+The costs are totals against release 3.1. The setup, hold, area, wirelength, IR drop and power figures are sign-off's
+(run s38 for release 3.2, runs s31 and s34 for release 3.1), and power and IR drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Main outline, release 3.1
+     - Main outline, release 3.2
+     - Compact outline, release 3.1
+     - Compact outline, release 3.2
+   * - placed instances, spares within
+     - 53,397, 1,312
+     - 52,172, 1,312
+     - 52,838, 896
+     - 51,655, 896
+   * - hold cells, on register inputs
+     - 2,467, 1,311
+     - 1,435, 397
+     - 2,866, 1,539
+     - 1,497, 513
+   * - repair buffers
+     - 1,704
+     - 1,600
+     - 1,478
+     - 1,537
+   * - cell area
+     - 7,288.4 um2
+     - 7,241.4 um2 (-0.6%)
+     - 7,243.1 um2
+     - 7,211.3 um2 (-0.4%)
+   * - total wirelength
+     - 322,616 um
+     - 333,157 um (+3.3%)
+     - 319,420 um
+     - 329,674 um (+3.2%)
+   * - setup at SS, 1228.8 / 1474.56 MHz
+     - +101.9 / +27.2 ps
+     - +149.6 / +39.2 ps
+     - +102.7 / +28.0 ps
+     - +105.1 / +30.4 ps
+   * - hold at FF, func / shift
+     - +6.8 / +8.1 ps
+     - +8.6 / +8.4 ps
+     - +8.3 / +8.3 ps
+     - +7.3 / +8.3 ps
+   * - ``clk_core`` insertion, skew
+     - 300.9, 23.0 ps
+     - 287.7, 18.8 ps
+     - 305.7, 47.2 ps
+     - 295.4, 25.8 ps
+   * - regional gate clock pins, fabric against core
+     - 121.6 to 122.3, 5.9 ps
+     - 122.5 to 123.2, 12.4 ps
+     - 120.5 to 121.2, 10.5 ps
+     - 120.4 to 120.9, 7.7 ps
+   * - SLVT share of instances
+     - 10.6%
+     - 9.0%
+     - 9.3%
+     - 9.1%
+   * - static IR drop, VDD, 1228.8 / 1474.56 MHz
+     - 0.79% / 0.95%
+     - 0.79% / 0.95%
+     - 0.93% / 1.12%
+     - 0.94% / 1.12%
+   * - power at TT, 1228.8 / 1474.56 MHz
+     - 69.2 / 82.8 mW
+     - 69.1 / 82.6 mW (-0.1%, -0.2%)
+     - 68.8 / 82.2 mW
+     - 69.2 / 82.7 mW (+0.6%, +0.6%)
+
+The hold cells fall by 1,032 on the main outline and 1,369 on the compact one, most of them on scan stitches that no
+longer run between leaf nets, and the cell area with them. The wire grows by about 3%, because the restitched chains
+follow the leaf nets rather than the shortest path through each strip. The compact outline's power rises by 0.6% at
+1228.8 MHz, within the aim of 1%, with the wire. The repair buffers are the cells of the timing
+and electrical repairs (``rebuffer*`` and ``load_slew*``) and the hold cells those of the hold repairs, the side-branch
+step and the ECO stage (``hold*`` and ``eco_*_hold_*``), counted by name in the final DEF.
+
+Sign-off
+~~~~~~~~
+
+Run s38 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on runs p42 and p43 and gave SIGNOFF PASS under
+``hoylake_dpd``, ``hoylake_dpd_1474``, ``hoylake_dpd_compact`` and ``hoylake_dpd_compact_1474``, with the record written
+for each, in 103 minutes. The project's scripts passed on both layouts: the clock report, the scan shift simulation of
+all 16 chains, the scan table check, the four-state simulation and the floorplan check. Under ``hoylake_dpd`` the 11
+planted faults were caught, the renewed scan-table fault among them, and under ``hoylake_dpd_compact`` the planted fault
+``compact_placement_over_bound``. The release's inputs and record stand at commit 9754c8b, whose check from a clean
+clone with ``make signoff SIGNOFF_ARGS=--release`` has not been run yet.
+
+Case P4 and the core-to-fabric crossings, open since release 3.0, are closed on the main outline: ``tx_uplink`` keeps
++74.9 ps at SS at 1474.56 MHz, where release 3.0 had +27.2 ps behind a hold cell, and the core-to-fabric crossings
++229.6 ps (release 3.0: +188.5 ps, release 2.1: +195.5 ps). The worst setup end at that grade is inside the actuator
+(``u_actuator.square_q[24]``, +39.2 ps).
+
+Aims and misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Main outline
+     - Compact outline
+   * - no leaf gate more than 5 ps off its aim, end of the clock-tree stage
+     - 14 of 133, worst +7.6 ps, missed
+     - 7 of 133, worst +7.5 ps, missed
+   * - region means within 5 ps, end of the clock-tree stage
+     - 4.6 ps
+     - 1.7 ps
+   * - setup at SS at 1474.56 MHz and hold at FF, end of the clock-tree stage, no worse than release 3.1's
+     - +13.1 ps (+11.9), +10.0 ps (+10.0)
+     - +12.4 ps (+10.2), +10.1 ps (+10.0)
+   * - core skew with the memory clock pins, final database
+     - 18.8 ps, at most 23.0
+     - 25.8 ps, at most 30
+   * - hold cells on register inputs
+     - 397, fewer than 1,311
+     - 513, at most 1,311
+   * - memory-input hold cells, reported with their cause
+     - 639, the macro model
+     - 683, the macro model
+   * - setup at SS at 1474.56 MHz, hold at FF in both modes
+     - +39.2 ps, +8.6 and +8.4 ps
+     - +30.4 ps, +7.3 and +8.3 ps
+   * - cell area and workload power no more than 1% above release 3.1's
+     - -0.6%; -0.1% and -0.2%
+     - -0.4%; +0.6% and +0.6%
+
+Still open or estimated:
+
+- 4 and 5 of the 109 leaf gates of ``clk_core`` on the final databases (14 and 7 of 133 on the stage's wires) keep
+  their sinks more than 5 ps from their region's mean, up to 7.3 ps. The late ones are feed gates already at the
+  largest gate cell. Six versions of the leaf-gate step were tried (run record *Clock-tree revision of release 3.2
+  (runs k3 to k10, p34 to p43)*).
+- The memory-input hold class (639 and 683 cells) and most of the class in front of other gates come from the macro
+  views' flat 50 ps hold requirement, which the typical-only views set on every input.
+- The planted fault ``clip_without_valid`` is caught only by the core-reset cases, as in release 3.0.
+- The memories' power and timing views are typical only, so the power figures and the IR drop are estimates.
+- No top-level run with eight copies of either outline was made.
+
 Release 3.1
 -----------
 

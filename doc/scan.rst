@@ -288,18 +288,17 @@ had put on the old stitches are removed with them. The ``scan_en`` leaves are no
    :header-rows: 1
 
    * - Figure
-     - Main outline (run p36)
-     - Compact outline (run p37)
+     - Main outline (run p42)
+     - Compact outline (run p43)
    * - stitches between leaf nets, before and after the restitch
      - 4,415, 647
      - 4,391, 625
    * - padded stitches within a leaf net, between leaf nets (``make hold-cells``)
-     - 88 of 8,278, 106 of 646
-     - 91 of 8,300, 127 of 625
+     - 71 of 8,276, 115 of 647
+     - 111 of 8,300, 145 of 625
    * - hold cells on scan inputs (release 3.1)
-     - 231 (1,126)
-     - 252 (1,240)
+     - 217 (1,126)
+     - 297 (1,240)
 
 The chains' lengths and inversions are those of the tables above, and the first flop of 9 chains on the main outline
-and 8 on the compact one changed, so both scan tables were written again (``make scan-table``). The scan shift
-simulation passed all 16 chains on both final databases.
+and 8 on the compact one changed, so both scan tables were written again (``make scan-table``). SCAN_SIM_LINE
