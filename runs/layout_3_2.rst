@@ -58,9 +58,10 @@ judged by its own log at the end of the leaf-gate step. Six versions were run on
      - kept, the stage of runs p34 to p43
 
 The tree builder already aims the leaf gates well. Its log reports each gated net's clock gates 35 to 62 ps ahead of
-its last register, and on its own it left 18 and 29 gates more than 5 ps off (runs k5 and k8 before any move, compact
-and main). The gates that it left early are the memory gates, whose lag is short, and a trial of the smaller cells
-of the same kind brought 25 of them on the main outline and 19 on the compact one within 3 ps of their aim:
+its last register, and on its own it left 29 and 18 gates more than 5 ps off on the main and compact outlines (run k5
+before any move). The gates that it left early are mostly the memory gates, whose lag is short. A trial of the smaller
+cells of the same kind resized 24 gates on the main outline and 19 on the compact one, and all but one of them ended
+within 3.5 ps of their aim:
 
 .. code-block:: text
 
@@ -136,7 +137,7 @@ Runs k9 and k10 are ``make leaf-gate-trace THREADS=4`` and ``make OUTLINE=compac
 placements, which end the stage at its final trees and report every gate against its region's registers. The setup
 figure varies with the scan stitch order that the stage sets after its trees, before its repair: +13.1 ps without a new
 stitch (run k8), +12.0 and +11.8 ps with the two orders that were dropped (runs p36 and p38), and +13.1 ps with the one
-kept. The leaf gates' cells in the final netlists of runs p40 and p41 are those that the stage logged, gate for gate:
+kept. The leaf gates' cells in the final netlists of runs p40 to p43 are those that the stage logged, gate for gate:
 109 and 114 ``ICGx8DC``, 3 and 2 ``ICGx6p67DC``, 10 and 10 ``ICGx5p33DC`` and 11 and 7 ``ICGx4DC``, with the four
 regional gates ``ICGx4``.
 
@@ -194,8 +195,8 @@ other. Three orders were built on both outlines:
    * - p36, p37
      - the mean place of their flops in the old chain, old order within
      - routed on both; run s36 under ``hoylake_dpd`` gave 336,019 um of wire and 69.93 mW at 1228.8 MHz (release 3.1:
-       322,616 um and 69.21 mW, +1.04%), because the stitches were 31% longer from cell to cell than the old chain's;
-       dropped
+       322,616 um and 69.21 mW, +1.04%), with stitches 31% longer from cell to cell than the old chain's and the
+       route stage's threshold swaps (section Power and the route stage's repair); dropped for its wire
    * - p38, p39
      - the net whose nearest flop is nearest, then the nearest flop left
      - stitches 27% shorter than the old chain's and 324,471 um of wire on the main outline, but the compact outline's
@@ -268,9 +269,10 @@ Run s37 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on runs p40 and p41
 ``hoylake_dpd``, which passed with 70.26 mW on the workload at 1228.8 MHz, 1.52% above release 3.1's 69.21 mW. The
 power table put the increase in the combinational cells (9.76 mW against 9.0 mW in release 3.0), while the clock
 network and the memories stood where they were. The main outline's SLVT share had risen from 10.6% to 24.6%. The
-route stage's setup repair, which aims at +17.0 ps on the global routes, began at -16.3 ps against that margin on
-127 ends, the accumulate lanes' write data, and its first step sized 12,047 cells at once, 9,016 of them to a faster
-threshold, and ended at +36.3 ps. In run p32 the same step had been taken back and 186 cells resized.
+route stage's setup repair, which aims at +17.0 ps on the global routes, began at -6.4 ps against that margin on 35
+ends, the accumulate lanes' write data, and its first step sized 12,047 cells at once, 9,016 of them to a faster
+threshold, for +34.8 ps against the margin. In run p32 the same step had made things worse at first, was taken back,
+and the repair resized 186 cells in all.
 
 Four versions of the route stage ran on run p40's clock tree up to the global routes after repair, with power
 estimated at SS with an input activity of 0.1 (an estimate for comparison, not the workload's):
