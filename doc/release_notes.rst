@@ -124,7 +124,8 @@ for each, in 103 minutes. The project's scripts passed on both layouts: the cloc
 all 16 chains, the scan table check, the four-state simulation and the floorplan check. Under ``hoylake_dpd`` the 11
 planted faults were caught, the renewed scan-table fault among them, and under ``hoylake_dpd_compact`` the planted fault
 ``compact_placement_over_bound``. The release's inputs and record stand at commit 9754c8b, whose check from a clean
-clone with ``make signoff SIGNOFF_ARGS=--release`` has not been run yet.
+clone with ``make signoff SIGNOFF_ARGS=--release`` has not been run yet. CI (``.ci/run`` in a fresh clone with an
+empty ``HOME`` and ``THREADS=4``) passed at d4cec41 in 11.8 minutes and at b45c9c0 in 8.2 minutes.
 
 Case P4 and the core-to-fabric crossings, open since release 3.0, are closed on the main outline: ``tx_uplink`` keeps
 +74.9 ps at SS at 1474.56 MHz, where release 3.0 had +27.2 ps behind a hold cell, and the core-to-fabric crossings
