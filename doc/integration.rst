@@ -352,7 +352,8 @@ switched.
 Programming
 -----------
 
-After reset the actuator is in bypass and both table pages are unwritten. A typical start:
+After power-up the actuator is in bypass and both pages of every table are unwritten, so a page must be written before
+it is used outside bypass. A core reset returns the actuator to bypass and keeps the tables. A typical start:
 
 #. Write unity gains (real 1024, imaginary 0) into the shadow page of each table through TABLE_ADDR and TABLE_DATA,
    write SWAP, and clear BYPASS.

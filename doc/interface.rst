@@ -120,10 +120,11 @@ later with ``tx_out_valid`` high, whatever the gaps in the input. Input data is 
 Each output part is the actuator's sum rounded to Q1.15 and clipped to 0x7FFF or 0x8000 when the rounded value lies
 above 32767 or below -32768. Every sample with ``tx_out_valid`` high that has its I or Q part clipped sets the sticky
 STATUS bit SATURATED, which can raise ``irq``. A rounded value of exactly 32767 or -32768 is at full scale and is not a
-clip. In bypass the gain is unity and no sample is clipped. A STATUS read shows SATURATED when the core performs it
-at or after the ``clk_core`` edge E that loads the clipped sample into ``tx_out_i`` and ``tx_out_q``, and not when it
-performs it earlier. The core performs reads only at the core edges that coincide with a fabric edge (section
-AXI4-Lite), so the first read to show a clip depends on the phase of E:
+clip. In bypass the gain is unity and no sample is clipped. Both pages of every table are unwritten after power-up, so a
+page must be written before it is used outside bypass. A STATUS read shows SATURATED when the core performs it at or
+after the ``clk_core`` edge E that loads the clipped sample into ``tx_out_i`` and ``tx_out_q``, and not when it performs
+it earlier. The core performs reads only at the core edges that coincide with a fabric edge (section AXI4-Lite), so the
+first read to show a clip depends on the phase of E:
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +159,8 @@ must be calibrated again.
 AXI4-Lite
 ---------
 
-The slave serves one access at a time. A write needs both AW and W, and both are accepted in the same cycle. If a
+The slave serves one access at a time. AW and W are accepted independently, and a write is served once both have
+arrived. While it serves an access, the slave accepts one more read and one more write, which wait their turn. If a
 complete write and a read are both waiting at the same edge, the write is served first. The B or R response is sent
 only after the core has performed or refused the request, so a response can take from a few cycles up to the rest of a
 fill (a SWAP during a fill). ``BRESP``/``RRESP`` are OKAY (0) or SLVERR (2). A read answered SLVERR returns 0.
@@ -191,10 +193,10 @@ and answered at fabric edge A + 3. Every access is performed at a core edge of p
 a CAPTURE_DATA read is taken at the same edge and answered when the core has done it, at the first fabric edge after
 the core edge that answers.
 
-Address bits 1:0 are ignored and bits 11:2 are decoded in full. An unmapped address gives SLVERR. A write to a
-read-only register is ignored with OKAY, and a read of a write-only register returns 0 with OKAY. Read-write registers
-take byte strobes. An action (COMMAND, TABLE_DATA, the DROP_COUNT clear) is taken only with all four strobes set, and
-otherwise answered SLVERR with nothing done.
+Address bits 1:0 are ignored and bits 11:2 are decoded in full. An unmapped address gives SLVERR. A write to a read-only
+register is ignored with OKAY, and a read of a write-only register returns 0 with OKAY. Read-write registers, and the
+write-1-to-clear of STATUS, take byte strobes. An action (COMMAND, TABLE_DATA, the DROP_COUNT clear) is taken only with
+all four strobes set, and otherwise answered SLVERR with nothing done.
 
 Registers
 ---------
@@ -288,10 +290,12 @@ Unlisted bits read 0 and ignore writes. PHASE is 0 idle, 1 capture, 2 accumulate
 every phase but idle. ``irq`` is high while any sticky STATUS bit and its IRQ_ENABLE bit are both set.
 
 COMMAND.START begins an adaptation (or, with CAPTURE_ONLY, one capture) and sets DONE at its end. ACCUM_COUNT and
-CAPTURE_ONLY are taken at START, OBS_DELAY at each capture's start. A sequence that ends in CAPTURE_ABORT or SOLVE_FAIL
-does not set DONE. OBS_LOST is set by every FIFO slip or restart, also while idle. DROPPED is set by every dropped
-valid sample, also while DROP_COUNT stays at 0xFFFF, and clearing DROP_COUNT leaves it as it is. COMMAND.SWAP makes the
-shadow page active. A write with both bits set is answered SLVERR and does nothing.
+CAPTURE_ONLY are taken at START, OBS_DELAY at each capture's start. OBS_GAIN, SHIFT and LAMBDA must not be written while
+BUSY is set. A sequence that ends in CAPTURE_ABORT or SOLVE_FAIL does not set DONE. OBS_LOST is set by every FIFO slip
+or restart, also while idle. The FIFO's start after power-on or a core reset does not set it. DROPPED is set by every
+dropped valid sample, also while DROP_COUNT stays at 0xFFFF, and clearing DROP_COUNT leaves it as it is. COMMAND.SWAP
+makes the shadow page active. A write with both bits set is answered SLVERR and does nothing. One with neither bit set
+is answered OKAY and does nothing.
 
 A write to TABLE_DATA writes that gain into the shadow page of the table and entry in TABLE_ADDR, and then increments
 the entry (modulo 64). A read of CAPTURE_DATA returns the sample at CAPTURE_ADDR and then increments the sample (modulo
@@ -324,7 +328,8 @@ Requests that meet
    * - a drop in the same cycle as the DROP_COUNT clear
      - the count is 1 and DROPPED is set
    * - SWAP outside a fill
-     - the page changes at the next cycle, SWAPPED is set, then OKAY
+     - the page changes at the next cycle, and the sample presented at the core edge that performs the SWAP is the
+       first to use it; SWAPPED is set, then OKAY
    * - SWAP during a fill
      - held until the fill ends, then OKAY
    * - SWAP requests pending at the end of a fill, with or without AUTO_SWAP
@@ -346,7 +351,8 @@ Requests that meet
    * - a complete write and a read at the same edge
      - the write first, then the read
    * - BYPASS change while streaming
-     - takes effect on whole samples, from the first sample presented after the write
+     - takes effect on whole samples, from the sample presented at the core edge after the one that performs the
+       write
    * - swap while streaming
      - every output sample uses exactly one page; the outputs switch once
 
@@ -359,10 +365,11 @@ Resets
    * - Reset alone
      - Effect
    * - core
-     - The actuator returns to bypass with output valid low, the sequencer to idle, a capture or adaptation in
-       progress is dropped, and every core register returns to its reset value. Every regional clock runs during the
-       reset. An AXI access already accepted is answered SLVERR (read data 0), and the slave accepts nothing (ready
-       low) until the core is out of reset. The observation FIFO is cleared on both sides through the handshake.
+     - The actuator returns to bypass with output valid low, the sequencer to idle, a capture or adaptation in progress
+       is dropped, and every core register returns to its reset value. Every regional clock runs during the reset. An
+       AXI access already accepted is answered SLVERR (read data 0), and the slave accepts nothing (ready low) until the
+       core is out of reset. The observation FIFO is cleared on both sides through the handshake. The gain tables keep
+       their contents.
    * - fabric
      - The AXI slave and ``irq`` reset. An access in flight is dropped with no response. A request that the core has
        already taken is still completed there, and its result is discarded. Core registers keep their values. After

@@ -185,8 +185,9 @@ The observation receiver delivers two samples per ``clk_obs`` cycle, ``i0``/``q0
 The read side runs on the always-on core clock. Once cleared, it waits until the synchronized write pointer shows four
 words, then pops one word every second core cycle on a fixed cadence and presents one sample per core cycle, with the
 word's valid bit. Because the pop cadence is fixed and both clocks carry the same sample rate, the latency from an
-observation edge to the core cycle that presents its sample is constant while the FIFO runs. The pairing that
-OBS_DELAY calibrates therefore stays fixed from one capture to the next, whatever the phase drift between the clocks.
+observation edge to the core cycle that presents its sample is constant while the FIFO runs. Its value is not specified,
+because OBS_DELAY calibrates it. The pairing that OBS_DELAY calibrates therefore stays fixed from one capture to the
+next, whatever the phase drift between the clocks.
 
 At each pop the read side checks the occupancy that it sees. Below two words or above six, the stream has slipped: the
 read pointer is realigned four words behind the seen write pointer and OBS_LOST is raised. After a slip or a FIFO
@@ -326,13 +327,12 @@ lane 0 takes the even entries and lane 1 the odd ones, and each lane updates its
 lanes lane 1 runs one cycle behind lanes 0 and 2, lane 0 takes 35 entries of bank 0, lane 2 35 of bank 1, and lane 1
 the rest of both, so no bank port is asked twice in one cycle. A vector takes ceil(104 / LANES) cycles.
 
-Scaling. A product of two corner-valued terms is at most 2 x 2^30 = 2^31 in magnitude. Rounded down by 13 bits it is
-at most 2^18, and 4 passes of 1,022 vectors sum to at most 4,088 x 2^18, just under 2^30. An accumulator therefore
-never leaves its 32 bits, whatever the input, and needs no saturation. The plan's clamp and sticky flag would be logic
-that no input can reach, so they are left out and STATUS bit 11 is reserved. Rounding down biases each accumulator by up to one unit a
-product, 4,088 units at most over four passes, while the solve's 24-bit significand resolves 128 units of an
-accumulator near 2^30. The bias is the same in the reference model, so the comparison stays exact. Its effect on the solved gains was not
-measured.
+Scaling. A product of two corner-valued terms is at most 2 x 2^30 = 2^31 in magnitude. Rounded down by 13 bits it is at
+most 2^18, and 4 passes of 1,022 vectors sum to at most 4,088 x 2^18, just under 2^30. An accumulator therefore never
+leaves its 32 bits, whatever the input, and needs no saturation. The plan's clamp and sticky flag would be logic that no
+input can reach, so they are left out. Rounding down biases each accumulator by up to one unit a product, 4,088 units at
+most over four passes, while the solve's 24-bit significand resolves 128 units of an accumulator near 2^30. The bias is
+the same in the reference model, so the comparison stays exact. Its effect on the solved gains was not measured.
 
 Floating-point format
 ~~~~~~~~~~~~~~~~~~~~~
