@@ -3,6 +3,7 @@
   "files": [
     "rtl/dpd_sync.sv",
     "rtl/dpd_sync_clear.sv",
+    "rtl/dpd_reset_sync.sv",
     "rtl/dpd_clock_gate.sv",
     "rtl/dpd_rf_128x64.sv",
     "rtl/dpd_ram_256x128.sv",

@@ -115,8 +115,8 @@ set_output_delay {*}$obs_edge -max $half_rate_scan_budget [get_ports {scan_out[1
 set_output_delay {*}$obs_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# each reset port is asserted and released with no relation to its clock and enters only its two-flop
-# synchronizer, so the path to the first stage is bounded by one period of that clock and hold is not checked
+# each reset port is asserted and released with no relation to its clock and enters only the first stage of its
+# synchronizer, so that path is bounded by one period of that clock and hold is not checked
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay $half_rate_period -ignore_clock_latency -from [get_ports rst_fabric_n]

@@ -41,7 +41,7 @@ set_output_delay {*}$scan_edge -max 4000 $data_outputs
 set_output_delay {*}$scan_edge -min 0 $data_outputs
 
 # resets
-# the reset ports stay asynchronous in shift and enter only their two-flop synchronizers, so the path to the
-# first stage is bounded by one scan period and hold is not checked
+# the reset ports stay asynchronous in shift and enter only the first stages of their synchronizers, so that path
+# is bounded by one scan period and hold is not checked
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n rst_obs_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_obs_n}]

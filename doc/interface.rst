@@ -379,7 +379,11 @@ Resets
        CAPTURE_ABORT and OBS_LOST, and nothing of it is accumulated.
 
 No port accepts a transfer while the logic behind it is in reset: the transmit input during a core reset, the
-observation input during an observation reset or the FIFO clear, and the AXI slave during a core or fabric reset.
+observation input during an observation reset or the FIFO clear, and the AXI slave during a core or fabric reset. The
+slave takes no address or data at a fabric edge at which the synchronized core or fabric reset is asserted. It watches
+the second stage of both synchronizers, which a reset reaches one fabric cycle or more before their last stage, so its
+ready outputs are already low at the fabric edge before. An access that it took at an earlier edge is answered as the
+table above says.
 
 Interrupt
 ---------

@@ -42,7 +42,10 @@ Two modes are signed off. In ``func`` the port ``scan_en`` is 0. In ``shift`` it
 ``clk_scan``.
 
 Each domain has an active-low reset port (``rst_core_n``, ``rst_fabric_n``, ``rst_obs_n``). It is asynchronous at the
-port and passes through a two-flop synchronizer in its own domain. Every other flop has a synchronous reset or none,
+port and passes through a synchronizer in its own domain, of four flops for the core, three for the fabric and two for
+the observation side. The AXI slave watches the core and fabric resets from the second stage of their synchronizers, so
+that it closes its ready outputs before either reset reaches the logic behind it (*hoylake_dpd interface*, section
+Resets). Every other flop has a synchronous reset or none,
 because no ASAP7 scan flop has an asynchronous reset. A reset must be held for at least four cycles of its clock with
 the clock running. What a reset of one domain alone does is specified in *hoylake_dpd interface*, section Resets.
 

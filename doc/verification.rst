@@ -626,4 +626,4 @@ in for each.
      - scan shift timing and simulation; the assumptions left to the top are in *hoylake_dpd scan hand-off*
    * - synchronizer MTBF
      - no metastability model of the kit's flops
-     - two-flop synchronizers on every crossing, and the crossing check of the sign-off
+     - synchronizers of two flops or more on every crossing, and the crossing check of the sign-off

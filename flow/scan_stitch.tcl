@@ -84,7 +84,7 @@ lappend chains [chain_order $members(clk_fabric)]
 lappend chains [chain_order $members(clk_obs)]
 
 # A synchronizer flop never closes a chain, so the last other flop takes its place.
-set synchronizer {sync[^./]*[./]stage[12]}
+set synchronizer {sync[^./]*[./]stage}
 set ordered {}
 foreach chain $chains {
   set last [expr {[llength $chain] - 1}]

@@ -33,6 +33,8 @@ module dpd_axi_regs (
   input  logic [31:0] ack_rdata,
   input  logic        ack_error,
   input  logic        core_ready,
+  input  logic        core_released,
+  input  logic        fabric_released,
   input  logic        core_irq
 );
 
@@ -90,7 +92,9 @@ module dpd_axi_regs (
   assign w_full_next  = (w_full && !issue_write) || w_take;
   assign ar_full_next = (ar_full && !issue_read) || ar_take;
   assign resync_next  = rst || (resync && ack_toggle != req_toggle);
-  assign open_next    = !rst && core_ready && !resync_next;
+  // The ready outputs are registered, so they open only while neither reset shows in its early view. A reset that
+  // holds its logic at a fabric edge has then already closed them at the fabric edge before.
+  assign open_next    = fabric_released && core_released && !resync_next;
 
   // address and data holding
   always_ff @(posedge clk) begin

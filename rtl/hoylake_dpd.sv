@@ -52,23 +52,29 @@ module hoylake_dpd #(
   assign scan_out = '0;
 
   // reset synchronizers
+  // The AXI slave watches the core and fabric resets from their second stages and closes its ready outputs before
+  // either reset reaches the logic behind it, so those two synchronizers have four and three stages.
   logic core_rst_n_sync;
   logic fabric_rst_n_sync;
   logic obs_rst_n_sync;
+  logic core_released;
+  logic fabric_released;
   logic rst_core;
   logic rst_fabric;
   logic rst_obs;
 
-  dpd_sync #(.WIDTH(1)) u_rst_core_sync (
-    .clk (clk_core),
-    .d   (rst_core_n),
-    .q   (core_rst_n_sync)
+  dpd_reset_sync #(.STAGES(4)) u_rst_core_sync (
+    .clk         (clk_core),
+    .rst_n_async (rst_core_n),
+    .rst_n       (core_rst_n_sync),
+    .released    (core_released)
   );
 
-  dpd_sync #(.WIDTH(1)) u_rst_fabric_sync (
-    .clk (clk_fabric),
-    .d   (rst_fabric_n),
-    .q   (fabric_rst_n_sync)
+  dpd_reset_sync #(.STAGES(3)) u_rst_fabric_sync (
+    .clk         (clk_fabric),
+    .rst_n_async (rst_fabric_n),
+    .rst_n       (fabric_rst_n_sync),
+    .released    (fabric_released)
   );
 
   dpd_sync #(.WIDTH(1)) u_rst_obs_sync (
@@ -163,6 +169,8 @@ module hoylake_dpd #(
     .ack_rdata       (reg_ack_rdata),
     .ack_error       (reg_ack_error),
     .core_ready      (core_ready),
+    .core_released   (core_released),
+    .fabric_released (fabric_released),
     .core_irq        (core_irq)
   );
 

@@ -481,7 +481,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr length
     set net [[$flop findITerm QN] getNet]
   }
-  if {$last ne "" && [regexp {sync[^./]*[./]stage[12]} [$last getName]]} {
+  if {$last ne "" && [regexp {sync[^./]*[./]stage} [$last getName]]} {
     lappend chain_faults "chain $chain ends on synchronizer [$last getName]"
   }
   if {$length > 700} {

@@ -38,7 +38,7 @@ model = ["models/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n", "rst_obs_n"]
 modes = ["func"]
-reason = "each asynchronous reset port enters a two-flop synchronizer in its own domain"
+reason = "each asynchronous reset port enters a synchronizer of two to four flops in its own domain"
 
 # observation FIFO
 [[crossing]]
