@@ -317,7 +317,7 @@ xprop: $(NETLIST)
 # the probe testbench on the RTL, with the runs whose probes need its hierarchy and so cannot run on the flattened
 # mutant netlists of sign-off
 PROBE_DIR ?= build/probe
-PROBE_TESTS := macro_clocks fill_after_swap uplink_later_pass
+PROBE_TESTS := macro_clocks fill_after_swap uplink_later_pass core_reset_onset fabric_reset_onset
 probe:
 	$(PROBE_SIM_RUN) $(PROBE_DIR) $(PROBE_TESTS)
 

@@ -125,10 +125,11 @@ module hoylake_dpd_probe_tb;
   longint cyc = 0;
   longint watchdog_limit = 150000;
   int     errors = 0;
+  int     error_limit = MAX_ERRORS;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= MAX_ERRORS)
+    if (errors <= error_limit)
       $display("[%0d] ERROR: %s", cyc, message);
   endfunction
 
@@ -806,6 +807,453 @@ module hoylake_dpd_probe_tb;
     wait_core(100);
   endtask
 
+  // port as the design sees it at each rising fabric edge
+  // A signal that changes at the very instant of the edge is taken at its value before that change, whichever
+  // process runs first, because that is the value that the design's own registers load there.
+  hoylake_dpd_edge_sample #(1)  u_seen_rst_core (.value(dut.rst_core));
+  hoylake_dpd_edge_sample #(1)  u_seen_rst_fabric (.value(dut.rst_fabric));
+  hoylake_dpd_edge_sample #(1)  u_seen_arvalid (.value(s_axi_arvalid));
+  hoylake_dpd_edge_sample #(1)  u_seen_arready (.value(s_axi_arready));
+  hoylake_dpd_edge_sample #(1)  u_seen_awvalid (.value(s_axi_awvalid));
+  hoylake_dpd_edge_sample #(1)  u_seen_awready (.value(s_axi_awready));
+  hoylake_dpd_edge_sample #(1)  u_seen_wvalid (.value(s_axi_wvalid));
+  hoylake_dpd_edge_sample #(1)  u_seen_wready (.value(s_axi_wready));
+  hoylake_dpd_edge_sample #(1)  u_seen_rvalid (.value(s_axi_rvalid));
+  hoylake_dpd_edge_sample #(1)  u_seen_rready (.value(s_axi_rready));
+  hoylake_dpd_edge_sample #(2)  u_seen_rresp (.value(s_axi_rresp));
+  hoylake_dpd_edge_sample #(32) u_seen_rdata (.value(s_axi_rdata));
+  hoylake_dpd_edge_sample #(1)  u_seen_bvalid (.value(s_axi_bvalid));
+  hoylake_dpd_edge_sample #(1)  u_seen_bready (.value(s_axi_bready));
+  hoylake_dpd_edge_sample #(2)  u_seen_bresp (.value(s_axi_bresp));
+
+  typedef struct {
+    longint      edge_number;
+    bit          write;
+    logic [1:0]  resp;
+    logic [31:0] data;
+  } response_t;
+
+  longint     fabric_edge = 0;
+  event       fabric_sampled;
+  bit         axi_trace = 0;
+  logic       seen_core_reset;
+  logic       seen_fabric_reset;
+  bit         seen_ar;
+  bit         seen_aw;
+  bit         seen_w;
+  bit         seen_r;
+  bit         seen_b;
+
+  // the case under way: reset edges of its domain and every response, by fabric edge
+  bit         case_window = 0;
+  bit         case_fabric = 0;
+  longint     onset_edge = 0;
+  longint     reset_first_edge = -1;
+  longint     reset_last_edge = -1;
+  response_t  responses [$];
+
+  function automatic string relative_edge(longint edge_number);
+    return $sformatf("%s%0d", (edge_number >= onset_edge) ? "+" : "", edge_number - onset_edge);
+  endfunction
+
+  // no handshake on AR, AW or W at an edge where either reset is asserted, checked for the whole run
+  always @(posedge clk_fabric) begin : port_monitor
+    string   channels;
+    string   where;
+    logic    reset_seen;
+    response_t response;
+
+    fabric_edge++;
+    seen_core_reset = u_seen_rst_core.at_edge();
+    seen_fabric_reset = u_seen_rst_fabric.at_edge();
+    seen_ar = u_seen_arvalid.at_edge() === 1'b1 && u_seen_arready.at_edge() === 1'b1;
+    seen_aw = u_seen_awvalid.at_edge() === 1'b1 && u_seen_awready.at_edge() === 1'b1;
+    seen_w = u_seen_wvalid.at_edge() === 1'b1 && u_seen_wready.at_edge() === 1'b1;
+    seen_r = u_seen_rvalid.at_edge() === 1'b1 && u_seen_rready.at_edge() === 1'b1;
+    seen_b = u_seen_bvalid.at_edge() === 1'b1 && u_seen_bready.at_edge() === 1'b1;
+
+    channels = {seen_ar ? " AR" : "", seen_aw ? " AW" : "", seen_w ? " W" : ""};
+    where = case_window ? $sformatf("fabric edge %0d (%s from the onset)", fabric_edge, relative_edge(fabric_edge))
+                        : $sformatf("fabric edge %0d", fabric_edge);
+    if (channels != "" && seen_core_reset !== 1'b0)
+      fail($sformatf("rule 1: handshake on%s at %s with dut.rst_core %b", channels, where, seen_core_reset));
+    if (channels != "" && seen_fabric_reset !== 1'b0)
+      fail($sformatf("rule 1: handshake on%s at %s with dut.rst_fabric %b", channels, where, seen_fabric_reset));
+
+    if (case_window) begin
+      reset_seen = case_fabric ? seen_fabric_reset : seen_core_reset;
+      if (reset_seen !== 1'b0) begin
+        if (reset_first_edge < 0)
+          reset_first_edge = fabric_edge;
+        reset_last_edge = fabric_edge;
+      end
+      if (seen_r) begin
+        response.edge_number = fabric_edge;
+        response.write = 0;
+        response.resp = u_seen_rresp.at_edge();
+        response.data = u_seen_rdata.at_edge();
+        responses.push_back(response);
+      end
+      if (seen_b) begin
+        response.edge_number = fabric_edge;
+        response.write = 1;
+        response.resp = u_seen_bresp.at_edge();
+        response.data = 0;
+        responses.push_back(response);
+      end
+      if (axi_trace)
+        $display("[%0d] trace %s: rst_core %b rst_fabric %b ar %b/%b aw %b/%b w %b/%b r %b/%b %b %h b %b/%b %b", cyc,
+                 relative_edge(fabric_edge), seen_core_reset, seen_fabric_reset, u_seen_arvalid.at_edge(),
+                 u_seen_arready.at_edge(), u_seen_awvalid.at_edge(), u_seen_awready.at_edge(),
+                 u_seen_wvalid.at_edge(), u_seen_wready.at_edge(), u_seen_rvalid.at_edge(),
+                 u_seen_rready.at_edge(), u_seen_rresp.at_edge(), u_seen_rdata.at_edge(),
+                 u_seen_bvalid.at_edge(), u_seen_bready.at_edge(), u_seen_bresp.at_edge());
+    end
+    -> fabric_sampled;
+  end
+
+  // +test=core_reset_onset and +test=fabric_reset_onset
+  // The reset of one domain falls either just after a rising fabric edge (phase 0) or just after the core edge
+  // between two fabric edges (phase 1), while the master raises VALID at a falling fabric edge from OFFSET_FIRST to
+  // OFFSET_LAST fabric cycles from the onset and holds it until READY. Each access is followed by a read of the same
+  // register, presented in the first fabric cycle after the reset or after the access's response.
+  localparam logic [11:0] REG_OBS_DELAY = 12'h018;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
+  localparam logic [31:0] CONTROL_SET = 32'h0000_0032;
+  localparam logic [31:0] OBS_DELAY_RESET = 32'h0000_0000;
+  localparam logic [31:0] OBS_DELAY_SET = 32'h0000_0155;
+  localparam logic [1:0]  SLVERR = 2'b10;
+  localparam int ONSET_LEAD = 6;
+  localparam int OFFSET_FIRST = -5;
+  localparam int OFFSET_LAST = 9;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int FABRIC_RESET_CYCLES = 10;
+  localparam int ONSET_TIMEOUT = 100;
+
+  bit  reset_released;
+  int  onset_cases_run;
+  int  taken_before [2][2];
+  int  taken_after [2][2];
+  int  outcome_count [string];
+
+  task automatic onset_present(input bit write, input logic [11:0] address, input logic [31:0] data);
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1;
+    end
+  endtask
+
+  // AR, or AW and W, from the next fabric edge on; each VALID falls after its own handshake, and a write counts as
+  // taken at the later of its two
+  task automatic onset_accept(input bit write, input string what, output longint accept_edge);
+    longint aw_edge;
+    longint w_edge;
+    int     waited;
+
+    accept_edge = -1;
+    aw_edge = -1;
+    w_edge = -1;
+    waited = 0;
+    while (accept_edge < 0 && waited < ONSET_TIMEOUT) begin
+      @(fabric_sampled);
+      waited++;
+      if (!write && seen_ar)
+        accept_edge = fabric_edge;
+      if (write && seen_aw && aw_edge < 0)
+        aw_edge = fabric_edge;
+      if (write && seen_w && w_edge < 0)
+        w_edge = fabric_edge;
+      if (write && aw_edge >= 0 && w_edge >= 0)
+        accept_edge = fabric_edge;
+      if (seen_ar || seen_aw || seen_w) begin
+        @(negedge clk_fabric);
+        if (!write)
+          s_axi_arvalid = 0;
+        if (aw_edge >= 0)
+          s_axi_awvalid = 0;
+        if (w_edge >= 0)
+          s_axi_wvalid = 0;
+      end
+    end
+    if (write && aw_edge >= 0 && w_edge >= 0 && aw_edge != w_edge)
+      note($sformatf("%s: AW taken at edge %s and W at %s", what, relative_edge(aw_edge), relative_edge(w_edge)));
+    if (accept_edge < 0) begin
+      fail($sformatf("%s: no handshake within %0d fabric cycles", what, ONSET_TIMEOUT));
+      @(negedge clk_fabric);
+      s_axi_arvalid = 0;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+    end
+  endtask
+
+  // the first response after an edge, waiting up to a limit edge
+  task automatic onset_response(input longint after_edge, input longint limit_edge, output int index);
+    index = -1;
+    while (index < 0) begin
+      foreach (responses[k])
+        if (index < 0 && responses[k].edge_number > after_edge)
+          index = k;
+      if (index >= 0 || fabric_edge >= limit_edge)
+        break;
+      @(fabric_sampled);
+    end
+  endtask
+
+  // both resets, after a case that hung the slave
+  task automatic onset_recover();
+    @(negedge clk_fabric);
+    s_axi_arvalid = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    rst_core_n = 0;
+    rst_fabric_n = 0;
+    repeat (8) @(posedge clk_fabric);
+    #(period_ns * 0.1);
+    rst_fabric_n = 1;
+    rst_core_n = 1;
+    wait_core(16);
+  endtask
+
+  task automatic run_onset_case(input bit fabric, input bit write, input int phase, input int offset);
+    string       what;
+    string       domain;
+    string       taken;
+    string       answer;
+    string       follow_answer;
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] reset_value;
+    longint      accept_edge;
+    longint      follow_edge;
+    realtime     onset_time;
+    realtime     valid_time;
+    int          main_index;
+    int          follow_index;
+    int          main_count;
+    int          follow_count;
+    bit          early;
+    bit          late;
+    response_t   main;
+    response_t   follow;
+
+    domain = fabric ? "rst_fabric" : "rst_core";
+    what = $sformatf("%s onset, %s, phase %0d, offset %s%0d", fabric ? "fabric" : "core", write ? "write" : "read",
+                     phase, (offset >= 0) ? "+" : "", offset);
+    address = write ? REG_OBS_DELAY : REG_CONTROL;
+    old_value = write ? OBS_DELAY_SET : CONTROL_SET;
+    reset_value = write ? OBS_DELAY_RESET : CONTROL_RESET;
+    new_value = write ? 32'h2A0 + 32'((offset - OFFSET_FIRST) * 2 + phase) : 32'h0;
+    reg_write(address, old_value);
+    wait_core(4);
+
+    responses.delete();
+    reset_first_edge = -1;
+    reset_last_edge = -1;
+    reset_released = 0;
+    case_fabric = fabric;
+    accept_edge = -1;
+    follow_edge = -1;
+    main_index = -1;
+    follow_index = -1;
+    @(negedge clk_fabric);
+    s_axi_rready = 1;
+    s_axi_bready = 1;
+    @(fabric_sampled);
+    onset_edge = fabric_edge + ONSET_LEAD + 1;
+    case_window = 1;
+
+    fork
+      begin : reset_driver
+        repeat (ONSET_LEAD) @(fabric_sampled);
+        if (phase == 1)
+          @(negedge clk_fabric);
+        #(period_ns * 0.1);
+        if (fabric)
+          rst_fabric_n = 0;
+        else
+          rst_core_n = 0;
+        onset_time = $realtime;
+        repeat (fabric ? FABRIC_RESET_CYCLES : CORE_RESET_CYCLES) @(posedge clk_core);
+        #(period_ns * 0.1);
+        if (fabric)
+          rst_fabric_n = 1;
+        else
+          rst_core_n = 1;
+        reset_released = 1;
+      end
+      begin : master
+        repeat (ONSET_LEAD + offset) @(fabric_sampled);
+        @(negedge clk_fabric);
+        onset_present(write, address, new_value);
+        valid_time = $realtime;
+        onset_accept(write, what, accept_edge);
+        if (accept_edge >= 0) begin
+          early = reset_first_edge < 0 || reset_first_edge > accept_edge;
+          if (!(fabric && early))
+            onset_response(accept_edge, accept_edge + ONSET_TIMEOUT, main_index);
+          wait (reset_released);
+          @(negedge clk_fabric);
+          onset_present(0, address, 32'h0);
+          onset_accept(0, {what, ", read back"}, follow_edge);
+          if (follow_edge >= 0)
+            onset_response(follow_edge, follow_edge + ONSET_TIMEOUT, follow_index);
+          repeat (6) @(fabric_sampled);
+        end
+      end
+    join
+
+    @(negedge clk_fabric);
+    s_axi_rready = 0;
+    s_axi_bready = 0;
+    case_window = 0;
+    if (accept_edge < 0 || follow_edge < 0) begin
+      onset_recover();
+      return;
+    end
+
+    // where the access was taken against the reset as the design saw it
+    if (reset_first_edge < 0) begin
+      fail($sformatf("%s: dut.%s never asserted", what, domain));
+      return;
+    end
+    if ((fabric ? seen_fabric_reset : seen_core_reset) !== 1'b0) begin
+      fail($sformatf("%s: dut.%s still asserted at the end of the case", what, domain));
+      return;
+    end
+    early = accept_edge < reset_first_edge;
+    late = accept_edge > reset_last_edge;
+    taken = early ? "before" : late ? "after" : "during";
+
+    // responses to the access (up to the read back's handshake) and to the read back
+    main_count = 0;
+    follow_count = 0;
+    foreach (responses[k])
+      if (responses[k].edge_number <= follow_edge) begin
+        main_count++;
+        main = responses[k];
+      end else begin
+        follow_count++;
+        if (follow_count == 1)
+          follow = responses[k];
+      end
+    answer = (main_count == 0) ? "no response"
+                               : $sformatf("%s %h at %s", (main.resp == OKAY) ? "OKAY" : (main.resp == SLVERR)
+                                           ? "SLVERR" : $sformatf("resp %b", main.resp), main.data,
+                                           relative_edge(main.edge_number));
+    follow_answer = (follow_count == 0) ? "no response"
+                                        : $sformatf("%s %h", (follow.resp == OKAY) ? "OKAY" : "not OKAY",
+                                                    follow.data);
+    note($sformatf("%s: VALID %0.1f core cycles from the fall, dut.%s at edges %s..%s, taken at %s (%s), %s; read back at %s, %s",
+                   what, (valid_time - onset_time) / period_ns, domain, relative_edge(reset_first_edge),
+                   relative_edge(reset_last_edge), relative_edge(accept_edge), taken, answer,
+                   relative_edge(follow_edge), follow_answer));
+
+    if (main_count > 1)
+      fail($sformatf("%s: %0d responses to one access", what, main_count));
+    if (follow_count != 1)
+      fail($sformatf("%s: %0d responses to the read back", what, follow_count));
+    if (main_count == 1 && main.write != write)
+      fail($sformatf("%s: the access was answered on the %s channel", what, main.write ? "B" : "R"));
+    if (main_count == 1 && main.resp != OKAY && main.resp != SLVERR)
+      fail($sformatf("%s: response %b", what, main.resp));
+    if (follow_count >= 1 && follow.resp !== OKAY)
+      fail($sformatf("%s: the first access after the reset (read back) answered %b", what, follow.resp));
+
+    if (!fabric) begin
+      // rule 2
+      if (main_count == 0)
+        fail($sformatf("%s: access taken at edge %s was never answered", what, relative_edge(accept_edge)));
+      else if (early && main.resp == SLVERR && !write && main.data !== 32'h0)
+        fail($sformatf("%s: read taken before the reset answered SLVERR with data %h, not 0", what, main.data));
+      else if (early && main.resp == OKAY && !write && main.data !== old_value)
+        fail($sformatf("%s: read taken before the reset answered OKAY with %h, the register held %h", what,
+                       main.data, old_value));
+      else if (late && main.resp !== OKAY)
+        fail($sformatf("%s: access taken after the reset at edge %s answered %b, not OKAY", what,
+                       relative_edge(accept_edge), main.resp));
+      else if (late && !write && main.data !== reset_value)
+        fail($sformatf("%s: read taken after the reset returned %h, the reset value is %h", what, main.data,
+                       reset_value));
+      if (follow_count >= 1 && write && late && follow.data !== new_value)
+        fail($sformatf("%s: write taken after the reset answered OKAY, but OBS_DELAY reads %h, not %h", what,
+                       follow.data, new_value));
+      if (follow_count >= 1 && write && early && follow.data !== reset_value)
+        fail($sformatf("%s: write taken before the reset and answered %s, but OBS_DELAY reads %h after the reset%s",
+                       what, (main.resp == SLVERR) ? "SLVERR" : "OKAY", follow.data,
+                       (follow.data === new_value) ? ", so it was performed after the reset" : ""));
+      if (follow_count >= 1 && !write && follow.data !== reset_value)
+        fail($sformatf("%s: CONTROL reads %h after the reset, not %h", what, follow.data, reset_value));
+    end else begin
+      // rule 3
+      if (early && main_count == 1 && main.edge_number > reset_first_edge)
+        fail($sformatf("%s: access taken before the fabric reset answered at edge %s, after the reset's first edge %s",
+                       what, relative_edge(main.edge_number), relative_edge(reset_first_edge)));
+      if (!early && main_count == 0)
+        fail($sformatf("%s: access taken at edge %s was never answered", what, relative_edge(accept_edge)));
+      else if (late && main.resp !== OKAY)
+        fail($sformatf("%s: access taken after the reset at edge %s answered %b, not OKAY", what,
+                       relative_edge(accept_edge), main.resp));
+      if (main_count == 1 && !write && main.resp == OKAY && main.data !== old_value)
+        fail($sformatf("%s: read answered OKAY with %h, the register held %h", what, main.data, old_value));
+      if (main_count == 1 && !write && main.resp == SLVERR && main.data !== 32'h0)
+        fail($sformatf("%s: read answered SLVERR with data %h, not 0", what, main.data));
+      if (follow_count >= 1 && !write && follow.data !== old_value)
+        fail($sformatf("%s: CONTROL reads %h after the fabric reset, the core kept %h", what, follow.data,
+                       old_value));
+      if (follow_count >= 1 && write && main_count == 1 && main.resp == OKAY && follow.data !== new_value)
+        fail($sformatf("%s: write answered OKAY, but OBS_DELAY reads %h, not %h", what, follow.data, new_value));
+      if (follow_count >= 1 && write && main_count == 1 && main.resp == SLVERR && follow.data !== old_value)
+        fail($sformatf("%s: write answered SLVERR, but OBS_DELAY reads %h, not %h", what, follow.data, old_value));
+      if (follow_count >= 1 && write && main_count == 0 && follow.data !== old_value && follow.data !== new_value)
+        fail($sformatf("%s: dropped write left OBS_DELAY at %h, neither %h nor %h", what, follow.data, old_value,
+                       new_value));
+    end
+
+    onset_cases_run++;
+    if (early)
+      taken_before[phase][write]++;
+    if (late)
+      taken_after[phase][write]++;
+    if (!outcome_count.exists({taken, ", ", answer.substr(0, 1)}))
+      outcome_count[{taken, ", ", answer.substr(0, 1)}] = 0;
+    outcome_count[{taken, ", ", answer.substr(0, 1)}]++;
+  endtask
+
+  task automatic run_reset_onset(input bit fabric);
+    int    cases;
+    string summary;
+
+    start_up();
+    cases = 0;
+    onset_cases_run = 0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int write = 0; write < 2; write++)
+        for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++) begin
+          cases++;
+          run_onset_case(fabric, write, phase, offset);
+        end
+    if (onset_cases_run != cases)
+      fail($sformatf("%0d of %0d cases ran to their end", onset_cases_run, cases));
+
+    // the sweep must straddle the reset for each phase and kind of access
+    for (int phase = 0; phase < 2; phase++)
+      for (int write = 0; write < 2; write++)
+        if (taken_before[phase][write] == 0 || taken_after[phase][write] == 0)
+          fail($sformatf("phase %0d %s: %0d accesses taken before the reset and %0d after, the sweep must have both",
+                         phase, write ? "writes" : "reads", taken_before[phase][write], taken_after[phase][write]));
+    summary = "";
+    foreach (outcome_count[key])
+      summary = {summary, $sformatf(" [%s]: %0d", key, outcome_count[key])};
+    note($sformatf("%0d cases, outcomes (where taken, first letters of the response):%s", onset_cases_run, summary));
+  endtask
+
   task automatic finish_run();
     check_pins_toggled();
     if (errors == 0)
@@ -819,12 +1267,15 @@ module hoylake_dpd_probe_tb;
     if (cyc > watchdog_limit) begin
       fail($sformatf("watchdog: +test=%s still running after %0d core cycles", test_name, cyc));
       finish_run();
-    end else if (errors >= MAX_ERRORS) begin
+    end else if (errors >= error_limit) begin
       finish_run();
     end
 
   initial begin : main
     wait (clocks_ready);
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = MAX_ERRORS;
+    axi_trace = $test$plusargs("axi_trace");
     note($sformatf("+test=%s, core period %0.4f ns", test_name, period_ns));
     @(posedge clk_core);
     map_clocks();
@@ -832,6 +1283,8 @@ module hoylake_dpd_probe_tb;
       "macro_clocks": run_macro_clocks();
       "fill_after_swap": run_fill_after_swap();
       "uplink_later_pass": run_uplink_later_pass();
+      "core_reset_onset": run_reset_onset(0);
+      "fabric_reset_onset": run_reset_onset(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
@@ -944,3 +1397,31 @@ bind dpd_solve hoylake_dpd_solve_probe u_probe (
   .table_wen     (gt_wen),
   .table_address (gt_waddr)
 );
+
+// a signal as registers see it at an edge: its value before any change at the present instant
+module hoylake_dpd_edge_sample #(
+  parameter int WIDTH = 1
+) (
+  input logic [WIDTH-1:0] value
+);
+
+  logic [WIDTH-1:0] last = 'x;
+  logic [WIDTH-1:0] previous = 'x;
+  realtime          changed = -1.0;
+
+  // a value set at time 0 may come before this block waits on it
+  initial #0.001 if (changed < 0.0) last = value;
+
+  always @(value) begin
+    if (changed != $realtime) begin
+      previous = last;
+      changed = $realtime;
+    end
+    last = value;
+  end
+
+  function automatic logic [WIDTH-1:0] at_edge();
+    return (changed == $realtime) ? previous : last;
+  endfunction
+
+endmodule
