@@ -120,7 +120,7 @@ needs = ["build/pnr/5_final.odb", "build/pnr/5_final.spef"]
 name = "scan_table_length"
 patch = "tests/faults/scan_table_length.patch"
 command = "make scan-table-check THREADS=4"
-says = "chain 5 length: table 585, netlist 584"
+says = "chain 5 length: table 586, netlist 585"
 needs = ["build/pnr/5_final.odb"]
 
 [[fault]]
