@@ -557,9 +557,12 @@ module hoylake_dpd_probe_tb;
                    held, forced));
   endtask
 
-  // sequencer and solve probes, bound into the RTL modules; a flattened netlist has neither
+  // sequencer, solve and AXI slave probes, bound into the RTL modules; a flattened netlist has none of them
   int         sequencer_probes = 0;
   int         solve_probes = 0;
+  int         axi_probes = 0;
+  logic       probe_rst_core;
+  logic       probe_rst_fabric;
   logic       probe_reset;
   logic [2:0] probe_phase;
   logic       probe_page;
@@ -810,8 +813,8 @@ module hoylake_dpd_probe_tb;
   // port as the design sees it at each rising fabric edge
   // A signal that changes at the very instant of the edge is taken at its value before that change, whichever
   // process runs first, because that is the value that the design's own registers load there.
-  hoylake_dpd_edge_sample #(1)  u_seen_rst_core (.value(dut.rst_core));
-  hoylake_dpd_edge_sample #(1)  u_seen_rst_fabric (.value(dut.rst_fabric));
+  hoylake_dpd_edge_sample #(1)  u_seen_rst_core (.value(probe_rst_core));
+  hoylake_dpd_edge_sample #(1)  u_seen_rst_fabric (.value(probe_rst_fabric));
   hoylake_dpd_edge_sample #(1)  u_seen_arvalid (.value(s_axi_arvalid));
   hoylake_dpd_edge_sample #(1)  u_seen_arready (.value(s_axi_arready));
   hoylake_dpd_edge_sample #(1)  u_seen_awvalid (.value(s_axi_awvalid));
@@ -875,9 +878,9 @@ module hoylake_dpd_probe_tb;
     channels = {seen_ar ? " AR" : "", seen_aw ? " AW" : "", seen_w ? " W" : ""};
     where = case_window ? $sformatf("fabric edge %0d (%s from the onset)", fabric_edge, relative_edge(fabric_edge))
                         : $sformatf("fabric edge %0d", fabric_edge);
-    if (channels != "" && seen_core_reset !== 1'b0)
+    if (axi_probes == 1 && channels != "" && seen_core_reset !== 1'b0)
       fail($sformatf("rule 1: handshake on%s at %s with dut.rst_core %b", channels, where, seen_core_reset));
-    if (channels != "" && seen_fabric_reset !== 1'b0)
+    if (axi_probes == 1 && channels != "" && seen_fabric_reset !== 1'b0)
       fail($sformatf("rule 1: handshake on%s at %s with dut.rst_fabric %b", channels, where, seen_fabric_reset));
 
     if (case_window) begin
@@ -1230,6 +1233,10 @@ module hoylake_dpd_probe_tb;
     int    cases;
     string summary;
 
+    if (axi_probes != 1) begin
+      fail($sformatf("+test=%s needs the probe bound into dpd_axi_regs, found %0d", test_name, axi_probes));
+      finish_run();
+    end
     start_up();
     cases = 0;
     onset_cases_run = 0;
@@ -1353,6 +1360,21 @@ module hoylake_dpd_sequencer_probe (
 
 endmodule
 
+// the synchronized fabric reset, and the core reset as the slave sees it
+module hoylake_dpd_axi_probe (
+  input logic rst,
+  input logic core_ready
+);
+
+  initial hoylake_dpd_probe_tb.axi_probes++;
+
+  always_comb begin
+    hoylake_dpd_probe_tb.probe_rst_fabric = rst;
+    hoylake_dpd_probe_tb.probe_rst_core = !core_ready;
+  end
+
+endmodule
+
 module hoylake_dpd_solve_probe (
   input logic            backward,
   input logic [3:0]      step,
@@ -1388,6 +1410,11 @@ bind dpd_sequencer hoylake_dpd_sequencer_probe u_probe (
   .cap_start         (cap_start),
   .fill_start        (fill_start),
   .evt_capture_abort (evt_capture_abort)
+);
+
+bind dpd_axi_regs hoylake_dpd_axi_probe u_probe (
+  .rst        (rst),
+  .core_ready (core_ready)
 );
 
 bind dpd_solve hoylake_dpd_solve_probe u_probe (
