@@ -631,3 +631,54 @@ recorded the capturing register's region alone, and a diagnosis of the stitches 
 stitch order by leaf net means restitching inside the clock-tree stage, with the scan table, the shift simulation and
 the chain balance done again. The cost aim on area and power has a tolerance of 1%, with the cause stated. The fabric
 tree follows the always-on region when that region is delayed.
+
+Reset onset at the AXI slave (release 3.3)
+------------------------------------------
+
+The repair of the AXI slave's acceptance at a reset's onset (the reset synchronizers of four and three stages and the
+ready outputs opened from their second stages) was reviewed against the requirements, the RTL, the interface, the
+integration notes, the testbench's reset windows, the constraints and the scan hand-off. The onsets at both phases,
+pulses of the minimum length, both resets in either order and the first access after each release were worked edge by
+edge and in a two-state simulation of the slave and the core registers with random resets. No fault was found in the
+RTL at or above the minimum pulse. The faults found, all in the documents but R2, were fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 30 15
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The scan hand-off still gave release 3.0's 8,941 flops, chain 14 as 157 flops and inverting, and release 3.0's
+       list of inverting chains, against the tables of runs p44 and p45 (8,944 flops, chain 14 of 158 not inverting,
+       seven chains of another polarity). It said that ATPG controls the internal resets through the synchronizers'
+       second stages, which are now the fourth (core) and the third (fabric).
+     - *hoylake_dpd scan hand-off* renewed from both scan tables, with the last stage of each synchronizer named.
+     - the scan table check in ``make signoff``
+   * - R2
+     - minor
+     - A core reset of one cycle, below the stated minimum of four, sampled at core edge 582 reached the core's last
+       stage at edge 586 (phase 1) without the fabric side seeing it. The core cleared its toggles and took an old
+       read again, and the next read was answered OKAY with that read's data. Pulses of two and three cycles were
+       clean. The fault is release 3.2's as well.
+     - The integration notes state it beside the minimum pulse. The design is unchanged, since the minimum is the
+       integration's rule.
+     - the integration notes, section Resets
+   * - R3
+     - minor
+     - The new rule was stated on internal signals only, so it could not be checked at the ports, and it left out
+       that the ready outputs stay low until the last stage releases.
+     - *hoylake_dpd interface*, section Resets, gives the last and first edges that can take AR, AW or W, counted from
+       the edge that samples each reset port.
+     - the probe runs ``core_reset_onset`` and ``fabric_reset_onset``
+   * - R4
+     - minor
+     - *hoylake_dpd verification* still said that the ``resets`` run takes an AW and an AR at the edge where a core
+       reset begins, which can no longer happen, and that ``make probe`` runs three runs. The plan's list of wrappers
+       named only ``dpd_sync``. The testbench's reset window of four edges is now exactly full.
+     - *hoylake_dpd verification* and the plan brought to the new design, with the full window stated.
+     - review of both documents

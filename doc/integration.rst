@@ -331,11 +331,13 @@ Resets
 
 The three resets are asynchronous active-low ports with synchronizers inside, of four flops for the core reset, three
 for the fabric reset and two for the observation reset. Each must be held for at least four cycles of its clock with
-that clock running. They can be applied in any order and alone, with the effects that *hoylake_dpd interface*, section
-Resets, gives. At power-on the top asserts all three, starts the clocks, and may then release them in any order. An AXI
-master that starts while the core is still in reset waits, because the slave keeps its ready outputs low from the fabric
-edge before the core reset asserts until the core is out of reset. A reset of the core domain answers an AXI access in
-flight with SLVERR. Each copy's resets are its own, and the copies need no order between them.
+that clock running. A core reset of a single cycle can reach the core without the AXI slave seeing it, and the slave may
+then answer an access in flight with another access's data or have it performed twice. They can be applied in any order
+and alone, with the effects that *hoylake_dpd interface*, section Resets, gives. At power-on the top asserts all three,
+starts the clocks, and may then release them in any order. An AXI master that starts while the core is still in reset
+waits, because the slave keeps its ready outputs low from the fabric edge before the core reset asserts until the core
+is out of reset. A reset of the core domain answers an AXI access in flight with SLVERR. Each copy's resets are its own,
+and the copies need no order between them.
 
 Sharing between the copies
 --------------------------

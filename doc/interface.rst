@@ -383,7 +383,26 @@ observation input during an observation reset or the FIFO clear, and the AXI sla
 slave takes no address or data at a fabric edge at which the synchronized core or fabric reset is asserted. It watches
 the second stage of both synchronizers, which a reset reaches one fabric cycle or more before their last stage, so its
 ready outputs are already low at the fabric edge before. An access that it took at an earlier edge is answered as the
-table above says.
+table above says. At the ports, with the edges counted from the first one that samples the reset port low or high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset port
+     - Last edge that can take AR, AW or W
+     - Reset held in the logic
+     - First edge that can take one after the release
+   * - ``rst_core_n``, sampled low at ``clk_core`` edge m
+     - the last fabric edge at or before m + 3
+     - from core edge m + 4
+     - the first fabric edge at or after m' + 6, m' being the first core edge that samples it high
+   * - ``rst_fabric_n``, sampled low at fabric edge f
+     - f + 2
+     - from fabric edge f + 3
+     - f' + 4, f' being the first fabric edge that samples it high
+
+The first edge after a fabric reset comes later when the slave still waits for the core to finish a request (row
+fabric above).
 
 Interrupt
 ---------

@@ -121,10 +121,11 @@ Units
      - AXI4-Lite slave, interrupt output
 
 Wrappers hold every macro (``dpd_rf_128x64``, ``dpd_ram_256x128``, ``dpd_ram_64x256``), the clock gates
-(``dpd_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and the synchronizers (``dpd_sync``).
-``LANES``, the number of multiply-accumulate lanes, sets the block's size. One to three are accepted, and the value
-that comes nearest 52,000 placed instances is built. At the first placement two lanes gave 55,449 instances and one
-lane 51,025, so ``LANES`` is 1 (run record *Lane count*). The capability register reports it.
+(``dpd_clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``) and the synchronizers (``dpd_sync``,
+``dpd_sync_clear``, and ``dpd_reset_sync`` for the core and fabric resets). ``LANES``, the number of multiply-accumulate
+lanes, sets the block's size. One to three are accepted, and the value that comes nearest 52,000 placed instances is
+built. At the first placement two lanes gave 55,449 instances and one lane 51,025, so ``LANES`` is 1 (run record *Lane
+count*). The capability register reports it.
 
 Actuator
 --------

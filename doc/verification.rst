@@ -21,7 +21,8 @@ Testbench runs
        figures tx_latency_cycles, tx_samples_per_cycle, accumulate_cycles and lanes
    * - ``resets``
      - each domain's reset alone in mid-traffic, an access in the first cycle after each, an AW and an AR taken at
-       the edge where a core reset begins, an observation reset inside a capture window
+       the last fabric edge with the ready outputs high as a core reset begins, and answered SLVERR, an observation
+       reset inside a capture window
    * - ``conflicts``
      - START refused in every busy phase, CAPTURE_DATA refused, table writes and swaps racing the fill, a host SWAP
        merged with AUTO_SWAP, gains that saturate at Q2.10
@@ -141,6 +142,15 @@ fails at its start.
      - ``tx_uplink`` raised in the first pass's accumulation of a two-pass adaptation and held. The second pass must
        be refused at its start, with the sequencer going from accumulate straight to idle with CAPTURE_ABORT and
        no second capture started, and must not be aborted inside a capture window
+   * - ``core_reset_onset``
+     - a read, or a write with AW and W, held presented from 5 fabric cycles before to 9 after the fall of
+       ``rst_core_n``, at both core phases of the fall (60 cases). No AR, AW or W may be taken at a fabric edge at
+       which the synchronized core reset is asserted. An access taken before the reset is answered OKAY, or SLVERR
+       with read data 0 and nothing performed; one taken after it is answered OKAY with the register's reset value or
+       performed. A read of the same register follows each case
+   * - ``fabric_reset_onset``
+     - the same sweep across the fall of ``rst_fabric_n``: nothing taken during the synchronized fabric reset, an
+       access taken before it answered or dropped, one taken after it answered OKAY, and the core registers kept
 
 Two checks run in every run. The first holds each macro clock pin to its region's gated clock and its port's
 enable. The gain tables' read ports belong to the actuator clock and their write ports to the solve clock, the
@@ -159,8 +169,10 @@ and the basis buffers' gate closed at every write. Release 2.0's ungated RTL fai
 
 Sign-off runs ``macro_clocks`` as an extra bench in its coverage and mutant checks. The mutants are simulated on a
 flattened netlist, in which only the macros and the clock gate cells keep their instances, so the sequencer and solve
-probes are absent there and the other two runs cannot be given to sign-off. Both fail at once when their probes are
-missing. ``make probe`` runs all three on the RTL in the simulator, in CI, in about 11 s. An extra bench does not
+probes are absent there and the other four runs cannot be given to sign-off. Each fails at once when its probes are
+missing. The rule that no handshake falls where a synchronized reset is asserted is checked at every fabric edge of
+every run where the AXI slave's probe is bound, so on the RTL only. ``make probe`` runs all five on the RTL in the
+simulator, in CI, in about 35 s. An extra bench does not
 count at a release, where the main testbench alone binds.
 
 In the sign-off of release run s9, with the probe testbench as an extra bench, the mutant check caught 30 of 30
@@ -588,6 +600,30 @@ Known limits of release 3.0's tests:
   low otherwise; ``make bench-sim`` checks this over all eleven runs, and not beyond them.
 - ``make access-latency`` runs under the project's simulator only, since sign-off takes no bind files; the exact-cycle
   cases under sign-off rest on it and on their own acceptance asserts.
+
+Release 3.3
+-----------
+
+The AXI slave took an address or data at a fabric edge at which the synchronized core or fabric reset was already
+asserted (run record *AXI acceptance at a reset's onset (release 3.3, runs p44, p45 and s39)*). The probe testbench's
+runs ``core_reset_onset`` and ``fabric_reset_onset`` were written for it from the interface's rule, and both failed
+on release 3.2's RTL: at both onset phases of the core reset the read or write was taken one fabric edge after the
+synchronized core reset had asserted, and across the fabric reset it was taken at the first edge of the reset and
+never answered. Both pass on the repaired RTL. The main testbench is unchanged. Its reset cases and its transmit
+monitor, which takes a core edge within four edges of a change of ``rst_core_n`` as uncertain, pass with the four-stage
+core synchronizer, which fills that window exactly, so a fifth stage would need the monitor changed.
+``signoff run signoff/hoylake_dpd.toml --only lock,design,bench,mutants,coverage`` passed with coverage at 99.3% of
+the lines and 98.6% of the branches, and the testbench passed at 1474.56 MHz.
+
+Known limits of the new runs:
+
+- They read the resets inside the design, so they run on the RTL only.
+- They do not cover AW or W presented alone, a second access waiting behind one in service, the action registers,
+  both resets together, the observation reset, or a release at another phase than the onset.
+- A write answered OKAY before a core reset cannot be shown to have been performed, because the reset clears the
+  register, so the runs check only that no write taken before the reset is performed after it.
+- A response at the first fabric edge at which the synchronized fabric reset is asserted counts as answered, because
+  its VALID was loaded before the reset (4 cases at offset -1).
 
 Analyses not run
 ----------------
