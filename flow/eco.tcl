@@ -244,7 +244,24 @@ set before [slack_figures]
 report_figures before $before
 set repair_setup [expr {$mode eq "func" && [dict get $before setup_wns] < 0}]
 set repair_hold [expr {[dict get $before hold_under] > 0}]
-if {!$::env(ECO_REPAIR) || !($repair_setup || $repair_hold)} {
+
+# nets that case analysis holds constant
+# scan_en is constant in both modes, so no timed session sees the slew or load on its buffer tree, which sign-off
+# checks all the same. In run s40 a weak rebuffer there gave 388 ps against 320. The func session counts those pins
+# with the case analysis lifted and repairs them with the rest.
+proc electrical_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set_case_analysis 0 [get_ports scan_en]
+  return [regexp -all {VIOLATED} $report]
+}
+set repair_electrical 0
+if {$mode eq "func"} {
+  set repair_electrical [electrical_violations]
+  puts "eco: $mode before, $repair_electrical pins over their slew or capacitance limit with scan_en free"
+}
+
+if {!$::env(ECO_REPAIR) || !($repair_setup || $repair_hold || $repair_electrical)} {
   puts "eco: $mode, nothing repaired"
   write_result [dict create changed 0 before $before after $before]
   exit
@@ -292,6 +309,12 @@ if {$repair_setup} {
 # shift mode it does so on stems that functional paths share, whose setup this session cannot see.
 if {$repair_hold && $mode eq "func"} {
   repair_timing -hold -hold_margin $hold_margin
+}
+if {$repair_electrical} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: $mode, [electrical_violations] pins over their slew or capacitance limit after the repair"
 }
 
 # ends that hold repair leaves
