@@ -13,13 +13,13 @@ north edge and down into the channel between the capture RAMs.
 The clock tree stage (``flow/cts.tcl``) builds all of this from the placed design. It finds every object by query, so
 the coordinates below follow the floorplan. Coordinates are in microns from the core's south-west corner, at the cell
 centre. The measured latencies, skews, gate clock pins, enable slacks and spare flops are those of release 3.0's layout
-(run p32), from the clock report that run s31 ran on its final database. Most figures that show how the stage builds
-the tree (its prints, the placed positions and the cell counts) are from run p18, the layout of release 2.1, and name
-that run. The same stage built release 3.0's tree on the same floorplan. The runs that led to the leaf gate method are
+(run p32), from the clock report that run s31 ran on its final database. Most figures that show how the stage builds the
+tree (its prints, the placed positions and the cell counts) are from run p18, the layout of release 2.1, and name that
+run. The same stage built release 3.0's tree on the same floorplan. The runs that led to the leaf gate method are
 described in *Layout of release 2.1 (runs c9 to c14 and p15 to p19)*. Release 3.2 changes the stage's leaf-gate step,
-its balancing and the scan stitch order. The section Clock-tree revision (release 3.2) at the end gives the changes and
-both outlines' measured figures, which are those of the current layouts. The sections before it describe the stage
-and the figures of releases 3.0 and 3.1.
+its balancing and the scan stitch order. The section Clock-tree revision (release 3.2) gives the changes and release
+3.2's measured figures, and the section Release 3.3 at the end the figures of the current layouts, built with the same
+stage. The sections before them describe the stage and the figures of releases 3.0 and 3.1.
 
 Core trunk and root
 -------------------
@@ -721,3 +721,70 @@ the accumulate region alone, between the basis unit's sample gate, whose registe
 mean, and a register of the region's own tree at 295.4 ps. The smaller memory gates lag their clock pins by up to 42.8
 ps, against 32.0 ps for an ``ICGx8DC``. The run record *Clock-tree revision of release 3.2 (runs k3 to k10, p34 to
 p43)* compares these figures with release 3.1's.
+
+Release 3.3
+-----------
+
+Release 3.3 adds three reset synchronizer flops to the netlist and lays out both outlines again with release 3.2's
+stages, trunks, root and regional gates (runs p44 and p45). The clock report on the final databases, with extracted
+wires, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main outline (run p44)
+     - Compact outline (run p45)
+   * - regional gate clock pins (``u_cg_act``, ``u_cg_cap``, ``u_cg_acc``, ``u_cg_slv``)
+     - 121.6, 121.7, 122.1, 122.1 ps
+     - 120.5, 121.0, 121.1, 121.1 ps
+   * - ``clk_core`` insertion delay, skew with the memory clock pins
+     - 284.8 ps, 16.1 ps
+     - 286.4 ps, 21.5 ps
+   * - region mean and spread: always-on
+     - 278.5 ps, 11.6 ps
+     - 273.5 ps, 8.8 ps
+   * - actuator
+     - 277.3 ps, 13.4 ps
+     - 275.1 ps, 16.6 ps
+   * - capture
+     - 278.1 ps, 12.8 ps
+     - 273.7 ps, 9.2 ps
+   * - accumulate
+     - 278.6 ps, 14.3 ps
+     - 275.2 ps, 17.7 ps
+   * - solve
+     - 280.1 ps, 11.4 ps
+     - 278.1 ps, 19.5 ps
+   * - leaf gates' sinks against their region's mean, 109 gates of ``clk_core``
+     - -9.5 to +4.7 ps, 7 gates more than 5 ps off
+     - -11.8 to +10.4 ps, 26 gates more than 5 ps off
+   * - leaf gate clock pins, gate delays (133 gates)
+     - 224.2 to 264.0 ps, 22.3 to 42.8 ps
+     - 222.2 to 255.3 ps, 20.7 to 42.5 ps
+   * - macro clock pins
+     - 268.7 to 278.4 ps
+     - 266.3 to 282.5 ps
+   * - ``clk_fabric`` against ``clk_core`` at the crossing registers
+     - 10.8 ps
+     - 11.1 ps
+   * - ``clk_fabric`` insertion delay, skew
+     - 289.8 ps, 3.7 ps
+     - 283.0 ps, 1.7 ps
+   * - ``clk_obs`` insertion delay, skew
+     - 290.9 ps, 6.3 ps
+     - 269.8 ps, 5.4 ps
+   * - worst leaf gate enable setup at SS, 1474.56 and 1228.8 MHz
+     - 78.4 ps, 214.1 ps (``u_adapt.u_basis0.u_clk_gate``)
+     - 91.4 ps, 227.1 ps (``u_adapt.u_cap_obs.u_clk_gate``)
+   * - worst leaf gate enable hold at FF
+     - 65.2 ps
+     - 56.6 ps
+
+Each regional gate is reached within the specification's 100 to 150 ps, and every skew is within 80 ps. The region
+means lie within 2.8 ps of each other on the main outline and 4.6 ps on the compact one. The leaf gates are further
+off their region's mean than in release 3.2 (7 and 26 gates more than 5 ps off, against 4 and 5). On the main outline
+all seven are memory gates, and the earliest are the capture RAMs' gates, 9.5 and 9.4 ps early. On the compact outline
+the earliest are the gain tables' write gates (``u_gt3.u_wclk_gate`` 11.8 ps early) and the latest the feed's staging
+gates (10.4 ps late). The clock-tree stage's own estimate had 8 and 3 gates more than 5 ps off. The skew of each outline
+is nevertheless lower than release 3.2's (18.8 and 25.8 ps).

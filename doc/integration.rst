@@ -12,10 +12,11 @@ clock gates in front of the memories and the register banks. Release 2.2 keeps r
 the layout (run p23). Release 2.3 (ECO 2) adds one status bit to release 2.2's layout in the metal layers only.
 Release 3.0 takes that bit into the RTL and builds the layout anew with the same outline, ports, pin order, macros
 and regions. Release 3.1 adds a second layout of the same netlist on a smaller die, the compact outline, for a front
-end that must save area. Release 3.2 keeps the netlist, the outlines and the placements and builds both layouts
-again with a revised clock tree and scan stitch order (runs p42 and p43). Figures of the layout come from run s38,
-which ran sign-off on release 3.2's layouts under all four configurations, or from the project's own scripts on their
-final databases, unless another run or release is named. The other sections describe the main outline, and the
+end that must save area. Release 3.2 revises the clock tree and the scan stitch order of both layouts. Release 3.3
+repairs the AXI slave's acceptance at a reset's onset, which adds three synchronizer flops, and lays out both outlines
+again from the new netlist with release 3.2's flow (runs p44 and p45). Figures of the layout come from run s40, which
+ran sign-off on release 3.3's layouts under all four configurations, or from the project's own scripts on their final
+databases, unless another run or release is named. The other sections describe the main outline, and the
 section Compact outline (release 3.1) gives what differs on the compact one.
 
 Speed grades
@@ -68,8 +69,8 @@ arc. Models written from release 1.1's routed database under each grade's constr
 period of ``clk_core``, and at FF also of ``clk_fabric``, by less than 0.001 ps at every corner. The top's own clock
 periods decide the grade that a model is checked at, so for a copy at 1474.56 MHz the model's minimum period of
 ``clk_core`` must not exceed 678.1 ps. Release 1.1's model at SS gave 800.4 ps, which meets 813.8 ps and fails 678.1 ps.
-Release 3.2's committed model at SS, written from run p42's layout, gives 652.4 ps and meets both (release 3.0's gave
-651.6 ps, release 2.2's 667.0 ps, release 2.1's 668.1 ps and release 2.0's 651.9 ps).
+Release 3.3's committed model at SS, written from run p44's layout, gives 645.8 ps and meets both (release 3.2's gave
+652.4 ps, release 3.0's 651.6 ps, release 2.2's 667.0 ps, release 2.1's 668.1 ps and release 2.0's 651.9 ps).
 
 Outline and pins
 ----------------
@@ -139,18 +140,20 @@ and 1.5 mW for every other macro at 1228.8 MHz, 3.6 and 1.8 mW at 1474.56 MHz):
      - 1228.8 MHz
      - 1474.56 MHz
    * - VDD
-     - 0.79% (5.53 mV)
-     - 0.95% (6.62 mV)
+     - 0.88% (6.18 mV)
+     - 1.06% (7.42 mV)
    * - VSS
-     - 0.75% (5.27 mV)
-     - 0.90% (6.31 mV)
+     - 0.90% (6.33 mV)
+     - 1.09% (7.60 mV)
 
-The figures are run s38's. At both grades the worst VDD and VSS points lie at ``u_gt0.u_macro``. They are estimates,
-because the macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop at the
-copy's grade, and both must stay within the specification's 3% together. The block's analysis starts at its own pins and
-does not size the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um wide and no
-more than 21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every crossing, so
-that every M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must confirm them.
+The figures are run s40's. At both grades the worst VDD and VSS points lie at a clock buffer at x 50.0, y 39.7 um,
+beside the west edge of ``u_adapt.u_basis0.u_macro`` (release 3.2: 0.79% and 0.75%, at ``u_gt0.u_macro``). They are
+estimates, because the macros' power comes from typical-only views. The drop of the top's grid adds to the block's drop
+at the copy's grade, and both must stay within the specification's 3% together. The block's analysis starts at its own
+pins and does not size the top's grid. The block requires horizontal M8 straps of each rail over it, at least 1.6 um
+wide and no more than 21.504 um (two M7 pitches) apart, each crossing all 22 M7 straps of its rail with vias at every
+crossing, so that every M7 strap is fed at five points or more along its 114 um. The top's own drop analysis must
+confirm them.
 
 Power
 -----
@@ -175,32 +178,32 @@ tables:
      - 441.2
    * - clock network
      - 4.5
-     - 36.3
+     - 36.2
      - 5.4
-     - 43.6
+     - 43.4
    * - registers
-     - 9.4
-     - 75.4
-     - 11.3
-     - 90.5
+     - 9.5
+     - 76.1
+     - 11.4
+     - 91.3
    * - combinational cells
-     - 8.9
-     - 71.5
-     - 10.7
-     - 85.8
+     - 9.1
+     - 72.5
+     - 10.9
+     - 87.0
    * - total
-     - 69.1
-     - 552.9
-     - 82.6
-     - 661.1
+     - 69.3
+     - 554.4
+     - 82.9
+     - 663.0
 
-The figures are run s38's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
-the total at TT at either grade. Release 3.0 (run s31) gave 69.2 and 82.8 mW in all, and release 2.2 (run s18) 69.7
-and 83.3 mW, close to release 2.1 (run s14: 69.2 and 82.8 mW). Release 2.1 gated the memory clocks and the
-register banks, and the memories' part of its saving against release 2.0 (run s12: 97.2 and 116.3 mW in all, 68.9 and
-82.4 mW in the memories) is an estimate on their typical views, which charge every clock edge whether or not the port is
-enabled (a memory that gates its own clock would save less). A chain that adapts only now and then spends less in the
-accumulate lanes and the memories than this run does. Power at SS and FF was not computed.
+The figures are run s40's, over the workload's 108.9 us at 1228.8 MHz and 90.8 us at 1474.56 MHz. Leakage is 1.5 mW of
+the total at TT at either grade. Release 3.2 (run s38) gave 69.1 and 82.6 mW in all, release 3.0 (run s31) 69.2 and 82.8
+mW, and release 2.2 (run s18) 69.7 and 83.3 mW, close to release 2.1 (run s14: 69.2 and 82.8 mW). Release 2.1 gated the
+memory clocks and the register banks, and the memories' part of its saving against release 2.0 (run s12: 97.2 and 116.3
+mW in all, 68.9 and 82.4 mW in the memories) is an estimate on their typical views, which charge every clock edge
+whether or not the port is enabled (a memory that gates its own clock would save less). A chain that adapts only now and
+then spends less in the accumulate lanes and the memories than this run does. Power at SS and FF was not computed.
 
 Clocks
 ------
@@ -211,7 +214,7 @@ observation FIFO tolerates about two words of accumulated drift between restarts
 realigns, and OBS_DELAY must then be calibrated again.
 
 The top's clock tree balances against these insertion delays, which the timing models also carry (``make views``). They
-do not depend on the grade. The figures are those of release 3.2's layout (run p42's final database), and run s38 gave
+do not depend on the grade. The figures are those of release 3.3's layout (run p44's final database), and run s40 gave
 the same register latencies under both grades' configurations:
 
 .. list-table::
@@ -222,27 +225,27 @@ the same register latencies under both grades' configurations:
      - Skew used inside (ps)
      - Mean arrival at the registers, SS, TT, FF (ps)
    * - ``clk_core``
-     - 287.7
-     - 18.8
-     - 258.1, 196.4, 163.7
+     - 284.8
+     - 16.1
+     - 257.5, 196.4, 164.0
    * - ``clk_fabric``
-     - 289.3
-     - 2.8
-     - 269.3, 205.0, 169.9
+     - 289.8
+     - 3.7
+     - 270.2, 202.3, 164.4
    * - ``clk_obs``
-     - 287.6
-     - 5.0
-     - 264.3, 201.6, 167.5
+     - 290.9
+     - 6.3
+     - 267.0, 203.9, 169.8
 
-Insertion and skew come from the clock report on run p42's final database (``make clock-report-final`` in run s38),
-latest leaf against earliest across all regions, macros, leaf gates and spare flops. The mean arrivals come from run
-s38's clock check. On average the fabric registers are clocked within 11.2 ps of the core's at every corner, 11.2 ps
-after them at SS. The clock report put the fabric crossing registers within 12.4 ps of the core ones, and *Clock trunk*,
-section Fabric and observation clocks, gives how the fabric tree is balanced to them. The block's setup and hold already
-include the specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and
-``clk_fabric``, 10 ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included.
-The views were written from the routed block, one corner a session, so a top that balances to them sees the latencies
-that the block's sign-off saw.
+Insertion and skew come from the clock report on run p44's final database (``make clock-report-final``), latest leaf
+against earliest across all regions, macros, leaf gates and spare flops. The mean arrivals come from run s40's clock
+check. On average the fabric registers are clocked within 12.7 ps of the core's at every corner, 12.7 ps after them at
+SS. The clock report put the fabric crossing registers within 10.8 ps of the core ones, and *Clock trunk*, section
+Fabric and observation clocks, gives how the fabric tree is balanced to them. The block's setup and hold already include
+the specification's uncertainty (25 ps on ``clk_core``, 50 ps on the others and between ``clk_core`` and ``clk_fabric``,
+10 ps of hold), so the top must hold the clock edges at the pins within those figures, jitter included. The views were
+written from the routed block, one corner a session, so a top that balances to them sees the latencies that the block's
+sign-off saw.
 
 Port budgets
 ------------
@@ -284,7 +287,7 @@ rounded up to 1 ps, the scan ports keep 40% of the period, and shift mode is the
      - the same, within one scan period
 
 Inputs are driven in the constraints by a BUFx4 and outputs load 5 fF. ``scan_en`` is held at 0 in func mode and at 1 in
-shift mode. The tightest ports of release 3.2's layout in run s38 are given below, all from sign-off's timing reports
+shift mode. The tightest ports of release 3.3's layout in run s40 are given below, all from sign-off's timing reports
 (``sta.tsv``) under each grade's configuration. Every hold figure is the same under both configurations.
 
 .. list-table::
@@ -293,38 +296,37 @@ shift mode. The tightest ports of release 3.2's layout in run s38 are given belo
    * - Port and check
      - 1228.8 MHz (ps)
      - 1474.56 MHz (ps)
-   * - ``tx_uplink`` to ``u_actuator.valid[1]``, setup at SS
-     - +149.6
-     - +74.9
-   * - ``tx_out_i[11]`` from ``u_actuator.out_i[11]``, setup at SS
-     - +163.1
-     - +95.4
-   * - ``obs_in_q1[14]`` to ``u_obs_fifo.obs_word[62]``, hold at FF, func mode
-     - +11.0
-     - +11.0
-   * - ``obs_in_q1[14]`` to ``u_obs_fifo.obs_word[62]``, hold at FF, shift mode
-     - +8.4
-     - +8.4
-   * - ``s_axi_wdata[26]`` to ``u_axi_regs.w_data[26]``, hold at FF, shift mode
-     - +8.4
-     - +8.4
-   * - ``s_axi_araddr[2]`` to ``u_axi_regs.ar_addr[0]``, hold at FF, func and shift mode
-     - +18.2, +11.8
-     - +18.2, +11.8
-   * - ``scan_in[6]`` to ``u_solve.table_data[6]`` (SI), hold at FF, shift mode
-     - +16.7
-     - +16.7
-   * - ``tx_uplink`` to ``u_sequencer.uplink_history[0]``, hold at FF, func mode
-     - +19.2
-     - +19.2
-   * - ``s_axi_rdata[22]`` from ``u_axi_regs.s_axi_rdata[22]``, hold at FF, shift mode
-     - +54.1
-     - +54.1
+   * - ``tx_out_i[9]`` from ``u_actuator.out_i[9]``, setup at SS
+     - +150.9
+     - +83.2
+   * - ``tx_uplink`` to ``u_sequencer.gate_en_act``, setup at SS
+     - +162.4
+     - +87.7
+   * - ``obs_in_q1[12]`` to ``u_obs_fifo.obs_word[60]``, hold at FF, func mode
+     - +7.1
+     - +7.1
+   * - ``obs_in_q1[12]`` to ``u_obs_fifo.obs_word[60]``, hold at FF, shift mode
+     - +1.5
+     - +1.5
+   * - ``s_axi_araddr[7]`` to ``u_axi_regs.ar_addr[5]``, hold at FF, func and shift mode
+     - +10.3, +8.1
+     - +10.3, +8.1
+   * - ``scan_in[14]`` to ``u_axi_regs.req_addr[7]`` (SI), hold at FF, shift mode
+     - +13.3
+     - +13.3
+   * - ``tx_uplink`` to ``u_sequencer.uplink_count[1]``, hold at FF, func mode
+     - +17.2
+     - +17.2
+   * - ``s_axi_rdata[21]`` from ``u_axi_regs.s_axi_rdata[21]``, hold at FF, shift mode
+     - +46.3
+     - +46.3
 
-The worst setup end of the block at both grades is now inside the actuator (``u_actuator.square_q[24]``, +39.2 ps at
-1474.56 MHz), and ``tx_uplink`` keeps +74.9 ps, where release 3.0 had +27.2 ps behind a hold cell on its worst end.
-The worst hold ends of the block are scan stitches (+8.6 ps in func mode) and, in shift mode, the observation and AXI
-write-data inputs (+8.4 ps). The paths are given by ``make timing-paths`` after sign-off.
+The worst setup end of the block is ``tx_out_i[9]`` at 1228.8 MHz and inside the actuator at 1474.56 MHz
+(``u_actuator.partial_0[3][15]``, +38.9 ps). The worst hold ends are the observation inputs, +7.1 ps in func mode and
++1.5 ps in shift mode, where release 3.2 had +11.0 and +8.4 ps on them. With its own extraction the route ECO stage
+measured at least +5.6 ps of shift-mode hold at every end, above its margin of 5 ps, and so left these ports. Sign-off's
+extraction gives them at least 4.1 ps less. The worst hold end between registers is a scan stitch in the actuator, +9.2
+ps in func mode. The paths are given by ``make timing-paths`` after sign-off.
 
 Resets
 ------
@@ -474,16 +476,17 @@ only. The kit has one set of extraction rules, so the three SPEF files differ on
 them, not by RC corner. The written constraint files carry no comments: the reasons for the exceptions are in the
 project's own constraint files.
 
-The views in ``handoff/`` are release 3.2's, written from run p42's final database, and run s38's rebuilt check found
-them equal to the views it built under each grade's configuration. Release 3.2 changed every view of release 3.1 but the
+The views in ``handoff/`` are release 3.3's, written from run p44's final database, and run s40's rebuilt check found
+them equal to the views it built under each grade's configuration. Release 3.3 changes every view of release 3.2 but the
 abstract: the timing models, the constraints (whose port budgets follow the clock arrivals), the netlist and its digest,
-and the scan table, whose first flop moved on 9 chains while every chain's length, inversion and last flop stayed. A top
-that stays on release 3.0 or 3.1 takes its views from that release's commit. Release 2.3 changed release 2.2's netlist,
-timing models and constraints, but not the abstract or the scan chains. Its views are kept at its own commit, bf44487,
-where ``make eco-views`` writes them from ECO 2's final database into ``build/eco/handoff/`` in the same sessions and
-``handoff/eco2/`` holds those that differ from release 2.2's. There, sign-off under each of ECO 2's two configurations
-compares the committed views that release 2.3 uses with the ones just built, and the scan table check runs on ECO 2's
-database as well. A top that stays on release 2.3 takes its views from bf44487 as follows:
+and the scan table, which has three flops more, chain 14 of 158 flops no longer inverting, and new first and last flops.
+Release 3.2 had changed the same views of release 3.1. A top that stays on an earlier release takes its views from that
+release's commit, and it keeps the AXI slave's fault at a reset's onset that release 3.3 repairs. Release 2.3 changed
+release 2.2's netlist, timing models and constraints, but not the abstract or the scan chains. Its views are kept at its
+own commit, bf44487, where ``make eco-views`` writes them from ECO 2's final database into ``build/eco/handoff/`` in the
+same sessions and ``handoff/eco2/`` holds those that differ from release 2.2's. There, sign-off under each of ECO 2's
+two configurations compares the committed views that release 2.3 uses with the ones just built, and the scan table check
+runs on ECO 2's database as well. A top that stays on release 2.3 takes its views from bf44487 as follows:
 
 .. list-table::
    :header-rows: 1
@@ -582,23 +585,25 @@ A later metal-only change needs the following:
 - Spare flops are outside the scan chains, so a register made from one is not tested by scan.
 - ``make spare-report`` counts the spares by kind and clock on a final database, with those already connected.
 
-In release 3.0 no spare is connected (``make spare-report`` on run p32 finds none), and release 3.2 keeps the same
-placement of the clusters, with none connected on run p42 either. Within 30 um of the two places
-that ECO 2 changed, in the actuator and in ``u_core_regs``, the report finds 18 and 16 free spare flops, each with
-about as many clusters' worth of free gates. Near the actuator these are 6 always-on, 5 actuator, 1 accumulate and 6
-``clk_fabric`` flops, and near ``u_core_regs`` 6 always-on, 2 actuator, 1 accumulate, 1 solve and 6 ``clk_fabric``
-flops. Release 2.3 had connected 25 spares of release 2.2's layout for the SATURATED bit, three of them flops.
+No spare is connected in releases 3.0 to 3.3, and ``make spare-report`` on run p44 finds none. The clusters keep their
+places, while the flops' clocks follow each layout's trees: on run p44 13 spare flops are on the always-on ``clk_core``
+branch, 34 on the actuator's, 21 on the accumulate clock's, 7 on the solve clock's, none on the capture clock's and 7 on
+``clk_fabric``. Within 30 um of the two places that ECO 2 changed, in the actuator and in ``u_core_regs``, the report
+finds 15 and 15 free spare flops, each with about as many clusters' worth of free gates. Near the actuator these are 6
+always-on, 6 actuator and 3 ``clk_fabric`` flops, and near ``u_core_regs`` 7 always-on, 1 actuator, 1 accumulate, 1
+solve and 5 ``clk_fabric`` flops. Release 2.3 had connected 25 spares of release 2.2's layout for the SATURATED bit,
+three of them flops.
 
 Compact outline (release 3.1)
 -----------------------------
 
 Release 3.1 adds a second layout of release 3.0's netlist, the compact outline, for a front end that places eight
 copies. It has the same function, ports, pin order, clocks, resets, registers and speed grades as the main outline.
-Release 3.2 lays it out again with the revised clock tree (run p43). Its die is 211.68 x 108.00 um (22,861 um\
-:sup:`2`), with the core 2.16 um inside each edge. Eight copies take 182,892 um\ :sup:`2` of blocks against 219,680 um\
-:sup:`2` on the main outline, 36,788 um\ :sup:`2` less. One row of eight compact copies is 1,693.4 um of blocks against
-1,857.6 um. The orientation rules, the keep-clear margin and the channels between copies given above apply to both
-outlines.
+Release 3.2 lays it out again with the revised clock tree, and release 3.3 from the repaired netlist (run p45). Its die
+is 211.68 x 108.00 um (22,861 um\ :sup:`2`), with the core 2.16 um inside each edge. Eight copies take 182,892 um\
+:sup:`2` of blocks against 219,680 um\ :sup:`2` on the main outline, 36,788 um\ :sup:`2` less. One row of eight compact
+copies is 1,693.4 um of blocks against 1,857.6 um. The orientation rules, the keep-clear margin and the channels between
+copies given above apply to both outlines.
 
 The pins keep their edges, layers and order, at other positions:
 
@@ -625,7 +630,7 @@ The pins keep their edges, layers and order, at other positions:
 VDD and VSS are 20 M7 straps each, 0.544 um wide, from y 2.151 to y 105.849, at the main outline's pitch and offsets
 (VSS at x 2.944 and VDD at x 3.584, plus multiples of 10.752 um). The M8 straps that the top adds over a copy follow the
 rule given under Supply, over the 104 um of the compact straps. The static drop and the workload power of a compact
-copy, from sign-off under the compact configurations (run s38), are:
+copy, from sign-off under the compact configurations (run s41), are:
 
 .. list-table::
    :header-rows: 1
@@ -637,16 +642,16 @@ copy, from sign-off under the compact configurations (run s38), are:
      - 0.94% and 0.92%, at ``u_adapt.u_gram0.u_macro``
      - 1.12% and 1.10%, at ``u_adapt.u_gram0.u_macro``
    * - workload power at TT
-     - 69.2 mW
-     - 82.7 mW
+     - 69.9 mW
+     - 83.6 mW
 
 The drop is higher than on the main outline, and its worst point moves to ``u_adapt.u_gram0.u_macro``. About the same
 power is fed through 20 M7 straps of each rail against 22, which was not analysed further. Both figures rest on the
 memories' typical-only views and are estimates.
 
-The compact timing model at SS gives a minimum period of 648.9 ps for ``clk_core``, which meets both grades. The mean
-clock arrivals at the registers, from which the port budgets count, are 258.0 ps on ``clk_core``, 263.1 ps on
-``clk_fabric`` and 252.3 ps on ``clk_obs`` at SS (run s38).
+The compact timing model at SS gives a minimum period of 648.5 ps for ``clk_core``, which meets both grades. The mean
+clock arrivals at the registers, from which the port budgets count, are 254.5 ps on ``clk_core``, 264.6 ps on
+``clk_fabric`` and 249.2 ps on ``clk_obs`` at SS (run s41).
 
 A top takes every view of a copy from the folder of its outline and the file of its grade. The netlists of the two
 outlines differ in their clock trees, repair and hold buffers, spares and chain order, and no view of one outline
@@ -683,11 +688,11 @@ serves the other:
 
 ``make views`` and ``make handoff`` work on the main outline, and with ``OUTLINE=compact`` on the compact one. The
 compact outline's layout picture is ``handoff/compact/layout.png``. Its clock figures, which a top balances to, are in
-*Clock trunk* (section Clock-tree revision (release 3.2)), and its chains in *hoylake_dpd scan hand-off* (sections
-Compact outline (release 3.1) and Release 3.2). The compact layout holds 56 spare clusters of the same kit,
+*Clock trunk* (section Release 3.3), and its chains in *hoylake_dpd scan hand-off* (sections Compact outline
+(release 3.1) and Release 3.3). The compact layout holds 56 spare clusters of the same kit,
 ``spare_000`` to ``spare_055`` (896 spare cells, 80.8 um\ :sup:`2`, with 48 spare flops on ``clk_core`` and 8 on
-``clk_fabric``), and ``make OUTLINE=compact spare-report`` on run p33 finds none connected. Release 3.2 keeps that
-placement.
+``clk_fabric``), and ``make OUTLINE=compact spare-report`` on run p33 finds none connected. Releases 3.2 and 3.3 keep
+that placement.
 
 Earlier releases
 ----------------

@@ -6,6 +6,151 @@ judged from a clean clone of that commit with ``make signoff`` (*hoylake-dpd*, s
 0.63 V, 100 C with 5% OCV unless noted, and each names the run that made it. Every figure that passes through a memory
 rests on the memories' typical-only views and is an estimate.
 
+Release 3.3
+-----------
+
+Release 3.3 repairs the AXI slave, which could take an address or data at a fabric edge at which the synchronized
+core or fabric reset was already asserted, and lays out both outlines again from the new netlist with release 3.2's
+flow (runs p44 and p45). The outlines, floorplans, constraints and sign-off limits are release 3.2's. The repair and
+its runs are in the run record *AXI acceptance at a reset's onset (release 3.3, runs p44, p45 and s39 to s41)*, and its
+review in the cases R1 to R4 of *hoylake_dpd design review* (section Reset onset at the AXI slave (release 3.3)).
+
+Changes
+~~~~~~~
+
+- The core reset synchronizer has four stages and the fabric reset synchronizer three (``dpd_reset_sync``). The AXI
+  slave opens its ready outputs only while the second stage of both shows no reset, so no AR, AW or W is taken at a
+  fabric edge at which either synchronized reset is asserted. The ready outputs stay flop outputs. *hoylake_dpd
+  interface*, section Resets, gives the last and first edges that can take an access around each reset, counted at
+  the ports. The core reset reaches the core two core cycles later than before and the fabric reset one fabric cycle
+  later.
+- The probe testbench has two new runs, ``core_reset_onset`` and ``fabric_reset_onset``, which failed on release
+  3.2's RTL and pass on release 3.3's. The main testbench is unchanged.
+- The scan stitch and the floorplan check know the synchronizer stages by name. The design has 8,944 scan flops, and
+  the scan tables, the hand-off views and the planted scan-table fault were renewed for both outlines.
+- The route ECO stage's func session also repairs the pins over their slew or capacitance limit on nets that case
+  analysis holds constant, the ``scan_en`` tree, which no timed session saw and sign-off checks. Run s40 failed the
+  compact outline's electrical check on one such net (388 ps against 320 ps). The step resized its driver on the
+  compact outline and changed nothing on the main one.
+- The documents were brought into line with the design where they were false or silent: AW and W are accepted
+  independently, the slave holds one more read and one more write while it serves an access, the core reset keeps the
+  gain tables, and OBS_GAIN, SHIFT and LAMBDA must not be written while BUSY (*hoylake_dpd interface*, sections
+  AXI4-Lite, Registers, Requests that meet and Resets).
+
+Costs
+~~~~~
+
+The costs are totals against release 3.2. The setup, hold, area, wirelength, IR drop and power figures are sign-off's
+(run s40 for release 3.3, run s38 for release 3.2), the clock figures the clock report's, and power and IR drop are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost
+     - Main outline, release 3.2
+     - Main outline, release 3.3
+     - Compact outline, release 3.2
+     - Compact outline, release 3.3
+   * - placed instances, spares within
+     - 52,172, 1,312
+     - 53,139, 1,312
+     - 51,655, 896
+     - 52,285, 896
+   * - hold cells, repair buffers
+     - 1,435, 1,600
+     - 1,549, 1,884
+     - 1,497, 1,537
+     - 1,655, 1,822
+   * - cell area
+     - 7,241.4 um2
+     - 7,308.7 um2 (+0.9%)
+     - 7,211.3 um2
+     - 7,286.3 um2 (+1.0%)
+   * - total wirelength
+     - 333,157 um
+     - 337,570 um (+1.3%)
+     - 329,674 um
+     - 337,778 um (+2.5%)
+   * - setup at SS, 1228.8 / 1474.56 MHz
+     - +149.6 / +39.2 ps
+     - +150.9 / +38.9 ps
+     - +105.1 / +30.4 ps
+     - +150.3 / +37.8 ps
+   * - hold at FF, func / shift
+     - +8.6 / +8.4 ps
+     - +7.1 / +1.5 ps
+     - +7.3 / +8.3 ps
+     - +9.6 / +8.0 ps
+   * - ``clk_core`` insertion, skew
+     - 287.7, 18.8 ps
+     - 284.8, 16.1 ps
+     - 295.4, 25.8 ps
+     - 286.4, 21.5 ps
+   * - leaf gates more than 5 ps off, final database
+     - 4 of 109
+     - 7 of 109
+     - 5 of 109
+     - 26 of 109
+   * - SLVT share of instances
+     - 9.0%
+     - 8.5%
+     - 9.1%
+     - 9.0%
+   * - static IR drop, VDD, 1228.8 / 1474.56 MHz
+     - 0.79% / 0.95%
+     - 0.88% / 1.06%
+     - 0.94% / 1.12%
+     - 0.94% / 1.12%
+   * - power at TT, 1228.8 / 1474.56 MHz
+     - 69.1 / 82.6 mW
+     - 69.3 / 82.9 mW (+0.3%, +0.3%)
+     - 69.2 / 82.7 mW
+     - 69.9 / 83.6 mW (+1.0%, +1.0%)
+
+The RTL adds three flops and one gate. The rest of the difference comes from the layout, which the new netlist took down
+another path: the clock-tree stage's setup repair ended at -34.2 and -38.0 ps on the stage's wires (release 3.2: +13.1
+and +12.4 ps), after sizing 18,268 cells on the main outline, and the route stage's repair then met timing with more
+repair buffers and more cell area. The worst hold ends moved to the observation inputs, +1.5 ps in shift mode on the
+main outline. The route ECO stage saw every end at +5.6 ps or more with its own extraction, above its margin of 5 ps,
+and so left them. The repair buffers are the cells of the timing and electrical repairs (``rebuffer*`` and
+``load_slew*``) and the hold cells those of the hold repairs, the side-branch step and the ECO stage (``hold*`` and
+``eco_*_hold_*``), counted by name in the final DEF.
+
+Sign-off
+~~~~~~~~
+
+Run s41 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on runs p44 and p45 and gave SIGNOFF PASS under
+``hoylake_dpd``, ``hoylake_dpd_1474``, ``hoylake_dpd_compact`` and ``hoylake_dpd_compact_1474``, with the record written
+for each, in 86 minutes. The project's scripts passed on both layouts: the clock report, the scan shift simulation of
+all 16 chains, the scan table check, the four-state simulation and the floorplan check. Under ``hoylake_dpd`` the 11
+planted faults were caught, and under ``hoylake_dpd_compact`` the planted fault ``compact_placement_over_bound``. The
+main outline's figures equal those of run s40, which had passed both of its configurations before the compact
+outline's scan enable net failed. The release's inputs and record stand at commit 7227091, whose check from a clean
+clone with ``make signoff SIGNOFF_ARGS=--release`` has not been run. CI (``.ci/run`` in a fresh clone with an empty
+``HOME`` and ``THREADS=4``) passed at 95167d6 in 10.6 minutes, beside run s41, and the later commits hold the record and
+documents only.
+
+The compact outline's cell area and workload power rise by 1.0% against release 3.2, at the 1% tolerance that release
+3.2 set for its own costs, and its wire by 2.5%, from the clock-tree stage's other path on the new netlist.
+
+Still open or estimated:
+
+- The worst hold end of the main outline is the observation input ``obs_in_q1[12]``, +1.5 ps at FF in shift mode,
+  which the route ECO stage's extraction sees at least 4 ps better than sign-off's does. The compact outline's are a
+  scan stitch in the accumulate lanes (+9.6 ps in func mode) and ``s_axi_wdata[12]`` (+8.0 ps in shift mode).
+- The leaf gates of ``clk_core`` are further off their region's mean than in release 3.2: 7 and 26 of 109 more than 5
+  ps off on the final databases, up to 9.5 and 11.8 ps, against the aim of none. The skew of both outlines is lower
+  than release 3.2's.
+- A core reset of one cycle, below the stated minimum of four, can reach the core without the AXI slave seeing it
+  (review case R2). The design is unchanged for it.
+- The reset-onset runs read the resets inside the design and run on the RTL only. They do not cover AW or W alone, a
+  second access waiting behind one in service, the action registers, both resets together or the observation reset.
+- The memory-input hold class comes from the macro views' flat 50 ps hold requirement. The memories' power and
+  timing views are typical only, so the power figures and the IR drop are estimates.
+- The planted fault ``clip_without_valid`` is caught only by the core-reset cases, as in release 3.0.
+- No top-level run with eight copies of either outline was made.
+
 Release 3.2
 -----------
 

@@ -9,8 +9,8 @@ every other. In release 2.3 ECO 2 had made them from spare flops in the metal la
 not test them there. The block has no test compression, test points or memory test logic. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` selects the scan input of every flop and opens every clock gate, the
 four regional gates and the 133 leaf gates alike. No chain leaves the clock tree of its clock port, so the chains need
-no lockup latches. Release 3.0 comes from a new synthesis (42,149 cells, 8,941 registers) and a new stitch. Its final
-database (run p32, on which run s31 ran sign-off) holds 8,941 scan flops, one for every register:
+no lockup latches. Release 3.3 comes from a new synthesis (42,008 cells, 8,944 registers) and a new layout. Its final
+database (run p44, on which run s40 ran sign-off) holds 8,944 scan flops, one for every register:
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +22,11 @@ database (run p32, on which run s31 ran sign-off) holds 8,941 scan flops, one fo
    * - 0 to 13
      - ``clk_core``
      - 584 or 585
-     - 1, 3, 4, 6, 7, 9, 10, 12 and 13
+     - 1, 2, 3, 5, 6, 7, 8, 10, 11, 12 and 13
    * - 14
      - ``clk_fabric``
-     - 157
-     - 14
+     - 158
+     - none
    * - 15
      - ``clk_obs``
      - 599
@@ -232,7 +232,8 @@ synchronizers into ``clk_core`` and the read request and read acknowledge synchr
 ``u_obs_fifo``. Where a first stage's source domain is pulsed in the same capture, the block does not check hold into
 that stage, so ATPG should treat its captured value as unknown. The reset synchronizers' first stages capture the reset
 ports, which the tester drives. Because every reset is synchronous behind its synchronizer, ATPG controls the internal
-resets through the second stages.
+resets through the last stages: the fourth of ``u_rst_core_sync``, the third of ``u_rst_fabric_sync`` and the second of
+``u_rst_obs_sync``. The AXI slave's ready outputs also depend on every stage of the first two after their first.
 
 Observation FIFO
 ~~~~~~~~~~~~~~~~
@@ -246,10 +247,10 @@ asynchronous crossing described under capture mode.
 Inverted chains
 ~~~~~~~~~~~~~~~
 
-Chains 1, 3, 4, 6, 7, 9, 10, 12, 13, 14 and 15 invert from ``scan_in`` to ``scan_out``, because each has an odd number
-of flops and each flop inverts. The table's inversion column gives this for every chain. Successive flops of a chain
-hold the shifted bit in alternating polarity, so the top's patterns must take each flop's polarity from the netlist and
-each chain's inversion from the table.
+Chains 1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13 and 15 invert from ``scan_in`` to ``scan_out``, because each has an odd
+number of flops and each flop inverts. The table's inversion column gives this for every chain. Successive flops of a
+chain hold the shifted bit in alternating polarity, so the top's patterns must take each flop's polarity from the
+netlist and each chain's inversion from the table.
 
 Scan output gating
 ~~~~~~~~~~~~~~~~~~
@@ -261,14 +262,14 @@ again, and a tester that strobes ``scan_out`` in the capture cycle reads 0.
 Compact outline (release 3.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compact outline's layout (run p33) takes the same netlist through the same swap and stitch. It has the same 8,941
-scan flops in 16 chains of the same lengths and inversions: 584 or 585 flops on chains 0 to 13, 157 on chain 14
-and 599 on chain 15. The stitch by location follows the new placement, and the order of the flops within each chain
-differs from the main outline's. The chain table of the compact outline is ``handoff/compact/hoylake_dpd.scan.csv``,
-and a top takes the table of the outline that it places. The compact outline holds 56 spare flops outside the chains (48
-on ``clk_core``, 8 on ``clk_fabric``). The scan shift simulation, the scan table check and the four-state simulation
-run on the compact outline's final database in ``make signoff``, as on the main outline's, and all three passed on
-both outlines in run s34.
+The compact outline's layout (run p45 in release 3.3) takes the same netlist through the same swap and stitch. It has
+the same 8,944 scan flops in 16 chains of the same lengths and inversions: 584 or 585 flops on chains 0 to 13, 158 on
+chain 14 and 599 on chain 15. The stitch by location follows the new placement, and the order of the flops within each
+chain differs from the main outline's. The chain table of the compact outline is
+``handoff/compact/hoylake_dpd.scan.csv``, and a top takes the table of the outline that it places. The compact outline
+holds 56 spare flops outside the chains (48 on ``clk_core``, 8 on ``clk_fabric``). The scan shift simulation, the scan
+table check and the four-state simulation run on the compact outline's final database in ``make signoff``, as on the
+main outline's.
 
 Release 3.2
 ~~~~~~~~~~~
@@ -300,5 +301,14 @@ had put on the old stitches are removed with them. The ``scan_en`` leaves are no
      - 217 (1,126)
      - 297 (1,240)
 
-The chains' lengths and inversions are those of the tables above, and the first flop of 9 chains on the main outline
-and 8 on the compact one changed, so both scan tables were written again (``make scan-table``). SCAN_SIM_LINE
+The first flop of 9 chains on the main outline and 8 on the compact one changed, so both scan tables were written
+again (``make scan-table``).
+
+Release 3.3
+~~~~~~~~~~~
+
+The core reset synchronizer has four stages and the fabric reset synchronizer three, so the design has three flops more,
+two on ``clk_core`` and one on ``clk_fabric``. Both outlines were laid out again (runs p44 and p45), with the same swap,
+stitch by location and restitch by leaf net. Chain 14 holds 158 flops and no longer inverts, chains 0 to 13 hold 8,187
+flops, still 584 or 585 each, and both scan tables were written again. The scan shift simulation passed all 16 chains on
+both outlines in run s41.

@@ -605,15 +605,15 @@ Release 3.3
 -----------
 
 The AXI slave took an address or data at a fabric edge at which the synchronized core or fabric reset was already
-asserted (run record *AXI acceptance at a reset's onset (release 3.3, runs p44, p45 and s39)*). The probe testbench's
-runs ``core_reset_onset`` and ``fabric_reset_onset`` were written for it from the interface's rule, and both failed
-on release 3.2's RTL: at both onset phases of the core reset the read or write was taken one fabric edge after the
-synchronized core reset had asserted, and across the fabric reset it was taken at the first edge of the reset and
+asserted (run record *AXI acceptance at a reset's onset (release 3.3, runs p44, p45 and s39 to s41)*). The probe
+testbench's runs ``core_reset_onset`` and ``fabric_reset_onset`` were written for it from the interface's rule, and both
+failed on release 3.2's RTL: at both onset phases of the core reset the read or write was taken one fabric edge after
+the synchronized core reset had asserted, and across the fabric reset it was taken at the first edge of the reset and
 never answered. Both pass on the repaired RTL. The main testbench is unchanged. Its reset cases and its transmit
 monitor, which takes a core edge within four edges of a change of ``rst_core_n`` as uncertain, pass with the four-stage
-core synchronizer, which fills that window exactly, so a fifth stage would need the monitor changed.
-``signoff run signoff/hoylake_dpd.toml --only lock,design,bench,mutants,coverage`` passed with coverage at 99.3% of
-the lines and 98.6% of the branches, and the testbench passed at 1474.56 MHz.
+core synchronizer, which fills that window exactly, so a fifth stage would need the monitor changed. ``signoff run
+signoff/hoylake_dpd.toml --only lock,design,bench,mutants,coverage`` passed with coverage at 99.3% of the lines and
+98.6% of the branches, and the testbench passed at 1474.56 MHz.
 
 Known limits of the new runs:
 

@@ -271,6 +271,10 @@ Records
 - *Clock-tree revision of release 3.2 (runs k3 to k10, p34 to p41)* (``layout_3_2.rst``): the six versions of the
   clock-tree stage's leaf-gate step, the balancing by trial, the hold cells traced by class with their launch side,
   the three restitch orders, both outlines' clock figures and sign-off against release 3.1's.
+- *AXI acceptance at a reset's onset (release 3.3, runs p44, p45 and s39 to s41)* (``reset_onset_3_3.rst``): the AXI
+  slave's fault at a reset's onset with its failing probe runs, the deeper reset synchronizers, both layouts of the
+  new netlist against release 3.2's, the probe testbench that did not build on netlists, and the scan enable net that
+  no layout stage timed.
 
 Release 2.0 (1474.56 MHz grade)
 -------------------------------
@@ -1554,3 +1558,91 @@ figures are main / compact (run record *Clock-tree revision of release 3.2 (runs
      - 52,172; 51,655
      - 7,241.4; 7,211.3
      - 58.8%; 70.8%
+
+Release 3.3 (AXI reset onset)
+-----------------------------
+
+The runs stand on the repaired RTL, synthesized to 42,008 cells with 8,944 registers, and release 3.2's flow. Slack
+is at SS at 1474.56 MHz, from the flow's extraction (flow) or sign-off (run record *AXI acceptance at a reset's onset
+(release 3.3, runs p44, p45 and s39 to s41)*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Instances
+     - Cell area (um2)
+     - Utilization
+   * - p44
+     - release 3.3, 42,008 cells
+     - main outline, release 3.2's flow in 2.6 minutes; the clock-tree stage's setup repair ended at -34.2 ps, the route stage's met +32.3 ps; the ECO stage added 1 shift-mode hold cell; 1,549 hold cells, SLVT 8.5%
+     - +32.3 (flow)
+     - 0
+     - +7.9 func (flow, FF)
+     - 0
+     - 0
+     - 53,139
+     - 7,308.7 (s40)
+     - 59.0%
+   * - p45
+     - as p44
+     - the same on the compact outline; the clock-tree stage ended at -38.0 ps; the ECO stage added 57 cells and resized 16, and after cbf5c2f resized one more on the ``scan_en`` tree; 1,655 hold cells, SLVT 9.0%
+     - +29.6 (flow)
+     - 0
+     - +9.8 func (flow, FF)
+     - 0
+     - 0
+     - 52,285
+     - 7,286.3 (s41)
+     - 71.1%
+   * - s39
+     - p44 and p45
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``, stopped after the main outline: mutants failed (the probe testbench named the resets by hierarchy and did not build on the flattened netlists) and faults failed (a cut scan netlist left in ``build/faults`` by a manual trial); every other check passed
+     - +38.9 (+150.9 at 1228.8 MHz)
+     - 0
+     - +7.1 func, +1.5 shift (FF)
+     - 0
+     - 0
+     - 53,139
+     - 7,308.7
+     - 59.0%
+   * - s39m
+     - p44
+     - ``signoff run signoff/hoylake_dpd.toml --only mutants,faults`` after the probe fix: both passed, mutants 100%, 11 planted faults caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - s40
+     - p44 and p45
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS under ``hoylake_dpd`` and ``hoylake_dpd_1474``; ``hoylake_dpd_compact`` failed electrical, 7 pins over the slew limit on one ``scan_en`` net (388 ps against 320); stopped
+     - +38.9 (+150.9 at 1228.8 MHz); compact +149.2 at 1228.8 MHz
+     - 0
+     - +7.1 func, +1.5 shift (FF); compact +9.6, +8.1
+     - 0
+     - 0
+     - 53,139; 52,285
+     - 7,308.7; 7,286.3
+     - 59.0%; 71.1%
+   * - s41
+     - p44 and p45 after cbf5c2f
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``: SIGNOFF PASS under all four configurations, the project's scripts passed on both layouts; 11 planted faults caught under ``hoylake_dpd`` and 1 under ``hoylake_dpd_compact``; 86 minutes, beside CI for 11 of them
+     - +38.9 (+150.9 at 1228.8 MHz); compact +37.8 (+150.3)
+     - 0
+     - +7.1 func, +1.5 shift (FF); compact +9.6, +8.0
+     - 0
+     - 0
+     - 53,139; 52,285
+     - 7,308.7; 7,286.3
+     - 59.0%; 71.1%
