@@ -125,11 +125,11 @@ Run s41 ran ``make signoff SIGNOFF_ARGS=--record THREADS=8`` on runs p44 and p45
 for each, in 86 minutes. The project's scripts passed on both layouts: the clock report, the scan shift simulation of
 all 16 chains, the scan table check, the four-state simulation and the floorplan check. Under ``hoylake_dpd`` the 11
 planted faults were caught, and under ``hoylake_dpd_compact`` the planted fault ``compact_placement_over_bound``. The
-main outline's figures equal those of run s40, which had passed both of its configurations before the compact
-outline's scan enable net failed. The release's inputs and record stand at commit 7227091, whose check from a clean
-clone with ``make signoff SIGNOFF_ARGS=--release`` has not been run. CI (``.ci/run`` in a fresh clone with an empty
-``HOME`` and ``THREADS=4``) passed at 95167d6 in 10.6 minutes, beside run s41, and the later commits hold the record and
-documents only.
+main outline's figures equal those of run s40, which had passed both of its configurations before the compact outline's
+scan enable net failed. The release's inputs and record stand at commit 7227091, whose check from a clean clone with
+``make signoff SIGNOFF_ARGS=--release`` has not been run. CI (``.ci/run`` in a fresh clone with an empty ``HOME`` and
+``THREADS=4``) passed at 95167d6 in 10.6 minutes, beside run s41, and at d207037, which adds the record and documents,
+in 7.0 minutes.
 
 The compact outline's cell area and workload power rise by 1.0% against release 3.2, at the 1% tolerance that release
 3.2 set for its own costs, and its wire by 2.5%, from the clock-tree stage's other path on the new netlist.
